@@ -1,0 +1,97 @@
+Engine interface
+================
+
+The engine has one clock, ``clk``, and one synchronous active-low reset,
+``rst_n``. Every input is registered right behind its pin, and every output is
+driven from a register. Message formats, outcomes and registers are given in
+the specification (``doc/spec.rst``); this page lists the pins and the cases
+in which two requests meet on one resource.
+
+Top ports
+---------
+
+=====  ===================  ============================  =========  ====================================
+edge   interface            port                          direction  notes
+=====  ===================  ============================  =========  ====================================
+south  request link         ``req_valid``                 in         one message a cycle
+south  request link         ``req_opcode[2:0]``           in         READ_ADDR 1 to CONFIG 5
+south  request link         ``req_id[5:0]``               in         transaction id, or fetch id for META_DATA
+south  request link         ``req_domain[2:0]``           in         key domain
+south  request link         ``req_addr[45:0]``            in         line address, or register number
+south  request link         ``req_data[511:0]``           in         line, byte k in bits 8k+7:8k
+south  request link         ``req_tag[63:0]``             in         READ_DATA tag
+south  request credits      ``req_credit``                out        one pulse a credit
+south  response link        ``rsp_valid``                 out        one response a cycle
+south  response link        ``rsp_id[5:0]``               out
+south  response link        ``rsp_status[1:0]``           out        OK, BYPASS, INTEGRITY, PROTOCOL
+south  response link        ``rsp_data[511:0]``           out
+south  response link        ``rsp_tag[63:0]``             out        write responses only, else zero
+south  metadata fetch        ``meta_valid``                out        one fetch
+south  metadata fetch        ``meta_id[5:0]``              out        returned with META_DATA
+south  metadata fetch        ``meta_addr[45:0]``           out        line address of the node
+south  metadata credits      ``meta_credit``               in         one pulse a credit
+north  error                 ``irq_error``                 out        level
+west   clock                 ``clk``                       in
+west   reset                 ``rst_n``                     in         synchronous, active low
+west   scan                  ``scan_en``                   in         shift enable
+west   scan                  ``scan_in[71:0]``             in         chains 12j to 12j+11 in ``u_lane<j>``, 48 to 71 at the top
+west   scan                  ``scan_out[71:0]``            out
+=====  ===================  ============================  =========  ====================================
+
+Lane ports
+----------
+
+All lane pins face south, towards the top logic.
+
+==================  =========  ===================================================
+port                direction  notes
+==================  =========  ===================================================
+``clk``             in
+``rst_n``           in         registered once more inside the lane
+``scan_en``         in
+``scan_in[11:0]``   in
+``scan_out[11:0]``  out
+``job_valid``       in         pad job
+``job_slot``        in         0 starts a pass, 1 is the pass's second block
+``job_domain[2:0]`` in
+``job_key_type``    in         0 data key, 1 MAC key
+``job_block[127:0]``in         AES input block
+``job_tag[8:0]``    in         returned with the pad
+``pad_valid``       out
+``pad_data[127:0]`` out        AES output block
+``pad_tag[8:0]``    out
+``hash_valid``      in         ciphertext block to hash
+``hash_domain[2:0]``in
+``hash_block[127:0]``in        digits c(2j) in bits 63:0 and c(2j+1) in bits 127:64
+``part_valid``      out
+``part_hash[63:0]`` out        c(2j)*Hlow ^ c(2j+1)*Hhigh
+``cfg_valid``       in
+``cfg_kind[1:0]``   in         0 round key, 1 low-digit hash power, 2 high-digit power
+``cfg_addr[7:0]``   in         key word {domain, type, round}, or domain in bits 2:0
+``cfg_data[127:0]`` in         round key, or power in bits 63:0
+==================  =========  ===================================================
+
+Requests that meet
+------------------
+
+=============================================  ===================================================================
+case                                           outcome
+=============================================  ===================================================================
+two messages on one busy id                    the later one is dropped as the specification's outcome table says;
+                                               the busy transaction carries on
+response and a new request on one id in one    the id is free in the cycle after ``rsp_valid``; a request in the
+cycle                                          same cycle as the response is on a busy id
+READ_DATA before its pads are built            held; the response leaves once the pads are written
+two transactions on one line                   not ordered by the engine; each answers from its own data, in any
+                                               order
+two transactions on one page                   looked up in order; the second hits once the first walk has ended
+two pages in one seed-cache set                the later lookup replaces the entry after the earlier lookup has read
+                                               it; the earlier transaction keeps its seeds
+two walks on one node                          the second waits in the lookup queue and finds the node cached
+one node-cache entry for two nodes             the newer fetch replaces it; its valid bit stays clear until the
+                                               line is verified
+CONFIG against traffic                         applied after every earlier transaction, walk and lane job ends;
+                                               later requests wait behind it
+CONFIG against a walk                          the walk ends first
+reset against traffic                          every transaction is lost without a response; credits restart
+=============================================  ===================================================================
