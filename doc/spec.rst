@@ -39,6 +39,7 @@ name                              value    meaning
 ``LANE_PAD_LATENCY``              22       job at the lane's pins to pad at its pins
 ``LANE_HASH_INTERVAL``            2        cycles between hash blocks into one lane
 ``LANE_HASH_LATENCY``             4        hash block in to partial hash out
+``PAD_TO_RESPONSE_CYCLES``        12       last pad written to ``rsp_valid``, data held
 ================================  =======  ==========================================
 
 Normal operation
@@ -294,7 +295,11 @@ Pipeline and budgets
 
 Pad latency is counted from the cycle in which READ_ADDR is on the pins to the
 cycle in which the last of the five pads is written into the pad buffer, with
-metadata cached and a free lane. The bound is 30 cycles.
+metadata cached and a free lane. The bound is 30 cycles. Seen at the pins,
+a read whose READ_DATA arrives two cycles after its READ_ADDR, with no other
+traffic, is answered exactly ``PAD_TO_RESPONSE_CYCLES`` cycles after its last
+pad is written, so the pad latency is the response cycle less the READ_ADDR
+cycle less that constant.
 
 ==========================================  ======
 step                                        cycles
