@@ -194,7 +194,10 @@ TREE                0x143                           levels L ``data[2:0]`` (0 to
 ==================  ==============================  ====================================================
 
 A ROUND_KEY number with round 11 to 15 is unknown. Round keys are written to
-the key SRAM of all four lanes. Each lane keeps two hash-key powers of each
+the key SRAM of all four lanes. They must be the FIPS-197 expansion of the
+key, because a lane derives round key 1 from round key 0 itself, so that a
+pass of two keys fits the key SRAM's single port. The round-1 word is stored
+but never read. Each lane keeps two hash-key powers of each
 domain in registers: lane j uses H^(8-2j) and H^(7-2j).
 
 Block formats
