@@ -39,7 +39,7 @@ name                              value    meaning
 ``LANE_PAD_LATENCY``              22       job at the lane's pins to pad at its pins
 ``LANE_HASH_INTERVAL``            2        cycles between hash blocks into one lane
 ``LANE_HASH_LATENCY``             4        hash block in to partial hash out
-``PAD_TO_RESPONSE_CYCLES``        12       last pad written to ``rsp_valid``, data held
+``PAD_TO_RESPONSE_CYCLES``        9        last pad written to ``rsp_valid``, data held
 ================================  =======  ==========================================
 
 Normal operation
@@ -109,13 +109,29 @@ its reset must have cleared by then. The engine's reset clears within two
 cycles, so a credit sent at the start time is never lost. The engine then
 pulses ``req_credit`` once in each of ``REQ_CREDITS`` cycles.
 
+A fetch that is outstanding at reset is still answered by DRAM. The
+controller may pass its META_DATA on only until it sends its first
+``meta_credit`` after reset, when the engine has no fetch outstanding and
+drops it. From then on the controller must drop such META_DATA itself.
+
 Ids
 ~~~
 
 An id is busy from its READ_ADDR, WRITE or CONFIG until its response leaves.
-A read response is sent only after that id's READ_DATA has arrived, whatever
-its status. The controller accepts every response in the cycle that it is
-sent, and responses leave in any order.
+A READ_DATA on a free id also makes that id busy, until its PROTOCOL response
+leaves. A read response is sent only after that id's READ_DATA has arrived,
+whatever its status. The controller accepts every response in the cycle that
+it is sent, and responses leave in any order.
+
+The misuse outcomes below hold only while the engine still holds the id. The
+controller must send nothing on an id between the response leaving the
+engine and its own receipt of it, because a message that crosses the
+response arrives on a free id and is taken as new.
+
+The engine counts the credits that the controller holds: credit pulses sent
+less credit-carrying messages received. A request that arrives while that
+count is zero is a request without a credit. An extra request sent while the
+controller still holds an unspent credit takes that credit and is accepted.
 
 Outcomes
 ~~~~~~~~
@@ -260,7 +276,8 @@ level-L index is 8 or more is answered INTEGRITY.
 The walker handles one walk at a time and has one fetch outstanding at most.
 On a seed miss it looks up the node cache from level 0 upwards and stops at
 the first valid entry, or at the root. It then fetches the missing nodes from
-the top down. Each fetch carries the walk's own ``meta_id``, and the fetched
+the top down. Each fetch carries as ``meta_id`` the id of the transaction
+whose miss started the walk, and the fetched
 line is written into the node-cache entry that it will fill, with its valid
 bit clear, and into the walker's staging register. Its hash and metadata tag
 are computed on the lanes and compared with the parent's tag, which the walker
@@ -272,7 +289,13 @@ transaction is answered INTEGRITY.
 
 The lookup queue is served in order, so a miss holds the queue until its walk
 has ended. Misses to one page or one node therefore join the walk under way:
-the retried lookup hits.
+the retried lookup hits. The lookup is two stages, a seed read and a compare.
+A miss or an applied CONFIG in the compare stage flushes the younger lookup
+from the read stage, which reads the seed cache again in the cycle after the
+walk ends or the CONFIG is applied. A verified seed line is written into the
+seed cache at the end of the walk, and the retried lookup reads it in the
+next cycle. The walker holds the parent's tag in a register, because the
+child can replace its parent in the node cache.
 
 Node-cache entry of level k and index n: set ``(n[7:0] ^ (k << 5))``, tag
 {k (33:31), n[38:8] (30:0)}. Seed-cache entry of page p: set ``p[7:0]``, tag
