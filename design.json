@@ -1,0 +1,51 @@
+{
+  "top": "ime",
+  "files": [
+    "rtl/ime_pkg.sv",
+    "rtl/lib/ime_clock_gate.sv",
+    "rtl/lib/ime_sram_256x128.sv",
+    "rtl/lib/ime_sram_256x34.sv",
+    "rtl/lib/ime_sram_256x256.sv",
+    "rtl/lib/ime_sram_64x256.sv",
+    "rtl/lib/ime_sram_128x64.sv",
+    "rtl/lane/ime_lane_sbox.sv",
+    "rtl/lane/ime_lane_mixcolumn.sv",
+    "rtl/lane/ime_lane_key_expand.sv",
+    "rtl/lane/ime_lane_keys.sv",
+    "rtl/lane/ime_lane_aes.sv",
+    "rtl/lane/ime_lane_hash.sv",
+    "rtl/lane/ime_lane.sv",
+    "rtl/top/ime_transactions.sv",
+    "rtl/top/ime_ingress.sv",
+    "rtl/top/ime_region.sv",
+    "rtl/top/ime_seed_cache.sv",
+    "rtl/top/ime_dispatch.sv",
+    "rtl/top/ime_pad_buffer.sv",
+    "rtl/top/ime_line_buffer.sv",
+    "rtl/top/ime_datapath.sv",
+    "rtl/top/ime_walker.sv",
+    "rtl/top/ime_node_cache.sv",
+    "rtl/top/ime_config.sv",
+    "rtl/top/ime_egress.sv",
+    "rtl/top/ime.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "ime_tb",
+    "files": ["tb/ime_ref_pkg.sv", "tb/ime_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=latency", "+test=bypass", "+test=tree", "+test=config",
+                 "+test=epoch", "+test=integrity", "+test=protocol", "+test=domains", "+test=reset"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/ime_ref_pkg.sv",
+  "macros": ["fakeram_256x128", "fakeram7_256x34", "fakeram7_256x256", "fakeram7_64x256", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/top/top.mk", "sdc": ["constraints/ime_func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
