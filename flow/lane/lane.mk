@@ -1,0 +1,44 @@
+# Lane settings by stage
+
+LANE := $(BUILD)/lane
+LANE_TOP := ime_lane
+LANE_RTL := rtl/ime_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
+
+# synthesis
+# LVT joins RVT because RVT alone left the key read into the round register 84 ps short.
+LANE_VT := RVT LVT
+LANE_SDC := constraints/ime_lane_func.sdc
+LANE_SHIFT_SDC := constraints/ime_lane_shift.sdc
+
+# floorplan
+# The rows give 86.4 um, the 84 um key SRAM and 1.2 um above and below it. The width is frozen for
+# the top at the value that the first synthesis gave for the utilisation target; clear it to have
+# the floorplan size the core again. Growth covers taps and repair buffers.
+LANE_CORE_ROWS := 320
+LANE_CORE_WIDTH := 72.36
+LANE_CORE_UTILISATION := 0.65
+LANE_CELL_GROWTH := 0.03
+LANE_CORE_MARGIN := 0.81
+LANE_MACRO_HALO := 2.0
+LANE_TAP_DISTANCE := 25
+# pin pitch on each of M5 and M3, which alternate
+LANE_PIN_PITCH := 0.144
+
+# scan
+LANE_SCAN_CHAINS := 12
+LANE_SCAN_MAX_FLOPS := 300
+
+# placement
+LANE_PLACE_DENSITY := 0.72
+LANE_ROUTING_LAYERS := M2-M6
+
+# checks of the placed lane
+lane_check_settings = CHECK_UTILISATION='60 70' CHECK_HALO=$(LANE_MACRO_HALO) CHECK_PIN_SIDES='*:south' \
+    CHECK_MACRO_ORIENT=R0 CHECK_CHAINS=$(LANE_SCAN_CHAINS) CHECK_CHAIN_MAX=$(LANE_SCAN_MAX_FLOPS) \
+    CHECK_TOP_LAYER=M6 CHECK_SLVT_MAX=25
+
+lane_floorplan_settings = CORE_ROWS=$(LANE_CORE_ROWS) CORE_WIDTH=$(LANE_CORE_WIDTH) \
+    CORE_UTILISATION=$(LANE_CORE_UTILISATION) CELL_GROWTH=$(LANE_CELL_GROWTH) CORE_MARGIN=$(LANE_CORE_MARGIN) \
+    MACRO_HALO=$(LANE_MACRO_HALO) TAP_DISTANCE=$(LANE_TAP_DISTANCE) PIN_PITCH=$(LANE_PIN_PITCH)
+lane_scan_settings = SCAN_CHAINS=$(LANE_SCAN_CHAINS) SCAN_MAX_FLOPS=$(LANE_SCAN_MAX_FLOPS)
+lane_place_settings = PLACE_DENSITY=$(LANE_PLACE_DENSITY) ROUTING_LAYERS=$(LANE_ROUTING_LAYERS)

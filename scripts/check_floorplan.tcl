@@ -1,0 +1,236 @@
+# Floorplan and scan check
+
+set input $::env(CHECK_INPUT)
+puts "check: $input"
+if {[file extension $input] eq ".def"} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    read_def $input
+} else {
+    read_db $input
+}
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "check: FAIL $message"
+    incr failures
+}
+
+proc microns {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+# utilisation
+set cell_area 0.0
+set macros {}
+set cells {}
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+        continue
+    } else {
+        lappend cells $inst
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+# A DEF gives the core only as its rows, which stop short of the macros.
+foreach macro $macros {
+    $core merge [[$macro getBBox] getBox]
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilisation [expr {100.0 * $cell_area / $core_area}]
+lassign $::env(CHECK_UTILISATION) least most
+if {$utilisation < $least || $utilisation > $most} {
+    fail [format "utilisation %.1f%% is outside %s to %s%%" $utilisation $least $most]
+} else {
+    puts [format "check: utilisation %.1f%% (core %.2f x %.2f um)" $utilisation [microns [$core dx]] [microns [$core dy]]]
+}
+set share [expr {100.0 * $slvt / max(1, [llength $cells])}]
+if {$share > $::env(CHECK_SLVT_MAX)} {
+    fail [format "SLVT cells are %.1f%% of %d" $share [llength $cells]]
+} else {
+    puts [format "check: SLVT cells %.1f%% of %d" $share [llength $cells]]
+}
+
+# macro orientation and keep-out
+set halo [expr {round($::env(CHECK_HALO) * $dbu)}]
+foreach macro $macros {
+    set name [$macro getName]
+    if {[$macro getOrient] ni $::env(CHECK_MACRO_ORIENT)} {
+        fail "macro $name is turned [$macro getOrient]"
+    }
+    set box [$macro getBBox]
+    set intruders 0
+    foreach inst $cells {
+        set cell_box [$inst getBBox]
+        if {[$cell_box xMax] > [$box xMin] - $halo && [$cell_box xMin] < [$box xMax] + $halo &&
+            [$cell_box yMax] > [$box yMin] - $halo && [$cell_box yMin] < [$box yMax] + $halo} {
+            incr intruders
+        }
+    }
+    if {$intruders} {
+        fail "$intruders cells inside the keep-out of $name"
+    } else {
+        puts "check: $name [$macro getOrient], keep-out clear"
+    }
+}
+
+# pin sides and layers
+set top_level [[$tech findLayer $::env(CHECK_TOP_LAYER)] getRoutingLevel]
+set misplaced 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set side ""
+    foreach {pattern wanted} [string map {: " "} $::env(CHECK_PIN_SIDES)] {
+        if {[string match $pattern $name]} {
+            set side $wanted
+            break
+        }
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getRoutingLevel] > $top_level} {
+                fail "pin $name is on [$layer getName]"
+            }
+            set found [expr {
+                [$box yMin] == [$die yMin] ? "south" :
+                [$box yMax] == [$die yMax] ? "north" :
+                [$box xMin] == [$die xMin] ? "west" :
+                [$box xMax] == [$die xMax] ? "east" : "inside"}]
+            if {$found ne $side} {
+                if {$misplaced < 10} {
+                    puts "check: pin $name is on the $found edge, not $side"
+                }
+                incr misplaced
+            }
+        }
+    }
+}
+if {$misplaced} {
+    fail "$misplaced pins are on the wrong edge"
+} else {
+    puts "check: every signal pin on its edge"
+}
+
+# wires
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [$box getTechLayer]
+            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+                fail "supply wire of [$net getName] on [$layer getName]"
+                break
+            }
+        }
+    }
+}
+if {[$block getMaxRoutingLayer] > $top_level} {
+    fail "signal routing is allowed up to level [$block getMaxRoutingLayer]"
+}
+puts "check: pins, supply wires and routing up to $::env(CHECK_TOP_LAYER)"
+
+# Follow each chain from its scan_in through buffers, inverters and hardened blocks to a scan_out.
+proc next_stops {net} {
+    set stops {}
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend stops [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend stops [list flop $inst]
+        } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in(\[[0-9]+\])$} [[$iterm getMTerm] getName] -> bit]} {
+            lappend stops [list block [$inst findITerm scan_out$bit]]
+        } elseif {[regexp {^(BUF|INV|HB|CKBUF|CKINV)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend stops {*}[next_stops [$output getNet]]
+                }
+            }
+        }
+    }
+    return $stops
+}
+
+set scan_flops 0
+foreach inst $cells {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+set chained 0
+set chains 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} continue
+    incr chains
+    set net [$bterm getNet]
+    set length 0
+    set end ""
+    while {$net ne "NULL"} {
+        set stops [next_stops $net]
+        if {[llength $stops] != 1} {
+            fail "chain $index breaks after $length flops ([llength $stops] ways on)"
+            break
+        }
+        lassign [lindex $stops 0] kind object
+        if {$kind eq "port"} {
+            set end $object
+            break
+        }
+        # A hardened block's chain is checked with the block; go on from its scan output.
+        if {$kind eq "block"} {
+            set net [$object getNet]
+            continue
+        }
+        incr length
+        set net [[$object findITerm QN] getNet]
+    }
+    if {$end eq ""} {
+        fail "chain $index reaches no scan output"
+    } elseif {$end ne "scan_out\[$index\]"} {
+        fail "chain $index ends at $end"
+    }
+    if {$length > $::env(CHECK_CHAIN_MAX)} {
+        fail "chain $index has $length flops"
+    }
+    incr chained $length
+    puts "check: chain $index has $length flops"
+}
+if {$chains != $::env(CHECK_CHAINS)} {
+    fail "$chains chains, not $::env(CHECK_CHAINS)"
+}
+if {$chained != $scan_flops} {
+    fail "$chained of $scan_flops scan flops are in chains"
+} else {
+    puts "check: all $scan_flops scan flops in $chains chains"
+}
+
+if {$failures} {
+    puts "check: $failures failures"
+    exit 1
+}
+puts "check: passed"

@@ -1,0 +1,77 @@
+include = "signoff/ime_lane.limits.toml"
+design = "designs/ime_lane.json"
+
+[files]
+synth = "build/lane/synth/ime_lane.v"
+def = "build/lane/7_dplace.def"
+
+# Lane port budgets, from the top's transport distance in the worst of the four placements
+[[timing.port]]
+name = ["job_*", "hash_*", "cfg_*"]
+input_ns = [0.0, 0.19]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["pad_*", "part_*"]
+output_ns = [0.0, 0.16]
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 0.43]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.72]
+output_ns = [0.0, 0.72]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.37]
+output_ns = [0.0, 4.37]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ime_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ime_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched by location after the first placement"
+
+# The top's SRAMs, which the bench around the lane needs
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
