@@ -126,7 +126,7 @@ lane-check-floorplan:
 	$(call layout_stage,$(lane_env) $(lane_check_settings) CHECK_INPUT=$(LANE_CHECK_INPUT),scripts/check_floorplan.tcl,$(LANE)/logs/check_floorplan.log)
 
 lane-equivalence: $(LANE)/$(LANE_CI_STAGE).odb
-	$(call equivalence,$(LANE_TOP),$(LANE_LIBS),$(LANE_RTL),$(LANE)/$(LANE_CI_STAGE).func.v,$(LANE)/synth/stages,$(LANE)/eqcheck,scan_out,{scan_en: 0})
+	$(call equivalence,$(LANE_TOP),$(LANE_LIBS),$(LANE_RTL),$(LANE)/$(LANE_CI_STAGE).func.v,$(LANE)/synth/stages,$(LANE)/equivalence,scan_out,{scan_en: 0})
 
 lane-early: $(LANE)/$(LANE_CI_STAGE).odb
 	signoff run signoff/ime_lane.toml --early $(LANE)/$(LANE_CI_STAGE).def
