@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/top/synth/ime.v"
-def = "build/top/place/4_gplace.def"
+def = "build/top/4_place.def"
 
 [[mode]]
 name = "func"
