@@ -30,22 +30,67 @@
     "rtl/top/ime.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ime_tb",
-    "files": ["tb/ime_ref_pkg.sv", "tb/ime_tb.sv"],
+    "files": [
+      "tb/ime_ref_pkg.sv",
+      "tb/ime_link_if.sv",
+      "tb/ime_bench_pkg.sv",
+      "tb/ime_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=bypass", "+test=tree", "+test=config",
-                 "+test=epoch", "+test=integrity", "+test=protocol", "+test=domains", "+test=reset"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=bypass",
+      "+test=walk",
+      "+test=config",
+      "+test=epoch",
+      "+test=integrity",
+      "+test=errors",
+      "+test=domains",
+      "+test=reuse",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2 +verilator+rand+reset+2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/ime_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x34", "fakeram7_256x256", "fakeram7_64x256", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x34",
+    "fakeram7_256x256",
+    "fakeram7_64x256",
+    "fakeram7_128x64",
+    "ime_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/top.mk", "sdc": ["constraints/ime_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/top.mk",
+    "sdc": [
+      "constraints/ime_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,183 @@
+Testbench guide
+===============
+
+The top-level testbench ``ime_tb`` drives the engine as its memory controller
+would and checks every response against a reference model written from the
+specification. The design stands once, as ``dut``, and the testbench reads
+only its ports.
+
+Structure
+---------
+
+============================  ================================================================
+file                          contents
+============================  ================================================================
+``tb/ime_ref_pkg.sv``         reference model: AES-128, GF(2^64) hash, block formats, data and
+                              metadata tags, tree builder, configuration state, expected
+                              responses
+``tb/ime_link_if.sv``         the engine's pins and the edge count
+``tb/ime_bench_pkg.sv``       controller model, DRAM model, monitor and the runs
+``tb/ime_tb.sv``              clock, the engine and the bench
+============================  ================================================================
+
+At the start of every run the reference model encrypts the FIPS-197 appendix
+C.1 example and checks the hash algebra: the four lane partials and a Horner
+evaluation must both equal the line hash. A run stops with ``BENCH FAIL`` if
+either check fails.
+
+The controller model holds zero request credits after reset and counts the
+engine's ``req_credit`` pulses. It sends READ_ADDR, WRITE and CONFIG in order
+and only with a credit, keeps data messages (READ_DATA, WRITE, META_DATA,
+CONFIG) at least two cycles apart, and sends READ_DATA some DRAM latency after
+READ_ADDR (20 to 40 cycles unless a run sets it). Its metadata queue has four
+entries. It sends their credits on ``meta_credit`` from ``CREDIT_START_CYCLES``
+after reset, answers each fetch with META_DATA on the fetch's id after 10 to
+40 cycles, and returns the credit once the META_DATA has been sent. Fields
+that a message does not use, and every field while ``req_valid`` is low,
+carry random values.
+
+The DRAM model holds the protected lines (ciphertext and tag) and the tree.
+The reference model builds the tree from page seeds and writes its seed lines
+and nodes into DRAM. A line that has never been written is created on its
+first read, encrypted under the current seeds. Every OK or BYPASS write
+response is written back, as the controller would.
+
+The expected response of a transaction is computed when it is sent, from the
+configuration that the CONFIGs sent before it have set. A read inside a loaded
+region is expected OK only if the root and the keys of domain 0 and of its own
+domain are loaded, the page lies under the root's eight children, every tree
+line on its path in DRAM equals the line that was built, and the READ_DATA tag
+matches. Runs that alter the tree in DRAM always send a CONFIG before the next
+region read, so that no stale cache entry can hide the change.
+
+Checks
+------
+
+These hold in every run:
+
+- A response on a free id fails, and so does a read response in or before the
+  cycle of its READ_DATA.
+- Status, data and tag must equal the reference model's.
+- The controller never holds more than ``REQ_CREDITS`` credits, and no credit
+  pulse comes before ``CREDIT_START_CYCLES`` cycles after ``rst_n`` rises.
+  Whenever the link is quiet the controller must hold all ``REQ_CREDITS``.
+- A fetch without a metadata credit, a second fetch while one is outstanding,
+  and a fetch of a line that is not in the tree all fail.
+- ``irq_error`` must not stay set for three cycles without a cause. Whenever
+  the link is quiet it must equal the bench's expectation, which is set by
+  every dropped message and every INTEGRITY or PROTOCOL response and cleared
+  by every CONFIG answered OK.
+- From the second edge after ``rst_n`` is sampled low, ``req_credit``,
+  ``rsp_valid``, ``meta_valid`` and ``irq_error`` must be low. Once a reset
+  has acted, none of them may be unknown.
+- A watchdog ends the run after 80,000 cycles, and every wait for an answer
+  gives up after 6,000.
+
+Runs
+----
+
+Each run prints its progress and ends with ``BENCH PASS`` as its last line, or
+prints ``BENCH FAIL`` lines and calls ``$error``. The case column names the
+finding of the design review (``doc/design_review.rst``) that the run covers.
+
+====================================================  ==========  ===========================================================  ==========
+plusargs                                              cycles      what it checks                                               case
+====================================================  ==========  ===========================================================  ==========
+``+test=workload``                                    4,800       200 reads and writes in domains 1 and 2 over 64 cached       R10
+                                                                  pages. Prints ``FIGURE cycles_per_line``, the cycles from
+                                                                  the first to the last response over 199.
+``+test=latency``                                     1,500       eight reads, each alone with READ_DATA two cycles after      budget
+                                                                  READ_ADDR. Prints ``FIGURE pad_latency_cycles``, the worst
+                                                                  response cycle less the READ_ADDR cycle less
+                                                                  ``PAD_TO_RESPONSE_CYCLES``, and fails above 30.
+``+test=bypass``                                      2,700       reads and writes before any configuration, a region          R4
+                                                                  without a root (INTEGRITY inside, BYPASS outside, both
+                                                                  edges of the region), the root loaded, a REGION with
+                                                                  limit not above base.
+``+test=walk``                                        5,400       cold walks at 0, 1, 2 and 4 levels with the exact fetch      R3
+                                                                  order, seed-line hits, two walks under one level-1 node,
+                                                                  pages past the root's children, 64 ids on 64 cold pages
+                                                                  after an invalidation (each tree line fetched once), and
+                                                                  pages and tree lines that share cache sets.
+``+test=config``                                      1,600       a CONFIG behind three reads that wait for data, one of      R2
+                                                                  them walking, while the controller holds no credits. The
+                                                                  CONFIG must be answered after those reads, and the later
+                                                                  requests must see its new key mask.
+``+test=epoch``                                       2,800       writes in one seed epoch, new seeds, the tree rewritten as   R1
+                                                                  BYPASS writes and a new root. The same plaintext gives
+                                                                  new ciphertext, and replayed old lines are INTEGRITY.
+``+test=integrity``                                   5,100       flipped ciphertext and tag bits, a tampered seed line,       S1
+                                                                  level-1 and level-2 node, and a node forged from two
+                                                                  versions as against a linear tag.
+``+test=errors``                                      4,100       every misuse of the outcome table: no credit, busy ids,      R6, S5
+                                                                  READ_DATA on a write, a CONFIG, a read with data and a
+                                                                  free id, META_DATA with no fetch, with the wrong id and
+                                                                  one cycle after READ_DATA, data messages one cycle apart,
+                                                                  opcodes 0, 6 and 7, unknown registers.
+``+test=domains``                                     2,100       traffic in domains 0, 1, 2 (no keys) and 3 around a walk,    R11
+                                                                  then domain 0 unloaded and loaded again.
+``+test=reuse``                                       1,100       reads in a domain without keys answered INTEGRITY only       S2
+                                                                  after their READ_DATA, each id reused in the cycle after
+                                                                  its response.
+``+test=reset +seed=1``                               8,000       minimum reset from the power-up state, reset in              R5, S4
+                                                                  mid-traffic with a fetch outstanding, a READ_ADDR in the
+                                                                  first cycle after reset, stale META_DATA, traffic after
+                                                                  reset, and resets at eight cycles of one transfer.
+``+test=reset +seed=2 +verilator+rand+reset+2``       8,000       the same from a random start state                           R7
+====================================================  ==========  ===========================================================  ==========
+
+The bench reads ``+period_ns`` for its clock (0.8888 ns when absent) and
+``+seed`` for its own random generator, which is independent of the
+simulator's.
+
+How to run
+----------
+
+Build once with Verilator from the repository root, then run each set of
+plusargs::
+
+    verilator --binary --timing -Wno-fatal --top-module ime_tb -Mdir build/tb/obj \
+        rtl/ime_pkg.sv <design files> rtl/models/*.sv \
+        tb/ime_ref_pkg.sv tb/ime_link_if.sv tb/ime_bench_pkg.sv tb/ime_tb.sv
+    build/tb/obj/Vime_tb +test=workload +period_ns=0.8888
+
+The design files are those listed under ``files`` in ``design.json``. All
+twelve runs take about one second together after a build of about 20 seconds.
+The four-state simulator runs the same sources and plusargs, and its runs
+start from unknown state.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the bench takes the following
+reading:
+
+- A region holds the lines from base up to, but not including, limit. A
+  REGION write with limit not above base unloads the region.
+- Cycles are counted at the edges that sample the pins. The first credit of
+  either side may be sampled ``CREDIT_START_CYCLES`` edges after the first edge
+  that samples ``rst_n`` high, and not earlier.
+- A response sampled in the first two edges after ``rst_n`` is sampled low is
+  checked as usual. After that every transaction is lost.
+- A message in the first cycle after reset may be dropped either as a message
+  in reset or as one without a credit, so ``irq_error`` is not judged until
+  the next CONFIG.
+- Bits of a register value outside the fields that the register defines are
+  ignored, and the bench fills them with random values.
+- ``irq_error`` may rise before the INTEGRITY or PROTOCOL response that causes
+  it.
+- The engine fetches nothing for a page past the root's eight children.
+- The bench never sends a data message within one cycle of a dropped one, so
+  it does not depend on whether a dropped message starts a new spacing
+  interval.
+
+Not covered
+-----------
+
+The bench does not check scan, the lane ports on their own, or the lane pass
+timing beyond what throughput and pad latency show. Pages in one seed-cache
+set and tree lines in one node-cache set are checked by their responses only,
+not by the order of their fetches. Nor does the bench check whether a CONFIG
+answered PROTOCOL invalidates the caches. A second write of one line in one seed epoch is not
+detected by the engine and is not tested. Gate-level runs use the same runs
+and are set up by the sign-off configuration.
