@@ -1,0 +1,243 @@
+// Configuration registers
+module ime_config
+  import ime_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // CONFIG at the head of the lookup queue
+  input  logic              head_valid,
+  input  logic [5:0]        head_id,
+  input  logic [45:0]       head_addr,
+  output logic              pop,
+
+  // drain
+  input  logic              looked_any,
+  input  logic              walker_idle,
+  input  logic              dispatch_idle,
+  input  logic              datapath_idle,
+
+  // value in the held-line buffer
+  input  logic              line_write,
+  output logic              line_read,
+  output logic [5:0]        line_read_id,
+  input  logic [511:0]      line_data,
+
+  // lane configuration ports
+  output logic [3:0]        cfg_valid,
+  output logic [1:0]        cfg_kind,
+  output logic [7:0]        cfg_addr,
+  output logic [127:0]      cfg_data,
+
+  // registers
+  output logic [7:0]        key_valid,
+  output logic              root_loaded,
+  output logic [511:0]      root,
+  output logic              region_loaded,
+  output logic [45:0]       region_base,
+  output logic [45:0]       region_limit,
+  output logic [46:0]       tree_limit,
+  output logic [2:0]        tree_levels,
+  output logic [4:0][45:0]  tree_base,
+
+  output logic              invalidate,
+  output logic              applied,
+  output logic              busy,
+
+  // answer
+  output logic              response_valid,
+  output logic [5:0]        response_id,
+  output logic [1:0]        response_status,
+  input  logic              response_accept
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    READ,
+    APPLY,
+    LIMITS,
+    TREE_LIMIT,
+    RESPOND
+  } state_t;
+
+  state_t      state;
+  logic        drained;
+  logic [23:0] tree_span;
+
+  assign drained = !looked_any && walker_idle && dispatch_idle && datapath_idle;
+
+  // Decode the register number
+  logic [11:0] number;
+  logic        low_page;
+  logic        is_round_key;
+  logic        is_hash_power;
+  logic        is_key_valid;
+  logic        is_root;
+  logic        is_region;
+  logic        is_tree;
+  logic        known;
+
+  assign number = head_addr[11:0];
+  assign low_page = head_addr[45:12] == '0;
+  assign is_round_key = low_page && number[11:8] == 4'd0 && number[3:0] <= 4'd10;
+  assign is_hash_power = low_page && number[11:6] == CFG_HASH_POWER[11:6];
+  assign is_key_valid = low_page && number == CFG_KEY_VALID;
+  assign is_root = low_page && number == CFG_ROOT;
+  assign is_region = low_page && number == CFG_REGION;
+  assign is_tree = low_page && number == CFG_TREE;
+  assign known = is_round_key || is_hash_power || is_key_valid || is_root || is_region || is_tree;
+
+  // Sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (head_valid && drained)
+            state <= READ;
+        end
+        READ: begin
+          if (!line_write)
+            state <= APPLY;
+        end
+        APPLY: begin
+          state <= LIMITS;
+        end
+        LIMITS: begin
+          state <= TREE_LIMIT;
+        end
+        TREE_LIMIT: begin
+          state <= RESPOND;
+        end
+        default: begin
+          if (response_accept)
+            state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign line_read = state == READ && !line_write;
+  assign line_read_id = head_id;
+
+  assign applied = state == APPLY;
+  // Hold completions back from the cycle the CONFIG starts, so that its
+  // held-line read never meets theirs
+  assign busy = state != IDLE || (head_valid && drained);
+  assign invalidate = state == APPLY && known;
+
+  assign response_valid = state == RESPOND;
+  assign response_id = head_id;
+  assign response_status = known ? ST_OK : ST_PROTOCOL;
+  assign pop = state == RESPOND && response_accept;
+
+  // Wide registers, each bank behind its own clock gate
+  logic apply;
+  logic lane_clock;
+  logic root_clock;
+  logic region_clock;
+  logic tree_clock;
+
+  assign apply = state == APPLY;
+
+  ime_clock_gate u_lane_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(apply && (is_round_key || is_hash_power)),
+    .scan_en(scan_en),
+    .gated_clk(lane_clock)
+  );
+
+  ime_clock_gate u_root_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(apply && is_root),
+    .scan_en(scan_en),
+    .gated_clk(root_clock)
+  );
+
+  ime_clock_gate u_region_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(apply && is_region),
+    .scan_en(scan_en),
+    .gated_clk(region_clock)
+  );
+
+  ime_clock_gate u_tree_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(apply && is_tree),
+    .scan_en(scan_en),
+    .gated_clk(tree_clock)
+  );
+
+  // Lane hash powers: H^(8-2j) as the low-digit power and H^(7-2j) as the
+  // high-digit power of lane j
+  logic [2:0] exponent;
+
+  assign exponent = number[2:0];
+
+  always_ff @(posedge lane_clock) begin
+    if (is_hash_power) begin
+      cfg_kind <= exponent[0] ? 2'd1 : 2'd2;
+      cfg_addr <= {5'd0, number[5:3]};
+      cfg_data <= {64'd0, line_data[63:0]};
+    end else begin
+      cfg_kind <= 2'd0;
+      cfg_addr <= number[7:0];
+      cfg_data <= line_data[127:0];
+    end
+  end
+
+  always_ff @(posedge root_clock) begin
+    root <= line_data;
+  end
+
+  always_ff @(posedge region_clock) begin
+    region_base <= line_data[45:0];
+    region_limit <= line_data[109:64];
+  end
+
+  always_ff @(posedge tree_clock) begin
+    for (int k = 0; k <= TREE_MAX_LEVELS; k++)
+      tree_base[k] <= line_data[64*k+64 +: 46];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_valid <= '0;
+      key_valid <= '0;
+      root_loaded <= 1'b0;
+      region_loaded <= 1'b0;
+      tree_limit <= '0;
+      tree_span <= '0;
+      tree_levels <= '0;
+    end else begin
+      cfg_valid <= '0;
+      if (state == APPLY) begin
+        if (is_round_key)
+          cfg_valid <= 4'b1111;
+        if (is_hash_power)
+          cfg_valid <= 4'b0001 << ~exponent[2:1];
+        if (is_key_valid)
+          key_valid <= line_data[7:0];
+        if (is_root)
+          root_loaded <= 1'b1;
+        if (is_tree)
+          tree_levels <= line_data[2:0] > 3'(TREE_MAX_LEVELS) ? 3'(TREE_MAX_LEVELS) : line_data[2:0];
+      end
+
+      // Derive the region flag and the tree bound from the new values
+      if (state == LIMITS && is_region)
+        region_loaded <= region_limit > region_base;
+      if (state == LIMITS)
+        tree_span <= 24'd1 << (11 + 3 * tree_levels);
+      if (state == TREE_LIMIT && (is_region || is_tree))
+        tree_limit <= {1'b0, region_base} + 47'(tree_span);
+    end
+  end
+
+endmodule
