@@ -48,6 +48,13 @@ module ime_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // Hold the design's assertions off until the power-up reset reaches its registers
+  initial begin
+    $assertoff;
+    repeat (3) @(posedge clk);
+    $asserton;
+  end
+
   initial begin
     link.cycle = 0;
     bench = new(link);

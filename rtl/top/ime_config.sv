@@ -174,8 +174,8 @@ module ime_config
     .gated_clk(tree_clock)
   );
 
-  // Lane hash powers: H^(8-2j) as the low-digit power and H^(7-2j) as the
-  // high-digit power of lane j
+  // Lane j takes H^(8-2j) as its low-digit power and H^(7-2j) as its
+  // high-digit power
   logic [2:0] exponent;
 
   assign exponent = number[2:0];

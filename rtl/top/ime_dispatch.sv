@@ -128,8 +128,8 @@ module ime_dispatch
     end
   end
 
-  // Spacing of pass starts: one pass of each pair every two cycles, one MAC
-  // pass every four, so that the pad buffer takes every return as it comes
+  // Start one pass of each pair every two cycles and one MAC pass every four,
+  // so that the pad buffer takes every return as it comes
   logic       pair0_recent;
   logic       pair1_recent;
   logic [1:0] mac_gap;

@@ -128,8 +128,8 @@ module ime_ingress
     addr <= req_addr;
   end
 
-  // The valid register is not reset: a message in the first cycle after
-  // reset must reach the decode, which drops it for want of a credit.
+  // The valid register is not reset, so that a message in the first cycle
+  // after reset reaches the decode, which drops it for want of a credit.
   always_ff @(posedge clk) begin
     message_valid <= req_valid;
     opcode <= req_opcode;
