@@ -39,7 +39,7 @@ name                              value    meaning
 ``LANE_PAD_LATENCY``              22       job at the lane's pins to pad at its pins
 ``LANE_HASH_INTERVAL``            2        cycles between hash blocks into one lane
 ``LANE_HASH_LATENCY``             4        hash block in to partial hash out
-``PAD_TO_RESPONSE_CYCLES``        9        last pad written to ``rsp_valid``, data held
+``PAD_TO_RESPONSE_CYCLES``        10       last pad written to ``rsp_valid``, data held
 ================================  =======  ==========================================
 
 Normal operation
@@ -337,9 +337,10 @@ tag compare, job build, lane choice         1
 transport to the lane's port register       1
 whitening and ten rounds of two cycles      21
 pair partner one cycle behind               1
-transport to the top, pad staging           1
+transport to the top's port register        1
+pad staging                                 1
 pad buffer write                            1
-total                                       28
+total                                       29
 ==========================================  ======
 
 Throughput with metadata cached is one line every 14 cycles or better. A line

@@ -29,7 +29,7 @@ package ime_pkg;
   localparam logic [11:0] CFG_TREE       = 12'h143;
 
   // read timing seen at the pins, metadata cached and lanes free
-  localparam int PAD_TO_RESPONSE_CYCLES = 9;
+  localparam int PAD_TO_RESPONSE_CYCLES = 10;
 
   // tree
   localparam int TREE_MAX_LEVELS = 4;

@@ -60,9 +60,9 @@ module ime
   logic [3:0]         part_valid;
   logic [3:0][63:0]   part_hash;
   logic [3:0]         cfg_valid;
-  logic [1:0]         cfg_kind;
-  logic [7:0]         cfg_addr;
-  logic [127:0]       cfg_data;
+  logic [3:0][1:0]    cfg_kind;
+  logic [3:0][7:0]    cfg_addr;
+  logic [3:0][127:0]  cfg_data;
 
   // Transaction table
   logic        query_busy;
@@ -595,9 +595,9 @@ module ime
     .part_valid(part_valid[0]),
     .part_hash(part_hash[0]),
     .cfg_valid(cfg_valid[0]),
-    .cfg_kind(cfg_kind),
-    .cfg_addr(cfg_addr),
-    .cfg_data(cfg_data)
+    .cfg_kind(cfg_kind[0]),
+    .cfg_addr(cfg_addr[0]),
+    .cfg_data(cfg_data[0])
   );
 
   ime_lane u_lane1 (
@@ -621,9 +621,9 @@ module ime
     .part_valid(part_valid[1]),
     .part_hash(part_hash[1]),
     .cfg_valid(cfg_valid[1]),
-    .cfg_kind(cfg_kind),
-    .cfg_addr(cfg_addr),
-    .cfg_data(cfg_data)
+    .cfg_kind(cfg_kind[1]),
+    .cfg_addr(cfg_addr[1]),
+    .cfg_data(cfg_data[1])
   );
 
   ime_lane u_lane2 (
@@ -647,9 +647,9 @@ module ime
     .part_valid(part_valid[2]),
     .part_hash(part_hash[2]),
     .cfg_valid(cfg_valid[2]),
-    .cfg_kind(cfg_kind),
-    .cfg_addr(cfg_addr),
-    .cfg_data(cfg_data)
+    .cfg_kind(cfg_kind[2]),
+    .cfg_addr(cfg_addr[2]),
+    .cfg_data(cfg_data[2])
   );
 
   ime_lane u_lane3 (
@@ -673,9 +673,9 @@ module ime
     .part_valid(part_valid[3]),
     .part_hash(part_hash[3]),
     .cfg_valid(cfg_valid[3]),
-    .cfg_kind(cfg_kind),
-    .cfg_addr(cfg_addr),
-    .cfg_data(cfg_data)
+    .cfg_kind(cfg_kind[3]),
+    .cfg_addr(cfg_addr[3]),
+    .cfg_data(cfg_data[3])
   );
 
 endmodule

@@ -24,11 +24,11 @@ module ime_config
   output logic [5:0]        line_read_id,
   input  logic [511:0]      line_data,
 
-  // lane configuration ports
+  // lane configuration ports, one bank a lane
   output logic [3:0]        cfg_valid,
-  output logic [1:0]        cfg_kind,
-  output logic [7:0]        cfg_addr,
-  output logic [127:0]      cfg_data,
+  output logic [3:0][1:0]   cfg_kind,
+  output logic [3:0][7:0]   cfg_addr,
+  output logic [3:0][127:0] cfg_data,
 
   // registers
   output logic [7:0]        key_valid,
@@ -135,20 +135,11 @@ module ime_config
 
   // Wide registers, each bank behind its own clock gate
   logic apply;
-  logic lane_clock;
   logic root_clock;
   logic region_clock;
   logic tree_clock;
 
   assign apply = state == APPLY;
-
-  ime_clock_gate u_lane_gate (
-    .clk(clk),
-    .rst_n(rst_n),
-    .enable(apply && (is_round_key || is_hash_power)),
-    .scan_en(scan_en),
-    .gated_clk(lane_clock)
-  );
 
   ime_clock_gate u_root_gate (
     .clk(clk),
@@ -177,19 +168,41 @@ module ime_config
   // Lane j takes H^(8-2j) as its low-digit power and H^(7-2j) as its
   // high-digit power
   logic [2:0] exponent;
+  logic [3:0] lane_write;
+  logic [1:0] lane_kind;
+  logic [7:0] lane_addr;
 
   assign exponent = number[2:0];
+  assign lane_write = is_round_key ? 4'b1111 : {4{is_hash_power}} & (4'b0001 << ~exponent[2:1]);
+  assign lane_kind = is_hash_power ? (exponent[0] ? 2'd1 : 2'd2) : 2'd0;
+  assign lane_addr = is_hash_power ? {5'd0, number[5:3]} : number[7:0];
 
-  always_ff @(posedge lane_clock) begin
-    if (is_hash_power) begin
-      cfg_kind <= exponent[0] ? 2'd1 : 2'd2;
-      cfg_addr <= {5'd0, number[5:3]};
-      cfg_data <= {64'd0, line_data[63:0]};
-    end else begin
-      cfg_kind <= 2'd0;
-      cfg_addr <= number[7:0];
-      cfg_data <= line_data[127:0];
+  // Load only the banks of the lanes written. Every bank takes the low 128
+  // bits of the line as they are, because a lane reads bits 127:64 for a
+  // round key only.
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    logic         bank_clock;
+    logic [1:0]   kind;
+    logic [7:0]   addr;
+    logic [127:0] data;
+
+    ime_clock_gate u_bank_gate (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(apply && lane_write[l]),
+      .scan_en(scan_en),
+      .gated_clk(bank_clock)
+    );
+
+    always_ff @(posedge bank_clock) begin
+      kind <= lane_kind;
+      addr <= lane_addr;
+      data <= line_data[127:0];
     end
+
+    assign cfg_kind[l] = kind;
+    assign cfg_addr[l] = addr;
+    assign cfg_data[l] = data;
   end
 
   always_ff @(posedge root_clock) begin
@@ -218,10 +231,7 @@ module ime_config
     end else begin
       cfg_valid <= '0;
       if (state == APPLY) begin
-        if (is_round_key)
-          cfg_valid <= 4'b1111;
-        if (is_hash_power)
-          cfg_valid <= 4'b0001 << ~exponent[2:1];
+        cfg_valid <= lane_write;
         if (is_key_valid)
           key_valid <= line_data[7:0];
         if (is_root)

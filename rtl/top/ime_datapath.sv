@@ -57,7 +57,8 @@ module ime_datapath
   output logic                 idle
 );
 
-  localparam int HASH_STAGE = 3 + LANE_HASH_LATENCY;
+  // Partials pass a port register at the top before they are summed
+  localparam int HASH_STAGE = 4 + LANE_HASH_LATENCY;
   localparam int STAGES = HASH_STAGE + 1;
 
   // Stage k holds the completion or walker hash issued k cycles ago
@@ -70,7 +71,7 @@ module ime_datapath
 
   // Pick the lowest ready id. A completion loads the response data register
   // at the end of its third cycle and needs it until its response is on the
-  // pins, so completions start seven cycles apart. Any hash starts two cycles
+  // pins, so completions start eight cycles apart. Any hash starts two cycles
   // after the last one.
   logic       hash_free;
   logic       data_free;
@@ -138,22 +139,30 @@ module ime_datapath
   assign data_value = crossed & {512{pass}};
   assign data_busy = |completion[STAGES:2];
 
-  // Lane hash registers
-  logic hash_load;
-  logic hash_clock;
+  // Lane hash registers, each lane's block behind its own gate
+  logic         hash_load;
+  logic [511:0] hash_line;
 
   assign hash_load = walk[2] || (completion[2] && protect);
+  assign hash_line = walk[2] ? walk_line : cipher;
 
-  ime_clock_gate u_hash_gate (
-    .clk(clk),
-    .rst_n(rst_n),
-    .enable(hash_load),
-    .scan_en(scan_en),
-    .gated_clk(hash_clock)
-  );
+  for (genvar l = 0; l < 4; l++) begin : g_hash
+    logic         block_clock;
+    logic [127:0] block;
 
-  always_ff @(posedge hash_clock) begin
-    hash_block <= walk[2] ? walk_line : cipher;
+    ime_clock_gate u_block_gate (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(hash_load),
+      .scan_en(scan_en),
+      .gated_clk(block_clock)
+    );
+
+    always_ff @(posedge block_clock) begin
+      block <= hash_line[128*l +: 128];
+    end
+
+    assign hash_block[l] = block;
   end
 
   always_ff @(posedge clk) begin
@@ -178,11 +187,26 @@ module ime_datapath
       received_tag <= mac_word;
   end
 
+  // Partial hash registers, one a lane, loaded straight from its pins
+  logic [3:0]       partial_valid;
+  logic [3:0][63:0] partial;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      partial_valid <= '0;
+    else
+      partial_valid <= part_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    partial <= part_hash;
+  end
+
   // Sum the partial hashes
   logic [63:0] partial_sum;
   logic [63:0] computed;
 
-  assign partial_sum = part_hash[0] ^ part_hash[1] ^ part_hash[2] ^ part_hash[3];
+  assign partial_sum = partial[0] ^ partial[1] ^ partial[2] ^ partial[3];
 
   always_ff @(posedge clk) begin
     if (walk[HASH_STAGE])
@@ -193,7 +217,7 @@ module ime_datapath
 
   // Every lane returns its partial on time
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-                   !$isunknown(&part_valid) && (walk[HASH_STAGE] || (completion[HASH_STAGE] && stage_status[HASH_STAGE] == ST_OK)) |-> &part_valid);
+                   !$isunknown(&partial_valid) && (walk[HASH_STAGE] || (completion[HASH_STAGE] && stage_status[HASH_STAGE] == ST_OK)) |-> &partial_valid);
 
   // Check the tag of a read, give the tag of a write
   logic match;

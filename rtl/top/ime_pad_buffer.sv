@@ -41,6 +41,23 @@ module ime_pad_buffer
   localparam logic [1:0] TYPE_MAC  = 2'd2;
   localparam logic [1:0] TYPE_META = 2'd3;
 
+  // Lane return registers, one bank a lane, loaded straight from its pins
+  logic [3:0]        return_valid;
+  logic [3:0][8:0]   return_tag;
+  logic [3:0][127:0] return_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      return_valid <= '0;
+    else
+      return_valid <= pad_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    return_tag <= pad_tag;
+    return_data <= pad_data;
+  end
+
   // Counter pairs
 
   logic [1:0]        first_valid;
@@ -66,10 +83,10 @@ module ime_pad_buffer
       id = '0;
       data = '0;
       for (int l = 0; l < 4; l++) begin
-        select[l] = pad_valid[l] && pad_tag[l][8:7] == 2'(q);
-        slot |= select[l] & pad_tag[l][6];
-        id |= {6{select[l]}} & pad_tag[l][5:0];
-        data |= {128{select[l]}} & pad_data[l];
+        select[l] = return_valid[l] && return_tag[l][8:7] == 2'(q);
+        slot |= select[l] & return_tag[l][6];
+        id |= {6{select[l]}} & return_tag[l][5:0];
+        data |= {128{select[l]}} & return_data[l];
       end
     end
 
@@ -152,11 +169,11 @@ module ime_pad_buffer
     mac_arrival_id = '0;
     meta_value = '0;
     for (int l = 0; l < 4; l++) begin
-      mac_select[l] = pad_valid[l] && pad_tag[l][8:7] == TYPE_MAC;
-      meta_select[l] = pad_valid[l] && pad_tag[l][8:7] == TYPE_META;
-      mac_value |= {64{mac_select[l]}} & pad_data[l][63:0];
-      mac_arrival_id |= {6{mac_select[l]}} & pad_tag[l][5:0];
-      meta_value |= {64{meta_select[l]}} & pad_data[l][63:0];
+      mac_select[l] = return_valid[l] && return_tag[l][8:7] == TYPE_MAC;
+      meta_select[l] = return_valid[l] && return_tag[l][8:7] == TYPE_META;
+      mac_value |= {64{mac_select[l]}} & return_data[l][63:0];
+      mac_arrival_id |= {6{mac_select[l]}} & return_tag[l][5:0];
+      meta_value |= {64{meta_select[l]}} & return_data[l][63:0];
     end
   end
 
