@@ -34,8 +34,8 @@ north  error                 ``irq_error``                 out        level
 west   clock                 ``clk``                       in
 west   reset                 ``rst_n``                     in         synchronous, active low
 west   scan                  ``scan_en``                   in         shift enable
-west   scan                  ``scan_in[71:0]``             in         chains 12j to 12j+11 in ``u_lane<j>``, 48 to 71 at the top
-west   scan                  ``scan_out[71:0]``            out
+west   scan                  ``scan_in[83:0]``             in         chains 12j to 12j+11 in ``u_lane<j>``, 48 to 83 at the top
+west   scan                  ``scan_out[83:0]``            out
 =====  ===================  ============================  =========  ====================================
 
 Lane ports

@@ -42,7 +42,7 @@ package ime_pkg;
   // lane
   localparam int HASH_DIGIT_BITS   = 64;
   localparam int LANE_SCAN_CHAINS  = 12;
-  localparam int TOP_SCAN_CHAINS   = 24;
+  localparam int TOP_SCAN_CHAINS   = 36;
   localparam int SCAN_CHAINS       = 4 * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS;
   localparam int LANE_PASS_SHARED  = 20;
   localparam int LANE_PASS_SPLIT   = 22;

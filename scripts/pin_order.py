@@ -8,7 +8,7 @@ BYTE_LANES = 4
 BEATS = 16
 TAG_BEATS = 8
 LANE_CHAINS = 48
-SCAN_CHAINS = 72
+SCAN_CHAINS = 84
 
 
 def bits(name, width):
@@ -65,7 +65,7 @@ def west_groups():
     lane_chains = []
     for chain in range(LANE_CHAINS):
         lane_chains += scan_pair(chain)
-    return [("top scan", "chains 71 down to 48", top_chains),
+    return [("top scan", f"chains {SCAN_CHAINS - 1} down to {LANE_CHAINS}", top_chains),
             ("clock and reset", "", ["rst_n", "clk", "scan_en"]),
             ("lane scan", "chains 0 to 47", lane_chains)]
 

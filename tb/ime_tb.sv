@@ -6,7 +6,7 @@ module ime_tb;
   import ime_bench_pkg::*;
 
   logic        clk;
-  logic [71:0] scan_out;
+  logic [83:0] scan_out;
   real         period_ns;
   ime_bench    bench;
 
@@ -36,7 +36,7 @@ module ime_tb;
     .meta_credit (link.meta_credit),
     .irq_error   (link.irq_error),
     .scan_en     (1'b0),
-    .scan_in     (72'h0),
+    .scan_in     (84'h0),
     .scan_out    (scan_out)
   );
 
