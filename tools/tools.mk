@@ -45,3 +45,18 @@ define equivalence
 	cd $$(realpath $(6)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	    tail -5 eqcheck.log; test $$status -eq 0 || { echo "FAIL: eqcheck exit $$status"; exit 1; }
 endef
+
+# Options of a gate-level run: the cells' timing checks and path delays stay off.
+GATE_SIM_OPTIONS := -nospecify
+
+# $(call sim_define,NAME=VALUE)
+sim_define = -D $(1)
+
+# $(call simulate,BENCH,FILE LIST,LOG,OPTIONS): compiles and runs a testbench in four states
+define simulate
+	@mkdir -p $(dir $(3))
+	@echo "simulation: $(3)"
+	@$(POPPY) sim --threads $(THREADS) --top $(1) $(4) -f $(2) > $(3) 2>&1; status=$$?; \
+	    grep -E '^(scan|reset):' $(3) || true; \
+	    test $$status -eq 0 || { grep -v -E '^(scan|reset):' $(3) | tail -20; echo "FAIL: simulation exit $$status"; exit 1; }
+endef
