@@ -1,0 +1,228 @@
+Scan, reset and threshold checks
+================================
+
+The engine ``ime`` holds four placements of the hardened lane ``ime_lane`` (``u_lane0`` to
+``u_lane3``). Each lane has 12 scan chains on its ``scan_in[11:0]`` and ``scan_out[11:0]``, and lane
+j serves the top's chains 12j to 12j+11. The top stitches its own flops into chains 48 to 71. Every
+chain is built from ``SDFH`` scan flops, which have only ``QN``, so each flop inverts the bit it
+passes on.
+
+Sign-off does not trace the chains, does not start the design from an unknown state and does not
+count threshold flavours. Three checks of the project cover these. They read the netlists and
+layouts that the flow leaves in ``build/lane`` and ``build/top``, and write their results to
+``build/checks``. Build the layouts first, because the checks never start the flow.
+
+Running the checks
+------------------
+
+Run every target from the repository root. ``make -k checks`` runs all of them and goes on after a
+failure.
+
+============================  =============================================================
+target                        check
+============================  =============================================================
+``make check-scan-lane``      scan shift through the lane's 12 chains
+``make check-scan-top``       scan shift through the top's 72 chains, lanes included
+``make check-scan``           both of the above
+``make check-reset-x``        reset from X on the lane and top RTL and on both netlists
+``make check-slvt``           SLVT share of the standard cells, each level and flat
+``make checks``               all of the above
+============================  =============================================================
+
+The inputs are chosen as follows. You can set any of these variables on the command line to check
+another copy, and ``CHECKS`` to keep its results apart.
+
+======================  ==================================================  ===========
+variable                default                                             read by
+======================  ==================================================  ===========
+``CHECK_LANE_NETLIST``  ``build/lane/ime_lane.v``, else ``7_dplace.v``      scan, reset
+``CHECK_TOP_NETLIST``   ``build/top/ime.v``, else ``6_place.v``             scan, reset
+``CHECK_LANE_LAYOUT``   the latest of ``11_final.def`` to ``7_dplace.def``  SLVT
+``CHECK_TOP_LAYOUT``    the latest of ``10_final.def`` to ``6_place.def``   SLVT
+``CHECK_LANE_RTL``      ``LANE_RTL`` of ``flow/lane/lane.mk``               reset
+``CHECK_TOP_RTL``       ``TOP_RTL`` of ``flow/top/top.mk``                  reset
+``CHECKS``              ``build/checks``                                    all
+======================  ==================================================  ===========
+
+The netlists are simulated with the kit's Verilog cell models and the SRAM models in
+``rtl/models``, in four states, with the cells' timing checks and path delays off. The kit has
+models of its RVT cells only, so each netlist is simulated from a copy in the results folder in
+which every LVT and SLVT cell name is replaced by its RVT twin. The function is the same.
+
+Scan shift
+----------
+
+``scripts/scan_shift/scan_shift.py prepare`` reads the netlist and traces every chain from its
+``scan_in`` port. It follows buffers and inverters from one net to the next scan input, goes on from
+that flop's ``QN``, and stops at a ``scan_out`` port. A chain that enters a lane goes on at the
+lane's ``scan_out`` pin of the same chain, with the lane's own trace. Each chain's length and its
+inversions (every flop and every inverter) give the polarity at its output. The trace fails a
+chain that
+
+* ends at another chain's ``scan_out``, or nowhere,
+* forks to two scan inputs or loops back to a flop,
+* shares a flop with another chain,
+* holds more than 300 flops (``LANE_SCAN_MAX_FLOPS``, ``TOP_SCAN_MAX_FLOPS``).
+
+It also fails the level when a scan flop is on no chain, when a register without scan is left, or
+when the ``SE`` pin of a scan flop, clock gate or lane is not driven from ``scan_en`` through
+buffers.
+
+The testbench ``scripts/scan_shift/scan_bench.sv`` then holds ``scan_en`` at 1 and shifts a
+pseudo-random sequence of its own into every ``scan_in`` at the 10 ns shift period. The sequence
+is twice the longest chain plus 32 cycles. Because every flop starts at X, ``scan_out[k]`` stays
+unknown until the first bit has passed through the whole chain, which measures the length.
+``scan_shift.py compare`` checks that each output gives back exactly its own input, after the traced
+number of cycles and with the traced polarity. Where it does not, the report names the input that
+the output gives back.
+
+The report has one row for each chain. ``flops`` and ``inversions`` are traced from ``scan_in[k]``,
+``output`` is the traced polarity, and ``shifted`` is the number of cycles after which the first
+known bit reached ``scan_out[k]`` in simulation.
+
+Reset from X
+------------
+
+``scripts/reset_xcheck/reset_bench.sv`` starts the design with every register at X. It holds
+``rst_n`` low for ``RESET_MIN_CYCLES`` (4) cycles of 888.8 ps with every other input at its idle
+value (valids, credits, ``scan_en`` and data at 0), then releases it and watches the control
+outputs for 40 cycles (``RESET_WATCH_CYCLES``). Each output must be 0 or 1 in every one of them,
+sampled at the falling clock edge.
+
+==========  ==============================================================
+level       control outputs
+==========  ==============================================================
+``ime``     ``req_credit``, ``rsp_valid``, ``meta_valid``, ``irq_error``
+lane        ``pad_valid``, ``part_valid``
+==========  ==============================================================
+
+The testbench lists the outputs that were unknown, with the number of cycles and the first one,
+and ends with an error. For each output that passes it also gives the reset cycle from which it
+was known. The check runs on four designs. The lane RTL and the top RTL (with the lanes' RTL)
+are compiled with the models in ``rtl/models``. The lane netlist and the top netlist (with the
+lane netlist) are compiled with the cell models.
+
+SLVT share
+----------
+
+``scripts/slvt_share.py`` reads the components of each level's DEF and the class of each master
+from the kit's LEF files. A standard cell is a master of class ``CORE``. Fill and decap cells
+(``CORE SPACER``) and taps (``CORE WELLTAP``) are left out, and so are the SRAMs and the lanes
+(``BLOCK``). The flavour is the suffix of the cell name (``_R``, ``_L``, ``_SL``). The flat figure
+adds each lane once for every placement of it in the top's DEF. Every level and the flat count must
+have at most 25% SLVT cells (``SLVT_MAX_SHARE``).
+
+The floorplan check (``scripts/check_floorplan.tcl``) bounds the same share on one level at a time
+and counts taps among the cells. This count leaves taps out and adds the flat figure.
+
+Results
+-------
+
+The figures below come from ``make -k checks`` on the lane's final netlist and layout
+(``build/lane/ime_lane.v``, ``11_final.def``), the top's placed netlist (``build/top/6_place.v``)
+and the top's layout after global routing (``8_groute.def``), the latest of each at the time of the
+run. The whole run took about 9 s.
+
+=========================  =============================  ======  ====================================
+check                      input                          result  figures
+=========================  =============================  ======  ====================================
+scan shift, lane           ``ime_lane.v``                 pass    12 chains, 2,453 flops, 204 to 205
+scan shift, lane           ``7_dplace.v``                 pass    12 chains, 2,453 flops, 204 to 205
+scan shift, top            ``6_place.v``, ``ime_lane.v``  fail    72 chains, 17,769 flops, 204 to 332
+reset from X, lane RTL     ``LANE_RTL``                   pass    both outputs known from reset cycle 2
+reset from X, top RTL      ``TOP_RTL``                    pass    all four known by reset cycle 2
+reset from X, lane         ``ime_lane.v``                 pass    both outputs known from reset cycle 2
+reset from X, top          ``6_place.v``, ``ime_lane.v``  pass    all four known from reset cycle 2
+SLVT share                 ``11_final``, ``8_groute``     pass    0 SLVT cells on every level
+=========================  =============================  ======  ====================================
+
+Every lane chain shifts correctly. The inverters on a chain come in pairs, and its polarity follows
+the number of flops. The chains of 205 flops (2, 4, 7, 9 and 11) give their input back inverted.
+
+================  =====  ==========  ========  =======
+lane chain        flops  inversions  output    shifted
+================  =====  ==========  ========  =======
+0, 10             204    204         true      204
+1, 3              204    208         true      204
+5                 204    212         true      204
+6                 204    206         true      204
+8                 204    210         true      204
+2                 205    213         inverted  205
+4                 205    205         inverted  205
+7                 205    211         inverted  205
+9                 205    209         inverted  205
+11                205    207         inverted  205
+================  =====  ==========  ========  =======
+
+At the top, chains 0 to 47 pass through the lanes and pass. The top's own 7,957 flops shift
+correctly through chains 48 to 71, but every one of these chains is too long, with 331 or 332
+flops against the limit of 300. ``flow/top/top.mk`` lets the stitch go up to 340 until the RTL has
+more chains. The top check will pass once the top has at least 27 chains of its own
+(7,957 / 300 = 26.5).
+
+::
+
+   48    331         331  inverted      331  fail  331 flops, over 300
+   49    332         332      true      332  fail  332 flops, over 300
+   scan: 72 chains, 17769 flops on them, lengths 204 to 332
+   scan: FAIL ime: 24 faults
+
+==============================  ========  ========  ======  ==========  ==========
+level                           cells     LVT       SLVT    SLVT share  fill, tap
+==============================  ========  ========  ======  ==========  ==========
+``ime_lane`` (final)            19,389    5,559     0       0%          64,458
+``ime`` (global route)          64,646    19,977    0       0%          5,311
+flat, ``ime`` and 4 lanes       142,202   42,213    0       0%          263,143
+==============================  ========  ========  ======  ==========  ==========
+
+Bad inputs
+----------
+
+Each check was seen to fail on a copy with one fault, made in ``build/checks/bad``. The two scan
+faults were written from the lane's trace with ``scan_shift.py mutate``, which swaps or opens the
+``SI`` connections of flops given by chain and position::
+
+   python3 scripts/scan_shift/scan_shift.py mutate --netlist build/lane/ime_lane.v \
+       --trace build/checks/scan_lane/trace.json --swap 3:100 4:50 --out build/checks/bad/ime_lane_swapped.v
+   make check-scan-lane CHECKS=build/checks/bad/swapped CHECK_LANE_NETLIST=build/checks/bad/ime_lane_swapped.v
+
+============================================================  ==================================================
+bad input                                                     what failed
+============================================================  ==================================================
+lane netlist, ``SI`` of chain 3 flop 100 and chain 4 flop 50  scan, chains 3 and 4 cross over
+swapped
+lane netlist, ``SI`` of chain 6 flop 10 left open             scan, chain 6 broken, 194 flops on no chain
+top RTL, reset of ``irq_error`` taken out of                  reset, ``irq_error`` unknown in 40 of 40 cycles
+``ime_egress.sv``
+lane DEF, every LVT cell renamed to SLVT                      SLVT, lane at 28.67%
+============================================================  ==================================================
+
+The swapped links printed::
+
+   3    255         257  inverted      154  fail  ends at scan_out[4]; gives back scan_in[4] after 154 cycles
+   4    154         156      true      255  fail  ends at scan_out[3]; gives back scan_in[3] inverted after 255 cycles
+   scan: FAIL ime_lane: 2 faults
+
+The open link printed::
+
+   6     10          10      true        -  fail  broken after \u_aes.pad_data[25]$_DFF_P_; scan_out stays unknown
+   scan: FAIL ime_lane: 194 scan flops on no chain
+
+The RTL without the reset of ``irq_error`` was run with
+``make check-reset-x-rtl-top CHECKS=build/checks/bad/irq 'CHECK_TOP_RTL=$(subst rtl/top/ime_egress.sv,build/checks/bad/rtl/ime_egress.sv,$(TOP_RTL))'``
+and printed::
+
+   reset: FAIL irq_error unknown in 40 of 40 cycles after release, first in cycle 1
+   reset: FAIL ime: 1 of 4 control outputs unknown after reset
+
+With the lane's LVT cells renamed, the lane failed at 5,559 SLVT cells of 19,389, while the flat
+count stayed under the limit at 15.64%.
+
+Limits
+------
+
+The simulations are zero-delay, so shift timing and hold on the chains are left to the timing
+checks of sign-off in shift mode. Capture with ``scan_en`` low is not simulated. The top was checked
+on its placed netlist, because its final netlist did not exist yet, and the reset run on the
+netlists covers the control outputs only. The data outputs may stay unknown after reset, because
+the SRAM models give X after an idle cycle.
