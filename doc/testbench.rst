@@ -32,7 +32,9 @@ CONFIG) at least two cycles apart, and sends READ_DATA some DRAM latency after
 READ_ADDR (20 to 40 cycles unless a run sets it). Its metadata queue has four
 entries. It sends their credits on ``meta_credit`` from ``CREDIT_START_CYCLES``
 after reset, answers each fetch with META_DATA on the fetch's id after 10 to
-40 cycles, and returns the credit once the META_DATA has been sent. Fields
+40 cycles, and returns the credit once the META_DATA has been sent. A run can
+hold the credits back for a while, as a controller whose metadata queue stays
+full would. Fields
 that a message does not use, and every field while ``req_valid`` is low,
 carry random values.
 
@@ -73,6 +75,12 @@ These hold in every run:
 - A watchdog ends the run after 80,000 cycles, and every wait for an answer
   gives up after 6,000.
 
+Some runs add bounds of their own. The workload run fails above 14 cycles a
+line, the throughput that the specification gives with metadata cached, and
+the latency run fails above a pad latency of 30 cycles. The walk run fails if
+the engine stops fetching while it still holds a metadata credit, or fetches
+once it has spent them all.
+
 Runs
 ----
 
@@ -85,7 +93,9 @@ plusargs                                              cycles      what it checks
 ====================================================  ==========  ===========================================================  ==========
 ``+test=workload``                                    4,800       200 reads and writes in domains 1 and 2 over 64 cached       R10
                                                                   pages. Prints ``FIGURE cycles_per_line``, the cycles from
-                                                                  the first to the last response over 199.
+                                                                  the first to the last response over 199, and fails above
+                                                                  14. A lane that is never freed again, or MAC blocks of
+                                                                  two lines that stop sharing a pass, bring it above 15.
 ``+test=latency``                                     1,500       eight reads, each alone with READ_DATA two cycles after      budget
                                                                   READ_ADDR. Prints ``FIGURE pad_latency_cycles``, the worst
                                                                   response cycle less the READ_ADDR cycle less
@@ -94,12 +104,16 @@ plusargs                                              cycles      what it checks
                                                                   without a root (INTEGRITY inside, BYPASS outside, both
                                                                   edges of the region), the root loaded, a REGION with
                                                                   limit not above base.
-``+test=walk``                                        5,400       cold walks at 0, 1, 2 and 4 levels with the exact fetch      R3
+``+test=walk``                                        6,700       cold walks at 0, 1, 2 and 4 levels with the exact fetch      R3
                                                                   order, seed-line hits, two walks under one level-1 node,
                                                                   pages past the root's children, 64 ids on 64 cold pages
                                                                   after an invalidation (each tree line fetched once), and
-                                                                  pages and tree lines that share cache sets.
-``+test=config``                                      1,600       a CONFIG behind three reads that wait for data, one of      R2
+                                                                  pages and tree lines that share cache sets. On the
+                                                                  4-level tree a cold walk of five fetches runs with the
+                                                                  credits held back. The engine must make exactly four
+                                                                  fetches, wait 300 cycles without a fifth, and finish
+                                                                  the walk once the credits return.
+``+test=config``                                      1,600       a CONFIG behind three reads that wait for data, one of       R2
                                                                   them walking, while the controller holds no credits. The
                                                                   CONFIG must be answered after those reads, and the later
                                                                   requests must see its new key mask.
@@ -109,21 +123,33 @@ plusargs                                              cycles      what it checks
 ``+test=integrity``                                   5,100       flipped ciphertext and tag bits, a tampered seed line,       S1
                                                                   level-1 and level-2 node, and a node forged from two
                                                                   versions as against a linear tag.
-``+test=errors``                                      4,100       every misuse of the outcome table: no credit, busy ids,      R6, S5
+``+test=errors``                                      4,500       every misuse of the outcome table: no credit, busy ids,      R6, S5
                                                                   READ_DATA on a write, a CONFIG, a read with data and a
                                                                   free id, META_DATA with no fetch, with the wrong id and
                                                                   one cycle after READ_DATA, data messages one cycle apart,
-                                                                  opcodes 0, 6 and 7, unknown registers.
-``+test=domains``                                     2,100       traffic in domains 0, 1, 2 (no keys) and 3 around a walk,    R11
-                                                                  then domain 0 unloaded and loaded again.
+                                                                  unknown registers. Opcodes 0, 6 and 7 are sent one at a
+                                                                  time with ``irq_error`` clear, and each must set it
+                                                                  within 12 cycles. Opcode 0 on the id of a waiting read
+                                                                  must leave that read to finish OK.
+``+test=domains``                                     3,900       keys in domains 0, 1, 3, 5, 6 and 7, with the hash powers    R11
+                                                                  written in the order H^5, H^2, H^7, H^4, H^1, H^6, H^3,
+                                                                  H^8, each power for all six domains in turn, and a
+                                                                  BYPASS read or write after every power. A power written
+                                                                  early must survive the later writes of the same lane
+                                                                  and digit. Then traffic in all eight domains (2 and 4
+                                                                  without keys) around a walk, and domain 0 unloaded and
+                                                                  loaded again.
 ``+test=reuse``                                       1,100       reads in a domain without keys answered INTEGRITY only       S2
                                                                   after their READ_DATA, each id reused in the cycle after
                                                                   its response.
-``+test=reset +seed=1``                               8,000       minimum reset from the power-up state, reset in              R5, S4
+``+test=reset +seed=1``                               11,800      minimum reset from the power-up state, reset in              R5, S4
                                                                   mid-traffic with a fetch outstanding, a READ_ADDR in the
                                                                   first cycle after reset, stale META_DATA, traffic after
-                                                                  reset, and resets at eight cycles of one transfer.
-``+test=reset +seed=2 +verilator+rand+reset+2``       8,000       the same from a random start state                           R7
+                                                                  reset, resets 6, 15 and 24 cycles into a burst of twelve
+                                                                  writes that keeps every lane busy (each followed by
+                                                                  protected traffic), and resets at eight cycles of one
+                                                                  transfer.
+``+test=reset +seed=2 +verilator+rand+reset+2``       11,800      the same from a random start state                           R7
 ====================================================  ==========  ===========================================================  ==========
 
 The bench reads ``+period_ns`` for its clock (0.8888 ns when absent) and
@@ -142,7 +168,7 @@ plusargs::
     build/tb/obj/Vime_tb +test=workload +period_ns=0.8888
 
 The design files are those listed under ``files`` in ``design.json``. All
-twelve runs take about one second together after a build of about 20 seconds.
+twelve runs take about two seconds together after a build of about 20 seconds.
 The four-state simulator runs the same sources and plusargs, and its runs
 start from unknown state.
 
@@ -181,3 +207,38 @@ not by the order of their fetches. Nor does the bench check whether a CONFIG
 answered PROTOCOL invalidates the caches. A second write of one line in one seed epoch is not
 detected by the engine and is not tested. Gate-level runs use the same runs
 and are set up by the sign-off configuration.
+
+Faults that the pins cannot show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check of the sign-off leaves a few changes of the RTL that alter
+no response, fetch, credit or ``irq_error`` under any traffic that the
+specification allows. No run can catch them, and you should not expect one
+to:
+
+- The clock gate of a high-digit hash power that loads whenever its kind and
+  domain are on the lane's configuration port, without ``cfg_valid``. Each
+  lane has its own configuration bank, which holds the last value written to
+  that lane, so the extra loads write again the value that the register
+  already holds. Only the contents left by a reset differ, and the powers must
+  be written again after reset. While the four lanes shared one bank, the same
+  fault took another lane's power, and the domains run caught it.
+- Lane 3 with its reset register stuck high. A pass that is under way at reset
+  ends at most 22 cycles after ``rst_n`` falls. The next lane job needs a
+  credit, which comes 16 cycles after ``rst_n`` rises, and a full configuration
+  first, so it never meets that pass, and no transaction is left to take the
+  late pad. The lane's gated registers are then not cleared in reset, which
+  changes only hash powers that must be written again.
+- The operand clock gate of a lane's hash unit not held open in reset. The
+  operand registers are loaded by every hash block before they are used.
+- A hash clock gate whose scan enable is inverted. With ``scan_en`` low the
+  gate stays open, and the digit register behind it is loaded one cycle ahead
+  of every use, so the extra loads are never seen. With ``scan_en`` high every
+  gate is open and the chains are stitched in the layout, so the function at
+  the pins is not defined. Only a scan test of the netlist can find this
+  fault.
+- The walker's fetch id register loaded while the walker waits for a metadata
+  credit. The fetch itself still waits (the credit drought in the walk run
+  checks that), and only ``meta_id`` changes early, while ``meta_valid`` is
+  low. The specification does not define ``meta_id`` outside a fetch, so the
+  bench does not judge it.

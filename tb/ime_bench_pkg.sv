@@ -8,6 +8,7 @@ package ime_bench_pkg;
   localparam int WATCHDOG_CYCLES  = 80000;
   localparam int QUIET_TIMEOUT    = 6000;
   localparam int MAX_FAILURES     = 20;
+  localparam int LINE_CYCLES_BOUND = 14;
 
   localparam logic [45:0] REGION_BASE = 46'h0000_0040_0000;
   localparam logic [45:0] TREE_ORIGIN = 46'h0000_0100_0000;
@@ -105,6 +106,7 @@ package ime_bench_pkg;
     int             meta_min;
     int             meta_max;
     bit             link_hold;
+    bit             meta_credit_held;
     longint         next_order;
     longint         started [longint];
     longint         done [longint];
@@ -369,7 +371,7 @@ package ime_bench_pkg;
     endfunction
 
     function void drive_meta_credit(longint now);
-      if (meta_credit_owed > 0 && now + 1 >= credit_start && !in_reset && vif.rst_n) begin
+      if (meta_credit_owed > 0 && now + 1 >= credit_start && !in_reset && vif.rst_n && !meta_credit_held) begin
         vif.meta_credit <= 1'b1;
         meta_credit_owed--;
         engine_meta_credits++;
@@ -707,7 +709,7 @@ package ime_bench_pkg;
           return;
         @(posedge vif.clk);
       end
-      fail($sformatf("%s: irq_error not set cycles_allowed %0d cycles", step, cycles_allowed));
+      fail($sformatf("%s: irq_error not set within %0d cycles", step, cycles_allowed));
     endtask
 
     task wait_credits();
@@ -772,6 +774,42 @@ package ime_bench_pkg;
     task load_domain(int domain);
       int    id;
       line_t value;
+      load_round_keys(domain);
+      /*verilator unroll_disable*/
+      for (int m = 1; m <= 8; m++) begin
+        value = junk_rng.next_line();
+        value[63:0] = model.keys[domain].powers[m];
+        config_write(46'(CFG_HASH_POWER) + 46'(8 * domain + m - 1), value, id);
+      end
+    endtask
+
+    // Write the hash powers of several domains with the kinds and lanes
+    // interleaved and BYPASS traffic between the writes. A power must keep its
+    // value while the others of its lane and kind are written.
+    task load_powers_interleaved(logic [7:0] domains);
+      int    id;
+      int    order [8];
+      line_t value;
+
+      order = '{5, 2, 7, 4, 1, 6, 3, 8};
+      /*verilator unroll_disable*/
+      foreach (order[k])
+        for (int d = 0; d < 8; d++) begin
+          if (!domains[d])
+            continue;
+          value = junk_rng.next_line();
+          value[63:0] = model.keys[d].powers[order[k]];
+          config_write(46'(CFG_HASH_POWER) + 46'(8 * d + order[k] - 1), value, id);
+          if (rng.below(2) == 0)
+            write_line(rng.below(8), 46'(rng.next()), rng.next_line(), id);
+          else
+            read_line(rng.below(8), 46'(rng.next()), id);
+        end
+    endtask
+
+    task load_round_keys(int domain);
+      int    id;
+      line_t value;
       /*verilator unroll_disable*/
       for (int key_type = 0; key_type < 2; key_type++)
         for (int round = 0; round < 11; round++) begin
@@ -779,12 +817,6 @@ package ime_bench_pkg;
           value[127:0] = model.keys[domain].round_key(key_type, round);
           config_write(46'(CFG_ROUND_KEY) + 46'({domain[2:0], key_type[0], round[3:0]}), value, id);
         end
-      /*verilator unroll_disable*/
-      for (int m = 1; m <= 8; m++) begin
-        value = junk_rng.next_line();
-        value[63:0] = model.keys[domain].powers[m];
-        config_write(46'(CFG_HASH_POWER) + 46'(8 * domain + m - 1), value, id);
-      end
     endtask
 
     task set_key_valid(logic [7:0] mask);
@@ -948,6 +980,8 @@ package ime_bench_pkg;
       end
       per_line = real'(last_done - first_done) / real'(lines - 1);
       $display("FIGURE cycles_per_line %0.2f", per_line);
+      if (per_line > real'(LINE_CYCLES_BOUND))
+        fail($sformatf("%0.2f cycles a line, bound %0d", per_line, LINE_CYCLES_BOUND));
       settle("workload");
     endtask
 
@@ -1074,6 +1108,44 @@ package ime_bench_pkg;
       settle("bypass");
     endtask
 
+    // Return no metadata credit until the engine has spent all it holds
+    task credit_drought_walk();
+      int          id;
+      int          mark;
+      int          waited;
+      int          spent;
+      logic [45:0] lines [$];
+      longint      order;
+
+      invalidate();
+      settle("invalidate before the credit drought");
+      mark = fetch_log.size();
+      meta_credit_held = 1;
+      order = next_order;
+      read_line(1, line_addr(9, 17), id);
+      waited = 0;
+      while (!(fetch_log.size() - mark >= META_QUEUE_DEPTH && !fetch_outstanding) && waited < 2000) begin
+        @(posedge vif.clk);
+        waited++;
+      end
+      repeat (300) @(posedge vif.clk);
+      spent = fetch_log.size() - mark;
+      $display("[%0d] credit drought: %0d fetches with %0d credits, %0d left", edge_now(), spent,
+               META_QUEUE_DEPTH, engine_meta_credits);
+      if (spent != META_QUEUE_DEPTH)
+        fail($sformatf("credit drought: %0d fetches, expected %0d before any credit returned", spent,
+                       META_QUEUE_DEPTH));
+      if (done.exists(order))
+        fail("credit drought: walk finished without its last fetch");
+      meta_credit_held = 0;
+      wait_quiet();
+      lines = {};
+      add_path(lines, 9, model.tree.levels);
+      expect_fetches(mark, lines, "credit drought");
+      expect_status(order, ST_OK, "credit drought");
+      settle("credit drought");
+    endtask
+
     task run_walk();
       int          levels_list [$];
       int          id;
@@ -1139,6 +1211,10 @@ package ime_bench_pkg;
           expect_status(order + 1, ST_INTEGRITY, "page outside the tree");
         end
         settle($sformatf("walks, %0d levels", levels));
+
+        // A five-fetch walk with the metadata credits held back
+        if (levels == 4)
+          credit_drought_walk();
 
         // Sixty-four ids on sixty-four cold pages
         if (levels == 2) begin
@@ -1661,21 +1737,39 @@ package ime_bench_pkg;
       wait_done(order);
       expect_status(order, ST_OK, "keys after a dropped CONFIG");
 
-      // Opcodes 0, 6 and 7
-      clear_irq("bad opcodes");
-      script = {};
-      offsets = {};
+      // Opcodes 0, 6 and 7, each alone so that each must set irq_error
       /*verilator unroll_disable*/
       for (int i = 0; i < 3; i++) begin
-        m = make_message(i == 0 ? 3'd0 : (i == 1 ? 3'd6 : 3'd7), rng.below(64), rng.below(8), 46'(rng.next()),
-                         rng.next_line());
+        logic [2:0] opcode;
+        opcode = i == 0 ? 3'd0 : (i == 1 ? 3'd6 : 3'd7);
+        clear_irq($sformatf("opcode %0d", opcode));
+        if (vif.irq_error !== 1'b0)
+          fail($sformatf("opcode %0d: irq_error not clear before the message", opcode));
+        m = make_message(opcode, rng.below(64), rng.below(8), 46'(rng.next()), rng.next_line());
         m.kind = SEND_DROP;
         m.tag = rng.next();
-        script.push_back(m);
-        offsets.push_back(2 * i);
+        script = {m};
+        offsets = '{0};
+        play(script, offsets);
+        wait_irq($sformatf("opcode %0d", opcode), 12);
+        settle($sformatf("opcode %0d", opcode));
       end
+
+      // Opcode 0 on a busy read id leaves the read alone
+      clear_irq("opcode 0 on a busy id");
+      read_held(1, line_addr(12, 20), id);
+      wait_sent(id);
+      order = table_entry[id].order;
+      m = make_message(3'd0, id, 1, line_addr(12, 21), rng.next_line());
+      m.kind = SEND_DROP;
+      script = {m};
+      offsets = '{0};
       play(script, offsets);
-      settle("bad opcodes");
+      wait_irq("opcode 0 on a busy id", 12);
+      release_data(id, 4);
+      wait_done(order);
+      expect_status(order, ST_OK, "read behind opcode 0");
+      settle("opcode 0 on a busy id");
 
       // Unknown registers
       clear_irq("unknown registers");
@@ -1699,23 +1793,37 @@ package ime_bench_pkg;
       int          id;
       longint      order;
       int          domain_set [$];
+      logic [7:0]  loaded;
 
-      setup_protected(1, 32, 8'b0000_1011, 0);
+      loaded = 8'b1110_1011;
+
+      // Every domain but 2 and 4, the hash powers written interleaved
+      build_tree(1, 32, 0, 64'h1);
       /*verilator unroll_disable*/
-      for (int d = 0; d < 4; d++)
-        if (d != 2)
+      for (int d = 0; d < 8; d++)
+        if (loaded[d])
+          load_round_keys(d);
+      load_powers_interleaved(loaded);
+      set_key_valid(loaded);
+      set_tree();
+      set_root(model.tree.root);
+      set_region(REGION_BASE, line_addr(32, 0));
+      settle("configuration");
+      /*verilator unroll_disable*/
+      for (int d = 0; d < 8; d++)
+        if (loaded[d])
           warm_pages(d, 0, 16);
       settle("warm");
 
       // Interleaved domains, a walk in the middle
-      domain_set = '{0, 1, 2, 3};
-      random_traffic(24, 0, 16, domain_set);
+      domain_set = '{0, 1, 2, 3, 4, 5, 6, 7};
+      random_traffic(32, 0, 16, domain_set);
       read_line(3, line_addr(24, 1), id);
-      random_traffic(24, 0, 16, domain_set);
+      random_traffic(32, 0, 16, domain_set);
       settle("interleaved domains");
 
       // Domain 0 without keys, then restored
-      set_key_valid(8'b0000_1010);
+      set_key_valid(loaded & 8'hfe);
       settle("domain 0 unloaded");
       order = next_order;
       read_line(1, line_addr(28, 2), id);
@@ -1725,7 +1833,7 @@ package ime_bench_pkg;
       /*verilator unroll_disable*/
       for (longint o = order; o < order + 3; o++)
         expect_status(o, ST_INTEGRITY, "domain 0 unloaded");
-      set_key_valid(8'b0000_1011);
+      set_key_valid(loaded);
       settle("domain 0 loaded");
       order = next_order;
       read_line(1, line_addr(28, 2), id);
@@ -1870,6 +1978,33 @@ package ime_bench_pkg;
       random_traffic(30, 0, 16, one_domain);
       settle("traffic after reset");
 
+      // Resets while writes keep every lane busy, each followed by traffic on every lane
+      points = '{6, 15, 24};
+      /*verilator unroll_disable*/
+      foreach (points[i]) begin
+        int first;
+        write_line(1, fresh_line(0, 16), rng.next_line(), first);
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 11; k++)
+          write_line(1, fresh_line(0, 16), rng.next_line(), id);
+        wait_sent(first);
+        repeat (points[i]) @(posedge vif.clk);
+        link_hold = 1;
+        @(posedge vif.clk);
+        vif.rst_n <= 1'b0;
+        repeat (RESET_MIN_CYCLES) @(posedge vif.clk);
+        vif.rst_n <= 1'b1;
+        @(posedge vif.clk);
+        link_hold = 0;
+        wait_credits();
+        $display("[%0d] reset %0d cycles into a burst of writes, %0d transactions lost", edge_now(), points[i],
+                 lost_transactions);
+        setup_protected(1, 32, 8'b0000_0011, 0);
+        warm_pages(1, 0, 16);
+        random_traffic(24, 0, 16, one_domain);
+        settle($sformatf("reset under load at %0d", points[i]));
+      end
+
       // Length of one read transfer with its pages cached
       setup_protected(1, 32, 8'b0000_0001, 0);
       warm_pages(0, 0, 8);
@@ -1938,6 +2073,7 @@ package ime_bench_pkg;
       meta_min = 10;
       meta_max = 40;
       link_hold = 1;
+      meta_credit_held = 0;
       next_order = 0;
       reset_seen = 0;
       rise_seen = 0;
