@@ -137,3 +137,19 @@ clean-lane:
 	rm -rf $(LANE)
 
 FORCE:
+# verification and CI
+
+SIGNOFF_JOBS ?= 12
+.PHONY: model bench ci ci-function ci-top
+
+model:
+	bash model/run.sh
+
+bench:
+	signoff run signoff/ime.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ime_bench
+
+ci-function:
+	signoff run signoff/ime.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ime_function
+
+ci: ci-function ci-lane ci-top
+-include scripts/checks.mk
