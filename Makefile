@@ -9,7 +9,7 @@ include flow/lane/lane.mk
 -include flow/top/top.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all lane-synth lane-floorplan lane-lef lane-views lane-place ci-lane lane-checks lane-check-floorplan lane-equivalence lane-early clean-lane FORCE
+.PHONY: all lane-synth lane-floorplan lane-lef lane-views lane-place lane-cts lane-route lane-gds lane-picture ci-lane lane-checks lane-check-floorplan lane-equivalence lane-early clean-lane FORCE
 
 all: lane-place
 
@@ -93,20 +93,113 @@ $(LANE)/7_dplace.odb: $(LANE)/stamps/7_dplace.md5
 $(LANE)/stamps/7_dplace.md5: $(LANE)/6_place.odb flow/lane/7_dplace.tcl $(LANE_COMMON) FORCE
 	$(call stamp,$(lane_env))
 
+# The stages after placement time the slow and the fast corner in one session.
+lane_corner_env = SS_LIB_FILES='$(LANE_LIBS)' TT_LIB_FILES='$(call corner_libs,TT,$(LANE_VT)) $(SRAM_LIB)' \
+    FF_LIB_FILES='$(call corner_libs,FF,$(LANE_VT)) $(SRAM_LIB)' RCX_RULES=$(RCX_RULES)
+lane_late_env = $(lane_env) $(lane_corner_env) $(lane_cts_settings) $(lane_route_settings)
+LANE_LATE_COMMON := $(LANE_COMMON) flow/common/corners.tcl
+lane_summary = @grep -E '^(cts|clock|timing|route|final|views|gds):' $(1) || true
+
+$(LANE)/8_cts.odb: $(LANE)/stamps/8_cts.md5
+	$(call layout_stage,$(lane_late_env),flow/lane/8_cts.tcl,$(LANE)/logs/8_cts.log)
+	$(call lane_summary,$(LANE)/logs/8_cts.log)
+
+$(LANE)/stamps/8_cts.md5: $(LANE)/7_dplace.odb flow/lane/8_cts.tcl $(LANE_LATE_COMMON) FORCE
+	$(call stamp,$(lane_late_env))
+
+$(LANE)/9_groute.odb: $(LANE)/stamps/9_groute.md5
+	$(call layout_stage,$(lane_late_env),flow/lane/9_groute.tcl,$(LANE)/logs/9_groute.log)
+	$(call lane_summary,$(LANE)/logs/9_groute.log)
+
+$(LANE)/stamps/9_groute.md5: $(LANE)/8_cts.odb flow/lane/9_groute.tcl $(LANE_LATE_COMMON) FORCE
+	$(call stamp,$(lane_late_env))
+
+# Detailed routing alone runs on more threads.
+$(LANE)/10_route.odb: private THREADS = $(LANE_ROUTE_THREADS)
+$(LANE)/10_route.odb: $(LANE)/stamps/10_route.md5
+	$(call layout_stage,$(lane_late_env),flow/lane/10_route.tcl,$(LANE)/logs/10_route.log)
+	$(call lane_summary,$(LANE)/logs/10_route.log)
+
+$(LANE)/stamps/10_route.md5: $(LANE)/9_groute.odb flow/lane/10_route.tcl $(LANE_LATE_COMMON) FORCE
+	$(call stamp,$(lane_late_env) $(LANE_ROUTE_THREADS))
+
+LANE_FINAL := $(LANE)/11_final.odb $(LANE)/11_final.def $(LANE)/$(LANE_TOP).v \
+    $(foreach corner,ss tt ff,$(LANE)/$(LANE_TOP)_$(corner).spef)
+
+$(LANE_FINAL) &: $(LANE)/stamps/11_final.md5
+	$(call layout_stage,$(lane_late_env),flow/lane/11_final.tcl,$(LANE)/logs/11_final.log)
+	$(call lane_summary,$(LANE)/logs/11_final.log)
+
+$(LANE)/stamps/11_final.md5: $(LANE)/10_route.odb flow/lane/11_final.tcl $(LANE_LATE_COMMON) FORCE
+	$(call stamp,$(lane_late_env))
+
 lane-floorplan: $(LANE)/2_pdn.odb
 lane-place: $(LANE)/7_dplace.odb
+lane-cts: $(LANE)/8_cts.odb
 
 # The abstract follows the pins and the power grid, so the top can start from it before placement.
 lane-lef: $(LANE)/$(LANE_TOP).lef
 
-# The timing view is taken from the placed lane with ideal clocks, so it has no clock tree yet.
-lane-views: $(LANE)/$(LANE_TOP)_ss.lib
+# hand-off views of the routed lane
 
-$(LANE)/$(LANE_TOP)_ss.lib: $(LANE)/stamps/8_views.md5
-	$(call layout_stage,$(lane_env),flow/lane/8_views.tcl,$(LANE)/logs/8_views.log)
+LANE_GDS := $(LANE)/$(LANE_TOP).gds
+LANE_CORNERS := ss tt ff
+LANE_LIB_VIEWS := $(foreach corner,$(LANE_CORNERS),$(LANE)/$(LANE_TOP)_$(corner).lib)
+LANE_HANDOFF := $(LANE)/$(LANE_TOP)_routed.lef $(LANE)/$(LANE_TOP).sdc
 
-$(LANE)/stamps/8_views.md5: $(LANE)/7_dplace.odb flow/lane/8_views.tcl $(LANE_COMMON) FORCE
-	$(call stamp,$(lane_env))
+lane-route: $(LANE_FINAL)
+lane-gds: $(LANE_GDS)
+lane-views: $(LANE_LIB_VIEWS) $(LANE_HANDOFF) $(LANE_GDS) $(LANE_FINAL)
+
+# The stream takes the cells' GDS, leaves the key SRAM empty as the platform ships no layout of it,
+# and copies the pin shapes onto drawn metal. The DEF is streamed from a folder of its own, because
+# KLayout also reads every LEF beside it, the lane's abstracts too.
+$(LANE_GDS): $(LANE)/stamps/gds.md5
+	@rm -rf $(LANE)/gds && mkdir -p $(LANE)/gds $(LANE)/logs
+	@echo "gds: $@"
+	@cp $(LANE)/11_final.def $(LANE)/gds/$(LANE_TOP).def
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(LANE)/gds/klayout.lyt \
+	    --lef-files $(TECH_LEF) $(call cell_lefs,$(LANE_VT)) $(SRAM_LEF) --reference-dir $(LANE)/gds > $(LANE)/logs/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='$(LANE_GDS_EMPTY)' klayout -zz -rd design_name=$(LANE_TOP) -rd in_def=$(LANE)/gds/$(LANE_TOP).def \
+	    -rd in_files="$(call cell_gds,$(LANE_VT))" -rd seal_file= -rd out_file=$@ -rd tech_file=$(LANE)/gds/klayout.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> $(LANE)/logs/gds.log 2>&1 || { tail -20 $(LANE)/logs/gds.log; exit 1; }
+	@if grep '^\[ERROR\]' $(LANE)/logs/gds.log; then rm -f $@; exit 1; fi
+	@python3 flow/common/gds_pins.py $@ --pin-datatype $(LANE_GDS_PIN_DATATYPE) --drawn-datatype $(LANE_GDS_DRAWN_DATATYPE) \
+	    | tee -a $(LANE)/logs/gds.log | tail -1
+
+$(LANE)/stamps/gds.md5: $(LANE)/11_final.def flow/common/gds_pins.py FORCE
+	$(call stamp,$(LANE_VT) $(LANE_GDS_EMPTY) $(LANE_GDS_PIN_DATATYPE) $(LANE_GDS_DRAWN_DATATYPE))
+
+# Each timing view is written in a session with its own corner alone, from constraints without
+# driving cells.
+$(LANE)/$(LANE_TOP)_views.sdc: $(LANE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(LANE_LIB_VIEWS): $(LANE)/$(LANE_TOP)_%.lib: $(LANE)/stamps/12_views_%.md5
+	$(call layout_stage,$(lane_late_env) CORNER=$*,flow/lane/12_views.tcl,$(LANE)/logs/12_views_$*.log)
+	$(call lane_summary,$(LANE)/logs/12_views_$*.log)
+
+$(foreach corner,$(LANE_CORNERS),$(LANE)/stamps/12_views_$(corner).md5): $(LANE)/stamps/12_views_%.md5: \
+    $(LANE)/11_final.odb $(LANE)/$(LANE_TOP)_%.spef $(LANE)/$(LANE_TOP)_views.sdc flow/lane/12_views.tcl $(LANE_LATE_COMMON) FORCE
+	$(call stamp,$(lane_late_env) CORNER=$*)
+
+$(LANE_HANDOFF) &: $(LANE)/stamps/12_handoff.md5
+	$(call layout_stage,$(lane_late_env),flow/lane/12_handoff.tcl,$(LANE)/logs/12_handoff.log)
+	$(call lane_summary,$(LANE)/logs/12_handoff.log)
+	@if cmp -s $(LANE)/$(LANE_TOP).lef $(LANE)/$(LANE_TOP)_routed.lef; then \
+	    echo "views: the routed abstract equals $(LANE)/$(LANE_TOP).lef"; \
+	else echo "views: the routed abstract differs from $(LANE)/$(LANE_TOP).lef"; fi
+
+$(LANE)/stamps/12_handoff.md5: $(LANE)/11_final.odb $(LANE)/$(LANE_TOP)_ss.spef flow/lane/12_handoff.tcl $(LANE_LATE_COMMON) FORCE
+	$(call stamp,$(lane_late_env))
+
+# The picture is drawn by OpenROAD from the final DEF, and a copy goes into the documents.
+lane-picture: $(LANE)/11_final.def flow/lane/picture.tcl
+	@env $(lane_env) PICTURE_RESOLUTION=$(LANE_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/lane/picture.tcl > $(LANE)/logs/picture.log 2>&1 || { tail -5 $(LANE)/logs/picture.log; exit 1; }
+	@mkdir -p doc/images && cp $(LANE)/$(LANE_TOP).png doc/images/lane.png
+	@echo "picture: doc/images/lane.png"
 
 # lane checks for CI: the flow through placement, its own checks, equivalence and sign-off's early run
 
@@ -137,6 +230,7 @@ clean-lane:
 	rm -rf $(LANE)
 
 FORCE:
+
 # verification and CI
 
 SIGNOFF_JOBS ?= 12

@@ -46,6 +46,8 @@
       "rtl/top/ime_egress.sv",
       "rtl/top/ime.sv",
       "tb/ime_ref_pkg.sv",
+      "tb/ime_link_if.sv",
+      "tb/ime_bench_pkg.sv",
       "tb/ime_tb.sv"
     ],
     "inc": [],
@@ -53,7 +55,18 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=bypass",
+      "+test=walk",
+      "+test=config",
+      "+test=epoch",
+      "+test=integrity",
+      "+test=errors",
+      "+test=domains",
+      "+test=reuse",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

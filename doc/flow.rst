@@ -3,8 +3,8 @@ Lane layout flow
 
 The lane ``ime_lane`` is hardened once and placed four times in a row along the north edge of the
 top, with every signal pin on its south edge facing the top logic. This page tells you how its
-layout is built from the RTL through detailed placement, how CI checks it, and which sizes, margins
-and budgets the flow uses. The tools behind each step are listed in ``tools/README.rst``.
+layout is built from the RTL to the GDS and the views that the top reads, how CI and sign-off check
+it, and which sizes, margins and budgets the flow uses. The tools behind each step are listed in ``tools/README.rst``.
 
 Running the flow
 ----------------
@@ -17,7 +17,11 @@ target                         result
 ``make lane-synth``            netlist ``build/lane/synth/ime_lane.v`` and its reports
 ``make lane-lef``              floorplan, power grid and the abstract ``build/lane/ime_lane.lef``
 ``make lane-place``            the placed lane, ``build/lane/7_dplace.odb`` and ``.def``
-``make lane-views``            timing view ``build/lane/ime_lane_ss.lib``, ideal clock
+``make lane-cts``              the clock tree, ``build/lane/8_cts.odb``
+``make lane-route``            the routed and filled lane, ``11_final.odb`` and ``.def``, netlist, SPEF
+``make lane-gds``              the stream ``build/lane/ime_lane.gds``
+``make lane-views``            every hand-off view of the routed lane (see Hand-off views)
+``make lane-picture``          the layout picture ``doc/images/lane.png``
 ``make ci-lane``               the CI part (placement, flow checks, equivalence, early sign-off)
 ``make lane-check-floorplan``  the floorplan check on ``LANE_CHECK_INPUT``, a ``.def`` or ``.odb``
 ``make clean-lane``            removes ``build/lane``
@@ -27,7 +31,8 @@ A stage is redone when the content of its inputs changes, not their dates. Each 
 stamp in ``build/lane/stamps`` that holds the checksums of its scripts, constraints, settings and
 the previous stage's database, and the stamp is rewritten only when one of them differs. Touching
 a file, or a stage that writes the same database again, leaves the later stages alone. The thread
-count is pinned to 4 (``THREADS``), so that runs repeat.
+count is pinned to 4 (``THREADS``), and to 8 for detailed routing (``LANE_ROUTE_THREADS``), so that
+runs repeat. Two runs of the whole flow from the same inputs gave the same final DEF, byte for byte.
 
 Stages
 ------
@@ -48,8 +53,17 @@ synthesis          ``tools/synth.tcl``              netlist at the SS corner
 ``5_scan_stitch``  ``flow/lane/5_scan_stitch.tcl``  12 chains stitched by location
 ``6_place``        ``flow/lane/6_place.tcl``        placement again, port buffers, repair at SS
 ``7_dplace``       ``flow/lane/7_dplace.tcl``       detailed placement and the timing report
-``8_views``        ``flow/lane/8_views.tcl``        timing view for the top (``make lane-views``)
+``8_cts``          ``flow/lane/8_cts.tcl``          clock tree, SRAM clock, repair at SS and FF
+``9_groute``       ``flow/lane/9_groute.tcl``       global route, repair at SS and FF
+``10_route``       ``flow/lane/10_route.tcl``       detailed route, antenna check
+``11_final``       ``flow/lane/11_final.tcl``       fill, final database, netlist, SPEF, timing
+``12_views``       ``flow/lane/12_views.tcl``       Liberty view of one corner (run three times)
+``12_handoff``     ``flow/lane/12_handoff.tcl``     abstract and constraints of the routed lane
+stream             ``Makefile`` (``lane-gds``)      GDS merge and pin copy
 =================  ===============================  ==============================================
+
+The stages from ``8_cts`` on time the slow (SS) and the fast (FF) corner in one session, with the
+libraries of both and the key SRAM's typical view in each (``flow/common/corners.tcl``).
 
 Synthesis
 ---------
@@ -209,6 +223,10 @@ half of its stripe and comes down the east half, so it starts and ends near the 
 runs from ``scan_in[k]`` to ``scan_out[k]``. The scan flops have only ``QN``, so every stage
 inverts. The 2,453 flops give chains of 204 and 205, under the limit of 300.
 
+Synthesis drives each ``scan_out`` low through a tie cell and a buffer. The stitch removes the tie,
+the buffer and their nets. A net left behind would keep the port's name beside the chain's own net,
+and sign-off would read the port as having two drivers.
+
 Placement
 ---------
 
@@ -217,6 +235,97 @@ to M6. After the stitch the design is placed again from where the cells stand, p
 and ``repair_design`` and ``repair_timing -setup`` run at the SS corner with ideal clocks. Detailed
 placement and mirroring follow. Only RVT and LVT cells are used, the scan flops may change size,
 and the platform's weak sizes stay out.
+
+Clock tree
+----------
+
+The lane builds its own tree from the ``clk`` pin with LVT buffers (``BUFx4``, ``BUFx8`` and
+``BUFx12f``, with ``BUFx12f`` at the root) and no inverters. Skew is bounded at 30 ps and the slew
+at the registers at 60 ps, both at SS. The platform prices clock wires at 51 ohm/um, but the trunks
+run on M4 to M6, so the tree is estimated with the values of M5 (19 ohm/um). The 25 clock gates of
+the RTL are balanced against the ungated branches by the tree builder.
+
+The key SRAM is taken off the clock net before the tree is built, because the tree builder would
+give it a macro tree of its own, clocked apart from the registers. Once the tree stands, its clock
+pin is hung on the nearest leaf net that no clock gate drives, and that leaf gets a ``BUFx12f``,
+because the pin loads 25 fF.
+
+The constraints are then read again with the tree built, so that every port budget counts from the
+register that lies nearest the mean clock arrival, and the clocks are propagated. Setup (10 ps
+margin) and hold (8 ps margin) are repaired with both corners loaded, and detailed placement
+follows. ``scan_en`` stays free as in placement, so that the shift paths get hold repair.
+
+The inputs get hold margins of their own, given in the flow alone as an earliest arrival other than
+the constraints' 0. An input's hold counts from the register nearest the mean clock arrival, and
+that register and the leaves' latencies move once the wires are routed, so input hold fell by up to
+8 ps from global routing to sign-off. The inputs therefore get 12 ps (``LANE_INPUT_HOLD_MARGIN``).
+The scan inputs get 5 ps (``LANE_SCAN_HOLD_MARGIN``), because in functional mode they have 720 ps
+of the period outside the lane and their window is only about 20 ps wide at SS. With more, the hold
+buffers left too little setup at SS (see ``runs/lane_04_scan_window.rst`` and
+``runs/lane_06_input_hold.rst``).
+
+The top drives the four lane clock pins early by the lane's insertion delay, so that registers at
+both levels share one mean arrival. The table gives the mean arrival at the lane's registers, taken
+from the ``clk`` pin with no driving cell (as the Liberty views are written), and as sign-off times
+it, behind the ``BUFx4`` that the constraints put on every input.
+
+=======  =========================  ==================================
+corner   from the ``clk`` pin (ps)  behind the ``BUFx4`` driver (ps)
+=======  =========================  ==================================
+SS       125.7                      144.3
+TT       94.0                       105.3
+FF       76.6                       84.4
+=======  =========================  ==================================
+
+The tree has 118 buffers (114 at the leaves) on 3 to 5 levels. Sign-off reads 19.7 ps of clock
+skew, the registers on port paths lie within 15.2 ps of the mean (the limit is 30 ps), and the
+slowest clock edge at TT is 41.2 ps (the limit is 60 ps).
+
+Routing
+-------
+
+Global routing uses M2 to M6 with a quarter of each layer's tracks kept in reserve, and must end
+without overflow. Setup and hold are repaired again on the routed wires at both corners, and the
+changed nets are routed again. Detailed routing runs on 8 threads, at most 64 iterations, and the
+routed wires are checked against the antenna rules of the technology LEF (ASAP7 has none, so the
+check always finds nothing).
+
+The final stage fills every row with RVT and LVT filler cells, joins them to the supplies, and
+writes the database and the DEF before extraction, because extraction drops the router's patches.
+The platform's extraction rules hold one model, so the three corners share one extraction, written
+as one SPEF a corner.
+
+The GDS is merged by KLayout from the final DEF and the cells' GDS, with the key SRAM left empty
+as the platform ships no layout of it. The DEF is streamed from a folder of its own, because
+KLayout also reads every LEF beside the DEF, the lane's own abstracts too. The stream carries a pin
+only on the pin datatype (251), so the pin shapes are copied onto the drawn metal (datatype 0) that
+the rule deck reads. Without the copy a wire of the top that ends on a lane pin can stop short of
+the lane's own metal.
+
+Hand-off views
+--------------
+
+``make lane-views`` writes every view that the top needs into ``build/lane``.
+
+=============================  ==============================================================
+file                           content
+=============================  ==============================================================
+``ime_lane.gds``               layout, pins on drawn metal
+``ime_lane_routed.lef``        abstract of the routed lane
+``ime_lane.lef``               abstract of the floorplan (``make lane-lef``), equal to the above
+``ime_lane_ss.lib``            timing model at SS (also ``_tt.lib`` and ``_ff.lib``)
+``ime_lane.v``                 netlist without taps and fillers
+``ime_lane_ss.spef``           parasitics (also ``_tt.spef`` and ``_ff.spef``)
+``ime_lane.sdc``               functional constraints with the budgets' reference register
+=============================  ==============================================================
+
+Each Liberty view is written in a session that holds its own corner alone, from the functional
+constraints without ``set_driving_cell``. With several corners loaded, every view would take the
+slow clock-to-output and hide hold at the top, and the driving cell on ``clk`` would be counted into
+every arc. The views cover the functional mode, with ``scan_en`` held at 0.
+
+The routed abstract is compared with the floorplan's on every run, so the top's floorplan can keep
+the early abstract for as long as the two agree.
 
 Checks
 ------
@@ -253,6 +362,24 @@ The floorplan check on the DEF with the moved pin printed::
    check: pin job_valid is on the north edge, not south
    check: FAIL 1 pins are on the wrong edge
    check: 1 failures
+
+Sign-off
+--------
+
+``signoff/ime_lane.toml`` names the synthesized netlist, the final DEF and the GDS. Build the views
+first, then run sign-off from the repository root::
+
+   make lane-views
+   signoff run signoff/ime_lane.toml -j 8 --out build/signoff/ime_lane_all
+
+The lane has no bench of its own. It is tested where it stands, by the top's bench, so
+``designs/ime_lane.json`` must list the bench's files as ``design.json`` does, and the function
+group (design, bench, coverage, mutants, gatesim) follows the top's bench. While that bench does not
+pass, leave the group out with ``--only logic,timing,layout,decks,project``. The power check runs
+the top's workload on the final netlist either way. After a change that moves the main figures,
+add ``--record``, which writes them to ``runs/signoff.csv`` for the record check. A whole run took
+about 7 minutes with 8 cores. Misses that the layout cannot mend stand in ``signoff/pending``, and
+the runs and what each decided are in ``runs/runs.rst``.
 
 Results
 -------
@@ -292,6 +419,76 @@ RVT                    -84.3       -18,757     0
 RVT and LVT            +22.3       0           6,077
 =====================  ==========  ==========  ===========
 
-The clock tree, routing, hold repair and the full sign-off run are not part of this flow yet, so
-their effect on these figures is unchecked. The SRAM's figures rest on its typical view and are
-estimates.
+Since the stitch removes the tie cones of ``scan_out`` (see Scan), the placement that the routed
+lane starts from has 18,107 standard cells, 5,773 of them LVT, and meets setup at SS by 15.2 ps at
+detailed placement.
+
+Routed lane
+~~~~~~~~~~~
+
+.. image:: images/lane.png
+   :alt: routed lane, cells in grey and the clock tree in colour, key SRAM at the east edge
+
+The picture (``make lane-picture``) shows the routed lane with its cells and clock tree, and the
+key SRAM at the east edge. The tree is densest over the AES round registers beside the SRAM.
+
+The figures below come from ``make lane-views`` (run at 20:25 UTC on 25 December 2026, on commit
+``3957fe0`` with the flow's changes in the working tree) and from the sign-off run that followed
+it, which is recorded in ``runs/lane_06_input_hold.rst``. Sign-off extracts the layout afresh and
+times every mode at SS, TT and FF. The flow's own figures are from ``11_final`` with the three
+corners loaded, and they count the flow's extra hold margin on the inputs, so its hold at FF reads
+lower than sign-off's.
+
+===================================  ==================  ==================
+figure                               flow                sign-off
+===================================  ==================  ==================
+setup WNS, TNS (func, SS)            +3.0 ps, 0 ps       +3.2 ps, 0 ps
+hold WNS (func, FF)                  +0.2 ps             +4.8 ps
+setup WNS (func, FF)                 +70.1 ps            +68.9 ps
+hold WNS (func, SS)                  +15.0 ps            +18.2 ps
+setup WNS (shift, SS)                not timed           +5,464 ps
+global routing overflow              0                   not judged
+router violations                    0                   0
+DRC markers (beyond stock rules)     not run             0
+LVS                                  not run             passed
+standard cells                       19,447              19,447
+hold buffers                         1,211               not judged
+cell area (no taps, fill or SRAM)    not reported        2,833.5 um2
+utilisation (cells, taps, SRAM)      68%                 not judged
+wire length                          103,905 um          103,905 um
+power (top's workload)               not run             7.41 mW
+static IR drop (limit 1.0%)          not run             0.44% (3.1 mV)
+===================================  ==================  ==================
+
+The worst setup path runs from ``scan_in[0]`` into the first flop of its chain, and the worst hold
+path from ``scan_in[5]`` into the first flop of its. The worst input outside scan keeps 5.7 ps of
+hold at FF (``cfg_data[88]``), and the worst path between registers 8.5 ps. The SRAM read path
+into ``state1``, which bound placement, keeps 15.6 ps at SS (``state1[123]``). The whole flow from
+the floorplan to the views took about 2 minutes.
+
+The slack at SS setup and FF hold is a few ps, and it is the scan inputs' narrow window that sets
+both. The flow's figures match sign-off's within about 1.5 ps, and the margins that repair aims
+for are what keep the lane clear of the routing's changes. The SRAM's figures rest on its typical
+view and are estimates.
+
+The lane at the top
+-------------------
+
+The top's own flow is described with its floorplan in ``doc/plan.rst``. It reads these views of
+the lane from ``build/lane``, so ``make lane-views`` must have run before the top's clock tree.
+
+================================  ==========================================================
+view                              use at the top
+================================  ==========================================================
+``ime_lane.lef``                  floorplan, placement and routing of the four instances
+``ime_lane_ss.lib``, ``_tt``,     synthesis, and timing from the clock tree on, each corner
+``_ff``                           with its own view
+``logs/12_views_ss.log``          the lane's mean clock insertion at SS, which sets how early
+                                  the top's tree reaches each lane clock pin
+``ime_lane.v``, ``_ss.spef``,     flat timing over both levels (``make top-flat``)
+``_ff.spef``
+``ime_lane.gds``                  the top's stream, one copy in each lane instance
+================================  ==========================================================
+
+Before the lane is routed, as in CI, the top writes interim views of the placed lane
+(``build/lane/7_dplace.odb``) with ideal clocks and takes those instead.

@@ -3,7 +3,8 @@ design = "designs/ime_lane.json"
 
 [files]
 synth = "build/lane/synth/ime_lane.v"
-def = "build/lane/7_dplace.def"
+def = "build/lane/11_final.def"
+gds = "build/lane/ime_lane.gds"
 
 # Lane port budgets, from the top's transport distance in the worst of the four placements
 [[timing.port]]

@@ -8,12 +8,14 @@ ASAP7_LEF := $(ASAP7)/lef
 # and fillers, and synthesis reads the first library of a cell name.
 vt_tag = $(patsubst %VT,%,$(1))
 
-ss_libs = $(foreach vt,$(1), \
-          $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-          $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-          $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-          $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-          $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+# cell libraries at a corner: SS, TT or FF
+corner_libs = $(foreach vt,$(2), \
+          $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+          $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+          $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+          $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+          $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+ss_libs = $(call corner_libs,SS,$(1))
 
 cell_lefs = $(foreach vt,$(1),$(ASAP7_LEF)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 TECH_LEF := $(ASAP7_LEF)/asap7_tech_1x_201209.lef
@@ -28,3 +30,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* D
 
 # Layout may size the scan flops but uses no other register.
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFF* DHLx* DLLx* SDFL*
+
+RCX_RULES := $(ASAP7)/rcx_patterns.rules
+KLAYOUT_TECH := $(ASAP7)/KLayout/asap7.lyt
+cell_gds = $(foreach vt,$(1),$(ASAP7)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)

@@ -31,6 +31,32 @@ proc pin_net {block iterm name} {
     return $net
 }
 
+# Remove a net that drives nothing, with the tie cell or buffers behind it. Synthesis may put a buffer
+# between the tie and the port, and a net left with it keeps the port's name beside the new one.
+proc remove_dead_cone {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                return
+            }
+            set driver [$iterm getInst]
+        }
+        set input "NULL"
+        if {$driver ne ""} {
+            set master [[$driver getMaster] getName]
+            if {[string match BUF* $master]} {
+                set input [[$driver findITerm A] getNet]
+            } elseif {![string match TIE* $master]} {
+                return
+            }
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $count / $chains}]
     set last [expr {($chain + 1) * $count / $chains - 1}]
@@ -61,15 +87,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set old [$port getNet]
     if {$old ne "NULL"} {
         $port disconnect
-        foreach iterm [$old getITerms] {
-            set inst [$iterm getInst]
-            if {[string match TIE* [[$inst getMaster] getName]]} {
-                odb::dbInst_destroy $inst
-            }
-        }
-        if {[llength [$old getITerms]] == 0} {
-            odb::dbNet_destroy $old
-        }
+        remove_dead_cone $old
     }
     $port connect $net
     puts "scan: chain $index has [llength $order] flops"

@@ -42,3 +42,47 @@ lane_floorplan_settings = CORE_ROWS=$(LANE_CORE_ROWS) CORE_WIDTH=$(LANE_CORE_WID
     MACRO_HALO=$(LANE_MACRO_HALO) TAP_DISTANCE=$(LANE_TAP_DISTANCE) PIN_PITCH=$(LANE_PIN_PITCH)
 lane_scan_settings = SCAN_CHAINS=$(LANE_SCAN_CHAINS) SCAN_MAX_FLOPS=$(LANE_SCAN_MAX_FLOPS)
 lane_place_settings = PLACE_DENSITY=$(LANE_PLACE_DENSITY) ROUTING_LAYERS=$(LANE_ROUTING_LAYERS)
+
+# clock tree
+# LVT buffers keep the insertion delay, and with it the derated part of each path, short. Clock
+# wires are priced on M5, where the trunks run, and the skew bound keeps the port registers near
+# the mean arrival that the budgets count from.
+LANE_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+LANE_CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+LANE_CTS_MAX_SKEW := 30
+LANE_CTS_MAX_SLEW := 60
+LANE_CLOCK_WIRE_LAYER := M5
+LANE_CLOCK_LAYERS := M4-M6
+
+# repair after the tree and after global routing, both corners, in ps
+LANE_SETUP_MARGIN := 10
+LANE_HOLD_MARGIN := 8
+LANE_INPUT_HOLD_MARGIN := 12
+LANE_SCAN_HOLD_MARGIN := 5
+
+lane_cts_settings = CTS_BUFFERS='$(LANE_CTS_BUFFERS)' CTS_ROOT_BUFFER=$(LANE_CTS_ROOT_BUFFER) \
+    CTS_MAX_SKEW=$(LANE_CTS_MAX_SKEW) CTS_MAX_SLEW=$(LANE_CTS_MAX_SLEW) \
+    CLOCK_WIRE_LAYER=$(LANE_CLOCK_WIRE_LAYER) CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) \
+    SETUP_MARGIN=$(LANE_SETUP_MARGIN) HOLD_MARGIN=$(LANE_HOLD_MARGIN) \
+    INPUT_HOLD_MARGIN=$(LANE_INPUT_HOLD_MARGIN) SCAN_HOLD_MARGIN=$(LANE_SCAN_HOLD_MARGIN)
+
+# routing
+# The router keeps a quarter of each layer's tracks in reserve, as the platform does.
+LANE_ROUTING_ADJUSTMENT := 0.25
+LANE_ROUTE_ITERATIONS := 64
+LANE_ROUTE_THREADS := 8
+
+# fill
+LANE_FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+lane_route_settings = ROUTING_ADJUSTMENT=$(LANE_ROUTING_ADJUSTMENT) ROUTE_ITERATIONS=$(LANE_ROUTE_ITERATIONS) \
+    FILL_CELLS='$(LANE_FILL_CELLS)'
+
+# stream
+# ASAP7's layer map puts pins on datatype 251 and the metal that the rule deck reads on 0.
+LANE_GDS_EMPTY := fakeram.*
+LANE_GDS_PIN_DATATYPE := 251
+LANE_GDS_DRAWN_DATATYPE := 0
+
+# picture, um a pixel
+LANE_PICTURE_RESOLUTION := 0.22
