@@ -131,14 +131,17 @@ plusargs                                              cycles      what it checks
                                                                   time with ``irq_error`` clear, and each must set it
                                                                   within 12 cycles. Opcode 0 on the id of a waiting read
                                                                   must leave that read to finish OK.
-``+test=domains``                                     3,900       keys in domains 0, 1, 3, 5, 6 and 7, with the hash powers    R11
-                                                                  written in the order H^5, H^2, H^7, H^4, H^1, H^6, H^3,
-                                                                  H^8, each power for all six domains in turn, and a
+``+test=domains``                                     3,900       keys in domains 0, 1, 3, 5, 6 and 7. The hash powers are     R11
+                                                                  written first, in the order H^5, H^2, H^7, H^4, H^1, H^6,
+                                                                  H^3, H^8, each power for all six domains in turn, with a
                                                                   BYPASS read or write after every power. A power written
                                                                   early must survive the later writes of the same lane
-                                                                  and digit. Then traffic in all eight domains (2 and 4
-                                                                  without keys) around a walk, and domain 0 unloaded and
-                                                                  loaded again.
+                                                                  and digit. The round keys follow, so the last write on
+                                                                  every lane's configuration port is a round key, which the
+                                                                  lane must not write again while the traffic reads its
+                                                                  keys. Then traffic in all eight domains (2 and 4 without
+                                                                  keys) around a walk, and domain 0 unloaded and loaded
+                                                                  again.
 ``+test=reuse``                                       1,100       reads in a domain without keys answered INTEGRITY only       S2
                                                                   after their READ_DATA, each id reused in the cycle after
                                                                   its response.
@@ -237,6 +240,28 @@ to:
   gate is open and the chains are stitched in the layout, so the function at
   the pins is not defined. Only a scan test of the netlist can find this
   fault.
+- The scan enable of the digit register's clock gate in a lane's hash unit
+  stuck high. In function the gate stays open, as in the case above, and the
+  extra loads are overwritten before any product uses them. With ``scan_en``
+  high every gate is open anyway, so the fault and the design behave alike in
+  both modes.
+- An inverted term of the lane's hash multiplier (bit 33 of the operand ANDed
+  with bit 35 of the digit). The inversion sits after the AND, so it adds the
+  constant x^68 to every product, whatever the data. With 64-bit digits a
+  partial is the sum of exactly two products, the first held in the
+  accumulator and the second added to it in the next cycle, so the constant
+  is added twice and cancels. Random data cannot show it. A fault on a
+  multiplier input depends on the data, and the runs with protected traffic
+  catch it.
+- The step count of a lane's hash unit set to 1 instead of 0 at the end of a
+  pass, and held there while the unit is idle. Every hash block clears it, and
+  while the unit is idle the count reaches only registers that do not load,
+  because their enables also need the unit busy or a hash block present.
+- Slot B's step count taken as zero at step 8 where the lane decides to load
+  its shared-key register. The load is lost only if slot A is at an even step
+  in that cycle. The top sends a slot B job exactly one cycle after the slot A
+  job of its pass, and the next slot A job at least 20 cycles after the last,
+  so slot A is at step 9 whenever slot B is at step 8.
 - The walker's fetch id register loaded while the walker waits for a metadata
   credit. The fetch itself still waits (the credit drought in the walk run
   checks that), and only ``meta_id`` changes early, while ``meta_valid`` is

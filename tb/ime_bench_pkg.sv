@@ -1798,12 +1798,15 @@ package ime_bench_pkg;
       loaded = 8'b1110_1011;
 
       // Every domain but 2 and 4, the hash powers written interleaved
+      // The round keys go after the powers, so that the last write on every
+      // lane's configuration port is a key-SRAM write. It must not be repeated
+      // while the traffic below reads the keys.
       build_tree(1, 32, 0, 64'h1);
+      load_powers_interleaved(loaded);
       /*verilator unroll_disable*/
       for (int d = 0; d < 8; d++)
         if (loaded[d])
           load_round_keys(d);
-      load_powers_interleaved(loaded);
       set_key_valid(loaded);
       set_tree();
       set_root(model.tree.root);
