@@ -247,3 +247,22 @@ ci-function:
 
 ci: ci-function ci-lane ci-top
 -include scripts/checks.mk
+
+# full sign-off of both levels, from the sources
+
+.PHONY: signoff signoff-lane signoff-top
+
+signoff-lane: lane-views lane-gds
+	signoff run signoff/ime_lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ime_lane
+
+signoff-top: top-gds
+	signoff run signoff/ime.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ime
+
+# Run every part, so that one miss does not hide the next, and fail at the end.
+signoff:
+	@failed=0; \
+	for target in signoff-lane signoff-top top-flat checks; do \
+	  echo "signoff: make $$target"; \
+	  $(MAKE) $$target || { failed=1; echo "signoff: make $$target failed"; }; \
+	done; \
+	exit $$failed

@@ -1,7 +1,7 @@
 Floorplan and clocking
 ======================
 
-The engine is laid out as one block of about 376 x 192 um. The four lanes stand in a row along the
+The engine is laid out as one block of about 379 x 192 um. The four lanes stand in a row along the
 north edge, each with all its signal pins on its south edge. Below them a band of top logic runs
 the whole width, with the short SRAMs in a row across its middle. The three 84 um SRAMs stand at
 the east end: the seed cache beside ``u_lane3`` in the lane row and the node cache in the
@@ -27,29 +27,48 @@ where they do, and how power and clock reach them. The flow that builds the layo
 Running the flow
 ----------------
 
-Run every target from the repository root. Results go to ``build/top``. The lane's abstract
-(``build/lane/ime_lane.lef``) and its slow-corner view (``build/lane/ime_lane_ss.lib``) come from
-the lane flow, which must have run first.
+Run every target from the repository root. Results go to ``build/top``. The top reads the lane's
+views from ``build/lane``, which the lane flow writes: the abstract ``ime_lane.lef`` for the
+floorplan, the timing views ``ime_lane_ss.lib``, ``_tt.lib`` and ``_ff.lib`` from the clock tree on,
+and the netlist, the SPEF files and ``ime_lane.gds`` for flat timing and the stream. Run
+``make lane-views`` first.
 
-========================  =================================================================
-target                    result
-========================  =================================================================
-``make top-synth``        netlist ``build/top/synth/ime.v``, the lane a black box
-``make top-floorplan``    outline, lanes, SRAMs, pins, taps and power grid (``2_pdn.odb``)
-``make top-place``        the placed top, ``build/top/4_place.odb`` and ``.def``, and reports
-``make top-picture``      ``build/top/place.png``
-``make top-checks``       the flow checks of CI on the placed top
-``make clean-top``        removes ``build/top``
-========================  =================================================================
+===========================  ==============================================================
+target                       result
+===========================  ==============================================================
+``make top-synth``           netlist ``build/top/synth/ime.v``, the lane a black box
+``make top-floorplan``       outline, lanes, SRAMs, pins, taps and power grid (``2_pdn.odb``)
+``make top-place``           the placed top with its scan chains, ``build/top/6_place.odb``
+``make top-cts``             the clock tree, ``7_cts.odb``
+``make top-route``           global and detailed routing, ``9_route.odb``
+``make top-final``           fill, ``10_final.odb`` and ``.def``, netlist ``ime.v``, SPEF of
+                             each corner (``ime_ss.spef``, ``ime_tt.spef``, ``ime_ff.spef``)
+``make top-gds``             ``build/top/ime.gds``, with the lane's GDS in each lane instance
+``make top-flat``            flat timing of both levels and ``runs/lane_port_slack.rst``
+``make top-physical``        sign-off's timing and layout groups on the routed top
+``make top-power-sources``   writes the bump feed points into ``signoff/ime.toml``
+``make ci-top``              the CI part (placement, flow checks, floorplan and scan check,
+                             early sign-off)
+``make top-picture``         ``build/top/place.png``, and ``doc/images/top.png`` of the routed top
+``make clean-top``           removes ``build/top``
+===========================  ==============================================================
 
 =================  ===============================  ================================================
 stage              script                           work
 =================  ===============================  ================================================
 ``1_floorplan``    ``flow/top/1_floorplan.tcl``     outline, lane row, SRAMs, pins, taps
 ``2_pdn``          ``flow/top/2_pdn.tcl``           power grid from rails to M9, bump feed points
-``3_gplace``       ``flow/top/3_gplace.tcl``        timing-driven global placement
-``4_place``        ``flow/top/4_place.tcl``         port buffers, repair, detailed placement,
-                                                    timing, utilisation and congestion reports
+``3_scan_swap``    ``flow/top/3_scan_swap.tcl``     every flop replaced by its scan twin
+``4_gplace``       ``flow/top/4_gplace.tcl``        timing-driven global placement
+``5_scan_stitch``  ``flow/top/5_scan_stitch.tcl``   chains 48 to 83 stitched by location
+``6_place``        ``flow/top/6_place.tcl``         placement again, port buffers, repair,
+                                                    detailed placement, reports
+``7_cts``          ``flow/top/7_cts.tcl``           clock tree, SRAM and lane clock pins, repair
+                                                    of setup and hold at SS and FF
+``8_groute``       ``flow/top/8_groute.tcl``        global routing, two rounds of repair
+``9_route``        ``flow/top/9_route.tcl``         detailed routing, antenna check
+``10_final``       ``flow/top/10_final.tcl``        fill, netlist, extraction, SPEF per corner
+stream             ``flow/top/gds.py``              GDS from the DEF and the cells' and lane's GDS
 =================  ===============================  ================================================
 
 Every block is found by its master and, where a master serves more than one role, by a pattern on
@@ -67,23 +86,23 @@ the first placement measured). Each lane counts with the area that its own place
 ==============================================  ==========
 content                                         um2
 ==============================================  ==========
-top cells, scan sizes                           5,165
-taps, port buffers and repair (23%)             1,188
+top cells, scan sizes                           5,681
+taps, port buffers and repair (23%)             1,307
 top SRAMs, by their LEFs                        14,326
-lanes, 4 x 4,166 (cells, taps and key SRAM)     16,664
-total                                           37,343
-core at 54%                                     69,154
+lanes, 4 x 4,133 (cells, taps and key SRAM)     16,532
+total                                           37,846
+core at 54%                                     70,085
 ==============================================  ==========
 
-The core is made twice as wide as tall, so its width is the square root of twice its area, 371.9
+The core is made twice as wide as tall, so its width is the square root of twice its area, 374.4
 um, rounded up to the 0.432 um grid of the blocks. Its height is the area over the width, rounded up
 to the 2.16 um grid. The die adds a margin of 2.16 um on every side.
 
 ==========  ===================  ===================================
 item        size (um)            note
 ==========  ===================  ===================================
-core        371.952 x 187.920    53.4% by the floorplan's estimate
-die         376.272 x 192.240
+core        374.544 x 187.920    53.8% by the floorplan's estimate
+die         378.864 x 192.240
 band        99.36                core south edge to the lane row
 ==========  ===================  ===================================
 
@@ -131,15 +150,15 @@ and the 2.16 um grid in y, which puts each pin on an M4 track.
 instance                                      kit cell            x (um)     y (um)    turn
 ============================================  ==================  =========  ========  ======
 ``u_seed_cache.u_seeds.u_macro``              fakeram_256x128     306.288    105.840   MY
-``u_seed_cache.u_tags.u_macro``               fakeram7_256x34     365.040    146.880   R0
-``u_node_cache.u_data_low.u_macro``           fakeram7_256x256    293.328    2.160     MY
-``u_node_cache.u_data_high.u_macro``          fakeram7_256x256    340.848    2.160     R0
-``u_node_cache.u_tags.u_macro``               fakeram7_256x34     278.208    28.080    R0
-``u_pad_buffer.g_pair[0].u_pads.u_macro``     fakeram7_64x256     23.328     28.080    MY
-``u_line_buffer.u_low.u_macro``               fakeram7_64x256     76.896     28.080    R0
-``u_pad_buffer.g_pair[1].u_pads.u_macro``     fakeram7_64x256     131.760    28.080    MY
-``u_line_buffer.u_high.u_macro``              fakeram7_64x256     184.896    28.080    R0
-``u_pad_buffer.u_mac.u_macro``                fakeram7_128x64     239.760    28.080    R0
+``u_seed_cache.u_tags.u_macro``               fakeram7_256x34     367.632    146.880   R0
+``u_node_cache.u_data_low.u_macro``           fakeram7_256x256    295.920    2.160     MY
+``u_node_cache.u_data_high.u_macro``          fakeram7_256x256    343.440    2.160     R0
+``u_node_cache.u_tags.u_macro``               fakeram7_256x34     280.800    28.080    R0
+``u_pad_buffer.g_pair[0].u_pads.u_macro``     fakeram7_64x256     24.192     28.080    MY
+``u_line_buffer.u_low.u_macro``               fakeram7_64x256     77.328     28.080    R0
+``u_pad_buffer.g_pair[1].u_pads.u_macro``     fakeram7_64x256     133.056    28.080    MY
+``u_line_buffer.u_high.u_macro``              fakeram7_64x256     186.192    28.080    R0
+``u_pad_buffer.u_mac.u_macro``                fakeram7_128x64     241.488    28.080    R0
 ============================================  ==================  =========  ========  ======
 
 Why the tall SRAMs stand at the east end
@@ -178,7 +197,7 @@ Placement of each group
 
 - The seed data SRAM stands one channel east of ``u_lane3``, top-aligned, and faces east. The seed
   tag SRAM stands at the north-east corner and faces west. The lookup logic lies in the column
-  between them, which takes the width that the lane row leaves (42.0 um).
+  between them, which takes the width that the lane row leaves (44.6 um).
 - The node data SRAMs stand in the south-east corner on the core's south edge, facing each other
   across a 14 um column of walker logic. The node tag SRAM stands 6 um west of them and faces west,
   towards the rest of the walker. No pins are placed under the node cache.
@@ -208,22 +227,22 @@ with ``req_tag`` and ``rsp_tag`` alternating alike. The control group follows in
 ===========  ========================================================  ====  ===============
 group        contents                                                  pins  x (um)
 ===========  ========================================================  ====  ===============
-byte lane 0  bytes 0, 4 ... 60 of req_data and rsp_data                256   24.9 to 73.9
-byte lane 1  bytes 1, 5 ... 61 of req_data and rsp_data                256   74.1 to 123.0
-byte lane 2  bytes 2, 6 ... 62 of req_data and rsp_data                256   123.2 to 172.2
-byte lane 3  bytes 3, 7 ... 63 of req_data and rsp_data                256   172.4 to 221.3
-tag          bytes 0 to 7 of req_tag and rsp_tag                       128   221.5 to 245.9
-control      request fields, credits, response status, metadata fetch  123   246.1 to 269.5
+byte lane 0  bytes 0, 4 ... 60 of req_data and rsp_data                256   26.2 to 75.2
+byte lane 1  bytes 1, 5 ... 61 of req_data and rsp_data                256   75.4 to 124.3
+byte lane 2  bytes 2, 6 ... 62 of req_data and rsp_data                256   124.5 to 173.5
+byte lane 3  bytes 3, 7 ... 63 of req_data and rsp_data                256   173.7 to 222.6
+tag          bytes 0 to 7 of req_tag and rsp_tag                       128   222.8 to 247.2
+control      request fields, credits, response status, metadata fetch  123   247.4 to 270.8
 ===========  ========================================================  ====  ===============
 
 The 1,275 south pins are spread evenly on M5 over the edge west of the node cache. The pitch is
 that stretch over the pin count, rounded down to the 0.048 um M5 track, which gives 0.192 um. The
 control group ends next to the walker, which sends the metadata fetches.
 
-The west edge carries 147 pins on M4 at 0.288 um (six tracks), listed from south to north: the top
-scan chains 71 down to 48, then ``rst_n``, ``clk`` and ``scan_en``, then the lane chains 0 to 47,
+The west edge carries 171 pins on M4 at 0.288 um (six tracks), listed from south to north: the top
+scan chains 83 down to 48, then ``rst_n``, ``clk`` and ``scan_en``, then the lane chains 0 to 47,
 each chain's ``scan_in`` beside its ``scan_out``. The group is centred on the edge as far as the
-lane row allows, since a lane blocks M1 to M6, so it ends 2 um below the row (y 57.5 to 99.5 um).
+lane row allows, since a lane blocks M1 to M6, so it ends 2 um below the row (y 50.6 to 99.5 um).
 ``irq_error`` leaves north on M5 through the channel between ``u_lane1`` and ``u_lane2``. The east
 edge has no pins.
 
@@ -255,28 +274,91 @@ diagonal. The columns and rows are centred on the die, which gives 60 bumps. M9 
 under the bump columns, three straps of 1.6 um on 6.4 um centres under each 16 um pad, so that the
 pad lands on all three. The power stage writes the feed points for sign-off to
 ``build/top/power_sources.toml``, three points on each strap under each pad, as ``[power]
-sources`` on M9.
+sources`` on M9. ``make top-power-sources`` copies them into ``signoff/ime.toml``, which must hold
+literal values, and ``make top-physical`` refuses to start while the two differ.
 
 The static drop shares the specification's 3% between the levels: 2.0% for the top, measured from
 the bumps to the top's cells and the lane pins, and 1.0% for the lane, from its M6 pins to its
 cells. A grid fed over all its top straps reads far too well, so the drop is only meaningful with
 the bumps as sources.
 
+Scan
+----
+
+After the power grid every top flop is replaced by its scan twin under the same name, with ``SE``
+on ``scan_en``, as in the lane. After the first global placement the top's flops are cut into
+upright stripes of equal count, west to east, one chain a stripe, on the scan ports that follow
+the lanes' (``scan_in[48]`` and up). The lane chains run inside the lanes on ports 0 to 47, and the
+top passes them from its pins to the lane pins and back with no flop of its own. The number of
+top chains is read from the RTL package (``TOP_SCAN_CHAINS``), and the stitch stops if a chain
+would hold more than 300 flops.
+
+=====================  =======================================
+item                   value
+=====================  =======================================
+top flops              9,190
+top chains             36, ports 48 to 83
+flops a chain          255 or 256
+lane chains            48, ports 0 to 47, 204 or 205 flops
+=====================  =======================================
+
+``scan_en`` reaches every top flop, 26 clock gates and the four lanes. Its case analysis is freed
+in the flow, so it gets a buffer tree from the repair after placement, and the shift paths from
+each flop to the next get hold repair.
+
 Clock
 -----
 
 ``clk`` enters at the middle of the west pin group. One tree at the top drives the top's registers
-and the four lane clock pins. Each lane pin is a sink that must be reached early by the lane's own
-insertion delay, which its timing view gives (``min_clock_tree_path`` and ``max_clock_tree_path``),
-so that the registers at both levels share one mean arrival. The port budgets count from that mean,
-and sign-off wants every register on a port path within 30 ps of it.
+and the four lane clock pins, built from LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``) with a skew
+bound of 30 ps and a slew aim of 60 ps. Clock wires are priced on M5, where the trunks run, and
+routed on M4 to M7.
 
-The SRAM clock pins are taken off the net before the tree is built, because the tree builder puts
-SRAMs and blocks on a macro tree of their own that arrives far from the registers' mean. Once the
-register tree stands, each SRAM clock pin is joined to the nearest leaf net of that tree. Then
-``::clock_tree_built`` is set, the constraints are read again so that the port budgets take the
-measured mean arrival, and timing is repaired. This is done in the clock tree stage, which is not
-written yet.
+Each lane clock pin is a sink that the tree builder reaches early by the lane's insertion delay,
+which the lane's timing view gives as ``min_clock_tree_path`` and ``max_clock_tree_path``. The
+builder takes the latest of these, so the lane's registers would arrive ahead of the top's by the
+gap between the lane's latest and its mean insertion (about 44 ps at SS). Once the tree stands,
+buffers are added in front of each lane clock pin until the pin is reached at the top's mean
+arrival less the lane's mean insertion, within 10 ps. The lane's mean insertion at SS is read from
+the report of its slow-corner view (``build/lane/logs/12_views_ss.log``). The registers at both
+levels then share one mean arrival, from which every port budget counts. A buffer adds about 28 ps
+at SS and the loop only adds, so a pin can end beyond the target. On the current RTL three lane
+pins needed no buffer and stand 6 to 10 ps early, and ``u_lane1`` took one and stands 21 ps late
+(target 186.5 ps). Flat, the mean over both levels (301.5 ps at SS) lies 1.8 ps after the top's
+own (299.7 ps).
+
+The SRAM clock pins are taken off the net before the tree is built, because the tree builder would
+put them on a macro tree of their own, clocked far from the registers. Once the register tree
+stands, each SRAM gets a buffer of its own beside its clock pin, fed from the net that drives the
+nearest leaf buffer. Where that buffer is still more than 10 ps later than the registers' mean, it
+is fed from one level higher up. The two seed cache SRAMs, whose nearest leaves lie far away, are
+fed two and three levels up, and every SRAM is clocked between 21 ps before and 7 ps after the
+registers' mean at SS.
+
+Then ``::clock_tree_built`` is set, the constraints are read again so that the port budgets take the
+measured mean arrival, and setup and hold are repaired with the SS and FF views loaded in one
+session (margins 10 ps and 8 ps).
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7. Nothing of the top's is routed above M7, which
+the floorplan check and sign-off both hold. Global routing takes every track, with no reserve,
+because the band under the lanes needs nearly all of them. After the first global route, setup
+and hold are repaired at SS and FF on the routed wires in two rounds, each followed by an
+incremental route of the changed nets. ``repair_design`` is not run there: on these wires it takes
+thousands of nets for long wires and makes the slack far worse (``runs/top_global_route.rst``).
+Detailed routing runs up to 64 iterations on six threads. The kit has no antenna rules and no
+diode cell, so the antenna check after global and after detailed routing must find nothing.
+The rows are then filled with RVT and LVT fillers, and the final DEF, the netlist without taps and
+fillers, and one SPEF for each corner are written. The kit's extraction rules hold one model, so
+the three SPEF files hold the same values under their corner names.
+
+The stream (``flow/top/gds.py``) reads the final DEF with the platform's layer map, empties every
+cell that the LEFs made, and fills them from the cells' GDS and the lane's own GDS. The lane's
+layout replaces the copies of the cells that were read before, rather than adding to them. The
+lane's GDS already carries its pin shapes on drawn metal, so the top's wires join them. The SRAMs
+stay empty, because the platform ships no layout of them.
 
 Constraints
 -----------
@@ -310,32 +392,132 @@ ports                                                direction  func (ps)   shif
 ``scan_out``                                         out        355.52      4,000
 ===================================================  =========  ==========  ==========
 
-Placement results
------------------
+Checks
+------
 
-These figures are from the current RTL, at the SS corner in func mode, before the clock tree
-(ideal clocks), with wires estimated from the placement. The lanes are timed by their slow-corner
-view, which the lane wrote before its own clock tree, and the SRAMs by their typical views, so
-every figure here is an estimate. Scan is not yet in the top.
+``make ci-top`` builds the top from synthesis through detailed placement (``6_place``) and then runs
+these checks. Any failure stops it. It takes about four minutes on four threads. Before the lane is
+routed, as in CI, the top is built and timed against an interim slow-corner view of the placed
+lane (``build/top/lane_view``), which ``flow/top/lane_view.tcl`` writes from
+``build/lane/7_dplace.odb`` with ideal clocks.
 
-The top is synthesized at SS from the RVT and LVT libraries, RVT giving the flops and taps. With
-RVT alone, an earlier version of the RTL missed setup by 98 ps after placement, and with LVT
-added it met with 33 ps to spare.
+#. ``flow/common/ci_checks.tcl`` in each mode, as for the lane: no unconstrained endpoint, missing
+   port delay, loop or clock gap, every macro fixed, inside the core, on the grid and clear of the
+   others, a legal placement, no open supply pin and a sound power grid. A constraint that names an
+   object that does not exist fails too.
+#. ``scripts/check_floorplan.tcl`` with the top's settings (``top_check_settings`` in
+   ``flow/top/top.mk``).
+#. ``signoff run signoff/ime.toml --early build/top/6_place.def``, with the lane's slow view pointed
+   at whichever view the top was built with.
 
-================================  ==============================================
-figure                            value
-================================  ==============================================
-synthesized cells                 31,496 (7,957 registers)
-placed cells                      47,320 and 5,383 taps, 22% of the logic LVT
-utilisation, flat                 53.3%
-worst setup slack                 +41.9 ps (target -44 ps or better)
-worst hold slack                  +6.1 ps
-total negative slack              0
-global route overflow             1 track on 1 gcell edge
-================================  ==============================================
+================================  ===================================================
+floorplan and scan target         how it is checked
+================================  ===================================================
+utilisation                       50 to 58% flat, each lane counted with the area of
+                                  its own placement
+keep-outs                         no cell within 2 um of a lane or an SRAM
+channels between lanes            12 um at most
+pin sides                         ``irq_*`` north, scan, ``rst_n`` and ``clk`` west,
+                                  all other pins south
+macro orientation                 lanes R0, SRAMs R0 or MY
+chains                            every scan port pair a chain, every top scan flop in
+                                  one, at most 300 top flops a chain
+routing layers                    signal pins and routing up to M7, supply up to M9
+SLVT share                        25% of the cells at most
+================================  ===================================================
 
-The worst paths are logic, not wire: 16 to 19 cells from the ingress registers to the region
-check, from the walker's level counter to its fetch address, and from the seed tag SRAM to the
-dispatch job registers. The tightest routing lies in the columns between facing SRAMs, where both
-blocks' pins meet (the node cache's column and the 20 um pair columns), and in the 15 um strip
-between the node cache and the lane row, which every wire to the seed cache must pass.
+The floorplan check was seen to fail on the first RTL with scan, whose 24 top chains held 332 flops
+each (``runs/top_scan_chains.rst``).
+
+Results
+-------
+
+These figures come from one ``make top-final`` from synthesis on the current RTL, with the lane's
+routed views. Timing is on extracted wires with propagated clocks, at the corner named. The SRAMs
+are timed by their typical views, so every figure that rests on them is an estimate.
+
+=======================================  ===========================================
+figure                                   value
+=======================================  ===========================================
+synthesized cells                        33,686 (9,190 registers)
+top cells after routing                  54,394 (13,995 LVT, 19,620 buffers), and
+                                         5,481 taps
+utilisation, flat                        54.7% placed, 55.4% routed
+scan                                     36 top chains of 255 or 256 flops
+mean clock arrival                       299.7 ps SS, 224.8 ps TT, 184.0 ps FF
+setup WNS                                +37.8 ps SS, +184.6 ps TT, +243.3 ps FF
+hold WNS                                 +26.2 ps SS, +16.1 ps TT, +7.5 ps FF
+total negative slack                     0 at every corner
+global route overflow                    2 tracks on 2 gcell edges
+detailed route                           0 violations, 1,133,533 um, 825,287 vias
+slew over the limit (320 ps, SS)         7 pins, the worst 524 ps
+=======================================  ===========================================
+
+The setup figures count the lanes by their views. The whole flow from synthesis to the final views
+took 18 minutes on six threads, 16 of them in detailed routing.
+
+Congestion
+~~~~~~~~~~
+
+Global routing fills 15% of the die beyond what detailed routing can use, and the worst place lies
+west of the node cache (145% near x 304 um, y 56 um). Over the node data SRAMs only M5 to M7 are
+free, and M6 is the only horizontal layer there, so every wire from the walker column westwards
+crosses ``u_data_low`` on M6. On the first RTL the router stopped there with 77 violations, mostly
+M6 shorts (``runs/top_route.rst``). On the current RTL it closes, but this is where growth of the
+walker or the node cache will fail first. The band under the lanes routes without trouble.
+
+Flat timing
+~~~~~~~~~~~
+
+``make top-flat`` times both levels flat, each lane instance with the lane's own netlist and SPEF
+(``read_spef -path``), in both modes at SS and FF, one corner a session. It then writes the
+lane-port table (``runs/lane_port_slack.rst``) and fails if any port group lies outside its budget.
+
+=====  ======  ===============  ==============  =====================
+mode   corner  setup WNS (ps)   hold WNS (ps)   mean clock arrival
+=====  ======  ===============  ==============  =====================
+func   SS      +12.3            +26.2           301.5 ps
+func   FF      +248.0           +7.5            185.9 ps
+shift  SS      +5,528.7         +26.2           301.5 ps
+shift  FF      +5,714.7         +7.5            185.9 ps
+=====  ======  ===============  ==============  =====================
+
+The worst setup path at SS lies inside the lanes (key SRAM into ``state1``). For each lane port
+group of each instance, the table gives the budget, what the top side uses of it, and the flat
+slack. An input uses the time from the mean clock arrival until it reaches the lane's first cell,
+and an output the time from the lane's driver to the end of the period.
+
+34 of the 80 port groups lie outside their budget. The top side uses up to 585 ps of the 190 ps of
+the job, hash and configuration inputs, up to 383 ps of the 160 ps of the pad and partial-hash
+outputs, and up to 567 ps of the 430 ps of ``rst_n``. Every path through these ports still meets
+setup flat, because the lane side uses far less than its share. The lane-port registers stand far
+from their pins, since the top's timing reads the lane's real paths behind each pin and sees slack
+to spare. The top's capture registers of the lane outputs are also clocked up to 29 ps before the
+mean, so they need the outputs held past it. See ``runs/top_flat_timing.rst``.
+
+Sign-off
+~~~~~~~~
+
+``make top-physical`` runs sign-off's timing and layout groups on the routed top
+(``runs/top_signoff.rst``). Placement, grid, macros, routing, parasitics, corners, slack, clocks,
+power, ir, sdc, constrained and exceptions pass. The electrical check fails on seven pins over the
+slew limit, listed in ``signoff/pending``.
+
+==================================  =============================================
+figure                              sign-off
+==================================  =============================================
+setup WNS                           +44.1 ps SS, +183.5 ps TT, +253.3 ps FF
+hold WNS                            +26.6 ps SS, +16.0 ps TT, +7.2 ps FF
+clock skew, port register skew      38.0 ps, 26.0 ps (limit 44.4 ps)
+clock slew at registers             44.2 ps at TT (limit 60 ps)
+router violations                   0
+power (top's workload)              89.6 mW, 77.5 mW of it macro power (lanes, SRAMs)
+static IR drop                      1.21% VDD, 1.56% VSS (limit 2.0%)
+slew over 320 ps                    7 pins at SS, the worst 509 ps
+==================================  =============================================
+
+The drop of 1.56% is measured from the bumps to the top's cells and the lane pins, and the lane's
+own run adds 0.44% from its pins to its cells, so each rail stays under the specification's 3%.
+The SRAMs count with the specification's estimates (``[power] macro_mw``), and each lane with the
+power of its own run.
+

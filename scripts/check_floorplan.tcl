@@ -30,7 +30,18 @@ proc microns {value} {
     return [expr {double($value) / $dbu}]
 }
 
+# Return a setting of the check, or its default where the level leaves it out.
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
 # utilisation
+# A hardened block counts with the area of its own cells and macros (CHECK_BLOCK_AREA, master:um2),
+# because the utilisation is measured flat over both levels.
+set block_areas [string map {: " "} [setting CHECK_BLOCK_AREA ""]]
 set cell_area 0.0
 set macros {}
 set cells {}
@@ -38,6 +49,9 @@ set slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[dict exists $block_areas [$master getName]]} {
+        set area [dict get $block_areas [$master getName]]
+    }
     if {[$master isBlock]} {
         lappend macros $inst
     } elseif {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
@@ -70,10 +84,21 @@ if {$share > $::env(CHECK_SLVT_MAX)} {
 }
 
 # macro orientation and keep-out
+# An orientation may be given for all macros (R0) or for the masters that a pattern matches
+# (fakeram*:MY).
 set halo [expr {round($::env(CHECK_HALO) * $dbu)}]
 foreach macro $macros {
     set name [$macro getName]
-    if {[$macro getOrient] ni $::env(CHECK_MACRO_ORIENT)} {
+    set allowed {}
+    foreach entry $::env(CHECK_MACRO_ORIENT) {
+        lassign [split $entry :] pattern orientation
+        if {$orientation eq ""} {
+            lappend allowed $pattern
+        } elseif {[string match $pattern [[$macro getMaster] getName]]} {
+            lappend allowed $orientation
+        }
+    }
+    if {[$macro getOrient] ni $allowed} {
         fail "macro $name is turned [$macro getOrient]"
     }
     set box [$macro getBBox]
@@ -89,6 +114,29 @@ foreach macro $macros {
         fail "$intruders cells inside the keep-out of $name"
     } else {
         puts "check: $name [$macro getOrient], keep-out clear"
+    }
+}
+
+# channels
+# Hardened blocks that stand side by side in a row may leave at most CHECK_CHANNEL_MOST between them.
+set channel_most [setting CHECK_CHANNEL_MOST ""]
+if {$channel_most ne ""} {
+    set rows {}
+    foreach macro $macros {
+        if {![dict exists $block_areas [[$macro getMaster] getName]]} continue
+        set box [$macro getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$macro getName]]
+    }
+    dict for {y row} $rows {
+        set row [lsort -integer -index 0 $row]
+        foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+            set channel [microns [expr {[lindex $east 0] - [lindex $west 1]}]]
+            if {$channel > $channel_most} {
+                fail [format "channel of %.3f um between %s and %s" $channel [lindex $west 2] [lindex $east 2]]
+            } else {
+                puts [format "check: channel of %.3f um between %s and %s" $channel [lindex $west 2] [lindex $east 2]]
+            }
+        }
     }
 }
 
@@ -132,12 +180,14 @@ if {$misplaced} {
 }
 
 # wires
+# Supply straps may stand above the signal layers where a level carries its grid there.
+set supply_level [[$tech findLayer [setting CHECK_SUPPLY_TOP_LAYER $::env(CHECK_TOP_LAYER)]] getRoutingLevel]
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia]} continue
             set layer [$box getTechLayer]
-            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $supply_level} {
                 fail "supply wire of [$net getName] on [$layer getName]"
                 break
             }

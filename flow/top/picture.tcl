@@ -6,10 +6,15 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(RESULTS)/$::env(STAGE).def
 
-# cells and blocks only
-set hidden {Nets/Signal Nets/Clock Nets/Power Nets/Ground}
+# Show the cells, the blocks and the clock tree. The supply wires and fillers hide them, and so do
+# the signal wires unless PICTURE_ROUTING asks for them.
+set hidden {Nets/Power Nets/Ground "Instances/Physical/Fill cell"}
+if {![info exists ::env(PICTURE_ROUTING)]} {
+    lappend hidden Nets/Signal Nets/Clock
+}
 set options {}
 foreach control $hidden {
     lappend options -display_option [list $control false]
 }
-save_image -resolution 0.25 {*}$options $::env(RESULTS)/$::env(STAGE).png
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution {*}$options $::env(RESULTS)/$::env(STAGE).png

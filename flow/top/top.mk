@@ -6,8 +6,15 @@ TOP_RTL := rtl/ime_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl
     $(sort $(wildcard rtl/lane/*.sv))
 
 # views of the lane, from its own flow
+# Before the lane is routed, as in CI, the top takes interim views of the placed lane with ideal
+# clocks, which it writes itself.
 TOP_LANE_LEF := $(LANE)/$(LANE_TOP).lef
-TOP_LANE_LIB := $(LANE)/$(LANE_TOP)_ss.lib
+TOP_LANE_INTERIM := $(TOP)/lane_view/$(LANE_TOP)_ss.lib
+TOP_LANE_LIB := $(or $(wildcard $(LANE)/$(LANE_TOP)_ss.lib),$(TOP_LANE_INTERIM))
+TOP_LANE_CORNER_LIB = $(LANE)/$(LANE_TOP)_$(1).lib
+TOP_LANE_NETLIST := $(LANE)/$(LANE_TOP).v
+TOP_LANE_SPEF = $(LANE)/$(LANE_TOP)_$(1).spef
+TOP_LANE_GDS := $(LANE)/$(LANE_TOP).gds
 
 # synthesis, with the lane a black box
 # LVT cells are allowed beside RVT, which stays the flavour of flops, taps and fillers.
@@ -16,8 +23,8 @@ TOP_SDC := constraints/ime.sdc
 TOP_FUNC_SDC := constraints/ime_func.sdc
 TOP_SHIFT_SDC := constraints/ime_shift.sdc
 TOP_SRAMS := fakeram_256x128 fakeram7_256x34 fakeram7_256x256 fakeram7_64x256 fakeram7_128x64
-TOP_LIBS = $(call ss_libs,$(TOP_VT)) $(foreach sram,$(TOP_SRAMS),$(ASAP7_LIB)/$(sram).lib) \
-    $(wildcard $(TOP_LANE_LIB))
+TOP_SRAM_LIBS := $(foreach sram,$(TOP_SRAMS),$(ASAP7_LIB)/$(sram).lib)
+TOP_LIBS = $(call ss_libs,$(TOP_VT)) $(TOP_SRAM_LIBS) $(TOP_LANE_LIB)
 TOP_NETLIST := $(TOP)/synth/$(TOP_DESIGN).v
 
 # floorplan
@@ -32,6 +39,7 @@ TOP_CORE_MARGIN := 2.16
 TOP_MACRO_HALO := 2.0
 TOP_TAP_DISTANCE := 25
 TOP_CHANNEL_LEAST := 2.0
+TOP_CHANNEL_MOST := 12.0
 TOP_SEED_COLUMN := 10.0
 TOP_NODE_COLUMN := 14.0
 TOP_PAIR_COLUMN := 20.0
@@ -50,8 +58,58 @@ TOP_HELD_PAIRS := *line_buffer*low* *line_buffer*high*
 TOP_BUMP_PITCH := 50.0
 TOP_BUMP_PAD := 16.0
 
+# scan
+# The lanes take the first scan ports, twelve each, and the top's own chains follow. Their count is
+# the RTL package's.
+TOP_SCAN_FIRST_PORT := $(shell echo $$((4 * $(LANE_SCAN_CHAINS))))
+TOP_SCAN_CHAINS := $(shell sed -n 's/.*TOP_SCAN_CHAINS *= *\([0-9]*\);.*/\1/p' rtl/ime_pkg.sv)
+TOP_SCAN_PORTS := $(shell echo $$(($(TOP_SCAN_FIRST_PORT) + $(TOP_SCAN_CHAINS))))
+TOP_SCAN_MAX_FLOPS := 300
+
 # placement
 TOP_PLACE_DENSITY := 0.60
+TOP_ROUTING_LAYERS := M2-M7
+TOP_CLOCK_LAYERS := M4-M7
+
+# clock tree
+# The tree reaches each lane clock pin early by the insertion delay in the lane's timing view.
+# LVT buffers and clock wires priced on M5 keep the insertion delay short, and the skew bound keeps
+# the port registers near the mean arrival that the budgets count from.
+TOP_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+TOP_CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+TOP_CTS_MAX_SKEW := 30
+TOP_CTS_MAX_SLEW := 60
+
+# The lane's mean clock insertion at SS, from the report of its timing view, and how near the
+# lane's registers and the SRAMs must come to the top's mean arrival once the tree stands.
+TOP_LANE_INSERTION = $(or $(lastword $(shell sed -n 's/^views: ss mean clock arrival at the registers \([0-9.]*\) ps.*/\1/p' \
+    $(LANE)/logs/12_views_ss.log 2>/dev/null)),0)
+TOP_CLOCK_TOLERANCE := 10
+TOP_CLOCK_WIRE_LAYER := M5
+
+# repair after the tree and after global routing, both corners, in ps
+TOP_SETUP_MARGIN := 10
+TOP_HOLD_MARGIN := 8
+
+# routing
+# Global routing keeps no tracks in reserve, because the band under the lanes needs nearly all of
+# them. With a quarter kept back, as in the lane, it overflowed by 41,117 tracks.
+TOP_ROUTING_ADJUSTMENT := 0.0
+TOP_ROUTE_ITERATIONS := 64
+TOP_ROUTE_THREADS := 6
+
+# fill and stream
+TOP_FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+TOP_GDS_EMPTY := fakeram.*
+
+# checks of the placed top
+# Every chain port is counted, the lanes' too, whose chains pass the top without a flop.
+top_check_settings = CHECK_UTILISATION='50 58' CHECK_HALO=$(TOP_MACRO_HALO) \
+    CHECK_BLOCK_AREA='$(LANE_TOP):$(TOP_LANE_AREA)' CHECK_CHANNEL_MOST=$(TOP_CHANNEL_MOST) \
+    CHECK_PIN_SIDES='irq_*:north scan_*:west rst_n:west clk:west *:south' \
+    CHECK_MACRO_ORIENT='$(LANE_TOP):R0 fakeram*:R0 fakeram*:MY' \
+    CHECK_CHAINS=$(TOP_SCAN_PORTS) CHECK_CHAIN_MAX=$(TOP_SCAN_MAX_FLOPS) \
+    CHECK_TOP_LAYER=M7 CHECK_SUPPLY_TOP_LAYER=M9 CHECK_SLVT_MAX=25
 
 top_synth_env = SYNTH_TOP=$(TOP_DESIGN) SYNTH_FILE_LIST=$(TOP)/synth/rtl.f SYNTH_SDC=$(TOP_SDC) \
     SYNTH_NETLIST=$(TOP_NETLIST) SYNTH_STAGES=$(TOP)/synth/stages SYNTH_REPORTS=$(TOP)/synth \
@@ -61,18 +119,37 @@ top_env = DESIGN=$(TOP_DESIGN) RESULTS=$(TOP) NETLIST=$(TOP_NETLIST) SDC_FILE=$(
     LIB_FILES='$(TOP_LIBS)' TECH_LEF=$(TECH_LEF) CELL_LEFS='$(call cell_lefs,$(TOP_VT))' \
     MACRO_LEFS='$(foreach sram,$(TOP_SRAMS),$(ASAP7_LEF)/$(sram).lef) $(TOP_LANE_LEF)' \
     PLATFORM_DIR=$(ASAP7) TAP_CELL=TAPCELL_ASAP7_75t_$(call vt_tag,$(firstword $(TOP_VT))) \
-    DONT_USE='$(DONT_USE)' LANE_AREA=$(TOP_LANE_AREA) CORE_UTILISATION=$(TOP_CORE_UTILISATION) \
+    DONT_USE='$(LAYOUT_DONT_USE)' LANE_AREA=$(TOP_LANE_AREA) CORE_UTILISATION=$(TOP_CORE_UTILISATION) \
     TAP_SHARE=$(TOP_TAP_SHARE) REPAIR_SHARE=$(TOP_REPAIR_SHARE) CORE_MARGIN=$(TOP_CORE_MARGIN) \
     MACRO_HALO=$(TOP_MACRO_HALO) TAP_DISTANCE=$(TOP_TAP_DISTANCE) CHANNEL_LEAST=$(TOP_CHANNEL_LEAST) \
     SEED_COLUMN=$(TOP_SEED_COLUMN) NODE_COLUMN=$(TOP_NODE_COLUMN) PAIR_COLUMN=$(TOP_PAIR_COLUMN) \
     NODE_TAGS_GAP=$(TOP_NODE_TAGS_GAP) WEST_PIN_PITCH=$(TOP_WEST_PIN_PITCH) PIN_ORDER=$(TOP_PIN_ORDER) \
     SEED_TAGS='$(TOP_SEED_TAGS)' NODE_TAGS='$(TOP_NODE_TAGS)' NODE_DATA='$(TOP_NODE_DATA)' \
     PAD_PAIRS='$(TOP_PAD_PAIRS)' HELD_PAIRS='$(TOP_HELD_PAIRS)' \
-    BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_PAD=$(TOP_BUMP_PAD) PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+    BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_PAD=$(TOP_BUMP_PAD) \
+    SCAN_FIRST_PORT=$(TOP_SCAN_FIRST_PORT) SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_MAX_FLOPS=$(TOP_SCAN_MAX_FLOPS) \
+    SRAM_MASTERS='$(TOP_SRAMS)' LANE_MASTER=$(LANE_TOP) \
+    PLACE_DENSITY=$(TOP_PLACE_DENSITY) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS)
 
-TOP_COMMON := flow/common/stage.tcl $(TOP_SDC) $(TOP_FUNC_SDC) $(wildcard $(TOP_LANE_LIB))
+# The stages from the clock tree on time the slow and the fast corner in one session, each with
+# the lane's view of that corner.
+top_corner_libs = $(call corner_libs,$(1),$(TOP_VT)) $(TOP_SRAM_LIBS) $(call TOP_LANE_CORNER_LIB,$(2))
+TOP_LANE_VIEWS := $(foreach corner,ss tt ff,$(call TOP_LANE_CORNER_LIB,$(corner)))
+top_late_env = $(top_env) SS_LIB_FILES='$(call top_corner_libs,SS,ss)' TT_LIB_FILES='$(call top_corner_libs,TT,tt)' \
+    FF_LIB_FILES='$(call top_corner_libs,FF,ff)' RCX_RULES=$(RCX_RULES) \
+    CTS_BUFFERS='$(TOP_CTS_BUFFERS)' CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) \
+    CTS_MAX_SLEW=$(TOP_CTS_MAX_SLEW) LANE_INSERTION=$(TOP_LANE_INSERTION) \
+    CLOCK_TOLERANCE=$(TOP_CLOCK_TOLERANCE) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
+    SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+    ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+    FILL_CELLS='$(TOP_FILL_CELLS)'
 
-.PHONY: top-synth top-floorplan top-place top-picture top-checks clean-top
+TOP_COMMON := flow/common/stage.tcl $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_LANE_LIB)
+TOP_LATE_COMMON := flow/common/stage.tcl flow/common/corners.tcl $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_LANE_VIEWS)
+top_summary = @grep -E '^(cts|clock|timing|route|final|gds|flat):' $(1) || true
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-flat top-picture \
+    top-checks top-check-floorplan top-early top-physical top-power-sources clean-top
 
 # top synthesis
 
@@ -84,8 +161,12 @@ $(TOP_NETLIST): $(TOP)/stamps/synth.md5
 	$(call synthesize,$(top_synth_env),$(TOP)/synth/synth.log)
 	$(call refuse_unmatched,$(TOP)/synth/synth.log)
 
-$(TOP)/stamps/synth.md5: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(wildcard $(TOP_LANE_LIB)) FORCE
+$(TOP)/stamps/synth.md5: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_LANE_LIB) FORCE
 	$(call stamp,$(TOP_LIBS) $(DONT_USE))
+
+$(TOP)/lane_view/$(LANE_TOP)_%.lib: $(LANE)/7_dplace.odb flow/top/lane_view.tcl $(LANE_SDC)
+	$(call layout_stage,$(lane_env) RESULTS=$(TOP)/lane_view LANE_DB=$(LANE)/7_dplace.odb CORNER=$* \
+	    LIB_FILES='$(call corner_libs,$(shell echo $* | tr a-z A-Z),$(LANE_VT)) $(SRAM_LIB)',flow/top/lane_view.tcl,$(TOP)/logs/lane_view_$*.log)
 
 # top layout
 
@@ -107,32 +188,161 @@ $(TOP)/2_pdn.odb: $(TOP)/stamps/2_pdn.md5
 $(TOP)/stamps/2_pdn.md5: $(TOP)/1_floorplan.odb flow/top/2_pdn.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(top_env))
 
-$(TOP)/3_gplace.odb: $(TOP)/stamps/3_gplace.md5
-	$(call layout_stage,$(top_env),flow/top/3_gplace.tcl,$(TOP)/logs/3_gplace.log)
+$(TOP)/3_scan_swap.odb: $(TOP)/stamps/3_scan_swap.md5
+	$(call layout_stage,$(top_env),flow/top/3_scan_swap.tcl,$(TOP)/logs/3_scan_swap.log)
 
-$(TOP)/stamps/3_gplace.md5: $(TOP)/2_pdn.odb flow/top/3_gplace.tcl $(TOP_COMMON) FORCE
+$(TOP)/stamps/3_scan_swap.md5: $(TOP)/2_pdn.odb flow/top/3_scan_swap.tcl flow/common/scan_swap.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(top_env))
 
-$(TOP)/4_place.odb: $(TOP)/stamps/4_place.md5
-	$(call layout_stage,$(top_env),flow/top/4_place.tcl,$(TOP)/logs/4_place.log)
+$(TOP)/4_gplace.odb: $(TOP)/stamps/4_gplace.md5
+	$(call layout_stage,$(top_env),flow/top/4_gplace.tcl,$(TOP)/logs/4_gplace.log)
 
-$(TOP)/stamps/4_place.md5: $(TOP)/3_gplace.odb flow/top/4_place.tcl $(TOP_COMMON) FORCE
+$(TOP)/stamps/4_gplace.md5: $(TOP)/3_scan_swap.odb flow/top/4_gplace.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(top_env))
+
+$(TOP)/5_scan_stitch.odb: $(TOP)/stamps/5_scan_stitch.md5
+	$(call layout_stage,$(top_env),flow/top/5_scan_stitch.tcl,$(TOP)/logs/5_scan_stitch.log)
+
+$(TOP)/stamps/5_scan_stitch.md5: $(TOP)/4_gplace.odb flow/top/5_scan_stitch.tcl flow/common/scan_stitch.tcl \
+    $(TOP_COMMON) FORCE
+	$(call stamp,$(top_env))
+
+$(TOP)/6_place.odb: $(TOP)/stamps/6_place.md5
+	$(call layout_stage,$(top_env),flow/top/6_place.tcl,$(TOP)/logs/6_place.log)
+
+$(TOP)/stamps/6_place.md5: $(TOP)/5_scan_stitch.odb flow/top/6_place.tcl $(TOP_COMMON) FORCE
+	$(call stamp,$(top_env))
+
+$(TOP)/7_cts.odb: $(TOP)/stamps/7_cts.md5
+	$(call layout_stage,$(top_late_env),flow/top/7_cts.tcl,$(TOP)/logs/7_cts.log)
+	$(call top_summary,$(TOP)/logs/7_cts.log)
+
+$(TOP)/stamps/7_cts.md5: $(TOP)/6_place.odb flow/top/7_cts.tcl $(TOP_LATE_COMMON) FORCE
+	$(call stamp,$(top_late_env))
+
+$(TOP)/8_groute.odb: $(TOP)/stamps/8_groute.md5
+	$(call layout_stage,$(top_late_env),flow/top/8_groute.tcl,$(TOP)/logs/8_groute.log)
+	$(call top_summary,$(TOP)/logs/8_groute.log)
+
+$(TOP)/stamps/8_groute.md5: $(TOP)/7_cts.odb flow/top/8_groute.tcl $(TOP_LATE_COMMON) FORCE
+	$(call stamp,$(top_late_env))
+
+# Detailed routing alone runs on more threads.
+$(TOP)/9_route.odb: private THREADS = $(TOP_ROUTE_THREADS)
+$(TOP)/9_route.odb: $(TOP)/stamps/9_route.md5
+	$(call layout_stage,$(top_late_env),flow/top/9_route.tcl,$(TOP)/logs/9_route.log)
+	$(call top_summary,$(TOP)/logs/9_route.log)
+
+$(TOP)/stamps/9_route.md5: $(TOP)/8_groute.odb flow/top/9_route.tcl $(TOP_LATE_COMMON) FORCE
+	$(call stamp,$(top_late_env) $(TOP_ROUTE_THREADS))
+
+TOP_FINAL := $(TOP)/10_final.odb $(TOP)/10_final.def $(TOP)/$(TOP_DESIGN).v \
+    $(foreach corner,ss tt ff,$(TOP)/$(TOP_DESIGN)_$(corner).spef)
+
+$(TOP_FINAL) &: $(TOP)/stamps/10_final.md5
+	$(call layout_stage,$(top_late_env),flow/top/10_final.tcl,$(TOP)/logs/10_final.log)
+	$(call top_summary,$(TOP)/logs/10_final.log)
+
+$(TOP)/stamps/10_final.md5: $(TOP)/9_route.odb flow/top/10_final.tcl $(TOP_LATE_COMMON) FORCE
+	$(call stamp,$(top_late_env))
+
+# The stream takes the cells' layouts and the lane's own GDS for each lane instance. The SRAMs
+# stay empty, since the platform ships no layout of them.
+TOP_GDS := $(TOP)/$(TOP_DESIGN).gds
+
+$(TOP_GDS): $(TOP)/stamps/gds.md5
+	@echo "gds: $@"
+	@GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' python3 flow/top/gds.py --def $(TOP)/10_final.def --design $(TOP_DESIGN) \
+	    --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(call cell_lefs,$(TOP_VT)) \
+	        $(foreach sram,$(TOP_SRAMS),$(ASAP7_LEF)/$(sram).lef) $(TOP_LANE_LEF) \
+	    --gds $(call cell_gds,$(TOP_VT)) --block-gds $(TOP_LANE_GDS) --out $@ > $(TOP)/logs/gds.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -3 $(TOP)/logs/gds.log
+
+$(TOP)/stamps/gds.md5: $(TOP)/10_final.def $(TOP_LANE_GDS) flow/top/gds.py FORCE
+	$(call stamp,$(TOP_VT) $(TOP_GDS_EMPTY) $(TOP_SRAMS))
 
 top-floorplan: $(TOP)/2_pdn.odb
-top-place: $(TOP)/4_place.odb
+top-place: $(TOP)/6_place.odb
+top-cts: $(TOP)/7_cts.odb
+top-route: $(TOP)/9_route.odb
+top-final: $(TOP_FINAL)
+top-gds: $(TOP_GDS)
 
-# top checks for CI: the flow through placement and its own checks
+# flat timing over both levels, and the lane-port slack table
 
-top-checks: $(TOP)/4_place.odb
-	$(call layout_stage,$(top_env) STAGE=4_place,flow/common/ci_checks.tcl,$(TOP)/logs/ci_checks.log)
-	$(call refuse_unmatched,$(TOP)/logs/ci_checks.log)
+TOP_FLAT := $(TOP)/flat
+TOP_PORT_TABLE := runs/lane_port_slack.rst
+TOP_LANE_BUDGETS := signoff/$(LANE_TOP).toml
 
-# The picture is drawn by OpenROAD itself, from the stage's DEF.
-top-picture: $(TOP)/4_place.odb
-	@env $(top_env) STAGE=4_place QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1
-	@cp $(TOP)/4_place.png $(TOP)/place.png
+top_flat_env = TOP_NETLIST=$(TOP)/$(TOP_DESIGN).v LANE_NETLIST=$(TOP_LANE_NETLIST) DESIGN=$(TOP_DESIGN) \
+    LANE_INSTANCES='u_lane0 u_lane1 u_lane2 u_lane3' RESULTS=$(TOP_FLAT) \
+    SS_LIB_FILES='$(call corner_libs,SS,$(sort $(TOP_VT) $(LANE_VT))) $(TOP_SRAM_LIBS)' \
+    FF_LIB_FILES='$(call corner_libs,FF,$(sort $(TOP_VT) $(LANE_VT))) $(TOP_SRAM_LIBS)' \
+    TOP_SS_SPEF=$(TOP)/$(TOP_DESIGN)_ss.spef TOP_FF_SPEF=$(TOP)/$(TOP_DESIGN)_ff.spef \
+    LANE_SS_SPEF=$(call TOP_LANE_SPEF,ss) LANE_FF_SPEF=$(call TOP_LANE_SPEF,ff) \
+    FUNC_SDC=$(TOP_FUNC_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) LANE_TOML=$(TOP_LANE_BUDGETS)
+
+# Each corner is timed in a session of its own, both modes in it.
+$(TOP_FLAT)/flat_%.tcl: $(TOP_FINAL) $(TOP_LANE_NETLIST) $(LANE)/$(LANE_TOP)_%.spef scripts/flat_timing.tcl \
+    $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_LANE_BUDGETS)
+	$(call layout_stage,$(top_flat_env) CORNER=$*,scripts/flat_timing.tcl,$(TOP)/logs/flat_timing_$*.log)
+	@grep -E '^flat: .*WNS' $(TOP)/logs/flat_timing_$*.log
+
+top-flat: $(TOP_FLAT)/flat_ss.tcl $(TOP_FLAT)/flat_ff.tcl
+	tclsh scripts/lane_port_table.tcl $(TOP_PORT_TABLE) $^
+
+# checks of the top for CI: synthesis, the flow through the scan stitch after global placement,
+# the flow checks in both modes, the floorplan and scan check and sign-off's early run
+
+TOP_CI_STAGE := 6_place
+
+top-checks: $(TOP)/$(TOP_CI_STAGE).odb
+	$(call layout_stage,$(top_env) STAGE=$(TOP_CI_STAGE),flow/common/ci_checks.tcl,$(TOP)/logs/ci_checks_func.log)
+	$(call refuse_unmatched,$(TOP)/logs/ci_checks_func.log)
+	$(call layout_stage,$(top_env) STAGE=$(TOP_CI_STAGE) SDC_FILE=$(TOP_SHIFT_SDC),flow/common/ci_checks.tcl,$(TOP)/logs/ci_checks_shift.log)
+	$(call refuse_unmatched,$(TOP)/logs/ci_checks_shift.log)
+
+# Check any top layout, a .def or .odb, against the floorplan and scan targets.
+TOP_CHECK_INPUT := $(TOP)/$(TOP_CI_STAGE).odb
+
+top-check-floorplan:
+	$(call layout_stage,$(top_env) $(top_check_settings) CHECK_INPUT=$(TOP_CHECK_INPUT),scripts/check_floorplan.tcl,$(TOP)/logs/check_floorplan.log)
+
+# Before the lane is routed, the early run takes the interim views.
+TOP_INTERIM_VIEWS := $(foreach corner,ss tt ff,$(TOP)/lane_view/$(LANE_TOP)_$(corner).lib)
+TOP_EARLY_VIEWS = $(if $(filter $(TOP_LANE_INTERIM),$(TOP_LANE_LIB)),-D lane_slow_lib=$(word 1,$(TOP_INTERIM_VIEWS)) \
+    -D lane_typical_lib=$(word 2,$(TOP_INTERIM_VIEWS)) -D lane_fast_lib=$(word 3,$(TOP_INTERIM_VIEWS)))
+
+top-early: $(TOP)/$(TOP_CI_STAGE).odb $(if $(TOP_EARLY_VIEWS),$(TOP_INTERIM_VIEWS))
+	signoff run signoff/ime.toml --early $(TOP)/$(TOP_CI_STAGE).def $(TOP_EARLY_VIEWS) --out $(BUILD)/signoff/ime_early
+
+ci-top: top-checks
+	$(MAKE) --no-print-directory top-check-floorplan TOP_CHECK_INPUT=$(TOP)/$(TOP_CI_STAGE).odb
+	$(MAKE) --no-print-directory top-early
+
+# The sign-off configuration holds the bump feed points as literal values.
+top-power-sources: $(TOP)/2_pdn.odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(TOP)/power_sources.toml signoff/ime.toml
+
+# Sign-off's layout and timing groups on the routed top; its function checks run elsewhere.
+top-physical: $(TOP_FINAL) $(TOP_GDS)
+	python3 scripts/power_sources.py --check $(TOP)/power_sources.toml signoff/ime.toml
+	signoff run signoff/ime.toml --only timing,layout -j 8 --out $(BUILD)/signoff/ime_phys
+
+# The pictures are drawn by OpenROAD itself, from a stage's DEF.
+top-picture: $(TOP)/6_place.odb
+	@env $(top_env) STAGE=6_place QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1
+	@cp $(TOP)/6_place.png $(TOP)/place.png
 	@echo "picture: $(TOP)/place.png"
+
+doc/images/top.png: $(TOP)/10_final.def flow/top/picture.tcl
+	@mkdir -p $(@D)
+	@env $(top_env) STAGE=10_final PICTURE_RESOLUTION=0.5 PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/top/picture.tcl > $(TOP)/logs/picture_final.log 2>&1 \
+	    || { tail -5 $(TOP)/logs/picture_final.log; exit 1; }
+	@cp $(TOP)/10_final.png $@
+	@echo "picture: $@"
 
 clean-top:
 	rm -rf $(TOP)

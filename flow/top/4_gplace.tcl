@@ -2,10 +2,10 @@
 
 source flow/common/stage.tcl
 read_libraries
-read_db $results/2_pdn.odb
+read_db $results/3_scan_swap.odb
 read_constraints
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
-save_stage 3_gplace
+save_stage 4_gplace
