@@ -1,5 +1,6 @@
 name,figure,value
 ime_lane,bench_cycles_per_line,12.71
+ime_lane,bench_pad_latency_cycles,29
 ime_lane,cell_area_um2,2833.48
 ime_lane,core_area_um2,4632.94
 ime_lane,die_area_um2,6511.72
@@ -7,7 +8,7 @@ ime_lane,excepted_endpoints,0
 ime_lane,exceptions,2
 ime_lane,hold_slack_ns,0.004828
 ime_lane,period_ns,0.8888
-ime_lane,power_mw,7.4052
+ime_lane,power_mw,9.9052
 ime_lane,setup_slack_ns,0.003192
 ime_lane,synth_cells,16702
 ime_lane,timed_endpoints,10568

@@ -76,3 +76,7 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
+
+# The key SRAM's power for IR is the specification's estimate for a 256x128 macro.
+[power]
+macro_mw.fakeram_256x128 = 2.5
