@@ -492,3 +492,56 @@ view                              use at the top
 
 Before the lane is routed, as in CI, the top writes interim views of the placed lane
 (``build/lane/7_dplace.odb``) with ideal clocks and takes those instead.
+
+Budgets in the top's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top times each lane through its view, whose arcs are the lane's own short paths, so on its own
+it sees most of the period behind every lane pin. From global placement to the repair after the
+clock tree, the top's layout therefore also reads ``flow/top/lane_budgets.sdc``. It puts an output
+delay on each lane input pin and an input delay on each lane output pin, so that the top side is
+held to the budgets above. Like the lane's own constraints, they count from the mean clock arrival
+at the registers. The 27 ps of setup uncertainty is added back to the input budgets, because the
+lane charges it on its own side. The spread of the reference register's clock between its late and
+early arrival (about 16 ps each way at SS) is taken off as well. Sign-off never reads the file. The
+repair on the global routes works against the sign-off constraints alone, because the lane-port
+ends that it cannot close would stop it short of closing other paths.
+
+Two targets show how far the top keeps to the budgets. Both fail while a port group lies outside
+its budget.
+
+==========================  ============================================================
+target                      result
+==========================  ============================================================
+``make top-flat-groute``    flat timing of the global routes, with the estimated wires,
+                            and the table in ``build/top/flat_groute/lane_port_slack.rst``
+``make top-flat``           flat timing of the routed top and ``runs/lane_port_slack.rst``
+==========================  ============================================================
+
+Use the first to judge a change of placement or repair before detailed routing, which takes most
+of the top's run time.
+
+Slew repair on the top's routed wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some wires of the top run from the walker column westwards past the node cache, where M6 is full,
+and the router leads them round the SRAMs. Such a wire can break the slew limit of 320 ps at SS.
+``repair_design`` is not run after global routing, because there it buffers thousands of nets and
+costs far more setup than it saves. A stage of its own, ``9b_eco`` (``make top-eco``), mends these
+nets on the routed database before the rows are filled. It extracts the wires, and for each net
+with a pin over the aim it turns a driving buffer into a ``BUFx12f`` and inserts a ``BUFx12f`` in
+front of the loads over the aim. Only the new and resized cells are legalised, and only the nets on
+them are routed again. It repeats this on fresh extraction until no pin is over the aim. Before
+that, it gives a buffer back to any port that meets logic directly, because setup repair can take a
+port's buffer out and sign-off fails such a port.
+
+======================  =======================  ==================================================
+setting                 value                    use
+======================  =======================  ==================================================
+``TOP_ECO_MAX_SLEW``    300 ps                   the aim, under the limit because sign-off
+                                                 extracts on its own
+``TOP_ECO_BUFFER``      ``BUFx12f_ASAP7_75t_L``  the inserted buffer
+``TOP_ECO_DETOUR``      10 um                    a wire that strays this far outside its pins gets
+                                                 its buffer at the far side of the detour
+``TOP_ECO_ROUNDS``      4                        the most rounds
+======================  =======================  ==================================================

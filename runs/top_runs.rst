@@ -18,9 +18,20 @@ no reserve, two rounds    ``9_route``    -58.8     -196      +8.3     8         
 current RTL, 36 chains    ``10_final``   +37.8     0         +7.5     2            0      55.4%   ``top_route.rst``
 flat, both levels         flat timing    +12.3     0         +7.5     n/a          n/a    n/a     ``top_flat_timing.rst``
 sign-off, timing, layout  sign-off       +44.1     0         +7.2     2            0      68.9%   ``top_signoff.rst``
+budgets and regions       ``6_place``    -52.8     -19,650   -10.0    n/a          n/a    55.1%   ``top_lane_budgets.rst``
+budgets to global route   ``8_groute``   -74.2     n/a       +0.9     n/a          n/a    n/a     ``top_lane_budgets.rst``
+budgets to the tree       ``8_groute``   +28.0     0         +9.1     0            n/a    n/a     ``top_lane_budgets.rst``
+slew repair, old layout   ``9b_eco``     +37.6     0         +7.5     n/a          0      n/a     ``top_slew_eco.rst``
+budgets and slew repair   ``10_final``   +38.5     0         +7.2     0            0      54.6%   ``top_slew_eco.rst``
+flat, budgets             flat timing    +12.3     0         +7.2     n/a          n/a    n/a     ``top_lane_budgets.rst``
+sign-off, budgets         sign-off       +43.2     0         +7.1     0            0      n/a     ``top_slew_eco.rst``
+sign-off, port buffer     sign-off       +43.1     0         +7.1     0            0      n/a     ``top_slew_eco.rst``
 ========================  =============  ========  ========  =======  ===========  =====  ======  ===============================
 
-The first six rows ran on the first RTL with scan (7,957 top flops in 24 chains), the last three on
-the current RTL (9,190 top flops in 36 chains). Timing of the row with 77 violations is that of its
+The first six rows ran on the first RTL with scan (7,957 top flops in 24 chains), the others on the
+current RTL (9,190 top flops in 36 chains). The rows of budgets and regions and of budgets to global
+route time the lane pins against the lane's budgets, so their WNS is that of a lane-port path. The row of the old
+layout is the slew repair run on the routed database of the sign-off row, in a scratch folder.
+The area of the budget rows is that of placement. Timing of the row with 77 violations is that of its
 global routes, because extraction refused the layout. Sign-off's area counts each lane by its
 outline, not by its cells, so it reads higher than the flat utilisation.

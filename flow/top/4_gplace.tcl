@@ -4,6 +4,7 @@ source flow/common/stage.tcl
 read_libraries
 read_db $results/3_scan_swap.odb
 read_constraints
+read_sdc $::env(LANE_BUDGET_SDC)
 
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 global_placement -timing_driven -density $::env(PLACE_DENSITY)

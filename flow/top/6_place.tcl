@@ -4,6 +4,7 @@ source flow/common/stage.tcl
 read_libraries
 read_db $results/5_scan_stitch.odb
 read_constraints
+read_sdc $::env(LANE_BUDGET_SDC)
 
 # Place again with the chains in, from where the cells stand.
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)

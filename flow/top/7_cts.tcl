@@ -5,6 +5,7 @@ source flow/common/corners.tcl
 read_corner_libraries {ss ff}
 read_db $results/6_place.odb
 read_constraints
+read_sdc $::env(LANE_BUDGET_SDC)
 
 # Price clock wires on the layer that carries the trunks; the platform's value is far higher.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
@@ -97,11 +98,12 @@ dict for {pin net} $sram_clocks {
         [get_full_name $buffer] [$leaf getName] [expr {double($distance) / $dbu}]]
 }
 
-# Read the constraints as after the tree, so that the port budgets count from the mean clock
-# arrival at the registers.
+# Read the constraints as after the tree, so that the port budgets, the lanes' too, count from the
+# mean clock arrival at the registers.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+read_sdc $::env(LANE_BUDGET_SDC)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 report_clock_tree 7_cts_built

@@ -52,4 +52,8 @@ report_corners 8_groute
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/8_groute_electrical.txt
 report_design_area
 
+# Write the netlist and the estimated wires, so that the lane ports can be timed flat at this stage.
+estimate_parasitics -global_routing -spef_file $results/8_groute.spef
+write_verilog -remove_cells {TAPCELL*} $results/8_groute.v
+
 save_stage 8_groute

@@ -67,6 +67,9 @@ TOP_SCAN_PORTS := $(shell echo $$(($(TOP_SCAN_FIRST_PORT) + $(TOP_SCAN_CHAINS)))
 TOP_SCAN_MAX_FLOPS := 300
 
 # placement
+# From global placement to the repair after the clock tree, the lane pins carry the lanes' port
+# budgets, which the layout alone reads. Global routing repairs against the sign-off constraints alone.
+TOP_LANE_BUDGET_SDC := flow/top/lane_budgets.sdc
 TOP_PLACE_DENSITY := 0.60
 TOP_ROUTING_LAYERS := M2-M7
 TOP_CLOCK_LAYERS := M4-M7
@@ -97,6 +100,15 @@ TOP_HOLD_MARGIN := 8
 TOP_ROUTING_ADJUSTMENT := 0.0
 TOP_ROUTE_ITERATIONS := 64
 TOP_ROUTE_THREADS := 6
+
+# slew repair on the routed wires
+# The aim lies 20 ps under the cells' limit of 320 ps at SS, because sign-off extracts on its own.
+# A wire that strays more than TOP_ECO_DETOUR um outside its pins was led round a macro, and gets
+# its buffer at the far side of the detour.
+TOP_ECO_MAX_SLEW := 300
+TOP_ECO_BUFFER := BUFx12f_ASAP7_75t_L
+TOP_ECO_ROUNDS := 4
+TOP_ECO_DETOUR := 10.0
 
 # fill and stream
 TOP_FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
@@ -129,7 +141,8 @@ top_env = DESIGN=$(TOP_DESIGN) RESULTS=$(TOP) NETLIST=$(TOP_NETLIST) SDC_FILE=$(
     BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_PAD=$(TOP_BUMP_PAD) \
     SCAN_FIRST_PORT=$(TOP_SCAN_FIRST_PORT) SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_MAX_FLOPS=$(TOP_SCAN_MAX_FLOPS) \
     SRAM_MASTERS='$(TOP_SRAMS)' LANE_MASTER=$(LANE_TOP) \
-    PLACE_DENSITY=$(TOP_PLACE_DENSITY) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS)
+    LANE_BUDGET_SDC=$(TOP_LANE_BUDGET_SDC) PLACE_DENSITY=$(TOP_PLACE_DENSITY) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) \
+    CLOCK_LAYERS=$(TOP_CLOCK_LAYERS)
 
 # The stages from the clock tree on time the slow and the fast corner in one session, each with
 # the lane's view of that corner.
@@ -142,14 +155,17 @@ top_late_env = $(top_env) SS_LIB_FILES='$(call top_corner_libs,SS,ss)' TT_LIB_FI
     CLOCK_TOLERANCE=$(TOP_CLOCK_TOLERANCE) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
     SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
     ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+    ECO_MAX_SLEW=$(TOP_ECO_MAX_SLEW) ECO_BUFFER=$(TOP_ECO_BUFFER) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
+    ECO_DETOUR=$(TOP_ECO_DETOUR) \
     FILL_CELLS='$(TOP_FILL_CELLS)'
 
-TOP_COMMON := flow/common/stage.tcl $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_LANE_LIB)
-TOP_LATE_COMMON := flow/common/stage.tcl flow/common/corners.tcl $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_LANE_VIEWS)
-top_summary = @grep -E '^(cts|clock|timing|route|final|gds|flat):' $(1) || true
+TOP_COMMON := flow/common/stage.tcl $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_LANE_BUDGET_SDC) $(TOP_LANE_LIB)
+TOP_LATE_COMMON := flow/common/stage.tcl flow/common/corners.tcl $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_LANE_BUDGET_SDC) \
+    $(TOP_LANE_VIEWS)
+top_summary = @grep -E '^(cts|clock|timing|route|eco|final|gds|flat):' $(1) || true
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-flat top-picture \
-    top-checks top-check-floorplan top-early top-physical top-power-sources clean-top
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds top-flat top-flat-groute \
+    top-picture top-checks top-check-floorplan top-early top-physical top-power-sources clean-top
 
 # top synthesis
 
@@ -239,11 +255,20 @@ $(TOP)/stamps/9_route.md5: $(TOP)/8_groute.odb flow/top/9_route.tcl $(TOP_LATE_C
 TOP_FINAL := $(TOP)/10_final.odb $(TOP)/10_final.def $(TOP)/$(TOP_DESIGN).v \
     $(foreach corner,ss tt ff,$(TOP)/$(TOP_DESIGN)_$(corner).spef)
 
+# Slew repair on the routed wires, with an incremental route of the nets that it touches
+$(TOP)/9b_eco.odb: private THREADS = $(TOP_ROUTE_THREADS)
+$(TOP)/9b_eco.odb: $(TOP)/stamps/9b_eco.md5
+	$(call layout_stage,$(top_late_env),flow/top/9b_eco.tcl,$(TOP)/logs/9b_eco.log)
+	$(call top_summary,$(TOP)/logs/9b_eco.log)
+
+$(TOP)/stamps/9b_eco.md5: $(TOP)/9_route.odb flow/top/9b_eco.tcl $(TOP_LATE_COMMON) FORCE
+	$(call stamp,$(top_late_env) $(TOP_ROUTE_THREADS))
+
 $(TOP_FINAL) &: $(TOP)/stamps/10_final.md5
 	$(call layout_stage,$(top_late_env),flow/top/10_final.tcl,$(TOP)/logs/10_final.log)
 	$(call top_summary,$(TOP)/logs/10_final.log)
 
-$(TOP)/stamps/10_final.md5: $(TOP)/9_route.odb flow/top/10_final.tcl $(TOP_LATE_COMMON) FORCE
+$(TOP)/stamps/10_final.md5: $(TOP)/9b_eco.odb flow/top/10_final.tcl $(TOP_LATE_COMMON) FORCE
 	$(call stamp,$(top_late_env))
 
 # The stream takes the cells' layouts and the lane's own GDS for each lane instance. The SRAMs
@@ -266,6 +291,7 @@ top-floorplan: $(TOP)/2_pdn.odb
 top-place: $(TOP)/6_place.odb
 top-cts: $(TOP)/7_cts.odb
 top-route: $(TOP)/9_route.odb
+top-eco: $(TOP)/9b_eco.odb
 top-final: $(TOP_FINAL)
 top-gds: $(TOP_GDS)
 
@@ -291,6 +317,18 @@ $(TOP_FLAT)/flat_%.tcl: $(TOP_FINAL) $(TOP_LANE_NETLIST) $(LANE)/$(LANE_TOP)_%.s
 
 top-flat: $(TOP_FLAT)/flat_ss.tcl $(TOP_FLAT)/flat_ff.tcl
 	tclsh scripts/lane_port_table.tcl $(TOP_PORT_TABLE) $^
+
+# The same table on the global routes, to judge a placement before detailed routing
+TOP_GROUTE_FLAT := $(TOP)/flat_groute
+
+$(TOP_GROUTE_FLAT)/flat_%.tcl: $(TOP)/8_groute.odb $(TOP_LANE_NETLIST) $(LANE)/$(LANE_TOP)_%.spef scripts/flat_timing.tcl \
+    $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_LANE_BUDGETS)
+	$(call layout_stage,$(top_flat_env) CORNER=$* RESULTS=$(TOP_GROUTE_FLAT) TOP_NETLIST=$(TOP)/8_groute.v \
+	    TOP_SS_SPEF=$(TOP)/8_groute_ss.spef TOP_FF_SPEF=$(TOP)/8_groute_ff.spef,scripts/flat_timing.tcl,$(TOP)/logs/flat_groute_$*.log)
+	@grep -E '^flat: .*WNS' $(TOP)/logs/flat_groute_$*.log
+
+top-flat-groute: $(TOP_GROUTE_FLAT)/flat_ss.tcl $(TOP_GROUTE_FLAT)/flat_ff.tcl
+	tclsh scripts/lane_port_table.tcl $(TOP_GROUTE_FLAT)/lane_port_slack.rst $^
 
 # checks of the top for CI: synthesis, the flow through the scan stitch after global placement,
 # the flow checks in both modes, the floorplan and scan check and sign-off's early run

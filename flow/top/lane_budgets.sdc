@@ -1,0 +1,46 @@
+# Lane-port budgets for the top layout
+
+# The layout alone reads this file, after the mode's constraints. Sign-off times the lane ports
+# against the lane's own views, whose short internal paths leave the top nearly the whole period,
+# so here each lane pin carries the share of the period that the lane's budgets give the top.
+# Every delay counts from the mean clock arrival at the registers, as the lane's budgets do.
+set period [get_property [get_clocks clk] period]
+set reference [at_mean_arrival clk]
+
+# Measure how far the reference register's clock lies from the mean in each corner. Setup takes
+# its late arrival and hold its early one, which the derates spread by about 5% of the latency.
+set late_shift 0.0
+set early_shift 0.0
+if {[llength $reference] > 2} {
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        set mean [mean_clock_arrival clk $corner]
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 [lindex $reference end]]
+        if {[regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            set late_shift [expr {max($late_shift, $late - $mean)}]
+            set early_shift [expr {max($early_shift, $mean - $early)}]
+        }
+    }
+}
+puts [format "lane budgets: reference clock %.1f ps late, %.1f ps early of the mean" $late_shift $early_shift]
+
+# Add the clock's setup uncertainty (27 ps) back to the input budgets. An input's budget ends at
+# the lane pin, and the lane charges the uncertainty on its own side.
+set lane_uncertainty 27
+
+# job, hash and configuration inputs, 190 ps
+set lane_data_inputs [get_pins {u_lane*/job_* u_lane*/hash_* u_lane*/cfg_*}]
+set_output_delay {*}$reference -max [expr {$period - 190 - $lane_uncertainty - $early_shift}] $lane_data_inputs
+set_output_delay {*}$reference -min 0 $lane_data_inputs
+
+# reset, 430 ps
+set lane_resets [get_pins u_lane*/rst_n]
+set_output_delay {*}$reference -max [expr {$period - 430 - $lane_uncertainty - $early_shift}] $lane_resets
+set_output_delay {*}$reference -min 0 $lane_resets
+
+# pad and partial-hash outputs, 160 ps
+# The minimum at the mean makes hold repair keep each capture register's hold inside the top side,
+# since the lane does not promise to hold an output past the mean.
+set lane_outputs [get_pins {u_lane*/pad_* u_lane*/part_*}]
+set_input_delay {*}$reference -max [expr {$period - 160 - $late_shift}] $lane_outputs
+set_input_delay {*}$reference -min $early_shift $lane_outputs
