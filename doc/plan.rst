@@ -433,24 +433,26 @@ Results
 -------
 
 These figures come from one ``make top-final`` from synthesis on the current RTL, with the lane's
-routed views. Timing is on extracted wires with propagated clocks, at the corner named. The SRAMs
-are timed by their typical views, so every figure that rests on them is an estimate.
+routed views, the lane-port budgets in the flow and the slew ECO (``runs/top_slew_eco.rst``). Timing is on extracted wires with propagated clocks, at the
+corner named. The SRAMs are timed by their typical views, so every figure that rests on them is an estimate.
 
 =======================================  ===========================================
 figure                                   value
 =======================================  ===========================================
 synthesized cells                        33,686 (9,190 registers)
 top cells after routing                  54,394 (13,995 LVT, 19,620 buffers), and
-                                         5,481 taps
-utilisation, flat                        54.7% placed, 55.4% routed
+                                         5,481 taps, in the run before the budgets
+utilisation, flat                        54.6% routed
 scan                                     36 top chains of 255 or 256 flops
-mean clock arrival                       299.7 ps SS, 224.8 ps TT, 184.0 ps FF
-setup WNS                                +37.8 ps SS, +184.6 ps TT, +243.3 ps FF
-hold WNS                                 +26.2 ps SS, +16.1 ps TT, +7.5 ps FF
+mean clock arrival                       299.7 ps SS, 224.8 ps TT, 184.0 ps FF, before
+                                         the budgets
+setup WNS                                +38.5 ps SS, +171.8 ps TT, +220.8 ps FF
+hold WNS                                 +27.4 ps SS, +15.8 ps TT, +7.2 ps FF
 total negative slack                     0 at every corner
-global route overflow                    2 tracks on 2 gcell edges
-detailed route                           0 violations, 1,133,533 um, 825,287 vias
-slew over the limit (320 ps, SS)         7 pins, the worst 524 ps
+global route overflow                    0
+detailed route                           0 violations (1,133,533 um and 825,287 vias
+                                         before the budgets)
+slew over the limit (320 ps, SS)         none after the ECO (11 pins before it)
 =======================================  ===========================================
 
 The setup figures count the lanes by their views. The whole flow from synthesis to the final views

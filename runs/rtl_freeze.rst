@@ -14,7 +14,8 @@ figure                                   value
 die                                      378.864 x 192.240 um
 lane die                                 73.980 x 88.020 um, placed four times
 plain channels between lanes             2.052 um
-utilisation, flat                        54.7% placed, 55.4% routed
+utilisation, flat                        54.7% placed and 55.4% routed at freeze; 54.6% routed in the
+                                         latest layout (``runs/top_slew_eco.rst``)
 cells as placed, flat                    about 132,000 (top 54,394, each lane 19,447)
 SRAM macros                              14
 =======================================  ===========================================

@@ -1,5 +1,52 @@
-Lane runs
-=========
+Runs
+====
+
+Each row is a run that decided something, of the lane or of the top, with the record that tells
+its cause, fix and figures. Times are UTC on 25 December 2026. WNS, TNS and hold are in ps, in
+functional mode. The synthesis counts are in ``synthesis.rst`` and the RTL freeze in
+``rtl_freeze.rst``.
+
+=============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
+run                                            level  stage         WNS        TNS       hold      overflow  DRC    area       record
+=============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
+R1 19:23 ``make lane-route``                   lane   10_route      +0.7 (a)   0         +0.2 (a)  0         0 (r)  not kept   ``lane_01_fill.rst``
+R2 19:24 ``make lane-route``                   lane   11_final      -1.1       -1.1      +1.9      0         0 (r)  not kept   ``lane_02_first_route.rst``
+R3 19:27 ``make lane-views``                   lane   views         +14.3 (b)  0         +5.5      0         0 (r)  not kept   ``lane_02_first_route.rst``
+R4 19:28 ``signoff run`` (full, no function)   lane   sign-off      -31.1      -134.8    +5.7      0         0      2,955.0    ``lane_03_signoff_first.rst``
+T3 19:41 scratch, scan hold margin 0           lane   sign-off      +9.5       0         +1.7      0         0 (r)  not kept   ``lane_04_scan_window.rst``
+T4 19:45 scratch, scan hold margin 3           lane   sign-off      +6.4       0         -0.1      0         0 (r)  not kept   ``lane_04_scan_window.rst``
+T6 19:54 scratch, scan hold margin 5           lane   sign-off      +3.6       0         +1.3      0         0 (r)  not kept   ``lane_04_scan_window.rst``
+R5 19:58 ``make lane-views lane-picture``      lane   views         +2.2       0         +1.7      0         0 (r)  4,255 (c)  ``lane_05_signoff.rst``
+R6 19:59 ``signoff run`` (full, no function)   lane   sign-off      +3.6       0         +1.3      0         0      2,822.8    ``lane_05_signoff.rst``
+R7 20:05 ``signoff run --only power,ir``       lane   sign-off      -          -         -         0         -      2,822.8    ``lane_05_signoff.rst``
+R8 20:15 ``signoff run`` (full, no function)   lane   sign-off      +3.6       0         +1.3      0         0      2,822.8    ``lane_05_signoff.rst``
+T7 20:21 scratch, input hold margin 12         lane   sign-off      +3.2       0         +4.8      0         0 (r)  not kept   ``lane_06_input_hold.rst``
+R9 20:27 ``make lane-views``, ``signoff run``  lane   sign-off      +3.2       0         +4.8      0         0      2,833.5    ``lane_06_input_hold.rst``
+R10 20:41 ``signoff run --record`` (whole)     lane   sign-off      +3.2       0         +4.8      0         0      2,833.5    ``lane_07_full.rst``
+R11 21:01 ``signoff run`` (whole)              lane   sign-off      +3.2       0         +4.8      0         0      2,833.5    ``lane_07_full.rst``
+R12 21:58 ``signoff run --record``             lane   sign-off      +3.2       0         +4.8      0         0      2,833.5    ``lane_08_pass.rst``
+first RTL, scan                                top    ``6_place``   +22.3      0         +14.2     1         n/a    55.2%      ``top_scan_chains.rst``
+first tree                                     top    ``7_cts``     -78.2      n/a       +8.3      n/a       n/a    n/a        ``top_clock_tree.rst``
+SRAM and lane clock pins                       top    ``7_cts``     +33.2      0         +8.0      n/a       n/a    n/a        ``top_clock_tree.rst``
+route reserve 0.25                             top    ``8_groute``  -684.8     -130,780  +21.4     41,117    n/a    n/a        ``top_global_route.rst``
+no reserve, one round                          top    ``8_groute``  -70.9      -429      +27.9     11        n/a    n/a        ``top_global_route.rst``
+no reserve, two rounds                         top    ``9_route``   -58.8      -196      +8.3      8         77     n/a        ``top_route.rst``
+current RTL, 36 chains                         top    ``10_final``  +37.8      0         +7.5      2         0      55.4%      ``top_route.rst``
+flat, both levels                              top    flat timing   +12.3      0         +7.5      n/a       n/a    n/a        ``top_flat_timing.rst``
+sign-off, timing, layout                       top    sign-off      +44.1      0         +7.2      2         0      68.9%      ``top_signoff.rst``
+budgets and regions                            top    ``6_place``   -52.8      -19,650   -10.0     n/a       n/a    55.1%      ``top_lane_budgets.rst``
+budgets to global route                        top    ``8_groute``  -74.2      n/a       +0.9      n/a       n/a    n/a        ``top_lane_budgets.rst``
+budgets to the tree                            top    ``8_groute``  +28.0      0         +9.1      0         n/a    n/a        ``top_lane_budgets.rst``
+slew repair, old layout                        top    ``9b_eco``    +37.6      0         +7.5      n/a       0      n/a        ``top_slew_eco.rst``
+budgets and slew repair                        top    ``10_final``  +38.5      0         +7.2      0         0      54.6%      ``top_slew_eco.rst``
+flat, budgets                                  top    flat timing   +12.3      0         +7.2      n/a       n/a    n/a        ``top_lane_budgets.rst``
+sign-off, budgets                              top    sign-off      +43.2      0         +7.1      0         0      n/a        ``top_slew_eco.rst``
+sign-off, port buffer                          top    sign-off      +43.1      0         +7.1      0         0      n/a        ``top_slew_eco.rst``
+sign-off, whole                                top    sign-off      +43.1      0         +7.1      0         0      n/a        ``top_signoff_pass.rst``
+=============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
+
+Lane rows
+---------
 
 Each row is a run of the lane that decided something. Times are UTC on 25 December 2026, and every
 run was made on commit ``5bcd0f7``, ``31d068b``, ``3957fe0`` or ``58599bf`` with the flow's own
@@ -9,26 +56,6 @@ and fast (FF) corners loaded. Sign-off figures come from sign-off's own extracti
 of a sign-off row is that of the flow run that made its layout. Runs marked scratch were made with
 ``make BUILD=<scratch folder> lane-route`` and timed by sign-off from a copy of the configuration
 that points at that folder.
-
-=====  =====  ======================================  ===========  =========  ========  =========  ========  =====  ===========  ==============================
-run    time   command                                 stage        WNS SS     TNS SS    hold FF    overflow  DRC    area um2     record
-=====  =====  ======================================  ===========  =========  ========  =========  ========  =====  ===========  ==============================
-R1     19:23  ``make lane-route``                     10_route     +0.7 (a)   0         +0.2 (a)   0         0 (r)  not kept     ``lane_01_fill.rst``
-R2     19:24  ``make lane-route``                     11_final     -1.1       -1.1      +1.9       0         0 (r)  not kept     ``lane_02_first_route.rst``
-R3     19:27  ``make lane-views``                     views        +14.3 (b)  0         +5.5       0         0 (r)  not kept     ``lane_02_first_route.rst``
-R4     19:28  ``signoff run`` (full, no function)     sign-off     -31.1      -134.8    +5.7       0         0      2,955.0      ``lane_03_signoff_first.rst``
-T3     19:41  scratch, scan hold margin 0             sign-off     +9.5       0         +1.7       0         0 (r)  not kept     ``lane_04_scan_window.rst``
-T4     19:45  scratch, scan hold margin 3             sign-off     +6.4       0         -0.1       0         0 (r)  not kept     ``lane_04_scan_window.rst``
-T6     19:54  scratch, scan hold margin 5             sign-off     +3.6       0         +1.3       0         0 (r)  not kept     ``lane_04_scan_window.rst``
-R5     19:58  ``make lane-views lane-picture``        views        +2.2       0         +1.7       0         0 (r)  4,255 (c)    ``lane_05_signoff.rst``
-R6     19:59  ``signoff run`` (full, no function)     sign-off     +3.6       0         +1.3       0         0      2,822.8      ``lane_05_signoff.rst``
-R7     20:05  ``signoff run --only power,ir``         sign-off     -          -         -          0         -      2,822.8      ``lane_05_signoff.rst``
-R8     20:15  ``signoff run`` (full, no function)     sign-off     +3.6       0         +1.3       0         0      2,822.8      ``lane_05_signoff.rst``
-T7     20:21  scratch, input hold margin 12           sign-off     +3.2       0         +4.8       0         0 (r)  not kept     ``lane_06_input_hold.rst``
-R9     20:27  ``make lane-views``, ``signoff run``    sign-off     +3.2       0         +4.8       0         0      2,833.5      ``lane_06_input_hold.rst``
-R10    20:41  ``signoff run --record`` (whole)        sign-off     +3.2       0         +4.8       0         0      2,833.5      ``lane_07_full.rst``
-R11    21:01  ``signoff run`` (whole)                 sign-off     +3.2       0         +4.8       0         0      2,833.5      ``lane_07_full.rst``
-=====  =====  ======================================  ===========  =========  ========  =========  ========  =====  ===========  ==============================
 
 WNS, TNS and hold are in ps, in functional mode. The notes:
 
@@ -40,3 +67,19 @@ WNS, TNS and hold are in ps, in functional mode. The notes:
 the standard cells alone, without taps, fill and SRAM.
 
 (r) the router's own count after detailed routing. The KLayout deck ran only in sign-off.
+
+Top rows
+--------
+
+Each row is a run of the top layout that decided something. Timing is at SS in func mode on the
+flow's own wires (placement estimate, global routes or extraction), hold at the worst of SS and FF,
+and area is the utilisation measured flat over both levels. The record beside each row tells what
+was learned.
+
+The first six rows ran on the first RTL with scan (7,957 top flops in 24 chains), the others on the
+current RTL (9,190 top flops in 36 chains). The rows of budgets and regions and of budgets to global
+route time the lane pins against the lane's budgets, so their WNS is that of a lane-port path. The row of the old
+layout is the slew repair run on the routed database of the sign-off row, in a scratch folder.
+The area of the budget rows is that of placement. Timing of the row with 77 violations is that of its
+global routes, because extraction refused the layout. Sign-off's area counts each lane by its
+outline, not by its cells, so it reads higher than the flat utilisation.
