@@ -53,7 +53,7 @@ S1     serious   Tree tags with a fixed XORed pad: two versions of     A metadat
 S2     serious   A read answered early (no keys) frees its id; the     Every read response waits for that id's READ_DATA.    message model; bench ``test=reuse``
                  late READ_DATA then matches the next transaction on
                  the reused id.
-S3     serious   A walk during a seed renewal checks a rewritten node  The specification requires every region transaction  rule in the specification; no engine test
+S3     serious   A walk during a seed renewal checks a rewritten node  The specification requires all region transactions    rule in the specification; no engine test
                  against the old root and fails a valid line.          to end before the first metadata rewrite and none to  (the rule binds the software that renews
                                                                        start until the root CONFIG is sent.                  seeds)
 S4     serious   Reset trees of different depths lose initial          Each side sends its first credit at least             bench ``test=reset``

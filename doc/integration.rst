@@ -11,19 +11,21 @@ Hand-off views
 
 Every view is rebuilt by make from the committed sources. Nothing under ``build/`` is committed.
 
-=========================  ==============================================  =======================
-view                       file                                            make target
-=========================  ==============================================  =======================
-lane abstract              ``build/lane/ime_lane_routed.lef``              ``make lane-views``
-lane timing, SS, TT, FF    ``build/lane/ime_lane_{ss,tt,ff}.lib``          ``make lane-views``
-lane GDS                   ``build/lane/ime_lane.gds``                     ``make lane-gds``
-lane netlist, SPEF, SDC    ``build/lane/ime_lane.v``, ``*.spef``, ``.sdc`` ``make lane-views``
-top GDS (lanes merged)     ``build/top/ime.gds``                           ``make top-gds``
-top netlist, SPEF, SDC     ``build/top/ime.v``, ``*.spef``, ``.sdc``       ``make top-final``
-top abstract and timing    ``build/top/ime.lef``, ``ime_{ss,tt,ff}.lib``   ``make top-views``
-pin order                  ``scripts/pin_order.py --list FILE``            ``make top-floorplan``
-lane-port slack table      ``runs/lane_port_slack.rst``                    ``make top-flat``
-=========================  ==============================================  =======================
+=========================  ==================================================  =======================
+view                       file                                                make target
+=========================  ==================================================  =======================
+lane abstract              ``build/lane/ime_lane_routed.lef``                  ``make lane-views``
+lane timing, SS, TT, FF    ``build/lane/ime_lane_{ss,tt,ff}.lib``              ``make lane-views``
+lane GDS                   ``build/lane/ime_lane.gds``                         ``make lane-views``
+lane netlist, SPEF, SDC    ``build/lane/ime_lane.v``, ``ime_lane_*.spef``,     ``make lane-views``
+                           ``ime_lane.sdc``
+top GDS (lanes merged)     ``build/top/ime.gds``                               ``make top-gds``
+top netlist, SPEF          ``build/top/ime.v``, ``ime_*.spef``                 ``make top-final``
+top abstract, timing, SDC  ``build/top/ime.lef``, ``ime_{ss,tt,ff}.lib``,      ``make top-views``
+                           ``ime.sdc``
+pin order                  ``scripts/pin_order.py --list FILE``                ``make top-floorplan``
+lane-port slack table      ``runs/lane_port_slack.rst``                        ``make top-flat``
+=========================  ==================================================  =======================
 
 Each Liberty view is written in a session with one corner loaded and from constraints without a
 driving cell, because a session with several corners gives the fast view the slow clock-to-output

@@ -43,33 +43,33 @@ Lane ports
 
 All lane pins face south, towards the top logic.
 
-==================  =========  ===================================================
-port                direction  notes
-==================  =========  ===================================================
-``clk``             in
-``rst_n``           in         registered once more inside the lane
-``scan_en``         in
-``scan_in[11:0]``   in
-``scan_out[11:0]``  out
-``job_valid``       in         pad job
-``job_slot``        in         0 starts a pass, 1 is the pass's second block
-``job_domain[2:0]`` in
-``job_key_type``    in         0 data key, 1 MAC key
-``job_block[127:0]``in         AES input block
-``job_tag[8:0]``    in         returned with the pad
-``pad_valid``       out
-``pad_data[127:0]`` out        AES output block
-``pad_tag[8:0]``    out
-``hash_valid``      in         ciphertext block to hash
-``hash_domain[2:0]``in
-``hash_block[127:0]``in        digits c(2j) in bits 63:0 and c(2j+1) in bits 127:64
-``part_valid``      out
-``part_hash[63:0]`` out        c(2j)*Hlow ^ c(2j+1)*Hhigh
-``cfg_valid``       in
-``cfg_kind[1:0]``   in         0 round key, 1 low-digit hash power, 2 high-digit power
-``cfg_addr[7:0]``   in         key word {domain, type, round}, or domain in bits 2:0
-``cfg_data[127:0]`` in         round key, or power in bits 63:0
-==================  =========  ===================================================
+=====================  =========  =======================================================
+port                   direction  notes
+=====================  =========  =======================================================
+``clk``                in
+``rst_n``              in         registered once more inside the lane
+``scan_en``            in
+``scan_in[11:0]``      in
+``scan_out[11:0]``     out
+``job_valid``          in         pad job
+``job_slot``           in         0 starts a pass, 1 is the pass's second block
+``job_domain[2:0]``    in
+``job_key_type``       in         0 data key, 1 MAC key
+``job_block[127:0]``   in         AES input block
+``job_tag[8:0]``       in         returned with the pad
+``pad_valid``          out
+``pad_data[127:0]``    out        AES output block
+``pad_tag[8:0]``       out
+``hash_valid``         in         ciphertext block to hash
+``hash_domain[2:0]``   in
+``hash_block[127:0]``  in         digits c(2j) in bits 63:0 and c(2j+1) in bits 127:64
+``part_valid``         out
+``part_hash[63:0]``    out        c(2j)*Hlow ^ c(2j+1)*Hhigh
+``cfg_valid``          in
+``cfg_kind[1:0]``      in         0 round key, 1 low-digit hash power, 2 high-digit power
+``cfg_addr[7:0]``      in         key word {domain, type, round}, or domain in bits 2:0
+``cfg_data[127:0]``    in         round key, or power in bits 63:0
+=====================  =========  =======================================================
 
 Requests that meet
 ------------------
@@ -81,6 +81,7 @@ two messages on one busy id                    the later one is dropped as the s
                                                the busy transaction carries on
 response and a new request on one id in one    the id is free in the cycle after ``rsp_valid``; a request in the
 cycle                                          same cycle as the response is on a busy id
+READ_DATA on a free id                         answered PROTOCOL; the id stays busy until that response leaves
 READ_DATA before its pads are built            held; the response leaves once the pads are written
 two transactions on one line                   not ordered by the engine; each answers from its own data, in any
                                                order

@@ -121,7 +121,7 @@ build machine.
 model      states        rules fired     time      result
 =========  ============  ==============  ========  ========================
 messages   5,523,641     25,615,112      108 s     no error, liveness holds
-walker     17,768        46,790          below 1 s no error, liveness holds
+walker     17,768        46,790          < 1 s     no error, liveness holds
 =========  ============  ==============  ========  ========================
 
 A full ``model/run.sh``, generation and compilation included, took 115 s.

@@ -384,3 +384,17 @@ doc/images/top.png: $(TOP)/10_final.def flow/top/picture.tcl
 
 clean-top:
 	rm -rf $(TOP)
+
+# hand-off views of the routed top, each timing view in a session with one corner loaded
+
+TOP_LIB_VIEWS := $(foreach corner,ss tt ff,$(TOP)/$(TOP_DESIGN)_$(corner).lib)
+TOP_HANDOFF := $(TOP)/$(TOP_DESIGN).lef $(TOP)/$(TOP_DESIGN).sdc
+
+.PHONY: top-views
+top-views: $(TOP_LIB_VIEWS) $(TOP_HANDOFF) $(TOP_GDS)
+
+$(TOP_LIB_VIEWS): $(TOP)/$(TOP_DESIGN)_%.lib: $(TOP_FINAL) flow/top/11_views.tcl constraints/ime.sdc
+	$(call layout_stage,$(top_late_env) CORNER=$*,flow/top/11_views.tcl,$(TOP)/logs/11_views_$*.log)
+
+$(TOP_HANDOFF) &: $(TOP_FINAL) flow/top/11_handoff.tcl
+	$(call layout_stage,$(top_late_env),flow/top/11_handoff.tcl,$(TOP)/logs/11_handoff.log)
