@@ -52,3 +52,8 @@ max = 14.0
 [[goal]]
 figure = "bench_pad_latency_cycles"
 max = 30.0
+
+# Outline at RTL freeze: 378.864 x 192.240 um, sized for 54% utilisation measured flat
+[[goal]]
+figure = "die_area_um2"
+max = 72833.0
