@@ -65,6 +65,28 @@ proc inner_pins {lane port direction} {
     return $found
 }
 
+# Return the leaf pins on the top's side of a lane port, its drivers for an input and its loads
+# for an output.
+proc outer_pins {lane port direction} {
+    set found {}
+    foreach net [get_nets -quiet -of_objects [get_pins $lane/$port]] {
+        foreach pin [get_pins -of_objects $net] {
+            if {[get_property $pin is_hierarchical]} continue
+            set pin_direction [get_property $pin direction]
+            if {($direction eq "input" && $pin_direction eq "output") || ($direction eq "output" && $pin_direction eq "input")} {
+                lappend found $pin
+            }
+        }
+    }
+    return $found
+}
+
+# Return whether a value that the timer gives is a finite number. It gives INF where no path is
+# timed, and Tcl reads that as a double.
+proc finite {value} {
+    return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
 # Return the early and the late time that a report of arrival or required times prints for clk,
 # each the outer one over rise and fall: for arrivals the earliest early and the latest late one,
 # for required times the latest early (hold) and the earliest late (setup) one.
@@ -73,10 +95,10 @@ proc clock_times {command pin} {
     set early {}
     set late {}
     foreach {all first second} [regexp -all -inline {[rf]\s+(\S+):(\S+)} $text] {
-        if {[string is double -strict $first]} {
+        if {[finite $first]} {
             lappend early $first
         }
-        if {[string is double -strict $second]} {
+        if {[finite $second]} {
             lappend late $second
         }
     }
@@ -125,54 +147,125 @@ foreach mode {func shift} {
     report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $results/${mode}_${corner}_setup.txt
     report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 1 > $results/${mode}_${corner}_hold.txt
 
-    # Measure what the top side uses of each lane port, from the mean clock arrival. An input
+    # Measure what the top side uses of every lane pin, from the mean clock arrival. An input
     # uses the time until it reaches the lane's first cell, an output the time from the lane's
     # driver to the end of the period. At the early side the budget is 0: an input must not reach
     # the lane before the mean, and no top register may need an output held past the mean.
-    foreach group [lane_budgets $::env(LANE_TOML) $mode] {
-        lassign $group name direction patterns budget
-        foreach lane $lanes {
-            set most_used -1e9
-            set least_margin 1e9
-            set slack 1e9
-            set worst ""
-            set ports 0
-            foreach port [get_pins -of_objects [get_cells $lane] -filter "direction == $direction"] {
-                set port_name [get_property $port name]
-                if {![matches $port_name $patterns]} continue
-                foreach pin [inner_pins $lane $port_name $direction] {
-                    if {$direction eq "input"} {
-                        lassign [clock_times report_arrival $pin] first last
-                        if {$first eq ""} continue
-                        set used [expr {$last - $mean}]
-                        set margin [expr {$first - $mean}]
-                    } else {
-                        lassign [clock_times report_required $pin] first last
-                        if {$first eq ""} continue
-                        set used [expr {$period + $mean - $last}]
-                        set margin [expr {$mean - $first}]
-                    }
-                    if {$used > $most_used} {
-                        set most_used $used
-                        set worst $port_name
-                    }
-                    set least_margin [expr {min($least_margin, $margin)}]
-                    set pin_slack [get_property $pin slack_max]
-                    if {[string is double -strict $pin_slack]} {
-                        set slack [expr {min($slack, $pin_slack)}]
-                    }
-                    incr ports
+    set groups [lane_budgets $::env(LANE_TOML) $mode]
+    set group_budgets [lmap group $groups {list [lindex $group 0] [lindex $group 1] [lindex $group 3]}]
+    lappend rows [list groups $mode $corner $group_budgets]
+    foreach lane $lanes {
+        foreach port [get_pins -of_objects [get_cells $lane]] {
+            set port_name [get_property $port name]
+            set direction [get_property $port direction]
+
+            # Find the budget group
+            set name ""
+            set budget ""
+            foreach group $groups {
+                lassign $group group_name group_direction patterns group_budget
+                if {$group_direction eq $direction && [matches $port_name $patterns]} {
+                    set name $group_name
+                    set budget $group_budget
+                    break
                 }
             }
-            if {!$ports} continue
-            lappend rows [list port $mode $corner $lane $name $budget $most_used $least_margin $slack $worst $ports]
+
+            # Excuse a pin that no path can cross, naming the cause. The clock pin has no budget,
+            # and part_valid, which the top leaves open, has no required time.
+            set pins [inner_pins $lane $port_name $direction]
+            set clock 0
+            foreach pin $pins {
+                if {[sta::is_clock $pin]} {
+                    set clock 1
+                }
+            }
+            set values [lsort -unique [lmap pin $pins {sta::pin_sim_logic_value $pin}]]
+            set used ""
+            set early ""
+            set setup_slack ""
+            set hold_slack ""
+            set state excused
+            if {![llength $pins]} {
+                set reason "unconnected inside the lane"
+            } elseif {$clock} {
+                set reason "clock pin"
+            } elseif {$values in {0 1}} {
+                set reason "constant $values in this mode"
+            } elseif {![llength [outer_pins $lane $port_name $direction]]} {
+                set reason [expr {$direction eq "input" ? "undriven at the top" : "unconnected at the top"}]
+            } else {
+                set reason ""
+            }
+
+            # Time the pin at the lane's own cells
+            if {$reason eq ""} {
+                set setup_slacks {}
+                set hold_slacks {}
+                foreach pin $pins {
+                    if {$direction eq "input"} {
+                        lassign [clock_times report_arrival $pin] first last
+                        if {$first ne ""} {
+                            set pin_used [expr {$last - $mean}]
+                            set pin_early [expr {$first - $mean}]
+                        }
+                    } else {
+                        lassign [clock_times report_required $pin] first last
+                        if {$first ne ""} {
+                            set pin_used [expr {$period + $mean - $last}]
+                            set pin_early [expr {$mean - $first}]
+                        }
+                    }
+                    if {$first ne ""} {
+                        set used [expr {$used eq "" ? $pin_used : max($used, $pin_used)}]
+                        set early [expr {$early eq "" ? $pin_early : min($early, $pin_early)}]
+                    }
+                    set pin_slack [get_property $pin slack_max]
+                    if {[finite $pin_slack]} {
+                        lappend setup_slacks $pin_slack
+                    }
+                    set pin_slack [get_property $pin slack_min]
+                    if {[finite $pin_slack]} {
+                        lappend hold_slacks $pin_slack
+                    }
+                }
+                if {[llength $setup_slacks]} {
+                    set setup_slack [tcl::mathfunc::min {*}$setup_slacks]
+                }
+                if {[llength $hold_slacks]} {
+                    set hold_slack [tcl::mathfunc::min {*}$hold_slacks]
+                }
+
+                # Name what is missing
+                set lacking {}
+                if {$budget eq ""} {
+                    lappend lacking "no budget"
+                }
+                if {$used eq ""} {
+                    lappend lacking [expr {$direction eq "input" ? "no arrival" : "no required time"}]
+                }
+                if {$setup_slack eq ""} {
+                    lappend lacking "no setup path"
+                }
+                if {$hold_slack eq ""} {
+                    lappend lacking "no hold path"
+                }
+                set reason [join $lacking ", "]
+                set state [expr {[llength $lacking] ? "missing" : "timed"}]
+            }
+            lappend rows [list pin $mode $corner $lane $port_name $direction $name $budget $used $early $setup_slack $hold_slack $state $reason]
         }
     }
-    puts "flat: $corner $mode: lane ports measured"
+    puts "flat: $corner $mode: lane pins measured"
 }
 
-# Write the figures for the table.
+# Write the figures for the table, with the lane's pins, against which the table checks them.
+set ports [lmap port [get_pins -of_objects [get_cells [lindex $lanes 0]]] {
+    list [get_property $port name] [get_property $port direction]
+}]
 set out [open $results/flat_$corner.tcl w]
+puts $out [list set lanes $lanes]
+puts $out [list set ports $ports]
 puts $out [list set rows $rows]
 close $out
 puts "flat: wrote $results/flat_$corner.tcl"

@@ -2,26 +2,14 @@
 # Lane-port slack table
 
 # Usage: lane_port_table.tcl TABLE FIGURES... where each FIGURES file is written by flat_timing.tcl.
+# The listing of every pin is written beside TABLE, as a CSV file of the same name.
+package require csv
+
 lassign $argv table
 set figures [lrange $argv 1 end]
-
-set summaries {}
-set ports {}
-foreach file $figures {
-    puts "table: reading $file"
-    source $file
-    foreach row $rows {
-        if {[lindex $row 0] eq "summary"} {
-            lappend summaries [lrange $row 1 end]
-        } else {
-            lappend ports [lrange $row 1 end]
-        }
-    }
-}
-if {![llength $ports]} {
-    puts "table: FAIL no lane port was measured"
-    exit 1
-}
+set listing [file rootname $table].csv
+set modes {func shift}
+set states {timed excused missing}
 
 # Return the lines of a reStructuredText simple table.
 proc simple_table {header rows} {
@@ -53,6 +41,136 @@ proc simple_table {header rows} {
     return $lines
 }
 
+proc format_figure {value pattern} {
+    if {$value eq ""} {
+        return ""
+    }
+    return [format $pattern $value]
+}
+
+# Read the figures
+set summaries {}
+set groups [dict create]
+set pins {}
+set problems {}
+set corners {}
+set all_lanes ""
+set all_ports ""
+foreach file $figures {
+    puts "table: reading $file"
+    unset -nocomplain lanes ports rows
+    source $file
+    if {![info exists lanes] || ![info exists ports] || ![info exists rows]} {
+        lappend problems "$file holds no lanes, ports or rows"
+        continue
+    }
+    if {$all_lanes eq ""} {
+        set all_lanes $lanes
+        set all_ports $ports
+    } elseif {$lanes ne $all_lanes || $ports ne $all_ports} {
+        lappend problems "$file names other lanes or pins than [lindex $figures 0]"
+    }
+
+    # Sort its rows
+    set file_corners {}
+    set file_modes {}
+    set seen [dict create]
+    foreach row $rows {
+        switch [lindex $row 0] {
+            summary {
+                lappend summaries [lrange $row 1 end]
+                lappend file_modes [lindex $row 1]
+                lappend file_corners [lindex $row 2]
+            }
+            groups {
+                dict set groups [lindex $row 1] [lindex $row 2] [lindex $row 3]
+            }
+            pin {
+                lassign $row - mode corner lane port direction group budget used early setup hold state reason
+                dict incr seen "$mode $corner $lane $port"
+                set figures_given [lmap value [list $budget $used $early $setup $hold] {
+                    expr {[string is double -strict $value] && abs($value) < 1e20}
+                }]
+                if {[llength $row] != 14 || $state ni $states} {
+                    lappend problems "$file: malformed row for $mode $corner $lane $port"
+                    continue
+                }
+                if {$state eq "timed" && 0 in $figures_given} {
+                    lappend problems "$file: $mode $corner $lane $port is timed but lacks a figure"
+                    continue
+                }
+                if {$state ne "timed" && $reason eq ""} {
+                    lappend problems "$file: $mode $corner $lane $port is $state with no reason"
+                    continue
+                }
+                lappend pins [lrange $row 1 end]
+            }
+            default {
+                lappend problems "$file: unknown row [lindex $row 0]"
+            }
+        }
+    }
+
+    # Check that every pin of every lane was taken in each mode
+    set file_corners [lsort -unique $file_corners]
+    if {[llength $file_corners] != 1} {
+        lappend problems "$file holds corners '$file_corners', not one"
+        continue
+    }
+    set corner [lindex $file_corners 0]
+    if {$corner in $corners} {
+        lappend problems "$file repeats corner $corner"
+    }
+    lappend corners $corner
+    foreach mode $modes {
+        if {$mode ni $file_modes || ![dict exists $groups $mode $corner]} {
+            lappend problems "$file holds no $mode mode"
+            continue
+        }
+        foreach lane $lanes {
+            foreach port $ports {
+                set key "$mode $corner $lane [lindex $port 0]"
+                if {![dict exists $seen $key]} {
+                    lappend problems "$file has no row for $key"
+                } elseif {[dict get $seen $key] > 1} {
+                    lappend problems "$file has [dict get $seen $key] rows for $key"
+                }
+                dict unset seen $key
+            }
+        }
+    }
+    foreach key [dict keys $seen] {
+        lappend problems "$file has a row for $key, which is no lane pin"
+    }
+}
+if {![llength $figures]} {
+    lappend problems "no figures were given"
+}
+if {[llength $problems]} {
+    foreach problem [lrange $problems 0 19] {
+        puts "table: FAIL $problem"
+    }
+    if {[llength $problems] > 20} {
+        puts "table: and [expr {[llength $problems] - 20}] more"
+    }
+    puts "table: FAIL the figures are incomplete, so neither $table nor $listing was written"
+    exit 1
+}
+puts "table: [llength $pins] pin rows, [llength $all_ports] pins on each of [llength $all_lanes] lanes"
+if {![llength [lsearch -all -index 11 $pins timed]]} {
+    puts "table: FAIL no lane pin was timed"
+    exit 1
+}
+
+# Gather the timed pins by group
+set timed [dict create]
+foreach pin $pins {
+    lassign $pin mode corner lane port direction group budget used early setup hold state reason
+    if {$state eq "timed"} {
+        dict lappend timed "$mode $corner $lane $group" $pin
+    }
+}
+
 set failures {}
 set out [open $table w]
 puts $out ".. Generated by scripts/lane_port_table.tcl from the flat timing runs (make top-flat); do not edit."
@@ -66,7 +184,7 @@ puts $out "ps and count from the mean clock arrival at the registers of both lev
 puts $out ""
 
 set rows {}
-foreach mode {func shift} {
+foreach mode $modes {
     foreach corner {ss ff} {
         foreach summary $summaries {
             lassign $summary summary_mode summary_corner setup setup_tns hold hold_tns mean
@@ -85,19 +203,42 @@ puts $out "end of the period. The margin is the budget less the most that any po
 puts $out "the early margin is how far the earliest input arrives after the mean, or how far before the"
 puts $out "mean the top's registers stop needing an output held. Both must be 0 or more. The slack is the"
 puts $out "worst flat setup slack through the group's ports."
+puts $out ""
+puts $out "Every pin's own figures, with its hold slack, are listed in the CSV file of the same name beside"
+puts $out "this table. A pin that no path crosses (the clock pin, a pin held constant in the mode or an"
+puts $out "output that the top leaves open) is counted in no group and is listed there with its cause."
 
-foreach mode {func shift} {
+foreach mode $modes {
     foreach corner {ss ff} {
+        if {![dict exists $groups $mode $corner]} continue
         set rows {}
-        foreach port $ports {
-            lassign $port port_mode port_corner lane group budget used early slack worst count
-            if {$port_mode ne $mode || $port_corner ne $corner} continue
-            set margin [expr {$budget - $used}]
-            lappend rows [list $group $lane [format %.0f $budget] [format %.1f $used] [format %.1f $margin] \
-                [format %.1f $early] [format %.1f $slack] $count $worst]
-            if {$margin < 0 || $early < 0} {
-                lappend failures [format "%s %s %s %s: margin %.1f ps, early margin %.1f ps (%s)" \
-                    $mode $corner $lane $group $margin $early $worst]
+        foreach group [dict get $groups $mode $corner] {
+            lassign $group name - budget
+            foreach lane $all_lanes {
+                if {![dict exists $timed "$mode $corner $lane $name"]} continue
+                set group_pins [dict get $timed "$mode $corner $lane $name"]
+
+                # Take the worst pin of the group
+                set most_used -1e9
+                set least_early 1e9
+                set slack 1e9
+                set worst ""
+                foreach pin $group_pins {
+                    lassign $pin - - - port - - - used early setup
+                    if {$used > $most_used} {
+                        set most_used $used
+                        set worst $port
+                    }
+                    set least_early [expr {min($least_early, $early)}]
+                    set slack [expr {min($slack, $setup)}]
+                }
+                set margin [expr {$budget - $most_used}]
+                lappend rows [list $name $lane [format %.0f $budget] [format %.1f $most_used] [format %.1f $margin] \
+                    [format %.1f $least_early] [format %.1f $slack] [llength $group_pins] $worst]
+                if {$margin < 0 || $least_early < 0} {
+                    lappend failures [format "%s %s %s %s: margin %.1f ps, early margin %.1f ps (%s)" \
+                        $mode $corner $lane $name $margin $least_early $worst]
+                }
             }
         }
         if {![llength $rows]} continue
@@ -112,11 +253,54 @@ foreach mode {func shift} {
 close $out
 puts "table: wrote $table"
 
+# Write the listing, pin by pin
+set out [open $listing w]
+puts $out "# Generated by scripts/lane_port_table.tcl from the flat timing runs (make top-flat); do not edit."
+puts $out [csv::join {mode corner instance pin direction group budget_ps used_ps margin_ps early_margin_ps \
+    setup_slack_ps hold_slack_ps reason}]
+set untimed {}
+set count 0
+foreach mode $modes {
+    foreach corner $corners {
+        foreach lane $all_lanes {
+            set lane_pins {}
+            foreach pin $pins {
+                lassign $pin pin_mode pin_corner pin_lane port
+                if {$pin_mode eq $mode && $pin_corner eq $corner && $pin_lane eq $lane} {
+                    dict set lane_pins $port $pin
+                }
+            }
+            foreach port [lsort -dictionary [dict keys $lane_pins]] {
+                lassign [dict get $lane_pins $port] - - - - direction group budget used early setup hold state reason
+                set margin [expr {$budget ne "" && $used ne "" ? $budget - $used : ""}]
+                puts $out [csv::join [list $mode $corner $lane $port $direction $group [format_figure $budget %.0f] \
+                    [format_figure $used %.1f] [format_figure $margin %.1f] [format_figure $early %.1f] \
+                    [format_figure $setup %.1f] [format_figure $hold %.1f] $reason]]
+                incr count
+                if {$state eq "missing"} {
+                    lappend untimed "$mode $corner $lane $port: $reason"
+                }
+            }
+        }
+    }
+}
+close $out
+puts "table: wrote $listing, $count rows"
+
+# Report the verdict
 foreach failure $failures {
     puts "table: FAIL $failure"
 }
+foreach pin $untimed {
+    puts "table: FAIL $pin"
+}
 if {[llength $failures]} {
     puts "table: [llength $failures] port groups outside their budget"
+}
+if {[llength $untimed]} {
+    puts "table: [llength $untimed] lane pins not timed"
+}
+if {[llength $failures] || [llength $untimed]} {
     exit 1
 }
 puts "table: every lane port group within its budget"
