@@ -523,3 +523,68 @@ own run adds 0.44% from its pins to its cells, so each rail stays under the spec
 The SRAMs count with the specification's estimates (``[power] macro_mw``), and each lane with the
 power of its own run.
 
+Planned sizes
+-------------
+
+The sizes below are counted on the layouts of commit cf2d413 with its slew ECO (stage ``9b_eco``):
+the top's stage databases of 25 December 2026, 22:14 to 22:50, and the lane's of 19:16 to 20:26.
+A standard cell is every instance except fill, taps, SRAMs and lane instances. ``make top-cells``
+counts every stage database by kind and writes the record "Cells of the top and the lane by kind
+and stage", which also gives the counts stage by stage. Take the figures from there after each new
+run. The top's RTL will soon gain about 580 flops (copies of the lane-input registers), so the top's
+rows must be counted again once it does.
+
+=================================  ===========  =========  ===============  =====  =========  =====
+level                              synthesized  as placed  added by layout  taps   registers  SRAMs
+=================================  ===========  =========  ===============  =====  =========  =====
+lane (``ime_lane``)                16,702       19,447     2,745 (16%)      962    2,453      1
+top (``ime``)                      33,672       56,269     22,597 (67%)     5,481  9,190      10
+whole design, top and four lanes   100,480      134,057    33,577 (33%)     9,329  19,002     14
+=================================  ===========  =========  ===============  =====  =========  =====
+
+As placed, the whole design holds about 134,000 standard cells, 14% more than the specification's
+estimate of 118,000. Two thirds of the growth over synthesis is in the top, whose layout adds two
+cells for every three in its netlist, while the lane's layout adds one in six.
+
+The top's 9,190 registers are spread over its units as follows. The one register outside them
+retimes ``rst_n`` for the units.
+
+==================  =========  =====
+unit                registers  share
+==================  =========  =====
+``u_pad_buffer``    1,570      17.1%
+``u_config``        1,477      16.1%
+``u_dispatch``      1,129      12.3%
+``u_ingress``       1,115      12.1%
+``u_datapath``      1,075      11.7%
+``u_transactions``  832        9.1%
+``u_walker``        827        9.0%
+``u_egress``        593        6.5%
+``u_seed_cache``    273        3.0%
+``u_node_cache``    257        2.8%
+``u_region``        41         0.4%
+top level           1          0.0%
+==================  =========  =====
+
+The top's layout adds these cells to its netlist. It also takes 1,294 cells of synthesized logic
+away, 36 buffers in front of the scan outputs with the scan stitch and the rest in its repairs.
+
+======================================  ======  ========================================
+kind                                    cells   added at
+======================================  ======  ========================================
+timing buffers (``rebuffer*``)          10,849  global placement 6,744, placement 3,812,
+                                                clock tree 293
+hold buffers (``hold*``)                8,021   clock tree 5,213, global route 2,776,
+                                                placement 32
+remapped logic (``remap*``)             2,248   global route 1,497, placement 456,
+                                                clock tree 295
+port buffers (``input*``, ``output*``)  1,363   placement
+slew, load and wire buffers             1,012   placement
+clock tree and clock pin buffers        365     clock tree
+tie copies and slew ECO buffers         33      placement, slew ECO
+======================================  ======  ========================================
+
+Buffers are where the count can shrink. No buffer of the routed top drives nothing, but 7,292 of
+them drive one other buffer alone: 4,507 hold buffers, 1,726 timing buffers and every one of the
+639 input port buffers, whose single load is a hold buffer. Registers, synthesized logic and the
+clock tree follow from the RTL, so they change only with it.
