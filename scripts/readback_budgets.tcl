@@ -1,0 +1,75 @@
+# Lane budgets read-back in the routed top
+
+set results $::env(RESULTS)
+file mkdir $results
+
+# Read the top at one corner with the lane as its timing view.
+foreach library $::env(LIB_FILES) { read_liberty $library }
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN)
+
+# Read the mode's constraints, then the budgets, as a top that places the lane would.
+set ::clock_tree_built 1
+source $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(BUDGET_SDC)
+
+# Count the lane pins whose check is timed. A pin held by case analysis, or an output that
+# drives nothing in the top, has no path to time, so it is counted apart.
+set lanes [get_cells -hierarchical -filter "ref_name == $::env(LANE_DESIGN)" *]
+puts "readback: [llength $lanes] instances of $::env(LANE_DESIGN): [lmap lane $lanes {get_full_name $lane}]"
+set total 0
+set timed 0
+set held {}
+set unloaded {}
+set untimed {}
+foreach lane $lanes {
+    foreach pin [get_pins -of_objects $lane] {
+        if {[get_property $pin is_clock]} continue
+        incr total
+        set slack [get_property $pin slack_max]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$slack ne "" && abs($slack) < 1e20} {
+            incr timed
+        } elseif {[sta::pin_sim_logic_value $pin] in {0 1}} {
+            lappend held [get_full_name $pin]
+        } elseif {[get_property $pin direction] eq "output"
+                  && (![llength $net] || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1)} {
+            lappend unloaded [get_full_name $pin]
+        } else {
+            lappend untimed [get_full_name $pin]
+        }
+    }
+}
+puts "readback: $timed of $total lane pins timed against a budget"
+puts "readback: [llength $held] held by case analysis: [lrange $held 0 7]"
+puts "readback: [llength $unloaded] outputs that drive nothing: [lrange $unloaded 0 7]"
+report_checks -path_delay max -through [get_pins [get_full_name [lindex $lanes 0]]/job_valid] -format end
+report_checks -path_delay max -through [get_pins [get_full_name [lindex $lanes 0]]/pad_valid] -format end
+
+# Write the constraints back and find a late and an early delay on every lane pin.
+write_sdc $results/budgets_read.sdc
+set delays [dict create]
+set stream [open $results/budgets_read.sdc]
+while {[gets $stream line] >= 0} {
+    if {[regexp {^set_(input|output)_delay .* -(max|min) .*\[get_pins \{([^\}]+)\}\]$} $line -> kind side pin]} {
+        dict set delays $pin $side 1
+    }
+}
+close $stream
+set missing {}
+foreach lane $lanes {
+    foreach pin [get_pins -of_objects $lane] {
+        if {[get_property $pin is_clock]} continue
+        set name [get_full_name $pin]
+        if {![dict exists $delays $name max] || ![dict exists $delays $name min]} { lappend missing $name }
+    }
+}
+puts "readback: [expr {$total - [llength $missing]}] of $total lane pins have a late and an early budget"
+
+if {[llength $missing] || [llength $untimed]} {
+    if {[llength $missing]} { puts "readback: FAIL [llength $missing] lane pins carry no budget: [lrange $missing 0 7]" }
+    if {[llength $untimed]} { puts "readback: FAIL [llength $untimed] lane pins are not timed: [lrange $untimed 0 7]" }
+    exit 1
+}
+puts "readback: PASS every lane pin carries a budget"

@@ -1,0 +1,71 @@
+# Timing view read-back in a dummy parent
+
+set design $::env(DESIGN)
+set results $::env(RESULTS)
+set corner $::env(CORNER)
+set mode $::env(MODE)
+file mkdir $results
+
+# Copy the routed netlist's ports into a parent that passes each one straight to the instance, so
+# that the mode's constraints find every port under its own name.
+set netlist [open $::env(NETLIST)]
+set declarations {}
+set connections {}
+set inside 0
+while {[gets $netlist line] >= 0} {
+    if {[regexp "^module $design\\M" $line]} { set inside 1 }
+    if {$inside && [regexp {^\s*endmodule} $line]} break
+    if {$inside && [regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\])?\s*(\S+);} $line -> kind range name]} {
+        lappend declarations "  $kind $range $name;"
+        lappend connections ".$name\($name\)"
+    }
+}
+close $netlist
+if {![llength $connections]} {
+    error "readback: no ports of $design in $::env(NETLIST)"
+}
+set parent_netlist $results/parent_${corner}_$mode.v
+set out [open $parent_netlist w]
+puts $out "module ${design}_parent ([join [lmap connection $connections {regsub {^\.(\S+)\(.*} $connection {\1}}] {, }]);"
+puts $out [join $declarations \n]
+puts $out "  $design u_$design ([join $connections {, }]);"
+puts $out "endmodule"
+close $out
+puts "readback: parent of $design with [llength $connections] ports"
+
+# Read the corner's cells, for the driving cell, and the view alone at that corner.
+foreach library $::env(CELL_LIBS) { read_liberty $library }
+read_liberty $::env(VIEW_LIB)
+read_verilog $parent_netlist
+link_design ${design}_parent
+
+set instance [get_cells u_$design]
+set cell [get_lib_cells -quiet */$design]
+set library [expr {[llength $cell] ? [get_name [$cell liberty_library]] : "none"}]
+puts "readback: u_$design links to $library/[get_property $instance ref_name]"
+
+read_sdc $::env(MODE_SDC)
+set clocks [get_clocks -quiet *]
+set clock_pin [get_pins u_$design/$::env(CLOCK_PORT)]
+set pin_clocks [get_property $clock_pin clocks]
+puts "readback: clocks [lmap clock $clocks {get_name $clock}], at u_$design/$::env(CLOCK_PORT): [lmap clock $pin_clocks {get_name $clock}]"
+if {[llength $clocks]} {
+    puts [format "readback: period %.1f" [get_property [lindex $clocks 0] period]]
+}
+
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -group_path_count 1 -format end
+report_checks -path_delay max -fields {slew cap} -digits 1
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "readback: %s %s setup WNS %.1f, hold WNS %.1f" $corner $mode $setup $hold]
+
+# Fail on any miss, after every figure is printed.
+set failures {}
+if {$library ne "${design}_$corner"} { lappend failures "u_$design is not linked to the $corner view" }
+if {![llength $clocks]} { lappend failures "the constraints make no clock" }
+if {![llength $pin_clocks]} { lappend failures "no clock reaches u_$design/$::env(CLOCK_PORT)" }
+if {abs($setup) > 1e20 || abs($hold) > 1e20} { lappend failures "no path is timed" }
+foreach failure $failures { puts "readback: FAIL $failure" }
+if {[llength $failures]} { exit 1 }
+puts "readback: PASS $corner view of $design in $mode"
