@@ -12,9 +12,7 @@ set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTING_ADJUSTMENT)
-# The first routes may leave a few tracks over in the strip west of the node cache. The two rounds
-# of repair route those nets again, and the last round must end without overflow.
-global_route -congestion_report_file $results/reports/8_groute_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $results/reports/8_groute_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_corners 8_groute_first

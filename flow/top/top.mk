@@ -71,13 +71,6 @@ TOP_SCAN_MAX_FLOPS := 300
 # budgets, which the layout alone reads. Global routing repairs against the sign-off constraints alone.
 TOP_LANE_BUDGET_SDC := flow/top/lane_budgets.sdc
 TOP_PLACE_DENSITY := 0.60
-TOP_PLACE_ROUTABILITY := 0
-
-# The registers at the lane pins stand in a band under their lane, well within the 100 um that the
-# port budgets allow for transport. The band reaches down to the pad SRAMs, and stays clear of the
-# lane's edges so that the channels' mouths and the strip west of the node cache keep their tracks.
-TOP_PORT_REGION_DEPTH := 10.0
-TOP_PORT_REGION_INSET := 6.0
 TOP_ROUTING_LAYERS := M2-M7
 TOP_CLOCK_LAYERS := M4-M7
 
@@ -148,7 +141,7 @@ top_env = DESIGN=$(TOP_DESIGN) RESULTS=$(TOP) NETLIST=$(TOP_NETLIST) SDC_FILE=$(
     BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_PAD=$(TOP_BUMP_PAD) \
     SCAN_FIRST_PORT=$(TOP_SCAN_FIRST_PORT) SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_MAX_FLOPS=$(TOP_SCAN_MAX_FLOPS) \
     SRAM_MASTERS='$(TOP_SRAMS)' LANE_MASTER=$(LANE_TOP) \
-    LANE_BUDGET_SDC=$(TOP_LANE_BUDGET_SDC) PORT_REGION_DEPTH=$(TOP_PORT_REGION_DEPTH) PORT_REGION_INSET=$(TOP_PORT_REGION_INSET) PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_ROUTABILITY=$(TOP_PLACE_ROUTABILITY) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) \
+    LANE_BUDGET_SDC=$(TOP_LANE_BUDGET_SDC) PLACE_DENSITY=$(TOP_PLACE_DENSITY) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) \
     CLOCK_LAYERS=$(TOP_CLOCK_LAYERS)
 
 # The stages from the clock tree on time the slow and the fast corner in one session, each with
@@ -220,7 +213,7 @@ $(TOP)/stamps/3_scan_swap.md5: $(TOP)/2_pdn.odb flow/top/3_scan_swap.tcl flow/co
 $(TOP)/4_gplace.odb: $(TOP)/stamps/4_gplace.md5
 	$(call layout_stage,$(top_env),flow/top/4_gplace.tcl,$(TOP)/logs/4_gplace.log)
 
-$(TOP)/stamps/4_gplace.md5: $(TOP)/3_scan_swap.odb flow/top/4_gplace.tcl flow/top/port_regions.tcl $(TOP_COMMON) FORCE
+$(TOP)/stamps/4_gplace.md5: $(TOP)/3_scan_swap.odb flow/top/4_gplace.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(top_env))
 
 $(TOP)/5_scan_stitch.odb: $(TOP)/stamps/5_scan_stitch.md5

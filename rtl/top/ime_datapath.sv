@@ -165,21 +165,14 @@ module ime_datapath
     assign hash_block[l] = block;
   end
 
-  // The lane domain pins have registers of their own, which take the held domain back when idle.
-  logic [2:0] hash_domain_next;
-  logic [2:0] hash_domain_held;
-
-  assign hash_domain_next = hash_load ? (walk[2] ? 3'd0 : stage_domain) : hash_domain_held;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hash_valid <= '0;
       hash_domain <= '0;
-      hash_domain_held <= '0;
     end else begin
       hash_valid <= {4{hash_load}};
-      hash_domain <= {4{hash_domain_next}};
-      hash_domain_held <= hash_domain_next;
+      if (hash_load)
+        hash_domain <= {4{walk[2] ? 3'd0 : stage_domain}};
     end
   end
 

@@ -279,21 +279,9 @@ module ime_dispatch
   end
 
   // Lane job registers
-  // Each lane pin has a register of its own, loaded with the same value as the job register that
-  // holds the job for its own next state, so that it can stand at the pin.
   for (genvar l = 0; l < 4; l++) begin : g_lane
     logic         block_clock;
     logic [127:0] block;
-    logic [127:0] block_next;
-    logic [127:0] port_block;
-    logic         slot;
-    logic [2:0]   domain;
-    logic         key_type;
-    logic [8:0]   tag;
-    logic         slot_next;
-    logic [2:0]   domain_next;
-    logic         key_type_next;
-    logic [8:0]   tag_next;
 
     ime_clock_gate u_block_gate (
       .clk(clk),
@@ -303,77 +291,26 @@ module ime_dispatch
       .gated_clk(block_clock)
     );
 
-    // Select the block by the start alone, which is known early. The seed hit that turns a start
-    // into a go comes late in the cycle and reaches only the clock gate, so a start without a go
-    // loads nothing.
-    always_comb begin
-      if (lane_start[l]) begin
-        case (lane_item[l])
-          ITEM_META:  block_next = meta_block;
-          ITEM_PAIR0: block_next = pair0_block;
-          ITEM_PAIR1: block_next = pair1_block;
-          default:    block_next = mac_block;
-        endcase
-      end else if (second_counter[l]) begin
-        block_next = {block[127:1], 1'b1};
-      end else begin
-        block_next = partner_hold;
-      end
-    end
-
     always_ff @(posedge block_clock) begin
-      block <= block_next;
-      port_block <= block_next;
-    end
-
-    assign job_block[l] = port_block;
-
-    always_comb begin
-      slot_next = slot;
-      domain_next = domain;
-      key_type_next = key_type;
-      tag_next = tag;
       if (lane_go[l]) begin
-        slot_next = 1'b0;
         case (lane_item[l])
-          ITEM_META: begin
-            domain_next = 3'd0;
-            key_type_next = 1'b1;
-            tag_next = {TAG_META, 7'd0};
-          end
-          ITEM_PAIR0: begin
-            domain_next = source[pair0_source].domain;
-            key_type_next = 1'b0;
-            tag_next = {TAG_PAIR0, 1'b0, source[pair0_source].id};
-          end
-          ITEM_PAIR1: begin
-            domain_next = source[pair1_source].domain;
-            key_type_next = 1'b0;
-            tag_next = {TAG_PAIR1, 1'b0, source[pair1_source].id};
-          end
-          default: begin
-            domain_next = source[mac_source].domain;
-            key_type_next = 1'b1;
-            tag_next = {TAG_MAC, 1'b0, source[mac_source].id};
-          end
+          ITEM_META:  block <= meta_block;
+          ITEM_PAIR0: block <= pair0_block;
+          ITEM_PAIR1: block <= pair1_block;
+          default:    block <= mac_block;
         endcase
       end else if (second_counter[l]) begin
-        slot_next = 1'b1;
-        tag_next[6] = 1'b1;
-      end else if (second_mac[l]) begin
-        slot_next = 1'b1;
-        domain_next = partner_domain;
-        tag_next = {TAG_MAC, 1'b1, partner_id};
+        block[0] <= 1'b1;
+      end else begin
+        block <= partner_hold;
       end
     end
+
+    assign job_block[l] = block;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         job_valid[l] <= 1'b0;
-        slot <= 1'b0;
-        domain <= '0;
-        key_type <= 1'b0;
-        tag <= '0;
         job_slot[l] <= 1'b0;
         job_domain[l] <= '0;
         job_key_type[l] <= 1'b0;
@@ -384,14 +321,6 @@ module ime_dispatch
         second_mac[l] <= 1'b0;
       end else begin
         job_valid[l] <= lane_go[l] || second_counter[l] || second_mac[l];
-        slot <= slot_next;
-        domain <= domain_next;
-        key_type <= key_type_next;
-        tag <= tag_next;
-        job_slot[l] <= slot_next;
-        job_domain[l] <= domain_next;
-        job_key_type[l] <= key_type_next;
-        job_tag[l] <= tag_next;
         second_counter[l] <= lane_go[l] && (lane_item[l] == ITEM_PAIR0 || lane_item[l] == ITEM_PAIR1);
         second_mac[l] <= lane_go[l] && lane_item[l] == ITEM_MAC && lane_second[l];
         if (lane_go[l])
@@ -399,6 +328,38 @@ module ime_dispatch
         else if (hold[l] != 0)
           hold[l] <= hold[l] - 5'd1;
         lane_free[l] <= !lane_go[l] && hold[l] <= 5'd1;
+        if (lane_go[l]) begin
+          job_slot[l] <= 1'b0;
+          case (lane_item[l])
+            ITEM_META: begin
+              job_domain[l] <= 3'd0;
+              job_key_type[l] <= 1'b1;
+              job_tag[l] <= {TAG_META, 7'd0};
+            end
+            ITEM_PAIR0: begin
+              job_domain[l] <= source[pair0_source].domain;
+              job_key_type[l] <= 1'b0;
+              job_tag[l] <= {TAG_PAIR0, 1'b0, source[pair0_source].id};
+            end
+            ITEM_PAIR1: begin
+              job_domain[l] <= source[pair1_source].domain;
+              job_key_type[l] <= 1'b0;
+              job_tag[l] <= {TAG_PAIR1, 1'b0, source[pair1_source].id};
+            end
+            default: begin
+              job_domain[l] <= source[mac_source].domain;
+              job_key_type[l] <= 1'b1;
+              job_tag[l] <= {TAG_MAC, 1'b0, source[mac_source].id};
+            end
+          endcase
+        end else if (second_counter[l]) begin
+          job_slot[l] <= 1'b1;
+          job_tag[l][6] <= 1'b1;
+        end else if (second_mac[l]) begin
+          job_slot[l] <= 1'b1;
+          job_domain[l] <= partner_domain;
+          job_tag[l] <= {TAG_MAC, 1'b1, partner_id};
+        end
       end
     end
   end
