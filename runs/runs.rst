@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is a run that decided something, of the lane or of the top, with the record that tells
-its cause, fix and figures. Times are UTC on 25 December 2026. WNS, TNS and hold are in ps, in
+its cause, fix and figures. Times are UTC on 25 December 2026 unless a row says otherwise. WNS, TNS and hold are in ps, in
 functional mode. The synthesis counts are in ``synthesis.rst`` and the RTL freeze in
 ``rtl_freeze.rst``.
 
@@ -43,6 +43,10 @@ flat, budgets                                  top    flat timing   +12.3      0
 sign-off, budgets                              top    sign-off      +43.2      0         +7.1      0         0      n/a        ``top_slew_eco.rst``
 sign-off, port buffer                          top    sign-off      +43.1      0         +7.1      0         0      n/a        ``top_slew_eco.rst``
 sign-off, whole                                top    sign-off      +43.1      0         +7.1      0         0      n/a        ``top_signoff_pass.rst``
+copies, regions 20 um                          top    ``7_cts``     -73.2      n/a       +0.8      65        n/a    55.0%      ``top_port_registers.rst``
+copies, start select, regions 26 um            top    ``7_cts``     -28.5      n/a       -5.6      3,297     n/a    54.9%      ``top_port_registers.rst``
+copies, start select, regions 10 um            top    ``8_groute``  -324.9     n/a       -104.7    3         n/a    54.7%      ``top_port_registers.rst``
+copies without regions                         top    ``8_groute``  +21.5      0         +8.5      0         n/a    54.7%      ``top_port_registers.rst``
 =============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
 
 Lane rows
@@ -80,6 +84,8 @@ The first six rows ran on the first RTL with scan (7,957 top flops in 24 chains)
 current RTL (9,190 top flops in 36 chains). The rows of budgets and regions and of budgets to global
 route time the lane pins against the lane's budgets, so their WNS is that of a lane-port path. The row of the old
 layout is the slew repair run on the routed database of the sign-off row, in a scratch folder.
-The area of the budget rows is that of placement. Timing of the row with 77 violations is that of its
+The area of the budget rows is that of placement. The four rows of copies ran on 26 December on the
+trial RTL of ``top_port_registers.rst`` (9,757 top flops), from synthesis to global route in scratch
+folders, and their area is that of placement. Timing of the row with 77 violations is that of its
 global routes, because extraction refused the layout. Sign-off's area counts each lane by its
 outline, not by its cells, so it reads higher than the flat utilisation.
