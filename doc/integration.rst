@@ -1,97 +1,403 @@
 Integration notes
 =================
 
-The engine is handed to chip integration as one hardened top, ``ime``, that contains four placements
-of one hardened lane, ``ime_lane``. This page lists what is delivered, where each view comes from and
-what the chip must respect. Ports and their meaning are in the interface document
-(``doc/interface.rst``), the floorplan and pin order in the plan (``doc/plan.rst``).
+The engine ``ime`` is one hardened block of 378.864 x 192.240 um in ASAP7, clocked at 888.8 ps
+(1.1251 GHz). Four placements of the hardened lane ``ime_lane`` (73.98 x 88.02 um), named
+``u_lane0`` to ``u_lane3`` from west to east, stand in a row along its north edge. Both outlines are
+given in ``runs/rtl_freeze.rst``. The top holds ten SRAM macros and each lane one more, 14 in all.
+This page tells you what you receive, how each view is made and what your chip and its software
+must respect. The ports are listed in the interface document (Engine interface) and the protocol is
+defined in the specification.
+
+Every figure on this page names the record or log that it comes from. The top is laid out again
+from time to time, so after each new layout take slacks, cell counts, clock arrivals and IR drop
+from those records rather than from this page. The current top layout is that of commit
+``cf2d413`` with its slew repair (``runs/top_slew_eco.rst``), and the lane's is that of
+``runs/lane_06_input_hold.rst``.
+
+================================  ==========================================  ================================
+figure                            value                                       source
+================================  ==========================================  ================================
+sign-off                          SIGNOFF PASS on both levels                 ``runs/top_signoff_pass.rst``,
+                                                                              ``runs/lane_08_pass.rst``
+setup WNS, func, SS               top +43.1 ps, lane +3.2 ps                  the same
+hold WNS, func, FF                top +7.1 ps, lane +4.8 ps                   the same
+flat timing of both levels        +12.3 ps setup at SS, +7.2 ps hold at FF    ``runs/lane_port_slack.rst``
+standard cells as placed          top 56,269, lane 19,447, whole 134,057      ``runs/top_cells.rst``
+================================  ==========================================  ================================
+
+Sign-off times the top through the lane's timing views, so the paths inside the lanes are covered
+by the lane's own run and by the flat timing.
 
 Hand-off views
 --------------
 
-Every view is rebuilt by make from the committed sources. Nothing under ``build/`` is committed.
+``make handoff`` collects the views of both levels into ``build/handoff/top`` and
+``build/handoff/lane``. It also writes ``build/handoff/MANIFEST.txt``, which gives the size, SHA-256
+and the stage and log that made each file. The views are copied rather than linked, so a later layout
+run cannot change a file under its checksum. Nothing under ``build/`` is committed, and make
+rebuilds every view from the committed sources.
 
-=========================  ==================================================  =======================
-view                       file                                                make target
-=========================  ==================================================  =======================
-lane abstract              ``build/lane/ime_lane_routed.lef``                  ``make lane-views``
-lane timing, SS, TT, FF    ``build/lane/ime_lane_{ss,tt,ff}.lib``              ``make lane-views``
-lane GDS                   ``build/lane/ime_lane.gds``                         ``make lane-views``
-lane netlist, SPEF, SDC    ``build/lane/ime_lane.v``, ``ime_lane_*.spef``,     ``make lane-views``
-                           ``ime_lane.sdc``
-top GDS (lanes merged)     ``build/top/ime.gds``                               ``make top-gds``
-top netlist, SPEF          ``build/top/ime.v``, ``ime_*.spef``                 ``make top-final``
-top abstract, timing, SDC  ``build/top/ime.lef``, ``ime_{ss,tt,ff}.lib``,      ``make top-views``
-                           ``ime.sdc``
-pin order                  ``scripts/pin_order.py --list FILE``                ``make top-floorplan``
-lane-port slack table      ``runs/lane_port_slack.rst``                        ``make top-flat``
-=========================  ==================================================  =======================
+==========================================  =============================================  ====================================
+file in ``build/handoff``                   content                                        made by
+==========================================  =============================================  ====================================
+``top/ime.gds``                             layout, each lane's own GDS merged in          ``make top-gds``
+``top/ime.lef``                             abstract of the routed top                     ``make top-views`` (``11_handoff``)
+``top/ime_{ss,tt,ff}.lib``                  timing view, one corner each                   ``make top-views`` (``11_views``)
+``top/ime.v``                               routed netlist without taps and fill           ``make top-final`` (``10_final``)
+``top/ime_{ss,tt,ff}.spef``                 parasitics of the routed top                   ``make top-final`` (``10_final``)
+``top/ime_{func,shift}.sdc``                constraints of each mode, with                 ``make handoff``
+                                            ``constraints/ime.sdc`` copied in
+``top/ime_routed_func.sdc``                 functional constraints for the routed netlist  ``make top-views`` (``11_handoff``)
+``top/ime_pin_order.csv``                   south pin order of the routed top              ``make handoff``
+``lane/ime_lane.gds``                       layout, pins on drawn metal                    ``make lane-views``
+``lane/ime_lane.lef``                       abstract of the routed lane                    ``make lane-views`` (``12_handoff``)
+``lane/ime_lane_{ss,tt,ff}.lib``            timing view, one corner each                   ``make lane-views`` (``12_views``)
+``lane/ime_lane.v``                         routed netlist without taps and fill           ``make lane-route`` (``11_final``)
+``lane/ime_lane_{ss,tt,ff}.spef``           parasitics of the routed lane                  ``make lane-route`` (``11_final``)
+``lane/ime_lane_{func,shift}.sdc``          constraints of each mode                       ``make handoff``
+``lane/ime_lane_routed_func.sdc``           functional constraints for the routed netlist  ``make lane-views`` (``12_handoff``)
+``lane/ime_lane_budgets_{func,shift}.sdc``  lane port budgets on every ``ime_lane``        ``make handoff``, from
+                                            instance (see Lane port budgets)               ``signoff/ime_lane.toml``
+``lane/ime_lane_pin_order.csv``             pin order of the routed lane                   ``make handoff``
+``MANIFEST.txt``                            size, checksum and origin of every file        ``make handoff``
+==========================================  =============================================  ====================================
 
-Each Liberty view is written in a session with one corner loaded and from constraints without a
-driving cell, because a session with several corners gives the fast view the slow clock-to-output
-and hides hold misses above it.
+Note the following about the views:
+
+* Each Liberty view is written with its own corner alone loaded, from the functional constraints
+  without a driving cell. With several corners loaded, the fast view would take the slow
+  clock-to-output and hide hold misses above it. The views model functional mode with
+  ``scan_en`` at 0.
+* The three SPEF files of a level are the same file, byte for byte, because the platform has one
+  set of extraction rules (``runs/top_views_readback.rst``).
+* The lane abstract is the one written from the routed lane, and it equals the abstract that the top
+  was laid out with.
+* The mode and budget constraints need no checkout, except for ``at_mean_arrival``, which they take
+  from the sign-off procedures (``source /opt/signoff/sdc.tcl``). Provide that procedure, or put
+  ``-clock clk -reference_pin`` of a register clocked near the mean in its place (see Clocking).
+
+``make handoff-check`` reads the top's views back as you would. It places the abstract in a dummy
+parent, merges the GDS into a parent stream, times each timing view with each mode's constraints,
+and reads the lane budgets into the routed top. Each read-back ends with ``readback: PASS`` or with
+one ``readback: FAIL`` line for each miss. All of them passed on the current views
+(``runs/top_views_readback.rst``). Expect two warnings in each timing read-back that ``*/fakeram*``
+names no cell, because the SRAM derates in the constraints find no SRAM in a parent, and one warning
+for each lane input when the budgets are read.
+
+A real ``make handoff`` remakes whatever is out of date first, which can start a layout stage. To
+build from the views as they stand, copy them first and point both inputs at the copy, as was done
+for the current folder::
+
+   make handoff-snapshot
+   make handoff handoff-check HANDOFF_TOP_IN=build/handoff_check/snapshot/top \
+       HANDOFF_LANE_IN=build/handoff_check/snapshot/lane
 
 Pin order
 ---------
 
-The south edge follows the memory controller's pin order, which this project writes itself with
-``scripts/pin_order.py``. There is one group for each DRAM byte lane, each holding that lane's bits
-for all sixteen beats with request and response bits alternating, then the tag group on the
-sideband byte lane (beats 0 to 7), then the control pins. A 128-bit pad block therefore has bits in
-all four data groups, spread over the whole edge. The table of groups and their positions is in the
-plan. ``irq_error`` is the only north pin; clock, reset and the 84 scan chains are on the west edge.
+The top has 1,447 signal pins (``runs/top_views_readback.rst``). The 1,275 south pins are on M5 at
+a pitch of 0.192 um, the 171 west pins on M4 at 0.288 um, and ``irq_error`` leaves north on M5
+through the channel between ``u_lane1`` and ``u_lane2``. The east edge has no pins.
 
-Lane budgets
-------------
+The south edge follows the memory controller's grouping by DRAM byte lane. Line byte k
+(``req_data[8k+7:8k]``) travels in beat k/4 on byte lane k%4. A byte-lane group holds its bytes for
+all sixteen beats in beat order, bits 0 to 7, and each ``req_data`` bit is followed by the
+``rsp_data`` bit of the same number. The tags ride on the sideband byte lane in beats 0 to 7, with
+``req_tag`` and ``rsp_tag`` alternating alike. The control pins follow in port order. A 128-bit pad
+block therefore has bits in all four data groups. The routed edge, from ``runs/top_pin_order.csv``:
 
-The lane's port budgets are one set that holds in all four placements. Each is the share of the
-period that the top may use on its side of the lane pin, counted from the mean clock arrival at the
-registers. The derivation is in the flow guide (``doc/flow.rst``).
+=============  ====  ====================  =======
+group          pins  x (um)                beats
+=============  ====  ====================  =======
+byte lane 0    256   26.220 to 75.180      0 to 15
+byte lane 1    256   75.372 to 124.332     0 to 15
+byte lane 2    256   124.524 to 173.484    0 to 15
+byte lane 3    256   173.676 to 222.636    0 to 15
+sideband, tag  128   222.828 to 247.212    0 to 7
+control        123   247.404 to 270.828
+=============  ====  ====================  =======
 
-=====================================  =========  ==========  ===========
-ports                                  direction  func (ps)   shift (ps)
-=====================================  =========  ==========  ===========
-``job_*``, ``hash_*``, ``cfg_*``       in         190         190
-``pad_*``, ``part_*``                  out        160         160
-``rst_n``                              in         430         430
-``scan_en``, ``scan_in*``              in         720         4,370
-``scan_out*``                          out        720         4,370
-=====================================  =========  ==========  ===========
+The west edge is listed from south to north in the plan (Floorplan and clocking), section Pins: the
+top's chains 83 down to 48, then ``rst_n``, ``clk`` and ``scan_en``, then the lane chains 0 to 47,
+each ``scan_in`` beside its ``scan_out``. These pins are not in the table file.
 
-The top drives every lane input from a register of its own and captures every lane output in a
-register of its own, with only wire and repeaters between. ``make top-flat`` times both levels flat
-with their extracted parasitics and writes each lane port group's flat slack and the share of the
-period that the top uses, for all four instances, into ``runs/lane_port_slack.rst``. It fails when
-any group lies outside its budget.
+The lane has 644 signal pins on its south edge, alternating between M5 and M3, from 4.428 to 50.733
+um, in the groups of the flow guide (Lane layout flow), section Pins. Its table is
+``runs/lane_pin_order.csv``.
+
+=======================  =============================================================
+column                   meaning
+=======================  =============================================================
+``pin``                  port and bit
+``side``                 edge of the block
+``position_um``          x of the pin's centre in the block's own coordinates
+``layer``                metal layer of the pin
+``direction``            ``input`` or ``output``
+``byte_lane``, ``beat``  top only: byte lane 0 to 3, ``sideband`` or ``control``, and the
+                         beat, empty for control
+``port``, ``bit``        lane only: port name and bit, empty for a one-bit port
+=======================  =============================================================
+
+``make handoff`` writes both tables from the routed DEFs (``10_final.def`` of the top,
+``11_final.def`` of the lane) with ``scripts/pin_table.py``, and copies them to ``runs/``. It compares
+each routed edge with the intended order, that of ``scripts/pin_order.py`` for the top and of
+``flow/lane/pin_order.tcl`` for the lane, and stops at the first pin out of place. To see the
+intended order without a layout, run ``python3 scripts/pin_order.py --table`` for the group table or
+``--list FILE`` for every pin.
+
+Lane port budgets
+-----------------
+
+A budget is the share of the period that the top may use on its side of a lane pin, counted from
+the mean clock arrival at the registers. One set holds in all four placements, because it is taken
+from the worst one. The derivation is in the flow guide, section Port budgets. In short, D is the
+distance from the top's register (or the west pins, for scan) to the lane pin in the worst
+placement, and delays are taken at SS with a late derate of 5%. An input gets 1.05 x (67 + 1.05 x D)
+ps and an output 1.05 x 1.05 x D + 42 ps, rounded up to 10 ps. The scan ports come straight from
+the top's west pins, which leave 40% of the period outside the chip, so their budget is 40% of the
+period plus 1.05 x 1.05 x D. Every minimum delay is 0.
+
+=====================================  ======  =========  =========  ==========
+ports                                  D (um)  direction  func (ps)  shift (ps)
+=====================================  ======  =========  =========  ==========
+``job_*``, ``hash_*``, ``cfg_*``       100     in         190        190
+``pad_*``, ``part_*``                  100     out        160        160
+``rst_n``                              320     in         430        430
+``scan_en``, ``scan_in*``              330     in         720        4,370
+``scan_out*``                          330     out        720        4,370
+=====================================  ======  =========  =========  ==========
+
+The lane is timed with a ``BUFx4`` driving each input and 5 fF on each output, so put a repeater or
+the top's register within 20 um of every lane output pin. The budgets are kept in
+``signoff/ime_lane.toml``, from which ``make handoff`` writes the budget files. A lane input gets an
+output delay of the period less its budget and less the lane's setup uncertainty of 27 ps, which
+the lane charges on its own side. A lane output gets an input delay of the period less its budget.
+The layout's own copy (``flow/top/lane_budgets.sdc``) also takes off the spread of the reference
+register's clock (15.4 ps late and 15.9 ps early at SS, ``build/top/logs/7_cts.log``), so a check
+with the hand-off files reads about that much tighter.
+
+``make top-flat`` times both levels flat, each lane instance with the lane's own netlist and SPEF,
+in both modes at SS and FF. It writes the group summary ``runs/lane_port_slack.rst`` and every pin's
+figures in ``runs/lane_port_slack.csv``, and fails when any group lies outside its budget. The CSV
+has one row for each mode, corner, instance and lane pin:
+
+=====================  ==================================================================
+column                 meaning
+=====================  ==================================================================
+``mode``, ``corner``   ``func`` or ``shift``, ``ss`` or ``ff``
+``instance``, ``pin``  lane instance and its pin
+``direction``          ``input`` or ``output``
+``group``              budget group of the pin
+``budget_ps``          the group's budget
+``used_ps``            time the top side uses: for an input from the mean arrival to the
+                       lane's first cell, for an output from the lane's driver to the end
+                       of the period
+``margin_ps``          budget less used, which must be 0 or more
+``early_margin_ps``    how far the earliest input arrives after the mean, or how far
+                       before the mean the top's capture register stops needing an output
+                       held, which must be 0 or more
+``setup_slack_ps``     worst flat setup slack through the pin
+``hold_slack_ps``      worst flat hold slack through the pin
+``reason``             why a pin is timed in no group: ``clock pin``, ``constant 0 in this
+                       mode`` or ``constant 1 in this mode`` (``scan_en``), or
+                       ``unconnected at the top`` (``part_valid``)
+=====================  ==================================================================
+
+The summary gives, for each mode, corner, group and instance, the budget, the most that any pin of
+the group uses, the margin and early margin that follow, the worst flat setup slack, the number of
+pins timed and the worst pin.
+
+In the current layout 18 of the 80 groups lie outside their budget (``runs/lane_port_slack.rst``).
+They are the job, hash and configuration inputs and the pad and partial-hash outputs of every lane
+at SS in both modes, and the inputs of ``u_lane0`` at FF. Every early margin, every ``rst_n`` group
+and every scan group is within budget, and every path through a lane port meets setup and hold
+flat. The misses are listed as open in ``signoff/pending``.
+
+================================  ========  ======  =========  ======  ======
+worst group                       instance  corner  used (ps)  budget  margin
+================================  ========  ======  =========  ======  ======
+``job_*``, ``hash_*``, ``cfg_*``  u_lane0   SS      332.7      190     -142.7
+``pad_*``, ``part_*``             u_lane3   SS      203.8      160     -43.8
+``job_*``, ``hash_*``, ``cfg_*``  u_lane0   FF      204.2      190     -14.2
+================================  ========  ======  =========  ======  ======
 
 Clocking
 --------
 
-One clock, ``clk``, enters on the west edge. The top's tree drives the four lane clock pins early
-by the lane's insertion delay (125.7 ps at SS from the lane's Liberty view), so that registers at
-both levels share one mean arrival. SRAM clock pins are hung on the register tree after it is
-built. Scan shift runs at 10 ns on the same pin.
+One clock, ``clk``, enters at the middle of the west pin group. Its period is 888.8 ps in functional
+mode and 10,000 ps in scan shift, with 27 ps of setup and 8 ps of hold uncertainty
+(``constraints/ime.sdc``). One tree at the top drives the top's registers, the ten SRAM clock pins
+and the four lane clock pins.
 
-Power
------
+Every port budget at both levels counts from the mean clock arrival at the registers. The
+constraints find it with ``at_mean_arrival clk``, which picks the register whose clock arrival lies
+nearest the mean over the loaded corners and returns ``-clock clk -reference_pin`` of that register.
+The budgets of the engine's own ports count in the same way (the plan, section Constraints), so
+your tree should reach ``clk`` early by the engine's mean insertion, which the views give from the
+``clk`` pin as 283.5 ps at SS, 214.9 ps at TT and 177.0 ps at FF (``build/top/logs/11_views_*.log``).
 
-Power enters on the M8 and M9 mesh at the chip's bump points, 50 um apart for each rail. The lanes
-connect by their M6 pins through M7 straps. Static IR drop is shared out as 1.0% for the lane and
-2.0% for the top, which adds up to the specification's 3%. The macro powers taken for the analysis
-are the specification's estimates (2.5 mW for each 256x256 or 256x128, 1.5 mW for each 64x256, 0.8
-mW for each 256x34 or 128x64), and the SRAM views are typical only, so every power and IR figure is
-an estimate.
+The lane's registers arrive on average 125.7 ps after its ``clk`` pin at SS, measured from the pin
+with no driving cell as the views are written (``build/lane/logs/12_views_ss.log``, 94.0 ps at TT and
+76.6 ps at FF). The tree builder alone would reach each lane clock pin early by the latest insertion
+of the lane's view, about 170 ps at SS, which would put the lane's registers about 44 ps ahead of
+the top's (``runs/top_clock_tree.rst``). Once the tree stands, buffers are therefore added in front
+of each lane clock pin until it is reached at the top's mean less 125.7 ps, so that the registers of
+both levels share one mean arrival.
+
+The SRAM clock pins are taken off the clock net before the tree is built, because the tree builder
+would give them a macro tree of their own. Once the register tree stands, each SRAM gets a buffer
+beside its clock pin, fed from the net that drives the nearest leaf buffer, or from one level
+higher while the SRAM would be clocked more than 10 ps after the registers' mean.
+
+==============================================  ======================================  ===============================
+figure, SS                                      current layout                          source
+==============================================  ======================================  ===============================
+lane clock pin target                           204.3 ps                                ``build/top/logs/7_cts.log``
+lane clock pins reached                         210.6 to 222.1 ps, one buffer each      ``build/top/logs/7_cts.log``
+SRAM clock pins                                 293.7 to 334.6 ps, mean 326.5 ps        ``build/top/logs/7_cts.log``
+reference register, late and early of the mean  15.4 ps, 15.9 ps                        ``build/top/logs/7_cts.log``
+mean arrival, routed top                        309.2 ps (TT 229.9 ps, FF 186.6 ps)     ``build/top/logs/10_final.log``
+mean arrival, sign-off                          309.9 ps                                ``runs/top_signoff_pass.rst``
+mean arrival, flat over both levels             317.4 ps (FF 191.7 ps)                  ``runs/lane_port_slack.rst``
+==============================================  ======================================  ===============================
+
+Every arrival in the table includes the ``BUFx4`` that the constraints put on ``clk``, while the
+insertions of the views above are measured from the pin with no driving cell.
+
+Power and IR drop
+-----------------
+
+The supply enters at the chip's bumps on M9 and comes down through the M9 and M8 mesh and the M7
+straps to the M5 and M6 straps and the rails. Each lane has its supply pins on M6, which the top's
+M7 straps join, and each SRAM has its supply pins on M4, joined from the M5 straps (the plan,
+section Power grid).
+
+Each rail has a bump every 50 um in x and y, and the other rail's bumps sit 25 um away on the
+diagonal, centred on the die. That gives 32 VDD and 28 VSS bumps of 16 um. Under each bump column
+three M9 straps of 1.6 um on 6.4 um centres take the pad. Sign-off feeds the grid at three points on
+each of these straps under each pad, 288 for VDD and 252 for VSS, as ``[power] sources`` in
+``signoff/ime.toml``. The power stage writes them and ``make top-power-sources`` copies them there.
+They move with the outline. If your bumps stand elsewhere, the drop below does not hold, because a
+grid fed at other points reads differently.
+
+The static drop shares 3% between the levels:
+
+=====  ==================================  ========================  ================  ===========================
+level  measured                            share                     current layout    source
+=====  ==================================  ========================  ================  ===========================
+top    bumps to the top's cells and the    2.0%                      1.56% (VSS, the   ``runs/top_signoff_pass.rst``
+       lane pins                           (``ime.limits.toml``)     worse rail)
+lane   M6 pins to the lane's cells         1.0%                      0.44% (3.1 mV)    ``runs/lane_08_pass.rst``
+=====  ==================================  ========================  ================  ===========================
+
+Together the two levels drop 2.00% of the 3%. The limits stand in ``signoff/ime.limits.toml`` and
+``signoff/ime_lane.limits.toml``, which the two sign-off configurations include. On the top's workload the engine takes 100.3 mW, 87.5 mW of it in
+the SRAMs and lanes (``runs/top_signoff_pass.rst``, ``runs/signoff.csv``), and each lane 9.91 mW,
+5.75 mW of it in its SRAM (``runs/lane_08_pass.rst``). The top counts each lane with the power of
+the lane's own run. The SRAMs count with fixed estimates (``[power] macro_mw`` in
+``signoff/ime.toml`` and ``signoff/ime_lane.toml``): 2.5 mW for each 256x256 or 256x128, 1.5 mW for
+each 64x256 and 0.8 mW for each 256x34 or 128x64.
+
+Scan
+----
+
+The engine has 84 scan chains on ``scan_in[83:0]`` and ``scan_out[83:0]``, shifted by ``scan_en``,
+all on the west edge.
+
+===========  ==========================================  =============  =============================
+chains       where                                       flops a chain  source
+===========  ==========================================  =============  =============================
+0 to 47      12 in each lane, chains 12j to 12j+11 in    204 or 205     the flow guide, section Scan
+             ``u_lane<j>`` on its ``scan_in[11:0]``
+48 to 83     top, 36 chains                              255 or 256     ``runs/top_scan_chains.rst``
+===========  ==========================================  =============  =============================
+
+The top passes the lane chains from its pins to the lane pins and back with no flop of its own.
+``scan_en`` reaches every top flop, the top's 26 clock gates and the four lanes. Every chain is built
+from ``SDFH`` flops, which have only ``QN``, so each flop inverts and a chain's output polarity
+follows its length and its inverters. The lane chains of 205 flops give their input back inverted
+(the checks guide (Scan, reset and threshold checks), section Results).
+
+Shift runs on ``clk`` at 10,000 ps (100 MHz). ``constraints/ime_shift.sdc`` holds ``scan_en`` at 1
+and reads ``constraints/ime.sdc``, which gives every port 40% of the period (4,000 ps) outside the
+engine in shift. Flat over both levels the shift mode meets setup by 5,539.0 ps at SS and hold by
+27.4 ps at SS and 7.2 ps at FF (``runs/lane_port_slack.rst``). In functional mode ``scan_en`` must be
+held at 0.
+
+``make check-scan`` traces every chain in the netlists, through the lanes, and simulates a shift at
+the 10 ns period with every flop starting unknown. Each ``scan_out`` must give back its own
+``scan_in`` after the traced length, with the traced polarity, and no chain may hold more than 300
+flops (the checks guide, section Scan shift). It last ran on all 84 chains with ``make signoff`` on
+commit ``4ff2391`` and passed on both levels (``runs/make_signoff.rst``).
 
 Use restrictions
 ----------------
 
-The controller must follow the link rules of the specification, in particular:
+The memory controller must keep to these rules of the specification (sections Messages, Credits,
+Ids and Reset):
 
-* Data-carrying messages are at least two cycles apart.
-* Each side sends its first credit at least ``CREDIT_START_CYCLES`` cycles after ``rst_n`` rises.
-* Nothing is sent on an id between the engine's response and its receipt.
-* META_DATA of a fetch issued before a reset is passed on only until the first metadata credit
-  after it.
-* The software that renews page seeds quiesces region traffic before its first metadata rewrite and
-  loads the new root before traffic starts again. A line must be written only once per seed epoch,
-  which the engine does not detect.
+* Hold ``rst_n`` low for at least ``RESET_MIN_CYCLES`` (4) cycles and reset the controller's link
+  logic with the engine.
+* Both sides hold no credits after ``rst_n`` rises. Send the first ``meta_credit`` no earlier than
+  ``CREDIT_START_CYCLES`` (16) cycles after the rising edge, and have your own reset cleared by then,
+  because the engine may send its first ``req_credit`` at that time.
+* Let the engine hold at most 15 metadata credits, which is all that it counts.
+* Send the data-carrying messages (READ_DATA, WRITE, META_DATA and CONFIG) at least two cycles
+  apart. READ_ADDR may come in any cycle.
+* Accept every response in the cycle in which it is sent.
+* Send nothing on an id between the response leaving the engine and your receipt of it. The id is
+  free from the cycle after ``rsp_valid``. A READ_DATA on a free id makes that id busy until its
+  PROTOCOL response has left.
+* Pass on the META_DATA of a fetch issued before a reset only until your first ``meta_credit``
+  after it, and drop it yourself from then on.
+* Keep any order that you need between two transactions on one line, because the engine answers
+  them in any order (the interface document, section Requests that meet).
+
+The software that configures the engine and renews page seeds must keep to these:
+
+* Write round keys as the FIPS-197 expansion of the key, because a lane derives round key 1 from
+  round key 0 itself.
+* Write each line only once in a seed epoch. The engine does not detect a second write.
+* To renew seeds, rewrite the seed line and the tree path and then load the new root with a CONFIG,
+  which invalidates both metadata caches. Every region transaction must have ended before the first
+  metadata rewrite, and none may be sent until the root CONFIG has been sent, or a walk can check a
+  rewritten node against the old root and fail a good line. BYPASS traffic, the rewrites included,
+  may go on.
+
+Estimates and unchecked items
+-----------------------------
+
+========================================  ======================================================  ==================================
+item                                      what it means for you                                   source
+========================================  ======================================================  ==================================
+SRAM timing views                         The kit gives typical views only. They are derated by   ``constraints/ime.sdc``, the flow
+                                          10% (0.90 early, 1.10 late) at every corner, so every   guide, section Constraints
+                                          path through an SRAM is an estimate.
+SRAM powers                               Power and IR drop take the fixed estimates above, so    ``runs/top_signoff_pass.rst``,
+                                          both are estimates.                                     ``runs/lane_08_pass.rst``
+SRAM layout                               The platform ships none. The ten SRAM cells in          ``runs/top_views_readback.rst``,
+                                          ``ime.gds`` and the key SRAM in each lane's GDS are     the flow guide, section Routing
+                                          empty, and LVS treats the SRAMs as black boxes.
+``part_valid``                            The top leaves this output of all four lanes open, so   ``runs/top_views_readback.rst``,
+                                          it is in no budget group and is not timed.              ``runs/lane_port_slack.csv``
+lane port budgets                         18 of 80 groups lie outside their budget, although      ``runs/lane_port_slack.rst``,
+                                          every path through them meets timing flat.              ``signoff/pending``
+``scan_en``                               It is a constant in both modes, so its own paths are    ``runs/lane_port_slack.csv``
+                                          timed in neither. Allow for its settling in your test
+                                          timing.
+scan shift check                          Zero-delay, and capture with ``scan_en`` low is not     ``runs/make_signoff.rst``, the
+                                          simulated. It last ran before the current layout.       checks guide, section Limits
+rule deck                                 It ran on a sample of the die's windows at each level   ``runs/lane_08_pass.rst``,
+                                          (36 of 72 on the lane). Markers in rules that stock     ``runs/top_signoff_pass.rst``
+                                          blocks break too are not judged.
+read-back                                 The lane's own views were listed but not read back      ``runs/top_views_readback.rst``
+                                          beyond the budgets, and the ``*_routed_func.sdc``
+                                          files were not read. ``ime.gds`` holds 29 ``VIA_*``
+                                          cells, which can clash with same-named cells of your
+                                          stream. Only a parent of the top's database unit
+                                          (0.00025 um) was tried.
+cell limits                               The locked limits set 28,000 top and 52,000 lane        ``signoff/pending``
+                                          cells, twice the planned 14,000 and 26,000, so the
+                                          size check is twice as loose as planned.
+========================================  ======================================================  ==================================
