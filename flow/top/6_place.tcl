@@ -16,11 +16,6 @@ buffer_ports
 repair_design
 repair_timing -setup
 
-# Keep the lane-port registers in front of their lanes. The regions are made only for
-# legalisation: in global placement they would be fences that push the logic of the band out.
-if {$::env(PORT_REGION_DEPTH) > 0} {
-    source flow/top/port_regions.tcl
-}
 detailed_placement
 check_placement -verbose
 

@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTING_ADJUSTMENT)
-global_route -congestion_report_file $results/reports/8_groute_congestion.rpt {*}$::env(GROUTE_FIRST_OPTIONS) -verbose
+global_route -congestion_report_file $results/reports/8_groute_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_corners 8_groute_first

@@ -71,11 +71,6 @@ TOP_SCAN_MAX_FLOPS := 300
 # budgets, which the layout alone reads. Global routing repairs against the sign-off constraints alone.
 TOP_LANE_BUDGET_SDC := flow/top/lane_budgets.sdc
 TOP_PLACE_DENSITY := 0.60
-
-# The registers at the lane pins stand in a band under their lane's pins, well within the 100 um
-# that the port budgets allow for transport.
-TOP_PORT_REGION_DEPTH := 20.0
-TOP_PORT_REGION_MARGIN := 2.0
 TOP_ROUTING_LAYERS := M2-M7
 TOP_CLOCK_LAYERS := M4-M7
 
@@ -105,7 +100,6 @@ TOP_HOLD_MARGIN := 8
 TOP_ROUTING_ADJUSTMENT := 0.0
 TOP_ROUTE_ITERATIONS := 64
 TOP_ROUTE_THREADS := 6
-TOP_GROUTE_FIRST_OPTIONS :=
 
 # slew repair on the routed wires
 # The aim lies 20 ps under the cells' limit of 320 ps at SS, because sign-off extracts on its own.
@@ -147,7 +141,7 @@ top_env = DESIGN=$(TOP_DESIGN) RESULTS=$(TOP) NETLIST=$(TOP_NETLIST) SDC_FILE=$(
     BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_PAD=$(TOP_BUMP_PAD) \
     SCAN_FIRST_PORT=$(TOP_SCAN_FIRST_PORT) SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_MAX_FLOPS=$(TOP_SCAN_MAX_FLOPS) \
     SRAM_MASTERS='$(TOP_SRAMS)' LANE_MASTER=$(LANE_TOP) \
-    LANE_BUDGET_SDC=$(TOP_LANE_BUDGET_SDC) PORT_REGION_DEPTH=$(TOP_PORT_REGION_DEPTH) PORT_REGION_MARGIN=$(TOP_PORT_REGION_MARGIN) PLACE_DENSITY=$(TOP_PLACE_DENSITY) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) \
+    LANE_BUDGET_SDC=$(TOP_LANE_BUDGET_SDC) PLACE_DENSITY=$(TOP_PLACE_DENSITY) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) \
     CLOCK_LAYERS=$(TOP_CLOCK_LAYERS)
 
 # The stages from the clock tree on time the slow and the fast corner in one session, each with
@@ -164,7 +158,6 @@ top_late_env = $(top_env) SS_LIB_FILES='$(call top_corner_libs,SS,ss)' TT_LIB_FI
     ECO_MAX_SLEW=$(TOP_ECO_MAX_SLEW) ECO_BUFFER=$(TOP_ECO_BUFFER) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
     ECO_DETOUR=$(TOP_ECO_DETOUR) \
     FILL_CELLS='$(TOP_FILL_CELLS)'
-top_late_env += GROUTE_FIRST_OPTIONS='$(TOP_GROUTE_FIRST_OPTIONS)'
 
 TOP_COMMON := flow/common/stage.tcl $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_LANE_BUDGET_SDC) $(TOP_LANE_LIB)
 TOP_LATE_COMMON := flow/common/stage.tcl flow/common/corners.tcl $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_LANE_BUDGET_SDC) \
@@ -233,7 +226,7 @@ $(TOP)/stamps/5_scan_stitch.md5: $(TOP)/4_gplace.odb flow/top/5_scan_stitch.tcl 
 $(TOP)/6_place.odb: $(TOP)/stamps/6_place.md5
 	$(call layout_stage,$(top_env),flow/top/6_place.tcl,$(TOP)/logs/6_place.log)
 
-$(TOP)/stamps/6_place.md5: $(TOP)/5_scan_stitch.odb flow/top/6_place.tcl flow/top/port_regions.tcl $(TOP_COMMON) FORCE
+$(TOP)/stamps/6_place.md5: $(TOP)/5_scan_stitch.odb flow/top/6_place.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(top_env))
 
 $(TOP)/7_cts.odb: $(TOP)/stamps/7_cts.md5
