@@ -47,6 +47,10 @@ copies, regions 20 um                          top    ``7_cts``     -73.2      n
 copies, start select, regions 26 um            top    ``7_cts``     -28.5      n/a       -5.6      3,297     n/a    54.9%      ``top_port_registers.rst``
 copies, start select, regions 10 um            top    ``8_groute``  -324.9     n/a       -104.7    3         n/a    54.7%      ``top_port_registers.rst``
 copies without regions                         top    ``8_groute``  +21.5      0         +8.5      0         n/a    54.7%      ``top_port_registers.rst``
+pipeline, regions in global placement 10 um    top    ``8_groute``  -404.6     n/a       n/a       0         n/a    54.9%      ``top_port_registers.rst``
+pipeline without regions                       top    ``8_groute``  +23.8      0         +8.5      0         n/a    54.8%      ``top_port_registers.rst``
+pipeline, regions at legalisation 20 um        top    ``7_cts``     -6.6       n/a       -33.1     13        n/a    54.8%      ``top_port_registers.rst``
+pipeline, as above, routes over capacity       top    ``8_groute``  -80.3      -1,411    -3.2      n/a       n/a    54.8%      ``top_port_registers.rst``
 =============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
 
 Lane rows
@@ -84,8 +88,8 @@ The first six rows ran on the first RTL with scan (7,957 top flops in 24 chains)
 current RTL (9,190 top flops in 36 chains). The rows of budgets and regions and of budgets to global
 route time the lane pins against the lane's budgets, so their WNS is that of a lane-port path. The row of the old
 layout is the slew repair run on the routed database of the sign-off row, in a scratch folder.
-The area of the budget rows is that of placement. The four rows of copies ran on 26 December on the
-trial RTL of ``top_port_registers.rst`` (9,757 top flops), from synthesis to global route in scratch
-folders, and their area is that of placement. Timing of the row with 77 violations is that of its
+The area of the budget rows is that of placement. The eight rows of copies and of the pipeline ran on
+26 December on the trial RTL of ``top_port_registers.rst`` (9,757 and 9,762 top flops), from
+synthesis to global route in scratch folders, and their area is that of placement. Timing of the row with 77 violations is that of its
 global routes, because extraction refused the layout. Sign-off's area counts each lane by its
 outline, not by its cells, so it reads higher than the flat utilisation.
