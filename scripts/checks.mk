@@ -22,9 +22,9 @@ SRAM_MODELS := $(wildcard rtl/models/fakeram*.sv)
 RTL_MODELS := $(wildcard rtl/models/*.sv)
 
 .PHONY: checks check-scan check-scan-lane check-scan-top check-reset-x check-reset-x-rtl-lane \
-    check-reset-x-rtl-top check-reset-x-lane check-reset-x-top check-slvt
+    check-reset-x-rtl-top check-reset-x-lane check-reset-x-top check-slvt check-floorplan
 
-checks: check-scan check-reset-x check-slvt
+checks: check-scan check-reset-x check-slvt check-floorplan
 
 # scan shift through every chain
 
@@ -90,3 +90,8 @@ check-slvt:
 	@mkdir -p $(CHECKS)
 	@python3 scripts/slvt_share.py --lef '$(ASAP7_LEF)/*.lef' --layout $(CHECK_LANE_LAYOUT) --layout $(CHECK_TOP_LAYOUT) \
 	    --max-share $(SLVT_MAX_SHARE) > $(CHECKS)/slvt.txt; status=$$?; cat $(CHECKS)/slvt.txt; exit $$status
+
+# floorplan check of both final layouts
+check-floorplan:
+	$(MAKE) --no-print-directory lane-check-floorplan LANE_CHECK_INPUT=$(LANE)/11_final.odb
+	$(MAKE) --no-print-directory top-check-floorplan TOP_CHECK_INPUT=$(TOP)/10_final.odb

@@ -393,8 +393,15 @@ TOP_HANDOFF := $(TOP)/$(TOP_DESIGN).lef $(TOP)/$(TOP_DESIGN).sdc
 .PHONY: top-views
 top-views: $(TOP_LIB_VIEWS) $(TOP_HANDOFF) $(TOP_GDS)
 
-$(TOP_LIB_VIEWS): $(TOP)/$(TOP_DESIGN)_%.lib: $(TOP_FINAL) flow/top/11_views.tcl constraints/ime.sdc
+$(TOP_LIB_VIEWS): $(TOP)/$(TOP_DESIGN)_%.lib: $(TOP)/stamps/11_views_%.md5
 	$(call layout_stage,$(top_late_env) CORNER=$*,flow/top/11_views.tcl,$(TOP)/logs/11_views_$*.log)
 
-$(TOP_HANDOFF) &: $(TOP_FINAL) flow/top/11_handoff.tcl
+$(foreach corner,ss tt ff,$(TOP)/stamps/11_views_$(corner).md5): $(TOP)/stamps/11_views_%.md5: \
+    $(TOP)/10_final.odb $(TOP)/$(TOP_DESIGN)_%.spef flow/top/11_views.tcl $(TOP_LATE_COMMON) FORCE
+	$(call stamp,$(top_late_env) CORNER=$*)
+
+$(TOP_HANDOFF) &: $(TOP)/stamps/11_handoff.md5
 	$(call layout_stage,$(top_late_env),flow/top/11_handoff.tcl,$(TOP)/logs/11_handoff.log)
+
+$(TOP)/stamps/11_handoff.md5: $(TOP)/10_final.odb flow/top/11_handoff.tcl $(TOP_LATE_COMMON) FORCE
+	$(call stamp,$(top_late_env))
