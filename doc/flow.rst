@@ -110,8 +110,9 @@ output load                 5 fF                         5 fF
 
 The SRAM has a typical view only, so it takes the 10% derate. The layout flow reads the func file
 and then frees ``scan_en`` with a false path on its setup. That lets the shift paths from each flop
-to the next one's scan input get hold repair and gives ``scan_en`` its buffer tree, while its setup
-is judged in shift mode at 10 ns.
+to the next one's scan input get hold repair and gives ``scan_en`` its buffer tree. Sign-off holds
+``scan_en`` by case analysis in both modes, so no check times its switching. The tester must change
+it with the clock stopped, as the integration notes say.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -323,7 +323,7 @@ Shift runs on ``clk`` at 10,000 ps (100 MHz). ``constraints/ime_shift.sdc`` hold
 and reads ``constraints/ime.sdc``, which gives every port 40% of the period (4,000 ps) outside the
 engine in shift. Flat over both levels the shift mode meets setup by 5,539.0 ps at SS and hold by
 27.4 ps at SS and 7.2 ps at FF (``runs/lane_port_slack.rst``). In functional mode ``scan_en`` must be
-held at 0.
+held at 0. Change it only with the clock stopped, because no check times its switching.
 
 ``make check-scan`` traces every chain in the netlists, through the lanes, and simulates a shift at
 the 10 ns period with every flop starting unknown. Each ``scan_out`` must give back its own
@@ -384,8 +384,8 @@ SRAM layout                               The platform ships none. The ten SRAM 
 lane port budgets                         18 of 80 groups lie outside their budget, although      ``runs/lane_port_slack.rst``,
                                           every path through them meets timing flat.              ``signoff/pending``
 ``scan_en``                               It is a constant in both modes, so its own paths are    ``runs/lane_port_slack.csv``
-                                          timed in neither. Allow for its settling in your test
-                                          timing.
+                                          timed in neither. Change it only with the clock
+                                          stopped.
 scan shift check                          Zero-delay, and capture with ``scan_en`` low is not     ``runs/make_signoff.rst``, the
                                           simulated. It last ran before the current layout.       checks guide, section Limits
 rule deck                                 It ran on a sample of the die's windows at each level   ``runs/lane_08_pass.rst``,

@@ -25,7 +25,8 @@ proc read_constraints {} {
     # Free scan_en, so that the shift paths get hold repair and scan_en gets its buffer tree.
     unset_case_analysis [get_ports scan_en]
 
-    # Leave out the setup of scan_en, which sign-off judges in shift mode at 10 ns.
+    # Leave out the setup of scan_en. Sign-off holds it by case analysis in both modes, so it is
+    # switched only with the clock stopped.
     set_false_path -setup -from [get_ports scan_en]
 
     source $::env(PLATFORM_DIR)/setRC.tcl
