@@ -3,7 +3,7 @@ Scan, reset and threshold checks
 
 The engine ``ime`` holds four placements of the hardened lane ``ime_lane`` (``u_lane0`` to
 ``u_lane3``). Each lane has 12 scan chains on its ``scan_in[11:0]`` and ``scan_out[11:0]``, and lane
-j serves the top's chains 12j to 12j+11. The top stitches its own flops into chains 48 to 71. Every
+j serves the top's chains 12j to 12j+11. The top stitches its own flops into chains 48 to 83. Every
 chain is built from ``SDFH`` scan flops, which have only ``QN``, so each flop inverts the bit it
 passes on.
 
@@ -22,10 +22,11 @@ failure.
 target                        check
 ============================  =============================================================
 ``make check-scan-lane``      scan shift through the lane's 12 chains
-``make check-scan-top``       scan shift through the top's 72 chains, lanes included
+``make check-scan-top``       scan shift through the top's 84 chains, lanes included
 ``make check-scan``           both of the above
 ``make check-reset-x``        reset from X on the lane and top RTL and on both netlists
 ``make check-slvt``           SLVT share of the standard cells, each level and flat
+``make check-floorplan``      the floorplan check on both final layouts
 ``make checks``               all of the above
 ============================  =============================================================
 
@@ -118,22 +119,22 @@ and counts taps among the cells. This count leaves taps out and adds the flat fi
 Results
 -------
 
-The figures below come from ``make -k checks`` on the lane's final netlist and layout
-(``build/lane/ime_lane.v``, ``11_final.def``), the top's placed netlist (``build/top/6_place.v``)
-and the top's layout after global routing (``8_groute.def``), the latest of each at the time of the
-run. The whole run took about 9 s.
+The figures below come from ``make checks`` in the clean-checkout ``make signoff`` of commit
+``2cb34a7`` (``runs/make_signoff.rst``), on both final netlists (``build/lane/ime_lane.v``,
+``build/top/ime.v``) and layouts (``11_final``, ``10_final``).
 
 =========================  =============================  ======  ====================================
 check                      input                          result  figures
 =========================  =============================  ======  ====================================
 scan shift, lane           ``ime_lane.v``                 pass    12 chains, 2,453 flops, 204 to 205
-scan shift, lane           ``7_dplace.v``                 pass    12 chains, 2,453 flops, 204 to 205
-scan shift, top            ``6_place.v``, ``ime_lane.v``  fail    72 chains, 17,769 flops, 204 to 332
+scan shift, top            ``ime.v``, ``ime_lane.v``      pass    84 chains, 19,002 flops, 204 to 256
 reset from X, lane RTL     ``LANE_RTL``                   pass    both outputs known from reset cycle 2
 reset from X, top RTL      ``TOP_RTL``                    pass    all four known by reset cycle 2
 reset from X, lane         ``ime_lane.v``                 pass    both outputs known from reset cycle 2
-reset from X, top          ``6_place.v``, ``ime_lane.v``  pass    all four known from reset cycle 2
-SLVT share                 ``11_final``, ``8_groute``     pass    0 SLVT cells on every level
+reset from X, top          ``ime.v``, ``ime_lane.v``      pass    all four known by reset cycle 2
+SLVT share                 ``11_final``, ``10_final``     pass    0 SLVT cells on every level
+floorplan, lane and top    ``11_final``, ``10_final``     pass    outline, macros, channels, pins,
+                                                                  layers and chains as planned
 =========================  =============================  ======  ====================================
 
 Every lane chain shifts correctly. The inverters on a chain come in pairs, and its polarity follows
@@ -154,25 +155,16 @@ lane chain        flops  inversions  output    shifted
 11                205    207         inverted  205
 ================  =====  ==========  ========  =======
 
-At the top, chains 0 to 47 pass through the lanes and pass. The top's own 7,957 flops shift
-correctly through chains 48 to 71, but every one of these chains is too long, with 331 or 332
-flops against the limit of 300. ``flow/top/top.mk`` lets the stitch go up to 340 until the RTL has
-more chains. The top check will pass once the top has at least 27 chains of its own
-(7,957 / 300 = 26.5).
-
-::
-
-   48    331         331  inverted      331  fail  331 flops, over 300
-   49    332         332      true      332  fail  332 flops, over 300
-   scan: 72 chains, 17769 flops on them, lengths 204 to 332
-   scan: FAIL ime: 24 faults
+At the top, chains 0 to 47 pass through the lanes (204 or 205 flops each), and the top's own 9,190
+flops shift correctly through chains 48 to 83, 26 of them with 255 flops and 10 with 256, under
+the limit of 300.
 
 ==============================  ========  ========  ======  ==========  ==========
 level                           cells     LVT       SLVT    SLVT share  fill, tap
 ==============================  ========  ========  ======  ==========  ==========
-``ime_lane`` (final)            19,389    5,559     0       0%          64,458
-``ime`` (global route)          64,646    19,977    0       0%          5,311
-flat, ``ime`` and 4 lanes       142,202   42,213    0       0%          263,143
+``ime_lane`` (final)            19,447    5,591     0       0%          64,110
+``ime`` (final)                 56,269    18,136    0       0%          601,291
+flat, ``ime`` and 4 lanes       134,057   40,500    0       0%          857,731
 ==============================  ========  ========  ======  ==========  ==========
 
 Bad inputs
@@ -222,7 +214,6 @@ Limits
 ------
 
 The simulations are zero-delay, so shift timing and hold on the chains are left to the timing
-checks of sign-off in shift mode. Capture with ``scan_en`` low is not simulated. The top was checked
-on its placed netlist, because its final netlist did not exist yet, and the reset run on the
+checks of sign-off in shift mode. Capture with ``scan_en`` low is not simulated. The reset run on the
 netlists covers the control outputs only. The data outputs may stay unknown after reset, because
 the SRAM models give X after an idle cycle.

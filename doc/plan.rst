@@ -322,18 +322,17 @@ buffers are added in front of each lane clock pin until the pin is reached at th
 arrival less the lane's mean insertion, within 10 ps. The lane's mean insertion at SS is read from
 the report of its slow-corner view (``build/lane/logs/12_views_ss.log``). The registers at both
 levels then share one mean arrival, from which every port budget counts. A buffer adds about 28 ps
-at SS and the loop only adds, so a pin can end beyond the target. On the current RTL three lane
-pins needed no buffer and stand 6 to 10 ps early, and ``u_lane1`` took one and stands 21 ps late
-(target 186.5 ps). Flat, the mean over both levels (301.5 ps at SS) lies 1.8 ps after the top's
-own (299.7 ps).
+at SS and the loop only adds, so a pin can end beyond the target. In the current layout every lane
+pin took one buffer and stands 6 to 18 ps late (target 204.3 ps, ``build/top/logs/7_cts.log``).
+Flat, the mean over both levels is 317.4 ps at SS (``runs/lane_port_slack.rst``).
 
 The SRAM clock pins are taken off the net before the tree is built, because the tree builder would
 put them on a macro tree of their own, clocked far from the registers. Once the register tree
 stands, each SRAM gets a buffer of its own beside its clock pin, fed from the net that drives the
 nearest leaf buffer. Where that buffer is still more than 10 ps later than the registers' mean, it
 is fed from one level higher up. The two seed cache SRAMs, whose nearest leaves lie far away, are
-fed two and three levels up, and every SRAM is clocked between 21 ps before and 7 ps after the
-registers' mean at SS.
+fed from higher levels, and every SRAM is clocked between 33 ps before and 8 ps after the
+registers' mean at SS (326.5 ps when the tree is built, ``build/top/logs/7_cts.log``).
 
 Then ``::clock_tree_built`` is set, the constraints are read again so that the port budgets take the
 measured mean arrival, and setup and hold are repaired with the SS and FF views loaded in one
@@ -478,10 +477,10 @@ lane-port table (``runs/lane_port_slack.rst``) and fails if any port group lies 
 =====  ======  ===============  ==============  =====================
 mode   corner  setup WNS (ps)   hold WNS (ps)   mean clock arrival
 =====  ======  ===============  ==============  =====================
-func   SS      +12.3            +26.2           301.5 ps
-func   FF      +248.0           +7.5            185.9 ps
-shift  SS      +5,528.7         +26.2           301.5 ps
-shift  FF      +5,714.7         +7.5            185.9 ps
+func   SS      +12.3            +27.4           317.4 ps
+func   FF      +214.7           +7.2            191.7 ps
+shift  SS      +5,539.0         +27.4           317.4 ps
+shift  FF      +5,681.4         +7.2            191.7 ps
 =====  ======  ===============  ==============  =====================
 
 The worst setup path at SS lies inside the lanes (key SRAM into ``state1``). For each lane port
@@ -489,33 +488,27 @@ group of each instance, the table gives the budget, what the top side uses of it
 slack. An input uses the time from the mean clock arrival until it reaches the lane's first cell,
 and an output the time from the lane's driver to the end of the period.
 
-34 of the 80 port groups lie outside their budget. The top side uses up to 585 ps of the 190 ps of
-the job, hash and configuration inputs, up to 383 ps of the 160 ps of the pad and partial-hash
-outputs, and up to 567 ps of the 430 ps of ``rst_n``. Every path through these ports still meets
-setup flat, because the lane side uses far less than its share. The lane-port registers stand far
-from their pins, since the top's timing reads the lane's real paths behind each pin and sees slack
-to spare. The top's capture registers of the lane outputs are also clocked up to 29 ps before the
-mean, so they need the outputs held past it. See ``runs/top_flat_timing.rst``.
+18 of the 80 port groups lie outside their budget (``runs/lane_port_slack.rst``; per pin in
+``runs/lane_port_slack.csv``). The top side uses up to 332.7 ps of the 190 ps of the job, hash and
+configuration inputs and up to 203.8 ps of the 160 ps of the pad and partial-hash outputs at SS.
+Every path through these ports still meets setup and hold flat, because the lane side uses far less
+than its share. ``runs/top_lane_budgets.rst`` and ``runs/top_port_registers.rst`` give the causes
+and the attempts to close them.
 
 Sign-off
 ~~~~~~~~
 
-``make top-physical`` runs sign-off's timing and layout groups on the routed top
-(``runs/top_signoff.rst``). Placement, grid, macros, routing, parasitics, corners, slack, clocks,
-power, ir, sdc, constrained and exceptions pass. The electrical check fails on seven pins over the
-slew limit, listed in ``signoff/pending``.
+The sign-off command passes the routed top with the slew repair (``runs/top_signoff_pass.rst``).
 
 ==================================  =============================================
 figure                              sign-off
 ==================================  =============================================
-setup WNS                           +44.1 ps SS, +183.5 ps TT, +253.3 ps FF
-hold WNS                            +26.6 ps SS, +16.0 ps TT, +7.2 ps FF
-clock skew, port register skew      38.0 ps, 26.0 ps (limit 44.4 ps)
+setup WNS, func                     +43.1 ps SS
+hold WNS, func                      +7.1 ps FF
+clock skew, port register skew      24.8 ps, 13.1 ps (limit 44.4 ps)
 clock slew at registers             44.2 ps at TT (limit 60 ps)
-router violations                   0
-power (top's workload)              89.6 mW, 77.5 mW of it macro power (lanes, SRAMs)
-static IR drop                      1.21% VDD, 1.56% VSS (limit 2.0%)
-slew over 320 ps                    7 pins at SS, the worst 509 ps
+power (top's workload)              100.3 mW, 87.5 mW of it in macros and lanes
+static IR drop, worst rail          1.56% (limit 2.0%)
 ==================================  =============================================
 
 The drop of 1.56% is measured from the bumps to the top's cells and the lane pins, and the lane's

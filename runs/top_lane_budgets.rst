@@ -121,8 +121,8 @@ top hold WNS SS, TT, FF (ps)                    +26.2, +16.1, +7.5      +27.4, +
 
 Every early margin and every reset group now passes. The job, hash and configuration inputs of
 all four lanes and the outputs of all four still miss at SS, by up to 143 ps and 44 ps. The flat
-worst path at SS lies inside the lanes, as before, and every path through a lane port meets setup
-flat by 345.8 ps or more.
+worst path at SS lies inside the lanes, as before, and every path through a job, hash or
+configuration input meets setup flat by 345.8 ps or more (the scan groups by 93.3 ps).
 
-Not checked: the register copies and the later clock for the capture registers named above, which
-were not tried.
+The register copies and the later clock for the capture registers named above were tried afterwards
+(``runs/top_port_registers.rst``).
