@@ -12,22 +12,14 @@ stops on the first failure.
 Inputs
 ------
 
-The views were taken from the layouts of commit ``cf2d413`` with the scripted slew repair on the
-routed top (``runs/top_slew_eco.rst``): the top's final stage at 22:50 and its views at 23:41 on
-25 December, the lane's at 20:26. A new top layout is due to rewrite ``build/top``, so the views,
-their logs and both final DEFs were first copied with ``make handoff-snapshot`` into
-``build/handoff_check/snapshot`` (0:18 UTC on 26 December), and both targets ran from that copy::
-
-   make handoff-snapshot
-   make handoff handoff-check HANDOFF_TOP_IN=build/handoff_check/snapshot/top \
-       HANDOFF_LANE_IN=build/handoff_check/snapshot/lane
-
-With the flows' own folders as inputs, ``make -n handoff`` lists synthesis and every layout stage of
-both levels, because a dry run takes each checksum stamp as rewritten. A real run would remake the
-top's timing views and abstract too, since those two rules go by date, and ``constraints/ime.sdc``
-and ``flow/top/11_*.tcl`` are dated 00:13 on 26 December, after the views. With the snapshot as input,
-the dry run listed only copies and generated files. ``make handoff`` took 3.3 s and
-``make handoff-check`` 24 s.
+The record's figures come from the clean-checkout ``make signoff`` of commit ``b20544c``
+(``runs/make_signoff.rst``), after which ``make handoff handoff-check`` ran in the same clone on
+the views that make had just built, in 39 s, with no layout stage redone. That layout is the one of
+commit ``cf2d413`` with the slew repair on the routed top (``runs/top_slew_eco.rst``). The same
+targets had first been run on a copy of the working tree's views, taken with ``make
+handoff-snapshot`` and read with ``HANDOFF_TOP_IN`` and ``HANDOFF_LANE_IN`` pointing at the copy,
+and gave the same read-backs and slacks. The top's abstract and SS view built in the clone equal
+the working tree's byte for byte.
 
 Hand-off folder
 ---------------
@@ -68,7 +60,7 @@ Both pin tables were read from the routed DEFs and compared with the intended or
 pins of the top follow the controller's order of ``scripts/pin_order.py``, and the 644 lane pins
 the groups of ``flow/lane/pin_order.tcl``::
 
-   pin table: 1447 signal pins in build/handoff_check/snapshot/top/10_final.def, 1275 on the south edge
+   pin table: 1447 signal pins in build/top/10_final.def, 1275 on the south edge
    pin table: the routed south edge follows the intended order, 1275 pins
    pin table: the routed south edge follows the intended order, 644 pins
 
