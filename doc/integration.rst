@@ -85,9 +85,9 @@ one ``readback: FAIL`` line for each miss. All of them passed on the current vie
 names no cell, because the SRAM derates in the constraints find no SRAM in a parent, and one warning
 for each lane input when the budgets are read.
 
-A real ``make handoff`` remakes whatever is out of date first, which can start a layout stage. To
-build from the views as they stand, copy them first and point both inputs at the copy, as was done
-for the current folder::
+``make handoff`` remakes whatever is out of date first, which can start a layout stage. In a clean
+checkout it is run after ``make signoff``, as in ``runs/make_signoff.rst``. To build from views as
+they stand, copy them first and point both inputs at the copy::
 
    make handoff-snapshot
    make handoff handoff-check HANDOFF_TOP_IN=build/handoff_check/snapshot/top \
@@ -328,8 +328,8 @@ held at 0. Change it only with the clock stopped, because no check times its swi
 ``make check-scan`` traces every chain in the netlists, through the lanes, and simulates a shift at
 the 10 ns period with every flop starting unknown. Each ``scan_out`` must give back its own
 ``scan_in`` after the traced length, with the traced polarity, and no chain may hold more than 300
-flops (the checks guide, section Scan shift). It last ran on all 84 chains with ``make signoff`` on
-commit ``4ff2391`` and passed on both levels (``runs/make_signoff.rst``).
+flops (the checks guide, section Scan shift). It passed on both levels, all 84 chains, in the
+clean-checkout ``make signoff`` of commit ``b20544c`` (``runs/make_signoff.rst``).
 
 Use restrictions
 ----------------
@@ -387,7 +387,7 @@ lane port budgets                         18 of 80 groups lie outside their budg
                                           timed in neither. Change it only with the clock
                                           stopped.
 scan shift check                          Zero-delay, and capture with ``scan_en`` low is not     ``runs/make_signoff.rst``, the
-                                          simulated. It last ran before the current layout.       checks guide, section Limits
+                                          simulated.       checks guide, section Limits
 rule deck                                 It ran on a sample of the die's windows at each level   ``runs/lane_08_pass.rst``,
                                           (36 of 72 on the lane). Markers in rules that stock     ``runs/top_signoff_pass.rst``
                                           blocks break too are not judged.

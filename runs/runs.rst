@@ -51,6 +51,8 @@ pipeline, regions in global placement 10 um    top    ``8_groute``  -404.6     n
 pipeline without regions                       top    ``8_groute``  +23.8      0         +8.5      0         n/a    54.8%      ``top_port_registers.rst``
 pipeline, regions at legalisation 20 um        top    ``7_cts``     -6.6       n/a       -33.1     13        n/a    54.8%      ``top_port_registers.rst``
 pipeline, as above, routes over capacity       top    ``8_groute``  -80.3      -1,411    -3.2      n/a       n/a    54.8%      ``top_port_registers.rst``
+clean make signoff, ``b20544c``                both   sign-off      +43.1      0         +7.1      0         0      n/a        ``make_signoff.rst``
+release, both levels                           both   sign-off      +43.1      0         +7.1      0         0      n/a        ``make_signoff.rst``
 =============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
 
 Lane rows
