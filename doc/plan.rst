@@ -524,8 +524,9 @@ the top's stage databases of 25 December 2026, 22:14 to 22:50, and the lane's of
 A standard cell is every instance except fill, taps, SRAMs and lane instances. ``make top-cells``
 counts every stage database by kind and writes the record "Cells of the top and the lane by kind
 and stage", which also gives the counts stage by stage. Take the figures from there after each new
-run. The top's RTL will soon gain about 580 flops (copies of the lane-input registers), so the top's
-rows must be counted again once it does.
+run. The same layouts were rebuilt from a clean checkout for release 1.0 (``runs/make_signoff.rst``).
+The trials with registers of their own at the lane pins added 567 or 572 flops to the top but were
+not kept (``runs/top_port_registers.rst``).
 
 =================================  ===========  =========  ===============  =====  =========  =====
 level                              synthesized  as placed  added by layout  taps   registers  SRAMs
