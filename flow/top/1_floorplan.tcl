@@ -91,6 +91,17 @@ if {$channel > 12.0} {
 set row_width [expr {4 * $channel + 4 * $lane_width + $seed_data_width + $::env(SEED_COLUMN) + $tags_width}]
 set core_width [snap_up [expr {max(sqrt(2.0 * $core_area), $row_width + 2 * $grid_x)}] $grid_x]
 set core_height [snap_up [expr {$core_area / $core_width}] $grid_y]
+# From RTL freeze on the outline stands still, and later RTL changes show up as utilisation.
+if {$::env(CORE_SIZE) ne ""} {
+    lassign $::env(CORE_SIZE) frozen_width frozen_height
+    puts [format "floorplan: core frozen at %.3f x %.3f um, %.3f x %.3f um by the areas" \
+        $frozen_width $frozen_height $core_width $core_height]
+    if {$frozen_width < $row_width + 2 * $grid_x} {
+        error "floorplan: the frozen core is narrower than the lane row"
+    }
+    set core_width $frozen_width
+    set core_height $frozen_height
+}
 
 set core_llx $margin
 set core_lly $margin

@@ -33,6 +33,9 @@ TOP_NETLIST := $(TOP)/synth/$(TOP_DESIGN).v
 TOP_LANE_AREA = $(or $(lastword $(shell sed -n 's/^Design area \([0-9.]*\) um^2.*/\1/p' \
     $(LANE)/logs/7_dplace.log 2>/dev/null)),4454)
 TOP_CORE_UTILISATION := 0.54
+# The core as frozen with the RTL (runs/rtl_freeze.rst): width and height in um. Empty sizes it
+# from the areas and the utilisation above.
+TOP_CORE_SIZE := 374.544 187.920
 TOP_TAP_SHARE := 0.03
 TOP_REPAIR_SHARE := 0.20
 TOP_CORE_MARGIN := 2.16
@@ -141,7 +144,8 @@ top_env = DESIGN=$(TOP_DESIGN) RESULTS=$(TOP) NETLIST=$(TOP_NETLIST) SDC_FILE=$(
     BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_PAD=$(TOP_BUMP_PAD) \
     SCAN_FIRST_PORT=$(TOP_SCAN_FIRST_PORT) SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_MAX_FLOPS=$(TOP_SCAN_MAX_FLOPS) \
     SRAM_MASTERS='$(TOP_SRAMS)' LANE_MASTER=$(LANE_TOP) \
-    LANE_BUDGET_SDC=$(TOP_LANE_BUDGET_SDC) PLACE_DENSITY=$(TOP_PLACE_DENSITY) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) \
+    LANE_BUDGET_SDC=$(TOP_LANE_BUDGET_SDC) PLACE_DENSITY=$(TOP_PLACE_DENSITY) CORE_SIZE='$(TOP_CORE_SIZE)' \
+    ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) \
     CLOCK_LAYERS=$(TOP_CLOCK_LAYERS)
 
 # The stages from the clock tree on time the slow and the fast corner in one session, each with
