@@ -47,6 +47,7 @@ package ime_pkg;
   localparam int LANE_PASS_SHARED  = 20;
   localparam int LANE_PASS_SPLIT   = 22;
   localparam int LANE_PAD_LATENCY  = 22;
+  localparam int LANE_JOB_STAGES   = 1;
   localparam int JOB_TAG_BITS      = 9;
   localparam int LANE_HASH_INTERVAL = 2 * 64 / HASH_DIGIT_BITS;
   localparam int LANE_HASH_LATENCY  = 2 + LANE_HASH_INTERVAL;

@@ -27,4 +27,21 @@ lane's routed views (``runs/lane_07_full.rst``). Routing, repair and hold buffer
 Changes after freeze
 --------------------
 
-None.
+=========================  ==============================================================================
+change                     a register stage between the dispatch and each lane's job pins
+                           (``LANE_JOB_STAGES`` = 1 in the package; ``rtl/top/ime.sv``,
+                           ``rtl/top/ime_dispatch.sv``), 572 flops
+reason                     the flat lane-port table (``runs/lane_port_slack.rst``): the job inputs of all
+                           four lanes used up to 332.7 ps of their 190 ps budget, because each job register
+                           also holds its own next state and stood between its logic and the lane pin.
+                           The stage gives the job a cycle of its own to cross to the pins and leaves a
+                           register whose only load is the pin, which the layout then moves to it
+                           (``flow/top/port_pull.tcl``, ``runs/top_port_registers.rst``).
+cost                       pad latency 29 to 30 cycles, at the goal's bar of 30; throughput unchanged at
+                           12.71 cycles a line
+checks rerun               bench (15 of 15), coverage (3 of 3) and mutants (2 of 2, the survivors listed in
+                           ``doc/testbench.rst``) with the sign-off command's function groups; equivalence
+                           of the top's netlists in its sign-off run
+outline                    unchanged: the core stays at 374.544 x 187.920 um (``TOP_CORE_SIZE``), and the
+                           flops show up as utilisation
+=========================  ==============================================================================

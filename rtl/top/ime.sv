@@ -573,6 +573,31 @@ module ime
     .release_id(release_id)
   );
 
+  // Lane job pipeline registers
+  // A job crosses to its lane pins in a cycle of its own, so that the seed hit that starts it
+  // has the whole of its cycle to reach the job registers in the dispatch.
+  logic [3:0]         lane_job_valid;
+  logic [3:0]         lane_job_slot;
+  logic [3:0][2:0]    lane_job_domain;
+  logic [3:0]         lane_job_key_type;
+  logic [3:0][127:0]  lane_job_block;
+  logic [3:0][8:0]    lane_job_tag;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      lane_job_valid <= '0;
+    else
+      lane_job_valid <= job_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    lane_job_slot <= job_slot;
+    lane_job_domain <= job_domain;
+    lane_job_key_type <= job_key_type;
+    lane_job_block <= job_block;
+    lane_job_tag <= job_tag;
+  end
+
   // Lanes, west to east
   ime_lane u_lane0 (
     .clk(clk),
@@ -580,12 +605,12 @@ module ime
     .scan_en(scan_en),
     .scan_in(scan_in[11:0]),
     .scan_out(scan_out[11:0]),
-    .job_valid(job_valid[0]),
-    .job_slot(job_slot[0]),
-    .job_domain(job_domain[0]),
-    .job_key_type(job_key_type[0]),
-    .job_block(job_block[0]),
-    .job_tag(job_tag[0]),
+    .job_valid(lane_job_valid[0]),
+    .job_slot(lane_job_slot[0]),
+    .job_domain(lane_job_domain[0]),
+    .job_key_type(lane_job_key_type[0]),
+    .job_block(lane_job_block[0]),
+    .job_tag(lane_job_tag[0]),
     .pad_valid(pad_valid[0]),
     .pad_data(pad_data[0]),
     .pad_tag(pad_tag[0]),
@@ -606,12 +631,12 @@ module ime
     .scan_en(scan_en),
     .scan_in(scan_in[23:12]),
     .scan_out(scan_out[23:12]),
-    .job_valid(job_valid[1]),
-    .job_slot(job_slot[1]),
-    .job_domain(job_domain[1]),
-    .job_key_type(job_key_type[1]),
-    .job_block(job_block[1]),
-    .job_tag(job_tag[1]),
+    .job_valid(lane_job_valid[1]),
+    .job_slot(lane_job_slot[1]),
+    .job_domain(lane_job_domain[1]),
+    .job_key_type(lane_job_key_type[1]),
+    .job_block(lane_job_block[1]),
+    .job_tag(lane_job_tag[1]),
     .pad_valid(pad_valid[1]),
     .pad_data(pad_data[1]),
     .pad_tag(pad_tag[1]),
@@ -632,12 +657,12 @@ module ime
     .scan_en(scan_en),
     .scan_in(scan_in[35:24]),
     .scan_out(scan_out[35:24]),
-    .job_valid(job_valid[2]),
-    .job_slot(job_slot[2]),
-    .job_domain(job_domain[2]),
-    .job_key_type(job_key_type[2]),
-    .job_block(job_block[2]),
-    .job_tag(job_tag[2]),
+    .job_valid(lane_job_valid[2]),
+    .job_slot(lane_job_slot[2]),
+    .job_domain(lane_job_domain[2]),
+    .job_key_type(lane_job_key_type[2]),
+    .job_block(lane_job_block[2]),
+    .job_tag(lane_job_tag[2]),
     .pad_valid(pad_valid[2]),
     .pad_data(pad_data[2]),
     .pad_tag(pad_tag[2]),
@@ -658,12 +683,12 @@ module ime
     .scan_en(scan_en),
     .scan_in(scan_in[47:36]),
     .scan_out(scan_out[47:36]),
-    .job_valid(job_valid[3]),
-    .job_slot(job_slot[3]),
-    .job_domain(job_domain[3]),
-    .job_key_type(job_key_type[3]),
-    .job_block(job_block[3]),
-    .job_tag(job_tag[3]),
+    .job_valid(lane_job_valid[3]),
+    .job_slot(lane_job_slot[3]),
+    .job_domain(lane_job_domain[3]),
+    .job_key_type(lane_job_key_type[3]),
+    .job_block(lane_job_block[3]),
+    .job_tag(lane_job_tag[3]),
     .pad_valid(pad_valid[3]),
     .pad_data(pad_data[3]),
     .pad_tag(pad_tag[3]),

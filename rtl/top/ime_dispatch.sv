@@ -477,7 +477,7 @@ module ime_dispatch
     if (!rst_n)
       quiet <= '0;
     else if (|lane_go)
-      quiet <= 5'(LANE_PAD_LATENCY + 5);
+      quiet <= 5'(LANE_JOB_STAGES + LANE_PAD_LATENCY + 5);
     else if (quiet != 0)
       quiet <= quiet - 5'd1;
   end
