@@ -174,12 +174,15 @@ if {$seed_column < $::env(SEED_COLUMN)} {
 puts [format "floorplan: seed column %.3f um wide" $seed_column]
 
 # Node cache
-# The two data SRAMs stand in the south-east corner, facing a column of walker logic between
-# them. The tag SRAM stands west of them and faces west, towards the rest of the walker.
+# The two data SRAMs stand in the south-east corner with a column of walker logic between them.
+# The east one faces the column. The west one faces west when NODE_WEST_ORIENT is R0, towards the
+# walker's staging registers that read it, so that only the east half's wires cross the column's
+# mouth and the cut west of the node cache; with MY it faces the column too. The tag SRAM stands
+# west of them, NODE_TAGS_GAP away, and faces west, towards the rest of the walker.
 lassign [size_of fakeram7_256x256] node_width node_height
 set node_east_x [snap_down [expr {$core_urx - $node_width}] $grid_x]
 set node_west_x [snap_down [expr {$node_east_x - $::env(NODE_COLUMN) - $node_width}] $grid_x]
-place_block [lindex $node_data 0] $node_west_x $core_lly MY
+place_block [lindex $node_data 0] $node_west_x $core_lly $::env(NODE_WEST_ORIENT)
 place_block [lindex $node_data 1] $node_east_x $core_lly R0
 if {$core_lly + $node_height + $::env(MACRO_HALO) > $lane_y} {
     error "floorplan: the node cache reaches into the lane row"

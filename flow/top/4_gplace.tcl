@@ -9,4 +9,9 @@ read_sdc $::env(LANE_BUDGET_SDC)
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# Registers that serve one lane pin alone go to that pin, before the chains are stitched by place.
+if {$::env(PORT_PULL)} {
+    source flow/top/port_pull.tcl
+}
+
 save_stage 4_gplace

@@ -5,6 +5,7 @@ source flow/common/corners.tcl
 read_corner_libraries {ss ff}
 read_db $results/6_place.odb
 read_constraints
+set ::env(LANE_PORT_HOLD) $::env(CTS_PORT_HOLD)
 read_sdc $::env(LANE_BUDGET_SDC)
 
 # Price clock wires on the layer that carries the trunks; the platform's value is far higher.
@@ -103,6 +104,7 @@ dict for {pin net} $sram_clocks {
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+set ::env(LANE_PORT_HOLD) $::env(CTS_PORT_HOLD)
 read_sdc $::env(LANE_BUDGET_SDC)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement

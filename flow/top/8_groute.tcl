@@ -9,6 +9,11 @@ read_db $results/7_cts.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+# With the lane-port registers at their pins the budgets can be met by sizing, so the repair on
+# the global routes may keep them too.
+if {$::env(GROUTE_BUDGETS)} {
+    read_sdc $::env(LANE_BUDGET_SDC)
+}
 
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTING_ADJUSTMENT)
@@ -29,14 +34,27 @@ global_route -end_incremental -congestion_report_file $results/reports/8_groute_
 
 # Repair setup once more on the new routes. A net that the first routes led far round stays slow
 # through the first round, and is routed anew only at its end.
-estimate_parasitics -global_routing
-report_corners 8_groute_second
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $results/reports/8_groute_congestion.rpt
+foreach round $::env(GROUTE_ROUNDS) {
+    estimate_parasitics -global_routing
+    report_corners 8_groute_$round
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $results/reports/8_groute_congestion.rpt
+}
+
+# Make the hold buffers of the lane-port paths again on the settled routes.
+if {$::env(PORT_UNHOLD)} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    source flow/top/port_unhold.tcl
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $results/reports/8_groute_congestion.rpt
+}
 
 # Look for antenna faults on the global routes. The platform's LEF has no antenna rules and the
 # kit no diode cell, so there is nothing to repair with; a count above 0 stops the flow.

@@ -137,8 +137,17 @@ proc reroute {changed} {
     }
     puts "eco: [llength $moving] cells changed, [llength $touched] nets to route again"
     global_route -end_incremental -congestion_report_file $results/reports/9b_eco_congestion.rpt
-    detailed_route -output_drc $results/reports/9b_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
-        -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+    # A call stops when its count of violations no longer falls, and a further call goes on from
+    # its wires, as in the detailed route stage.
+    for {set call 1} {$call <= 3} {incr call} {
+        detailed_route -output_drc $results/reports/9b_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+            -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+        set report [open $results/reports/9b_eco_drc.rpt]
+        set count [regexp -all {violation type} [read $report]]
+        close $report
+        puts "eco: detailed route call $call leaves $count violations"
+        if {$count == 0} break
+    }
 }
 
 set block [ord::get_db_block]
@@ -169,6 +178,35 @@ if {[llength $changed]} {
     extract_wires
 } else {
     global_route -end_incremental
+}
+
+# Repair the lane ports against their budgets on the extracted wires, where global routing repaired
+# them too: setup first, then hold, each as the routes of the changed cells stand. Global routing
+# left some ports a few picoseconds out, and the routed wires move them again.
+if {$::env(GROUTE_BUDGETS)} {
+    read_sdc $::env(LANE_BUDGET_SDC)
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0 -sequence {size buffer}
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend changed $name
+        }
+    }
+    puts "eco: [llength $changed] cells new or resized on the lane-port budgets"
+    if {[llength $changed]} {
+        reroute $changed
+        extract_wires
+    } else {
+        global_route -end_incremental
+    }
+    report_corners 9b_eco_ports
 }
 
 # Mend the nets in rounds, each routed and extracted again, since a new buffer that the legaliser

@@ -7,10 +7,16 @@
 set period [get_property [get_clocks clk] period]
 set reference [at_mean_arrival clk]
 
-# Measure how far the reference register's clock lies from the mean in each corner. Setup takes
-# its late arrival and hold its early one, which the derates spread by about 5% of the latency.
+# Measure how far the reference register's clock lies from the mean in each corner. As a launch
+# (the lane outputs) setup takes its late arrival and hold its early one; as a capture (the lane
+# inputs) setup takes the early and hold the late one. The derates spread them by about 5% of the
+# latency, and each delay below takes that spread off again.
+# Setup is judged at SS, where the spread is widest, and hold at FF, where it is narrowest, so the
+# maximum delays take the widest spread of the corners loaded and the minimum delays the narrowest.
 set late_shift 0.0
 set early_shift 0.0
+set late_shift_hold ""
+set early_shift_hold ""
 if {[llength $reference] > 2} {
     foreach scene [sta::scenes] {
         set corner [$scene name]
@@ -19,10 +25,24 @@ if {[llength $reference] > 2} {
         if {[regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
             set late_shift [expr {max($late_shift, $late - $mean)}]
             set early_shift [expr {max($early_shift, $mean - $early)}]
+            set late_shift_hold [expr {$late_shift_hold eq "" ? $late - $mean : min($late_shift_hold, $late - $mean)}]
+            set early_shift_hold [expr {$early_shift_hold eq "" ? $mean - $early : min($early_shift_hold, $mean - $early)}]
         }
     }
 }
-puts [format "lane budgets: reference clock %.1f ps late, %.1f ps early of the mean" $late_shift $early_shift]
+if {$late_shift_hold eq ""} {
+    set late_shift_hold 0.0
+    set early_shift_hold 0.0
+}
+puts [format "lane budgets: reference clock %.1f ps late, %.1f ps early of the mean (hold: %.1f and %.1f ps)" \
+    $late_shift $early_shift $late_shift_hold $early_shift_hold]
+
+# A stage may leave the ports' hold to a later one with better wires (LANE_PORT_HOLD = 0): the
+# minimum delays then lie half a period away.
+set port_hold [expr {![info exists ::env(LANE_PORT_HOLD)] || $::env(LANE_PORT_HOLD)}]
+# The outputs' hold is the side of their window that the flat check found short, by up to 8 ps on
+# the global routes, so their minimum asks for OUTPUT_HOLD_EXTRA ps more than the mean.
+set output_hold_extra [expr {[info exists ::env(OUTPUT_HOLD_EXTRA)] ? $::env(OUTPUT_HOLD_EXTRA) : 0}]
 
 # Add the clock's setup uncertainty (27 ps) back to the input budgets. An input's budget ends at
 # the lane pin, and the lane charges the uncertainty on its own side.
@@ -31,16 +51,16 @@ set lane_uncertainty 27
 # job, hash and configuration inputs, 190 ps
 set lane_data_inputs [get_pins {u_lane*/job_* u_lane*/hash_* u_lane*/cfg_*}]
 set_output_delay {*}$reference -max [expr {$period - 190 - $lane_uncertainty - $early_shift}] $lane_data_inputs
-set_output_delay {*}$reference -min 0 $lane_data_inputs
+set_output_delay {*}$reference -min [expr {$port_hold ? $late_shift_hold : $period / 2}] $lane_data_inputs
 
 # reset, 430 ps
 set lane_resets [get_pins u_lane*/rst_n]
 set_output_delay {*}$reference -max [expr {$period - 430 - $lane_uncertainty - $early_shift}] $lane_resets
-set_output_delay {*}$reference -min 0 $lane_resets
+set_output_delay {*}$reference -min [expr {$port_hold ? $late_shift_hold : $period / 2}] $lane_resets
 
 # pad and partial-hash outputs, 160 ps
 # The minimum at the mean makes hold repair keep each capture register's hold inside the top side,
 # since the lane does not promise to hold an output past the mean.
 set lane_outputs [get_pins {u_lane*/pad_* u_lane*/part_*}]
 set_input_delay {*}$reference -max [expr {$period - 160 - $late_shift}] $lane_outputs
-set_input_delay {*}$reference -min $early_shift $lane_outputs
+set_input_delay {*}$reference -min [expr {$port_hold ? $early_shift_hold - $output_hold_extra : $period / 2}] $lane_outputs

@@ -46,7 +46,8 @@ TOP_CHANNEL_MOST := 12.0
 TOP_SEED_COLUMN := 10.0
 TOP_NODE_COLUMN := 14.0
 TOP_PAIR_COLUMN := 20.0
-TOP_NODE_TAGS_GAP := 6.0
+TOP_NODE_TAGS_GAP := 20.0
+TOP_NODE_WEST_ORIENT := R0
 TOP_WEST_PIN_PITCH := 0.288
 TOP_PIN_ORDER := $(TOP)/pin_order.txt
 
@@ -70,10 +71,24 @@ TOP_SCAN_PORTS := $(shell echo $$(($(TOP_SCAN_FIRST_PORT) + $(TOP_SCAN_CHAINS)))
 TOP_SCAN_MAX_FLOPS := 300
 
 # placement
-# From global placement to the repair after the clock tree, the lane pins carry the lanes' port
-# budgets, which the layout alone reads. Global routing repairs against the sign-off constraints alone.
+# From global placement on, the lane pins carry the lanes' port budgets, which the layout alone
+# reads: in placement, in the repair after the clock tree, in the repair on the global routes
+# (TOP_GROUTE_BUDGETS) and in the ECO on the routed top.
 TOP_LANE_BUDGET_SDC := flow/top/lane_budgets.sdc
 TOP_PLACE_DENSITY := 0.60
+TOP_GROUTE_BUDGETS := 1
+# the repair rounds after the first on the global routes, each named for its report
+TOP_GROUTE_ROUNDS := second third
+
+# Registers that serve one lane pin alone are moved in front of it after each global placement
+# (flow/top/port_pull.tcl), in rows from PORT_PULL_DEPTH under the lane's edge: the job registers
+# and, with PORT_PULL_ALL_INPUTS, those of the hash and configuration pins too; with
+# PORT_PULL_OUTPUTS the capture registers of the pad and partial-hash pins.
+TOP_PORT_PULL := 1
+TOP_PORT_PULL_DEPTH := 2.5
+TOP_PORT_PULL_ROWS := 16
+TOP_PORT_PULL_ALL_INPUTS := 0
+TOP_PORT_PULL_OUTPUTS := 1
 TOP_ROUTING_LAYERS := M2-M7
 TOP_CLOCK_LAYERS := M4-M7
 
@@ -96,6 +111,15 @@ TOP_CLOCK_WIRE_LAYER := M5
 # repair after the tree and after global routing, both corners, in ps
 TOP_SETUP_MARGIN := 10
 TOP_HOLD_MARGIN := 8
+# How much more hold than the mean the lane outputs' budgets ask for in the layout, in ps
+# (flow/top/lane_budgets.sdc)
+TOP_OUTPUT_HOLD_EXTRA := 10
+# Whether the repair after the tree already holds the lane ports' hold budgets (1), or leaves them
+# to the repair on the global routes (0)
+TOP_CTS_PORT_HOLD := 0
+# Whether the hold buffers of the lane-port paths are taken off and made again after the last round
+# on the global routes (flow/top/port_unhold.tcl)
+TOP_PORT_UNHOLD := 1
 
 # routing
 # Global routing keeps no tracks in reserve, because the band under the lanes needs nearly all of
@@ -138,26 +162,27 @@ top_env = DESIGN=$(TOP_DESIGN) RESULTS=$(TOP) NETLIST=$(TOP_NETLIST) SDC_FILE=$(
     TAP_SHARE=$(TOP_TAP_SHARE) REPAIR_SHARE=$(TOP_REPAIR_SHARE) CORE_MARGIN=$(TOP_CORE_MARGIN) \
     MACRO_HALO=$(TOP_MACRO_HALO) TAP_DISTANCE=$(TOP_TAP_DISTANCE) CHANNEL_LEAST=$(TOP_CHANNEL_LEAST) \
     SEED_COLUMN=$(TOP_SEED_COLUMN) NODE_COLUMN=$(TOP_NODE_COLUMN) PAIR_COLUMN=$(TOP_PAIR_COLUMN) \
-    NODE_TAGS_GAP=$(TOP_NODE_TAGS_GAP) WEST_PIN_PITCH=$(TOP_WEST_PIN_PITCH) PIN_ORDER=$(TOP_PIN_ORDER) \
+    NODE_TAGS_GAP=$(TOP_NODE_TAGS_GAP) NODE_WEST_ORIENT=$(TOP_NODE_WEST_ORIENT) WEST_PIN_PITCH=$(TOP_WEST_PIN_PITCH) PIN_ORDER=$(TOP_PIN_ORDER) \
     SEED_TAGS='$(TOP_SEED_TAGS)' NODE_TAGS='$(TOP_NODE_TAGS)' NODE_DATA='$(TOP_NODE_DATA)' \
     PAD_PAIRS='$(TOP_PAD_PAIRS)' HELD_PAIRS='$(TOP_HELD_PAIRS)' \
     BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_PAD=$(TOP_BUMP_PAD) \
     SCAN_FIRST_PORT=$(TOP_SCAN_FIRST_PORT) SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_MAX_FLOPS=$(TOP_SCAN_MAX_FLOPS) \
     SRAM_MASTERS='$(TOP_SRAMS)' LANE_MASTER=$(LANE_TOP) \
-    LANE_BUDGET_SDC=$(TOP_LANE_BUDGET_SDC) PLACE_DENSITY=$(TOP_PLACE_DENSITY) CORE_SIZE='$(TOP_CORE_SIZE)' \
-    ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) \
+    LANE_BUDGET_SDC=$(TOP_LANE_BUDGET_SDC) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+    CORE_SIZE='$(TOP_CORE_SIZE)' PORT_PULL=$(TOP_PORT_PULL) PORT_PULL_DEPTH=$(TOP_PORT_PULL_DEPTH) PORT_PULL_ROWS=$(TOP_PORT_PULL_ROWS) \
+    PORT_PULL_ALL_INPUTS=$(TOP_PORT_PULL_ALL_INPUTS) PORT_PULL_OUTPUTS=$(TOP_PORT_PULL_OUTPUTS) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) \
     CLOCK_LAYERS=$(TOP_CLOCK_LAYERS)
 
 # The stages from the clock tree on time the slow and the fast corner in one session, each with
 # the lane's view of that corner.
 top_corner_libs = $(call corner_libs,$(1),$(TOP_VT)) $(TOP_SRAM_LIBS) $(call TOP_LANE_CORNER_LIB,$(2))
 TOP_LANE_VIEWS := $(foreach corner,ss tt ff,$(call TOP_LANE_CORNER_LIB,$(corner)))
-top_late_env = $(top_env) SS_LIB_FILES='$(call top_corner_libs,SS,ss)' TT_LIB_FILES='$(call top_corner_libs,TT,tt)' \
+top_late_env = $(top_env) GROUTE_BUDGETS=$(TOP_GROUTE_BUDGETS) GROUTE_ROUNDS='$(TOP_GROUTE_ROUNDS)' SS_LIB_FILES='$(call top_corner_libs,SS,ss)' TT_LIB_FILES='$(call top_corner_libs,TT,tt)' \
     FF_LIB_FILES='$(call top_corner_libs,FF,ff)' RCX_RULES=$(RCX_RULES) \
     CTS_BUFFERS='$(TOP_CTS_BUFFERS)' CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) \
     CTS_MAX_SLEW=$(TOP_CTS_MAX_SLEW) LANE_INSERTION=$(TOP_LANE_INSERTION) \
     CLOCK_TOLERANCE=$(TOP_CLOCK_TOLERANCE) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
-    SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+    SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) OUTPUT_HOLD_EXTRA=$(TOP_OUTPUT_HOLD_EXTRA) CTS_PORT_HOLD=$(TOP_CTS_PORT_HOLD) PORT_UNHOLD=$(TOP_PORT_UNHOLD) \
     ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
     ECO_MAX_SLEW=$(TOP_ECO_MAX_SLEW) ECO_BUFFER=$(TOP_ECO_BUFFER) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
     ECO_DETOUR=$(TOP_ECO_DETOUR) \
@@ -217,7 +242,7 @@ $(TOP)/stamps/3_scan_swap.md5: $(TOP)/2_pdn.odb flow/top/3_scan_swap.tcl flow/co
 $(TOP)/4_gplace.odb: $(TOP)/stamps/4_gplace.md5
 	$(call layout_stage,$(top_env),flow/top/4_gplace.tcl,$(TOP)/logs/4_gplace.log)
 
-$(TOP)/stamps/4_gplace.md5: $(TOP)/3_scan_swap.odb flow/top/4_gplace.tcl $(TOP_COMMON) FORCE
+$(TOP)/stamps/4_gplace.md5: $(TOP)/3_scan_swap.odb flow/top/4_gplace.tcl flow/top/port_pull.tcl flow/top/port_paths.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(top_env))
 
 $(TOP)/5_scan_stitch.odb: $(TOP)/stamps/5_scan_stitch.md5
@@ -230,7 +255,7 @@ $(TOP)/stamps/5_scan_stitch.md5: $(TOP)/4_gplace.odb flow/top/5_scan_stitch.tcl 
 $(TOP)/6_place.odb: $(TOP)/stamps/6_place.md5
 	$(call layout_stage,$(top_env),flow/top/6_place.tcl,$(TOP)/logs/6_place.log)
 
-$(TOP)/stamps/6_place.md5: $(TOP)/5_scan_stitch.odb flow/top/6_place.tcl $(TOP_COMMON) FORCE
+$(TOP)/stamps/6_place.md5: $(TOP)/5_scan_stitch.odb flow/top/6_place.tcl flow/top/port_pull.tcl flow/top/port_paths.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(top_env))
 
 $(TOP)/7_cts.odb: $(TOP)/stamps/7_cts.md5
@@ -244,7 +269,8 @@ $(TOP)/8_groute.odb: $(TOP)/stamps/8_groute.md5
 	$(call layout_stage,$(top_late_env),flow/top/8_groute.tcl,$(TOP)/logs/8_groute.log)
 	$(call top_summary,$(TOP)/logs/8_groute.log)
 
-$(TOP)/stamps/8_groute.md5: $(TOP)/7_cts.odb flow/top/8_groute.tcl $(TOP_LATE_COMMON) FORCE
+$(TOP)/stamps/8_groute.md5: $(TOP)/7_cts.odb flow/top/8_groute.tcl flow/top/port_unhold.tcl flow/top/port_paths.tcl \
+    $(TOP_LATE_COMMON) FORCE
 	$(call stamp,$(top_late_env))
 
 # Detailed routing alone runs on more threads.
