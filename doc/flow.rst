@@ -498,15 +498,41 @@ Budgets in the top's layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top times each lane through its view, whose arcs are the lane's own short paths, so on its own
-it sees most of the period behind every lane pin. From global placement to the repair after the
-clock tree, the top's layout therefore also reads ``flow/top/lane_budgets.sdc``. It puts an output
+it sees most of the period behind every lane pin. From global placement on, the top's layout
+therefore also reads ``flow/top/lane_budgets.sdc``: in placement, in the repair after the clock
+tree, in the repair rounds on the global routes and in the ECO on the routed top. It puts an output
 delay on each lane input pin and an input delay on each lane output pin, so that the top side is
 held to the budgets above. Like the lane's own constraints, they count from the mean clock arrival
 at the registers. The 27 ps of setup uncertainty is added back to the input budgets, because the
-lane charges it on its own side. The spread of the reference register's clock between its late and
-early arrival (about 16 ps each way at SS) is taken off as well. Sign-off never reads the file. The
-repair on the global routes works against the sign-off constraints alone, because the lane-port
-ends that it cannot close would stop it short of closing other paths.
+lane charges it on its own side. The reference register's clock spreads between its late and its
+early arrival (about 16 ps each way at SS, half that at FF), and each delay takes that spread off on
+the side and at the corner where it counts. Sign-off never reads the file.
+
+The registers at the lane pins are placed and repaired for these budgets in four steps:
+
+- ``flow/top/port_pull.tcl`` moves every register whose only load is one lane job pin, and every
+  register that one lane output pin alone loads, with the buffers and inverters between them, in
+  front of its pin after each global placement: 143 job registers (behind the pipeline stage of the
+  job pins) and 201 capture registers a lane, in the 16 rows under the lane's halo. Nothing else
+  moves and nothing is fenced. The hash and configuration registers stay where placement puts
+  them (``TOP_PORT_PULL_ALL_INPUTS`` = 0), since moving them draws the walker's staging logic away
+  from the node SRAMs.
+- The repair after the clock tree leaves the ports' hold alone (``TOP_CTS_PORT_HOLD`` = 0): hold
+  buffers made on the placement's wires outlived their need and each cost the port's setup budget
+  nearly twice what they gave its hold.
+- The repair rounds on the global routes keep the budgets (``TOP_GROUTE_BUDGETS``). After the last
+  round, ``flow/top/port_unhold.tcl`` takes every hold buffer off the port paths, and the hold
+  repair puts back only what the settled routes need. The outputs ask for 10 ps more hold than the
+  mean (``TOP_OUTPUT_HOLD_EXTRA``), by which the flat check found them short on the global routes.
+- The ECO on the routed top (``9b_eco``) repairs the ports once more on the extracted wires, first
+  setup by sizing and buffering, then hold, and routes the changed nets again.
+
+The flow's own view of a lane input is a few picoseconds kinder than the flat check's: the
+reference register shares part of its clock path with the registers at the lane inputs and earns
+reconvergence credit there (20.4 ps on ``u_lane2/hash_block[6]``), which the flat check, counting
+from the mean, does not give. Taking 20 ps off the inputs' budgets in the ECO was tried; its hold
+repair then added 918 buffers, the outputs missed by up to 13.9 ps at SS, and that input stayed
+where it was, so the ECO keeps the budgets as they are.
 
 Two targets show how far the top keeps to the budgets. Both fail while a port group lies outside
 its budget.

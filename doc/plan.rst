@@ -18,10 +18,11 @@ where they do, and how power and clock reach them. The flow that builds the layo
    |             |             |             |             | (MY) |        +------+
    +-------------+-------------+-------------+-------------+------+               |
    | lane-port registers, dispatch, hash assembly, configuration                 |
-   |  [pad 0][held low] [pad 1][held high] [MAC] [tags]  +------+ walker +------+|
-   |   (MY)    (R0)      (MY)     (R0)      (R0)  (R0)   | node | column | node ||
-   | ingress and egress registers behind the pins        | low  |        | high ||
-   +-----------------------------------------------------+------+--------+------++
+   |  [pad 0][held low] [pad 1][held high] [MAC]  [tags]  +------+ walker +-----+|
+   |   (MY)    (R0)      (MY)     (R0)      (R0)   (R0)   | node | column | node||
+   | ingress and egress registers behind the pins  walker | low  |        | high||
+   |                                               staging| (R0) |        | (R0)||
+   +------------------------------------------------------+------+--------+-----++
      south pins: byte lanes 0 to 3, tag, control           no pins under the node cache
 
 Running the flow
@@ -151,14 +152,14 @@ instance                                      kit cell            x (um)     y (
 ============================================  ==================  =========  ========  ======
 ``u_seed_cache.u_seeds.u_macro``              fakeram_256x128     306.288    105.840   MY
 ``u_seed_cache.u_tags.u_macro``               fakeram7_256x34     367.632    146.880   R0
-``u_node_cache.u_data_low.u_macro``           fakeram7_256x256    295.920    2.160     MY
+``u_node_cache.u_data_low.u_macro``           fakeram7_256x256    295.920    2.160     R0
 ``u_node_cache.u_data_high.u_macro``          fakeram7_256x256    343.440    2.160     R0
-``u_node_cache.u_tags.u_macro``               fakeram7_256x34     280.800    28.080    R0
-``u_pad_buffer.g_pair[0].u_pads.u_macro``     fakeram7_64x256     24.192     28.080    MY
-``u_line_buffer.u_low.u_macro``               fakeram7_64x256     77.328     28.080    R0
-``u_pad_buffer.g_pair[1].u_pads.u_macro``     fakeram7_64x256     133.056    28.080    MY
-``u_line_buffer.u_high.u_macro``              fakeram7_64x256     186.192    28.080    R0
-``u_pad_buffer.u_mac.u_macro``                fakeram7_128x64     241.488    28.080    R0
+``u_node_cache.u_tags.u_macro``               fakeram7_256x34     266.976    28.080    R0
+``u_pad_buffer.g_pair[0].u_pads.u_macro``     fakeram7_64x256     20.736     28.080    MY
+``u_line_buffer.u_low.u_macro``               fakeram7_64x256     73.872     28.080    R0
+``u_pad_buffer.g_pair[1].u_pads.u_macro``     fakeram7_64x256     126.144    28.080    MY
+``u_line_buffer.u_high.u_macro``              fakeram7_64x256     179.280    28.080    R0
+``u_pad_buffer.u_mac.u_macro``                fakeram7_128x64     231.120    28.080    R0
 ============================================  ==================  =========  ========  ======
 
 Why the tall SRAMs stand at the east end
@@ -169,7 +170,9 @@ through the 99.36 um band under the lanes. Over an SRAM only M1 to M4 are blocke
 band therefore offers M2, M4 and M6 tracks beside the SRAMs but only M6 over them. An 84 um SRAM
 would leave 15 um of the band with M2 and M4, and a short SRAM leaves 53 um.
 
-The nets that cross each cut were counted on the placed top, with the tracks that the cut offers.
+The nets that cross each cut were counted on the placed top, with the tracks that the cut offers,
+before the west node SRAM was turned to face west and the short SRAMs moved 3.5 to 10.4 um west;
+they were not counted again.
 The largest counts lie in the middle, because every 128-bit block of a line has bytes in all four
 byte-lane groups, so the line buses fan across the whole edge.
 
@@ -198,9 +201,14 @@ Placement of each group
 - The seed data SRAM stands one channel east of ``u_lane3``, top-aligned, and faces east. The seed
   tag SRAM stands at the north-east corner and faces west. The lookup logic lies in the column
   between them, which takes the width that the lane row leaves (44.6 um).
-- The node data SRAMs stand in the south-east corner on the core's south edge, facing each other
-  across a 14 um column of walker logic. The node tag SRAM stands 6 um west of them and faces west,
-  towards the rest of the walker. No pins are placed under the node cache.
+- The node data SRAMs stand in the south-east corner on the core's south edge, with a 14 um column
+  of walker logic between them. Both face west: the east one into the column, the west one
+  towards the walker's staging registers, which read both halves of a node line. While both faced
+  the column, every wire of the 512-bit staging register crossed the cut west of the node cache,
+  over M6 or through the 6 um gap between the SRAMs' tops and the lane row, and the walker's worst
+  paths detoured round the west SRAM (``runs/top_port_registers.rst``). The node tag SRAM stands
+  20 um west of them, leaving room for the west SRAM's logic, and faces west, towards the rest of
+  the walker. No pins are placed under the node cache.
 - Each pad-buffer SRAM faces the held-line SRAM of the same line half (blocks 0 and 1 low, 2 and 3
   high) across a 20 um column of XOR logic. The MAC pad SRAM follows them. The row is centred in
   the band, with equal gaps between the pairs, and leaves 26.6 um above it for the lane-port

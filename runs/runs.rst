@@ -53,6 +53,12 @@ pipeline, regions at legalisation 20 um        top    ``7_cts``     -6.6       n
 pipeline, as above, routes over capacity       top    ``8_groute``  -80.3      -1,411    -3.2      n/a       n/a    54.8%      ``top_port_registers.rst``
 clean make signoff, ``b20544c``                both   sign-off      +43.1      0         +7.1      0         0      n/a        ``make_signoff.rst``
 release, both levels                           both   sign-off      +43.1      0         +7.1      0         0      n/a        ``make_signoff.rst``
+third attempt A, registers moved, old plan     top    ``8_groute``  -275.6     -3,419    +8.6      0         n/a    55.1%      ``top_port_registers.rst``
+third attempt N, west node SRAM faces west     top    ``8_groute``  +1.1       0         +8.7      0         n/a    55.1%      ``top_port_registers.rst``
+third attempt S, port hold made again          top    ``8_groute``  +4.3       0         +8.7      0         n/a    55.1%      ``top_port_registers.rst``
+third attempt S, routed with the port ECO      top    flat timing   +12.3      0         +8.7      0         0      55.1%      ``top_port_registers.rst``
+third attempt S, sign-off (scratch)            top    sign-off      +21.0      0         +11.2     0         0      n/a        ``top_port_registers.rst``
+third attempt U, ECO inputs 20 ps tighter      top    flat timing   +12.3      0         +8.7      0         0 (r)  55.1%      ``top_port_registers.rst``
 =============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
 
 Lane rows
@@ -95,3 +101,8 @@ The area of the budget rows is that of placement. The eight rows of copies and o
 synthesis to global route in scratch folders, and their area is that of placement. Timing of the row with 77 violations is that of its
 global routes, because extraction refused the layout. Sign-off's area counts each lane by its
 outline, not by its cells, so it reads higher than the flat utilisation.
+
+The rows of the third attempt ran on 26 December on the RTL with the job pipeline stage (9,762 top
+flops), in scratch folders. Their global-route and routed timing is flat timing of both levels on
+the flow's extracted or estimated wires, with the sign-off constraints (setup at SS, hold at FF),
+and their area is that of placement. The sign-off row judged the scratch layout of trial S.

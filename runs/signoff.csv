@@ -1,20 +1,20 @@
 name,figure,value
 ime,bench_cycles_per_line,12.71
-ime,bench_pad_latency_cycles,29
-ime,cell_area_um2,8398.85
+ime,bench_pad_latency_cycles,30
+ime,cell_area_um2,8498.16
 ime,core_area_um2,70384.3
 ime,die_area_um2,72832.8
 ime,excepted_endpoints,0
 ime,exceptions,2
-ime,hold_slack_ns,0.007091
+ime,hold_slack_ns,0.011214
 ime,period_ns,0.8888
-ime,power_mw,100.305
-ime,setup_slack_ns,0.043061
-ime,synth_cells,33672
-ime,timed_endpoints,45410
-ime,wire_length_um,1.14811e+06
+ime,power_mw,61.085
+ime,setup_slack_ns,0.020979
+ime,synth_cells,34648
+ime,timed_endpoints,47698
+ime,wire_length_um,1.12773e+06
 ime_lane,bench_cycles_per_line,12.71
-ime_lane,bench_pad_latency_cycles,29
+ime_lane,bench_pad_latency_cycles,30
 ime_lane,cell_area_um2,2833.48
 ime_lane,core_area_um2,4632.94
 ime_lane,die_area_um2,6511.72
