@@ -8,7 +8,7 @@ ime,excepted_endpoints,0
 ime,exceptions,2
 ime,hold_slack_ns,0.011214
 ime,period_ns,0.8888
-ime,power_mw,61.085
+ime,power_mw,100.65
 ime,setup_slack_ns,0.020979
 ime,synth_cells,34648
 ime,timed_endpoints,47698
