@@ -155,16 +155,16 @@ lane chain        flops  inversions  output    shifted
 11                205    207         inverted  205
 ================  =====  ==========  ========  =======
 
-At the top, chains 0 to 47 pass through the lanes (204 or 205 flops each), and the top's own 9,190
-flops shift correctly through chains 48 to 83, 26 of them with 255 flops and 10 with 256, under
-the limit of 300.
+At the top, chains 0 to 47 pass through the lanes (204 or 205 flops each), and the top's own 9,762
+flops shift correctly through chains 48 to 83, 30 of them with 271 flops and 6 with 272, under
+the limit of 300 (clean-checkout run of ``runs/make_signoff.rst``).
 
 ==============================  ========  ========  ======  ==========  ==========
 level                           cells     LVT       SLVT    SLVT share  fill, tap
 ==============================  ========  ========  ======  ==========  ==========
 ``ime_lane`` (final)            19,447    5,591     0       0%          64,110
-``ime`` (final)                 56,269    18,136    0       0%          601,291
-flat, ``ime`` and 4 lanes       134,057   40,500    0       0%          857,731
+``ime`` (final)                 58,940    16,160    0       0%          597,904
+flat, ``ime`` and 4 lanes       136,728   38,524    0       0%          854,344
 ==============================  ========  ========  ======  ==========  ==========
 
 Bad inputs

@@ -11,19 +11,18 @@ defined in the specification.
 
 Every figure on this page names the record or log that it comes from. The top is laid out again
 from time to time, so after each new layout take slacks, cell counts, clock arrivals and IR drop
-from those records rather than from this page. The current top layout is that of commit
-``cf2d413`` with its slew repair (``runs/top_slew_eco.rst``), and the lane's is that of
-``runs/lane_06_input_hold.rst``.
+from those records rather than from this page. The current top layout is that of the flow of
+commit ``d192dbe`` (``runs/top_port_registers.rst``, third attempt), rebuilt by the clean-checkout
+run of ``runs/make_signoff.rst``, and the lane's is that of ``runs/lane_06_input_hold.rst``.
 
 ================================  ==========================================  ================================
 figure                            value                                       source
 ================================  ==========================================  ================================
-sign-off                          SIGNOFF PASS on both levels                 ``runs/top_signoff_pass.rst``,
-                                                                              ``runs/lane_08_pass.rst``
-setup WNS, func, SS               top +43.1 ps, lane +3.2 ps                  the same
-hold WNS, func, FF                top +7.1 ps, lane +4.8 ps                   the same
-flat timing of both levels        +12.3 ps setup at SS, +7.2 ps hold at FF    ``runs/lane_port_slack.rst``
-standard cells as placed          top 56,269, lane 19,447, whole 134,057      ``runs/top_cells.rst``
+sign-off                          SIGNOFF PASS on both levels                 ``runs/make_signoff.rst``
+setup WNS, func, SS               top +21.0 ps, lane +3.2 ps                  ``runs/signoff.csv``
+hold WNS, func, FF                top +11.2 ps, lane +4.8 ps                  the same
+flat timing of both levels        +12.3 ps setup at SS, +8.7 ps hold at FF    ``runs/lane_port_slack.rst``
+standard cells as placed          top 58,940, lane 19,447, whole 136,728      ``runs/top_cells.rst``
 ================================  ==========================================  ================================
 
 Sign-off times the top through the lane's timing views, so the paths inside the lanes are covered
@@ -208,19 +207,19 @@ The summary gives, for each mode, corner, group and instance, the budget, the mo
 the group uses, the margin and early margin that follow, the worst flat setup slack, the number of
 pins timed and the worst pin.
 
-In the current layout 18 of the 80 groups lie outside their budget (``runs/lane_port_slack.rst``).
-They are the job, hash and configuration inputs and the pad and partial-hash outputs of every lane
-at SS in both modes, and the inputs of ``u_lane0`` at FF. Every early margin, every ``rst_n`` group
-and every scan group is within budget, and every path through a lane port meets setup and hold
-flat. The misses are listed as open in ``signoff/pending``.
+In the current layout 2 of the 80 rows lie outside their budget (``runs/lane_port_slack.rst``):
+the job, hash and configuration inputs of ``u_lane2`` at SS, in both modes, by 0.2 ps at
+``hash_block[6]``. Every other group, every early margin, every ``rst_n`` group and every scan
+group is within budget, and every path through a lane port meets setup and hold flat. The miss is
+listed as open in ``signoff/pending``. The thinnest sides of the rest:
 
-================================  ========  ======  =========  ======  ======
-worst group                       instance  corner  used (ps)  budget  margin
-================================  ========  ======  =========  ======  ======
-``job_*``, ``hash_*``, ``cfg_*``  u_lane0   SS      332.7      190     -142.7
-``pad_*``, ``part_*``             u_lane3   SS      203.8      160     -43.8
-``job_*``, ``hash_*``, ``cfg_*``  u_lane0   FF      204.2      190     -14.2
-================================  ========  ======  =========  ======  ======
+================================  ========  ======  ================================  ======
+group                             instance  corner  figure                            margin
+================================  ========  ======  ================================  ======
+``job_*``, ``hash_*``, ``cfg_*``  u_lane2   SS      190.2 ps used of 190              -0.2
+``pad_*``, ``part_*``             u_lane3   SS      153.2 ps used of 160              +6.8
+``pad_*``, ``part_*``             u_lane3   FF      early margin                      +0.1
+================================  ========  ======  ================================  ======
 
 Clocking
 --------
@@ -235,7 +234,7 @@ constraints find it with ``at_mean_arrival clk``, which picks the register whose
 nearest the mean over the loaded corners and returns ``-clock clk -reference_pin`` of that register.
 The budgets of the engine's own ports count in the same way (the plan, section Constraints), so
 your tree should reach ``clk`` early by the engine's mean insertion, which the views give from the
-``clk`` pin as 283.5 ps at SS, 214.9 ps at TT and 177.0 ps at FF (``build/top/logs/11_views_*.log``).
+``clk`` pin as 298.1 ps at SS, 224.2 ps at TT and 183.0 ps at FF (``build/top/logs/11_views_*.log``, release 1.1).
 
 The lane's registers arrive on average 125.7 ps after its ``clk`` pin at SS, measured from the pin
 with no driving cell as the views are written (``build/lane/logs/12_views_ss.log``, 94.0 ps at TT and
@@ -286,14 +285,14 @@ The static drop shares 3% between the levels:
 =====  ==================================  ========================  ================  ===========================
 level  measured                            share                     current layout    source
 =====  ==================================  ========================  ================  ===========================
-top    bumps to the top's cells and the    2.0%                      1.56% (VSS, the   ``runs/top_signoff_pass.rst``
+top    bumps to the top's cells and the    2.0%                      1.56% (VSS, the   ``runs/make_signoff.rst``
        lane pins                           (``ime.limits.toml``)     worse rail)
 lane   M6 pins to the lane's cells         1.0%                      0.44% (3.1 mV)    ``runs/lane_08_pass.rst``
 =====  ==================================  ========================  ================  ===========================
 
 Together the two levels drop 2.00% of the 3%. The limits stand in ``signoff/ime.limits.toml`` and
-``signoff/ime_lane.limits.toml``, which the two sign-off configurations include. On the top's workload the engine takes 100.3 mW, 87.5 mW of it in
-the SRAMs and lanes (``runs/top_signoff_pass.rst``, ``runs/signoff.csv``), and each lane 9.91 mW,
+``signoff/ime_lane.limits.toml``, which the two sign-off configurations include. On the top's workload the engine takes 100.7 mW, 87.5 mW of it in
+the SRAMs and lanes (``runs/signoff.csv`` and the sign-off report of ``runs/make_signoff.rst``), and each lane 9.91 mW,
 5.75 mW of it in its SRAM (``runs/lane_08_pass.rst``). The top counts each lane with the power of
 the lane's own run. The SRAMs count with fixed estimates (``[power] macro_mw`` in
 ``signoff/ime.toml`` and ``signoff/ime_lane.toml``): 2.5 mW for each 256x256 or 256x128, 1.5 mW for
@@ -329,7 +328,7 @@ held at 0. Change it only with the clock stopped, because no check times its swi
 the 10 ns period with every flop starting unknown. Each ``scan_out`` must give back its own
 ``scan_in`` after the traced length, with the traced polarity, and no chain may hold more than 300
 flops (the checks guide, section Scan shift). It passed on both levels, all 84 chains, in the
-clean-checkout ``make signoff`` of commit ``b20544c`` (``runs/make_signoff.rst``).
+clean-checkout ``make signoff`` of ``runs/make_signoff.rst``.
 
 Use restrictions
 ----------------
@@ -381,8 +380,9 @@ SRAM layout                               The platform ships none. The ten SRAM 
                                           empty, and LVS treats the SRAMs as black boxes.
 ``part_valid``                            The top leaves this output of all four lanes open, so   ``runs/top_views_readback.rst``,
                                           it is in no budget group and is not timed.              ``runs/lane_port_slack.csv``
-lane port budgets                         18 of 80 groups lie outside their budget, although      ``runs/lane_port_slack.rst``,
-                                          every path through them meets timing flat.              ``signoff/pending``
+lane port budgets                         One group, the inputs of ``u_lane2`` at SS, lies        ``runs/lane_port_slack.rst``,
+                                          0.2 ps outside its budget, although every path          ``signoff/pending``
+                                          through it meets timing flat.
 ``scan_en``                               It is a constant in both modes, so its own paths are    ``runs/lane_port_slack.csv``
                                           timed in neither. Change it only with the clock
                                           stopped.

@@ -304,9 +304,9 @@ would hold more than 300 flops.
 =====================  =======================================
 item                   value
 =====================  =======================================
-top flops              9,190
+top flops              9,762
 top chains             36, ports 48 to 83
-flops a chain          255 or 256
+flops a chain          271 or 272
 lane chains            48, ports 0 to 47, 204 or 205 flops
 =====================  =======================================
 
@@ -439,41 +439,41 @@ each (``runs/top_scan_chains.rst``).
 Results
 -------
 
-These figures come from one ``make top-final`` from synthesis on the current RTL, with the lane's
-routed views, the lane-port budgets in the flow and the slew ECO (``runs/top_slew_eco.rst``). Timing is on extracted wires with propagated clocks, at the
-corner named. The SRAMs are timed by their typical views, so every figure that rests on them is an estimate.
+These figures come from the top's run in the clean-checkout ``make signoff`` of
+``runs/make_signoff.rst``, from synthesis with the job pipeline stage, with the lane's routed views,
+the lane-port budgets in the flow and the ECO (``runs/top_port_registers.rst``). Timing is on
+extracted wires with propagated clocks, at the corner named, in the flow's own view, which counts
+the lanes by their views. The SRAMs are timed by their typical views, so every figure that rests on
+them is an estimate.
 
 =======================================  ===========================================
 figure                                   value
 =======================================  ===========================================
-synthesized cells                        33,686 (9,190 registers)
-top cells after routing                  54,394 (13,995 LVT, 19,620 buffers), and
-                                         5,481 taps, in the run before the budgets
-utilisation, flat                        54.6% routed
-scan                                     36 top chains of 255 or 256 flops
-mean clock arrival                       299.7 ps SS, 224.8 ps TT, 184.0 ps FF, before
-                                         the budgets
-setup WNS                                +38.5 ps SS, +171.8 ps TT, +220.8 ps FF
-hold WNS                                 +27.4 ps SS, +15.8 ps TT, +7.2 ps FF
-total negative slack                     0 at every corner
-global route overflow                    0
-detailed route                           0 violations (1,133,533 um and 825,287 vias
-                                         before the budgets)
-slew over the limit (320 ps, SS)         none after the ECO (11 pins before it)
+synthesized cells                        34,648 standard cells (9,762 registers)
+top cells after routing                  58,940 (16,160 LVT, 22,336 buffers), and
+                                         5,491 taps
+utilisation, flat                        55.1% placed
+scan                                     36 top chains of 271 or 272 flops
+mean clock arrival                       308.6 ps SS, 231.0 ps TT, 187.8 ps FF
+setup WNS                                +21.9 ps SS, +172.6 ps TT, +233.9 ps FF
+hold WNS                                 +25.0 ps SS, +18.2 ps TT, +11.3 ps FF
+global route overflow                    0 (final congestion report)
+detailed route                           0 violations (1,127,734 um and 864,019 vias,
+                                         sign-off's count)
+slew over the limit (300 ps aim, SS)     none, before or after the ECO
 =======================================  ===========================================
-
-The setup figures count the lanes by their views. The whole flow from synthesis to the final views
-took 18 minutes on six threads, 16 of them in detailed routing.
 
 Congestion
 ~~~~~~~~~~
 
-Global routing fills 15% of the die beyond what detailed routing can use, and the worst place lies
-west of the node cache (145% near x 304 um, y 56 um). Over the node data SRAMs only M5 to M7 are
-free, and M6 is the only horizontal layer there, so every wire from the walker column westwards
-crosses ``u_data_low`` on M6. On the first RTL the router stopped there with 77 violations, mostly
-M6 shorts (``runs/top_route.rst``). On the current RTL it closes, but this is where growth of the
-walker or the node cache will fail first. The band under the lanes routes without trouble.
+Global routing fills 16% of the die beyond what detailed routing can use. Until the west node data
+SRAM was turned to face west, the worst place lay west of the node cache (145% near x 304 um,
+y 56 um): over the node data SRAMs only M5 to M7 are free, and M6 is the only horizontal layer
+there, so every wire from the walker column westwards crossed ``u_data_low`` on M6. On the first
+RTL the router stopped there with 77 violations, mostly M6 shorts (``runs/top_route.rst``). With
+the SRAM turned, only the east half's wires cross, and the worst place is the strip of lane-port
+registers under ``u_lane3`` (140% near x 269 um, y 92 um, in the scratch run of
+``runs/top_port_registers.rst``); detailed routing closes with no violation.
 
 Flat timing
 ~~~~~~~~~~~
@@ -485,10 +485,10 @@ lane-port table (``runs/lane_port_slack.rst``) and fails if any port group lies 
 =====  ======  ===============  ==============  =====================
 mode   corner  setup WNS (ps)   hold WNS (ps)   mean clock arrival
 =====  ======  ===============  ==============  =====================
-func   SS      +12.3            +27.4           317.4 ps
-func   FF      +214.7           +7.2            191.7 ps
-shift  SS      +5,539.0         +27.4           317.4 ps
-shift  FF      +5,681.4         +7.2            191.7 ps
+func   SS      +12.3            +25.0           312.4 ps
+func   FF      +233.5           +8.7            190.0 ps
+shift  SS      +5,506.8         +25.0           312.4 ps
+shift  FF      +5,700.7         +8.7            190.0 ps
 =====  ======  ===============  ==============  =====================
 
 The worst setup path at SS lies inside the lanes (key SRAM into ``state1``). For each lane port
@@ -496,26 +496,27 @@ group of each instance, the table gives the budget, what the top side uses of it
 slack. An input uses the time from the mean clock arrival until it reaches the lane's first cell,
 and an output the time from the lane's driver to the end of the period.
 
-18 of the 80 port groups lie outside their budget (``runs/lane_port_slack.rst``; per pin in
-``runs/lane_port_slack.csv``). The top side uses up to 332.7 ps of the 190 ps of the job, hash and
-configuration inputs and up to 203.8 ps of the 160 ps of the pad and partial-hash outputs at SS.
-Every path through these ports still meets setup and hold flat, because the lane side uses far less
-than its share. ``runs/top_lane_budgets.rst`` and ``runs/top_port_registers.rst`` give the causes
-and the attempts to close them.
+2 of the 80 rows lie outside their budget (``runs/lane_port_slack.rst``; per pin in
+``runs/lane_port_slack.csv``): the job, hash and configuration inputs of ``u_lane2`` at SS, in both
+modes, where the top side uses 190.2 ps of its 190 ps. The outputs use at most 153.2 ps of their
+160 ps at SS, and their thinnest early margin at FF is 0.1 ps. Every path through these ports meets
+setup and hold flat, because the lane side uses far less than its share.
+``runs/top_lane_budgets.rst`` and ``runs/top_port_registers.rst`` give the causes and the three
+attempts to close them.
 
 Sign-off
 ~~~~~~~~
 
-The sign-off command passes the routed top with the slew repair (``runs/top_signoff_pass.rst``).
+The sign-off command passes the routed top (``runs/make_signoff.rst``), with these figures.
 
 ==================================  =============================================
 figure                              sign-off
 ==================================  =============================================
-setup WNS, func                     +43.1 ps SS
-hold WNS, func                      +7.1 ps FF
-clock skew, port register skew      24.8 ps, 13.1 ps (limit 44.4 ps)
-clock slew at registers             44.2 ps at TT (limit 60 ps)
-power (top's workload)              100.3 mW, 87.5 mW of it in macros and lanes
+setup WNS, func                     +21.0 ps SS
+hold WNS, func                      +11.2 ps FF
+clock skew, port register skew      51.1 ps, 19.2 ps (limit 44.4 ps)
+clock slew at registers             47.7 ps at TT (limit 60 ps)
+power (top's workload)              100.7 mW, 87.5 mW of it in macros and lanes
 static IR drop, worst rail          1.56% (limit 2.0%)
 ==================================  =============================================
 
@@ -527,66 +528,65 @@ power of its own run.
 Planned sizes
 -------------
 
-The sizes below are counted on the layouts of commit cf2d413 with its slew ECO (stage ``9b_eco``):
-the top's stage databases of 25 December 2026, 22:14 to 22:50, and the lane's of 19:16 to 20:26.
-A standard cell is every instance except fill, taps, SRAMs and lane instances. ``make top-cells``
-counts every stage database by kind and writes the record "Cells of the top and the lane by kind
-and stage", which also gives the counts stage by stage. Take the figures from there after each new
-run. The same layouts were rebuilt from a clean checkout for release 1.0 (``runs/make_signoff.rst``).
-The trials with registers of their own at the lane pins added 567 or 572 flops to the top but were
-not kept (``runs/top_port_registers.rst``).
+The sizes below are counted on the layouts of the clean-checkout ``make signoff`` of
+``runs/make_signoff.rst`` (the top's flow of commit ``d192dbe``, with the job pipeline stage; the
+lane as before). A standard cell is every instance except fill, taps, SRAMs and lane instances.
+``make top-cells`` counts every stage database by kind and writes the record "Cells of the top and
+the lane by kind and stage", which also gives the counts stage by stage. Take the figures from there
+after each new run. The first two attempts at the lane-port budgets, register copies and a pipeline
+stage with regions, were not kept (``runs/top_port_registers.rst``); the third keeps the pipeline
+stage's 572 flops.
 
 =================================  ===========  =========  ===============  =====  =========  =====
 level                              synthesized  as placed  added by layout  taps   registers  SRAMs
 =================================  ===========  =========  ===============  =====  =========  =====
 lane (``ime_lane``)                16,702       19,447     2,745 (16%)      962    2,453      1
-top (``ime``)                      33,672       56,269     22,597 (67%)     5,481  9,190      10
-whole design, top and four lanes   100,480      134,057    33,577 (33%)     9,329  19,002     14
+top (``ime``)                      34,648       58,940     24,292 (70%)     5,491  9,762      10
+whole design, top and four lanes   101,456      136,728    35,272 (35%)     9,339  19,574     14
 =================================  ===========  =========  ===============  =====  =========  =====
 
-As placed, the whole design holds about 134,000 standard cells, 14% more than the specification's
-estimate of 118,000. Two thirds of the growth over synthesis is in the top, whose layout adds two
-cells for every three in its netlist, while the lane's layout adds one in six.
+As placed, the whole design holds about 137,000 standard cells, 16% more than the specification's
+estimate of 118,000. Two thirds of the growth over synthesis is in the top, whose layout adds seven
+cells for every ten in its netlist, while the lane's layout adds one in six.
 
-The top's 9,190 registers are spread over its units as follows. The one register outside them
-retimes ``rst_n`` for the units.
+The top's 9,762 registers are spread over its units as follows. The 573 registers at the top level
+are the job pipeline stage (572) and the register that retimes ``rst_n`` for the units.
 
 ==================  =========  =====
 unit                registers  share
 ==================  =========  =====
-``u_pad_buffer``    1,570      17.1%
-``u_config``        1,477      16.1%
-``u_dispatch``      1,129      12.3%
-``u_ingress``       1,115      12.1%
-``u_datapath``      1,075      11.7%
-``u_transactions``  832        9.1%
-``u_walker``        827        9.0%
-``u_egress``        593        6.5%
-``u_seed_cache``    273        3.0%
-``u_node_cache``    257        2.8%
+``u_pad_buffer``    1,570      16.1%
+``u_config``        1,477      15.1%
+``u_dispatch``      1,129      11.6%
+``u_ingress``       1,115      11.4%
+``u_datapath``      1,075      11.0%
+``u_transactions``  832        8.5%
+``u_walker``        827        8.5%
+``u_egress``        593        6.1%
+top level           573        5.9%
+``u_seed_cache``    273        2.8%
+``u_node_cache``    257        2.6%
 ``u_region``        41         0.4%
-top level           1          0.0%
 ==================  =========  =====
 
-The top's layout adds these cells to its netlist. It also takes 1,294 cells of synthesized logic
+The top's layout adds these cells to its netlist. It also takes 1,858 cells of synthesized logic
 away, 36 buffers in front of the scan outputs with the scan stitch and the rest in its repairs.
 
 ======================================  ======  ========================================
 kind                                    cells   added at
 ======================================  ======  ========================================
-timing buffers (``rebuffer*``)          10,849  global placement 6,744, placement 3,812,
-                                                clock tree 293
-hold buffers (``hold*``)                8,021   clock tree 5,213, global route 2,776,
-                                                placement 32
-remapped logic (``remap*``)             2,248   global route 1,497, placement 456,
-                                                clock tree 295
-port buffers (``input*``, ``output*``)  1,363   placement
-slew, load and wire buffers             1,012   placement
-clock tree and clock pin buffers        365     clock tree
-tie copies and slew ECO buffers         33      placement, slew ECO
+timing buffers (``rebuffer*``)          11,151  global placement 6,777, placement 4,202,
+                                                clock tree 172
+hold buffers (``hold*``)                8,174   global route 4,867, clock tree 2,808,
+                                                ECO 499
+remapped logic (``remap*``)             3,796   placement 1,995, global route 1,801
+port buffers (``input*``, ``output*``)  1,360   placement
+slew, load and wire buffers             1,179   placement
+clock tree and clock pin buffers        472     clock tree
+tie copies                              18      placement
 ======================================  ======  ========================================
 
-Buffers are where the count can shrink. No buffer of the routed top drives nothing, but 7,292 of
-them drive one other buffer alone: 4,507 hold buffers, 1,726 timing buffers and every one of the
-639 input port buffers, whose single load is a hold buffer. Registers, synthesized logic and the
-clock tree follow from the RTL, so they change only with it.
+Buffers are where the count can shrink. No buffer of the routed top drives nothing, but 7,440 of
+them drive one other buffer alone: 4,374 hold buffers, 1,924 timing buffers, 494 slew, load and
+wire buffers, 636 port buffers and 12 clock buffers. Registers, synthesized logic and the clock
+tree follow from the RTL, so they change only with it.

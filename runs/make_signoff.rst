@@ -1,14 +1,14 @@
 Make signoff from a clean checkout
 ==================================
 
-``make signoff SIGNOFF_JOBS=6`` ran in a fresh clone of commit ``b20544c``, with an empty build
-folder, from 01:45 to 02:34 UTC on 26 December 2026 (49 minutes). It rebuilt both levels from the
+``make signoff SIGNOFF_JOBS=6`` ran in a fresh clone of commit ``779b31d``, with an empty build
+folder, from 06:47 to 07:37 UTC on 26 December 2026 (49 minutes). It rebuilt both levels from the
 RTL to GDS, ran the sign-off command on the lane and then on the top, the flat timing and the own
 checks::
 
-   SIGNOFF PASS ime_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
-   SIGNOFF PASS ime: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-   table: 18 port groups outside their budget
+   SIGNOFF PASS ime_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF FAIL ime (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+   table: 2 port groups outside their budget
    signoff: make top-flat failed
    scan: PASS ime_lane: every chain gives back its own input
    scan: PASS ime: every chain gives back its own input
@@ -18,36 +18,66 @@ checks::
    check: passed                                   (floorplan, lane, 11_final)
    check: passed                                   (floorplan, top, 10_final)
 
-The reset lines appear twice for each level, once for the RTL and once for the netlist. The lane's
-``lock`` item had nothing to compare in that clone when it ran, and the top's passed. ``make
-signoff`` exits with an error because ``make top-flat`` fails on the lane-port budgets, which stand
-in ``signoff/pending``.
+The reset lines appear twice for each level, once for the RTL and once for the netlist. The top's
+``record`` check failed on one figure::
 
-Both layouts came out as in the working tree. The sign-off figures equal ``runs/signoff.csv``
-(top setup +43.061 ps, hold +7.091 ps, 100.3 mW, IR 1.558%, die 72,832.8 um2; lane setup +3.192 ps,
-hold +4.828 ps, 9.905 mW, IR 0.439%), and the generated tables ``runs/lane_port_slack.rst``,
-``runs/lane_port_slack.csv``, ``runs/top_pin_order.csv`` and ``runs/lane_pin_order.csv`` came out
-byte for byte as committed.
+   fail power_mw: 100.65, recorded as 61.085 (within 1.22)
 
-An earlier clean run of commit ``2cb34a7``, before the comment, stamp and check changes of the
-three commits that followed, gave the same verdicts in 51 minutes.
+The figures of ``runs/signoff.csv`` had been recorded by the sign-off command on the same layout in
+a scratch folder, where it found no run of the lane's own in the build and counted the four lanes'
+power as nothing. Every other figure of the clean run equalled the record (setup +20.979 ps, hold
++11.214 ps, die 72,832.8 um2, 47,698 timed endpoints), and the lane-port tables
+``runs/lane_port_slack.rst`` and ``.csv`` came out byte for byte as committed. Commit ``ec93d6e``
+records the power from this run (``signoff run --only power --record``: 100.65 mW).
+
+Second run
+----------
+
+The same clone was then brought to commit ``ec93d6e``, which changes ``runs/signoff.csv`` alone, and
+``make signoff SIGNOFF_JOBS=6`` ran again from 07:42. Since no input of any stage had changed, no
+stage was built again, and the sign-off command, the flat timing and the checks ran on the layouts
+of the first run::
+
+   SIGNOFF PASS ime_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ime: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   table: 2 port groups outside their budget
+   signoff: make top-flat failed
+   scan: PASS ime_lane: every chain gives back its own input
+   scan: PASS ime: every chain gives back its own input
+   reset: PASS ime_lane: every control output known in 40 cycles after reset
+   reset: PASS ime: every control output known in 40 cycles after reset
+   slvt: PASS every level at or under 25% SLVT
+   check: passed                                   (floorplan, lane, 11_final)
+   check: passed                                   (floorplan, top, 10_final)
+
+It ended at 08:23. ``make signoff`` exits with an error because ``make top-flat`` fails on the
+lane-port budgets: the inputs of ``u_lane2`` at SS, 0.2 ps outside in both modes, which stand in
+``signoff/pending``. The sign-off figures equal ``runs/signoff.csv`` (top setup +20.979 ps, hold
++11.214 ps, 100.65 mW, IR 1.56%, die 72,832.8 um2; lane setup +3.192 ps, hold +4.828 ps, IR 0.44%).
+The generated tables stayed byte for byte as committed.
 
 Release
 -------
 
-In the same clone, ``make handoff handoff-check`` and then ``signoff run --release`` on each level
-ran after ``make signoff``:
+In the same clone, ``signoff run --release`` ran on the lane from 07:56 to 08:08 and on the top
+from 08:12 to 08:44, each with its own output folder, beside the second run, and ``make handoff
+handoff-check`` ran after that run, from 08:33 to 08:34::
 
-   handoff-check: 10 read-backs of build/handoff/top passed          (02:34 to 02:35)
    SIGNOFF PASS ime_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
-                                                                     (02:35 to 02:41)
    SIGNOFF PASS ime: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-                                                                     (02:41 to 03:09)
+   handoff-check: 10 read-backs of build/handoff/top passed
 
-Every check of both release runs passed, ``lock`` included, and their figures equal
-``runs/signoff.csv``. The own row ``lane-port-budgets`` of ``signoff/pending`` is not a sign-off
-item, so the release runs do not read it. It stays open, and the design is not signed off as a
-whole.
+Every check of both release runs passed, ``lock`` included. The own row ``lane-port-budgets`` of
+``signoff/pending`` is not a sign-off item, so the release runs do not read it. It stays open, and
+the design is not signed off as a whole.
 
-The continuous-integration script ``.ci/run`` passed in a separate fresh clone of the same commit
-with an empty ``HOME`` and a bare environment, in 462 s (``ci: 3 passed, 0 failed``).
+The continuous-integration script ``.ci/run`` passed in a separate fresh clone of commit
+``779b31d`` with an empty ``HOME`` and a bare environment, in 547 s (``ci: 3 passed, 0 failed``).
+
+Earlier clean runs
+------------------
+
+The clean run of commit ``b20544c`` (release 1.0, the layout before the third attempt at the
+lane-port budgets) gave SIGNOFF PASS on both levels with 18 of the 80 rows of the lane-port table
+outside, and the run of commit ``16f2e91``, which only holds the top's core at its frozen size, gave
+the same verdicts and figures on 26 December from 04:05 to 04:56.

@@ -59,6 +59,9 @@ third attempt S, port hold made again          top    ``8_groute``  +4.3       0
 third attempt S, routed with the port ECO      top    flat timing   +12.3      0         +8.7      0         0      55.1%      ``top_port_registers.rst``
 third attempt S, sign-off (scratch)            top    sign-off      +21.0      0         +11.2     0         0      n/a        ``top_port_registers.rst``
 third attempt U, ECO inputs 20 ps tighter      top    flat timing   +12.3      0         +8.7      0         0 (r)  55.1%      ``top_port_registers.rst``
+clean make signoff, ``779b31d``                both   sign-off      +21.0      0         +11.2     0         0      n/a        ``make_signoff.rst``
+make signoff again, ``ec93d6e``                both   sign-off      +21.0      0         +11.2     0         0      n/a        ``make_signoff.rst``
+release 1.1, both levels                       both   sign-off      +21.0      0         +11.2     0         0      n/a        ``make_signoff.rst``
 =============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
 
 Lane rows

@@ -230,7 +230,11 @@ pad latency (cycles)                            29                      30
 
 The sign-off command judged that layout with every check passing except ``record``, whose figures
 then changed, and ``levels``, which needs the lane's own run in the same build (run from the
-scratch folder); ``runs/make_signoff.rst`` records the clean-checkout run of the final commit.
+scratch folder); ``runs/make_signoff.rst`` records the clean-checkout runs of the final commits.
+
+That run read the top's power as 61.1 mW: from the scratch folder it found no run of the lane's
+own in the same build, and counted the four lanes (9.9 mW each) as nothing. The clean-checkout run
+reads 100.7 mW, as before the change, and its figure is the one recorded.
 
 One group stays outside: the job, hash and configuration inputs of ``u_lane2`` at SS, by 0.2 ps
 in both modes, at ``hash_block[6]``. Its register is a hash register, which the flow leaves where

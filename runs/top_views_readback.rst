@@ -9,6 +9,16 @@ would, each into a parent of its own, and reads the lane's port budgets into the
 read-back ends with a line ``readback: PASS`` or one line ``readback: FAIL`` for each miss, and make
 stops on the first failure.
 
+Release 1.1
+-----------
+
+For release 1.1 (``runs/make_signoff.rst``) ``make handoff handoff-check`` ran again in the clean
+clone of commit ``ec93d6e`` after its ``make signoff``, from 08:33 to 08:34 UTC on 26 December, on
+the layout of the third lane-port attempt: ``handoff-check: 10 read-backs of build/handoff/top
+passed``. The views give the engine's mean insertion from the ``clk`` pin as 298.1 ps at SS,
+224.2 ps at TT and 183.0 ps at FF. The pin-order tables came out as committed. The figures below
+are those of release 1.0 and were not taken again.
+
 Inputs
 ------
 
