@@ -173,10 +173,15 @@ $(LANE)/stamps/gds.md5: $(LANE)/11_final.def flow/common/gds_pins.py FORCE
 	$(call stamp,$(LANE_VT) $(LANE_GDS_EMPTY) $(LANE_GDS_PIN_DATATYPE) $(LANE_GDS_DRAWN_DATATYPE))
 
 # Each timing view is written in a session with its own corner alone, from constraints without
-# driving cells.
-$(LANE)/$(LANE_TOP)_views.sdc: $(LANE_SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+# driving cells. scan_en is left free, so that the views carry its arcs for the top's shift mode;
+# the top's functional mode holds it low.
+LANE_VIEWS_DROP := -e '^set_driving_cell' -e '^set_case_analysis .*scan_en'
+
+$(LANE)/$(LANE_TOP)_views.sdc: $(LANE)/stamps/views_sdc.md5
+	grep -v $(LANE_VIEWS_DROP) $(LANE_SDC) > $@
+
+$(LANE)/stamps/views_sdc.md5: $(LANE_SDC) FORCE
+	$(call stamp,$(LANE_VIEWS_DROP))
 
 $(LANE_LIB_VIEWS): $(LANE)/$(LANE_TOP)_%.lib: $(LANE)/stamps/12_views_%.md5
 	$(call layout_stage,$(lane_late_env) CORNER=$*,flow/lane/12_views.tcl,$(LANE)/logs/12_views_$*.log)

@@ -3,7 +3,8 @@
 # Mode
 # ime_func.sdc and ime_shift.sdc set the mode and its case analysis, then read
 # this file. Synthesis reads it alone, which gives func timing with scan_en free.
-if {![info exists ime_mode]} {
+set ime_synthesis [expr {![info exists ime_mode]}]
+if {$ime_synthesis} {
   set ime_mode func
 }
 if {$ime_mode eq "shift"} {
@@ -61,3 +62,10 @@ set_input_delay {*}$outside -max $side_share $west_inputs
 set_input_delay {*}$outside -min 0 $west_inputs
 set_output_delay {*}$outside -max $side_share $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs
+
+# Synthesis sees scan_en free. The lanes' scan_en arcs (about 960 ps at SS) are
+# timed in shift alone, at the 10 ns clock, because scan_en changes only between
+# shift and capture, so synthesis leaves their setup out.
+if {$ime_synthesis} {
+  set_false_path -setup -to [get_pins u_lane*/scan_en]
+}

@@ -15,8 +15,8 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# Hold scan_en high, as in shift, so that the flops form chains and the clock gates stay open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to every scan enable and clock-gate test enable are
+# timed at the shift clock. The functional mode holds it low.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -39,7 +39,11 @@ set_input_delay {*}$outside -max 430 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # scan ports straight from and to the top's west edge
-set_input_delay {*}$outside -max 4370 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 4370 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4370 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# scan enable, spread over the top from its west pin
+set_input_delay {*}$outside -max 7000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -2,8 +2,8 @@
 
 set ime_mode shift
 
-# Hold scan_en high, because in shift every flip-flop takes its scan input
-# and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to every scan enable and clock-gate
+# test enable, the lanes' too, are timed at the shift clock. The functional
+# mode holds it low.
 
 source constraints/ime.sdc

@@ -101,7 +101,7 @@ item                        func                         shift
 ==========================  ===========================  ===========================
 clock ``clk``               888.8 ps                     10,000 ps
 uncertainty                 27 ps setup, 8 ps hold       27 ps setup, 8 ps hold
-``scan_en``                 case analysis 0              case analysis 1
+``scan_en``                 case analysis 0              free, 7,000 ps from outside
 cell and net derates        0.95 early, 1.05 late        0.95 early, 1.05 late
 key SRAM cell derate        0.90 early, 1.10 late        0.90 early, 1.10 late
 input driver                ``BUFx4_ASAP7_75t_R``        ``BUFx4_ASAP7_75t_R``
@@ -110,9 +110,10 @@ output load                 5 fF                         5 fF
 
 The SRAM has a typical view only, so it takes the 10% derate. The layout flow reads the func file
 and then frees ``scan_en`` with a false path on its setup. That lets the shift paths from each flop
-to the next one's scan input get hold repair and gives ``scan_en`` its buffer tree. Sign-off holds
-``scan_en`` by case analysis in both modes, so no check times its switching. The tester must change
-it with the clock stopped, as the integration notes say.
+to the next one's scan input get hold repair and gives ``scan_en`` its buffer tree, whose hold is
+repaired as well. In shift ``scan_en`` is free, so its paths to every ``SE`` pin and clock-gate test
+enable are timed at 10,000 ps, setup and hold, at every corner. In the functional mode it stays at
+0, because it changes only between shift and capture.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -143,7 +144,10 @@ An input budget is 1.05 x (67 + 1.05 x D) and an output budget 1.05 x 1.05 x D +
 10 ps. The reset comes from the top's single reset register at its west edge, so its worst
 placement is ``u_lane3``, 320 um away. The scan ports come straight from the top's west pins, which
 have 40% of the period outside the chip, and ``u_lane3`` is 330 um from them. Their budget is 40% of
-the period and 1.05 x 1.05 x D.
+the period and 1.05 x 1.05 x D. ``scan_en`` is timed in shift alone, and from its one west pin it
+spreads over every flop and clock gate of the top before it reaches a lane, so in shift it has the
+west pin's 4,000 ps and 3,000 ps for that tree. That leaves the lane 3,000 ps of the period for its
+own enable tree, about three times what it takes.
 
 =====================================  ========  =========  ==========  ===========
 ports                                  D (um)    direction  func (ps)   shift (ps)
@@ -151,7 +155,8 @@ ports                                  D (um)    direction  func (ps)   shift (p
 ``job_*``, ``hash_*``, ``cfg_*``       100       in         190         190
 ``pad_*``, ``part_*``                  100       out        160         160
 ``rst_n``                              320       in         430         430
-``scan_en``, ``scan_in*``              330       in         720         4,370
+``scan_in*``                           330       in         720         4,370
+``scan_en``                            330       in         720         7,000
 ``scan_out*``                          330       out        720         4,370
 =====================================  ========  =========  ==========  ===========
 
@@ -323,7 +328,8 @@ file                           content
 Each Liberty view is written in a session that holds its own corner alone, from the functional
 constraints without ``set_driving_cell``. With several corners loaded, every view would take the
 slow clock-to-output and hide hold at the top, and the driving cell on ``clk`` would be counted into
-every arc. The views cover the functional mode, with ``scan_en`` held at 0.
+every arc. The views cover the functional mode, with ``scan_en`` free, so that they also carry its
+arcs for the top's shift mode (about 960 ps of setup at SS).
 
 The routed abstract is compared with the floorplan's on every run, so the top's floorplan can keep
 the early abstract for as long as the two agree.

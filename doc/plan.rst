@@ -312,7 +312,8 @@ lane chains            48, ports 0 to 47, 204 or 205 flops
 
 ``scan_en`` reaches every top flop, 26 clock gates and the four lanes. Its case analysis is freed
 in the flow, so it gets a buffer tree from the repair after placement, and the shift paths from
-each flop to the next get hold repair.
+each flop to the next get hold repair. The shift mode leaves it free, so its paths to every scan
+enable, the lanes' included, are timed at the shift clock.
 
 Clock
 -----
@@ -372,15 +373,16 @@ Constraints
 
 ``constraints/ime.sdc`` holds the clock, derates, drivers, loads and port budgets of both modes.
 ``constraints/ime_func.sdc`` and ``constraints/ime_shift.sdc`` set the mode and its case analysis
-and then read it. The layout flow reads the func file and frees ``scan_en``. Times are in ps and
-loads in fF.
+and then read it. The layout flow reads the func file and frees ``scan_en``. Synthesis reads
+``ime.sdc`` alone, with ``scan_en`` free and the setup of the lanes' ``scan_en`` pins left out,
+since those arcs belong to shift. Times are in ps and loads in fF.
 
 ============================  ==================  ==================
 item                          func                shift
 ============================  ==================  ==================
 clock ``clk``                 888.8               10,000
 uncertainty                   27 setup, 8 hold    27 setup, 8 hold
-``scan_en``                   case analysis 0     case analysis 1
+``scan_en``                   case analysis 0     free
 cell and net derates          0.95 and 1.05       0.95 and 1.05
 SRAM cell derates             0.90 and 1.10       0.90 and 1.10
 driver on every input         BUFx4_ASAP7_75t_R   BUFx4_ASAP7_75t_R

@@ -31,12 +31,19 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 4.37]
 output_ns = [0.0, 4.37]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# The scan enable spreads from one west pin over the whole top before it reaches a lane.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["clk"]

@@ -21,9 +21,9 @@ foreach line [split [read $body] \n] {
 close $body
 close $out
 
+# scan_en stays free, so that the view carries its arcs for a parent's shift mode.
 set ::clock_tree_built 1
 set ime_mode func
-set_case_analysis 0 [get_ports scan_en]
 source $view_body
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl

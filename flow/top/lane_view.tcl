@@ -4,11 +4,12 @@ source flow/common/stage.tcl
 read_libraries
 read_db $::env(LANE_DB)
 
-# Drop the driving cells, because the model would count them into every arc from an input.
+# Drop the driving cells, because the model would count them into every arc from an input, and
+# leave scan_en free, so that the view carries its arcs for the shift mode.
 set source [open $::env(SDC_FILE)]
 set view_sdc [open $results/$::env(DESIGN)_$::env(CORNER)_views.sdc w]
 foreach line [split [read $source] "\n"] {
-    if {![string match set_driving_cell* $line]} {
+    if {![string match set_driving_cell* $line] && ![string match "set_case_analysis *scan_en*" $line]} {
         puts $view_sdc $line
     }
 }
