@@ -3,7 +3,7 @@
 source flow/common/stage.tcl
 source flow/common/corners.tcl
 read_corner_libraries {ss tt ff}
-read_db $results/9b_eco.odb
+read_db $results/9c_ports.odb
 
 # Fill the rows and join the fillers to the supplies.
 filler_placement $::env(FILL_CELLS)

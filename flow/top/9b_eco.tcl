@@ -2,6 +2,7 @@
 
 source flow/common/stage.tcl
 source flow/common/corners.tcl
+source flow/top/eco_route.tcl
 read_corner_libraries {ss ff}
 read_db $results/9_route.odb
 set ::clock_tree_built 1
@@ -9,19 +10,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# Write the extracted wires and read them back for each corner, because the kit's rules hold one model.
-proc extract_wires {} {
-    global results
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $results/9b_eco.spef
-    foreach corner {ss ff} {
-        read_spef -corner $corner $results/9b_eco.spef
-    }
-    file delete $results/9b_eco.spef
-}
-
 # Extract the routed wires, one model for both corners.
-extract_wires
+extract_wires 9b_eco
 report_corners 9b_eco_routed
 
 # Aim under the cells' own limit, because sign-off extracts the wires again on its own.
@@ -39,24 +29,6 @@ proc slew_nets {} {
         puts [format "eco: %s at %.1f ps on net %s" $name $slew $net]
     }
     return $nets
-}
-
-proc centre {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Return the database instance or net (findInst, findNet) of a timing name. The database escapes
-# brackets inside names.
-proc db_object {command name} {
-    set object [$::block $command $name]
-    if {$object eq "NULL"} {
-        set object [$::block $command [string map {[ \\[ ] \\]} $name]]
-    }
-    return $object
-}
-
-proc db_inst {name} {
-    return [db_object findInst $name]
 }
 
 # Return the middle of the far edge of a routed wire that goes round a macro, if it strays more
@@ -99,60 +71,8 @@ proc pin_location {pin} {
     return [centre [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]]
 }
 
-# Legalise the new and resized cells alone, the others locked where they stand, and route every
-# net on them again, since their pins moved.
-proc reroute {changed} {
-    global block dbu bottom top results
-    set moving [lmap name $changed {db_inst $name}]
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {$inst in $moving} continue
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
-    set touched {}
-    foreach inst $moving {
-        lassign [centre [$inst getBBox]] x y
-        puts [format "eco: %s (%s) placed at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
-            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $touched} continue
-            lappend touched $net
-        }
-    }
-    foreach net $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco: [llength $moving] cells changed, [llength $touched] nets to route again"
-    global_route -end_incremental -congestion_report_file $results/reports/9b_eco_congestion.rpt
-    # A call stops when its count of violations no longer falls, and a further call goes on from
-    # its wires, as in the detailed route stage.
-    for {set call 1} {$call <= 3} {incr call} {
-        detailed_route -output_drc $results/reports/9b_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
-            -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
-        set report [open $results/reports/9b_eco_drc.rpt]
-        set count [regexp -all {violation type} [read $report]]
-        close $report
-        puts "eco: detailed route call $call leaves $count violations"
-        if {$count == 0} break
-    }
-}
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-lassign [split $::env(ROUTING_LAYERS) -] bottom top
 
 # Buffer again every port that meets logic directly, as sign-off asks. Setup repair can take a
 # port's buffer out when it rebuffers the port's loads.
@@ -174,8 +94,8 @@ foreach port [get_ports -filter "direction == input || direction == output"] {
     puts "eco: [get_full_name $port] buffered by [get_full_name $buffer]"
 }
 if {[llength $changed]} {
-    reroute $changed
-    extract_wires
+    reroute $changed 9b_eco
+    extract_wires 9b_eco
 } else {
     global_route -end_incremental
 }
@@ -201,8 +121,8 @@ if {$::env(GROUTE_BUDGETS)} {
     }
     puts "eco: [llength $changed] cells new or resized on the lane-port budgets"
     if {[llength $changed]} {
-        reroute $changed
-        extract_wires
+        reroute $changed 9b_eco
+        extract_wires 9b_eco
     } else {
         global_route -end_incremental
     }
@@ -285,8 +205,8 @@ while {[dict size $nets] && $round < $::env(ECO_ROUNDS)} {
         puts [format "eco: %s drives %d loads of %s from %.1f %.1f" [get_full_name $buffer] [llength $loads] $name $x $y]
     }
 
-    reroute $changed
-    extract_wires
+    reroute $changed 9b_eco
+    extract_wires 9b_eco
     set nets [slew_nets]
 }
 puts "eco: [dict size $nets] nets over $::env(ECO_MAX_SLEW) ps after $round rounds"
@@ -298,3 +218,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/
 report_corners 9b_eco
 
 save_stage 9b_eco
+write_verilog -remove_cells {TAPCELL*} $results/9b_eco.v
+puts "stage: wrote $results/9b_eco.v and the extraction $results/9b_eco.spef"

@@ -137,6 +137,11 @@ TOP_ECO_BUFFER := BUFx12f_ASAP7_75t_L
 TOP_ECO_ROUNDS := 4
 TOP_ECO_DETOUR := 10.0
 
+# lane-input sizing on the routed wires
+# Each lane input over its budget less this aim, in ps, as the flat table measures it, gets its
+# launch cells sized up (flow/top/port_sizing.tcl).
+TOP_SIZING_AIM := 5
+
 # fill and stream
 TOP_FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 TOP_GDS_EMPTY := fakeram.*
@@ -193,7 +198,7 @@ TOP_LATE_COMMON := flow/common/stage.tcl flow/common/corners.tcl $(TOP_SDC) $(TO
     $(TOP_LANE_VIEWS)
 top_summary = @grep -E '^(cts|clock|timing|route|eco|final|gds|flat):' $(1) || true
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds top-flat top-flat-groute \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-ports top-final top-gds top-flat top-flat-groute \
     top-picture top-checks top-check-floorplan top-early top-physical top-power-sources clean-top
 
 # top synthesis
@@ -285,20 +290,43 @@ $(TOP)/stamps/9_route.md5: $(TOP)/8_groute.odb flow/top/9_route.tcl $(TOP_LATE_C
 TOP_FINAL := $(TOP)/10_final.odb $(TOP)/10_final.def $(TOP)/$(TOP_DESIGN).v \
     $(foreach corner,ss tt ff,$(TOP)/$(TOP_DESIGN)_$(corner).spef)
 
-# Slew repair on the routed wires, with an incremental route of the nets that it touches
-$(TOP)/9b_eco.odb: private THREADS = $(TOP_ROUTE_THREADS)
-$(TOP)/9b_eco.odb: $(TOP)/stamps/9b_eco.md5
+# Slew repair on the routed wires, with an incremental route of the nets that it touches. The
+# netlist and the last extraction are kept for the flat sizing of the lane inputs.
+$(TOP)/9b_eco.odb $(TOP)/9b_eco.v $(TOP)/9b_eco.spef &: private THREADS = $(TOP_ROUTE_THREADS)
+$(TOP)/9b_eco.odb $(TOP)/9b_eco.v $(TOP)/9b_eco.spef &: $(TOP)/stamps/9b_eco.md5
 	$(call layout_stage,$(top_late_env),flow/top/9b_eco.tcl,$(TOP)/logs/9b_eco.log)
 	$(call top_summary,$(TOP)/logs/9b_eco.log)
 
-$(TOP)/stamps/9b_eco.md5: $(TOP)/9_route.odb flow/top/9b_eco.tcl $(TOP_LATE_COMMON) FORCE
+$(TOP)/stamps/9b_eco.md5: $(TOP)/9_route.odb flow/top/9b_eco.tcl flow/top/eco_route.tcl $(TOP_LATE_COMMON) FORCE
+	$(call stamp,$(top_late_env) $(TOP_ROUTE_THREADS))
+
+# Lane inputs sized on the flat routed design: chosen at SS, each kept only if hold at FF holds
+top_sizing_env = $(top_flat_env) RESULTS=$(TOP)/sizing TOP_NETLIST=$(TOP)/9b_eco.v TOP_SS_SPEF=$(TOP)/9b_eco.spef \
+    TOP_FF_SPEF=$(TOP)/9b_eco.spef SIZING_AIM=$(TOP_SIZING_AIM) DONT_USE='$(LAYOUT_DONT_USE)'
+
+$(TOP)/9c_sizing.tcl: $(TOP)/stamps/9c_sizing.md5
+	$(call layout_stage,$(top_sizing_env) CORNER=ss SIZING_OUT=$(TOP)/9c_sizing_ss.tcl,flow/top/port_sizing.tcl,$(TOP)/logs/9c_sizing_ss.log)
+	@grep -E '^sizing:' $(TOP)/logs/9c_sizing_ss.log
+	$(call layout_stage,$(top_sizing_env) CORNER=ff SIZING_IN=$(TOP)/9c_sizing_ss.tcl SIZING_OUT=$@,flow/top/port_sizing.tcl,$(TOP)/logs/9c_sizing_ff.log)
+	@grep -E '^sizing:' $(TOP)/logs/9c_sizing_ff.log | cut -c1-200
+
+$(TOP)/stamps/9c_sizing.md5: $(TOP)/9b_eco.v $(TOP)/9b_eco.spef $(TOP_LANE_NETLIST) $(call TOP_LANE_SPEF,ss) $(call TOP_LANE_SPEF,ff) \
+    flow/top/port_sizing.tcl scripts/flat_procs.tcl $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_LANE_BUDGETS) FORCE
+	$(call stamp,$(top_sizing_env))
+
+$(TOP)/9c_ports.odb: private THREADS = $(TOP_ROUTE_THREADS)
+$(TOP)/9c_ports.odb: $(TOP)/stamps/9c_ports.md5
+	$(call layout_stage,$(top_late_env) SIZING_CHANGES=$(TOP)/9c_sizing.tcl,flow/top/9c_ports.tcl,$(TOP)/logs/9c_ports.log)
+	$(call top_summary,$(TOP)/logs/9c_ports.log)
+
+$(TOP)/stamps/9c_ports.md5: $(TOP)/9b_eco.odb $(TOP)/9c_sizing.tcl flow/top/9c_ports.tcl flow/top/eco_route.tcl $(TOP_LATE_COMMON) FORCE
 	$(call stamp,$(top_late_env) $(TOP_ROUTE_THREADS))
 
 $(TOP_FINAL) &: $(TOP)/stamps/10_final.md5
 	$(call layout_stage,$(top_late_env),flow/top/10_final.tcl,$(TOP)/logs/10_final.log)
 	$(call top_summary,$(TOP)/logs/10_final.log)
 
-$(TOP)/stamps/10_final.md5: $(TOP)/9b_eco.odb flow/top/10_final.tcl $(TOP_LATE_COMMON) FORCE
+$(TOP)/stamps/10_final.md5: $(TOP)/9c_ports.odb flow/top/10_final.tcl $(TOP_LATE_COMMON) FORCE
 	$(call stamp,$(top_late_env))
 
 # The stream takes the cells' layouts and the lane's own GDS for each lane instance. The SRAMs
@@ -322,6 +350,7 @@ top-place: $(TOP)/6_place.odb
 top-cts: $(TOP)/7_cts.odb
 top-route: $(TOP)/9_route.odb
 top-eco: $(TOP)/9b_eco.odb
+top-ports: $(TOP)/9c_ports.odb
 top-final: $(TOP_FINAL)
 top-gds: $(TOP_GDS)
 
@@ -340,7 +369,7 @@ top_flat_env = TOP_NETLIST=$(TOP)/$(TOP_DESIGN).v LANE_NETLIST=$(TOP_LANE_NETLIS
     FUNC_SDC=$(TOP_FUNC_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) LANE_TOML=$(TOP_LANE_BUDGETS)
 
 # Each corner is timed in a session of its own, both modes in it.
-$(TOP_FLAT)/flat_%.tcl: $(TOP_FINAL) $(TOP_LANE_NETLIST) $(LANE)/$(LANE_TOP)_%.spef scripts/flat_timing.tcl \
+$(TOP_FLAT)/flat_%.tcl: $(TOP_FINAL) $(TOP_LANE_NETLIST) $(LANE)/$(LANE_TOP)_%.spef scripts/flat_timing.tcl scripts/flat_procs.tcl \
     $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_LANE_BUDGETS)
 	$(call layout_stage,$(top_flat_env) CORNER=$*,scripts/flat_timing.tcl,$(TOP)/logs/flat_timing_$*.log)
 	@grep -E '^flat: .*WNS' $(TOP)/logs/flat_timing_$*.log
@@ -351,7 +380,7 @@ top-flat: $(TOP_FLAT)/flat_ss.tcl $(TOP_FLAT)/flat_ff.tcl
 # The same table on the global routes, to judge a placement before detailed routing
 TOP_GROUTE_FLAT := $(TOP)/flat_groute
 
-$(TOP_GROUTE_FLAT)/flat_%.tcl: $(TOP)/8_groute.odb $(TOP_LANE_NETLIST) $(LANE)/$(LANE_TOP)_%.spef scripts/flat_timing.tcl \
+$(TOP_GROUTE_FLAT)/flat_%.tcl: $(TOP)/8_groute.odb $(TOP_LANE_NETLIST) $(LANE)/$(LANE_TOP)_%.spef scripts/flat_timing.tcl scripts/flat_procs.tcl \
     $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_LANE_BUDGETS)
 	$(call layout_stage,$(top_flat_env) CORNER=$* RESULTS=$(TOP_GROUTE_FLAT) TOP_NETLIST=$(TOP)/8_groute.v \
 	    TOP_SS_SPEF=$(TOP)/8_groute_ss.spef TOP_FF_SPEF=$(TOP)/8_groute_ff.spef,scripts/flat_timing.tcl,$(TOP)/logs/flat_groute_$*.log)
