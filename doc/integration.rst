@@ -37,30 +37,31 @@ and the stage and log that made each file. The views are copied rather than link
 run cannot change a file under its checksum. Nothing under ``build/`` is committed, and make
 rebuilds every view from the committed sources.
 
-==========================================  =============================================  ====================================
-file in ``build/handoff``                   content                                        made by
-==========================================  =============================================  ====================================
-``top/ime.gds``                             layout, each lane's own GDS merged in          ``make top-gds``
-``top/ime.lef``                             abstract of the routed top                     ``make top-views`` (``11_handoff``)
-``top/ime_{ss,tt,ff}.lib``                  timing view, one corner each                   ``make top-views`` (``11_views``)
-``top/ime.v``                               routed netlist without taps and fill           ``make top-final`` (``10_final``)
-``top/ime_{ss,tt,ff}.spef``                 parasitics of the routed top                   ``make top-final`` (``10_final``)
-``top/ime_{func,shift}.sdc``                constraints of each mode, with                 ``make handoff``
-                                            ``constraints/ime.sdc`` copied in
-``top/ime_routed_func.sdc``                 functional constraints for the routed netlist  ``make top-views`` (``11_handoff``)
-``top/ime_pin_order.csv``                   south pin order of the routed top              ``make handoff``
-``lane/ime_lane.gds``                       layout, pins on drawn metal                    ``make lane-views``
-``lane/ime_lane.lef``                       abstract of the routed lane                    ``make lane-views`` (``12_handoff``)
-``lane/ime_lane_{ss,tt,ff}.lib``            timing view, one corner each                   ``make lane-views`` (``12_views``)
-``lane/ime_lane.v``                         routed netlist without taps and fill           ``make lane-route`` (``11_final``)
-``lane/ime_lane_{ss,tt,ff}.spef``           parasitics of the routed lane                  ``make lane-route`` (``11_final``)
-``lane/ime_lane_{func,shift}.sdc``          constraints of each mode                       ``make handoff``
-``lane/ime_lane_routed_func.sdc``           functional constraints for the routed netlist  ``make lane-views`` (``12_handoff``)
-``lane/ime_lane_budgets_{func,shift}.sdc``  lane port budgets on every ``ime_lane``        ``make handoff``, from
-                                            instance (see Lane port budgets)               ``signoff/ime_lane.toml``
-``lane/ime_lane_pin_order.csv``             pin order of the routed lane                   ``make handoff``
-``MANIFEST.txt``                            size, checksum and origin of every file        ``make handoff``
-==========================================  =============================================  ====================================
+==============================================  =============================================  ====================================
+file in ``build/handoff``                       content                                        made by
+==============================================  =============================================  ====================================
+``top/ime.gds``                                 layout, each lane's own GDS merged in          ``make top-gds``
+``top/ime.lef``                                 abstract of the routed top                     ``make top-views`` (``11_handoff``)
+``top/ime_{ss,tt,ff}.lib``                      timing view, one corner each                   ``make top-views`` (``11_views``)
+``top/ime.v``                                   routed netlist without taps and fill           ``make top-final`` (``10_final``)
+``top/ime_{ss,tt,ff}.spef``                     parasitics of the routed top                   ``make top-final`` (``10_final``)
+``top/ime_{func,shift}_{ss,tt,ff}.sdc``         constraints of each mode at one corner, with   ``make handoff``
+                                                ``constraints/ime.sdc`` copied in
+``top/ime_routed_func.sdc``                     functional constraints for the routed netlist  ``make top-views`` (``11_handoff``)
+``top/ime_pin_order.csv``                       south pin order of the routed top              ``make handoff``
+``lane/ime_lane.gds``                           layout, pins on drawn metal                    ``make lane-views``
+``lane/ime_lane.lef``                           abstract of the routed lane                    ``make lane-views`` (``12_handoff``)
+``lane/ime_lane_{ss,tt,ff}.lib``                timing view, one corner each                   ``make lane-views`` (``12_views``)
+``lane/ime_lane.v``                             routed netlist without taps and fill           ``make lane-route`` (``11_final``)
+``lane/ime_lane_{ss,tt,ff}.spef``               parasitics of the routed lane                  ``make lane-route`` (``11_final``)
+``lane/ime_lane_{func,shift}_{ss,tt,ff}.sdc``   constraints of each mode at one corner         ``make handoff``
+``lane/ime_lane_routed_func.sdc``               functional constraints for the routed netlist  ``make lane-views`` (``12_handoff``)
+``lane/ime_lane_budgets_*.sdc``                 lane port budgets on every ``ime_lane``        ``make handoff``, from
+                                                instance, one file for each mode and corner    ``signoff/ime_lane.toml``
+                                                (see Lane port budgets)
+``lane/ime_lane_pin_order.csv``                 pin order of the routed lane                   ``make handoff``
+``MANIFEST.txt``                                size, checksum and origin of every file        ``make handoff``
+==============================================  =============================================  ====================================
 
 Note the following about the views:
 
@@ -72,16 +73,23 @@ Note the following about the views:
   set of extraction rules (``runs/top_views_readback.rst``).
 * The lane abstract is the one written from the routed lane, and it equals the abstract that the top
   was laid out with.
-* The mode and budget constraints need no checkout, except for ``at_mean_arrival``, which they take
-  from the sign-off procedures (``source /opt/signoff/sdc.tcl``). Provide that procedure, or put
-  ``-clock clk -reference_pin`` of a register clocked near the mean in its place (see Clocking).
+* The mode constraints need no checkout and no sign-off procedures. Their port delays count from
+  the mean clock arrival at the registers (see Clocking), which ``make handoff`` measures at each
+  corner on the routed netlist and its parasitics, with the mode's constraints as sign-off reads
+  them, and writes into the file as a number. It is added to every input delay and taken off every
+  output delay, with ``-clock clk`` and an ideal clock edge at the port. Use the file of the corner
+  that you time, with propagated clocks. The header of each file states the corner and its mean.
+* The budget files are written in the same way, one for each mode and corner, with the mean clock
+  arrival at the top's registers of that corner as a number. Read the file after the top's
+  constraints of the same mode and corner.
 
-``make handoff-check`` reads the top's views back as you would. It places the abstract in a dummy
-parent, merges the GDS into a parent stream, times each timing view with each mode's constraints,
-and reads the lane budgets into the routed top. Each read-back ends with ``readback: PASS`` or with
-one ``readback: FAIL`` line for each miss. All of them passed on the current views
-(``runs/top_views_readback.rst``). Expect two warnings in each timing read-back that ``*/fakeram*``
-names no cell, because the SRAM derates in the constraints find no SRAM in a parent, and one warning
+``make handoff-check`` reads the views back as you would. It places the top's abstract in a dummy
+parent, merges the GDS into a parent stream, times each timing view of both levels with the
+constraints of each mode at that corner, and reads each budget file into the routed top with the
+top's parasitics and constraints of the same corner. Each read-back ends with ``readback: PASS`` or
+with one ``readback: FAIL`` line for each miss, and a timing or budget read-back also fails when its
+session holds the sign-off procedures, or when a line of the constraints errors or names nothing.
+All of them passed on the release 1.1 views (``runs/top_views_readback.rst``). Expect one warning
 for each lane input when the budgets are read.
 
 ``make handoff`` remakes whatever is out of date first, which can start a layout stage. In a clean
@@ -172,9 +180,30 @@ the top's register within 20 um of every lane output pin. The budgets are kept i
 ``signoff/ime_lane.toml``, from which ``make handoff`` writes the budget files. A lane input gets an
 output delay of the period less its budget and less the lane's setup uncertainty of 27 ps, which
 the lane charges on its own side. A lane output gets an input delay of the period less its budget.
-The layout's own copy (``flow/top/lane_budgets.sdc``) also takes off the spread of the reference
-register's clock (15.4 ps late and 15.9 ps early at SS, ``build/top/logs/7_cts.log``), so a check
-with the hand-off files reads about that much tighter.
+
+Each budget file counts from the mean clock arrival at the top's registers at its corner, which
+``make handoff`` writes into the file as a number. It is taken off the output delays of the lane
+inputs and added to the input delays of the lane outputs, all against ``-clock clk``, as in the
+top's own constraints.
+
+The layout reads its own copy of these budgets (``flow/top/lane_budgets.sdc``), with the same
+budgets and the same delays. It counts from ``at_mean_arrival clk``, which gives the timer a
+reference register near the mean rather than the mean itself, so each check counts from that
+register's own early or late clock arrival, which the derates alone spread by about 5% of the
+insertion. The layout's copy measures how far the register's late arrival lies after the mean and
+its early arrival before it, and takes these offsets off its delays (the early one off the lane
+inputs' setup and the lane outputs' hold, the late one off the lane outputs' setup and the lane
+inputs' hold), the widest offset over the corners loaded for the maximum delays and the narrowest
+for the minimum delays. Its checks therefore count from the mean, as those of the budget files do.
+On the routed top of release 1.1 the offsets are 22.1 ps late and 22.1 ps early at SS, and 12.7 and
+12.8 ps on the hold side (``build/top/logs/9b_eco.log``).
+
+The flat table below counts from the mean arrival itself, without a reference register and without
+reconvergence credit, as the budget files do. The table's mean is taken over the registers of both
+levels (312.4 ps at SS in release 1.1), and that of the budget files and the layout's copy over the
+top's registers alone (308.6 ps), which the clock tree keeps within a few ps of each other (see
+Clocking). The layout's copy also asks the lane outputs for 10 ps more hold than the mean
+(``TOP_OUTPUT_HOLD_EXTRA``), a margin of the layout alone.
 
 ``make top-flat`` times both levels flat, each lane instance with the lane's own netlist and SPEF,
 in both modes at SS and FF. It writes the group summary ``runs/lane_port_slack.rst`` and every pin's
@@ -291,12 +320,37 @@ lane   M6 pins to the lane's cells         1.0%                      0.44% (3.1 
 =====  ==================================  ========================  ================  ===========================
 
 Together the two levels drop 2.00% of the 3%. The limits stand in ``signoff/ime.limits.toml`` and
-``signoff/ime_lane.limits.toml``, which the two sign-off configurations include. On the top's workload the engine takes 100.7 mW, 87.5 mW of it in
-the SRAMs and lanes (``runs/signoff.csv`` and the sign-off report of ``runs/make_signoff.rst``), and each lane 9.91 mW,
-5.75 mW of it in its SRAM (``runs/lane_08_pass.rst``). The top counts each lane with the power of
-the lane's own run. The SRAMs count with fixed estimates (``[power] macro_mw`` in
-``signoff/ime.toml`` and ``signoff/ime_lane.toml``): 2.5 mW for each 256x256 or 256x128, 1.5 mW for
-each 64x256 and 0.8 mW for each 256x34 or 128x64.
+``signoff/ime_lane.limits.toml``, which the two sign-off configurations include.
+
+Each drop is computed at the power of its level, from the workload at TT in functional mode.
+Sign-off gives each instance its Liberty power and then adds ``[power] macro_mw`` of
+``signoff/ime.toml`` and ``signoff/ime_lane.toml`` to every instance of the macros named there.
+These are the specification's estimates for the SRAMs (2.5 mW for each 256x256 or 256x128, 1.5 mW
+for each 64x256 and 0.8 mW for each 256x34 or 128x64), so every SRAM is counted twice, once by its
+Liberty view and once by its estimate. A hardened block counts with the power of its own run, so the
+top counts each lane at 9.89 mW. In release 1.1 the power is made up as follows, in mW:
+
+====================================  ===========================  ============================
+part                                  top (``ime``)                each lane (``ime_lane``)
+====================================  ===========================  ============================
+standard cells                        13.17                        4.14
+SRAMs by their Liberty views          32.01 (10 SRAMs)             3.25 (1 SRAM)
+SRAMs by the estimates                15.90                        2.50
+lanes, each at its own run's power    39.57 (4 x 9.89)
+total                                 100.65                       9.89
+====================================  ===========================  ============================
+
+The cells and the SRAMs by Liberty are the sums of ``power/instances.tsv``, and the totals and the
+macro power (87.48 mW at the top, 5.75 mW in the lane) are those of ``report.json``, both in
+``build/signoff/ime`` and ``build/signoff/ime_lane`` of the clean-checkout run of
+``runs/make_signoff.rst``. The macro power is the SRAMs by Liberty, the estimates and, at the top,
+the lanes.
+
+The IR figures above are therefore pessimistic. Taking the estimates as the SRAMs' power, the top's
+drop was computed with 45.0 mW too much (32.0 mW of its own SRAMs and 3.25 mW in each lane), 100.65
+mW against 55.6 mW, and the lane's with 3.25 mW too much, 9.89 mW against 6.64 mW. Taking the
+Liberty views instead, the surplus is the estimates, 25.9 mW at the top (15.9 mW and 2.5 mW in each
+lane) and 2.5 mW in the lane.
 
 Scan
 ----
@@ -373,8 +427,9 @@ item                                      what it means for you                 
 SRAM timing views                         The kit gives typical views only. They are derated by   ``constraints/ime.sdc``, the flow
                                           10% (0.90 early, 1.10 late) at every corner, so every   guide, section Constraints
                                           path through an SRAM is an estimate.
-SRAM powers                               Power and IR drop take the fixed estimates above, so    ``runs/top_signoff_pass.rst``,
-                                          both are estimates.                                     ``runs/lane_08_pass.rst``
+SRAM powers                               Power and IR drop count every SRAM twice, by Liberty    Power and IR drop, above
+                                          and by the estimate, so both are pessimistic
+                                          estimates.
 SRAM layout                               The platform ships none. The ten SRAM cells in          ``runs/top_views_readback.rst``,
                                           ``ime.gds`` and the key SRAM in each lane's GDS are     the flow guide, section Routing
                                           empty, and LVS treats the SRAMs as black boxes.
@@ -391,9 +446,9 @@ scan shift check                          Zero-delay, and capture with ``scan_en
 rule deck                                 It ran on a sample of the die's windows at each level   ``runs/lane_08_pass.rst``,
                                           (36 of 72 on the lane). Markers in rules that stock     ``runs/top_signoff_pass.rst``
                                           blocks break too are not judged.
-read-back                                 The lane's own views were listed but not read back      ``runs/top_views_readback.rst``
-                                          beyond the budgets, and the ``*_routed_func.sdc``
-                                          files were not read. ``ime.gds`` holds 29 ``VIA_*``
+read-back                                 The lane's abstract and GDS were not read back, and     ``runs/top_views_readback.rst``
+                                          the ``*_routed_func.sdc`` files were not read.
+                                          ``ime.gds`` holds 29 ``VIA_*``
                                           cells, which can clash with same-named cells of your
                                           stream. Only a parent of the top's database unit
                                           (0.00025 um) was tried.

@@ -47,10 +47,14 @@ handoff-snapshot:
 
 HANDOFF_TOP := $(HANDOFF)/top
 HANDOFF_LANE := $(HANDOFF)/lane
-HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/,$(HANDOFF_TOP_VIEWS) $(TOP_DESIGN)_routed_func.sdc \
-    $(foreach mode,$(HANDOFF_MODES),$(TOP_DESIGN)_$(mode).sdc) $(TOP_DESIGN)_pin_order.csv)
+HANDOFF_VARIANTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_TOP_SDCS := $(foreach variant,$(HANDOFF_VARIANTS),$(HANDOFF_TOP)/$(TOP_DESIGN)_$(variant).sdc)
+HANDOFF_LANE_SDCS := $(foreach variant,$(HANDOFF_VARIANTS),$(HANDOFF_LANE)/$(LANE_TOP)_$(variant).sdc)
+HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/,$(HANDOFF_TOP_VIEWS) $(TOP_DESIGN)_routed_func.sdc $(TOP_DESIGN)_pin_order.csv) \
+    $(HANDOFF_TOP_SDCS)
+HANDOFF_LANE_BUDGET_SDCS := $(foreach variant,$(HANDOFF_VARIANTS),$(HANDOFF_LANE)/$(LANE_TOP)_budgets_$(variant).sdc)
 HANDOFF_LANE_FILES := $(addprefix $(HANDOFF_LANE)/,$(HANDOFF_LANE_VIEWS) $(LANE_TOP).lef $(LANE_TOP)_routed_func.sdc \
-    $(foreach mode,$(HANDOFF_MODES),$(LANE_TOP)_$(mode).sdc $(LANE_TOP)_budgets_$(mode).sdc) $(LANE_TOP)_pin_order.csv)
+    $(LANE_TOP)_pin_order.csv) $(HANDOFF_LANE_SDCS) $(HANDOFF_LANE_BUDGET_SDCS)
 HANDOFF_TABLES := runs/top_pin_order.csv runs/lane_pin_order.csv
 
 handoff: $(HANDOFF)/MANIFEST.txt $(HANDOFF_TABLES)
@@ -75,22 +79,51 @@ $(HANDOFF_LANE)/$(LANE_TOP)_routed_func.sdc: $(HANDOFF_LANE_IN)/$(LANE_TOP).sdc
 $(HANDOFF_LANE)/$(LANE_TOP).lef: $(HANDOFF_LANE_IN)/$(LANE_TOP)_routed.lef
 	$(call handoff_copy,$<)
 
-# constraints by mode, each readable without a checkout
-$(HANDOFF_TOP)/$(TOP_DESIGN)_%.sdc: constraints/$(TOP_DESIGN)_%.sdc $(TOP_SDC) scripts/handoff_sdc.py
-	@mkdir -p $(@D)
-	@python3 scripts/handoff_sdc.py $< --out $@
+# constraints by mode and corner, each readable without a checkout
+# The port budgets count from the mean clock arrival at the registers, which a reader cannot
+# measure on the views. It is measured here on the routed netlist and its parasitics, at each
+# corner with the mode's own constraints, and written into the constraints as a number.
+HANDOFF_ARRIVAL := $(HANDOFF_CHECK)/arrival
+handoff_variant_mode = $(firstword $(subst _, ,$(1)))
+handoff_variant_corner = $(lastword $(subst _, ,$(1)))
+handoff_top_libs = $(call corner_libs,$(call handoff_corner_tag,$(1)),$(TOP_VT)) $(TOP_SRAM_LIBS) $(HANDOFF_LANE_IN)/$(LANE_TOP)_$(1).lib
+handoff_lane_libs = $(call corner_libs,$(call handoff_corner_tag,$(1)),$(LANE_VT)) $(SRAM_LIB)
 
-$(HANDOFF_LANE)/$(LANE_TOP)_%.sdc: constraints/$(LANE_TOP)_%.sdc scripts/handoff_sdc.py
-	@mkdir -p $(@D)
-	@python3 scripts/handoff_sdc.py $< --out $@
+# $(call handoff_arrival_env,DESIGN,SOURCE FOLDER,LIBRARIES,MODE_CORNER)
+handoff_arrival_env = DESIGN=$(1) CORNER=$(call handoff_variant_corner,$(4)) MODE=$(call handoff_variant_mode,$(4)) \
+    NETLIST=$(2)/$(1).v SPEF=$(2)/$(1)_$(call handoff_variant_corner,$(4)).spef \
+    LIB_FILES='$(call $(3),$(call handoff_variant_corner,$(4)))' MODE_SDC=constraints/$(1)_$(call handoff_variant_mode,$(4)).sdc
 
-# lane port budgets, for the top that places the lane
+$(foreach variant,$(HANDOFF_VARIANTS),$(HANDOFF_ARRIVAL)/top_$(variant).log): $(HANDOFF_ARRIVAL)/top_%.log: \
+    $(HANDOFF_TOP_IN)/$(TOP_DESIGN).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_IN)/$(TOP_DESIGN)_$(corner).spef \
+    $(HANDOFF_LANE_IN)/$(LANE_TOP)_$(corner).lib) $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) scripts/handoff_arrival.tcl
+	$(call layout_stage,$(call handoff_arrival_env,$(TOP_DESIGN),$(HANDOFF_TOP_IN),handoff_top_libs,$*),scripts/handoff_arrival.tcl,$@)
+	@grep '^arrival:' $@
+
+$(foreach variant,$(HANDOFF_VARIANTS),$(HANDOFF_ARRIVAL)/lane_$(variant).log): $(HANDOFF_ARRIVAL)/lane_%.log: \
+    $(HANDOFF_LANE_IN)/$(LANE_TOP).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_IN)/$(LANE_TOP)_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),constraints/$(LANE_TOP)_$(mode).sdc) scripts/handoff_arrival.tcl
+	$(call layout_stage,$(call handoff_arrival_env,$(LANE_TOP),$(HANDOFF_LANE_IN),handoff_lane_libs,$*),scripts/handoff_arrival.tcl,$@)
+	@grep '^arrival:' $@
+
+$(HANDOFF_TOP_SDCS): $(HANDOFF_TOP)/$(TOP_DESIGN)_%.sdc: $(HANDOFF_ARRIVAL)/top_%.log $(TOP_SDC) $(TOP_FUNC_SDC) \
+    $(TOP_SHIFT_SDC) scripts/handoff_sdc.py
+	@mkdir -p $(@D)
+	@python3 scripts/handoff_sdc.py constraints/$(TOP_DESIGN)_$(call handoff_variant_mode,$*).sdc --arrival $< --out $@
+
+$(HANDOFF_LANE_SDCS): $(HANDOFF_LANE)/$(LANE_TOP)_%.sdc: $(HANDOFF_ARRIVAL)/lane_%.log \
+    $(foreach mode,$(HANDOFF_MODES),constraints/$(LANE_TOP)_$(mode).sdc) scripts/handoff_sdc.py
+	@mkdir -p $(@D)
+	@python3 scripts/handoff_sdc.py constraints/$(LANE_TOP)_$(call handoff_variant_mode,$*).sdc --arrival $< --out $@
+
+# lane port budgets by mode and corner, for the top that places the lane
+# They count from the mean clock arrival at the top's registers, as the top's own constraints do.
 HANDOFF_LANE_BUDGETS := signoff/$(LANE_TOP).toml
 
-$(HANDOFF_LANE)/$(LANE_TOP)_budgets_%.sdc: $(HANDOFF_LANE_BUDGETS) constraints/$(LANE_TOP)_%.sdc \
-    $(HANDOFF_LANE)/$(LANE_TOP).lef scripts/lane_budget_sdc.py
-	@python3 scripts/lane_budget_sdc.py $(HANDOFF_LANE_BUDGETS) --mode $* --lef $(HANDOFF_LANE)/$(LANE_TOP).lef \
-	    --design $(LANE_TOP) --out $@
+$(HANDOFF_LANE_BUDGET_SDCS): $(HANDOFF_LANE)/$(LANE_TOP)_budgets_%.sdc: $(HANDOFF_ARRIVAL)/top_%.log $(HANDOFF_LANE_BUDGETS) \
+    $(foreach mode,$(HANDOFF_MODES),constraints/$(LANE_TOP)_$(mode).sdc) $(HANDOFF_LANE)/$(LANE_TOP).lef scripts/lane_budget_sdc.py
+	@python3 scripts/lane_budget_sdc.py $(HANDOFF_LANE_BUDGETS) --mode $(call handoff_variant_mode,$*) \
+	    --lef $(HANDOFF_LANE)/$(LANE_TOP).lef --design $(LANE_TOP) --arrival $< --out $@
 
 # pin order of each routed layout
 $(HANDOFF_TOP)/$(TOP_DESIGN)_pin_order.csv: $(HANDOFF_TOP_IN)/$(HANDOFF_TOP_DEF) scripts/pin_table.py scripts/pin_order.py
@@ -113,10 +146,10 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_TOP_FILES) $(HANDOFF_LANE_FILES) scripts/hand
 	    --level lane $(LANE_TOP) $(HANDOFF_LANE_IN) --out $@
 
 clean-handoff:
-	rm -rf $(HANDOFF) $(HANDOFF_READBACK)
+	rm -rf $(HANDOFF) $(HANDOFF_ARRIVAL) $(HANDOFF_READBACK)
 
-# read-back of the top's views in a dummy parent, and of the lane budgets in the routed top
-# Point HANDOFF_CHECK_IN at another folder of top views to check those instead.
+# read-back of each level's views in a dummy parent, and of the lane budgets in the routed top
+# Point HANDOFF_CHECK_IN and HANDOFF_CHECK_LANE_IN at other folders of views to check those instead.
 HANDOFF_CHECK_IN ?= $(HANDOFF_TOP)
 HANDOFF_CHECK_LANE_IN ?= $(HANDOFF_LANE)
 HANDOFF_READBACK ?= $(HANDOFF_CHECK)/readback
@@ -125,11 +158,12 @@ HANDOFF_PARENT_SITE := asap7sc7p5t
 HANDOFF_LANE_PLACEMENTS := 4
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-HANDOFF_READBACKS := abstract gds $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),timing_$(corner)_$(mode))) \
-    $(foreach mode,$(HANDOFF_MODES),budgets_$(mode))
+HANDOFF_TIMING_READBACKS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),timing_$(corner)_$(mode)))
+HANDOFF_READBACKS := abstract gds $(HANDOFF_TIMING_READBACKS) $(addprefix lane_,$(HANDOFF_TIMING_READBACKS)) \
+    $(addprefix budgets_,$(HANDOFF_VARIANTS))
 
 handoff-check: $(foreach check,$(HANDOFF_READBACKS),$(HANDOFF_READBACK)/$(check).pass)
-	@echo "handoff-check: $(words $^) read-backs of $(HANDOFF_CHECK_IN) passed"
+	@echo "handoff-check: $(words $^) read-backs of $(HANDOFF_CHECK_IN) and $(HANDOFF_CHECK_LANE_IN) passed"
 
 handoff_readback_env = DESIGN=$(TOP_DESIGN) RESULTS=$(HANDOFF_READBACK) NETLIST=$(HANDOFF_CHECK_IN)/$(TOP_DESIGN).v
 handoff_readback_lines = @grep -E '^readback:' $(1)
@@ -143,20 +177,31 @@ $(HANDOFF_READBACK)/abstract.pass: $(HANDOFF_CHECK_IN)/$(TOP_DESIGN).lef $(HANDO
 	@touch $@
 
 # Each corner's view is read alone, as it was written, with the cells of that corner for the
-# driving cell that the constraints name.
+# driving cell and the SRAMs for the derates that the constraints name. The session has no
+# sign-off procedures, and a line of the constraints that names nothing fails the read-back.
 handoff_corner = $(word 1,$(subst _, ,$(1)))
 handoff_mode = $(word 2,$(subst _, ,$(1)))
 handoff_corner_tag = $(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF))
 
-$(HANDOFF_READBACK)/timing_%.pass: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_IN)/$(TOP_DESIGN)_$(corner).lib) \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_IN)/$(TOP_DESIGN)_$(mode).sdc) scripts/readback_timing.tcl FORCE
+# $(call handoff_timing,DESIGN,VIEW FOLDER,RESULTS,CELL FLAVOUR,SRAM LIBRARIES)
+define handoff_timing
 	@rm -f $@
-	$(call layout_stage,$(handoff_readback_env) CORNER=$(call handoff_corner,$*) MODE=$(call handoff_mode,$*) \
-	    CELL_LIBS='$(call corner_libs,$(call handoff_corner_tag,$(call handoff_corner,$*)),$(firstword $(TOP_VT)))' \
-	    VIEW_LIB=$(HANDOFF_CHECK_IN)/$(TOP_DESIGN)_$(call handoff_corner,$*).lib \
-	    MODE_SDC=$(HANDOFF_CHECK_IN)/$(TOP_DESIGN)_$(call handoff_mode,$*).sdc CLOCK_PORT=clk,scripts/readback_timing.tcl,$(@:.pass=.log))
+	$(call layout_stage,DESIGN=$(1) RESULTS=$(3) NETLIST=$(2)/$(1).v CORNER=$(call handoff_corner,$*) MODE=$(call handoff_mode,$*) \
+	    CELL_LIBS='$(call corner_libs,$(call handoff_corner_tag,$(call handoff_corner,$*)),$(4)) $(5)' \
+	    VIEW_LIB=$(2)/$(1)_$(call handoff_corner,$*).lib MODE_SDC=$(2)/$(1)_$(call handoff_mode,$*)_$(call handoff_corner,$*).sdc \
+	    CLOCK_PORT=clk,scripts/readback_timing.tcl,$(@:.pass=.log))
 	$(call handoff_readback_lines,$(@:.pass=.log))
+	$(call refuse_unmatched,$(@:.pass=.log))
 	@touch $@
+endef
+
+$(HANDOFF_READBACK)/timing_%.pass: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_IN)/$(TOP_DESIGN)_$(corner).lib) \
+    $(foreach variant,$(HANDOFF_VARIANTS),$(HANDOFF_CHECK_IN)/$(TOP_DESIGN)_$(variant).sdc) scripts/readback_timing.tcl FORCE
+	$(call handoff_timing,$(TOP_DESIGN),$(HANDOFF_CHECK_IN),$(HANDOFF_READBACK),$(firstword $(TOP_VT)),$(TOP_SRAM_LIBS))
+
+$(HANDOFF_READBACK)/lane_timing_%.pass: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_LANE_IN)/$(LANE_TOP)_$(corner).lib) \
+    $(foreach variant,$(HANDOFF_VARIANTS),$(HANDOFF_CHECK_LANE_IN)/$(LANE_TOP)_$(variant).sdc) scripts/readback_timing.tcl FORCE
+	$(call handoff_timing,$(LANE_TOP),$(HANDOFF_CHECK_LANE_IN),$(HANDOFF_READBACK)/lane,$(firstword $(LANE_VT)),$(SRAM_LIB))
 
 $(HANDOFF_READBACK)/gds.pass: $(HANDOFF_CHECK_IN)/$(TOP_DESIGN).gds $(HANDOFF_CHECK_IN)/$(TOP_DESIGN).lef scripts/readback_gds.py FORCE
 	@rm -f $@
@@ -168,12 +213,21 @@ $(HANDOFF_READBACK)/gds.pass: $(HANDOFF_CHECK_IN)/$(TOP_DESIGN).gds $(HANDOFF_CH
 	$(call handoff_readback_lines,$(@:.pass=.log))
 	@touch $@
 
-# The lane budgets are read into the routed top at SS, with the lane as its timing view.
-$(HANDOFF_READBACK)/budgets_%.pass: $(HANDOFF_CHECK_LANE_IN)/$(LANE_TOP)_budgets_%.sdc $(HANDOFF_CHECK_LANE_IN)/$(LANE_TOP)_ss.lib \
-    $(HANDOFF_CHECK_IN)/$(TOP_DESIGN).v $(HANDOFF_CHECK_IN)/$(TOP_DESIGN)_%.sdc scripts/readback_budgets.tcl FORCE
+# Each budget file is read into the routed top at its own corner, with the top's parasitics, the
+# lane as its timing view and the mode file of the same corner. As in the timing read-backs, the
+# session has no sign-off procedures and a line that names nothing fails.
+handoff_budget_libs = $(call corner_libs,$(call handoff_corner_tag,$(1)),$(TOP_VT)) $(TOP_SRAM_LIBS) \
+    $(HANDOFF_CHECK_LANE_IN)/$(LANE_TOP)_$(1).lib
+
+$(HANDOFF_READBACK)/budgets_%.pass: $(HANDOFF_CHECK_LANE_IN)/$(LANE_TOP)_budgets_%.sdc $(HANDOFF_CHECK_IN)/$(TOP_DESIGN)_%.sdc \
+    $(HANDOFF_CHECK_IN)/$(TOP_DESIGN).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_IN)/$(TOP_DESIGN)_$(corner).spef \
+    $(HANDOFF_CHECK_LANE_IN)/$(LANE_TOP)_$(corner).lib) scripts/readback_budgets.tcl FORCE
 	@rm -f $@
 	$(call layout_stage,DESIGN=$(TOP_DESIGN) RESULTS=$(HANDOFF_READBACK)/budgets_$* NETLIST=$(HANDOFF_CHECK_IN)/$(TOP_DESIGN).v \
-	    LIB_FILES='$(call ss_libs,$(TOP_VT)) $(TOP_SRAM_LIBS) $(HANDOFF_CHECK_LANE_IN)/$(LANE_TOP)_ss.lib' \
+	    CORNER=$(call handoff_variant_corner,$*) MODE=$(call handoff_variant_mode,$*) \
+	    SPEF=$(HANDOFF_CHECK_IN)/$(TOP_DESIGN)_$(call handoff_variant_corner,$*).spef \
+	    LIB_FILES='$(call handoff_budget_libs,$(call handoff_variant_corner,$*))' \
 	    MODE_SDC=$(HANDOFF_CHECK_IN)/$(TOP_DESIGN)_$*.sdc BUDGET_SDC=$< LANE_DESIGN=$(LANE_TOP),scripts/readback_budgets.tcl,$(@:.pass=.log))
 	$(call handoff_readback_lines,$(@:.pass=.log))
+	$(call refuse_unmatched,$(@:.pass=.log))
 	@touch $@

@@ -4,7 +4,7 @@ Top views read back in a dummy parent
 The engine is handed over as the routed top ``ime`` with its four placements of ``ime_lane``.
 ``make handoff`` collects the views of both levels into ``build/handoff/top`` and
 ``build/handoff/lane``, with a ``MANIFEST.txt`` that gives each file's size, SHA-256 and the stage
-and log that made it. ``make handoff-check`` then reads the top's views back as a chip integrator
+and log that made it. ``make handoff-check`` then reads the views back as a chip integrator
 would, each into a parent of its own, and reads the lane's port budgets into the routed top. Each
 read-back ends with a line ``readback: PASS`` or one line ``readback: FAIL`` for each miss, and make
 stops on the first failure.
@@ -18,6 +18,179 @@ the layout of the third lane-port attempt: ``handoff-check: 10 read-backs of bui
 passed``. The views give the engine's mean insertion from the ``clk`` pin as 298.1 ps at SS,
 224.2 ps at TT and 183.0 ps at FF. The pin-order tables came out as committed. The figures below
 are those of release 1.0 and were not taken again.
+
+Constraints with the clock arrival written in
+---------------------------------------------
+
+The mode constraints used to keep ``source /opt/signoff/sdc.tcl`` and ``at_mean_arrival clk``,
+which a chip team does not have. ``make handoff`` now writes one file for each mode and corner
+(``ime_func_ss.sdc`` and so on, 12 in all) in which each port delay is given against ``-clock clk``,
+with the mean clock arrival at the registers of that corner added to the input delays and taken off
+the output delays. ``scripts/handoff_arrival.tcl`` measures the mean with ``mean_clock_arrival
+clk``, with the corner alone loaded, the routed netlist, its SPEF and the mode's constraints read as
+after the tree, and ``scripts/handoff_sdc.py`` writes the numbers in and refuses a file that still
+names the sign-off procedures. Each file is then timed in the read-back of its view, of both levels
+now, in a session without those procedures and with propagated clocks. With an ideal clock the
+timer takes the view's own insertion off its clock pin (``clock network delay (ideal) -266.1`` at
+SS), which counted the mean twice. The first try, with the clock ideal, gave a setup WNS of
+-206.6 ps at SS in func.
+
+The inputs were a copy of the release 1.1 views of the clean checkout of ``runs/make_signoff.rst``,
+taken with ``make handoff-snapshot``, and the working tree's constraints, in which ``scan_en`` is
+left free in shift. ``make handoff`` and ``make handoff-check`` ran on that copy, with the hand-off
+and read-back folders outside ``build/``, after ``make -n`` had shown no layout stage or synthesis
+among their steps. They took 33 s together::
+
+   arrival: ime ss func mean clock arrival at the registers 308.6 ps
+   handoff: wrote .../top/ime_func_ss.sdc, 79 lines from constraints/ime_func.sdc, mean clock arrival 308.6 ps at ss
+   readback: read .../top/ime_func_ss.sdc, sign-off procedures in the session: none
+   readback: ime ss func setup WNS 69.0, hold WNS 86.0
+   readback: PASS ss view of ime in func
+   handoff-check: 16 read-backs of .../top and .../lane passed
+
+The means are the same in both modes and equal those of the final stages (``10_final``,
+``11_final``). They include the ``BUFx4`` that the constraints put on ``clk``, which the views'
+own figures leave out:
+
+=======  =================  ============  ==================  =============
+corner   top, hand-off      top, views    lane, hand-off      lane, views
+=======  =================  ============  ==================  =============
+SS       308.6 ps           298.1 ps      145.5 ps            125.7 ps
+TT       231.0 ps           224.2 ps      106.0 ps            94.0 ps
+FF       187.8 ps           183.0 ps      84.7 ps             76.6 ps
+=======  =================  ============  ==================  =============
+
+Worst slacks of the timing read-backs, in ps:
+
+=================  =============  ============  =============  ============
+view               setup, func    hold, func    setup, shift   hold, shift
+=================  =============  ============  =============  ============
+``ime`` SS         +69.0          +86.0         +5,536.2       +86.0
+``ime`` TT         +184.7         +56.9         +5,651.9       +56.9
+``ime`` FF         +241.7         +38.9         +5,708.4       +38.9
+``ime_lane`` SS    +17.9          +30.9         +5,479.1       +30.9
+``ime_lane`` TT    +55.2          +19.2         +5,516.4       +19.2
+``ime_lane`` FF    +77.1          +11.6         +5,538.3       +11.6
+=================  =============  ============  =============  ============
+
+The worst setup at SS in func now runs into ``req_opcode[1]``, whose input delay is 356 + 308.6 ps.
+The same file on the routed netlist and its SPEF gives +69.3 ps setup and +85.5 ps hold on the
+data inputs, against +69.0 and +86.0 ps through the view. With ``at_mean_arrival`` in the same
+session the port groups read 1 to 22 ps apart, tighter in all but the lane outputs' hold, because
+it counts from a reference register off the mean (Integration notes, section Lane port budgets):
+
+============================  ===========================  ===========================
+ports, SS, func               ``at_mean_arrival``          resolved
+============================  ===========================  ===========================
+``ime`` data inputs           +47.7 setup, +64.0 hold      +69.3 setup, +85.5 hold
+``ime`` data outputs          +97.2, +93.3                 +108.0, +103.3
+``ime`` ``irq_*``             +142.8, +174.1               +143.9, +175.2
+``ime`` ``scan_out*``         +102.4, +81.5                +107.9, +92.3
+``ime_lane`` job, hash, cfg   +461.8, +19.4                +476.8, +34.2
+``ime_lane`` pad, part        +390.0, +98.2                +397.4, +90.3
+============================  ===========================  ===========================
+
+Each timing read-back now loads the SRAMs' Liberty with the cells, so the SRAM derates name their
+cells, and fails where a line of the constraints errors or names nothing. Each check was run once on
+a broken copy of ``ime_func_ss.sdc``:
+
+===============================================  ============================================================
+broken input                                     result
+===============================================  ============================================================
+one input delay back on ``at_mean_arrival clk``  ``readback: FAIL ... does not read``, with ``invalid command
+                                                 name "at_mean_arrival"``
+the file as handed off before, with the          ``FAIL the constraints need the sign-off procedures``
+sign-off procedures sourced
+a delay on the port ``scan_enable``              ``[WARNING STA-0366] port 'scan_enable' not found``, then
+                                                 ``FAIL: ... names objects that do not exist``
+===============================================  ============================================================
+
+The generator failed alike on an arrival log without its ``arrival:`` line (``gives 0 mean clock
+arrivals, not one``), on a delay without ``-max`` or ``-min`` (``keeps what a reader cannot
+resolve``) and on a log of the other mode.
+
+The lane views read are those of release 1.1, written with ``scan_en`` held low. The lane's newer
+views with ``scan_en`` arcs and the top's views being rebuilt were not read.
+
+Budget files with the clock arrival written in
+----------------------------------------------
+
+The lane's budget files ``ime_lane_budgets_{func,shift}.sdc`` still sourced the sign-off procedures
+and counted from ``at_mean_arrival clk``. ``scripts/lane_budget_sdc.py`` now writes one file for
+each mode and corner (``ime_lane_budgets_func_ss.sdc`` and so on, 6 in all) from the top's arrival
+log of that mode and corner. Every delay is given against ``-clock clk``, with the top's mean taken
+off the output delays of the lane inputs and added to the input delays of the lane outputs, and
+the header names the corner, the mean, the script and ``make handoff``. Each group now names only
+the patterns that match pins of its own direction, and ``get_pins`` lost its ``-quiet``, so a
+pattern that names nothing warns.
+
+The read-back now reads each of the six files into the routed top at its own corner, with that
+corner's SPEF, the lane's view of that corner and ``ime_<mode>_<corner>.sdc``, in a session
+without the sign-off procedures. It fails as the timing read-backs do, and prints the worst slack
+at the lane inputs and outputs. The inputs were those of the section above, with
+``signoff/ime_lane.toml`` of the working tree, whose shift entry gives ``scan_en`` 7.0 ns.
+``make -n`` showed no layout stage or synthesis. ``make handoff`` took 27 s and ``make
+handoff-check`` 32 s::
+
+   handoff: wrote .../lane/ime_lane_budgets_func_ss.sdc, 5 budget groups over 643 ports in func, mean clock arrival 308.6 ps at ss
+   readback: read .../lane/ime_lane_budgets_func_ss.sdc at ss in func, sign-off procedures in the session: none
+   readback: lane inputs at ss in func, setup WNS -3.9, hold WNS 42.2
+   readback: lane outputs at ss in func, setup WNS -5.3, hold WNS 3.5
+   readback: PASS every lane pin carries a budget at ss in func
+   handoff-check: 20 read-backs of .../top and .../lane passed
+
+To check the sign, the routed top at SS with its SPEF and ``ime_func_ss.sdc`` was timed once with
+the budget file as handed off before and once with the new one. ``at_mean_arrival`` chose
+``u_datapath.g_hash[2].block[126]$_DFF_P_/CLK``, reached at 287.1 ps early and 330.1 ps late, 21.5
+ps either side of the session's mean of 308.6 ps. No lane pin's slack moved by more than 21.5 ps,
+and every lane output's moved by exactly that. A lane input's moved by 21.5 ps less the
+reconvergence credit that the reference form gives for the clock path shared by the launching and
+the reference register, 10.7 ps at ``u_lane0/job_valid`` (+38.1 ps before, +48.9 ps now) and the
+whole 43.0 ps at ``u_lane2/hash_block[126]``, which the reference register itself launches (+68.7
+ps before, +47.2 ps now). A wrong sign would have moved the figures by twice the mean, about 617
+ps. Shift gave the same figures. Worst slacks at the lane pins, in ps:
+
+==================  ===================  ========
+lane pins, SS       ``at_mean_arrival``  resolved
+==================  ===================  ========
+inputs, setup       -7.1                 -3.9
+inputs, hold        +31.2                +42.2
+outputs, setup      -26.8                -5.3
+outputs, hold       -18.0                +3.5
+==================  ===================  ========
+
+The read-back gave these worst slacks, in ps, the same in both modes:
+
+======  =============  ============  ==============  =============
+corner  inputs, setup  inputs, hold  outputs, setup  outputs, hold
+======  =============  ============  ==============  =============
+SS      -3.9           +42.2         -5.3            +3.5
+TT      +53.9          +27.5         +37.5           -5.0
+FF      +81.9          +18.4         +60.6           -11.7
+======  =============  ============  ==============  =============
+
+The worst input at SS is ``u_lane2/hash_block[6]``, the pin that misses by 0.2 ps in the flat table
+(``runs/lane_port_slack.rst``). The 3.7 ps between the two is close to the 3.8 ps between the flat
+table's mean over both levels and the top's mean. The output misses (setup at SS, hold at TT and FF) were
+not examined, and the flat table gives those groups +6.8 ps and an early margin of +0.1 ps. The
+read-back prints these slacks but fails on none of them.
+
+Each check was run once on a broken copy of ``ime_lane_budgets_func_ss.sdc``:
+
+============================================  ================================================================
+broken input                                  result
+============================================  ================================================================
+one output delay back on ``at_mean_arrival``  ``readback: FAIL ... does not read: ... invalid command name
+                                              "at_mean_arrival"``
+the file as handed off before, which sources  ``readback: FAIL the budgets need the sign-off procedures``
+the sign-off procedures
+the pattern ``key_*`` added to the job group  ``[WARNING STA-0363] pin 'u_lane0/key_*' not found.``, then
+                                              ``FAIL: ... names objects that do not exist``
+============================================  ================================================================
+
+The generator failed alike on an arrival log of the other mode (``was measured in shift mode, not
+func``) and on one without its ``arrival:`` line. The mean written in is that of the routed ``ime``,
+so the files hold for that top alone, and only that top was read.
 
 Inputs
 ------
@@ -65,6 +238,8 @@ pins of every ``ime_lane`` instance, counted from ``at_mean_arrival clk`` as the
 constraints are. A lane input gets ``set_output_delay -max`` of the period less its budget and the
 lane's setup uncertainty of 27 ps, and a lane output gets ``set_input_delay -max`` of the period
 less its budget. The script refuses a budget entry that names no port and a port without a budget.
+They are now written with the top's mean as a number (section Budget files with the clock arrival
+written in).
 
 Both pin tables were read from the routed DEFs and compared with the intended order. The 1,275 south
 pins of the top follow the controller's order of ``scripts/pin_order.py``, and the 644 lane pins

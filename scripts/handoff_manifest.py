@@ -20,8 +20,6 @@ VIEWS = {
         ("{design}_ss.spef", "parasitics of the routed top at SS", "10_final", "logs/10_final.log"),
         ("{design}_tt.spef", "parasitics of the routed top at TT", "10_final", "logs/10_final.log"),
         ("{design}_ff.spef", "parasitics of the routed top at FF", "10_final", "logs/10_final.log"),
-        ("{design}_func.sdc", "functional constraints, project files copied in", "scripts/handoff_sdc.py", ""),
-        ("{design}_shift.sdc", "scan shift constraints, project files copied in", "scripts/handoff_sdc.py", ""),
         ("{design}_routed_func.sdc", "functional constraints as written for the routed netlist", "11_handoff",
          "logs/11_handoff.log"),
         ("{design}_pin_order.csv", "south edge pin order of the routed top, by byte lane and beat",
@@ -37,17 +35,23 @@ VIEWS = {
         ("{design}_ss.spef", "parasitics of the routed lane at SS", "11_final", "logs/11_final.log"),
         ("{design}_tt.spef", "parasitics of the routed lane at TT", "11_final", "logs/11_final.log"),
         ("{design}_ff.spef", "parasitics of the routed lane at FF", "11_final", "logs/11_final.log"),
-        ("{design}_func.sdc", "functional constraints of the lane", "scripts/handoff_sdc.py", ""),
-        ("{design}_shift.sdc", "scan shift constraints of the lane", "scripts/handoff_sdc.py", ""),
         ("{design}_routed_func.sdc", "functional constraints as written for the routed netlist", "12_handoff",
          "logs/12_handoff.log"),
-        ("{design}_budgets_func.sdc", "port budgets on the lane pins, for a top, functional mode",
-         "scripts/lane_budget_sdc.py", ""),
-        ("{design}_budgets_shift.sdc", "port budgets on the lane pins, for a top, scan shift",
-         "scripts/lane_budget_sdc.py", ""),
         ("{design}_pin_order.csv", "south edge pin order of the routed lane", "scripts/pin_table.py", ""),
     ],
 }
+
+# constraints of each mode at each corner, with the mean clock arrival of that corner
+MODES = {"func": "functional", "shift": "scan shift"}
+for level in VIEWS:
+    VIEWS[level] += [(f"{{design}}_{mode}_{corner}.sdc",
+                      f"{MODES[mode]} constraints at {corner.upper()}, project files copied in, clock arrival as a number",
+                      "scripts/handoff_sdc.py", "")
+                     for mode in MODES for corner in ("ss", "tt", "ff")]
+VIEWS["lane"] += [(f"{{design}}_budgets_{mode}_{corner}.sdc",
+                   f"port budgets on the lane pins, for a top, {MODES[mode]} at {corner.upper()}, "
+                   "the top's clock arrival as a number", "scripts/lane_budget_sdc.py", "")
+                  for mode in MODES for corner in ("ss", "tt", "ff")]
 
 
 def checksum(path):

@@ -1,18 +1,29 @@
 # Lane budgets read-back in the routed top
 
 set results $::env(RESULTS)
+set corner $::env(CORNER)
+set mode $::env(MODE)
 file mkdir $results
 
-# Read the top at one corner with the lane as its timing view.
+# Read the top at one corner with its parasitics and the lane as its timing view.
 foreach library $::env(LIB_FILES) { read_liberty $library }
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
+read_spef $::env(SPEF)
 
-# Read the mode's constraints, then the budgets, as a top that places the lane would.
-set ::clock_tree_built 1
-source $::env(MODE_SDC)
+# Read the mode's constraints of the same corner, then the budgets, as a top that places the lane
+# would. Both already hold the mean clock arrival, so the clocks are propagated before the budgets.
+if {[catch {read_sdc $::env(MODE_SDC)} message]} {
+    puts "readback: FAIL $::env(MODE_SDC) does not read: $message"
+    exit 1
+}
 set_propagated_clock [all_clocks]
-source $::env(BUDGET_SDC)
+if {[catch {read_sdc $::env(BUDGET_SDC)} message]} {
+    puts "readback: FAIL $::env(BUDGET_SDC) does not read: $message"
+    exit 1
+}
+set procedures [concat [info commands at_mean_arrival] [info commands mean_clock_arrival]]
+puts "readback: read $::env(BUDGET_SDC) at $corner in $mode, sign-off procedures in the session: [expr {[llength $procedures] ? $procedures : "none"}]"
 
 # Count the lane pins whose check is timed. A pin held by case analysis, or an output that
 # drives nothing in the top, has no path to time, so it is counted apart.
@@ -23,6 +34,7 @@ set timed 0
 set held {}
 set unloaded {}
 set untimed {}
+set timed_pins [dict create input {} output {}]
 foreach lane $lanes {
     foreach pin [get_pins -of_objects $lane] {
         if {[get_property $pin is_clock]} continue
@@ -31,6 +43,7 @@ foreach lane $lanes {
         set net [get_nets -quiet -of_objects $pin]
         if {$slack ne "" && abs($slack) < 1e20} {
             incr timed
+            dict lappend timed_pins [get_property $pin direction] $pin
         } elseif {[sta::pin_sim_logic_value $pin] in {0 1}} {
             lappend held [get_full_name $pin]
         } elseif {[get_property $pin direction] eq "output"
@@ -42,6 +55,12 @@ foreach lane $lanes {
     }
 }
 puts "readback: $timed of $total lane pins timed against a budget"
+dict for {direction pins} $timed_pins {
+    if {![llength $pins]} continue
+    set setup [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]]
+    set hold [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_min}]]
+    puts [format "readback: lane %ss at %s in %s, setup WNS %.1f, hold WNS %.1f" $direction $corner $mode $setup $hold]
+}
 puts "readback: [llength $held] held by case analysis: [lrange $held 0 7]"
 puts "readback: [llength $unloaded] outputs that drive nothing: [lrange $unloaded 0 7]"
 report_checks -path_delay max -through [get_pins [get_full_name [lindex $lanes 0]]/job_valid] -format end
@@ -67,9 +86,11 @@ foreach lane $lanes {
 }
 puts "readback: [expr {$total - [llength $missing]}] of $total lane pins have a late and an early budget"
 
-if {[llength $missing] || [llength $untimed]} {
-    if {[llength $missing]} { puts "readback: FAIL [llength $missing] lane pins carry no budget: [lrange $missing 0 7]" }
-    if {[llength $untimed]} { puts "readback: FAIL [llength $untimed] lane pins are not timed: [lrange $untimed 0 7]" }
-    exit 1
-}
-puts "readback: PASS every lane pin carries a budget"
+# Fail on any miss, after every figure is printed.
+set failures {}
+if {[llength $procedures]} { lappend failures "the budgets need the sign-off procedures" }
+if {[llength $missing]} { lappend failures "[llength $missing] lane pins carry no budget: [lrange $missing 0 7]" }
+if {[llength $untimed]} { lappend failures "[llength $untimed] lane pins are not timed: [lrange $untimed 0 7]" }
+foreach failure $failures { puts "readback: FAIL $failure" }
+if {[llength $failures]} { exit 1 }
+puts "readback: PASS every lane pin carries a budget at $corner in $mode"
