@@ -10,6 +10,11 @@ THREADS ?= 4
 # Messages by which an SDC names an object that does not exist
 SDC_UNMATCHED := \[SDC-002\] .*(nothing is named|names nothing)|\[WARNING STA-0(3[4-6][0-9]|471)\]
 
+# A warning of check_setup that names no gap: a case analysis on a timing model's input pin is not
+# followed inside the model. The lane's views carry scan_en's arcs for shift, and the functional
+# mode holds it at 0 at the top, so the flow checks print it as a note.
+export SETUP_NOTES := \[WARNING STA-3793\]
+
 # $(call synthesize,ENVIRONMENT,LOG): runs tools/synth.tcl with the SYNTH_* settings given
 define synthesize
 	@mkdir -p $(dir $(2))
