@@ -413,7 +413,10 @@ lane (``build/top/lane_view``), which ``flow/top/lane_view.tcl`` writes from
 #. ``flow/common/ci_checks.tcl`` in each mode, as for the lane: no unconstrained endpoint, missing
    port delay, loop or clock gap, every macro fixed, inside the core, on the grid and clear of the
    others, a legal placement, no open supply pin and a sound power grid. A constraint that names an
-   object that does not exist fails too.
+   object that does not exist fails too. In the functional mode the timer warns that the case
+   analysis on each lane's ``scan_en`` pin is not followed inside the lane's timing view, which
+   carries the ``scan_en`` arcs for shift. That warning names no gap and is printed as a note
+   (``SETUP_NOTES``, in the tool include). Any other line of the report fails the check.
 #. ``scripts/check_floorplan.tcl`` with the top's settings (``top_check_settings`` in
    ``flow/top/top.mk``).
 #. ``signoff run signoff/ime.toml --early build/top/6_place.def``, with the lane's slow view pointed

@@ -20,8 +20,21 @@ read_sdc $::env(SDC_FILE)
 set mode [file rootname [file tail $::env(SDC_FILE)]]
 set report $results/reports/check_setup_$mode.txt
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -multiple_clock -loops -generated_clocks > $report
-if {[file size $report] > 0} {
-    fail "$mode: check_setup finds gaps, see $report"
+
+# Keep the notes that name no gap (SETUP_NOTES) apart from the gaps.
+set gaps 0
+set channel [open $report]
+foreach line [split [read $channel] "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[info exists ::env(SETUP_NOTES)] && $::env(SETUP_NOTES) ne "" && [regexp -- $::env(SETUP_NOTES) $line]} {
+        puts "check: note: $line"
+    } else {
+        incr gaps
+    }
+}
+close $channel
+if {$gaps} {
+    fail "$mode: check_setup finds $gaps gaps, see $report"
 } else {
     puts "check: $mode constraints cover every endpoint"
 }
