@@ -532,13 +532,34 @@ The registers at the lane pins are placed and repaired for these budgets in four
   mean (``TOP_OUTPUT_HOLD_EXTRA``), by which the flat check found them short on the global routes.
 - The ECO on the routed top (``9b_eco``) repairs the ports once more on the extracted wires, first
   setup by sizing and buffering, then hold, and routes the changed nets again.
+- The sizing on the routed top (``9c_ports``) measures each lane input flat and sizes the launch
+  cells of those close to their budget, as described below.
 
 The flow's own view of a lane input is a few picoseconds kinder than the flat check's: the
 reference register shares part of its clock path with the registers at the lane inputs and earns
 reconvergence credit there (20.4 ps on ``u_lane2/hash_block[6]``), which the flat check, counting
 from the mean, does not give. Taking 20 ps off the inputs' budgets in the ECO was tried; its hold
 repair then added 918 buffers, the outputs missed by up to 13.9 ps at SS, and that input stayed
-where it was, so the ECO keeps the budgets as they are.
+where it was, so the ECO keeps the budgets as they are and the last step is measured flat instead.
+
+Lane-input sizing on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``9b_eco`` keeps its netlist and its last extraction. ``flow/top/port_sizing.tcl`` links them with
+the lane's routed netlist and parasitics, as the flat timing does, and measures every lane input
+from the mean clock arrival at the registers of both levels. At SS each input that uses more than
+its budget less ``TOP_SIZING_AIM`` (5 ps) gets its launch register and the repeaters up to the pin
+sized up, one cell a step, each step taking the drive strength that lowers the pin's time most,
+until the pin meets the aim or no step gains 0.1 ps. A register keeps its threshold flavour, and a
+repeater may take the LVT one. At FF the changes of each pin are applied again and kept only if no
+lane pin's hold slack or early margin turns negative and no lane's least output early margin
+falls. No hold buffer is added or removed.
+
+``9c_ports`` (``make top-ports``) then applies the kept changes to the routed database, legalises
+the resized cells alone and routes their nets again, the clock leaf of a resized register
+included. A larger register loads its clock leaf more, which moves its neighbours' clock arrival
+by a few tenths of a picosecond. That is why the check at FF judges each lane's least output early
+margin rather than every output pin.
 
 Two targets show how far the top keeps to the budgets. Both fail while a port group lies outside
 its budget.

@@ -372,11 +372,15 @@ from ``SDFH`` flops, which have only ``QN``, so each flop inverts and a chain's 
 follows its length and its inverters. The lane chains of 205 flops give their input back inverted
 (the checks guide (Scan, reset and threshold checks), section Results).
 
-Shift runs on ``clk`` at 10,000 ps (100 MHz). ``constraints/ime_shift.sdc`` holds ``scan_en`` at 1
-and reads ``constraints/ime.sdc``, which gives every port 40% of the period (4,000 ps) outside the
-engine in shift. Flat over both levels the shift mode meets setup by 5,539.0 ps at SS and hold by
-27.4 ps at SS and 7.2 ps at FF (``runs/lane_port_slack.rst``). In functional mode ``scan_en`` must be
-held at 0. Change it only with the clock stopped, because no check times its switching.
+Shift runs on ``clk`` at 10,000 ps (100 MHz). ``constraints/ime_shift.sdc`` leaves ``scan_en``
+free and reads ``constraints/ime.sdc``, which gives every port 40% of the period (4,000 ps) outside
+the engine in shift, ``scan_en`` included. Its paths to every scan flop's ``SE`` pin and every
+clock gate's test enable, in the top and in the lanes, are therefore timed at 10,000 ps, setup and
+hold, at SS and FF, and so are both levels' timing views, which carry the lane's ``scan_en`` arcs.
+Flat over both levels the shift mode meets setup by 3,375.7 ps at SS, bound by ``scan_en``, and hold
+by 25.0 ps at SS and 8.7 ps at FF (``runs/lane_port_slack.rst``). In functional mode ``scan_en`` must
+be held at 0, and the functional constraints hold it there. Switch it between shift and capture as
+for any input timed at the shift clock: it needs no stopped clock.
 
 ``make check-scan`` traces every chain in the netlists, through the lanes, and simulates a shift at
 the 10 ns period with every flop starting unknown. Each ``scan_out`` must give back its own
@@ -435,12 +439,14 @@ SRAM layout                               The platform ships none. The ten SRAM 
                                           empty, and LVS treats the SRAMs as black boxes.
 ``part_valid``                            The top leaves this output of all four lanes open, so   ``runs/top_views_readback.rst``,
                                           it is in no budget group and is not timed.              ``runs/lane_port_slack.csv``
-lane port budgets                         One group, the inputs of ``u_lane2`` at SS, lies        ``runs/lane_port_slack.rst``,
-                                          0.2 ps outside its budget, although every path          ``signoff/pending``
-                                          through it meets timing flat.
-``scan_en``                               It is a constant in both modes, so its own paths are    ``runs/lane_port_slack.csv``
-                                          timed in neither. Change it only with the clock
-                                          stopped.
+lane output budgets                       The flat table reads a lane output through the          ``runs/top_port_sizing.rst``
+                                          required time of its capture path, which takes off the
+                                          reconvergence of the lane's launch clock and the top's
+                                          capture clock. Without that credit the outputs would
+                                          use up to 9.2 ps more than their budget at SS and
+                                          their early margin would fall to -9.3 ps at FF. A
+                                          check with the budget files, which have no launch
+                                          clock, reads them that much tighter.
 scan shift check                          Zero-delay, and capture with ``scan_en`` low is not     ``runs/make_signoff.rst``, the
                                           simulated.       checks guide, section Limits
 rule deck                                 It ran on a sample of the die's windows at each level   ``runs/lane_08_pass.rst``,

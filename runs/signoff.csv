@@ -1,29 +1,29 @@
 name,figure,value
 ime,bench_cycles_per_line,12.71
 ime,bench_pad_latency_cycles,30
-ime,cell_area_um2,8498.16
+ime,cell_area_um2,8498.49
 ime,core_area_um2,70384.3
 ime,die_area_um2,72832.8
 ime,excepted_endpoints,0
-ime,exceptions,2
+ime,exceptions,1
 ime,hold_slack_ns,0.011214
 ime,period_ns,0.8888
-ime,power_mw,100.65
+ime,power_mw,100.651
 ime,setup_slack_ns,0.020979
 ime,synth_cells,34648
-ime,timed_endpoints,47698
-ime,wire_length_um,1.12773e+06
+ime,timed_endpoints,57490
+ime,wire_length_um,1.12775e+06
 ime_lane,bench_cycles_per_line,12.71
 ime_lane,bench_pad_latency_cycles,30
 ime_lane,cell_area_um2,2833.48
 ime_lane,core_area_um2,4632.94
 ime_lane,die_area_um2,6511.72
 ime_lane,excepted_endpoints,0
-ime_lane,exceptions,2
+ime_lane,exceptions,1
 ime_lane,hold_slack_ns,0.004828
 ime_lane,period_ns,0.8888
-ime_lane,power_mw,9.9052
+ime_lane,power_mw,9.89128
 ime_lane,setup_slack_ns,0.003192
 ime_lane,synth_cells,16702
-ime_lane,timed_endpoints,10568
+ime_lane,timed_endpoints,13046
 ime_lane,wire_length_um,103905
