@@ -12,8 +12,9 @@ defined in the specification.
 Every figure on this page names the record or log that it comes from. The top is laid out again
 from time to time, so after each new layout take slacks, cell counts, clock arrivals and IR drop
 from those records rather than from this page. The current top layout is that of the flow of
-commit ``d192dbe`` (``runs/top_port_registers.rst``, third attempt), rebuilt by the clean-checkout
-run of ``runs/make_signoff.rst``, and the lane's is that of ``runs/lane_06_input_hold.rst``.
+commit ``d192dbe`` (``runs/top_port_registers.rst``, third attempt) with the lane-input sizing of
+``runs/top_port_sizing.rst``, rebuilt by the clean-checkout run of ``runs/make_signoff.rst`` for
+release 1.2, and the lane's is that of ``runs/lane_06_input_hold.rst``.
 
 ================================  ==========================================  ================================
 figure                            value                                       source
@@ -89,8 +90,11 @@ constraints of each mode at that corner, and reads each budget file into the rou
 top's parasitics and constraints of the same corner. Each read-back ends with ``readback: PASS`` or
 with one ``readback: FAIL`` line for each miss, and a timing or budget read-back also fails when its
 session holds the sign-off procedures, or when a line of the constraints errors or names nothing.
-All of them passed on the release 1.1 views (``runs/top_views_readback.rst``). Expect one warning
-for each lane input when the budgets are read.
+All 20 passed on the release 1.2 views (``runs/top_views_readback.rst``). A budget read-back also
+prints the worst slack at the lane pins without judging it. With the budget files the lane outputs
+read up to 5.3 ps short at SS and 11.7 ps short of hold at FF, because a budget file has no launch
+clock and so gives none of the reconvergence credit that the flat table counts (see Estimates and
+unchecked items). Expect one warning for each lane input when the budgets are read.
 
 ``make handoff`` remakes whatever is out of date first, which can start a layout stage. In a clean
 checkout it is run after ``make signoff``, as in ``runs/make_signoff.rst``. To build from views as
@@ -195,12 +199,12 @@ its early arrival before it, and takes these offsets off its delays (the early o
 inputs' setup and the lane outputs' hold, the late one off the lane outputs' setup and the lane
 inputs' hold), the widest offset over the corners loaded for the maximum delays and the narrowest
 for the minimum delays. Its checks therefore count from the mean, as those of the budget files do.
-On the routed top of release 1.1 the offsets are 22.1 ps late and 22.1 ps early at SS, and 12.7 and
-12.8 ps on the hold side (``build/top/logs/9b_eco.log``).
+On the routed top of releases 1.1 and 1.2 the offsets are 22.1 ps late and 22.1 ps early at SS, and
+12.7 and 12.8 ps on the hold side (``build/top/logs/9b_eco.log``).
 
 The flat table below counts from the mean arrival itself, without a reference register and without
 reconvergence credit, as the budget files do. The table's mean is taken over the registers of both
-levels (312.4 ps at SS in release 1.1), and that of the budget files and the layout's copy over the
+levels (312.4 ps at SS in releases 1.1 and 1.2), and that of the budget files and the layout's copy over the
 top's registers alone (308.6 ps), which the clock tree keeps within a few ps of each other (see
 Clocking). The layout's copy also asks the lane outputs for 10 ps more hold than the mean
 (``TOP_OUTPUT_HOLD_EXTRA``), a margin of the layout alone.
@@ -228,27 +232,27 @@ column                 meaning
 ``setup_slack_ps``     worst flat setup slack through the pin
 ``hold_slack_ps``      worst flat hold slack through the pin
 ``reason``             why a pin is timed in no group: ``clock pin``, ``constant 0 in this
-                       mode`` or ``constant 1 in this mode`` (``scan_en``), or
-                       ``unconnected at the top`` (``part_valid``)
+                       mode`` (``scan_en`` in func), or ``unconnected at the top``
+                       (``part_valid``)
 =====================  ==================================================================
 
 The summary gives, for each mode, corner, group and instance, the budget, the most that any pin of
 the group uses, the margin and early margin that follow, the worst flat setup slack, the number of
 pins timed and the worst pin.
 
-In the current layout 2 of the 80 rows lie outside their budget (``runs/lane_port_slack.rst``):
-the job, hash and configuration inputs of ``u_lane2`` at SS, in both modes, by 0.2 ps at
-``hash_block[6]``. Every other group, every early margin, every ``rst_n`` group and every scan
-group is within budget, and every path through a lane port meets setup and hold flat. The miss is
-listed as open in ``signoff/pending``. The thinnest sides of the rest:
+In the current layout every one of the 84 rows lies within its budget (``runs/lane_port_slack.rst``),
+and every path through a lane port meets setup and hold flat. The thinnest sides:
 
 ================================  ========  ======  ================================  ======
 group                             instance  corner  figure                            margin
 ================================  ========  ======  ================================  ======
-``job_*``, ``hash_*``, ``cfg_*``  u_lane2   SS      190.2 ps used of 190              -0.2
+``job_*``, ``hash_*``, ``cfg_*``  u_lane3   SS      183.5 ps used of 190              +6.5
 ``pad_*``, ``part_*``             u_lane3   SS      153.2 ps used of 160              +6.8
 ``pad_*``, ``part_*``             u_lane3   FF      early margin                      +0.1
+``scan_en``                       u_lane3   SS      5,471.5 ps used of 7,000 (shift)  +1,528.5
 ================================  ========  ======  ================================  ======
+
+The outputs' figures lean on reconvergence credit (see Estimates and unchecked items).
 
 Clocking
 --------
@@ -263,7 +267,7 @@ constraints find it with ``at_mean_arrival clk``, which picks the register whose
 nearest the mean over the loaded corners and returns ``-clock clk -reference_pin`` of that register.
 The budgets of the engine's own ports count in the same way (the plan, section Constraints), so
 your tree should reach ``clk`` early by the engine's mean insertion, which the views give from the
-``clk`` pin as 298.1 ps at SS, 224.2 ps at TT and 183.0 ps at FF (``build/top/logs/11_views_*.log``, release 1.1).
+``clk`` pin as 298.1 ps at SS, 224.2 ps at TT and 183.0 ps at FF (``build/top/logs/11_views_*.log``, release 1.2).
 
 The lane's registers arrive on average 125.7 ps after its ``clk`` pin at SS, measured from the pin
 with no driving cell as the views are written (``build/lane/logs/12_views_ss.log``, 94.0 ps at TT and
@@ -363,7 +367,7 @@ chains       where                                       flops a chain  source
 ===========  ==========================================  =============  =============================
 0 to 47      12 in each lane, chains 12j to 12j+11 in    204 or 205     the flow guide, section Scan
              ``u_lane<j>`` on its ``scan_in[11:0]``
-48 to 83     top, 36 chains                              255 or 256     ``runs/top_scan_chains.rst``
+48 to 83     top, 36 chains                              271 or 272     ``runs/top_scan_chains.rst``
 ===========  ==========================================  =============  =============================
 
 The top passes the lane chains from its pins to the lane pins and back with no flop of its own.

@@ -42,6 +42,8 @@ target                       result
 ``make top-place``           the placed top with its scan chains, ``build/top/6_place.odb``
 ``make top-cts``             the clock tree, ``7_cts.odb``
 ``make top-route``           global and detailed routing, ``9_route.odb``
+``make top-eco``             repairs on the routed wires, ``9b_eco.odb``
+``make top-ports``           lane-input sizing on the routed top, ``9c_ports.odb``
 ``make top-final``           fill, ``10_final.odb`` and ``.def``, netlist ``ime.v``, SPEF of
                              each corner (``ime_ss.spef``, ``ime_tt.spef``, ``ime_ff.spef``)
 ``make top-gds``             ``build/top/ime.gds``, with the lane's GDS in each lane instance
@@ -68,6 +70,10 @@ stage              script                           work
                                                     of setup and hold at SS and FF
 ``8_groute``       ``flow/top/8_groute.tcl``        global routing, two rounds of repair
 ``9_route``        ``flow/top/9_route.tcl``         detailed routing, antenna check
+``9b_eco``         ``flow/top/9b_eco.tcl``          port buffers, lane-port repair and slew repair
+                                                    on the routed wires
+``9c_ports``       ``flow/top/port_sizing.tcl``,    lane inputs' launch cells sized, measured flat,
+                   ``flow/top/9c_ports.tcl``        and their nets routed again
 ``10_final``       ``flow/top/10_final.tcl``        fill, netlist, extraction, SPEF per corner
 stream             ``flow/top/gds.py``              GDS from the DEF and the cells' and lane's GDS
 =================  ===============================  ================================================

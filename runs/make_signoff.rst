@@ -1,6 +1,58 @@
 Make signoff from a clean checkout
 ==================================
 
+Release 1.2
+-----------
+
+``make signoff SIGNOFF_JOBS=12`` ran in a fresh clone of commit ``d365d49``, with an empty build
+folder, from 10:37 to 11:10 UTC on 26 December 2026 (33 minutes), while the continuous-integration
+script ran beside it in another clone. It rebuilt both levels from the RTL to GDS, the sizing of
+the lane inputs included, ran the sign-off command on the lane and then on the top, the flat timing
+and the own checks::
+
+   SIGNOFF PASS ime_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ime: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   table: every lane port group within its budget
+   scan: PASS ime_lane: every chain gives back its own input
+   scan: PASS ime: every chain gives back its own input
+   reset: PASS ime_lane: every control output known in 40 cycles after reset
+   reset: PASS ime: every control output known in 40 cycles after reset
+   slvt: PASS every level at or under 25% SLVT
+   check: passed                                   (floorplan, lane, 11_final)
+   check: passed                                   (floorplan, top, 10_final)
+
+``make signoff`` exited 0. The reset lines appear twice for each level, once for the RTL and once
+for the netlist. Every figure of both sign-off runs lies within the record of
+``runs/signoff.csv`` (top setup +20.979 ps, hold +11.214 ps, 100.65 mW, IR 1.56%, 57,490 timed
+endpoints; lane setup +3.192 ps, hold +4.828 ps, 9.8913 mW, IR 0.44%, 13,046 timed endpoints). The
+record had been taken from a scratch sign-off of the same layout in the working build
+(``runs/top_port_sizing.rst``), whose routed top equals this run's byte for byte (``10_final.def``,
+``ime.v`` and the sizing list ``9c_sizing.tcl``). The generated tables ``runs/lane_port_slack.rst``
+and ``.csv`` came out as committed, and ``signoff/pending`` is empty.
+
+Release runs
+~~~~~~~~~~~~
+
+In the same clone ``make handoff handoff-check`` then ran from 11:13 to 11:15, ``signoff run
+--release`` on the lane from 11:15 to 11:20 and on the top from 11:20 to 11:39, each release run
+with its own output folder::
+
+   handoff-check: 20 read-backs of build/handoff/top and build/handoff/lane passed
+   SIGNOFF PASS ime_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ime: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every check of both release runs passed, ``lock``, ``record`` and, at the top, ``levels`` included,
+and their figures equal those of ``make signoff``. With ``signoff/pending`` empty and every own
+check passing, this is the first run in which the whole design is signed off. It is release 1.2.
+The commits after ``d365d49`` change records and documents, and add the sizing stage to the cell
+census of ``make top-cells``, which builds nothing.
+
+The continuous-integration script ``.ci/run`` passed in a separate fresh clone of commit ``d365d49``
+with an empty ``HOME`` and a bare environment, in 560 s (``ci: 3 passed, 0 failed``).
+
+Release 1.1
+-----------
+
 ``make signoff SIGNOFF_JOBS=6`` ran in a fresh clone of commit ``779b31d``, with an empty build
 folder, from 06:47 to 07:37 UTC on 26 December 2026 (49 minutes). It rebuilt both levels from the
 RTL to GDS, ran the sign-off command on the lane and then on the top, the flat timing and the own
@@ -30,8 +82,8 @@ power as nothing. Every other figure of the clean run equalled the record (setup
 ``runs/lane_port_slack.rst`` and ``.csv`` came out byte for byte as committed. Commit ``ec93d6e``
 records the power from this run (``signoff run --only power --record``: 100.65 mW).
 
-Second run
-----------
+Second run of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The same clone was then brought to commit ``ec93d6e``, which changes ``runs/signoff.csv`` alone, and
 ``make signoff SIGNOFF_JOBS=6`` ran again from 07:42. Since no input of any stage had changed, no
@@ -56,8 +108,8 @@ lane-port budgets: the inputs of ``u_lane2`` at SS, 0.2 ps outside in both modes
 +11.214 ps, 100.65 mW, IR 1.56%, die 72,832.8 um2; lane setup +3.192 ps, hold +4.828 ps, IR 0.44%).
 The generated tables stayed byte for byte as committed.
 
-Release
--------
+Release runs of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the same clone, ``signoff run --release`` ran on the lane from 07:56 to 08:08 and on the top
 from 08:12 to 08:44, each with its own output folder, beside the second run, and ``make handoff

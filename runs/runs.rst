@@ -62,6 +62,11 @@ third attempt U, ECO inputs 20 ps tighter      top    flat timing   +12.3      0
 clean make signoff, ``779b31d``                both   sign-off      +21.0      0         +11.2     0         0      n/a        ``make_signoff.rst``
 make signoff again, ``ec93d6e``                both   sign-off      +21.0      0         +11.2     0         0      n/a        ``make_signoff.rst``
 release 1.1, both levels                       both   sign-off      +21.0      0         +11.2     0         0      n/a        ``make_signoff.rst``
+scan_en free in synthesis, new netlist         top    flat timing   +0.3       0         +8.7      n/a       0 (r)  n/a        ``top_port_sizing.rst``
+lane inputs sized, scan_en timed in shift      top    flat timing   +12.3      0         +8.7      0         0 (r)  55.1%      ``top_port_sizing.rst``
+sizing, sign-off (scratch)                     both   sign-off      +21.0      0         +11.2     0         0      n/a        ``top_port_sizing.rst``
+clean make signoff, ``d365d49``                both   sign-off      +21.0      0         +11.2     0         0      n/a        ``make_signoff.rst``
+release 1.2, both levels                       both   sign-off      +21.0      0         +11.2     0         0      n/a        ``make_signoff.rst``
 =============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
 
 Lane rows
@@ -109,3 +114,10 @@ The rows of the third attempt ran on 26 December on the RTL with the job pipelin
 flops), in scratch folders. Their global-route and routed timing is flat timing of both levels on
 the flow's extracted or estimated wires, with the sign-off constraints (setup at SS, hold at FF),
 and their area is that of placement. The sign-off row judged the scratch layout of trial S.
+
+The rows of the lane-input sizing ran on 26 December in the working build of commit ``53b6aeb``
+with the changes of ``top_port_sizing.rst``. The first ran the whole top on the netlist that
+synthesis gave with all of ``scan_en``'s setup left out, and missed 17 port groups; the second is
+the layout kept, on the netlist of release 1.1. The sign-off row is ``make signoff`` in that build,
+which failed only ``record`` on both levels (timed endpoints and exceptions, from ``scan_en`` now
+timed in shift) and, behind the lane's, ``levels`` at the top.

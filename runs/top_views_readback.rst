@@ -9,6 +9,35 @@ would, each into a parent of its own, and reads the lane's port budgets into the
 read-back ends with a line ``readback: PASS`` or one line ``readback: FAIL`` for each miss, and make
 stops on the first failure.
 
+Release 1.2
+-----------
+
+For release 1.2 ``make handoff handoff-check`` ran in the clean clone of commit ``d365d49`` after
+its ``make signoff`` (``runs/make_signoff.rst``), from 11:13 to 11:15 UTC on 26 December, on the
+layout with the sized lane inputs::
+
+   handoff-check: 20 read-backs of build/handoff/top and build/handoff/lane passed
+
+The views give the engine's mean insertion from the ``clk`` pin as 298.1 ps at SS, 224.2 ps at TT
+and 183.0 ps at FF, and the lane's as 125.7, 94.0 and 76.6 ps, as in release 1.1. The budget files
+gave these worst slacks at the lane pins, in ps, the same in both modes:
+
+======  =============  ============  ==============  =============
+corner  inputs, setup  inputs, hold  outputs, setup  outputs, hold
+======  =============  ============  ==============  =============
+SS      +2.8           +42.2         -5.3            +3.5
+TT      +54.2          +27.5         +37.5           -5.0
+FF      +82.1          +18.4         +60.4           -11.7
+======  =============  ============  ==============  =============
+
+The inputs now meet their budget files at every corner. The outputs' misses are the
+reconvergence credit of the flat table: a budget file starts a lane output at an input delay with
+no launch clock, while the flat table reads the output through the required time of a path whose
+launch clock in the lane shares the top's clock path with the capture register. Timed flat with
+that credit switched off, the outputs miss by up to 9.2 ps at SS and their early margin falls to
+-9.3 ps at FF (``runs/top_port_sizing.rst``), the size of these figures. The read-back prints the
+slacks and judges none of them.
+
 Release 1.1
 -----------
 
@@ -172,8 +201,8 @@ FF      +81.9          +18.4         +60.6           -11.7
 The worst input at SS is ``u_lane2/hash_block[6]``, the pin that misses by 0.2 ps in the flat table
 (``runs/lane_port_slack.rst``). The 3.7 ps between the two is close to the 3.8 ps between the flat
 table's mean over both levels and the top's mean. The output misses (setup at SS, hold at TT and FF) were
-not examined, and the flat table gives those groups +6.8 ps and an early margin of +0.1 ps. The
-read-back prints these slacks but fails on none of them.
+not examined here, and the flat table gives those groups +6.8 ps and an early margin of +0.1 ps
+(see Release 1.2 above). The read-back prints these slacks but fails on none of them.
 
 Each check was run once on a broken copy of ``ime_lane_budgets_func_ss.sdc``:
 
