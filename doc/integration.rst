@@ -175,9 +175,14 @@ ports                                  D (um)  direction  func (ps)  shift (ps)
 ``job_*``, ``hash_*``, ``cfg_*``       100     in         190        190
 ``pad_*``, ``part_*``                  100     out        160        160
 ``rst_n``                              320     in         430        430
-``scan_en``, ``scan_in*``              330     in         720        4,370
+``scan_in*``                           330     in         720        4,370
+``scan_en``                            330     in         720        7,000
 ``scan_out*``                          330     out        720        4,370
 =====================================  ======  =========  =========  ==========
+
+``scan_en`` is timed in shift alone and spreads from one west pin over the whole top before it
+reaches a lane, so its shift budget is the west pin's 4,000 ps and 3,000 ps for that tree, which
+leaves the lane about three times what its own enable tree takes.
 
 The lane is timed with a ``BUFx4`` driving each input and 5 fF on each output, so put a repeater or
 the top's register within 20 um of every lane output pin. The budgets are kept in
@@ -462,7 +467,9 @@ read-back                                 The lane's abstract and GDS were not r
                                           cells, which can clash with same-named cells of your
                                           stream. Only a parent of the top's database unit
                                           (0.00025 um) was tried.
-cell limits                               The locked limits set 28,000 top and 52,000 lane        ``signoff/pending``
-                                          cells, twice the planned 14,000 and 26,000, so the
-                                          size check is twice as loose as planned.
+cell limits                               The locked limits set 28,000 top and 52,000 lane        ``signoff/ime.limits.toml``,
+                                          cells, twice the specification's estimates of 14,000    ``runs/top_cells.rst``
+                                          and 26,000, so the size check admits 42,000 and
+                                          78,000 synthesized cells. The top's 34,648 would not
+                                          pass a check at its estimate.
 ========================================  ======================================================  ==================================

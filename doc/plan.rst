@@ -498,8 +498,8 @@ mode   corner  setup WNS (ps)   hold WNS (ps)   mean clock arrival
 =====  ======  ===============  ==============  =====================
 func   SS      +12.3            +25.0           312.4 ps
 func   FF      +233.5           +8.7            190.0 ps
-shift  SS      +5,506.8         +25.0           312.4 ps
-shift  FF      +5,700.7         +8.7            190.0 ps
+shift  SS      +3,375.7         +25.0           312.4 ps
+shift  FF      +4,748.5         +8.7            190.0 ps
 =====  ======  ===============  ==============  =====================
 
 The worst setup path at SS lies inside the lanes (key SRAM into ``state1``). For each lane port
@@ -507,13 +507,14 @@ group of each instance, the table gives the budget, what the top side uses of it
 slack. An input uses the time from the mean clock arrival until it reaches the lane's first cell,
 and an output the time from the lane's driver to the end of the period.
 
-2 of the 80 rows lie outside their budget (``runs/lane_port_slack.rst``; per pin in
-``runs/lane_port_slack.csv``): the job, hash and configuration inputs of ``u_lane2`` at SS, in both
-modes, where the top side uses 190.2 ps of its 190 ps. The outputs use at most 153.2 ps of their
-160 ps at SS, and their thinnest early margin at FF is 0.1 ps. Every path through these ports meets
-setup and hold flat, because the lane side uses far less than its share.
-``runs/top_lane_budgets.rst`` and ``runs/top_port_registers.rst`` give the causes and the three
-attempts to close them.
+Every one of the 84 rows lies within its budget (``runs/lane_port_slack.rst``; per pin in
+``runs/lane_port_slack.csv``). The job, hash and configuration inputs use at most 183.5 ps of their
+190 ps at SS, since the sizing stage took the four worst from up to 190.5 ps. The outputs use at
+most 153.2 ps of their 160 ps at SS, and their thinnest early margin at FF is 0.1 ps. In shift
+``scan_en`` is a group of its own and uses at most 5,471.5 ps of its 7,000 ps, which also bounds the
+shift mode's setup. Every path through these ports meets setup and hold flat.
+``runs/top_lane_budgets.rst``, ``runs/top_port_registers.rst`` and ``runs/top_port_sizing.rst`` give
+the causes and the attempts that closed them.
 
 Sign-off
 ~~~~~~~~
