@@ -48,7 +48,8 @@ The commits after ``d365d49`` change records and documents, and add the sizing s
 census of ``make top-cells``, which builds nothing.
 
 The continuous-integration script ``.ci/run`` passed in a separate fresh clone of commit ``d365d49``
-with an empty ``HOME`` and a bare environment, in 560 s (``ci: 3 passed, 0 failed``).
+with an empty ``HOME`` and a bare environment, in 560 s (``ci: 3 passed, 0 failed``), and again in
+a fresh clone of commit ``38df7a5``, after the records of this release, in 547 s.
 
 Release 1.1
 -----------
