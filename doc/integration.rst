@@ -90,11 +90,11 @@ constraints of each mode at that corner, and reads each budget file into the rou
 top's parasitics and constraints of the same corner. Each read-back ends with ``readback: PASS`` or
 with one ``readback: FAIL`` line for each miss, and a timing or budget read-back also fails when its
 session holds the sign-off procedures, or when a line of the constraints errors or names nothing.
-All 20 passed on the release 1.2 views (``runs/top_views_readback.rst``). A budget read-back also
-prints the worst slack at the lane pins without judging it. With the budget files the lane outputs
-read up to 5.3 ps short at SS and 11.7 ps short of hold at FF, because a budget file has no launch
-clock and so gives none of the reconvergence credit that the flat table counts (see Estimates and
-unchecked items). Expect one warning for each lane input when the budgets are read.
+All 20 passed on the release 1.2 views (``runs/top_views_readback.rst``), when the budget
+read-backs printed their slacks without judging them. A budget read-back now prints the worst setup
+and hold slack of each budget group on each lane, so that you can set them beside the flat table,
+and fails on any lane pin with a negative setup or hold slack, naming the pin and its slack. Expect
+one warning for each lane input when the budgets are read.
 
 ``make handoff`` remakes whatever is out of date first, which can start a layout stage. In a clean
 checkout it is run after ``make signoff``, as in ``runs/make_signoff.rst``. To build from views as
@@ -207,8 +207,10 @@ for the minimum delays. Its checks therefore count from the mean, as those of th
 On the routed top of releases 1.1 and 1.2 the offsets are 22.1 ps late and 22.1 ps early at SS, and
 12.7 and 12.8 ps on the hold side (``build/top/logs/9b_eco.log``).
 
-The flat table below counts from the mean arrival itself, without a reference register and without
-reconvergence credit, as the budget files do. The table's mean is taken over the registers of both
+The flat table below counts the lane pins from the mean arrival itself, without a reference register
+and without reconvergence credit between the levels, as the budget files do. The top's own ports keep the
+reference register of their constraints, so the scan groups, which run to the west edge, are
+charged that register's offset from the mean. The table's mean is taken over the registers of both
 levels (312.4 ps at SS in releases 1.1 and 1.2), and that of the budget files and the layout's copy over the
 top's registers alone (308.6 ps), which the clock tree keeps within a few ps of each other (see
 Clocking). The layout's copy also asks the lane outputs for 10 ps more hold than the mean
@@ -216,8 +218,9 @@ Clocking). The layout's copy also asks the lane outputs for 10 ps more hold than
 
 ``make top-flat`` times both levels flat, each lane instance with the lane's own netlist and SPEF,
 in both modes at SS and FF. It writes the group summary ``runs/lane_port_slack.rst`` and every pin's
-figures in ``runs/lane_port_slack.csv``, and fails when any group lies outside its budget. The CSV
-has one row for each mode, corner, instance and lane pin:
+figures in ``runs/lane_port_slack.csv``, and fails when any group lies outside its budget, that is
+when its margin at SS or its early margin at FF is negative. The CSV has one row for each mode,
+corner, instance and lane pin:
 
 =====================  ==================================================================
 column                 meaning
@@ -230,10 +233,14 @@ column                 meaning
 ``used_ps``            time the top side uses: for an input from the mean arrival to the
                        lane's first cell, for an output from the lane's driver to the end
                        of the period
-``margin_ps``          budget less used, which must be 0 or more
-``early_margin_ps``    how far the earliest input arrives after the mean, or how far
-                       before the mean the top's capture register stops needing an output
-                       held, which must be 0 or more
+``margin_ps``          budget less used, which must be 0 or more at SS
+``hold_budget_ps``     the group's hold budget: for an input the earliest time after the
+                       mean at which the top may change it, for an output minus the time
+                       after the mean until which the lane holds it
+``early_margin_ps``    for an input its earliest arrival less the mean and the hold
+                       budget, for an output how far before the lane stops holding it the
+                       top's capture register stops needing it, which must be 0 or more
+                       at FF
 ``setup_slack_ps``     worst flat setup slack through the pin
 ``hold_slack_ps``      worst flat hold slack through the pin
 ``reason``             why a pin is timed in no group: ``clock pin``, ``constant 0 in this
@@ -242,8 +249,9 @@ column                 meaning
 =====================  ==================================================================
 
 The summary gives, for each mode, corner, group and instance, the budget, the most that any pin of
-the group uses, the margin and early margin that follow, the worst flat setup slack, the number of
-pins timed and the worst pin.
+the group uses, the margin, the hold budget and the early margin, the worst flat setup slack, the
+number of pins timed, the worst pin and whether the row lies within its budget. Used times and
+margins are measured with the reconvergence credit switched off, and the slacks with it.
 
 In the current layout every one of the 84 rows lies within its budget (``runs/lane_port_slack.rst``),
 and every path through a lane port meets setup and hold flat. The thinnest sides:

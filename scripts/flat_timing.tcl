@@ -17,13 +17,41 @@ set lanes $::env(LANE_INSTANCES)
 
 source scripts/flat_procs.tcl
 
+# Return the hold budget of each port group of a mode in ps, keyed by the group names that
+# lane_budgets gives. This reader is kept out of flat_procs.tcl, because the sizing stage of the
+# routed top sources that file and counts it in its stamp.
+proc hold_budgets {toml mode} {
+    set file [open $toml]
+    set text [read $file]
+    close $file
+    set lows [dict create]
+    foreach entry [split [regsub -all -line {^\[} $text "\x00\["] "\x00"] {
+        if {![string match {\[\[timing.port\]\]*} $entry]} continue
+        set fields [dict create]
+        foreach {- key value} [regexp -all -inline -line {^\s*(\w+)\s*=\s*\[(.*)\]} $entry] {
+            dict set fields $key [lmap item [split $value ,] {string trim $item { "}}]
+        }
+        if {![dict exists $fields name]} continue
+        if {[dict exists $fields modes] && $mode ni [dict get $fields modes]} continue
+        foreach direction {input output} {
+            if {[dict exists $fields ${direction}_ns]} {
+                set name "[join [dict get $fields name] {, }] ($direction)"
+                dict set lows $name [expr {1000.0 * [lindex [dict get $fields ${direction}_ns] 0]}]
+            }
+        }
+    }
+    return $lows
+}
+
 set rows {}
 foreach mode {func shift} {
     puts "flat: $corner $mode: link and parasitics"
+    set sta_crpr_enabled 1
     link_flat $mode $corner $lanes
     set period [get_property [get_clocks clk] period]
     set mean [mean_clock_arrival clk]
 
+    # Time the whole design flat, with reconvergence credit as sign-off takes it
     set setup [worst_slack -max]
     set hold [worst_slack -min]
     set setup_tns [total_negative_slack -max]
@@ -34,13 +62,16 @@ foreach mode {func shift} {
     report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $results/${mode}_${corner}_setup.txt
     report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 1 > $results/${mode}_${corner}_hold.txt
 
-    # Measure what the top side uses of every lane pin, from the mean clock arrival. An input
-    # uses the time until it reaches the lane's first cell, an output the time from the lane's
-    # driver to the end of the period. At the early side the budget is 0: an input must not reach
-    # the lane before the mean, and no top register may need an output held past the mean.
+    # Read the budgets of both sides
     set groups [lane_budgets $::env(LANE_TOML) $mode]
-    set group_budgets [lmap group $groups {list [lindex $group 0] [lindex $group 1] [lindex $group 3]}]
+    set lows [hold_budgets $::env(LANE_TOML) $mode]
+    set group_budgets [lmap group $groups {
+        list [lindex $group 0] [lindex $group 1] [lindex $group 3] [dict get $lows [lindex $group 0]]
+    }]
     lappend rows [list groups $mode $corner $group_budgets]
+
+    # Sort every lane pin into its group and take its flat slacks, still with the credit
+    set found {}
     foreach lane $lanes {
         foreach port [get_pins -of_objects [get_cells $lane]] {
             set port_name [get_property $port name]
@@ -49,11 +80,13 @@ foreach mode {func shift} {
             # Find the budget group
             set name ""
             set budget ""
+            set low ""
             foreach group $groups {
                 lassign $group group_name group_direction patterns group_budget
                 if {$group_direction eq $direction && [matches $port_name $patterns]} {
                     set name $group_name
                     set budget $group_budget
+                    set low [dict get $lows $group_name]
                     break
                 }
             }
@@ -68,11 +101,9 @@ foreach mode {func shift} {
                 }
             }
             set values [lsort -unique [lmap pin $pins {sta::pin_sim_logic_value $pin}]]
-            set used ""
-            set early ""
             set setup_slack ""
             set hold_slack ""
-            set state excused
+            set credited {}
             if {![llength $pins]} {
                 set reason "unconnected inside the lane"
             } elseif {$clock} {
@@ -83,13 +114,8 @@ foreach mode {func shift} {
                 set reason [expr {$direction eq "input" ? "undriven at the top" : "unconnected at the top"}]
             } else {
                 set reason ""
-            }
-
-            # Time the pin at the lane's own cells
-            if {$reason eq ""} {
                 set setup_slacks {}
                 set hold_slacks {}
-                lassign [pin_times $pins $direction $mean $period] used early
                 foreach pin $pins {
                     set pin_slack [get_property $pin slack_max]
                     if {[finite $pin_slack]} {
@@ -106,26 +132,58 @@ foreach mode {func shift} {
                 if {[llength $hold_slacks]} {
                     set hold_slack [tcl::mathfunc::min {*}$hold_slacks]
                 }
-
-                # Name what is missing
-                set lacking {}
-                if {$budget eq ""} {
-                    lappend lacking "no budget"
-                }
-                if {$used eq ""} {
-                    lappend lacking [expr {$direction eq "input" ? "no arrival" : "no required time"}]
-                }
-                if {$setup_slack eq ""} {
-                    lappend lacking "no setup path"
-                }
-                if {$hold_slack eq ""} {
-                    lappend lacking "no hold path"
-                }
-                set reason [join $lacking ", "]
-                set state [expr {[llength $lacking] ? "missing" : "timed"}]
+                set credited [pin_times $pins $direction $mean $period]
             }
-            lappend rows [list pin $mode $corner $lane $port_name $direction $name $budget $used $early $setup_slack $hold_slack $state $reason]
+            lappend found [list $lane $port_name $direction $name $budget $low $pins $reason $setup_slack $hold_slack $credited]
         }
+    }
+
+    # Measure what the top side uses of every lane pin, from the mean clock arrival, with the
+    # reconvergence credit switched off. A lane output's required time would otherwise earn credit
+    # for the clock path that its capture register in the top shares with the launch register in
+    # the lane, which a budget cannot count on and an input's arrival never gets.
+    set sta_crpr_enabled 0
+    set credit [dict create input {0 ""} output {0 ""}]
+    foreach item $found {
+        lassign $item lane port_name direction name budget low pins reason setup_slack hold_slack credited
+        set used ""
+        set early ""
+        set state excused
+        if {$reason eq ""} {
+            lassign [pin_times $pins $direction $mean $period] used early
+
+            # Name what is missing
+            set lacking {}
+            if {$budget eq ""} {
+                lappend lacking "no budget"
+            }
+            if {$used eq ""} {
+                lappend lacking [expr {$direction eq "input" ? "no arrival" : "no required time"}]
+            }
+            if {$setup_slack eq ""} {
+                lappend lacking "no setup path"
+            }
+            if {$hold_slack eq ""} {
+                lappend lacking "no hold path"
+            }
+            set reason [join $lacking ", "]
+            set state [expr {[llength $lacking] ? "missing" : "timed"}]
+
+            # Note the largest credit taken away on either side
+            lassign $credited used_credited early_credited
+            if {$used ne "" && $used_credited ne ""} {
+                set change [expr {max($used - $used_credited, $early_credited - $early)}]
+                if {$change > [lindex [dict get $credit $direction] 0]} {
+                    dict set credit $direction [list $change $lane/$port_name]
+                }
+            }
+        }
+        lappend rows [list pin $mode $corner $lane $port_name $direction $name $budget $low $used $early $setup_slack $hold_slack $state $reason]
+    }
+    dict for {direction largest} $credit {
+        lassign $largest change pin
+        puts [format "flat: %s %s: without reconvergence credit the lane %ss lose up to %.1f ps%s" \
+            $corner $mode $direction $change [expr {$pin eq "" ? "" : " ($pin)"}]]
     }
     puts "flat: $corner $mode: lane pins measured"
 }

@@ -71,12 +71,13 @@ def main():
     if not ports:
         sys.exit(f"lane_budget_sdc: no ports of {args.design} in {args.lef}")
 
-    # Take the clock, its source port and the setup uncertainty from the lane's own constraints.
+    # Take the clock, its source port and both uncertainties from the lane's own constraints.
     sdc = mode_sdc(config, args.mode)
     clock = re.search(r"create_clock\s+-name\s+(\S+).*\[get_ports\s+\{?([^\]\}]+)\}?\]", sdc)
     uncertainty = re.search(r"set_clock_uncertainty\s+-setup\s+([0-9.]+)", sdc)
-    if not clock or not uncertainty:
-        sys.exit(f"lane_budget_sdc: no clock or setup uncertainty in the {args.mode} constraints")
+    hold_uncertainty = re.search(r"set_clock_uncertainty\s+-hold\s+([0-9.]+)", sdc)
+    if not clock or not uncertainty or not hold_uncertainty:
+        sys.exit(f"lane_budget_sdc: no clock or uncertainty in the {args.mode} constraints")
     clock_name, clock_ports = clock.group(1), clock.group(2).split()
 
     # Match the budgets of this mode to the ports, the first entry that names a port binding it.
@@ -97,6 +98,10 @@ def main():
             for port in matched:
                 budgeted[port] = kind
             low, high = (value * 1000.0 for value in entry[kind])
+            if (direction == "input" and low < 0) or (direction == "output" and low > 0):
+                sign = "0 or more" if direction == "input" else "0 or less"
+                sys.exit(f"lane_budget_sdc: {' '.join(patterns)} has a hold budget of {number(low)} ps for its {direction}s, "
+                         f"which must be {sign}")
             used = [pattern for pattern in patterns if any(fnmatch.fnmatchcase(port, pattern) for port in matched)]
             groups.append((used, direction, low, high, len(matched)))
 
@@ -117,7 +122,8 @@ def main():
         "",
         f"# Read this after the top's {args.mode} constraints of the same corner, with propagated clocks.",
         "# Each budget is the time in ps that the top may use on its side of a lane pin, and it holds",
-        "# on every instance of the lane.",
+        "# on every instance of the lane. On the early side the top keeps a lane input until its hold",
+        "# budget after the mean, and a lane output stays unchanged until minus its hold budget after it.",
         f"set period [get_property [get_clocks {clock_name}] period]",
         f'set lane_instances [get_cells -hierarchical -filter "ref_name == {args.design}" *]',
         "if {![llength $lane_instances]} {",
@@ -134,21 +140,24 @@ def main():
         "    return $pins",
         "}",
         "",
-        f"# The lane charges its own setup uncertainty ({number(float(uncertainty.group(1)))} ps) on every input path, so the",
-        "# top's check at a lane input gets it back. The hold uncertainty is charged on both sides.",
+        f"# The lane charges its own setup and hold uncertainty ({number(float(uncertainty.group(1)))} and "
+        f"{number(float(hold_uncertainty.group(1)))} ps) on every input path,",
+        "# so the top's checks at a lane input get them back. At a lane output the top's registers charge",
+        "# their own.",
         f"set lane_uncertainty {number(float(uncertainty.group(1)))}",
+        f"set lane_hold_uncertainty {number(float(hold_uncertainty.group(1)))}",
     ]
     for patterns, direction, low, high, count in groups:
         names = " ".join(patterns)
         plural = "" if count == 1 else "s"
-        lines += ["", f"# {names}, {count} lane {direction}{plural}: {number(high)} ps late, {number(low)} ps early",
+        lines += ["", f"# {names}, {count} lane {direction}{plural}: budget {number(high)} ps, hold budget {number(low)} ps",
                   f"set pins [lane_pins {direction} {{{names}}}]"]
         if direction == "input":
             late = f"$period - {number(high)} - $lane_uncertainty - {mean}"
-            early = f"{number(-low)} - {mean}"
+            early = f"$lane_hold_uncertainty - {number(low)} - {mean}"
         else:
             late = f"$period - {number(high)} + {mean}"
-            early = f"{number(low)} + {mean}"
+            early = f"{number(-low)} + {mean}"
         command = "set_output_delay" if direction == "input" else "set_input_delay"
         lines += [f"{command} -clock {clock_name} -max [expr {{{late}}}] $pins",
                   f"{command} -clock {clock_name} -min [expr {{{early}}}] $pins"]

@@ -84,14 +84,22 @@ foreach file $figures {
             }
             groups {
                 dict set groups [lindex $row 1] [lindex $row 2] [lindex $row 3]
+                foreach group [lindex $row 3] {
+                    lassign $group name direction - low
+                    if {$direction eq "input" && $low < 0} {
+                        lappend problems "$file: $name has a hold budget of $low ps, which must be 0 or more"
+                    } elseif {$direction eq "output" && $low > 0} {
+                        lappend problems "$file: $name has a hold budget of $low ps, which must be 0 or less"
+                    }
+                }
             }
             pin {
-                lassign $row - mode corner lane port direction group budget used early setup hold state reason
+                lassign $row - mode corner lane port direction group budget low used early setup hold state reason
                 dict incr seen "$mode $corner $lane $port"
-                set figures_given [lmap value [list $budget $used $early $setup $hold] {
+                set figures_given [lmap value [list $budget $low $used $early $setup $hold] {
                     expr {[string is double -strict $value] && abs($value) < 1e20}
                 }]
-                if {[llength $row] != 14 || $state ni $states} {
+                if {[llength $row] != 15 || $state ni $states} {
                     lappend problems "$file: malformed row for $mode $corner $lane $port"
                     continue
                 }
@@ -157,7 +165,7 @@ if {[llength $problems]} {
     exit 1
 }
 puts "table: [llength $pins] pin rows, [llength $all_ports] pins on each of [llength $all_lanes] lanes"
-if {![llength [lsearch -all -index 11 $pins timed]]} {
+if {![llength [lsearch -all -index 12 $pins timed]]} {
     puts "table: FAIL no lane pin was timed"
     exit 1
 }
@@ -165,7 +173,7 @@ if {![llength [lsearch -all -index 11 $pins timed]]} {
 # Gather the timed pins by group
 set timed [dict create]
 foreach pin $pins {
-    lassign $pin mode corner lane port direction group budget used early setup hold state reason
+    lassign $pin mode corner lane port direction group budget low used early setup hold state reason
     if {$state eq "timed"} {
         dict lappend timed "$mode $corner $lane $group" $pin
     }
@@ -180,7 +188,8 @@ puts $out "====================="
 puts $out ""
 puts $out "Both levels are timed flat with their extracted parasitics, each lane instance with the lane's"
 puts $out "own netlist and SPEF, in each mode at the SS and FF corners, one corner a session. Times are in"
-puts $out "ps and count from the mean clock arrival at the registers of both levels."
+puts $out "ps and count from the mean clock arrival at the registers of both levels. The summary below is"
+puts $out "true flat timing, with the reconvergence credit that sign-off takes."
 puts $out ""
 
 set rows {}
@@ -197,12 +206,23 @@ foreach mode $modes {
 puts $out [join [simple_table {mode corner {setup WNS} {setup TNS} {hold WNS} {hold TNS} {mean arrival}} $rows] "\n"]
 puts $out ""
 
+puts $out "The used times and both margins of the group tables are measured without reconvergence credit"
+puts $out "between the levels, because a budget cannot count on the clock path that a register in the top"
+puts $out "shares with one in the lane. An input is measured by its arrival at the lane's first cell, which"
+puts $out "has no credit anyway, and an output by its required time at the lane's driver, taken with the"
+puts $out "credit switched off. The slack is the worst flat setup slack through the group's ports, with the"
+puts $out "credit, as in the summary."
+puts $out ""
 puts $out "A port group's budget is the share of the period that the top side may use. An input uses the"
 puts $out "time until it reaches the lane's first cell, an output the time from the lane's driver to the"
-puts $out "end of the period. The margin is the budget less the most that any port of the group uses, and"
-puts $out "the early margin is how far the earliest input arrives after the mean, or how far before the"
-puts $out "mean the top's registers stop needing an output held. Both must be 0 or more. The slack is the"
-puts $out "worst flat setup slack through the group's ports."
+puts $out "end of the period, and the margin is the budget less the most that any port of the group uses."
+puts $out "The hold budget is the earliest time after the mean at which the top may change an input, or"
+puts $out "for an output minus the time after the mean until which the lane holds it. The early margin is"
+puts $out "how far after that time the earliest input arrives, or how far before the lane stops holding"
+puts $out "an output the top's capture registers stop needing it. A row is within its budget when its"
+puts $out "margin is 0 or more at SS and its early margin is 0 or more at FF. A row that is not reads no"
+puts $out "in the last column, and make top-flat fails. The worst port is the one that uses the most at SS"
+puts $out "and the one with the least early margin at FF."
 puts $out ""
 puts $out "Every pin's own figures, with its hold slack, are listed in the CSV file of the same name beside"
 puts $out "this table. A pin that no path crosses (the clock pin, a pin held constant in the mode or an"
@@ -213,31 +233,47 @@ foreach mode $modes {
         if {![dict exists $groups $mode $corner]} continue
         set rows {}
         foreach group [dict get $groups $mode $corner] {
-            lassign $group name - budget
+            lassign $group name - budget low
             foreach lane $all_lanes {
                 if {![dict exists $timed "$mode $corner $lane $name"]} continue
                 set group_pins [dict get $timed "$mode $corner $lane $name"]
 
-                # Take the worst pin of the group
+                # Take the worst pins of the group
                 set most_used -1e9
                 set least_early 1e9
                 set slack 1e9
-                set worst ""
+                set latest ""
+                set earliest ""
                 foreach pin $group_pins {
-                    lassign $pin - - - port - - - used early setup
+                    lassign $pin - - - port - - - - used early setup
                     if {$used > $most_used} {
                         set most_used $used
-                        set worst $port
+                        set latest $port
                     }
-                    set least_early [expr {min($least_early, $early)}]
+                    if {$early < $least_early} {
+                        set least_early $early
+                        set earliest $port
+                    }
                     set slack [expr {min($slack, $setup)}]
                 }
                 set margin [expr {$budget - $most_used}]
+                set early_margin [expr {$least_early - $low}]
+
+                # Judge setup at SS and hold at FF
+                if {$corner eq "ss"} {
+                    set within [expr {$margin >= 0}]
+                    set worst $latest
+                } else {
+                    set within [expr {$early_margin >= 0}]
+                    set worst $earliest
+                }
                 lappend rows [list $name $lane [format %.0f $budget] [format %.1f $most_used] [format %.1f $margin] \
-                    [format %.1f $least_early] [format %.1f $slack] [llength $group_pins] $worst]
-                if {$margin < 0 || $least_early < 0} {
-                    lappend failures [format "%s %s %s %s: margin %.1f ps, early margin %.1f ps (%s)" \
-                        $mode $corner $lane $name $margin $least_early $worst]
+                    [format %.0f $low] [format %.1f $early_margin] [format %.1f $slack] [llength $group_pins] $worst \
+                    [expr {$within ? "yes" : "no"}]]
+                if {!$within} {
+                    lappend failures [format "%s %s %s %s: %s %.1f ps (%s)" $mode $corner $lane $name \
+                        [expr {$corner eq "ss" ? "margin" : "early margin"}] \
+                        [expr {$corner eq "ss" ? $margin : $early_margin}] $worst]
                 }
             }
         }
@@ -247,7 +283,8 @@ foreach mode $modes {
         puts $out $title
         puts $out [string repeat - [string length $title]]
         puts $out ""
-        puts $out [join [simple_table {group instance budget used margin {early margin} slack {pins timed} {worst port}} $rows] "\n"]
+        puts $out [join [simple_table {group instance budget used margin {hold budget} {early margin} slack {pins timed} \
+            {worst port} {within budget}} $rows] "\n"]
     }
 }
 close $out
@@ -256,8 +293,8 @@ puts "table: wrote $table"
 # Write the listing, pin by pin
 set out [open $listing w]
 puts $out "# Generated by scripts/lane_port_table.tcl from the flat timing runs (make top-flat); do not edit."
-puts $out [csv::join {mode corner instance pin direction group budget_ps used_ps margin_ps early_margin_ps \
-    setup_slack_ps hold_slack_ps reason}]
+puts $out [csv::join {mode corner instance pin direction group budget_ps used_ps margin_ps hold_budget_ps \
+    early_margin_ps setup_slack_ps hold_slack_ps reason}]
 set untimed {}
 set count 0
 foreach mode $modes {
@@ -271,11 +308,12 @@ foreach mode $modes {
                 }
             }
             foreach port [lsort -dictionary [dict keys $lane_pins]] {
-                lassign [dict get $lane_pins $port] - - - - direction group budget used early setup hold state reason
+                lassign [dict get $lane_pins $port] - - - - direction group budget low used early setup hold state reason
                 set margin [expr {$budget ne "" && $used ne "" ? $budget - $used : ""}]
+                set early_margin [expr {$low ne "" && $early ne "" ? $early - $low : ""}]
                 puts $out [csv::join [list $mode $corner $lane $port $direction $group [format_figure $budget %.0f] \
-                    [format_figure $used %.1f] [format_figure $margin %.1f] [format_figure $early %.1f] \
-                    [format_figure $setup %.1f] [format_figure $hold %.1f] $reason]]
+                    [format_figure $used %.1f] [format_figure $margin %.1f] [format_figure $low %.0f] \
+                    [format_figure $early_margin %.1f] [format_figure $setup %.1f] [format_figure $hold %.1f] $reason]]
                 incr count
                 if {$state eq "missing"} {
                     lappend untimed "$mode $corner $lane $port: $reason"

@@ -61,6 +61,65 @@ dict for {direction pins} $timed_pins {
     set hold [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_min}]]
     puts [format "readback: lane %ss at %s in %s, setup WNS %.1f, hold WNS %.1f" $direction $corner $mode $setup $hold]
 }
+
+# Find the budget groups as the budget file names them, and the group of each lane pin
+set groups {}
+set stream [open $::env(BUDGET_SDC)]
+while {[gets $stream line] >= 0} {
+    if {[regexp {^set pins \[lane_pins (input|output) \{([^\}]*)\}\]$} $line -> direction patterns]} {
+        lappend groups [list "[join $patterns {, }] ($direction)" $direction $patterns]
+    }
+}
+close $stream
+set group_of [dict create]
+foreach lane $lanes {
+    foreach group $groups {
+        lassign $group name direction patterns
+        foreach pattern $patterns {
+            foreach pin [get_pins -quiet -filter "direction == $direction" [get_full_name $lane]/$pattern] {
+                dict set group_of [get_full_name $pin] $name
+            }
+        }
+    }
+}
+
+# Take the worst setup and hold slack of each group on each lane, and count the pins below 0
+set worst [dict create]
+dict for {direction pins} $timed_pins {
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        set group [expr {[dict exists $group_of $name] ? [dict get $group_of $name] : "no group ($direction)"}]
+        set key [list [get_full_name [get_cells -of_objects $pin]] $group]
+        foreach side {setup hold} property {slack_max slack_min} {
+            set slack [get_property $pin $property]
+            if {$slack eq "" || abs($slack) >= 1e20} continue
+            if {![dict exists $worst $key $side]} {
+                dict set worst $key $side [list $slack $name 0 0]
+            }
+            lassign [dict get $worst $key $side] least least_pin below count
+            if {$slack < $least} {
+                set least $slack
+                set least_pin $name
+            }
+            if {$slack < 0} {
+                incr below
+            }
+            dict set worst $key $side [list $least $least_pin $below [incr count]]
+        }
+    }
+}
+
+# Order the groups as the budget file does
+set keys {}
+foreach group [concat [lmap group $groups {lindex $group 0}] {{no group (input)} {no group (output)}}] {
+    foreach lane $lanes {
+        set key [list [get_full_name $lane] $group]
+        if {[dict exists $worst $key]} {
+            lappend keys $key
+        }
+    }
+}
+
 puts "readback: [llength $held] held by case analysis: [lrange $held 0 7]"
 puts "readback: [llength $unloaded] outputs that drive nothing: [lrange $unloaded 0 7]"
 report_checks -path_delay max -through [get_pins [get_full_name [lindex $lanes 0]]/job_valid] -format end
@@ -86,11 +145,35 @@ foreach lane $lanes {
 }
 puts "readback: [expr {$total - [llength $missing]}] of $total lane pins have a late and an early budget"
 
+# Print the worst slacks of each group, next to the FAIL lines
+foreach key $keys {
+    set figures {}
+    foreach side {setup hold} {
+        if {[dict exists $worst $key $side]} {
+            lassign [dict get $worst $key $side] least least_pin
+            lappend figures [format "%s WNS %.1f ps (%s)" $side $least $least_pin]
+        } else {
+            lappend figures "$side not timed"
+        }
+    }
+    puts "readback: [join $key { }] at $corner in $mode, [join $figures {, }]"
+}
+
 # Fail on any miss, after every figure is printed.
 set failures {}
 if {[llength $procedures]} { lappend failures "the budgets need the sign-off procedures" }
 if {[llength $missing]} { lappend failures "[llength $missing] lane pins carry no budget: [lrange $missing 0 7]" }
 if {[llength $untimed]} { lappend failures "[llength $untimed] lane pins are not timed: [lrange $untimed 0 7]" }
+foreach key $keys {
+    foreach side {setup hold} {
+        if {![dict exists $worst $key $side]} continue
+        lassign [dict get $worst $key $side] least least_pin below count
+        if {$below} {
+            lappend failures [format "%s %s slack %.1f ps at %s in %s, %d of %d pins of %s below 0" \
+                $least_pin $side $least $corner $mode $below $count [join $key { }]]
+        }
+    }
+}
 foreach failure $failures { puts "readback: FAIL $failure" }
 if {[llength $failures]} { exit 1 }
-puts "readback: PASS every lane pin carries a budget at $corner in $mode"
+puts "readback: PASS every lane pin carries a budget and meets it at $corner in $mode"
