@@ -118,51 +118,46 @@ enable are timed at 10,000 ps, setup and hold, at every corner. In the functiona
 Port budgets
 ~~~~~~~~~~~~
 
-Every budget counts from the mean clock arrival at the lane's registers (``at_mean_arrival``).
-It is the share of the period that the top uses outside the lane pin, and it is the same for all
-four placements because it is taken from the worst one. The top registers every lane input and
-output in its logic under the lanes, and the pins follow the order of those registers, so a top
-register lies at most half a lane width (37 um) to the side of its pin. It lies at most 50 um
-below the lane edge, in the band of top cells above the short macros, and it may stand under the
-plain channel beside its lane, which adds up to 12 um. That gives a transport distance of 100 um for the job, hash and
-configuration inputs and the pad and partial-hash outputs.
+Every budget counts from the mean clock arrival at the lane's registers (``at_mean_arrival``) and
+holds for all four placements. A group has two budgets. The setup budget is the share of the
+period that the top may use outside the lane pin, at SS. The hold budget is how long after the
+mean the launching side keeps its value, at FF: the top keeps a lane input unchanged until then,
+and the lane keeps its outputs unchanged until then. The lane's constraints carry them as
+``-max`` and ``-min`` delays, so a lane output has a negative ``-min``.
 
-The transport delay is taken from the SS libraries and the platform's wire values.
+The budgets are derived from what each side was measured to need in release 1.2, with the same
+rule for every group:
 
-============================================  ==========================================
-quantity                                      value
-============================================  ==========================================
-clock to output of the top's scan flop        67 ps (``SDFHx1``, RVT, SS, 0.5 fF)
-setup of the top's scan flop                  42 ps (30 ps slew)
-``BUFx4`` stage driving 100 um of M4          85 ps
-wire of 100 um, M4 (20.3 ohm/um, 0.19 fF/um)  19 ps (Elmore)
-transport                                     1.05 ps/um
-late derate on all of it                      5%
-============================================  ==========================================
+* The top's need is the most that any port of the group used at SS in the flat table, without
+  reconvergence credit between the levels (``runs/lane_port_slack.csv`` of that release).
+* The lane's need is measured on the routed lane alone (``scripts/port_needs.tcl``). An input needs
+  the time from its latest arrival that the lane's registers accept to the end of the period. An
+  output needs the time from the mean until it settles, with the 27 ps setup uncertainty that the
+  lane charges on its side.
+* The spare time, the period less both needs, is split evenly. The setup budget is the top's need
+  and half the spare, rounded down to 10 ps, so each side keeps half the spare as its margin.
+* The hold budget is the launching side's earliest change after the mean at FF, less the 8 ps hold
+  uncertainty that the other side charges and a margin of 5 ps, rounded down to 5 ps, and at most
+  40 ps. The top's registers launch the inputs and the lane's the outputs. No register of either
+  level is clocked more than 30 ps after the mean, so a larger hold budget only takes room from the
+  launching side.
 
-An input budget is 1.05 x (67 + 1.05 x D) and an output budget 1.05 x 1.05 x D + 42, rounded up to
-10 ps. The reset comes from the top's single reset register at its west edge, so its worst
-placement is ``u_lane3``, 320 um away. The scan ports come straight from the top's west pins, which
-have 40% of the period outside the chip, and ``u_lane3`` is 330 um from them. Their budget is 40% of
-the period and 1.05 x 1.05 x D. ``scan_en`` is timed in shift alone, and from its one west pin it
-spreads over every flop and clock gate of the top before it reaches a lane, so in shift it has the
-west pin's 4,000 ps and 3,000 ps for that tree. That leaves the lane 3,000 ps of the period for its
-own enable tree, about three times what it takes.
+The functional ports keep their functional budgets in scan shift, whose period is eleven times as
+long. ``scripts/port_budgets.py`` applies the rule to ``runs/port_needs.csv`` and writes the results
+into ``signoff/ime_lane.toml``, the lane's two mode constraints and the layout's copy
+(``flow/top/lane_budgets.sdc``). ``make budgets-check`` fails if one of them differs. The hand-off
+budget files are written from ``signoff/ime_lane.toml`` (see the integration notes). Times are in ps.
 
-=====================================  ========  =========  ==========  ===========
-ports                                  D (um)    direction  func (ps)   shift (ps)
-=====================================  ========  =========  ==========  ===========
-``job_*``, ``hash_*``, ``cfg_*``       100       in         190         190
-``pad_*``, ``part_*``                  100       out        160         160
-``rst_n``                              320       in         430         430
-``scan_in*``                           330       in         720         4,370
-``scan_en``                            330       in         720         7,000
-``scan_out*``                          330       out        720         4,370
-=====================================  ========  =========  ==========  ===========
+.. include:: port_budgets.rst
 
-Every minimum delay is 0. The output load of 5 fF is 20 um of M4 (3.8 fF) and the input of a
-``BUFx4`` (0.5 fF), so the top must put a repeater or its register within 20 um of each lane
-output pin. The lane meets these budgets with room to spare (see Results).
+The output load of 5 fF is 20 um of M4 (3.8 fF) and the input of a ``BUFx4`` (0.5 fF), so the top
+must put a repeater or its register within 20 um of each lane output pin.
+
+The layout's copy differs from the hand-off files in one way. It counts from the clock arrival at
+one register of the top, the reference that the mode's constraints pick, and takes off how far that
+register's clock lies from the mean at each corner. It also asks the lane outputs' hold for
+``TOP_OUTPUT_HOLD_EXTRA`` ps more than the budget, because hold on the global routes reads up to
+8 ps better than on the routed top.
 
 Floorplan
 ---------

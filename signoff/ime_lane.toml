@@ -6,35 +6,36 @@ synth = "build/lane/synth/ime_lane.v"
 def = "build/lane/11_final.def"
 gds = "build/lane/ime_lane.gds"
 
-# Lane port budgets, from the top's transport distance in the worst of the four placements
+# Lane port budgets, derived in the flow guide (Port budgets)
+# begin of the port budgets, written by scripts/port_budgets.py from runs/port_needs.csv
 [[timing.port]]
 name = ["job_*", "hash_*", "cfg_*"]
-input_ns = [0.0, 0.19]
+input_ns = [0.01, 0.42]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["pad_*", "part_*"]
-output_ns = [0.0, 0.16]
+output_ns = [-0.03, 0.36]
 load_ff = 5.0
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.0, 0.43]
+input_ns = [0.04, 0.56]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.72]
-output_ns = [0.0, 0.72]
+input_ns = [0.0, 0.66]
+output_ns = [-0.02, 0.69]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 4.37]
-output_ns = [0.0, 4.37]
+input_ns = [0.0, 7.04]
+output_ns = [-0.02, 7.07]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -42,8 +43,9 @@ load_ff = 5.0
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [0.0, 7.0]
+input_ns = [0.04, 7.16]
 driver = "BUFx4_ASAP7_75t_R"
+# end of the port budgets
 
 [[timing.port]]
 name = ["clk"]

@@ -20,14 +20,21 @@ proc read_built_constraints {} {
     read_constraints
     set_propagated_clock [all_clocks]
 
-    # Give the inputs their own hold margin, by moving their earliest arrival. The register that
-    # the budgets count from is picked again on the routed wires, and input hold moved by up to
-    # 8 ps from global routing to sign-off. The scan inputs get less, because their functional
-    # window is narrow (720 ps of the period outside).
+    # Give the inputs their own hold margin, by moving their earliest arrival past the hold budget
+    # that the constraints give. The register that the budgets count from is picked again on the
+    # routed wires, and input hold moved by up to 8 ps from global routing to sign-off. The scan
+    # inputs get less, because their functional window is narrow.
     set reference [at_mean_arrival clk]
-    set inputs [get_ports -filter "direction == input" {job_* hash_* cfg_* rst_n}]
-    set_input_delay {*}$reference -min [expr {$::env(HOLD_MARGIN) - $::env(INPUT_HOLD_MARGIN)}] $inputs
-    set_input_delay {*}$reference -min [expr {$::env(HOLD_MARGIN) - $::env(SCAN_HOLD_MARGIN)}] [get_ports scan_in*]
+    set source [open $::env(SDC_FILE)]
+    set text [read $source]
+    close $source
+    foreach {line budget patterns} [regexp -all -inline -line {^set_input_delay \{\*\}\$outside -min (\S+) \[get_ports \{([^\}]*)\}\]$} $text] {
+        foreach pattern $patterns {
+            if {$pattern eq "scan_en"} continue
+            set margin [expr {[string match scan_in* $pattern] ? $::env(SCAN_HOLD_MARGIN) : $::env(INPUT_HOLD_MARGIN)}]
+            set_input_delay {*}$reference -min [expr {$budget + $::env(HOLD_MARGIN) - $margin}] [get_ports $pattern]
+        }
+    }
 }
 
 # Print setup and hold at each corner, and write the worst paths.

@@ -44,23 +44,30 @@ set port_hold [expr {![info exists ::env(LANE_PORT_HOLD)] || $::env(LANE_PORT_HO
 # the global routes, so their minimum asks for OUTPUT_HOLD_EXTRA ps more than the mean.
 set output_hold_extra [expr {[info exists ::env(OUTPUT_HOLD_EXTRA)] ? $::env(OUTPUT_HOLD_EXTRA) : 0}]
 
-# Add the clock's setup uncertainty (27 ps) back to the input budgets. An input's budget ends at
-# the lane pin, and the lane charges the uncertainty on its own side.
+# Add the clock's setup and hold uncertainty (27 and 8 ps) back to the input budgets. An input's
+# budget ends at the lane pin, and the lane charges both on its own side.
 set lane_uncertainty 27
+set lane_hold_uncertainty 8
 
-# job, hash and configuration inputs, 190 ps
-set lane_data_inputs [get_pins {u_lane*/job_* u_lane*/hash_* u_lane*/cfg_*}]
-set_output_delay {*}$reference -max [expr {$period - 190 - $lane_uncertainty - $early_shift}] $lane_data_inputs
-set_output_delay {*}$reference -min [expr {$port_hold ? $late_shift_hold : $period / 2}] $lane_data_inputs
+# Each group has its setup budget, the share of the period that the top may use, and its hold
+# budget. The top must keep an input until the hold budget after the mean, and the lane keeps an
+# output unchanged until the hold budget after the mean.
+# begin of the port budgets, written by scripts/port_budgets.py from runs/port_needs.csv
+set lane_budgets {
+    {{u_lane*/job_* u_lane*/hash_* u_lane*/cfg_*} input 420 10}
+    {{u_lane*/rst_n} input 560 40}
+    {{u_lane*/pad_* u_lane*/part_*} output 360 30}
+}
+# end of the port budgets
 
-# reset, 430 ps
-set lane_resets [get_pins u_lane*/rst_n]
-set_output_delay {*}$reference -max [expr {$period - 430 - $lane_uncertainty - $early_shift}] $lane_resets
-set_output_delay {*}$reference -min [expr {$port_hold ? $late_shift_hold : $period / 2}] $lane_resets
-
-# pad and partial-hash outputs, 160 ps
-# The minimum at the mean makes hold repair keep each capture register's hold inside the top side,
-# since the lane does not promise to hold an output past the mean.
-set lane_outputs [get_pins {u_lane*/pad_* u_lane*/part_*}]
-set_input_delay {*}$reference -max [expr {$period - 160 - $late_shift}] $lane_outputs
-set_input_delay {*}$reference -min [expr {$port_hold ? $early_shift_hold - $output_hold_extra : $period / 2}] $lane_outputs
+foreach entry $lane_budgets {
+    lassign $entry patterns direction setup hold
+    set pins [get_pins $patterns]
+    if {$direction eq "input"} {
+        set_output_delay {*}$reference -max [expr {$period - $setup - $lane_uncertainty - $early_shift}] $pins
+        set_output_delay {*}$reference -min [expr {$port_hold ? $late_shift_hold + $lane_hold_uncertainty - $hold : $period / 2}] $pins
+    } else {
+        set_input_delay {*}$reference -max [expr {$period - $setup - $late_shift}] $pins
+        set_input_delay {*}$reference -min [expr {$port_hold ? $early_shift_hold + $hold - $output_hold_extra : $period / 2}] $pins
+    }
+}
