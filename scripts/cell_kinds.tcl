@@ -86,7 +86,7 @@ proc grouped {number} {
 # Return what a buffer's output drives when that is nothing ("none") or one other buffer alone
 # ("buffer"), and "" otherwise.
 proc buffer_feeds {inst} {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         return ""
     }
     foreach iterm [$inst getITerms] {
@@ -102,7 +102,7 @@ proc buffer_feeds {inst} {
         if {![llength $loads]} {
             return none
         }
-        if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+        if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[lindex $loads 0] getMaster] getName]]} {
             return buffer
         }
     }

@@ -40,3 +40,21 @@ $(CELLS)/top/synth.txt: $(CELLS_TOP_DIR)/synth/$(TOP_DESIGN).v scripts/cell_kind
 $(CELLS)/lane/synth.txt: $(CELLS_LANE_DIR)/synth/$(LANE_TOP).v scripts/cell_kinds.tcl
 	@mkdir -p $(@D)
 	$(call layout_stage,$(lane_env) NETLIST=$< CELLS_CENSUS=$@,scripts/cell_kinds.tcl,$(CELLS)/logs/lane_synth.log)
+
+# Hold buffers of the top by the path they serve, against the census of release 1.2
+HOLD_CENSUS := $(CELLS)/top/hold_census.txt
+HOLD_CENSUS_BEFORE ?= runs/top_hold_buffers_r12.csv
+HOLD_RECORD := runs/top_hold_buffers.rst
+HOLD_STAGES := 7_cts 8_groute 9b_eco 10_final
+
+.PHONY: top-hold-census
+
+top-hold-census: $(HOLD_RECORD)
+
+$(HOLD_RECORD): $(HOLD_CENSUS_BEFORE) $(HOLD_CENSUS) scripts/hold_census.py
+	python3 scripts/hold_census.py --out $@ $(HOLD_CENSUS_BEFORE) $(HOLD_CENSUS)
+
+$(HOLD_CENSUS): $(foreach stage,$(HOLD_STAGES),$(CELLS_TOP_DIR)/$(stage).odb) scripts/hold_census.tcl
+	@mkdir -p $(@D)
+	$(call layout_stage,CENSUS_RESULTS=$(CELLS_TOP_DIR) CENSUS_OUT=$@ CENSUS_BUFFERS=$(CELLS)/top/hold_buffers.txt,scripts/hold_census.tcl,$(CELLS)/logs/hold_census.log)
+	@grep -E '^census:' $(CELLS)/logs/hold_census.log
