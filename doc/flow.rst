@@ -136,11 +136,14 @@ rule for every group:
   lane charges on its side.
 * The spare time, the period less both needs, is split evenly. The setup budget is the top's need
   and half the spare, rounded down to 10 ps, so each side keeps half the spare as its margin.
-* The hold budget is the launching side's earliest change after the mean at FF, less the 8 ps hold
-  uncertainty that the other side charges and a margin of 5 ps, rounded down to 5 ps, and at most
-  40 ps. The top's registers launch the inputs and the lane's the outputs. No register of either
-  level is clocked more than 30 ps after the mean, so a larger hold budget only takes room from the
-  launching side.
+* A hold budget serves only the capturing side, and every picosecond of it is taken from the
+  launching side. A group whose capturing registers need nothing held past the mean at FF
+  therefore gets none. The lane's registers need none of its inputs held past the mean, and the
+  top's registers needed the lane outputs held for up to 9.3 ps and the scan outputs for 3.0 ps.
+* Where a hold budget is given, it is the launching side's earliest change after the mean at FF,
+  less the 8 ps hold uncertainty and a margin of 5 ps, rounded down to 5 ps, and at most 40 ps.
+  The lane's registers launch the outputs. No register of either level is clocked more than 30 ps
+  after the mean, so a larger hold budget only takes room from the launching side.
 
 The functional ports keep their functional budgets in scan shift, whose period is eleven times as
 long. ``scripts/port_budgets.py`` applies the rule to ``runs/port_needs.csv`` and writes the results
@@ -153,11 +156,12 @@ budget files are written from ``signoff/ime_lane.toml`` (see the integration not
 The output load of 5 fF is 20 um of M4 (3.8 fF) and the input of a ``BUFx4`` (0.5 fF), so the top
 must put a repeater or its register within 20 um of each lane output pin.
 
-The layout's copy differs from the hand-off files in one way. It counts from the clock arrival at
-one register of the top, the reference that the mode's constraints pick, and takes off how far that
-register's clock lies from the mean at each corner. It also asks the lane outputs' hold for
-``TOP_OUTPUT_HOLD_EXTRA`` ps more than the budget, because hold on the global routes reads up to
-8 ps better than on the routed top.
+The layout's copy differs from the hand-off files in how it counts. It counts from the clock arrival
+at one register of the top, the reference that the mode's constraints pick, and takes off how far
+that register's clock lies from the mean at each corner. Both give the lane's setup and hold
+uncertainty back at the lane inputs, because the lane charges them on its side. The layout's copy
+can also ask the lane outputs' hold for ``TOP_OUTPUT_HOLD_EXTRA`` ps more than the budget (0 in this
+release).
 
 Floorplan
 ---------

@@ -10,7 +10,7 @@ gds = "build/lane/ime_lane.gds"
 # begin of the port budgets, written by scripts/port_budgets.py from runs/port_needs.csv
 [[timing.port]]
 name = ["job_*", "hash_*", "cfg_*"]
-input_ns = [0.01, 0.42]
+input_ns = [0.0, 0.42]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -20,7 +20,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.04, 0.56]
+input_ns = [0.0, 0.56]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -43,7 +43,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [0.04, 7.16]
+input_ns = [0.0, 7.16]
 driver = "BUFx4_ASAP7_75t_R"
 # end of the port budgets
 
