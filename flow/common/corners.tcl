@@ -13,6 +13,26 @@ proc read_corner_libraries {corners} {
     set_dont_use $::env(DONT_USE)
 }
 
+# Repair hold with the margin of the stage, or the one given. Where HOLD_CELLS names delay cells, hold repair adds
+# those alone, since one of them gives the delay of a chain of small buffers, and the other
+# repairs never see them.
+proc repair_hold {{margin ""}} {
+    if {$margin eq ""} {
+        set margin $::env(HOLD_MARGIN)
+    }
+    set cells [expr {[info exists ::env(HOLD_CELLS)] ? $::env(HOLD_CELLS) : ""}]
+    if {$cells ne ""} {
+        unset_dont_use $cells
+        set_dont_use BUF*
+    }
+    repair_timing -hold -hold_margin $margin
+    if {$cells ne ""} {
+        unset_dont_use BUF*
+        set_dont_use $::env(DONT_USE)
+        set_dont_use $cells
+    }
+}
+
 # Read the constraints once the tree stands, so that the port budgets count from the mean clock
 # arrival at the registers.
 proc read_built_constraints {} {

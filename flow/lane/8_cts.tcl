@@ -82,7 +82,7 @@ report_corners 8_cts_built
 
 # Repair setup and hold at both corners, then legalise the new cells.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 optimize_mirroring
 check_placement -verbose

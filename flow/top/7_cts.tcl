@@ -173,9 +173,12 @@ foreach lane [get_cells -filter "ref_name == $::env(LANE_MASTER)" *] {
 report_clock_tree 7_cts_lanes
 report_corners 7_cts_built
 
-# Repair setup and hold at both corners, then legalise the new cells.
+# Repair setup at both corners, then legalise the new cells. Hold is left to the ECO on the
+# extracted wires unless CTS_HOLD is set.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$::env(CTS_HOLD)} {
+    repair_hold
+}
 detailed_placement
 check_placement -verbose
 

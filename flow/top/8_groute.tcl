@@ -22,12 +22,15 @@ global_route -congestion_report_file $results/reports/8_groute_congestion.rpt -v
 estimate_parasitics -global_routing
 report_corners 8_groute_first
 
-# Repair setup and hold on the routed wires, then route the changed nets again. repair_design is
+# Repair setup, and hold where GROUTE_HOLD asks, on the routed wires, then route the changed nets
+# again. repair_design is
 # left out. On these wires it took 7,329 nets for long wires, added 29,925 buffers and left six
 # times the negative slack (WNS -685 ps at SS against -71 ps without it).
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$::env(GROUTE_HOLD)} {
+    repair_hold
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $results/reports/8_groute_congestion.rpt
@@ -39,18 +42,20 @@ foreach round $::env(GROUTE_ROUNDS) {
     report_corners 8_groute_$round
     global_route -start_incremental
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    if {$::env(GROUTE_HOLD)} {
+        repair_hold
+    }
     detailed_placement
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $results/reports/8_groute_congestion.rpt
 }
 
 # Make the hold buffers of the lane-port paths again on the settled routes.
-if {$::env(PORT_UNHOLD)} {
+if {$::env(GROUTE_HOLD) && $::env(PORT_UNHOLD)} {
     estimate_parasitics -global_routing
     global_route -start_incremental
     source flow/top/port_unhold.tcl
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_hold
     detailed_placement
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $results/reports/8_groute_congestion.rpt

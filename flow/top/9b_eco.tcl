@@ -110,8 +110,8 @@ if {$::env(GROUTE_BUDGETS)} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0 -sequence {size buffer}
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence {size buffer}
+    repair_hold $::env(ECO_HOLD_MARGIN)
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

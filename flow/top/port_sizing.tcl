@@ -31,7 +31,7 @@ proc is_register {cell} {
 
 proc is_repeater {cell} {
     set master [get_property $cell ref_name]
-    return [expr {[string match "BUF*" $master] || [string match "INV*" $master]}]
+    return [expr {[string match "BUF*" $master] || [string match "INV*" $master] || [string match "HB*" $master]}]
 }
 
 # Return the cells that launch a lane input, from the pin back to its register: the repeaters

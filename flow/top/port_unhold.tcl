@@ -25,7 +25,7 @@ foreach lane_inst [$unhold_block getInsts] {
             if {$cells eq "none"} continue
         }
         foreach cell $cells {
-            if {[string match "hold*" [$cell getName]] && [string match "BUF*" [[$cell getMaster] getName]]} {
+            if {[string match "hold*" [$cell getName]] && [string match {[BH][UB]*} [[$cell getMaster] getName]]} {
                 lappend unhold_names [$cell getName]
             }
         }

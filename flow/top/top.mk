@@ -76,6 +76,9 @@ TOP_SCAN_MAX_FLOPS := 300
 # (TOP_GROUTE_BUDGETS) and in the ECO on the routed top.
 TOP_LANE_BUDGET_SDC := flow/top/lane_budgets.sdc
 TOP_PLACE_DENSITY := 0.60
+# Highest overflow at which timing-driven global placement keeps the buffers and sizes of its
+# repair passes (1 keeps both passes, 0 leaves the netlist to the repairs after placement)
+TOP_PLACE_KEEP_RESIZE := 1
 TOP_GROUTE_BUDGETS := 1
 # the repair rounds after the first on the global routes, each named for its report
 TOP_GROUTE_ROUNDS := second third
@@ -109,17 +112,26 @@ TOP_CLOCK_TOLERANCE := 10
 TOP_CLOCK_WIRE_LAYER := M5
 
 # repair after the tree and after global routing, both corners, in ps
+# Sign-off read hold at most 5.8 ps worse than global routing at the endpoints that it left under
+# 20 ps of slack (runs/top_hold_margin.rst).
 TOP_SETUP_MARGIN := 10
-TOP_HOLD_MARGIN := 8
-# How much more hold than the mean the lane outputs' budgets ask for in the layout, in ps
+TOP_HOLD_MARGIN := 6
+# How much more hold than the budget the lane outputs ask for in the layout, in ps
 # (flow/top/lane_budgets.sdc)
-TOP_OUTPUT_HOLD_EXTRA := 10
+TOP_OUTPUT_HOLD_EXTRA := 0
 # Whether the repair after the tree already holds the lane ports' hold budgets (1), or leaves them
 # to the repair on the global routes (0)
 TOP_CTS_PORT_HOLD := 0
 # Whether the hold buffers of the lane-port paths are taken off and made again after the last round
 # on the global routes (flow/top/port_unhold.tcl)
 TOP_PORT_UNHOLD := 1
+# Whether hold is repaired after the tree and on the global routes. On the global routes the mean
+# clock arrival read 55 ps later at FF than once extracted, and some registers 90 ps later, so hold
+# there is repaired against skew that the routed top lacks. The ECO on the extracted wires repairs it.
+TOP_CTS_HOLD := 0
+TOP_GROUTE_HOLD := 0
+# Delay cell that hold repair adds in place of buffers
+TOP_HOLD_CELLS := HB4xp67_ASAP7_75t_R
 
 # routing
 # Global routing keeps no tracks in reserve, because the band under the lanes needs nearly all of
@@ -136,6 +148,11 @@ TOP_ECO_MAX_SLEW := 300
 TOP_ECO_BUFFER := BUFx12f_ASAP7_75t_L
 TOP_ECO_ROUNDS := 4
 TOP_ECO_DETOUR := 10.0
+# setup and hold that the ECO's repairs aim to leave for sign-off's own extraction, in ps
+# Sign-off read hold at most 4.7 ps worse than the ECO's extraction at the endpoints that it left
+# under 20 ps of slack (runs/top_hold_margin.rst).
+TOP_ECO_SETUP_MARGIN := 10
+TOP_ECO_HOLD_MARGIN := 5
 
 # lane-input sizing on the routed wires
 # Each lane input over its budget less this aim, in ps, as the flat table measures it, gets its
@@ -173,7 +190,7 @@ top_env = DESIGN=$(TOP_DESIGN) RESULTS=$(TOP) NETLIST=$(TOP_NETLIST) SDC_FILE=$(
     BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_PAD=$(TOP_BUMP_PAD) \
     SCAN_FIRST_PORT=$(TOP_SCAN_FIRST_PORT) SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_MAX_FLOPS=$(TOP_SCAN_MAX_FLOPS) \
     SRAM_MASTERS='$(TOP_SRAMS)' LANE_MASTER=$(LANE_TOP) \
-    LANE_BUDGET_SDC=$(TOP_LANE_BUDGET_SDC) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+    LANE_BUDGET_SDC=$(TOP_LANE_BUDGET_SDC) PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_KEEP_RESIZE=$(TOP_PLACE_KEEP_RESIZE) \
     CORE_SIZE='$(TOP_CORE_SIZE)' PORT_PULL=$(TOP_PORT_PULL) PORT_PULL_DEPTH=$(TOP_PORT_PULL_DEPTH) PORT_PULL_ROWS=$(TOP_PORT_PULL_ROWS) \
     PORT_PULL_ALL_INPUTS=$(TOP_PORT_PULL_ALL_INPUTS) PORT_PULL_OUTPUTS=$(TOP_PORT_PULL_OUTPUTS) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) \
     CLOCK_LAYERS=$(TOP_CLOCK_LAYERS)
@@ -188,9 +205,10 @@ top_late_env = $(top_env) GROUTE_BUDGETS=$(TOP_GROUTE_BUDGETS) GROUTE_ROUNDS='$(
     CTS_MAX_SLEW=$(TOP_CTS_MAX_SLEW) LANE_INSERTION=$(TOP_LANE_INSERTION) \
     CLOCK_TOLERANCE=$(TOP_CLOCK_TOLERANCE) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
     SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) OUTPUT_HOLD_EXTRA=$(TOP_OUTPUT_HOLD_EXTRA) CTS_PORT_HOLD=$(TOP_CTS_PORT_HOLD) PORT_UNHOLD=$(TOP_PORT_UNHOLD) \
+    CTS_HOLD=$(TOP_CTS_HOLD) GROUTE_HOLD=$(TOP_GROUTE_HOLD) HOLD_CELLS='$(TOP_HOLD_CELLS)' \
     ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
     ECO_MAX_SLEW=$(TOP_ECO_MAX_SLEW) ECO_BUFFER=$(TOP_ECO_BUFFER) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
-    ECO_DETOUR=$(TOP_ECO_DETOUR) \
+    ECO_DETOUR=$(TOP_ECO_DETOUR) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
     FILL_CELLS='$(TOP_FILL_CELLS)'
 
 TOP_COMMON := flow/common/stage.tcl $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_LANE_BUDGET_SDC) $(TOP_LANE_LIB)
