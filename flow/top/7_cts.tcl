@@ -173,6 +173,11 @@ foreach lane [get_cells -filter "ref_name == $::env(LANE_MASTER)" *] {
 report_clock_tree 7_cts_lanes
 report_corners 7_cts_built
 
+if {$::env(SCAN_LEAVES)} {
+    source flow/top/scan_leaves.tcl
+    estimate_parasitics -placement
+}
+
 # Repair setup at both corners, then legalise the new cells. Hold is left to the ECO on the
 # extracted wires unless CTS_HOLD is set.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

@@ -103,6 +103,9 @@ TOP_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 TOP_CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 TOP_CTS_MAX_SKEW := 30
 TOP_CTS_MAX_SLEW := 60
+# Whether the top's scan chains are stitched again once the tree stands, with the flops of each
+# clock leaf in a row (flow/top/scan_leaves.tcl)
+TOP_SCAN_LEAVES := 1
 
 # The lane's mean clock insertion at SS, from the report of its timing view, and how near the
 # lane's registers and the SRAMs must come to the top's mean arrival once the tree stands.
@@ -202,7 +205,7 @@ TOP_LANE_VIEWS := $(foreach corner,ss tt ff,$(call TOP_LANE_CORNER_LIB,$(corner)
 top_late_env = $(top_env) GROUTE_BUDGETS=$(TOP_GROUTE_BUDGETS) GROUTE_ROUNDS='$(TOP_GROUTE_ROUNDS)' SS_LIB_FILES='$(call top_corner_libs,SS,ss)' TT_LIB_FILES='$(call top_corner_libs,TT,tt)' \
     FF_LIB_FILES='$(call top_corner_libs,FF,ff)' RCX_RULES=$(RCX_RULES) \
     CTS_BUFFERS='$(TOP_CTS_BUFFERS)' CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) \
-    CTS_MAX_SLEW=$(TOP_CTS_MAX_SLEW) LANE_INSERTION=$(TOP_LANE_INSERTION) \
+    CTS_MAX_SLEW=$(TOP_CTS_MAX_SLEW) SCAN_LEAVES=$(TOP_SCAN_LEAVES) LANE_INSERTION=$(TOP_LANE_INSERTION) \
     CLOCK_TOLERANCE=$(TOP_CLOCK_TOLERANCE) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
     SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) OUTPUT_HOLD_EXTRA=$(TOP_OUTPUT_HOLD_EXTRA) CTS_PORT_HOLD=$(TOP_CTS_PORT_HOLD) PORT_UNHOLD=$(TOP_PORT_UNHOLD) \
     CTS_HOLD=$(TOP_CTS_HOLD) GROUTE_HOLD=$(TOP_GROUTE_HOLD) HOLD_CELLS='$(TOP_HOLD_CELLS)' \
@@ -285,7 +288,7 @@ $(TOP)/7_cts.odb: $(TOP)/stamps/7_cts.md5
 	$(call layout_stage,$(top_late_env),flow/top/7_cts.tcl,$(TOP)/logs/7_cts.log)
 	$(call top_summary,$(TOP)/logs/7_cts.log)
 
-$(TOP)/stamps/7_cts.md5: $(TOP)/6_place.odb flow/top/7_cts.tcl $(TOP_LATE_COMMON) FORCE
+$(TOP)/stamps/7_cts.md5: $(TOP)/6_place.odb flow/top/7_cts.tcl flow/top/scan_leaves.tcl $(TOP_LATE_COMMON) FORCE
 	$(call stamp,$(top_late_env))
 
 $(TOP)/8_groute.odb: $(TOP)/stamps/8_groute.md5
