@@ -43,13 +43,34 @@ proc hold_budgets {toml mode} {
     return $lows
 }
 
+# Return the mean clock arrival at the top's own registers, midway between each one's early and late
+# rising arrival. The budget files count from this mean, so the flat figures do too.
+proc top_mean_arrival {lanes} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[lsearch -exact $lanes [lindex [split $name /] 0]] >= 0} continue
+        with_output_to_variable text [list report_arrival -digits 3 $pin]
+        if {![regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} continue
+        set total [expr {$total + ($early + $late) / 2.0}]
+        incr count
+    }
+    if {!$count} {
+        error "flat: no register of the top has a clock arrival"
+    }
+    return [expr {$total / $count}]
+}
+
 set rows {}
 foreach mode {func shift} {
     puts "flat: $corner $mode: link and parasitics"
     set sta_crpr_enabled 1
     link_flat $mode $corner $lanes
     set period [get_property [get_clocks clk] period]
-    set mean [mean_clock_arrival clk]
+    set mean [top_mean_arrival $lanes]
+    puts [format "flat: %s %s mean clock arrival %.1f ps at the top's registers, %.1f ps at those of both levels" \
+        $corner $mode $mean [mean_clock_arrival clk]]
 
     # Time the whole design flat, with reconvergence credit as sign-off takes it
     set setup [worst_slack -max]

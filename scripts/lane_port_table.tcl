@@ -188,7 +188,7 @@ puts $out "====================="
 puts $out ""
 puts $out "Both levels are timed flat with their extracted parasitics, each lane instance with the lane's"
 puts $out "own netlist and SPEF, in each mode at the SS and FF corners, one corner a session. Times are in"
-puts $out "ps and count from the mean clock arrival at the registers of both levels. The summary below is"
+puts $out "ps and count from the mean clock arrival at the top's registers, as the budget files do. The summary below is"
 puts $out "true flat timing, with the reconvergence credit that sign-off takes."
 puts $out ""
 
