@@ -62,6 +62,7 @@ foreach inst [$leaf_block getInsts] {
 set crossings_before 0
 set crossings_after 0
 set chains 0
+set stitched {}
 foreach first $first_flops {
     set order [list $first]
     set inst $first
@@ -72,22 +73,28 @@ foreach first $first_flops {
     if {[llength $order] < 3} continue
     incr chains
 
-    # Group the flops by leaf in the order that the chain meets each leaf, with the group of the
-    # last flop at the end and the last flop last.
+    # Group the flops between the first and the last by leaf, in the order that the chain meets each
+    # leaf, with the first flop's leaf in front and the last flop's at the end.
+    set first_leaf [[[$first findITerm CLK] getNet] getName]
     set last [lindex $order end]
     set last_leaf [[[$last findITerm CLK] getNet] getName]
-    set groups [dict create]
-    foreach inst [lrange $order 0 end-1] {
+    set groups [dict create $first_leaf {}]
+    foreach inst [lrange $order 1 end-1] {
         dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
     }
-    dict lappend groups $last_leaf $last
-    set tail [dict get $groups $last_leaf]
-    dict unset groups $last_leaf
-    set new_order {}
+    if {$last_leaf ne $first_leaf && [dict exists $groups $last_leaf]} {
+        set tail [dict get $groups $last_leaf]
+        dict unset groups $last_leaf
+        dict set groups $last_leaf $tail
+    }
+    set new_order [list $first]
     dict for {leaf members} $groups {
         lappend new_order {*}$members
     }
-    lappend new_order {*}$tail
+    lappend new_order $last
+    if {[llength $new_order] != [llength $order]} {
+        error "scan: chain from [$first getName] would hold [llength $new_order] flops, not [llength $order]"
+    }
 
     # Count the shift paths between leaves before and after
     foreach list [list $order $new_order] counter {crossings_before crossings_after} {
@@ -111,6 +118,29 @@ foreach first $first_flops {
         $si disconnect
         $si connect $target
         drop_dead_buffers $old
+    }
+    lappend stitched [list $first $new_order]
+}
+
+# Follow every chain again from its scan input to its last flop.
+foreach entry $stitched {
+    lassign $entry first new_order
+    lassign [scan_source [[$first findITerm SI] getNet]] source
+    if {$source ne "port"} {
+        error "scan: [$first getName] no longer starts its chain"
+    }
+    set inst $first
+    foreach expected [lrange $new_order 1 end] {
+        set found ""
+        foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI" && [$iterm getInst] eq $expected} {
+                set found $expected
+            }
+        }
+        if {$found eq ""} {
+            error "scan: [$expected getName] is not stitched behind [$inst getName]"
+        }
+        set inst $expected
     }
 }
 puts "scan: $chains chains in clock-leaf order, shift paths between leaves $crossings_before before, $crossings_after after"
