@@ -104,8 +104,10 @@ TOP_CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 TOP_CTS_MAX_SKEW := 30
 TOP_CTS_MAX_SLEW := 60
 # Whether the top's scan chains are stitched again once the tree stands, with the flops of each
-# clock leaf in a row (flow/top/scan_leaves.tcl)
-TOP_SCAN_LEAVES := 1
+# clock leaf in a row (flow/top/scan_leaves.tcl). It took the scan hold cells from 1,067 to about
+# 200, but the layouts built so did not route: the ECO left 429 violations under the lanes, and with
+# hold also repaired after the tree, detailed routing left one (runs/top_added_cells.rst).
+TOP_SCAN_LEAVES := 0
 
 # The lane's mean clock insertion at SS, from the report of its timing view, and how near the
 # lane's registers and the SRAMs must come to the top's mean arrival once the tree stands.
