@@ -258,10 +258,12 @@ because the pin loads 25 fF.
 The constraints are then read again with the tree built, so that every port budget counts from the
 register that lies nearest the mean clock arrival, and the clocks are propagated. Setup (10 ps
 margin) and hold (8 ps margin) are repaired with both corners loaded, and detailed placement
-follows. ``scan_en`` stays free as in placement, so that the shift paths get hold repair.
+follows. Hold repair adds ``HB4xp67`` delay cells alone (``LANE_HOLD_CELLS``), which give about
+43 ps at FF where a ``BUFx2`` gives 12 ps, and the other repairs never see them. ``scan_en`` stays
+free as in placement, so that the shift paths get hold repair.
 
-The inputs get hold margins of their own, given in the flow alone as an earliest arrival other than
-the constraints' 0. An input's hold counts from the register nearest the mean clock arrival, and
+The inputs get hold margins of their own, given in the flow alone as an earliest arrival past the
+constraints' hold budget. An input's hold counts from the register nearest the mean clock arrival, and
 that register and the leaves' latencies move once the wires are routed, so input hold fell by up to
 8 ps from global routing to sign-off. The inputs therefore get 12 ps (``LANE_INPUT_HOLD_MARGIN``).
 The scan inputs get 5 ps (``LANE_SCAN_HOLD_MARGIN``), because in functional mode they have 720 ps
@@ -438,44 +440,39 @@ Routed lane
 The picture (``make lane-picture``) shows the routed lane with its cells and clock tree, and the
 key SRAM at the east edge. The tree is densest over the AES round registers beside the SRAM.
 
-The figures below come from ``make lane-views`` (run at 20:25 UTC on 25 December 2026, on commit
-``3957fe0`` with the flow's changes in the working tree) and from the sign-off run that followed
-it, which is recorded in ``runs/lane_06_input_hold.rst``. Sign-off extracts the layout afresh and
-times every mode at SS, TT and FF. The flow's own figures are from ``11_final`` with the three
-corners loaded, and they count the flow's extra hold margin on the inputs, so its hold at FF reads
-lower than sign-off's.
+The figures below come from ``make lane-views`` in the working build of release 1.3 (26 December
+2026, the layout that the clean-checkout run of ``runs/make_signoff.rst`` rebuilt byte for byte)
+and from the sign-off run of that layout. Sign-off extracts the layout afresh and times every mode
+at SS, TT and FF. The flow's own figures are from ``11_final`` with the three corners loaded, and
+they count the flow's extra hold margin on the inputs, so its hold at FF reads lower than
+sign-off's.
 
 ===================================  ==================  ==================
 figure                               flow                sign-off
 ===================================  ==================  ==================
-setup WNS, TNS (func, SS)            +3.0 ps, 0 ps       +3.2 ps, 0 ps
-hold WNS (func, FF)                  +0.2 ps             +4.8 ps
-setup WNS (func, FF)                 +70.1 ps            +68.9 ps
-hold WNS (func, SS)                  +15.0 ps            +18.2 ps
-setup WNS (shift, SS)                not timed           +5,464 ps
+setup WNS (func, SS)                 +14.5 ps            +12.1 ps
+hold WNS (func, FF)                  +8.4 ps             +4.4 ps
+setup WNS (func, FF)                 +92.4 ps            +103.4 ps
+hold WNS (func, SS)                  +21.4 ps            +25.8 ps
+setup WNS (shift, SS)                not timed           +1,736 ps
 global routing overflow              0                   not judged
 router violations                    0                   0
 DRC markers (beyond stock rules)     not run             0
 LVS                                  not run             passed
-standard cells                       19,447              19,447
-hold buffers                         1,211               not judged
-cell area (no taps, fill or SRAM)    not reported        2,833.5 um2
-utilisation (cells, taps, SRAM)      68%                 not judged
-wire length                          103,905 um          103,905 um
-power (top's workload)               not run             7.41 mW
-static IR drop (limit 1.0%)          not run             0.44% (3.1 mV)
+standard cells                       19,717              19,717
+hold cells (``HB4xp67``)             878                 not judged
+cell area (no taps, fill or SRAM)    not reported        2,884.8 um2
+wire length                          110,300 um          110,300 um
+power (top's workload)               not run             10.03 mW
+static IR drop (limit 1.0%)          not run             0.44% (3.05 mV)
 ===================================  ==================  ==================
 
-The worst setup path runs from ``scan_in[0]`` into the first flop of its chain, and the worst hold
-path from ``scan_in[5]`` into the first flop of its. The worst input outside scan keeps 5.7 ps of
-hold at FF (``cfg_data[88]``), and the worst path between registers 8.5 ps. The SRAM read path
-into ``state1``, which bound placement, keeps 15.6 ps at SS (``state1[123]``). The whole flow from
-the floorplan to the views took about 2 minutes.
-
-The slack at SS setup and FF hold is a few ps, and it is the scan inputs' narrow window that sets
-both. The flow's figures match sign-off's within about 1.5 ps, and the margins that repair aims
-for are what keep the lane clear of the routing's changes. The SRAM's figures rest on its typical
-view and are estimates.
+The worst setup path at SS runs from ``scan_in[7]`` into the first flop of its chain, whose
+window the functional scan budget sets. The data inputs and outputs keep far more, although the
+budgets now give the top 420 ps and 360 ps of them. Hold repair adds one ``HB4xp67`` delay cell where it added chains of
+buffers, so the lane holds 878 hold cells against 1,211 in release 1.2. The whole flow from the
+floorplan to the views takes about 3 minutes. The SRAM's figures rest on its typical view and are
+estimates.
 
 The lane at the top
 -------------------
@@ -508,8 +505,8 @@ therefore also reads ``flow/top/lane_budgets.sdc``: in placement, in the repair 
 tree, in the repair rounds on the global routes and in the ECO on the routed top. It puts an output
 delay on each lane input pin and an input delay on each lane output pin, so that the top side is
 held to the budgets above. Like the lane's own constraints, they count from the mean clock arrival
-at the registers. The 27 ps of setup uncertainty is added back to the input budgets, because the
-lane charges it on its own side. The reference register's clock spreads between its late and its
+at the registers. The 27 ps of setup uncertainty and the 8 ps of hold uncertainty are added back to
+the input budgets, because the lane charges them on its own side. The reference register's clock spreads between its late and its
 early arrival (about 16 ps each way at SS, half that at FF), and each delay takes that spread off on
 the side and at the corner where it counts. Sign-off never reads the file.
 
@@ -522,15 +519,16 @@ The registers at the lane pins are placed and repaired for these budgets in four
   moves and nothing is fenced. The hash and configuration registers stay where placement puts
   them (``TOP_PORT_PULL_ALL_INPUTS`` = 0), since moving them draws the walker's staging logic away
   from the node SRAMs.
-- The repair after the clock tree leaves the ports' hold alone (``TOP_CTS_PORT_HOLD`` = 0): hold
-  buffers made on the placement's wires outlived their need and each cost the port's setup budget
-  nearly twice what they gave its hold.
-- The repair rounds on the global routes keep the budgets (``TOP_GROUTE_BUDGETS``). After the last
-  round, ``flow/top/port_unhold.tcl`` takes every hold buffer off the port paths, and the hold
-  repair puts back only what the settled routes need. The outputs ask for 10 ps more hold than the
-  mean (``TOP_OUTPUT_HOLD_EXTRA``), by which the flat check found them short on the global routes.
-- The ECO on the routed top (``9b_eco``) repairs the ports once more on the extracted wires, first
-  setup by sizing and buffering, then hold, and routes the changed nets again.
+- The repair after the clock tree and the repair rounds on the global routes keep the budgets'
+  setup side (``TOP_GROUTE_BUDGETS``) and repair no hold (``TOP_CTS_HOLD`` and ``TOP_GROUTE_HOLD``
+  are 0). On the global routes the estimate put the mean clock arrival 55 ps later at FF than the
+  extraction does, and some registers at the lane outputs 90 ps later, so hold repaired there padded
+  paths that needed nothing on the routed top (``runs/top_added_cells.rst``).
+- The ECO on the routed top (``9b_eco``) repairs the whole top on the extracted wires, setup by
+  sizing and buffering with a 10 ps aim (``TOP_ECO_SETUP_MARGIN``), then hold with a 5 ps margin
+  (``TOP_ECO_HOLD_MARGIN``) and ``HB4xp67`` delay cells alone, and routes the changed nets again.
+  The margin is the most by which sign-off read hold below the ECO's extraction at the endpoints
+  near it on the release 1.2 layout (``runs/top_hold_margin.rst``).
 - The sizing on the routed top (``9c_ports``) measures each lane input flat and sizes the launch
   cells of those close to their budget, as described below.
 

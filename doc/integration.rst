@@ -161,34 +161,34 @@ Lane port budgets
 -----------------
 
 A budget is the share of the period that the top may use on its side of a lane pin, counted from
-the mean clock arrival at the registers. One set holds in all four placements, because it is taken
-from the worst one. The derivation is in the flow guide, section Port budgets. In short, D is the
-distance from the top's register (or the west pins, for scan) to the lane pin in the worst
-placement, and delays are taken at SS with a late derate of 5%. An input gets 1.05 x (67 + 1.05 x D)
-ps and an output 1.05 x 1.05 x D + 42 ps, rounded up to 10 ps. The scan ports come straight from
-the top's west pins, which leave 40% of the period outside the chip, so their budget is 40% of the
-period plus 1.05 x 1.05 x D. Every minimum delay is 0.
+the mean clock arrival at the registers, and one set holds in all four placements. Each group also
+has a hold budget: the top keeps a lane input unchanged until that long after the mean, and the lane
+keeps its outputs unchanged until that long after the mean. The derivation is in the flow guide,
+section Port budgets. In short, each group's spare time, the period less what the top and the lane
+were measured to need in release 1.2, is split evenly, and a hold budget goes only to a group whose
+capturing registers need the value held past the mean. In ps:
 
-=====================================  ======  =========  =========  ==========
-ports                                  D (um)  direction  func (ps)  shift (ps)
-=====================================  ======  =========  =========  ==========
-``job_*``, ``hash_*``, ``cfg_*``       100     in         190        190
-``pad_*``, ``part_*``                  100     out        160        160
-``rst_n``                              320     in         430        430
-``scan_in*``                           330     in         720        4,370
-``scan_en``                            330     in         720        7,000
-``scan_out*``                          330     out        720        4,370
-=====================================  ======  =========  =========  ==========
+======================================  =========  ==========  ==========  ===========
+ports                                   direction  func        shift       hold budget
+======================================  =========  ==========  ==========  ===========
+``job_*``, ``hash_*``, ``cfg_*``        in         420         420         0
+``pad_*``, ``part_*``                   out        360         360         30
+``rst_n``                               in         560         560         0
+``scan_in*``                            in         660         7,040       0
+``scan_en``                             in         660         7,160       0
+``scan_out*``                           out        690         7,070       20
+======================================  =========  ==========  ==========  ===========
 
-``scan_en`` is timed in shift alone and spreads from one west pin over the whole top before it
-reaches a lane, so its shift budget is the west pin's 4,000 ps and 3,000 ps for that tree, which
-leaves the lane about three times what its own enable tree takes.
+``scan_en`` is timed in shift alone. It spreads from one west pin over the whole top before it
+reaches a lane, and the top side was measured to use 5,472 ps of the shift period in release 1.2.
 
 The lane is timed with a ``BUFx4`` driving each input and 5 fF on each output, so put a repeater or
 the top's register within 20 um of every lane output pin. The budgets are kept in
-``signoff/ime_lane.toml``, from which ``make handoff`` writes the budget files. A lane input gets an
-output delay of the period less its budget and less the lane's setup uncertainty of 27 ps, which
-the lane charges on its own side. A lane output gets an input delay of the period less its budget.
+``signoff/ime_lane.toml``, from which ``make handoff`` writes the budget files. A lane input gets a maximum
+output delay of the period less its budget and less the lane's setup uncertainty of 27 ps, and a
+minimum output delay of the lane's hold uncertainty of 8 ps less its hold budget, because the lane
+charges both uncertainties on its own side. A lane output gets a maximum input delay of the period
+less its budget, and a minimum input delay of its hold budget.
 
 Each budget file counts from the mean clock arrival at the top's registers at its corner, which
 ``make handoff`` writes into the file as a number. It is taken off the output delays of the lane
@@ -207,14 +207,12 @@ for the minimum delays. Its checks therefore count from the mean, as those of th
 On the routed top of releases 1.1 and 1.2 the offsets are 22.1 ps late and 22.1 ps early at SS, and
 12.7 and 12.8 ps on the hold side (``build/top/logs/9b_eco.log``).
 
-The flat table below counts the lane pins from the mean arrival itself, without a reference register
-and without reconvergence credit between the levels, as the budget files do. The top's own ports keep the
-reference register of their constraints, so the scan groups, which run to the west edge, are
-charged that register's offset from the mean. The table's mean is taken over the registers of both
-levels (312.4 ps at SS in releases 1.1 and 1.2), and that of the budget files and the layout's copy over the
-top's registers alone (308.6 ps), which the clock tree keeps within a few ps of each other (see
-Clocking). The layout's copy also asks the lane outputs for 10 ps more hold than the mean
-(``TOP_OUTPUT_HOLD_EXTRA``), a margin of the layout alone.
+The flat table below counts the lane pins from the mean arrival at the top's registers, as the
+budget files do, without a reference register and without reconvergence credit between the levels.
+On the layout of release 1.3 it agrees with the budget read-back within 0.3 ps on every budget
+group, at SS and FF. The top's own ports keep the reference register of their constraints, so the
+scan groups, which run to the west edge, are charged that register's offset from the mean, and the
+read-back gives them up to 35.0 ps more margin than the flat table.
 
 ``make top-flat`` times both levels flat, each lane instance with the lane's own netlist and SPEF,
 in both modes at SS and FF. It writes the group summary ``runs/lane_port_slack.rst`` and every pin's

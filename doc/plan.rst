@@ -67,11 +67,11 @@ stage              script                           work
 ``6_place``        ``flow/top/6_place.tcl``         placement again, port buffers, repair,
                                                     detailed placement, reports
 ``7_cts``          ``flow/top/7_cts.tcl``           clock tree, SRAM and lane clock pins, repair
-                                                    of setup and hold at SS and FF
-``8_groute``       ``flow/top/8_groute.tcl``        global routing, two rounds of repair
+                                                    of setup at SS and FF
+``8_groute``       ``flow/top/8_groute.tcl``        global routing, rounds of setup repair
 ``9_route``        ``flow/top/9_route.tcl``         detailed routing, antenna check
-``9b_eco``         ``flow/top/9b_eco.tcl``          port buffers, lane-port repair and slew repair
-                                                    on the routed wires
+``9b_eco``         ``flow/top/9b_eco.tcl``          port buffers, setup and hold repair and slew
+                                                    repair on the extracted wires
 ``9c_ports``       ``flow/top/port_sizing.tcl``,    lane inputs' launch cells sized, measured flat,
                    ``flow/top/9c_ports.tcl``        and their nets routed again
 ``10_final``       ``flow/top/10_final.tcl``        fill, netlist, extraction, SPEF per corner
@@ -349,9 +349,14 @@ is fed from one level higher up. The two seed cache SRAMs, whose nearest leaves 
 fed from higher levels, and every SRAM is clocked between 33 ps before and 8 ps after the
 registers' mean at SS (326.5 ps when the tree is built, ``build/top/logs/7_cts.log``).
 
-Then ``::clock_tree_built`` is set, the constraints are read again so that the port budgets take the
-measured mean arrival, and setup and hold are repaired with the SS and FF views loaded in one
-session (margins 10 ps and 8 ps).
+Then ``::clock_tree_built`` is set and the constraints are read again, so that the port budgets take
+the measured mean arrival. The scan chains stay as they were stitched by location before the tree stood. A step that stitches
+them again in clock-leaf order (``flow/top/scan_leaves.tcl``, ``TOP_SCAN_LEAVES``) removed about 900
+scan hold cells, but no layout built with it routed, so it is off (``runs/top_added_cells.rst``).
+Setup is then repaired with the SS and FF views
+loaded in one session (10 ps margin). Hold is left to the ECO on the extracted wires, because the
+estimates before routing put some registers' clock up to 90 ps later than the routed top has it
+(``runs/top_added_cells.rst``).
 
 Routing
 -------
@@ -359,11 +364,20 @@ Routing
 Signals route on M2 to M7 and clocks on M4 to M7. Nothing of the top's is routed above M7, which
 the floorplan check and sign-off both hold. Global routing takes every track, with no reserve,
 because the band under the lanes needs nearly all of them. After the first global route, setup
-and hold are repaired at SS and FF on the routed wires in two rounds, each followed by an
-incremental route of the changed nets. ``repair_design`` is not run there: on these wires it takes
+is repaired at SS and FF on the routed wires in rounds, each followed by an incremental route of the
+changed nets. ``repair_design`` is not run there: on these wires it takes
 thousands of nets for long wires and makes the slack far worse (``runs/top_global_route.rst``).
 Detailed routing runs up to 64 iterations on six threads. The kit has no antenna rules and no
 diode cell, so the antenna check after global and after detailed routing must find nothing.
+
+The ECO on the routed top (``9b_eco``) extracts the wires, repairs setup by sizing and buffering
+with a 10 ps aim, then hold with a 5 ps margin, and routes the changed nets again. Hold repair adds
+``HB4xp67`` delay cells alone, about 43 ps each at FF, where it added chains of up to eight buffers
+before. The margins come from the table of the layout's timer against sign-off at every endpoint
+(``runs/top_hold_margin.rst``): at the endpoints near the margin, sign-off read hold at most 4.7 ps
+below the ECO's extraction. On the layout of release 1.3 the ECO added 3,559 hold cells and routed
+its changes with no violation. Slew repair follows in rounds.
+
 The rows are then filled with RVT and LVT fillers, and the final DEF, the netlist without taps and
 fillers, and one SPEF for each corner are written. The kit's extraction rules hold one model, so
 the three SPEF files hold the same values under their corner names.

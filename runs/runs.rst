@@ -67,6 +67,22 @@ lane inputs sized, scan_en timed in shift      top    flat timing   +12.3      0
 sizing, sign-off (scratch)                     both   sign-off      +21.0      0         +11.2     0         0      n/a        ``top_port_sizing.rst``
 clean make signoff, ``d365d49``                both   sign-off      +21.0      0         +11.2     0         0      n/a        ``make_signoff.rst``
 release 1.2, both levels                       both   sign-off      +21.0      0         +11.2     0         0      n/a        ``make_signoff.rst``
+lane, budgets with hold side, buffers          lane   ``11_final``  +20.3      0         +8.4      0         0 (r)  not kept   ``port_budgets_hold.rst``
+lane, inputs without hold budget               lane   ``11_final``  +14.5      0         +8.4      0         0 (r)  68%        ``port_budgets_hold.rst``
+lane, sign-off of that layout                  lane   sign-off      +12.1      0         +4.4      0         0      n/a        ``port_budgets_hold.rst``
+A budgets, all delay cells, no CTS hold        top    ``8_groute``  -6.3       n/a       +8.9      0         n/a    55.3%      ``top_added_cells.rst``
+B as A, placement keeps no repair              top    ``8_groute``  -25.4      n/a       +8.1      0         n/a    55.4%      ``top_added_cells.rst``
+C as A, one delay cell                         top    ``9_route``   -7.6 (g)   n/a       +8.2 (g)  0         7,461  55.3%      ``top_added_cells.rst``
+D as C, lane with delay cells                  top    ``10_final``  +0.1       0         +13.1     0         0 (r)  55.2%      ``top_added_cells.rst``
+E inputs without hold budget, margin 6         top    ``10_final``  +50.1      0         +10.9     0         0 (r)  55.3%      ``top_added_cells.rst``
+F hold in the ECO alone                        top    ``10_final``  +48.9      0         +10.6     0         0 (r)  55.3%      ``top_added_cells.rst``
+F, sign-off (scratch)                          top    sign-off      +59.8      0         +9.8      0         0      n/a        ``top_added_cells.rst``
+G as F, placement density 0.70                 top    ``10_final``  +44.2      0         +5.2      0         0 (r)  55.2%      ``top_added_cells.rst``
+H as F, scan chains in leaf order              top    ``10_final``  +42.7      0         +11.1     0         0 (r)  55.3%      ``top_added_cells.rst``
+H, sign-off (scratch)                          top    sign-off      +56.6      0         n/a       0         0      n/a        ``top_added_cells.rst``
+I as H, placement density 0.70                 top    ``10_final``  +48.9      0         +5.6      0         0 (r)  55.2%      ``top_added_cells.rst``
+J as H, chains kept whole                      top    ``9b_eco``    +52.2      n/a       -39.9     0         429    55.3%      ``top_added_cells.rst``
+K as J, hold also after the tree               top    ``9_route``   +38.6 (g)  n/a       n/a       0         1      55.3%      ``top_added_cells.rst``
 =============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
 
 Lane rows
@@ -91,6 +107,8 @@ WNS, TNS and hold are in ps, in functional mode. The notes:
 the standard cells alone, without taps, fill and SRAM.
 
 (r) the router's own count after detailed routing. The KLayout deck ran only in sign-off.
+
+(g) at ``8_groute``, where the run stopped before its routing was judged.
 
 Top rows
 --------
