@@ -11,19 +11,19 @@ defined in the specification.
 
 Every figure on this page names the record or log that it comes from. The top is laid out again
 from time to time, so after each new layout take slacks, cell counts, clock arrivals and IR drop
-from those records rather than from this page. The current top layout is that of the flow of
-commit ``d192dbe`` (``runs/top_port_registers.rst``, third attempt) with the lane-input sizing of
-``runs/top_port_sizing.rst``, rebuilt by the clean-checkout run of ``runs/make_signoff.rst`` for
-release 1.2, and the lane's is that of ``runs/lane_06_input_hold.rst``.
+from those records rather than from this page. The current layouts of both levels are those of
+the flow of commit ``441fe04`` (run F of ``runs/top_added_cells.rst`` for the top, the lane of
+``runs/port_budgets_hold.rst``), rebuilt by the clean-checkout run of ``runs/make_signoff.rst`` for
+release 1.3.
 
 ================================  ==========================================  ================================
 figure                            value                                       source
 ================================  ==========================================  ================================
 sign-off                          SIGNOFF PASS on both levels                 ``runs/make_signoff.rst``
-setup WNS, func, SS               top +21.0 ps, lane +3.2 ps                  ``runs/signoff.csv``
-hold WNS, func, FF                top +11.2 ps, lane +4.8 ps                  the same
-flat timing of both levels        +12.3 ps setup at SS, +8.7 ps hold at FF    ``runs/lane_port_slack.rst``
-standard cells as placed          top 58,940, lane 19,447, whole 136,728      ``runs/top_cells.rst``
+setup WNS, func, SS               top +59.8 ps, lane +12.1 ps                 ``runs/signoff.csv``
+hold WNS, func, FF                top +9.8 ps, lane +4.4 ps                   the same
+flat timing of both levels        +17.7 ps setup at SS, +9.8 ps hold at FF    ``runs/lane_port_slack.rst``
+standard cells as placed          top 53,933, lane 19,717, whole 132,801      ``runs/top_cells.rst``
 ================================  ==========================================  ================================
 
 Sign-off times the top through the lane's timing views, so the paths inside the lanes are covered
@@ -90,8 +90,8 @@ constraints of each mode at that corner, and reads each budget file into the rou
 top's parasitics and constraints of the same corner. Each read-back ends with ``readback: PASS`` or
 with one ``readback: FAIL`` line for each miss, and a timing or budget read-back also fails when its
 session holds the sign-off procedures, or when a line of the constraints errors or names nothing.
-All 20 passed on the release 1.2 views (``runs/top_views_readback.rst``), when the budget
-read-backs printed their slacks without judging them. A budget read-back now prints the worst setup
+All 20 passed on the release 1.3 views, the budget read-backs judged at every corner. A budget
+read-back prints the worst setup
 and hold slack of each budget group on each lane, so that you can set them beside the flat table,
 and fails on any lane pin with a negative setup or hold slack, naming the pin and its slack. Expect
 one warning for each lane input when the budgets are read.
@@ -257,13 +257,11 @@ and every path through a lane port meets setup and hold flat. The thinnest sides
 ================================  ========  ======  ================================  ======
 group                             instance  corner  figure                            margin
 ================================  ========  ======  ================================  ======
-``job_*``, ``hash_*``, ``cfg_*``  u_lane3   SS      183.5 ps used of 190              +6.5
-``pad_*``, ``part_*``             u_lane3   SS      153.2 ps used of 160              +6.8
-``pad_*``, ``part_*``             u_lane3   FF      early margin                      +0.1
-``scan_en``                       u_lane3   SS      5,471.5 ps used of 7,000 (shift)  +1,528.5
+``job_*``, ``hash_*``, ``cfg_*``  u_lane0   SS      319.2 ps used of 420              +100.8
+``pad_*``, ``part_*``             u_lane3   SS      307.3 ps used of 360              +52.7
+``pad_*``, ``part_*``             u_lane3   FF      early margin, hold budget 30 ps   +24.5
+``scan_*`` (output)               u_lane0   FF      early margin, hold budget 20 ps   +13.1
 ================================  ========  ======  ================================  ======
-
-The outputs' figures lean on reconvergence credit (see Estimates and unchecked items).
 
 Clocking
 --------
@@ -278,7 +276,7 @@ constraints find it with ``at_mean_arrival clk``, which picks the register whose
 nearest the mean over the loaded corners and returns ``-clock clk -reference_pin`` of that register.
 The budgets of the engine's own ports count in the same way (the plan, section Constraints), so
 your tree should reach ``clk`` early by the engine's mean insertion, which the views give from the
-``clk`` pin as 298.1 ps at SS, 224.2 ps at TT and 183.0 ps at FF (``build/top/logs/11_views_*.log``, release 1.2).
+``clk`` pin as 295.6 ps at SS, 224.4 ps at TT and 185.7 ps at FF (``build/top/logs/11_views_*.log``, release 1.3).
 
 The lane's registers arrive on average 125.7 ps after its ``clk`` pin at SS, measured from the pin
 with no driving cell as the views are written (``build/lane/logs/12_views_ss.log``, 94.0 ps at TT and
@@ -296,13 +294,13 @@ higher while the SRAM would be clocked more than 10 ps after the registers' mean
 ==============================================  ======================================  ===============================
 figure, SS                                      current layout                          source
 ==============================================  ======================================  ===============================
-lane clock pin target                           204.3 ps                                ``build/top/logs/7_cts.log``
-lane clock pins reached                         210.6 to 222.1 ps, one buffer each      ``build/top/logs/7_cts.log``
-SRAM clock pins                                 293.7 to 334.6 ps, mean 326.5 ps        ``build/top/logs/7_cts.log``
-reference register, late and early of the mean  15.4 ps, 15.9 ps                        ``build/top/logs/7_cts.log``
-mean arrival, routed top                        309.2 ps (TT 229.9 ps, FF 186.6 ps)     ``build/top/logs/10_final.log``
-mean arrival, sign-off                          309.9 ps                                ``runs/top_signoff_pass.rst``
-mean arrival, flat over both levels             317.4 ps (FF 191.7 ps)                  ``runs/lane_port_slack.rst``
+lane clock pin target                           192.4 ps                                ``build/top/logs/7_cts.log``
+lane clock pins reached                         192.3 to 202.1 ps, one buffer each      ``build/top/logs/7_cts.log``
+SRAM clock pins                                 284.2 to 319.5 ps (registers 309.9 ps)  ``build/top/logs/7_cts.log``
+reference register, late and early of the mean  15.5 ps, 15.3 ps                        ``build/top/logs/7_cts.log``
+mean arrival, routed top                        305.2 ps (TT 230.6 ps, FF 190.1 ps)     ``build/top/logs/10_final.log``
+mean latency, sign-off                          310.1 ps                                ``build/signoff/ime/report.json``
+mean arrival, flat, top's registers             305.2 ps (FF 190.1 ps)                  ``runs/lane_port_slack.rst``
 ==============================================  ======================================  ===============================
 
 Every arrival in the table includes the ``BUFx4`` that the constraints put on ``clk``, while the
@@ -343,27 +341,27 @@ Sign-off gives each instance its Liberty power and then adds ``[power] macro_mw`
 These are the specification's estimates for the SRAMs (2.5 mW for each 256x256 or 256x128, 1.5 mW
 for each 64x256 and 0.8 mW for each 256x34 or 128x64), so every SRAM is counted twice, once by its
 Liberty view and once by its estimate. A hardened block counts with the power of its own run, so the
-top counts each lane at 9.89 mW. In release 1.1 the power is made up as follows, in mW:
+top counts each lane at 10.03 mW. In release 1.3 the power is made up as follows, in mW:
 
 ====================================  ===========================  ============================
 part                                  top (``ime``)                each lane (``ime_lane``)
 ====================================  ===========================  ============================
-standard cells                        13.17                        4.14
-SRAMs by their Liberty views          32.01 (10 SRAMs)             3.25 (1 SRAM)
+standard cells                        12.75                        4.28
+SRAMs by their Liberty views          32.02 (10 SRAMs)             3.25 (1 SRAM)
 SRAMs by the estimates                15.90                        2.50
-lanes, each at its own run's power    39.57 (4 x 9.89)
-total                                 100.65                       9.89
+lanes, each at its own run's power    40.13 (4 x 10.03)
+total                                 100.79                       10.03
 ====================================  ===========================  ============================
 
 The cells and the SRAMs by Liberty are the sums of ``power/instances.tsv``, and the totals and the
-macro power (87.48 mW at the top, 5.75 mW in the lane) are those of ``report.json``, both in
+macro power (88.04 mW at the top, 5.75 mW in the lane) are those of ``report.json``, both in
 ``build/signoff/ime`` and ``build/signoff/ime_lane`` of the clean-checkout run of
 ``runs/make_signoff.rst``. The macro power is the SRAMs by Liberty, the estimates and, at the top,
 the lanes.
 
 The IR figures above are therefore pessimistic. Taking the estimates as the SRAMs' power, the top's
-drop was computed with 45.0 mW too much (32.0 mW of its own SRAMs and 3.25 mW in each lane), 100.65
-mW against 55.6 mW, and the lane's with 3.25 mW too much, 9.89 mW against 6.64 mW. Taking the
+drop was computed with 45.0 mW too much (32.0 mW of its own SRAMs and 3.25 mW in each lane), 100.79
+mW against 55.8 mW, and the lane's with 3.25 mW too much, 10.03 mW against 6.78 mW. Taking the
 Liberty views instead, the surplus is the estimates, 25.9 mW at the top (15.9 mW and 2.5 mW in each
 lane) and 2.5 mW in the lane.
 
@@ -454,14 +452,11 @@ SRAM layout                               The platform ships none. The ten SRAM 
                                           empty, and LVS treats the SRAMs as black boxes.
 ``part_valid``                            The top leaves this output of all four lanes open, so   ``runs/top_views_readback.rst``,
                                           it is in no budget group and is not timed.              ``runs/lane_port_slack.csv``
-lane output budgets                       The flat table reads a lane output through the          ``runs/top_port_sizing.rst``
-                                          required time of its capture path, which takes off the
-                                          reconvergence of the lane's launch clock and the top's
-                                          capture clock. Without that credit the outputs would
-                                          use up to 9.2 ps more than their budget at SS and
-                                          their early margin would fall to -9.3 ps at FF. A
-                                          check with the budget files, which have no launch
-                                          clock, reads them that much tighter.
+flat scan groups                          The flat table keeps the top's own west-port            ``runs/port_budgets_hold.rst``
+                                          constraints, which count from a reference register,
+                                          so its scan groups read up to 35.0 ps less margin than
+                                          the budget read-back. The other groups agree within
+                                          0.3 ps.
 scan shift check                          Zero-delay, and capture with ``scan_en`` low is not     ``runs/make_signoff.rst``, the
                                           simulated.       checks guide, section Limits
 rule deck                                 It ran on a sample of the die's windows at each level   ``runs/lane_08_pass.rst``,
@@ -476,6 +471,6 @@ read-back                                 The lane's abstract and GDS were not r
 cell limits                               The locked limits set 28,000 top and 52,000 lane        ``signoff/ime.limits.toml``,
                                           cells, twice the specification's estimates of 14,000    ``runs/top_cells.rst``
                                           and 26,000, so the size check admits 42,000 and
-                                          78,000 synthesized cells. The top's 34,648 would not
+                                          78,000 synthesized cells. The top's 34,800 would not
                                           pass a check at its estimate.
 ========================================  ======================================================  ==================================

@@ -465,8 +465,9 @@ Results
 -------
 
 These figures come from the top's run in the clean-checkout ``make signoff`` of
-``runs/make_signoff.rst``, from synthesis with the job pipeline stage, with the lane's routed views,
-the lane-port budgets in the flow and the ECO (``runs/top_port_registers.rst``). Timing is on
+``runs/make_signoff.rst`` for release 1.3, from synthesis with the job pipeline stage, with the
+lane's routed views, the lane-port budgets with their hold side and the ECO
+(``runs/top_added_cells.rst``). Timing is on
 extracted wires with propagated clocks, at the corner named, in the flow's own view, which counts
 the lanes by their views. The SRAMs are timed by their typical views, so every figure that rests on
 them is an estimate.
@@ -474,16 +475,16 @@ them is an estimate.
 =======================================  ===========================================
 figure                                   value
 =======================================  ===========================================
-synthesized cells                        34,648 standard cells (9,762 registers)
-top cells after routing                  58,940 (16,160 LVT, 22,336 buffers), and
-                                         5,491 taps
-utilisation, flat                        55.1% placed
+synthesized cells                        34,800 standard cells (9,762 registers)
+top cells after routing                  53,933 (12,043 LVT, 17,636 buffers and delay
+                                         cells), and 5,491 taps
+utilisation, flat                        55.3% placed
 scan                                     36 top chains of 271 or 272 flops
-mean clock arrival                       308.6 ps SS, 231.0 ps TT, 187.8 ps FF
-setup WNS                                +21.9 ps SS, +172.6 ps TT, +233.9 ps FF
-hold WNS                                 +25.0 ps SS, +18.2 ps TT, +11.3 ps FF
+mean clock arrival                       305.2 ps SS, 230.6 ps TT, 190.1 ps FF
+setup WNS                                +48.9 ps SS, +173.1 ps TT, +222.8 ps FF
+hold WNS                                 +28.3 ps SS, +18.1 ps TT, +10.6 ps FF
 global route overflow                    0 (final congestion report)
-detailed route                           0 violations (1,127,734 um and 864,019 vias,
+detailed route                           0 violations (1,110,066 um and 849,348 vias,
                                          sign-off's count)
 slew over the limit (300 ps aim, SS)     none, before or after the ECO
 =======================================  ===========================================
@@ -510,10 +511,10 @@ lane-port table (``runs/lane_port_slack.rst``) and fails if any port group lies 
 =====  ======  ===============  ==============  =====================
 mode   corner  setup WNS (ps)   hold WNS (ps)   mean clock arrival
 =====  ======  ===============  ==============  =====================
-func   SS      +12.3            +25.0           312.4 ps
-func   FF      +233.5           +8.7            190.0 ps
-shift  SS      +3,375.7         +25.0           312.4 ps
-shift  FF      +4,748.5         +8.7            190.0 ps
+func   SS      +17.7            +26.4           305.2 ps
+func   FF      +237.1           +9.8            190.1 ps
+shift  SS      +2,828.7         +26.4           305.2 ps
+shift  FF      +4,529.3         +9.8            190.1 ps
 =====  ======  ===============  ==============  =====================
 
 The worst setup path at SS lies inside the lanes (key SRAM into ``state1``). For each lane port
@@ -522,13 +523,12 @@ slack. An input uses the time from the mean clock arrival until it reaches the l
 and an output the time from the lane's driver to the end of the period.
 
 Every one of the 84 rows lies within its budget (``runs/lane_port_slack.rst``; per pin in
-``runs/lane_port_slack.csv``). The job, hash and configuration inputs use at most 183.5 ps of their
-190 ps at SS, since the sizing stage took the four worst from up to 190.5 ps. The outputs use at
-most 153.2 ps of their 160 ps at SS, and their thinnest early margin at FF is 0.1 ps. In shift
-``scan_en`` is a group of its own and uses at most 5,471.5 ps of its 7,000 ps, which also bounds the
-shift mode's setup. Every path through these ports meets setup and hold flat.
-``runs/top_lane_budgets.rst``, ``runs/top_port_registers.rst`` and ``runs/top_port_sizing.rst`` give
-the causes and the attempts that closed them.
+``runs/lane_port_slack.csv``), measured without reconvergence credit between the levels and from
+the mean clock arrival at the top's registers, as the budget files count. The job, hash and
+configuration inputs use at most 319.2 ps of their 420 ps at SS, and the outputs 307.3 ps of their
+360 ps. The thinnest early margin at FF is 13.1 ps, on the scan outputs of ``u_lane0``; the lane
+outputs keep 24.5 ps against their 30 ps hold budget. Every path through these ports meets setup
+and hold flat. ``runs/port_budgets_hold.rst`` gives the budgets' derivation and the read-back.
 
 Sign-off
 ~~~~~~~~
@@ -538,11 +538,11 @@ The sign-off command passes the routed top (``runs/make_signoff.rst``), with the
 ==================================  =============================================
 figure                              sign-off
 ==================================  =============================================
-setup WNS, func                     +21.0 ps SS
-hold WNS, func                      +11.2 ps FF
-clock skew, port register skew      51.1 ps, 19.2 ps (limit 44.4 ps)
-clock slew at registers             47.7 ps at TT (limit 60 ps)
-power (top's workload)              100.7 mW, 87.5 mW of it in macros and lanes
+setup WNS, func                     +59.8 ps SS
+hold WNS, func                      +9.8 ps FF
+clock skew, port register skew      62.5 ps, 40.8 ps (limit 44.4 ps)
+clock slew at registers             45.4 ps at TT (limit 60 ps)
+power (top's workload)              100.8 mW, 88.0 mW of it in macros and lanes
 static IR drop, worst rail          1.56% (limit 2.0%)
 ==================================  =============================================
 
@@ -555,25 +555,24 @@ Planned sizes
 -------------
 
 The sizes below are counted on the layouts of the clean-checkout ``make signoff`` of
-``runs/make_signoff.rst`` (the top's flow of commit ``d192dbe``, with the job pipeline stage; the
-lane as before). A standard cell is every instance except fill, taps, SRAMs and lane instances.
-``make top-cells`` counts every stage database by kind and writes the record "Cells of the top and
-the lane by kind and stage", which also gives the counts stage by stage. Take the figures from there
-after each new run. The first two attempts at the lane-port budgets, register copies and a pipeline
-stage with regions, were not kept (``runs/top_port_registers.rst``); the third keeps the pipeline
-stage's 572 flops.
+``runs/make_signoff.rst`` for release 1.3. A standard cell is every instance except fill, taps,
+SRAMs and lane instances. ``make top-cells`` counts every stage database by kind and writes the
+record "Cells of the top and the lane by kind and stage", which also gives the counts stage by
+stage. Take the figures from there after each new run. The first two attempts at the lane-port
+budgets, register copies and a pipeline stage with regions, were not kept
+(``runs/top_port_registers.rst``); the third keeps the pipeline stage's 572 flops.
 
 =================================  ===========  =========  ===============  =====  =========  =====
 level                              synthesized  as placed  added by layout  taps   registers  SRAMs
 =================================  ===========  =========  ===============  =====  =========  =====
-lane (``ime_lane``)                16,702       19,447     2,745 (16%)      962    2,453      1
-top (``ime``)                      34,648       58,940     24,292 (70%)     5,491  9,762      10
-whole design, top and four lanes   101,456      136,728    35,272 (35%)     9,339  19,574     14
+lane (``ime_lane``)                17,016       19,717     2,701 (16%)      962    2,453      1
+top (``ime``)                      34,800       53,933     19,133 (55%)     5,491  9,762      10
+whole design, top and four lanes   102,864      132,801    29,937 (29%)     9,339  19,574     14
 =================================  ===========  =========  ===============  =====  =========  =====
 
-As placed, the whole design holds about 137,000 standard cells, 16% more than the specification's
-estimate of 118,000. Two thirds of the growth over synthesis is in the top, whose layout adds seven
-cells for every ten in its netlist, while the lane's layout adds one in six.
+As placed, the whole design holds about 133,000 standard cells, 13% more than the specification's
+estimate of 118,000. Two thirds of the growth over synthesis is in the top, whose layout adds
+between five and six cells for every ten in its netlist, while the lane's layout adds one in six.
 
 The top's 9,762 registers are spread over its units as follows. The 573 registers at the top level
 are the job pipeline stage (572) and the register that retimes ``rst_n`` for the units.
@@ -595,24 +594,24 @@ top level           573        5.9%
 ``u_region``        41         0.4%
 ==================  =========  =====
 
-The top's layout adds these cells to its netlist. It also takes 1,858 cells of synthesized logic
+The top's layout adds these cells to its netlist. It also takes 1,567 cells of synthesized logic
 away, 36 buffers in front of the scan outputs with the scan stitch and the rest in its repairs.
 
 ======================================  ======  ========================================
 kind                                    cells   added at
 ======================================  ======  ========================================
-timing buffers (``rebuffer*``)          11,151  global placement 6,777, placement 4,202,
-                                                clock tree 172
-hold buffers (``hold*``)                8,174   global route 4,867, clock tree 2,808,
-                                                ECO 499
-remapped logic (``remap*``)             3,796   placement 1,995, global route 1,801
+timing buffers (``rebuffer*``)          11,300  global placement 6,616, placement 4,459,
+                                                clock tree 225
+hold cells (``hold*``)                  3,611   ECO 3,559, clock tree 36, global route 16
+remapped logic (``remap*``)             3,046   placement 1,193, clock tree 986, global
+                                                route 867
 port buffers (``input*``, ``output*``)  1,360   placement
-slew, load and wire buffers             1,179   placement
-clock tree and clock pin buffers        472     clock tree
+slew, load and wire buffers             1,010   placement, ECO 2
+clock tree and clock pin buffers        355     clock tree
 tie copies                              18      placement
 ======================================  ======  ========================================
 
-Buffers are where the count can shrink. No buffer of the routed top drives nothing, but 7,440 of
-them drive one other buffer alone: 4,374 hold buffers, 1,924 timing buffers, 494 slew, load and
-wire buffers, 636 port buffers and 12 clock buffers. Registers, synthesized logic and the clock
+Buffers are where the count can shrink. No buffer of the routed top drives nothing, but 3,730 of
+them drive one other buffer alone: 690 hold cells, 1,979 timing buffers, 421 slew, load and
+wire buffers, 628 port buffers and 12 clock buffers. Registers, synthesized logic and the clock
 tree follow from the RTL, so they change only with it.

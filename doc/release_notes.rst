@@ -1,6 +1,133 @@
 Release notes
 =============
 
+Version 1.3
+-----------
+
+Version 1.3 is the engine ``ime`` with its four placements of ``ime_lane``, as built by ``make
+signoff`` from a clean checkout of commit ``441fe04`` (``runs/make_signoff.rst``). It is signed
+off: the sign-off command gave SIGNOFF PASS on both levels in that run and in the release run, on
+26 December 2026, and every check of the project's own passed, the flat lane-port table and the
+budget read-back included.
+
+=====================================  ========================================================
+run                                    result
+=====================================  ========================================================
+``make signoff``, ``ime_lane``         SIGNOFF PASS
+``make signoff``, ``ime``              SIGNOFF PASS
+``make top-flat``                      every lane port group within its budget, 84 of 84,
+                                       without cross-level credit
+scan shift, lane and top               PASS, 12 and 84 chains
+four-state reset, RTL and netlists     PASS on both levels
+SLVT share                             PASS, 0% on every level
+floorplan check, lane and top          PASS
+``signoff run --release``, lane        SIGNOFF PASS
+``signoff run --release``, top         SIGNOFF PASS
+``make handoff handoff-check``         20 read-backs passed, budget read-backs judged at every
+                                       corner
+=====================================  ========================================================
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+=====================================  ====================  ========================================  ==========================
+target                                 limit                 measured                                  run
+=====================================  ====================  ========================================  ==========================
+clock, functional mode, SS             888.8 ps              lane +12.1 ps, top +59.8 ps setup         sign-off, both levels
+hold, functional mode, FF              0 or more             lane +4.4 ps, top +9.8 ps                 sign-off, both levels
+clock, scan shift, SS                  10 ns                 lane +1,736.5 ps, top +2,894.5 ps setup   sign-off, both levels
+flat timing, both levels and modes     met                   +17.7 ps setup (SS), +9.8 ps hold (FF)    ``make top-flat``
+lane port budgets, four placements     every group within,   84 of 84; 13.1 ps or more at SS and FF    ``runs/lane_port_slack.rst``
+                                       aim 5 ps              without cross-level credit
+budget read-back on the routed top     no negative slack     passed at SS, TT and FF, both modes       ``make handoff-check``
+top's hold cells                       at most 4,000         3,611                                     ``runs/top_hold_buffers.rst``
+cells added by the top's layout        at most 16,000        19,133, missed                            ``runs/top_added_cells.rst``
+throughput, metadata cached            14 cycles a line      12.71                                     bench, ``test=workload``
+pad latency                            30 cycles             30                                        bench, ``test=latency``
+static IR drop                         lane 1.0%, top 2.0%   lane 0.44%, top 1.56%                     sign-off, both levels
+die area                               72,833 um2            72,832.8 um2                              sign-off, top
+SLVT share                             at most 25%           0%                                        ``make checks``
+scan chains                            at most 300 flops     lane 12 of 205, top 36 of 272             ``make checks``
+routing layers                         lane M6, top M7       met                                       sign-off ``routing``
+=====================================  ====================  ========================================  ==========================
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Budgets, in ps (flow guide, section Port budgets):
+
+======================================  ==========  ==========  =============  =============
+ports                                   1.2         1.3         hold, 1.2      hold, 1.3
+======================================  ==========  ==========  =============  =============
+``job_*``, ``hash_*``, ``cfg_*``        190         420         0              0
+``pad_*``, ``part_*``                   160         360         0              30
+``rst_n``                               430         560         0              0
+``scan_*``, func                        720         660, 690    0              0, 20
+``scan_in*``, ``scan_out*``, shift      4,370       7,040,      0              0, 20
+                                                    7,070
+``scan_en``, shift                      7,000       7,160       0              0
+======================================  ==========  ==========  =============  =============
+
+Cells and power (``runs/top_cells.rst``, ``runs/top_hold_buffers.rst``, sign-off's
+``power/instances.tsv``):
+
+=================================================  ===========  ===========
+figure                                             1.2          1.3
+=================================================  ===========  ===========
+top, hold cells                                    8,174        3,611
+top, cells added after the tree (hold)             2,808        36
+top, cells added on the global routes (hold)       4,867        16
+top, cells added in the ECO (hold)                 499          3,559
+top, timing buffers                                11,151       11,300
+top, remapped logic                                3,796        3,046
+top, standard cells added by the layout            24,292       19,133
+lane, hold cells                                   1,211        878
+whole design, standard cells as placed             136,728      132,801
+top, standard-cell power at the workload (mW)      13.18        12.75
+lane, standard-cell power at the workload (mW)     4.14         4.28
+=================================================  ===========  ===========
+
+The lane's standard-cell power rose because synthesis gave it 314 cells more once its input and
+output budgets were wider.
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+* The lane-port budgets are derived from both levels' needs as measured on release 1.2, each
+  group's spare time split evenly, and a hold budget is given where the capturing side needs a
+  value held past the mean: 30 ps on the lane outputs, 20 ps on the scan outputs.
+  ``scripts/port_budgets.py`` writes them into the lane's sign-off configuration, its constraints
+  and the layout's copy, and ``make budgets-check`` fails if one differs.
+* The flat table measures the lane outputs without reconvergence credit between the levels and
+  counts from the mean clock arrival at the top's registers, as the budget files do. The budget
+  read-back judges its figures and fails on any negative slack; the two agree within 0.3 ps on
+  every budget group.
+* Hold repair adds ``HB4xp67`` delay cells alone at both levels. At the top, hold is repaired only
+  in the ECO on the extracted wires, with a 5 ps margin, where before it was repaired after the
+  tree and again on the global routes, whose estimate put some registers' clock 90 ps late. The
+  ECO's setup repair aims at 10 ps.
+* Detailed routing of the top calls the router again while violations are left and fails the
+  stage if any remain.
+* Records: ``runs/top_added_cells.rst``, ``runs/top_hold_buffers.rst``,
+  ``runs/top_hold_margin.rst`` and ``runs/port_budgets_hold.rst``.
+
+Open
+~~~~
+
+Nothing of the sign-off command or of the project's checks is open. These are known:
+
+* The top's layout adds 19,133 standard cells, 3,133 over the target of 16,000. Timing buffers
+  on long nets limit it (11,300), and the whole design holds 132,801 standard cells against the
+  specification's estimate of about 118,000.
+* Stitching the top's scan chains in clock-leaf order removed about 900 scan hold cells, but no
+  layout built with it routed, so it is off (``TOP_SCAN_LEAVES``).
+* The scan groups of the flat table read up to 35.0 ps less margin than the budget read-back,
+  because the flat session keeps the top's west-port constraints, which count from a reference
+  register.
+* The top's port registers lie up to 40.8 ps from the mean clock arrival, against sign-off's limit
+  of 44.4 ps (19.2 ps in release 1.2).
+* ``part_valid`` of every lane is unloaded at the top and untimed.
+
 Version 1.2
 -----------
 

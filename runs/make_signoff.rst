@@ -1,6 +1,52 @@
 Make signoff from a clean checkout
 ==================================
 
+Release 1.3
+-----------
+
+``make signoff SIGNOFF_JOBS=12`` ran in a fresh clone of commit ``441fe04``, with an empty build
+folder, from 16:00 to 16:35 UTC on 26 December 2026 (35 minutes). It rebuilt both levels from the
+RTL to GDS, ran the sign-off command on the lane and then on the top, the flat timing and the own
+checks::
+
+   SIGNOFF PASS ime_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ime: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   table: every lane port group within its budget
+   scan: PASS ime_lane: every chain gives back its own input
+   scan: PASS ime: every chain gives back its own input
+   reset: PASS ime_lane: every control output known in 40 cycles after reset
+   reset: PASS ime: every control output known in 40 cycles after reset
+   slvt: PASS every level at or under 25% SLVT
+   check: passed                                   (floorplan, lane, 11_final)
+   check: passed                                   (floorplan, top, 10_final)
+
+``make signoff`` exited 0. The lane's ``lock`` check found no lock folder beside the clone when the
+lane ran, and was not applicable there; the folder was linked in before the top ran, whose
+``lock`` passed, and the release runs below judged it on both levels. Every figure of both sign-off
+runs lies within the record of ``runs/signoff.csv`` (top setup +59.776 ps, hold +9.816 ps,
+100.79 mW, IR 1.56%, 57,490 timed endpoints; lane setup +12.066 ps, hold +4.434 ps, 10.031 mW,
+IR 0.44%, 13,046 timed endpoints). The record had been taken from sign-off runs of the same layout
+in the working build, whose routed top and lane equal this run's byte for byte (``10_final.def``,
+``11_final.def`` and ``ime.v``). The generated tables ``runs/lane_port_slack.rst`` and ``.csv``
+came out as committed, and ``signoff/pending`` is empty.
+
+Release runs
+~~~~~~~~~~~~
+
+In the same clone ``make handoff handoff-check`` then ran from 16:35 to 16:37, ``signoff run
+--release`` on the lane from 16:37 to 16:44 and on the top from 16:44 to 17:02, each release run
+with its own output folder::
+
+   handoff-check: 20 read-backs of build/handoff/top and build/handoff/lane passed
+   SIGNOFF PASS ime_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ime: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every check of both release runs passed, ``lock``, ``record`` and, at the top, ``levels`` included.
+The budget read-backs of ``handoff-check`` judged every lane pin at SS, TT and FF in both modes and
+found no negative slack. With ``signoff/pending`` empty and every own check passing, this is
+release 1.3. The commits after ``441fe04`` change records, documents and the CI script, which now
+also runs ``make budgets-check``; none of them changes what ``make signoff`` builds.
+
 Release 1.2
 -----------
 

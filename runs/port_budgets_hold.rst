@@ -47,7 +47,9 @@ The budgets are derived in the flow guide, section Port budgets, by ``scripts/po
 from the needs that release 1.2 measured: the top's from the flat table without credit
 (``runs/lane_port_slack_r12.csv``) and the lane's from the routed lane alone
 (``runs/lane_port_needs_r12.csv``, ``make lane-needs``). Each group's spare time is split evenly.
-In ps:
+``make budgets-check``, part of ``make ci``, was seen to fail when one budget of the lane's sign-off
+configuration was raised by 10 ps in a scratch copy (``port_budgets: FAIL not as derived from
+runs/port_needs.csv: signoff/ime_lane.toml``). In ps:
 
 ==================================  ===========  ===========  ===========  ===========  ================
 group                               budget, 1.2  budget, 1.3  hold, 1.2    hold, 1.3    lane's spare, SS

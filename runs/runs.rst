@@ -83,6 +83,9 @@ H, sign-off (scratch)                          top    sign-off      +56.6      0
 I as H, placement density 0.70                 top    ``10_final``  +48.9      0         +5.6      0         0 (r)  55.2%      ``top_added_cells.rst``
 J as H, chains kept whole                      top    ``9b_eco``    +52.2      n/a       -39.9     0         429    55.3%      ``top_added_cells.rst``
 K as J, hold also after the tree               top    ``9_route``   +38.6 (g)  n/a       n/a       0         1      55.3%      ``top_added_cells.rst``
+F, sign-off with record, working build         both   sign-off      +59.8      0         +9.8      0         0      n/a        ``make_signoff.rst``
+clean make signoff, ``441fe04``                both   sign-off      +59.8      0         +9.8      0         0      n/a        ``make_signoff.rst``
+release 1.3, both levels                       both   sign-off      +59.8      0         +9.8      0         0      n/a        ``make_signoff.rst``
 =============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
 
 Lane rows
@@ -139,3 +142,11 @@ synthesis gave with all of ``scan_en``'s setup left out, and missed 17 port grou
 the layout kept, on the netlist of release 1.1. The sign-off row is ``make signoff`` in that build,
 which failed only ``record`` on both levels (timed endpoints and exceptions, from ``scan_en`` now
 timed in shift) and, behind the lane's, ``levels`` at the top.
+
+The rows from the lane's budgets with a hold side to release 1.3 ran on 26 December between 13:00
+and 17:05 UTC, the lane rows in the working build and the lettered top rows in the working build or
+in scratch copies of it. Their records give the settings of each. The DRC column of rows C, J and K
+is the router's count after its last call, which the run did not close: run C was stopped, run J's
+ECO left its violations and run K's detailed route its one. The sign-off rows of runs F and H ran
+with ``--out`` in scratch folders; run H's passed every timing check but failed the scan structure,
+because 12 chains had lost their scan input.
