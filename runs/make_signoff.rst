@@ -47,6 +47,10 @@ found no negative slack. With ``signoff/pending`` empty and every own check pass
 release 1.3. The commits after ``441fe04`` change records, documents and the CI script, which now
 also runs ``make budgets-check``; none of them changes what ``make signoff`` builds.
 
+The continuous-integration script ``.ci/run`` passed in a fresh clone of commit ``f91fe9c`` with an
+empty ``HOME`` and a bare environment, in 520 s (``ci: 4 passed, 0 failed``, the budget check
+included).
+
 Release 1.2
 -----------
 
