@@ -9,6 +9,7 @@ include flow/lane/lane.mk
 -include flow/top/top.mk
 include flow/top/cells.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all lane-synth lane-floorplan lane-lef lane-views lane-place lane-cts lane-route lane-gds lane-picture ci-lane lane-checks lane-check-floorplan lane-equivalence lane-early clean-lane FORCE
