@@ -41,7 +41,17 @@ Configuration lock: register LOCK (0x144) in the configuration decoder. Apply wi
  
    // Sequence
    always_ff @(posedge clk) begin
-@@ -228,10 +233,13 @@
+@@ -126,7 +131,8 @@
+   // Hold completions back from the cycle the CONFIG starts, so that its
+   // held-line read never meets theirs
+   assign busy = state != IDLE || (head_valid && drained);
+-  assign invalidate = state == APPLY && known;
++  // A LOCK holds no value that the caches depend on, so it invalidates nothing
++  assign invalidate = state == APPLY && known && !is_lock;
+ 
+   assign response_valid = state == RESPOND;
+   assign response_id = head_id;
+@@ -228,10 +234,13 @@
        tree_limit <= '0;
        tree_span <= '0;
        tree_levels <= '0;
@@ -55,7 +65,7 @@ Configuration lock: register LOCK (0x144) in the configuration decoder. Apply wi
          if (is_key_valid)
            key_valid <= line_data[7:0];
          if (is_root)
-@@ -247,6 +255,10 @@
+@@ -247,6 +256,10 @@
          tree_span <= 24'd1 << (11 + 3 * tree_levels);
        if (state == TREE_LIMIT && (is_region || is_tree))
          tree_limit <= {1'b0, region_base} + 47'(tree_span);
