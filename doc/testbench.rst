@@ -267,3 +267,138 @@ to:
   checks that), and only ``meta_id`` changes early, while ``meta_valid`` is
   low. The specification does not define ``meta_id`` outside a fetch, so the
   bench does not judge it.
+
+Configuration-lock ECO
+----------------------
+
+The configuration lock (register LOCK, 0x144) is an ECO on release 1.3, whose
+``rtl/`` and ``tb/`` stay frozen. Its RTL change is ``eco/cfglock_rtl.patch``
+and its testbench change ``eco/cfglock_tb.patch``; ``make eco-src`` applies
+both to copies in ``build/eco/src`` and writes ``build/eco/design.json``,
+which ``signoff/ime_cfglock.toml`` reads. The twelve runs of ``design.json``
+stay as they are: the LOCK tests run in ``+test=config`` after its released
+body, which is unchanged.
+
+Reference model. ``apply_config`` knows LOCK (numbered 0x144 in
+``ime_ref_pkg`` itself, not taken from the design's package). A LOCK with
+``data[0]`` = 1 sets the lock, one with ``data[0]`` = 0 changes nothing; both
+are OK. While the lock is set every CONFIG but ROOT is answered PROTOCOL and
+changes nothing. Reset clears the lock with the rest of the model. ROUND_KEY
+and HASH_POWER writes now go into the model's keys (a round-0 write also
+derives round key 1, as the lane does), so that a key write that the engine
+takes, or a refused one that it takes by mistake, changes the lines that are
+expected.
+
+Changed check. The errors run sent 0x144 as an unknown register and expected
+PROTOCOL. Since the ECO that number is LOCK, answered OK, and a random value
+could lock the engine, so the run now sends 0x145, the first number past the
+registers. The patch says so in a comment.
+
+The config run, after its released body (about 10,100 cycles in all, against
+1,600):
+
+=======================================  ======================================================================
+step                                     checks
+=======================================  ======================================================================
+LOCK with ``data[0]`` = 0                answered OK. A LOCK number with ``req_addr[45:12]`` not zero is
+                                         answered PROTOCOL. A ROUND_KEY after them (a new round 5 of domain
+                                         1's data key) is answered OK and clears ``irq_error``, and four reads
+                                         then decrypt with the new round key. The old key is then written
+                                         back.
+LOCK under traffic                       a LOCK behind three reads that wait for their READ_DATA, one of them
+                                         walking, and ten later requests, until the controller holds no
+                                         credits. The LOCK must wait for those reads, be answered OK after
+                                         them and before the later requests.
+refusals while locked                    ten rounds, one for each refused CONFIG: ROUND_KEY (domain 1 data
+                                         round 5, domain 1 MAC round 0, domain 0 MAC round 10), HASH_POWER
+                                         (H^3 of domain 1, H^8 of domain 0), KEY_VALID (0x04), REGION (pages
+                                         16 to 47), TREE (two levels at other bases), LOCK with ``data[0]`` =
+                                         1 and with ``data[0]`` = 0, each with values that would break the
+                                         traffic if taken. A round is: ROOT, a read of page 1, the refused
+                                         CONFIG, a second read and a write on page 1, a read on another seed
+                                         line and one outside the region. ROOT must be answered OK with
+                                         ``irq_error`` clear at its response (it clears the error of the
+                                         round before). The refused CONFIG must be answered PROTOCOL with
+                                         ``irq_error`` set at its response, and ``irq_error`` must still be
+                                         set when the link is quiet. The reads and the write must match the
+                                         model, whose keys, powers, key mask, region and tree are unchanged
+                                         (page 1 OK, not BYPASS; the line outside the region BYPASS). The
+                                         fetches must be exactly the path of page 1 from the top, because the
+                                         ROOT invalidated both caches although page 1 was cached, then the
+                                         seed line of the other page alone: the refused CONFIG invalidated
+                                         nothing, the second read of page 1 hits, and the walk of the other
+                                         page finds the level-1 node cached and reads the tree bases and
+                                         domain 0's keys as they were.
+reset                                    reset for ``RESET_MIN_CYCLES`` while locked. A ROUND_KEY queued
+                                         before the first credit goes out in the edge after it, 17 edges
+                                         after ``rst_n`` rises, the earliest the link allows, and must be
+                                         answered OK. The whole configuration is then written again, all of
+                                         it answered OK, except that round key, which reads of domain 1
+                                         then show in use.
+reset right after a LOCK                 a LOCK alone as the last CONFIG, then the same reset steps.
+LOCK and ROUND_KEY two cycles apart      as close as the link allows for two data messages: the LOCK is
+                                         answered OK and the ROUND_KEY behind it PROTOCOL, and six reads
+                                         show the old round key still in use.
+=======================================  ======================================================================
+
+So in the ECO's bench a CONFIG refused by the lock is checked not to
+invalidate the caches (``Not covered`` above still holds for a CONFIG to an
+unknown register).
+
+The latency run gains a step after its figure (about 4,100 cycles in all,
+against 1,500), for a mutant of the pad buffer's tag queue that no run of
+release 1.3 reached (``ime_pad_buffer.sv`` line 276, the write of a tag into an
+entry past the head while the SRAM port is busy): seventeen times, eight reads
+and then their READ_DATA one every two cycles, started 24, 28, ... 88 cycles
+after the reads were queued, so that the burst meets their MAC pads at every
+phase. Every read must be OK.
+
+Figures
+~~~~~~~
+
+Measured on the patched copy with ``make eco-bench`` and ``make eco-function``
+(``SIGNOFF_JOBS=4 THREADS=4``):
+
+- Bench: 15 of 15, every run BENCH PASS, 1.46 s of simulation for the twelve
+  runs together (config 0.20 s, latency 0.08 s); cycles per line 12.71, pad
+  latency 30, as released.
+- Coverage: lines 100 % (901 of 901), branches 99.2 % (360 of 363; the three
+  missed are those of release 1.3: the tree-level clamp in ``ime_config``,
+  line 248 of the patched file, and one branch each in ``ime_egress`` and
+  ``ime_walker``). Every new line is reached.
+- Mutants, default draw: 27 of 30 caught (one set aside), 18 of 20 in control
+  logic. The survivors are the five of the list above (the high-digit power
+  gate without ``cfg_valid``, lane 3's reset register, the hash gate's scan
+  enable, the operand gate in reset, the walker's fetch id register). The tag
+  queue mutant (number 90), which also survives the released bench on
+  release 1.3, is caught by the latency run. One mutant falls in a line that
+  the ECO changed (number 10, line 94, the ``known`` term), caught. None falls
+  in the lock's own logic.
+- Mutants with other draws (``signoff run signoff/ime_cfglock.toml --only
+  mutants --seed N``), to put mutants into the lock's logic. Every one that
+  falls there is caught: seed 3, number 96 (``lock_request`` inverted in
+  ``pop && lock_request``, which then locks at every answer; every run
+  fails); seed 4, number 104 (``low_page`` stuck at 0 in ``is_lock``, no
+  LOCK ever known; the config run fails); seed 5, number 29 (the reset
+  branch of the lock's registers, the lock never set; the config run
+  fails); seed 6, numbers 0 and 91 (``is_hash_power``'s number compare
+  stuck at 1, and ``!locked`` inverted in ``is_key_valid``; every run
+  fails). Seed 2 draws none there. The bars: seed 2, 24 of 30 (below the
+  bar of 26) and 20 of 20; seed 3, 26 and 17; seed 4, 26 and 15; seed 5, 26
+  and 15; seed 6, 27 and 15. Their survivors all lie in logic that the ECO
+  does not touch (dispatch pairing, the transaction table's release, walker
+  and seed-cache details, the hash datapath, the tree limit and the drain
+  condition in ``ime_config``) and are left open.
+- Bench with the testbench patch alone, on the released RTL (a copy with its
+  own ``design.json``): the config run fails, first at the LOCK with
+  ``data[0]`` = 0 (``status PROTOCOL, expected OK``), and stops after 20
+  failures. The other eleven runs pass.
+- Hand-made changes of the ECO's RTL, run in the config run: 16 of 18 caught
+  (``data[0]`` ignored or inverted or taken from bit 1, the lock's reset lost,
+  the lock never set or set before the answer or at every answer, each
+  ``!locked`` term removed, LOCK left out of ``known``, ROOT locked too,
+  LOCK decoded on a high page). The two left cannot change the pins:
+  ``lock_request``'s reset lost (every APPLY writes it before the pop that
+  reads it), and ``pop`` replaced with the response being offered (while a
+  CONFIG is answered the datapath is paused, so no completion can hold the
+  answer back).
