@@ -96,3 +96,43 @@ CONFIG against traffic                         applied after every earlier trans
 CONFIG against a walk                          the walk ends first
 reset against traffic                          every transaction is lost without a response; credits restart
 =============================================  ===================================================================
+
+Configuration lock
+~~~~~~~~~~~~~~~~~~
+
+.. note::
+
+   Added in release 1.4 by the configuration-lock ECO.
+
+The register LOCK (0x144) and its outcomes are given in the specification
+(``doc/spec.rst``, section Configuration lock). The lock is set in the cycle
+in which the LOCK's answer is sent, and a CONFIG is decoded only once every
+request ahead of it has ended, so these cases follow from the rules for
+CONFIG above.
+
+=============================================  ===================================================================
+case                                           outcome
+=============================================  ===================================================================
+LOCK, then a ROUND_KEY in the next cycle       the ROUND_KEY is a data message one cycle after another and is
+                                               dropped, with its credit returned and ``irq_error`` set. The LOCK is
+                                               answered OK. It is applied after the drop, so it clears
+                                               ``irq_error`` again. No round key is written.
+LOCK, then a ROUND_KEY two or more cycles      the ROUND_KEY waits behind the LOCK and is refused. It is answered
+later                                          PROTOCOL with ``irq_error`` set, and nothing is written.
+LOCK while reads are outstanding and the       the LOCK waits at the head of the lookup queue, and READ_DATA is
+controller holds no credits                    still taken. The reads are answered first, then the LOCK is answered
+                                               OK, the engine locks and the LOCK's credit is returned.
+LOCK in the first cycle after reset            the controller holds no credit before the first ``req_credit``
+                                               pulse, so the LOCK is dropped as a request without a credit and sets
+                                               ``irq_error``. The engine stays unlocked.
+reset while a LOCK waits                       the LOCK is lost without a response, and reset clears the lock. An
+                                               OK answer can still leave in the first cycle after ``rst_n`` is
+                                               sampled low, but the engine is unlocked after the reset in every
+                                               case.
+read, refused CONFIG, read of the same page    answered in that order: the first read, the CONFIG with PROTOCOL and
+                                               ``irq_error`` set, then the second read. The CONFIG invalidates
+                                               nothing, so the second read hits the seeds that the first brought
+                                               into the seed cache unless another page has replaced them.
+two LOCKs                                      the first is answered OK and the second is refused with PROTOCOL
+ROOT behind a LOCK                             written and answered OK, and both metadata caches are invalidated
+=============================================  ===================================================================

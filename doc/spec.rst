@@ -168,7 +168,8 @@ status     value  meaning
 OK         0      line decrypted and tag matched, or line encrypted
 BYPASS     1      line outside the region or no region loaded, data unchanged
 INTEGRITY  2      tag mismatch, failed tree check, or keys or root not loaded
-PROTOCOL   3      READ_DATA on a free id, or CONFIG to an unknown register
+PROTOCOL   3      READ_DATA on a free id, or CONFIG to an unknown register or
+                  refused by the lock
 =========  =====  ==============================================================
 
 Inside a loaded region a line is answered INTEGRITY, with data and tag zero,
@@ -188,12 +189,16 @@ A CONFIG waits at the head of the lookup queue, its value in the held-line
 entry of its id. It holds back every later READ_ADDR, WRITE and CONFIG, and is
 applied once every transaction, walk and lane job that entered the lookup
 before it has ended. It is then answered on its id with status OK and zero
-data. Every applied CONFIG invalidates both metadata caches. READ_DATA and
-META_DATA are accepted while a CONFIG waits, so a CONFIG sent while reads are
-outstanding and the controller holds no credits still completes.
+data, and the next request in the queue is looked up only once that answer
+has been sent. Every CONFIG answered OK invalidates both metadata caches.
+READ_DATA and META_DATA are accepted while a CONFIG waits, so a CONFIG sent
+while reads are outstanding and the controller holds no credits still
+completes.
 
 Registers are numbered by ``req_addr[11:0]``. A CONFIG with ``req_addr[45:12]``
 not zero, or to a number not listed, has no effect and is answered PROTOCOL.
+It still waits and holds back later requests as above, but it writes no lane
+and no register and invalidates no cache.
 
 ==================  ==============================  ====================================================
 register            number                          value
@@ -207,6 +212,7 @@ REGION              0x142                           base ``data[45:0]``, limit `
                                                     addresses with bits 5:0 zero; loaded when limit > base
 TREE                0x143                           levels L ``data[2:0]`` (0 to 4), and base of level k at
                                                     ``data[64k+109:64k+64]`` for k = 0 to 4
+LOCK                0x144                           ``data[0]``, 1 locks the configuration, 0 has no effect
 ==================  ==============================  ====================================================
 
 A ROUND_KEY number with round 11 to 15 is unknown. Round keys are written to
@@ -215,6 +221,50 @@ key, because a lane derives round key 1 from round key 0 itself, so that a
 pass of two keys fits the key SRAM's single port. The round-1 word is stored
 but never read. Each lane keeps two hash-key powers of each
 domain in registers: lane j uses H^(8-2j) and H^(7-2j).
+
+Configuration lock
+~~~~~~~~~~~~~~~~~~
+
+.. note::
+
+   Added in release 1.4 by the configuration-lock ECO. The change is
+   confined to the top's configuration decoder (``ime_config``) and the
+   register number ``CFG_LOCK`` in ``ime_pkg``. The lane's logic is not
+   changed.
+
+Boot firmware loads the round keys, hash powers, key mask, region and tree,
+and then sends a CONFIG to LOCK with ``data[0]`` = 1. From then on only ROOT
+can be written, so the layer that renews page seeds can still load a new
+root for each epoch, but no later software can change keys, region or tree.
+The lock cannot be read back. Only ``rst_n`` clears it, so the firmware must
+load and lock the configuration again after every reset.
+
+==================================  ==========================  ==========================
+CONFIG                              unlocked                    locked
+==================================  ==========================  ==========================
+ROUND_KEY, HASH_POWER, KEY_VALID,   written, OK                 refused, PROTOCOL
+REGION, TREE
+ROOT                                written, OK                 written, OK
+LOCK, ``data[0]`` = 1               engine locked, OK           refused, PROTOCOL
+LOCK, ``data[0]`` = 0               no register changed, OK     refused, PROTOCOL
+unknown register                    PROTOCOL                    PROTOCOL
+==================================  ==========================  ==========================
+
+A refused CONFIG is handled exactly as a CONFIG to an unknown register. It
+waits for earlier transactions to drain and holds back later requests, but
+it writes no lane, clears no valid flag and invalidates no cache. Like every
+CONFIG it clears ``irq_error`` when it is applied, and its PROTOCOL answer
+sets it again.
+
+A LOCK that is answered OK is a CONFIG to a known register, so it
+invalidates both metadata caches and clears ``irq_error``, whatever the
+value of ``data[0]``. The lock is set in the cycle in which the engine sends
+the LOCK's answer. The LOCK itself is therefore decoded unlocked and
+answered OK, and every CONFIG behind it in the lookup queue is decoded
+locked. Because CONFIGs are applied one at a time in queue order, a CONFIG
+that enters the queue after a LOCK is refused, and one that entered before
+it is not. The interface document (``doc/interface.rst``, section
+Configuration lock) gives the cases in which a LOCK meets other requests.
 
 Block formats
 -------------
@@ -300,7 +350,7 @@ child can replace its parent in the node cache.
 Node-cache entry of level k and index n: set ``(n[7:0] ^ (k << 5))``, tag
 {k (33:31), n[38:8] (30:0)}. Seed-cache entry of page p: set ``p[7:0]``, tag
 {00 (33:32), p[39:8] (31:0)}. Valid bits are flip-flops, cleared by reset and
-by every applied CONFIG.
+by every CONFIG answered OK.
 
 Reset
 -----
@@ -309,7 +359,8 @@ Reset
 once more inside each lane, so the reset tree is two cycles deep. It must be
 held low for at least ``RESET_MIN_CYCLES`` cycles. Reset clears every valid
 bit, the transaction table, the lookup queue, the credit counters, the walker,
-the configuration valid flags (keys, root, region, tree) and ``irq_error``.
+the configuration valid flags (keys, root, region, tree), the configuration
+lock and ``irq_error``.
 Key and cache contents stay in the SRAMs but cannot be reached until written
 again. Clock gates are held open while reset is asserted, so every gated
 register is cleared. No response is sent for a transaction that was under way
