@@ -14,7 +14,9 @@ type
   Data: 0..2;
   Credits: 0..REQ_CREDITS;
   Slot: 0..REQ_CREDITS-1;
-  Kind: enum {FREE, READ, WRITE, CONFIG, PROTO};
+  -- CONFIG stands for a register that the lock guards, LOCK for a LOCK
+  -- with data[0] = 1. A LOCK with data[0] = 0 behaves as CONFIG.
+  Kind: enum {FREE, READ, WRITE, CONFIG, ROOT, LOCK, PROTO};
   Status: enum {OK, INTEGRITY, PROTOCOL};
   Phase: enum {IN_RESET, CLEARING, WAITING, RUNNING};
 
@@ -27,6 +29,7 @@ type
     op: DownOp;
     id: Id;
     data: Data;
+    register: Kind;
     credit: boolean;
     close: boolean;
     bogus: boolean;
@@ -71,6 +74,7 @@ var
     owed: Credits;
     granted: Credits;
     irq: boolean;
+    locked: boolean;
   end;
 
   ctl: record
@@ -87,6 +91,7 @@ var
     staleId: Id;
     metaOwed: 0..META_CREDITS;
     metaStarted: boolean;
+    locked: boolean;
   end;
 
 -- Link helpers
@@ -97,6 +102,7 @@ begin
   down.message[down.count].op := op;
   undefine down.message[down.count].id;
   undefine down.message[down.count].data;
+  undefine down.message[down.count].register;
   down.message[down.count].credit := credit;
   down.message[down.count].close := close;
   down.message[down.count].bogus := bogus;
@@ -195,6 +201,45 @@ begin
   return engine.phase = RUNNING & ctl.phase = RUNNING;
 end;
 
+function IsConfig(kind: Kind): boolean;
+begin
+  return kind = CONFIG | kind = ROOT | kind = LOCK;
+end;
+
+function IsRequest(kind: Kind): boolean;
+begin
+  return kind = READ | kind = WRITE | IsConfig(kind);
+end;
+
+function LockAnsweredUp(): boolean;
+begin
+  for k: 0..DEPTH-1 do
+    if k < up.count then
+      if up.message[k].op = U_RESPONSE & up.message[k].status = OK then
+        if ctl.kind[up.message[k].id] = LOCK then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- The newest response on the up link, or OK if there is none
+function NewestStatus(): Status;
+var status: Status;
+begin
+  status := OK;
+  for k: 0..DEPTH-1 do
+    if k < up.count then
+      if up.message[k].op = U_RESPONSE then
+        status := up.message[k].status;
+      end;
+    end;
+  end;
+  return status;
+end;
+
 -- Engine helpers
 
 procedure FreeEngineId(i: Id);
@@ -235,6 +280,7 @@ begin
   engine.owed := 0;
   engine.granted := 0;
   engine.irq := false;
+  engine.locked := false;
 end;
 
 procedure FreeControllerId(i: Id);
@@ -261,6 +307,7 @@ begin
   undefine ctl.fetchId;
   ctl.metaOwed := 0;
   ctl.metaStarted := false;
+  ctl.locked := false;
 end;
 
 -- Record order on a new request
@@ -268,10 +315,10 @@ procedure OpenId(i: Id; kind: Kind);
 begin
   ctl.kind[i] := kind;
   for j: Id do
-    if j != i & ctl.kind[j] = CONFIG then
+    if j != i & IsConfig(ctl.kind[j]) then
       ctl.behind[i][j] := true;
     end;
-    if kind = CONFIG & j != i & ctl.kind[j] != FREE & ctl.kind[j] != PROTO then
+    if IsConfig(kind) & j != i & ctl.kind[j] != FREE & ctl.kind[j] != PROTO then
       ctl.older[i][j] := true;
     end;
   end;
@@ -347,9 +394,23 @@ end;
 
 -- Controller requests
 
+-- Send ROOT only behind a LOCK, and LOCK only before the reset and before
+-- the lock is seen. An unlocked ROOT is handled as CONFIG and a LOCK on a
+-- locked engine as a refused CONFIG. A lock after the reset would double
+-- the states after it and take the run past five minutes.
+function Useful(kind: Kind): boolean;
+begin
+  if kind = ROOT then
+    return ctl.locked | exists j: Id do ctl.kind[j] = LOCK end;
+  elsif kind = LOCK then
+    return !ctl.locked & resetsLeft > 0;
+  end;
+  return true;
+end;
+
 ruleset i: Id; kind: Kind do
   rule "controller sends request"
-    ctl.phase = RUNNING & (kind = READ | kind = WRITE | kind = CONFIG) &
+    ctl.phase = RUNNING & IsRequest(kind) & Useful(kind) &
     ctl.kind[i] = FREE & ctl.credits > 0 & down.count < DEPTH
   ==>
   begin
@@ -361,6 +422,7 @@ ruleset i: Id; kind: Kind do
       SendDown(D_WRITE, true, false, false);
     else
       SendDown(D_CONFIG, true, false, false);
+      down.message[down.count-1].register := kind;
     end;
     down.message[down.count-1].id := i;
   end;
@@ -551,7 +613,7 @@ begin
         elsif m.op = D_WRITE then
           engine.kind[m.id] := WRITE;
         else
-          engine.kind[m.id] := CONFIG;
+          engine.kind[m.id] := m.register;
         end;
       end;
     end;
@@ -633,20 +695,32 @@ end;
 -- CONFIG drain and apply
 rule "engine applies CONFIG"
   engine.phase = RUNNING & engine.queued > 0 &
-  engine.kind[engine.queue[0]] = CONFIG & !engine.walking & up.count < DEPTH &
+  IsConfig(engine.kind[engine.queue[0]]) & !engine.walking & up.count < DEPTH &
   !MisuseInFlight(engine.queue[0]) &
   forall j: Id do !engine.looked[j] end
 ==>
 var
   c: Id;
+  refused: boolean;
 begin
   c := engine.queue[0];
+  refused := engine.locked & engine.kind[c] != ROOT;
   PopQueue();
   engine.irq := false;
   SendUp(U_RESPONSE);
   up.message[up.count-1].id := c;
-  up.message[up.count-1].status := OK;
   up.message[up.count-1].data := 0;
+  if refused then
+    up.message[up.count-1].status := PROTOCOL;
+    engine.irq := true;
+  else
+    up.message[up.count-1].status := OK;
+  end;
+
+  -- Lock as the answer leaves, so that the LOCK itself is answered OK
+  if engine.kind[c] = LOCK & !refused then
+    engine.locked := true;
+  end;
   FreeEngineId(c);
 end;
 
@@ -704,7 +778,7 @@ begin
     assert ctl.kind[m.id] != FREE "response on a free id";
     if ctl.kind[m.id] = PROTO then
       assert m.status = PROTOCOL "READ_DATA on a free id not answered PROTOCOL";
-    else
+    elsif !IsConfig(ctl.kind[m.id]) then
       assert m.status != PROTOCOL "PROTOCOL on a busy id";
     end;
     if ctl.kind[m.id] = READ then
@@ -713,8 +787,15 @@ begin
         assert m.data = ctl.data[m.id] "read answered with other data";
       end;
     end;
-    if ctl.kind[m.id] = CONFIG then
-      assert m.status = OK "CONFIG not answered OK";
+    if IsConfig(ctl.kind[m.id]) then
+      if ctl.locked & ctl.kind[m.id] != ROOT then
+        assert m.status = PROTOCOL "CONFIG behind a LOCK not refused";
+      else
+        assert m.status = OK "CONFIG not answered OK";
+      end;
+      if ctl.kind[m.id] = LOCK & m.status = OK then
+        ctl.locked := true;
+      end;
       for j: Id do
         assert !ctl.older[m.id][j] "CONFIG applied before an older transaction ended";
       end;
@@ -748,11 +829,17 @@ invariant "read data is never lost"
 invariant "one fetch outstanding"
   engine.fetchOut -> (engine.walking & engine.metaCredits = 0);
 
+invariant "irq_error follows an error response"
+  (NewestStatus() = INTEGRITY | NewestStatus() = PROTOCOL) -> engine.irq;
+
+invariant "engine locked once a LOCK is answered"
+  engine.locked = (ctl.locked | LockAnsweredUp());
+
 liveness "every transaction can end"
   forall i: Id do ctl.kind[i] = FREE end & down.count = 0 & up.count = 0;
 
 cover "CONFIG waits for a read with no credits held"
-  engine.queued > 0 & engine.kind[engine.queue[0]] = CONFIG &
+  engine.queued > 0 & IsConfig(engine.kind[engine.queue[0]]) &
   ctl.credits = 0 & CreditPulsesUp() = 0 &
   exists i: Id do engine.kind[i] = READ & engine.looked[i] & !engine.hasData[i] end;
 
@@ -763,3 +850,12 @@ cover "stale META_DATA dropped after reset"
 cover "busy id misuse returns its credit"
   engine.owed > 0 & down.count = 0 & ctl.credits = 0 & engine.queued = 0 &
   exists i: Id do engine.kind[i] != FREE end;
+
+cover "CONFIG refused while the LOCK's answer is on the link"
+  up.count = DEPTH & up.message[0].op = U_RESPONSE & up.message[0].status = OK &
+  ctl.kind[up.message[0].id] = LOCK & up.message[1].op = U_RESPONSE &
+  up.message[1].status = PROTOCOL & ctl.kind[up.message[1].id] = CONFIG;
+
+cover "ROOT answered OK while locked"
+  ctl.locked & up.count > 0 & up.message[0].op = U_RESPONSE &
+  up.message[0].status = OK & ctl.kind[up.message[0].id] = ROOT;
