@@ -34,6 +34,23 @@ or a free id, a request before the first credit after reset, META_DATA with
 no fetch or another id, a data message too close to the one before it, and
 an opcode of 0, 6 or 7.
 
+Since release 1.4 the engine also holds the configuration lock, and the
+controller sends three kinds of CONFIG. CONFIG stands for every register
+that the lock guards (ROUND_KEY, HASH_POWER, KEY_VALID, REGION and TREE) and
+for a LOCK with ``data[0]`` = 0, which the engine handles alike. ROOT is
+never refused, and LOCK is a LOCK with ``data[0]`` = 1. The engine sets the
+lock in the step that sends the LOCK's answer. Once locked, it answers a
+CONFIG or a LOCK with PROTOCOL and sets ``irq_error`` after clearing it, as
+the RTL does when the CONFIG is applied. Reset clears the lock on both
+sides.
+
+To keep the run within five minutes, ROOT is sent only behind a LOCK, and
+LOCK only before the reset and before the controller has seen the lock. An
+unlocked ROOT is handled as CONFIG, and a LOCK on a locked engine as a
+refused CONFIG, so these cuts lose no behaviour. Allowing a LOCK after the
+reset as well takes the model from 7.0 to 11.7 million states (see
+Results).
+
 =====================  ===============================================
 size                   value
 =====================  ===============================================
@@ -43,32 +60,42 @@ metadata credits       1
 fetches per walk       0 to 2
 link depth             2 messages each way
 resets                 1
+CONFIG kinds           CONFIG, ROOT (behind a LOCK), LOCK
+locks                  before the reset only
 =====================  ===============================================
 
 A response must meet the following checks at the controller, and they
 stand as assertions:
 
 * It is never on a free id, and PROTOCOL comes only for a READ_DATA on a
-  free id.
+  free id or a refused CONFIG.
 * A read is answered only after its READ_DATA, with the data of that
   READ_DATA when the status is OK.
-* A CONFIG is answered OK only after every transaction that was open when
-  it was sent, and no transaction sent behind a CONFIG is answered before
-  it.
+* A CONFIG is answered only after every transaction that was open when it
+  was sent, and no transaction sent behind a CONFIG is answered before it.
+* A CONFIG or LOCK is answered PROTOCOL if the controller has received an
+  OK answer to a LOCK since the last reset, and OK otherwise. ROOT is
+  always answered OK.
 
 The invariants are that the request credits are conserved (credits held,
 pulses in flight, credited messages in flight, queue entries and credits
 owed add up to ``REQ_CREDITS``), that the engine's count of granted credits
 matches the controller's, that the engine never holds an id that the
 controller takes as free, that held read data is what the controller sent,
-and that one fetch at most is outstanding. The engine asserts that its
+that one fetch at most is outstanding, that the engine is locked exactly
+when the controller has received an OK answer to a LOCK or one is on the
+link, and that ``irq_error`` is set whenever the newest response on the
+link is INTEGRITY or PROTOCOL. The engine asserts that its
 queue never overflows and that no stale or bogus META_DATA is taken as the
 line of a fetch. The liveness property is that from every state, every id
 can become free with both links empty. Because one reset is allowed, every
-state after it is checked without reset as a way out. Three cover
+state after it is checked without reset as a way out. Five cover
 properties show that the hard cases are reached: a CONFIG that waits for a
 read while the controller holds no credit (R2 of the review), stale
-META_DATA after reset, and a credit returned for a busy-id misuse.
+META_DATA after reset, a credit returned for a busy-id misuse, a CONFIG
+answered PROTOCOL while the OK answer of the LOCK ahead of it is still on
+the link, and ROOT answered OK while the engine is locked. A cover that is
+never hit fails the run.
 
 Walker model
 ------------
@@ -114,17 +141,30 @@ the metadata credit, and the model shows no deadlock.
 Results
 -------
 
-Both models pass. Times are for the verifier alone, four threads, on the
-build machine.
+Both models pass. Times are for the verifier alone, four threads. The
+release 1.4 figures come from one ``make model`` with nothing else running,
+and the release 1.3 row of the message model was run again in the same
+way on the same machine just before the change.
 
-=========  ============  ==============  ========  ========================
-model      states        rules fired     time      result
-=========  ============  ==============  ========  ========================
-messages   5,523,641     25,615,112      108 s     no error, liveness holds
-walker     17,768        46,790          < 1 s     no error, liveness holds
-=========  ============  ==============  ========  ========================
+================================  ============  ==============  ========  ========================
+model                             states        rules fired     time      result
+================================  ============  ==============  ========  ========================
+messages, release 1.3             5,523,641     25,615,112      136 s     no error, liveness holds
+messages, release 1.4, with lock  7,032,635     32,938,938      197 s     no error, liveness holds
+walker                            17,768        46,790          < 1 s     no error, liveness holds
+================================  ============  ==============  ========  ========================
 
-A full ``model/run.sh``, generation and compilation included, took 115 s.
+The search of the release 1.4 message model took 55 s and the liveness
+proof the rest. A full ``make model``, generation and compilation
+included, took 146 s before the change and 205 s after it. Release 1.3
+had recorded 108 s and 115 s for the same states.
+
+Two larger versions of the lock were tried first. With ROOT and LOCK sent
+at any time, the search passed 12.2 million states and the run was stopped
+in its liveness proof. With LOCK allowed after the reset as well, the
+model passed with 11,707,773 states and 53,990,384 rules fired in 364 s
+(other checks ran beside it for part of that time). Both are past the
+limit of five minutes.
 
 The first version of the message model had links three messages deep. Its
 safety search ended without error after 57,436,461 states in 406 s, but
@@ -243,6 +283,12 @@ read answered before its READ_DATA          messages    read of the empty held l
 READ_DATA held at ingress behind a CONFIG   messages    deadlock (R2)                               26,726
 stale META_DATA after the first credit      messages    stale META_DATA taken as a fetched line     2,075,242
 READ_DATA on a free id leaves it free       messages    engine holds an id the controller frees     2,189
+lock set when the LOCK is taken at ingress  messages    engine locked without an answered LOCK      252
+the same, without that invariant            messages    CONFIG not answered OK (the LOCK itself)    4,856
+reset leaves the lock set                   messages    engine locked without an answered LOCK      4,065
+refused CONFIG leaves ``irq_error`` clear   messages    ``irq_error`` after an error response       50,590
+lock ignored by the engine                  messages    CONFIG behind a LOCK not refused            285,048
+ROOT refused once locked                    messages    CONFIG not answered OK                      285,344
 node valid set when the line arrives        walker      node valid only after verification          227
 CONFIG does not flush the read stage        walker      answer with a seed of an older config       2,140
 fetch needs a free line buffer              walker      deadlock (R3)                               223
@@ -256,13 +302,20 @@ spacing of data messages, which it replaces by a flag on a copied message,
 and the start time of credits, which it replaces by the rule that both
 resets have cleared and the links are empty. It has no lane jobs, pads or
 statuses other than OK, INTEGRITY and PROTOCOL (BYPASS behaves as OK), and
-it checks ``irq_error`` only as a flag that is set and cleared. Misused
-messages never cross the response of their id (rule 2), and a request
-without a credit is sent only before the first credit after reset (rule
-3). Links are two deep and one reset is allowed.
+it checks ``irq_error`` only after an INTEGRITY or PROTOCOL response.
+Register numbers and values are not modelled, so a CONFIG to an unknown
+register, which is refused whether or not the engine is locked, is not
+sent, and the effect of a CONFIG on the caches is left to the walker
+model. A LOCK is sent only before the reset, and ROOT only behind a LOCK.
+Misused messages never cross the response of their id (rule 2), and a
+request without a credit is sent only before the first credit after reset
+(rule 3). Links are two deep and one reset is allowed.
 
 The walker model has no responses, data or lanes. An answered lookup frees
 its id, and a CONFIG invalidates both caches and starts a new seed epoch.
 It has one seed-cache set, two node-cache entries, one tree level above the
 seed lines and one metadata credit, and the hash takes one cycle. It does
-not model reset, which the message model covers.
+not model reset, which the message model covers. It is not changed for the
+configuration lock. A refused CONFIG invalidates nothing and changes no
+seed, so to the lookup it is only a wait at the head of the queue, which
+the model already has.
