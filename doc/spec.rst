@@ -190,7 +190,8 @@ entry of its id. It holds back every later READ_ADDR, WRITE and CONFIG, and is
 applied once every transaction, walk and lane job that entered the lookup
 before it has ended. It is then answered on its id with status OK and zero
 data, and the next request in the queue is looked up only once that answer
-has been sent. Every CONFIG answered OK invalidates both metadata caches.
+has been sent. Every CONFIG answered OK but a LOCK invalidates both metadata
+caches.
 READ_DATA and META_DATA are accepted while a CONFIG waits, so a CONFIG sent
 while reads are outstanding and the controller holds no credits still
 completes.
@@ -256,9 +257,9 @@ it writes no lane, clears no valid flag and invalidates no cache. Like every
 CONFIG it clears ``irq_error`` when it is applied, and its PROTOCOL answer
 sets it again.
 
-A LOCK that is answered OK is a CONFIG to a known register, so it
-invalidates both metadata caches and clears ``irq_error``, whatever the
-value of ``data[0]``. The lock is set in the cycle in which the engine sends
+A LOCK answered OK writes no other register and invalidates no cache,
+whatever the value of ``data[0]``, because no cached value depends on it.
+Like every applied CONFIG it clears ``irq_error``. The lock is set in the cycle in which the engine sends
 the LOCK's answer. The LOCK itself is therefore decoded unlocked and
 answered OK, and every CONFIG behind it in the lookup queue is decoded
 locked. Because CONFIGs are applied one at a time in queue order, a CONFIG
@@ -350,7 +351,7 @@ child can replace its parent in the node cache.
 Node-cache entry of level k and index n: set ``(n[7:0] ^ (k << 5))``, tag
 {k (33:31), n[38:8] (30:0)}. Seed-cache entry of page p: set ``p[7:0]``, tag
 {00 (33:32), p[39:8] (31:0)}. Valid bits are flip-flops, cleared by reset and
-by every CONFIG answered OK.
+by every CONFIG answered OK but a LOCK.
 
 Reset
 -----

@@ -90,8 +90,8 @@ ECO_FINAL := $(ECO)/10_final.odb $(ECO)/10_final.def $(ECO)/$(TOP_DESIGN).v \
     $(foreach corner,ss tt ff,$(ECO)/$(TOP_DESIGN)_$(corner).spef)
 
 $(ECO_FINAL) &: $(ECO)/stamps/10_final.md5
-	$(call layout_stage,$(eco_env),flow/eco/3_final.tcl,$(ECO)/logs/3_final.log)
-	$(call top_summary,$(ECO)/logs/3_final.log)
+	$(call layout_stage,$(eco_env),flow/eco/3_final.tcl,$(ECO)/logs/10_final.log)
+	$(call top_summary,$(ECO)/logs/10_final.log)
 
 $(ECO)/stamps/10_final.md5: $(ECO)/2_repair.odb flow/eco/3_final.tcl $(TOP_LATE_COMMON) FORCE
 	$(call stamp,$(eco_env))
@@ -111,3 +111,64 @@ $(ECO)/stamps/gds.md5: $(ECO)/10_final.def $(TOP_LANE_GDS) flow/top/gds.py FORCE
 	$(call stamp,$(TOP_VT) $(TOP_GDS_EMPTY) $(TOP_SRAMS))
 
 eco-layout: $(ECO_FINAL) $(ECO_GDS)
+
+# the frozen table of the ECO's sign-off configuration, from the patch and the layouts
+ECO_FROZEN := signoff/ime_cfglock_frozen.toml
+eco_frozen = python3 scripts/eco_frozen.py --start $(TOP)/10_final.def --final $(ECO)/10_final.def --patch $(ECO_PATCH_REPORT) --out $(ECO_FROZEN)
+
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: $(ECO_FINAL)
+	$(eco_frozen)
+
+eco-frozen-check: $(ECO_FINAL)
+	$(eco_frozen) --check
+
+# hand-off views of the patched top, each timing view in a session with one corner loaded
+ECO_LIB_VIEWS := $(foreach corner,ss tt ff,$(ECO)/$(TOP_DESIGN)_$(corner).lib)
+ECO_HANDOFF := $(ECO)/$(TOP_DESIGN).lef $(ECO)/$(TOP_DESIGN).sdc
+
+.PHONY: eco-views
+eco-views: $(ECO_LIB_VIEWS) $(ECO_HANDOFF) $(ECO_GDS)
+
+$(ECO_LIB_VIEWS): $(ECO)/$(TOP_DESIGN)_%.lib: $(ECO)/stamps/11_views_%.md5
+	$(call layout_stage,$(eco_env) CORNER=$*,flow/top/11_views.tcl,$(ECO)/logs/11_views_$*.log)
+
+$(foreach corner,ss tt ff,$(ECO)/stamps/11_views_$(corner).md5): $(ECO)/stamps/11_views_%.md5: \
+    $(ECO)/10_final.odb $(ECO)/$(TOP_DESIGN)_%.spef flow/top/11_views.tcl $(TOP_LATE_COMMON) FORCE
+	$(call stamp,$(eco_env) CORNER=$*)
+
+$(ECO_HANDOFF) &: $(ECO)/stamps/11_handoff.md5
+	$(call layout_stage,$(eco_env),flow/top/11_handoff.tcl,$(ECO)/logs/11_handoff.log)
+
+$(ECO)/stamps/11_handoff.md5: $(ECO)/10_final.odb flow/top/11_handoff.tcl $(TOP_LATE_COMMON) FORCE
+	$(call stamp,$(eco_env))
+
+# flat timing of the patched top over both levels, and the lane-port slack table of the release
+ECO_FLAT := $(ECO)/flat
+eco_flat_env = $(top_flat_env) RESULTS=$(ECO_FLAT) TOP_NETLIST=$(ECO)/$(TOP_DESIGN).v \
+    TOP_SS_SPEF=$(ECO)/$(TOP_DESIGN)_ss.spef TOP_FF_SPEF=$(ECO)/$(TOP_DESIGN)_ff.spef
+
+$(ECO_FLAT)/flat_%.tcl: $(ECO_FINAL) $(TOP_LANE_NETLIST) $(LANE)/$(LANE_TOP)_%.spef scripts/flat_timing.tcl scripts/flat_procs.tcl \
+    $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_LANE_BUDGETS)
+	$(call layout_stage,$(eco_flat_env) CORNER=$*,scripts/flat_timing.tcl,$(ECO)/logs/flat_timing_$*.log)
+	@grep -E '^flat: .*WNS' $(ECO)/logs/flat_timing_$*.log
+
+.PHONY: eco-flat eco-checks eco-check-floorplan signoff-eco
+eco-flat: $(ECO_FLAT)/flat_ss.tcl $(ECO_FLAT)/flat_ff.tcl
+	tclsh scripts/lane_port_table.tcl $(TOP_PORT_TABLE) $^
+
+# own checks on the patched top: scan shift, four-state reset, SLVT share and floorplan
+eco_check_settings = CHECKS=$(BUILD)/checks_eco CHECK_TOP_NETLIST=$(ECO)/$(TOP_DESIGN).v \
+    CHECK_TOP_LAYOUT=$(ECO)/10_final.def CHECK_TOP_RTL='$(ECO_RTL)'
+
+eco-checks: $(ECO_FINAL) $(ECO_RTL_COPY)
+	$(MAKE) --no-print-directory check-scan check-reset-x check-slvt $(eco_check_settings)
+	$(MAKE) --no-print-directory lane-check-floorplan LANE_CHECK_INPUT=$(LANE)/11_final.odb
+	$(MAKE) --no-print-directory eco-check-floorplan
+
+eco-check-floorplan: $(ECO_FINAL)
+	$(call layout_stage,$(top_env) $(top_check_settings) CHECK_INPUT=$(ECO)/10_final.odb,scripts/check_floorplan.tcl,$(ECO)/logs/check_floorplan.log)
+
+signoff-eco: $(ECO_FINAL) $(ECO_GDS) $(ECO_DESIGN)
+	$(eco_frozen) --check
+	signoff run signoff/ime_cfglock.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ime_cfglock

@@ -8,7 +8,9 @@ HANDOFF_SNAPSHOT := $(HANDOFF_CHECK)/snapshot
 # what is out of date first. Set both to the snapshot folders ($(HANDOFF_SNAPSHOT)/top and
 # $(HANDOFF_SNAPSHOT)/lane) to build the hand-off from a frozen copy, where make has no rule that
 # could start a layout stage.
-HANDOFF_TOP_IN ?= $(TOP)
+# Release 1.4 hands off the top as the configuration-lock ECO patched it.
+HANDOFF_TOP_BUILD := $(BUILD)/eco
+HANDOFF_TOP_IN ?= $(HANDOFF_TOP_BUILD)
 HANDOFF_LANE_IN ?= $(LANE)
 
 HANDOFF_CORNERS := ss tt ff
@@ -35,8 +37,8 @@ HANDOFF_LANE_DEF := 11_final.def
 # so that taking a snapshot never starts a stage.
 handoff-snapshot:
 	@rm -rf $(HANDOFF_SNAPSHOT).part && mkdir -p $(HANDOFF_SNAPSHOT).part/top $(HANDOFF_SNAPSHOT).part/lane
-	@echo "handoff: snapshot of $(TOP) and $(LANE)"
-	cd $(TOP) && cp -p --parents $(HANDOFF_TOP_VIEWS) $(TOP_DESIGN).sdc $(HANDOFF_TOP_DEF) $(HANDOFF_TOP_LOGS) \
+	@echo "handoff: snapshot of $(HANDOFF_TOP_BUILD) and $(LANE)"
+	cd $(HANDOFF_TOP_BUILD) && cp -p --parents $(HANDOFF_TOP_VIEWS) $(TOP_DESIGN).sdc $(HANDOFF_TOP_DEF) $(HANDOFF_TOP_LOGS) \
 	    $(abspath $(HANDOFF_SNAPSHOT).part)/top/
 	cd $(LANE) && cp -p --parents $(HANDOFF_LANE_VIEWS) $(LANE_TOP)_routed.lef $(LANE_TOP).sdc $(HANDOFF_LANE_DEF) \
 	    $(HANDOFF_LANE_LOGS) $(abspath $(HANDOFF_SNAPSHOT).part)/lane/
