@@ -10,7 +10,7 @@ The fixes below went in one cause at a time, each judged on the full layout, and
 16,000 added cells and 4,000 hold buffers.
 
 All runs were made on 26 December 2026 between 13:00 and 16:15 UTC, on the RTL of release 1.2, in
-the working build or in scratch folders under ``/var/cache``. Counts are standard cells of the top,
+the working build or in copies of it with build folders of their own. Counts are standard cells of the top,
 timing is the flow's own at ``10_final`` (SS setup, FF hold), in ps.
 
 Causes and fixes
@@ -94,8 +94,10 @@ its aim of 0. Its clock tree had 660 buffers against 458 in release 1.2 and a me
 between placements.
 
 Run F, in a scratch sign-off (``--out build/signoff/ime_v6``), passed every design check: setup
-+59.8 ps at SS, hold +9.8 ps at FF, electrical, IR, DRC and LVS. It failed the record, whose
-figures are those of release 1.2, and the levels check, since no lane run stood beside it.
++59.8 ps at SS, hold +9.8 ps at FF, electrical, IR, DRC and LVS. It failed only the record, whose
+figures were those of release 1.2, and the levels check, since no lane run stood beside it. Built
+again from the committed flow, it came out byte for byte the same (``10_final.def``, MD5
+``91b4a595``).
 
 Run G put the placement's target density from 0.60 to 0.70, against the wire length of the
 repairs. It added 1,357 cells fewer than run F, but its hold at FF was 5.2 ps on the flow's wires
@@ -117,12 +119,6 @@ detailed routing kept one M4 spacing fault through four calls. The detailed rout
 on any violation left, where before the extraction of the ECO refused the layout. With one more
 run at a cause that routing can bear, the chains in leaf order would remove about 900 hold cells;
 this release keeps run F.
-
-Run F, in a scratch sign-off (``--out build/signoff/ime_v6``), passed every design check: setup
-+59.8 ps at SS, hold +9.8 ps at FF, electrical, IR, DRC and LVS. It failed only the record, whose
-figures were those of release 1.2, and the levels check, since no lane run stood beside it. Built
-again from the committed flow, it came out byte for byte the same (``10_final.def``, MD5
-``91b4a595``).
 
 Result
 ------
