@@ -1,5 +1,5 @@
 table,row,column,value
-source,database,,/var/cache/ime-final4/main/build/top/10_final.odb
+source,database,,build/top/10_final.odb of the clean clone of d365d49
 source,date,,2026-12-26 10:51
 source,design,,ime
 source,hold_buffers,,8174

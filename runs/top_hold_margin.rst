@@ -48,22 +48,23 @@ captures, the endpoints whose worst path starts at a ``pad_*`` or ``part_*`` pin
 An endpoint counts as near the margin when its layout slack is under 20 ps, within 12 ps of the
 present margin.
 
-The sessions ran in a copy of the release checkout (``/var/cache/ime-final4/main``, commit
-``d365d49``), so that the stage scripts, constraints and settings are those that built the
-layout. The lane budgets take ``OUTPUT_HOLD_EXTRA`` from the make settings, so a later tree would
-change the lane-port figures. With
-``R=/var/cache/ime-final4/main``, ``S=$R/build/signoff/ime`` and ``H`` a scratch folder, you run
-in the copy, for each stage (shown for ``8_groute``, and for ``9b_eco`` with ``9b_eco.spef``, ``'ss ff'`` and
+The sessions ran in the clean clone of commit ``d365d49`` that built and signed off release 1.2
+(``runs/make_signoff.rst``), so that the stage scripts, constraints and settings are those that
+built the layout. The lane budgets take ``OUTPUT_HOLD_EXTRA`` from the make settings, so a later
+tree would change the lane-port figures. The two scripts came from a checkout of commit
+``052839c``, which adds them. With ``R`` the release clone, ``P`` that checkout,
+``S=$R/build/signoff/ime`` and ``H`` a folder of your own, you run in the release clone, for each
+stage (shown for ``8_groute``, and for ``9b_eco`` with ``9b_eco.spef``, ``'ss ff'`` and
 ``after``, and ``10_final`` with ``ime_ff.spef``, ``'ss tt ff'`` and ``none``)::
 
    make -s --eval="x: ; \$(call layout_stage,\$(top_late_env) RESULTS=$H/8_groute \
        STAGE_DB=$R/build/top/8_groute.odb STAGE_SPEF=$R/build/top/8_groute_ff.spef STAGE_CORNERS='ss ff' \
-       STAGE_BUDGETS=before HOLD_ENDPOINTS=$H/8_groute.tsv,/work/main/scripts/hold_margin.tcl,$H/8_groute.log)" \
+       STAGE_BUDGETS=before HOLD_ENDPOINTS=$H/8_groute.tsv,$P/scripts/hold_margin.tcl,$H/8_groute.log)" \
        x BUILD=$R/build THREADS=4
 
 and then::
 
-   python3 /work/main/scripts/hold_margin.py --signoff ff=$S/timing/func/FF/sta.tsv --signoff ss=$S/timing/func/SS/sta.tsv \
+   python3 $P/scripts/hold_margin.py --signoff ff=$S/timing/func/FF/sta.tsv --signoff ss=$S/timing/func/SS/sta.tsv \
        --report ff=$S/timing/func/FF/hold.rpt --report ss=$S/timing/func/SS/hold.rpt \
        --layout 8_groute=$H/8_groute.tsv --layout 9b_eco=$H/9b_eco.tsv --layout 10_final=$H/10_final.tsv \
        --out $H/hold_margin_tables.rst
@@ -75,8 +76,8 @@ Checks
 
 Sign-off's tables and each layout view give the worst hold slack of the report they stand for::
 
-   check: ff worst hold 11.214 ps, /var/cache/ime-final4/main/build/signoff/ime/timing/func/FF/hold.rpt 11.2 ps, agrees
-   check: ss worst hold 24.168 ps, /var/cache/ime-final4/main/build/signoff/ime/timing/func/SS/hold.rpt 24.2 ps, agrees
+   check: ff worst hold 11.214 ps, $S/timing/func/FF/hold.rpt 11.2 ps, agrees
+   check: ss worst hold 24.168 ps, $S/timing/func/SS/hold.rpt 24.2 ps, agrees
 
 =========  =============================  ==========================  ========================
 view       worst hold, this run (ps)      reference                   reference (ps)
@@ -273,7 +274,7 @@ Not checked
 Files read
 ----------
 
-Every file below lies under ``/var/cache/ime-final4/main/build/``.
+Every file below lies in the build folder of the release 1.2 clone (``$R/build``).
 
 ===================================================================  ===============================
 files                                                                use
