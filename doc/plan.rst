@@ -540,11 +540,16 @@ figure                              sign-off
 ==================================  =============================================
 setup WNS, func                     +59.8 ps SS
 hold WNS, func                      +9.8 ps FF
-clock skew, port register skew      62.5 ps, 40.8 ps (limit 44.4 ps)
+clock skew                          62.5 ps
+port register skew, func            31.5 ps SS (limit 44.4 ps)
+port register skew, shift           40.8 ps SS, every register (limit 500 ps)
 clock slew at registers             45.4 ps at TT (limit 60 ps)
 power (top's workload)              100.8 mW, 88.0 mW of it in macros and lanes
 static IR drop, worst rail          1.56% (limit 2.0%)
 ==================================  =============================================
+
+In shift every register is a port register, because ``scan_en`` reaches each scan flop. The
+functional item is set by three scan chain ends on late branches (``runs/top_port_skew.rst``).
 
 The drop of 1.56% is measured from the bumps to the top's cells and the lane pins, and the lane's
 own run adds 0.44% from its pins to its cells, so each rail stays under the specification's 3%.
