@@ -29,12 +29,27 @@ tree about its mean. The item that 44.4 ps judges is the functional one, 31.5 ps
 
 The 19.2 ps entered the plan with release 1.1 (commit ``53b6aeb``), when ``scan_en`` was held by
 case analysis in both modes and the shift item counted only the registers at the scan and
-west-edge ports. It was carried into release 1.2 unchanged. Release 1.2 kept release 1.1's
-placement and tree, and its clock skew figure of 51.1 ps is the distance between the earliest and
-the latest register (in release 1.3, 62.478 ps equals 350.850 less 288.372 ps exactly). With every
-register counted in shift, release 1.2's figure was therefore at least about 25 ps. So part of the step
-from 19.2 to 40.8 ps is a change in what is measured, not in the tree. Like for like, the
-functional item went from at most 19.2 ps to 31.5 ps.
+west-edge ports. It was carried into release 1.2 unchanged. Release 1.2 was built again from a
+clone of commit ``d365d49`` (see Not checked for how it matches the release), and sign-off's clocks
+check on it (``signoff run signoff/ime.toml --only clocks -j 4``, 18 minutes) gave::
+
+   port_skew/func/SS/clk   0.019149 ns (at most 0.04444), u_dispatch.line[76]$_DFFE_PP_/CLK at 0.3328, mean 0.3137; 0 of 1295 port registers over
+   port_skew/shift/SS/clk  0.038282 ns (at most 0.5), u_config.region_base[5]$_DFF_P_/CLK at 0.3519, mean 0.3137; 0 of 9762 port registers over
+
+Release 1.2's figure was therefore 38.3 ps, not 19.2 ps. Like for like, the functional item grew by
+12.4 ps and the shift item by 2.5 ps.
+
+=====================================  ===========  ===========
+figure, sign-off, SS unless given      release 1.2  release 1.3
+=====================================  ===========  ===========
+mean clock arrival at the registers    313.7        310.1
+port-register skew, func               19.1         31.5
+port-register skew, func, TT and FF    15.0, 12.8   27.2, 24.4
+port-register skew, shift              38.3         40.8
+clock skew (latest less earliest)      51.1         62.5
+latest functional port register        +19.1        +31.5
+earliest functional port register      -12.6        -21.7
+=====================================  ===========  ===========
 
 Registers and branches
 ----------------------
@@ -59,10 +74,17 @@ data ports lie between -21.7 and +3.0 ps, so without those three chain ends the 
 would be 21.7 ps. The early edge is the response register bank behind ``u_egress.u_data_gate``,
 whose 512 registers on 11 leaves lie between -21.7 and -2.9 ps.
 
+Release 1.2 had the same shape. Its late functional edge was also a scan chain that starts and ends
+behind ``u_dispatch.u_entry_gate`` (``scan_in[83]`` into ``u_dispatch.line[42]``, and
+``u_dispatch.line[76]`` out to ``scan_out[82]``, both +19.1 ps), and its early edge the request
+register ``u_ingress.id[1]`` (-12.6 ps). Its shift item was set by ``u_config.region_base[5]``
+(+38.3 ps).
+
 Every late register hangs below one trunk buffer. ``clkbuf_leaf_4_clk`` (BUFx12f) drives 10 loads
 over 386 um of wire and feeds 5,316 registers, on average 8.1 ps after the mean and up to 40.8 ps.
 Its sibling ``clkbuf_leaf_2_clk`` drives 6 loads over 231 um and feeds 4,446 registers, on average
-9.7 ps before the mean, the response bank among them. The clock path of ``u_dispatch.line[35]``::
+9.7 ps before the mean, the response bank among them. The late clock path to the gate of
+``u_dispatch.line[35]``::
 
      Fanout    Cap   Slew  Delay   Time   Description
           6   49.8   65.2   67.7   96.2 ^ clkbuf_1_0__f_clk/Y (BUFx12f_ASAP7_75t_L)
@@ -81,9 +103,10 @@ not the cause. The sizes of the clock gates, which setup repair raises after the
 lever either: ``u_egress.u_data_gate`` as ``ICGx2`` or ``ICGx3`` and ``u_dispatch.u_entry_gate`` as
 ``ICGx4`` to ``ICGx8DC`` moved their registers by 3.3 ps or less.
 
-The trunk was loaded after the tree builder had balanced it. The stage hangs each SRAM clock pin
-on a buffer of its own and then feeds that buffer from higher up while the SRAM is clocked more
-than 10 ps after the mean. Both seed cache SRAMs stand in the north-east corner, 85 um from the
+The trunk was loaded after the tree builder had balanced it. As built, the release 1.3 tree was
+no worse than release 1.2's (``CTS-0928``: its registers lie 75.7 ps apart by the timer, against
+83.6 ps in release 1.2). The stage then hangs each SRAM clock pin on a buffer of its own and feeds
+that buffer from higher up while the SRAM is clocked more than 10 ps after the mean. Both seed cache SRAMs stand in the north-east corner, 85 um from the
 nearest leaf, and their buffers climbed two levels, onto ``clknet_leaf_4_clk``::
 
    clock: u_seed_cache.u_seeds.u_macro/clk reached at 286.7 ps (ss) from clknet_leaf_4_clk, 2 levels up, mean 309.9 ps
@@ -109,11 +132,25 @@ a BUFx12f of their own at ``clkbuf_leaf_4``   338.4  +32.9                +12.2 
 A buffer of their own takes the distance between the two functional edges from 58.0 to 20.7 ps on
 the estimate, and clocks the seed SRAMs about 35 ps later.
 
-Whether the climb loads a busy trunk depends on the placement, which the changes between release
-1.2 and 1.3 moved as a whole (the top now synthesizes to 34,800 cells, against 34,648). The hazard
-was in release 1.2's flow too. A rebuild of commit ``d365d49`` in a clone of its own, with four
-threads throughout, hung its seed SRAMs two and three levels up from ``clknet_leaf_17_clk`` and
-``clknet_leaf_9_clk`` and moved the mean by 2.1 ps (327.0 to 329.1 ps).
+Release 1.2 ran the same step, and its seed SRAM buffers also climbed onto trunk nets
+(``u_tags`` two levels, ``u_seeds`` one), but onto a narrow branch of the tree. In release 1.3 the
+climb ended on one of the two halves of the tree below the root, which carries more than half the
+registers. That half now lies 8.1 ps after the mean on average, the other half
+(``clknet_leaf_2_clk``) 9.7 ps before it, and the functional edges sit at the far ends of the two.
+
+=====================================  ==============================================  ========================
+                                       release 1.2                                     release 1.3
+=====================================  ==============================================  ========================
+net feeding the seed SRAM buffers      ``clknet_leaf_14_clk``, ``clknet_leaf_19_clk``  ``clknet_leaf_4_clk``
+driver, loads, wire                    BUFx8, 3, 157 um; BUFx12f, 5, 164 um            BUFx12f, 10, 386 um
+registers below it                     778 (412 below the second)                      5,316
+mean moved by the SRAM and lane steps  +2.3 ps (320.9 to 323.2)                        +8.7 ps (309.9 to 318.6)
+=====================================  ==============================================  ========================
+
+None of the flow changes between release 1.2 and 1.3 touches the tree or this step. Together they
+changed the netlist (34,800 synthesized cells, against 34,648) and so the placement and the shape
+of the tree, and on that shape the SRAM step loaded the large trunk. The step had the hazard in
+release 1.2 as well.
 
 Fix
 ---
@@ -169,8 +206,13 @@ Not checked
 -----------
 
 - The trials ran on the placement estimate, not on extraction, and none was routed or signed off.
-- Release 1.2's own layout was not measured again. The rebuild of ``d365d49`` did not reproduce it
-  (its netlist has MD5 ``0d26848e`` against ``24875fa6``, and its tree 515 buffers against 458),
-  most likely because its lane was routed on four threads instead of eight. It was stopped in
-  detailed routing. Release 1.2's figures above rest on the plan and on its clock skew.
+- The rebuild of release 1.2 ran with ``make THREADS=4 TOP_ROUTE_THREADS=4 LANE_ROUTE_THREADS=4
+  top-final`` in a clean clone of ``d365d49``. Its first call synthesized the top against the
+  interim view of the placed lane, since the routed lane's views did not exist yet, and gave
+  another netlist (34,925 cells, a tree of 515 buffers). It was stopped in detailed routing. A second call
+  synthesized the top again against the routed lane's views and matched release 1.2: netlist MD5
+  ``24875fa6`` as in ``runs/top_port_sizing.rst``, 458 tree buffers as in that release's cell
+  census, setup +21.9 ps and hold +11.3 ps at ``10_final`` as in ``runs/top_added_cells.rst``, and
+  sign-off's clock skew of 51.1 ps as in the plan. Its ``10_final.def`` (MD5 ``a0a6e1fd``) was not
+  compared with the release's, whose checksum is not recorded. Only the clocks check ran on it.
 - The ECO leaves were judged at SS in functional mode. TT and FF keep more margin.
