@@ -150,3 +150,12 @@ is the router's count after its last call, which the run did not close: run C wa
 ECO left its violations and run K's detailed route its one. The sign-off rows of runs F and H ran
 with ``--out`` in scratch folders; run H's passed every timing check but failed the scan structure,
 because 12 chains had lost their scan input.
+
+The port-register skew of release 1.3 was traced on 26 December between 18:10 and 19:35 UTC, in a
+checkout of commit ``540a547`` with a copy of release 1.3's build and in a clean clone of commit
+``d365d49`` that rebuilt release 1.2 (``top_port_skew.rst``). Sign-off's clocks check alone ran on
+the rebuild, so it adds no row. The 40.8 ps of the plan is the shift item, which counts every
+register and is held to 500 ps, and release 1.2's was 38.3 ps, not 19.2 ps. The functional item,
+held to 44.4 ps, went from 19.1 to 31.5 ps, because the flow fed the seed cache SRAMs' clock
+buffers from the trunk of half the tree after the tree was balanced. The trials of other feeds ran
+on the placement estimate and were not routed.
