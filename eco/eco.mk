@@ -50,6 +50,10 @@ $(ECO)/stamps/synth.md5: $(ECO_RTL_COPY) $(ECO_RTL_PATCH) $(TOP_RTL) $(TOP_SDC) 
 	$(call stamp,$(TOP_LIBS) $(DONT_USE))
 
 # the patch: logic that differs, copied into the routed netlist, as edits of the database
+# The added registers join a clock leaf of their unit, but none of the leaves that set the port
+# register skew or sit under the late trunk (runs/top_port_skew.rst).
+ECO_AVOID_LEAVES := clknet_leaf_4_clk clknet_leaf_11_clk clknet_leaf_9[3-7]_clk clknet_leaf_11[45]_clk \
+    *__12385_ *__12395_
 ECO_EDITS := $(ECO)/patch/edits.tcl
 ECO_PATCH_REPORT := $(ECO)/patch/patch.json
 
@@ -58,11 +62,11 @@ $(ECO_EDITS) $(ECO_PATCH_REPORT) &: $(ECO)/stamps/patch.md5
 	@echo "eco: $(ECO_EDITS)"
 	@python3 scripts/eco_patch.py --routed $(TOP)/$(TOP_DESIGN).v --new $(ECO_NETLIST) --top $(TOP_DESIGN) \
 	    --lib $(call ss_libs,$(TOP_VT)) --def-file $(TOP)/10_final.def --tcl $(ECO_EDITS) \
-	    --report $(ECO_PATCH_REPORT) > $(ECO)/logs/patch.log 2>&1 || { tail -20 $(ECO)/logs/patch.log; exit 1; }
+	    --report $(ECO_PATCH_REPORT) --avoid-leaves $(ECO_AVOID_LEAVES) > $(ECO)/logs/patch.log 2>&1 || { tail -20 $(ECO)/logs/patch.log; exit 1; }
 	@grep -E '^eco: ([0-9]+|patched|round)' $(ECO)/logs/patch.log
 
 $(ECO)/stamps/patch.md5: $(TOP)/$(TOP_DESIGN).v $(TOP)/10_final.def $(ECO_NETLIST) scripts/eco_patch.py FORCE
-	$(call stamp,$(TOP_VT))
+	$(call stamp,$(TOP_VT) $(ECO_AVOID_LEAVES))
 
 # layout stages on the routed top of the release
 eco_env = $(top_late_env) RESULTS=$(ECO) START_DB=$(TOP)/10_final.odb ECO_EDITS=$(ECO_EDITS)

@@ -9,6 +9,7 @@ all zeros and all ones so that wide decodes switch. The edits are written as a T
 layout database, and the patched netlist is simulated again and must agree with the new one at
 every point."""
 import argparse
+import fnmatch
 import gzip
 import json
 import re
@@ -462,6 +463,7 @@ class Prover:
         self.netlists = {"r": routed, "n": new}
         self.seconds = seconds
         self.wraps = {}
+        self.known = {}
         self.proved = 0
         self.refuted = 0
 
@@ -487,7 +489,12 @@ class Prover:
                 lines.append(f"(assert (= {seen_name} {'true' if current == '<const1>' else 'false'}))")
                 continue
             if driver is None:
-                raise SystemExit(f"eco: {current} has no driver")
+                # a macro's output, which the rebuilt netlist lists among the loads
+                name = current[:-4] if current.endswith("#old") else current
+                pins = [load for load in netlist.loads.get(name, []) if netlist.cells.get(netlist.instances[load[0]]["master"]) is None]
+                if not pins:
+                    raise SystemExit(f"eco: {current} has no driver")
+                driver = pins[0]
             instance, pin = driver
             if instance == "<port>":
                 cuts.add(f"port:{current}")
@@ -521,6 +528,13 @@ class Prover:
     def term(self, side, net, seen):
         return "|" + side + ":" + net + "|"
 
+    def same(self, routed_net, new_net):
+        """Whether a routed net and a new one carry the same function, proved and remembered."""
+        key = (routed_net, new_net)
+        if key not in self.known:
+            self.known[key] = self.equal(new_net, f"|r:{routed_net}|")
+        return self.known[key]
+
     def equal(self, new_net, formula):
         """Whether the new net equals a formula over routed nets and cut points: formula is an
         SMT term in which |r:NET| names a routed net and |reg:NAME| a register's state."""
@@ -532,6 +546,8 @@ class Prover:
         self.cone("n", new_net, lines, cuts, seen)
         for net in set(regex.findall(r"\|r:([^|]+)\|", formula)):
             self.cone("r", net, lines, cuts, seen)
+        for net in set(regex.findall(r"\|n:([^|]+)\|", formula)):
+            self.cone("n", net, lines, cuts, seen)
         for name in set(regex.findall(r"\|(reg:[^|]+)\|", formula)):
             cuts.add(name)
         declared = sorted({f"{side}:{net}" for side, net in seen} | cuts)
@@ -581,7 +597,8 @@ def distance(first, second):
 class Patch:
     """Edits that bring the routed netlist to the new one."""
 
-    def __init__(self, routed, new, routed_values, new_values, tainted, locations, prefix):
+    def __init__(self, routed, new, routed_values, new_values, tainted, locations, prefix, prover):
+        self.prover = prover
         self.routed = routed
         self.new = new
         self.routed_values = routed_values
@@ -614,7 +631,9 @@ class Patch:
     def matches(self, routed_net, new_net):
         if new_net in self.tainted:
             return False
-        return self.routed_values.get(routed_net) == self.new_values.get(new_net)
+        if self.routed_values.get(routed_net) != self.new_values.get(new_net):
+            return False
+        return self.prover.same(routed_net, new_net)
 
     def realize(self, new_net, near):
         """The routed net, or a new one, that carries a net of the new netlist."""
@@ -629,10 +648,10 @@ class Patch:
         if instance == "<port>" or self.new.kind(instance) == "gate":
             if new_net not in self.tainted:
                 candidates = [net for net in self.index.get(self.new_values.get(new_net), []) if net not in self.excluded]
-                if candidates:
-                    best = min(candidates, key=lambda net: distance(self.location(net), near))
-                    self.memo[new_net] = best
-                    return best
+                for candidate in sorted(candidates, key=lambda net: distance(self.location(net), near))[:3]:
+                    if self.prover.same(candidate, new_net):
+                        self.memo[new_net] = candidate
+                        return candidate
         if instance == "<port>":
             return new_net
         if self.new.kind(instance) != "gate":
@@ -675,6 +694,8 @@ def main():
     parser.add_argument("--scan-flop", default="SDFHx1_ASAP7_75t_R")
     parser.add_argument("--buffer", default="BUFx2_ASAP7_75t_R")
     parser.add_argument("--reset", default="reset_n", help="register that holds the synchronous reset")
+    parser.add_argument("--avoid-leaves", dest="avoid_leaves", nargs="*", default=[],
+                        help="clock leaves that the added registers must not join")
     parser.add_argument("--proof-seconds", dest="proof_seconds", type=int, default=60)
     parser.add_argument("--nor-gate", dest="nor_gate", default="NOR2x1_ASAP7_75t_R")
     parser.add_argument("--or-gate", dest="or_gate", default="OR2x2_ASAP7_75t_R")
@@ -837,13 +858,14 @@ def main():
         return pairs
 
     def compatible(existing, value):
-        if existing is None:
+        if existing is None or existing == value:
             return True
         if existing[1] != value[1] or existing[2] != value[2]:
             return False
-        return new_values.get(existing[0]) == new_values.get(value[0])
+        return new_values.get(existing[0]) == new_values.get(value[0]) and \
+            prover.equal(existing[0], f"|n:{value[0]}|")
 
-    patch = Patch(routed, new, routed_values, new_values, tainted, locations, arguments.prefix)
+    patch = Patch(routed, new, routed_values, new_values, tainted, locations, arguments.prefix, prover)
     direct = set()
     reasons = defaultdict(int)
     for point, new_net in sorted(changed.items()):
@@ -886,7 +908,7 @@ def main():
             prover.wraps[net] = formula
     print(f"eco: {dropped} wraps dropped, as the wraps behind them give the new function already")
     wraps = sum(1 for value in assigned.values() if value[1])
-    print(f"eco: {prover.proved} wraps proved, {prover.refuted} fits refused by the proof")
+    print(f"eco: {prover.proved} proofs passed, {prover.refuted} refused")
     print(f"eco: {len(assigned) - wraps} routed nets re-driven, {wraps} wrapped, {len(direct)} points to reconnect "
           f"({', '.join(f'{count} {reason}' for reason, count in sorted(reasons.items()))})")
 
@@ -898,7 +920,7 @@ def main():
                             for name, instance in original.items()}
         rebuild(routed)
         result = build_edits(arguments, routed, new, routed_values, new_values, tainted, locations, changed,
-                             assigned, direct, added, routed_points, new_points, held, compiled)
+                             assigned, direct, added, routed_points, new_points, held, compiled, prover)
         if not result["differ"]:
             break
         print(f"eco: round {attempt + 1}: {len(result['differ'])} points differ, reconnected next round")
@@ -909,8 +931,8 @@ def main():
 
 
 def build_edits(arguments, routed, new, routed_values, new_values, tainted, locations, changed, assigned, direct,
-                added, routed_points, new_points, held, compiled):
-    patch = Patch(routed, new, routed_values, new_values, tainted, locations, arguments.prefix)
+                added, routed_points, new_points, held, compiled, prover):
+    patch = Patch(routed, new, routed_values, new_values, tainted, locations, arguments.prefix, prover)
     reconnects = [(point, changed[point]) for point in sorted(direct)]
 
     # No reuse of nets whose function the edits change
@@ -948,7 +970,8 @@ def build_edits(arguments, routed, new, routed_values, new_values, tainted, loca
         else:
             # the reset register's inverted output, from the nearest net that carries it
             reset_bar = new.instances[reset_register]["pins"]["QN"]
-            candidates = [net for net in patch.index.get(new_values[reset_bar], []) if net not in patch.excluded]
+            candidates = [net for net in patch.index.get(new_values[reset_bar], [])
+                          if net not in patch.excluded and prover.same(net, reset_bar)]
             stopped = min(candidates, key=lambda net: distance(patch.location(net), near)) if candidates \
                 else routed.instances[reset_register]["pins"]["QN"]
             net = patch.net_name()
@@ -1014,7 +1037,8 @@ def build_edits(arguments, routed, new, routed_values, new_values, tainted, loca
         centre = (sum(x for x, y in spots) // len(spots), sum(y for x, y in spots) // len(spots))
         choices = [name for name, instance in routed.instances.items()
                    if name.startswith(unit) and name in new.instances and routed.kind(name) == "sequential"
-                   and "SI" in instance["pins"] and new.instances[name]["pins"].get("CLK") == clock]
+                   and "SI" in instance["pins"] and new.instances[name]["pins"].get("CLK") == clock
+                   and not any(fnmatch.fnmatchcase(instance["pins"].get("CLK", ""), leaf) for leaf in arguments.avoid_leaves)]
         if not choices:
             raise SystemExit(f"eco: no register of {unit} shares the clock of {record['name']}")
         record["neighbour"] = min(choices, key=lambda name: distance(locations.get(name), centre))
@@ -1062,6 +1086,15 @@ def build_edits(arguments, routed, new, routed_values, new_values, tainted, loca
           f"{len(differ)} differ, {len(missing)} missing")
     if missing:
         raise SystemExit(f"eco: {len(missing)} points are missing from the patched netlist, such as {missing[0]}")
+
+    # Prove every changed point of the patched netlist against the new one
+    if not differ:
+        prover.wraps = {}
+        prover.known = {}
+        for point in sorted(changed):
+            if not prover.equal(new_points[point], f"|r:{patched_points[point]}|"):
+                differ.append(point)
+        print(f"eco: {len(changed) - len(differ)} changed points proved, {len(differ)} not")
     return {"patch": patch, "redrives": redrives, "splits": splits, "point_edits": point_edits, "added_records": added_records,
             "removed": removed, "differ": differ}
 
