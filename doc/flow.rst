@@ -596,3 +596,68 @@ setting                 value                    use
                                                  its buffer at the far side of the detour
 ``TOP_ECO_ROUNDS``      4                        the most rounds
 ======================  =======================  ==================================================
+
+Functional ECO on the routed top
+--------------------------------
+
+Release 1.4 adds the configuration lock (specification, section Configuration lock) as an ECO on
+the routed top of release 1.3. The frozen RTL, testbench and scripts stay as they are, so ``make``
+still rebuilds the release 1.3 database in ``build/top``. The change itself is two patches in
+``eco/``, one against the RTL and one against the testbench, which ``make eco-src`` applies to a
+copy in ``build/eco/src`` together with a design description of the copy. The lane is not
+touched, and its database and views are those of release 1.3.
+
+==========================  ========================================================================
+target                      result
+==========================  ========================================================================
+``make eco-src``            the patched RTL and testbench, and ``build/eco/design.json``
+``make eco-bench``          the patched testbench, with the lock and design checks
+``make eco-synth``          the patched top, synthesised with the top's own script and settings
+``make eco-layout``         the patch, its routing and repair, fill, final views and GDS
+``make eco-views``          the timing views, LEF and SDC of the patched top
+``make eco-flat``           flat timing of the patched top and ``runs/lane_port_slack.rst``
+``make eco-checks``         scan shift, four-state reset, SLVT share and floorplan on the patched top
+``make eco-frozen``         ``signoff/ime_cfglock_frozen.toml``, which ``eco-frozen-check`` compares
+``make signoff-eco``        sign-off of the patched top (``signoff/ime_cfglock.toml``)
+==========================  ========================================================================
+
+No tool computes a functional patch, so ``scripts/eco_patch.py`` derives it from two netlists:
+the routed top's (``build/top/ime.v``) and the patched top's synthesis. It simulates both from the
+same random values at registers, ports and macro pins, with the bits of each word weighted alike
+in each group of vectors, so that wide decodes come true. A register, clock-gate enable, macro
+pin or port whose logic differs, or whose new logic reaches an added register, is a changed point.
+From each changed point it pairs the routed and the new gates backwards while they have the same
+function, and at the first pair that differs it takes one of two edits:
+
+* A wrap, where the new function is the old one cleared, or held, while the lock is set and reset
+  is off. The old driver keeps its logic on a net of its own, and one to three gates drive the
+  routed net. A wrap that the wraps behind it already make good is dropped.
+* A re-drive, where the routed net gets a copy of the new gate and of whatever its inputs need, down
+  to routed nets that carry the same function.
+
+Every reuse of a routed net, every pairing of inputs and every wrap is proved on its cones by a
+solver (Z3), and a fit that only the simulation supports is refused. The gates that then drive
+nothing are swept. The patched netlist is simulated once more against the new one at every point,
+and each changed point is proved. The script writes the edits as a Tcl file, and
+``flow/eco/1_patch.tcl`` applies them to ``build/top/10_final.odb`` with the fill taken out, places
+each new cell at the middle of the cells it connects to, legalises the new cells with every other
+cell locked, and routes the touched nets incrementally.
+
+The added registers are scan flops under their RTL names. Each is clocked from the leaf of the
+nearest register of its unit that the new netlist clocks from the same net, and goes into that
+register's scan chain just ahead of it. ``ECO_AVOID_LEAVES`` keeps them off the leaves that set the
+port register skew and off those under the late trunk (``runs/top_port_skew.rst``).
+
+``flow/eco/2_repair.tcl`` extracts the routed wires and repairs setup and hold in rounds, with the
+routed top's ECO margins (``TOP_ECO_SETUP_MARGIN`` 10 ps, ``TOP_ECO_HOLD_MARGIN`` 5 ps). A repair
+runs only where its margin is missed, because hold repair also pads endpoints that meet it
+narrowly and the released top already carries that padding. ``flow/eco/3_final.tcl`` fills the
+rows and writes the final database, netlist and extraction as the routed top's final stage does,
+and the stream step merges the GDS.
+
+The ECO's sign-off configuration includes the locked top limits and a ``[frozen]`` table that
+starts from the released routed top. It keeps ports, pins, pin order, outline, placement and the
+clock tree. Its exceptions are generated from the patch report and both layouts: the added
+registers (clock tree), the gates that the patch removes and the cells that the repair resizes and
+legalisation moves (placement). Its own goals bound the cells added, removed and moved and the
+nets rerouted, and were set from the patch's size.
