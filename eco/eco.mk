@@ -62,14 +62,17 @@ $(ECO_EDITS) $(ECO_PATCH_REPORT) &: $(ECO)/stamps/patch.md5
 	@echo "eco: $(ECO_EDITS)"
 	@python3 scripts/eco_patch.py --routed $(TOP)/$(TOP_DESIGN).v --new $(ECO_NETLIST) --top $(TOP_DESIGN) \
 	    --lib $(call ss_libs,$(TOP_VT)) --def-file $(TOP)/10_final.def --tcl $(ECO_EDITS) \
-	    --report $(ECO_PATCH_REPORT) --avoid-leaves $(ECO_AVOID_LEAVES) > $(ECO)/logs/patch.log 2>&1 || { tail -20 $(ECO)/logs/patch.log; exit 1; }
+	    --report $(ECO_PATCH_REPORT) --prefix $(ECO_PREFIX) --avoid-leaves $(ECO_AVOID_LEAVES) > $(ECO)/logs/patch.log 2>&1 || { tail -20 $(ECO)/logs/patch.log; exit 1; }
 	@grep -E '^eco: ([0-9]+|patched|round)' $(ECO)/logs/patch.log
 
 $(ECO)/stamps/patch.md5: $(TOP)/$(TOP_DESIGN).v $(TOP)/10_final.def $(ECO_NETLIST) scripts/eco_patch.py FORCE
 	$(call stamp,$(TOP_VT) $(ECO_AVOID_LEAVES))
 
 # layout stages on the routed top of the release
-eco_env = $(top_late_env) RESULTS=$(ECO) START_DB=$(TOP)/10_final.odb ECO_EDITS=$(ECO_EDITS)
+ECO_PREFIX := eco_cfglock
+ECO_REGISTERS := u_config.locked$$_SDFFE_PP0P_ u_config.lock_request$$_SDFFE_PP0P_
+eco_env = $(top_late_env) RESULTS=$(ECO) START_DB=$(TOP)/10_final.odb ECO_EDITS=$(ECO_EDITS) ECO_PREFIX=$(ECO_PREFIX) \
+    ECO_REGISTERS='$(ECO_REGISTERS)' 
 
 $(ECO)/1_patch.odb: private THREADS = $(TOP_ROUTE_THREADS)
 $(ECO)/1_patch.odb: $(ECO)/stamps/1_patch.md5

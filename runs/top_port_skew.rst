@@ -10,7 +10,7 @@ why it had grown.
 The figures below come from the release 1.3 sign-off report of the working build, the run whose
 figures ``runs/signoff.csv`` records (``build/signoff/ime/report.json`` and its ``sta.tsv`` files,
 same layout as the clean checkout of ``runs/make_signoff.rst``). The clock paths were read in
-laypnr sessions on ``build/top/10_final.odb`` with ``ime_ss.spef`` and the functional
+sessions of the layout tool on ``build/top/10_final.odb`` with ``ime_ss.spef`` and the functional
 constraints. Times are in ps at SS unless a line says otherwise.
 
 What the 40.8 ps is

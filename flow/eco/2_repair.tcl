@@ -21,6 +21,17 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Hold every cell of the released top as it is, so that the repair sizes only the patch's cells and
+# adds buffers. Resizing released cells moved them and rerouted their nets and their neighbours'.
+set held {}
+foreach inst [$block getInsts] {
+    if {[string match $::env(ECO_PREFIX)* [$inst getName]] || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    if {[$inst getName] in $::env(ECO_REGISTERS)} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+}
+puts "eco: [llength $held] released cells held"
+
 # Repair setup, then hold, with the margins of the routed top's own ECO, on the extracted wires,
 # in rounds that each route and extract the changed cells again. Each repair runs only where its
 # margin is missed, since hold repair also pads endpoints that meet it narrowly, and the released
@@ -56,6 +67,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
     reroute $changed 2_repair
     extract_wires 2_repair
+}
+foreach inst $held {
+    $inst setDoNotTouch 0
 }
 set changed 0
 foreach inst [$block getInsts] {
