@@ -293,7 +293,7 @@ signoff-top: top-gds
 # 1.4 hands off: its flat table, own checks and budget read-back.
 signoff:
 	@failed=0; \
-	for target in signoff-lane signoff-top signoff-eco eco-flat eco-checks handoff-check; do \
+	for target in signoff-lane signoff-top signoff-eco eco-flat eco-checks handoff handoff-check; do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) $$target || { failed=1; echo "signoff: make $$target failed"; }; \
 	done; \
