@@ -11,19 +11,21 @@ defined in the specification.
 
 Every figure on this page names the record or log that it comes from. The top is laid out again
 from time to time, so after each new layout take slacks, cell counts, clock arrivals and IR drop
-from those records rather than from this page. The current layouts of both levels are those of
-the flow of commit ``441fe04`` (run F of ``runs/top_added_cells.rst`` for the top, the lane of
-``runs/port_budgets_hold.rst``), rebuilt by the clean-checkout run of ``runs/make_signoff.rst`` for
-release 1.3.
+from those records rather than from this page. Release 1.4 hands off the top of release 1.3 as the
+configuration-lock ECO patched it (``runs/eco_cfglock.rst``), with the lane of release 1.3. The
+release 1.3 layouts are those of the flow of commit ``441fe04`` (run F of
+``runs/top_added_cells.rst`` for the top, the lane of ``runs/port_budgets_hold.rst``), and the
+clean-checkout run of ``runs/make_signoff.rst`` rebuilt them and the ECO for release 1.4.
 
 ================================  ==========================================  ================================
 figure                            value                                       source
 ================================  ==========================================  ================================
-sign-off                          SIGNOFF PASS on both levels                 ``runs/make_signoff.rst``
-setup WNS, func, SS               top +59.8 ps, lane +12.1 ps                 ``runs/signoff.csv``
+sign-off                          SIGNOFF PASS, lane and patched top          ``runs/make_signoff.rst``
+setup WNS, func, SS               top +20.5 ps, lane +12.1 ps                 ``runs/signoff.csv``
 hold WNS, func, FF                top +9.8 ps, lane +4.4 ps                   the same
-flat timing of both levels        +17.7 ps setup at SS, +9.8 ps hold at FF    ``runs/lane_port_slack.rst``
-standard cells as placed          top 53,933, lane 19,717, whole 132,801      ``runs/top_cells.rst``
+flat timing of both levels        +10.4 ps setup at SS, +9.8 ps hold at FF    ``runs/lane_port_slack.rst``
+standard cells as placed          top 53,962, lane 19,717, whole 132,830      ``runs/eco_cfglock.rst``,
+                                                                              ``runs/top_cells.rst``
 ================================  ==========================================  ================================
 
 Sign-off times the top through the lane's timing views, so the paths inside the lanes are covered
@@ -251,16 +253,16 @@ the group uses, the margin, the hold budget and the early margin, the worst flat
 number of pins timed, the worst pin and whether the row lies within its budget. Used times and
 margins are measured with the reconvergence credit switched off, and the slacks with it.
 
-In the current layout every one of the 84 rows lies within its budget (``runs/lane_port_slack.rst``),
-and every path through a lane port meets setup and hold flat. The thinnest sides:
+On the patched top of release 1.4 every one of the 84 rows lies within its budget
+(``runs/lane_port_slack.rst``), and every path through a lane port meets setup and hold flat. The
+thinnest sides:
 
 ================================  ========  ======  ================================  ======
 group                             instance  corner  figure                            margin
 ================================  ========  ======  ================================  ======
-``job_*``, ``hash_*``, ``cfg_*``  u_lane0   SS      319.2 ps used of 420              +100.8
-``pad_*``, ``part_*``             u_lane3   SS      307.3 ps used of 360              +52.7
-``pad_*``, ``part_*``             u_lane3   FF      early margin, hold budget 30 ps   +24.5
-``scan_*`` (output)               u_lane0   FF      early margin, hold budget 20 ps   +13.1
+``scan_*`` (input)                u_lane2   SS      608.0 ps used of 660              +52.0
+``pad_*``, ``part_*``             u_lane3   SS      307.2 ps used of 360              +52.8
+``scan_*`` (output)               u_lane0   FF      early margin, hold budget 20 ps   +13.0
 ================================  ========  ======  ================================  ======
 
 Clocking
@@ -425,6 +427,11 @@ Ids and Reset):
   them in any order (the interface document, section Requests that meet).
 
 The software that configures the engine and renews page seeds must keep to these:
+
+* Load the round keys, hash powers, key mask, region and tree, then lock them with a CONFIG to
+  LOCK (0x144) with ``data[0]`` = 1, after every reset (release 1.4). The lock cannot be read back,
+  and only ``rst_n`` clears it. A locked engine answers every CONFIG but ROOT with PROTOCOL and sets
+  ``irq_error``.
 
 * Write round keys as the FIPS-197 expansion of the key, because a lane derives round key 1 from
   round key 0 itself.

@@ -316,6 +316,6 @@ its id, and a CONFIG invalidates both caches and starts a new seed epoch.
 It has one seed-cache set, two node-cache entries, one tree level above the
 seed lines and one metadata credit, and the hash takes one cycle. It does
 not model reset, which the message model covers. It is not changed for the
-configuration lock. A refused CONFIG invalidates nothing and changes no
-seed, so to the lookup it is only a wait at the head of the queue, which
-the model already has.
+configuration lock. A refused CONFIG, and a LOCK, invalidate nothing and
+change no seed, so to the lookup each is only a wait at the head of the
+queue, which the model already has.

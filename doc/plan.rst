@@ -579,7 +579,8 @@ As placed, the whole design holds about 133,000 standard cells, 13% more than th
 estimate of 118,000. Two thirds of the growth over synthesis is in the top, whose layout adds
 between five and six cells for every ten in its netlist, while the lane's layout adds one in six.
 
-The top's 9,762 registers are spread over its units as follows. The 573 registers at the top level
+The top's 9,762 registers of release 1.3 are spread over its units as follows (the configuration
+lock of release 1.4 adds two to ``u_config``). The 573 registers at the top level
 are the job pipeline stage (572) and the register that retimes ``rst_n`` for the units.
 
 ==================  =========  =====

@@ -1,6 +1,90 @@
 Release notes
 =============
 
+Version 1.4
+-----------
+
+Version 1.4 adds the configuration lock to the engine ``ime``: a register LOCK (0x144) with which
+boot firmware locks the keys, hash powers, key mask, region and tree, so that later software can
+only renew the root (specification, section Configuration lock). It is the design's first
+functional ECO. The frozen RTL, testbench and scripts of release 1.3 are unchanged and still
+rebuild the release 1.3 database. The change is a patch of the RTL and one of the testbench in
+``eco/``, and a script on the routed top of release 1.3 (flow guide, section Functional ECO on the
+routed top). The lane is release 1.3's, byte for byte. The hand-off views are those of the patched
+top with the lane's.
+
+Release 1.4 is as built by ``make signoff`` from a clean checkout of commit ``b7f0a83``
+(``runs/make_signoff.rst``), which builds the lane and the top of release 1.3, then the ECO, and
+signs off the lane, the released top and the patched top. RESULT_TABLE
+
+The ECO's figures against its own targets (sign-off ``frozen`` and ``goals``, ``runs/eco_cfglock.rst``):
+
+===================  ============================  ========
+figure               goal, from the patch's size   measured
+===================  ============================  ========
+``cells_added``      at most 850                   392
+``cells_removed``    at most 381                   363
+``cells_moved``      at most 100                   0
+``nets_rerouted``    at most 2,500                 1,408
+``cells_resized``    (no goal)                     0
+===================  ============================  ========
+
+Before and after, sign-off of the routed top of release 1.3 and of the patched top:
+
+=============================================  ===========  ===========
+figure                                         1.3          1.4
+=============================================  ===========  ===========
+setup WNS, func, SS                            +59.8 ps     +20.5 ps
+hold WNS, func, FF                             +9.8 ps      +9.8 ps
+setup WNS, shift, SS                           +2,894.5 ps  +2,896.8 ps
+port-register skew, func, SS (limit 44.4 ps)   31.5 ps      31.4 ps
+port-register skew, shift, SS (limit 500 ps)   40.8 ps      40.7 ps
+flat setup, SS, both levels                    +17.7 ps     +10.4 ps
+flat hold, FF, both levels                     +9.8 ps      +9.8 ps
+lane-port rows within budget                   84 of 84     84 of 84
+top, standard cells as placed                  53,933       53,962
+power at the workload                          100.79 mW    100.80 mW
+static IR drop, top                            1.56%        1.56%
+=============================================  ===========  ===========
+
+The patched top's worst setup path runs through the copied comparison of the region bounds into
+``region_loaded``, which the ECO re-drives.
+
+Changes since 1.3
+~~~~~~~~~~~~~~~~~
+
+* Register LOCK (0x144) in the configuration decoder. A CONFIG to LOCK with ``data[0]`` = 1 locks
+  the engine once it is answered; with ``data[0]`` = 0 it changes nothing. While locked, a CONFIG
+  to ROUND_KEY, HASH_POWER, KEY_VALID, REGION, TREE or LOCK is refused as a CONFIG to an unknown
+  register is (no effect, PROTOCOL, ``irq_error`` set). ROOT stays writable. Only ``rst_n``
+  clears the lock. A LOCK invalidates no cache.
+* The testbench patch adds the lock's tests to the config run, and changes the errors run's unknown
+  register from 0x144 to 0x145 (testbench guide, section Configuration-lock ECO). The message model
+  holds the lock and refused CONFIGs (model guide).
+* The ECO flow: ``scripts/eco_patch.py`` derives the netlist patch from the routed and the
+  resynthesised netlists and proves every reuse, wrap and changed point; ``flow/eco/`` applies it to
+  the routed database, routes, repairs and fills; ``signoff/ime_cfglock.toml`` signs off the
+  patched top with a ``[frozen]`` table and its own goals.
+* ``make signoff`` now signs off the lane, the released top and the patched top, and runs the flat
+  table, the own checks and the budget read-back on the patched top. CI also runs the patched
+  bench.
+* Records: ``runs/eco_cfglock.rst`` (the ECO and its failed attempts) and
+  ``runs/top_port_skew.rst`` (the port-register skew).
+
+Corrections to release 1.3's notes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port-register skew given for 1.3 (40.8 ps against 44.4 ps, 19.2 ps in 1.2) put the shift item,
+which sign-off holds to 500 ps, against the functional limit. The functional item was 31.5 ps in
+1.3 and 19.1 ps in 1.2, and the shift item 40.8 ps and 38.3 ps (``runs/top_port_skew.rst``). The
+functional item grew because the clock buffers of the seed cache SRAMs were hung on the trunk of
+half the registers after the tree was balanced. A fix is proposed there, not built.
+
+Open
+~~~~
+
+OPEN_LIST
+
 Version 1.3
 -----------
 

@@ -356,8 +356,15 @@ phase. Every read must be OK.
 Figures
 ~~~~~~~
 
-Measured on the patched copy with ``make eco-bench`` and ``make eco-function``
-(``SIGNOFF_JOBS=4 THREADS=4``):
+The sign-off of the patched top (run E9 of ``runs/eco_cfglock.rst``, on the final patches) gave:
+bench 15 of 15, coverage lines 100% (901 of 901) and branches 99.2% (360 of 363), mutants 27 of
+30 caught (one set aside) and 18 of 20 in control logic. Its draw puts mutant 10 (line 94, the
+``known`` term) into the ECO's lines, and it is caught.
+
+The figures below were measured on an earlier RTL patch, in which an applied LOCK still
+invalidated both caches, with ``make eco-bench`` and ``make eco-function``
+(``SIGNOFF_JOBS=4 THREADS=4``). Line numbers after line 114 of that patch lie one lower than in the
+final one.
 
 - Bench: 15 of 15, every run BENCH PASS, 1.46 s of simulation for the twelve
   runs together (config 0.20 s, latency 0.08 s); cycles per line 12.71, pad

@@ -86,6 +86,13 @@ K as J, hold also after the tree               top    ``9_route``   +38.6 (g)  n
 F, sign-off with record, working build         both   sign-off      +59.8      0         +9.8      0         0      n/a        ``make_signoff.rst``
 clean make signoff, ``441fe04``                both   sign-off      +59.8      0         +9.8      0         0      n/a        ``make_signoff.rst``
 release 1.3, both levels                       both   sign-off      +59.8      0         +9.8      0         0      n/a        ``make_signoff.rst``
+ECO E1, copied cones                           top    ECO repair    -61.1      n/a       n/a       0         0      not kept   ``eco_cfglock.rst``
+ECO E3, wraps nearest the points               top    ECO repair    -24.9      n/a       +5.3      0         0      not kept   ``eco_cfglock.rst``
+ECO E4, wraps at the deepest net               top    ECO repair    -120.3     n/a       +5.1      0         0      not kept   ``eco_cfglock.rst``
+ECO E5, sign-off, stopped                      top    sign-off      n/a        n/a       n/a       0         n/a    not kept   ``eco_cfglock.rst``
+ECO E7, sign-off with record                   top    sign-off      +29.3      0         +9.6      0         0      not kept   ``eco_cfglock.rst``
+ECO E8, sign-off, stopped                      top    sign-off      n/a        n/a       n/a       0         n/a    not kept   ``eco_cfglock.rst``
+ECO E9, sign-off with record                   top    sign-off      +20.5      0         +9.8      0         0      n/a        ``eco_cfglock.rst``
 =============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
 
 Lane rows
@@ -159,3 +166,11 @@ register and is held to 500 ps, and release 1.2's was 38.3 ps, not 19.2 ps. The 
 held to 44.4 ps, went from 19.1 to 31.5 ps, because the flow fed the seed cache SRAMs' clock
 buffers from the trunk of half the tree after the tree was balanced. The trials of other feeds ran
 on the placement estimate and were not routed.
+
+The rows of the configuration-lock ECO ran on 26 December between 18:50 and 20:40 UTC in the
+working build of release 1.3's layout, on the patched RTL (9,764 top flops). Their ECO repair rows
+give the layout's own extraction after the repair on the routed top (setup at SS, hold at FF), and
+their sign-off rows ran ``signoff/ime_cfglock.toml``. Run E2 was not laid out, and run E6 is E7 with
+an added register on a late leaf. E5 failed gate simulation and equivalence and was stopped before
+the rule deck, E7 failed only the goal on nets rerouted, and E8 failed only slew and was stopped;
+E9 gave SIGNOFF PASS and is the layout of release 1.4 (``eco_cfglock.rst``).

@@ -456,12 +456,15 @@ top-picture: $(TOP)/6_place.odb
 	@cp $(TOP)/6_place.png $(TOP)/place.png
 	@echo "picture: $(TOP)/place.png"
 
-doc/images/top.png: $(TOP)/10_final.def flow/top/picture.tcl
+# The README shows the routed top that the release hands off, the patched one since release 1.4.
+TOP_PICTURE_IN := $(BUILD)/eco
+
+doc/images/top.png: $(TOP_PICTURE_IN)/10_final.def flow/top/picture.tcl
 	@mkdir -p $(@D)
-	@env $(top_env) STAGE=10_final PICTURE_RESOLUTION=0.5 PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -exit flow/top/picture.tcl > $(TOP)/logs/picture_final.log 2>&1 \
-	    || { tail -5 $(TOP)/logs/picture_final.log; exit 1; }
-	@cp $(TOP)/10_final.png $@
+	@env $(top_env) RESULTS=$(TOP_PICTURE_IN) STAGE=10_final PICTURE_RESOLUTION=0.5 PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/top/picture.tcl > $(TOP_PICTURE_IN)/logs/picture_final.log 2>&1 \
+	    || { tail -5 $(TOP_PICTURE_IN)/logs/picture_final.log; exit 1; }
+	@cp $(TOP_PICTURE_IN)/10_final.png $@
 	@echo "picture: $@"
 
 clean-top:
