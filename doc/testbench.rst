@@ -361,6 +361,12 @@ bench 15 of 15, coverage lines 100% (901 of 901) and branches 99.2% (360 of 363)
 30 caught (one set aside) and 18 of 20 in control logic. Its draw puts mutant 10 (line 94, the
 ``known`` term) into the ECO's lines, and it is caught.
 
+The draw of seed 3 on the final patches (``signoff run signoff/ime_cfglock.toml --only mutants
+--seed 3``) passed both bars and caught mutant 96 (``lock_request`` inverted in ``pop &&
+lock_request``, line 261). Two of its survivors lie in ``ime_config`` lines that the ECO did not
+change: the constant 3 of ``tree_span`` (line 256) and the condition of the ``tree_limit`` update
+(line 257), which no run tells apart at the pins. They are open.
+
 The figures below were measured on an earlier RTL patch, in which an applied LOCK still
 invalidated both caches, with ``make eco-bench`` and ``make eco-function``
 (``SIGNOFF_JOBS=4 THREADS=4``). Line numbers after line 114 of that patch lie one lower than in the

@@ -77,7 +77,21 @@ register skew (``runs/top_port_skew.rst``). The routes of no other clock net cha
 Run time
 --------
 
-FIXME
+In the clean-checkout run of ``runs/make_signoff.rst`` the ECO took 2 minutes 49 seconds from the
+patched RTL to the GDS, on the routed top that the same run had rebuilt, with the layout stages on
+six threads. The times are those of the stages' outputs.
+
+==================================  ========
+step                                time
+==================================  ========
+patched copy and synthesis          6 s
+netlist patch and its proofs        104 s
+edits, placement and routing        11 s
+repair in four rounds               22 s
+fill and final views                13 s
+GDS merge                           13 s
+timing views, LEF and SDC           17 s
+==================================  ========
 
 Runs
 ----
