@@ -15,7 +15,29 @@ top with the lane's.
 
 Release 1.4 is as built by ``make signoff`` from a clean checkout of commit ``b7f0a83``
 (``runs/make_signoff.rst``), which builds the lane and the top of release 1.3, then the ECO, and
-signs off the lane, the released top and the patched top. RESULT_TABLE
+signs off the lane, the released top and the patched top. It is signed off: the sign-off command
+gave SIGNOFF PASS on the lane and the patched top in that run and in the release run, and every
+check of the project's own passed on the patched top, the flat lane-port table and the budget
+read-back included.
+
+=====================================  ========================================================
+run                                    result
+=====================================  ========================================================
+``make signoff``, ``ime_lane``         SIGNOFF PASS, 28 passed
+``make signoff``, ``ime`` (1.3 top)    SIGNOFF PASS, 30 passed
+``make signoff``, ``ime-cfglock``      SIGNOFF PASS, 31 passed (frozen and goals included)
+``make eco-flat``                      every lane port group within its budget, 84 of 84,
+                                       without cross-level credit
+scan shift, lane and patched top       PASS, 12 and 84 chains
+four-state reset, RTL and netlists     PASS on both levels, patched RTL and netlist
+SLVT share                             PASS, 0% on every level
+floorplan check, lane and patched top  PASS
+``make handoff handoff-check``         20 read-backs passed, budget read-backs judged at every
+                                       corner on the patched top
+``signoff run --release``, lane        SIGNOFF PASS, 28 passed
+``signoff run --release``, patched     SIGNOFF PASS, 31 passed
+top
+=====================================  ========================================================
 
 The ECO's figures against its own targets (sign-off ``frozen`` and ``goals``, ``runs/eco_cfglock.rst``):
 
@@ -83,7 +105,23 @@ half the registers after the tree was balanced. A fix is proposed there, not bui
 Open
 ~~~~
 
-OPEN_LIST
+Nothing of the sign-off command or of the project's checks is open. These are known:
+
+* The top's layout of release 1.3 adds 19,133 standard cells, against the target of 16,000, and
+  the ECO adds 392 and removes 363. The whole design holds 132,830 standard cells against the
+  specification's estimate of about 118,000.
+* The functional port-register skew is 31.4 ps against 44.4 ps. The fix that would bring it back
+  towards 19 ps (a feed of its own for the seed cache SRAMs' clock buffers) is described in
+  ``runs/top_port_skew.rst`` and not built, because the ECO may not touch the tree.
+* The patched top's setup margin at SS fell from +59.8 ps to +20.5 ps, on the copied comparison of
+  the region bounds.
+* Mutant draws of other seeds leave survivors in logic that the ECO does not change, and the draw
+  of seed 2 catches 24 of 30 on an earlier patch, under the bar of 26 (testbench guide, section
+  Configuration-lock ECO). The default draw, which sign-off uses, passes both bars.
+* The lock cannot be read back, and the ECO's proofs cover the functional mode with ``scan_en`` at
+  0; scan paths rest on the scan shift simulation.
+* The scan groups of the flat table read up to 35.0 ps less margin than the budget read-back.
+* ``part_valid`` of every lane is unloaded at the top and untimed.
 
 Version 1.3
 -----------

@@ -162,7 +162,15 @@ cells, and moved and rerouted are sign-off's ``frozen`` figures, where a sign-of
 Checks on the patched top
 -------------------------
 
-FIXME
+The clean-checkout ``make signoff`` of ``runs/make_signoff.rst`` ran sign-off and every own check
+on the patched top, and all passed: SIGNOFF PASS with 31 checks (equivalence with the resynthesised
+netlist and the patched RTL, gate simulation of both netlists, setup and hold in both modes at SS
+and FF, electrical, IR, DRC, LVS, frozen and goals among them), the flat lane-port table (84 of 84
+rows within budget), scan shift through all 84 chains (the added registers in theirs; the longest
+chain holds 272 flops), the four-state reset of the patched RTL and netlist, the SLVT share, the
+floorplan check and the 20 read-backs of the hand-off, the lane budgets judged on the patched top
+at every corner. ``make eco-frozen-check`` failed, as it must, on a frozen table with one removed
+cell taken out.
 
 Not checked
 -----------

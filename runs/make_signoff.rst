@@ -1,6 +1,59 @@
 Make signoff from a clean checkout
 ==================================
 
+Release 1.4
+-----------
+
+``make signoff SIGNOFF_JOBS=12`` ran in a fresh clone of commit ``b7f0a83``, with the lock folder
+beside it, from 20:57 to 21:43 UTC on 26 December 2026 (46 minutes). Before it, in the same clone
+and an empty build folder, ``make top-gds lane-views lane-gds`` ran from 20:37 to 20:48 and ``make
+eco-layout eco-views`` from 20:48 to 20:57. The first call synthesised the top against the placed
+lane's interim view, because the lane's views did not exist when make read its settings; the
+second call found the routed lane's views, synthesised the top again and rebuilt it, so that the
+top that the ECO patched is the release's. ``make signoff`` then built nothing but the released
+top's GDS, and signed off the lane, the released top and the patched top, ran the flat table and
+the own checks on the patched top, and built and read back the hand-off::
+
+   SIGNOFF PASS ime_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ime: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ime-cfglock: 31 passed; not applicable: antenna, rebuilt, faults
+   table: every lane port group within its budget
+   scan: PASS ime_lane: every chain gives back its own input
+   scan: PASS ime: every chain gives back its own input
+   reset: PASS ime_lane: every control output known in 40 cycles after reset
+   reset: PASS ime: every control output known in 40 cycles after reset
+   slvt: PASS every level at or under 25% SLVT
+   check: passed                                   (floorplan, lane, 11_final)
+   check: passed                                   (floorplan, patched top, 10_final)
+   handoff-check: 20 read-backs of build/handoff/top and build/handoff/lane passed
+
+``make signoff`` exited 0. The scan, reset and floorplan lines are those of the patched top, and
+the reset lines appear twice for each level, once for the RTL and once for the netlist. The
+patched top's run passed its ``frozen`` table (363 removed cells and the two added registers
+allowed, nothing else changed), its four goals and ``record``: its figures lie within
+``runs/signoff.csv`` (setup +20.528 ps, hold +9.770 ps, 100.80 mW, 57,500 timed endpoints). The
+routed tops before and after the ECO and the routed lane equal those of the working build byte for
+byte (``10_final.def`` MD5 ``91b4a595`` and ``84fc98e1``, ``11_final.def`` ``bcf32b0b``), and the
+generated tables ``runs/lane_port_slack.rst`` and ``.csv`` came out as committed.
+``signoff/pending`` is empty.
+
+Release runs
+~~~~~~~~~~~~
+
+In the same clone ``signoff run --release`` then ran on the lane from 21:44 to 21:48 and on the
+patched top from 21:48 to 22:08, each with its own output folder::
+
+   SIGNOFF PASS ime_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ime-cfglock: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every check of both release runs passed, ``lock``, ``record``, ``frozen``, ``goals`` and, at the
+top, ``levels`` included. The hand-off of release 1.4 is that of ``make signoff`` above: the
+patched top's GDS, LEF, timing views, netlist, extraction and constraints with the lane's. With
+``signoff/pending`` empty and every own check passing on the patched top, this is release 1.4. The
+commits after ``b7f0a83`` change records and documents, the picture rule of the README and the
+``make ci`` target, which now runs the patched bench as ``.ci/run`` already did; none of them
+changes what ``make signoff`` builds.
+
 Release 1.3
 -----------
 
