@@ -36,7 +36,6 @@ floorplan check, lane and patched top  PASS
                                        corner on the patched top
 ``signoff run --release``, lane        SIGNOFF PASS, 28 passed
 ``signoff run --release``, patched     SIGNOFF PASS, 31 passed
-top
 =====================================  ========================================================
 
 The ECO's figures against its own targets (sign-off ``frozen`` and ``goals``, ``runs/eco_cfglock.rst``):
