@@ -54,6 +54,12 @@ commits after ``b7f0a83`` change records and documents, the picture rule of the 
 ``make ci`` target, which now runs the patched bench as ``.ci/run`` already did; none of them
 changes what ``make signoff`` builds.
 
+The continuous-integration script ``.ci/run``, which now also runs the patched bench, passed in a
+fresh clone of commit ``378d4f5`` with an empty ``HOME`` and a bare environment in 9 minutes 20
+seconds, while the clean-checkout run went on beside it, and again in a fresh clone of commit
+``9dd9681``, after the records of the release, in 8 minutes 45 seconds (``ci: 5 passed, 0
+failed``).
+
 Release 1.3
 -----------
 
