@@ -27,6 +27,7 @@ package ime_pkg;
   localparam logic [11:0] CFG_ROOT       = 12'h141;
   localparam logic [11:0] CFG_REGION     = 12'h142;
   localparam logic [11:0] CFG_TREE       = 12'h143;
+  localparam logic [11:0] CFG_LOCK       = 12'h144;
 
   // read timing seen at the pins, metadata cached and lanes free
   localparam int PAD_TO_RESPONSE_CYCLES = 10;

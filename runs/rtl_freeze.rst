@@ -2,8 +2,8 @@ RTL freeze
 ==========
 
 The RTL was frozen at commit ``1b442d7``. From then on an RTL change needs a reason from a report,
-a review or a failing test, and it is recorded here under Changes after freeze; there has been one,
-in commit ``a1e65ae``.
+a review or a failing test, and it is recorded here under Changes after freeze; there have been two,
+in commits ``a1e65ae`` and the configuration lock of release 1.5.
 
 The outline follows from the measured areas of that RTL. The top's core is made twice as wide as it
 is tall and sized for 54% flat utilisation (cells of both levels and all 14 SRAMs over the core),
@@ -46,4 +46,21 @@ checks rerun               bench (15 of 15), coverage (3 of 3) and mutants (2 of
                            of the top's netlists in its sign-off run
 outline                    unchanged: the core stays at 374.544 x 187.920 um (``TOP_CORE_SIZE``), and the
                            flops show up as utilisation
+=========================  ==============================================================================
+
+=========================  ==============================================================================
+change                     the configuration lock (register LOCK, 0x144) in the configuration decoder
+                           (``CFG_LOCK`` in the package; ``rtl/top/ime_config.sv``): registers ``locked``
+                           and ``lock_request``; while locked every CONFIG but ROOT decodes as unknown; a
+                           LOCK invalidates no cache. The testbench's lock tests come with it.
+reason                     release 1.4 built the lock as a functional ECO on the routed top
+                           (``runs/eco_cfglock.rst``). Its worst setup path, +20.5 ps at SS against
+                           +59.8 ps before, runs from ``u_config.region_base[0]`` through the copy of the
+                           region comparison that the netlist patch had to add in front of
+                           ``region_loaded``. Synthesised from the RTL, the lock is one decode with the
+                           rest, and the top's next base layer carries it without the copied logic.
+cost                       two flops; the top is laid out again (release 1.5)
+checks rerun               bench, coverage and mutants on the folded RTL with the sign-off command's
+                           function groups; equivalence of the top's netlists in its sign-off run
+outline                    unchanged (``TOP_CORE_SIZE``)
 =========================  ==============================================================================

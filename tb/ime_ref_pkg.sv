@@ -13,6 +13,10 @@ package ime_ref_pkg;
   typedef logic [63:0]        digit_t;
   typedef logic [8:1][63:0]   powers_t;
 
+  // Configuration lock (ECO after release 1.3): register LOCK, numbered here
+  // from the specification rather than taken from the design's package
+  localparam logic [11:0] LOCK_REGISTER = 12'h144;
+
   // FIPS-197 appendix C.1
   localparam block_t FIPS_KEY    = 128'h000102030405060708090a0b0c0d0e0f;
   localparam block_t FIPS_PLAIN  = 128'h00112233445566778899aabbccddeeff;
@@ -269,6 +273,24 @@ package ime_ref_pkg;
     function block_t round_key(int key_type, int round);
       return key_type == 0 ? data_schedule[round] : mac_schedule[round];
     endfunction
+
+    // A ROUND_KEY write. A lane derives round key 1 from round key 0 and never
+    // reads the stored round-1 word, so a write of round 1 changes nothing.
+    function void write_round_key(int key_type, int round, block_t value);
+      schedule_t schedule;
+      schedule_t derived;
+      schedule = key_type == 0 ? data_schedule : mac_schedule;
+      if (round != 1)
+        schedule[round] = value;
+      if (round == 0) begin
+        derived = expand_key(value);
+        schedule[1] = derived[1];
+      end
+      if (key_type == 0)
+        data_schedule = schedule;
+      else
+        mac_schedule = schedule;
+    endfunction
   endclass
 
   // Integrity tree image
@@ -387,6 +409,7 @@ package ime_ref_pkg;
     bit             root_loaded;
     line_t          root;
     bit             region_loaded;
+    bit             locked;
     logic [45:0]    region_base;
     logic [45:0]    region_limit;
     bit             tree_loaded;
@@ -408,6 +431,7 @@ package ime_ref_pkg;
       root_loaded   = 0;
       root          = '0;
       region_loaded = 0;
+      locked        = 0;
       region_base   = '0;
       region_limit  = '0;
       tree_loaded   = 0;
@@ -424,15 +448,30 @@ package ime_ref_pkg;
         return number[3:0] <= 4'd10;
       if (number[11:6] == 6'b000100)
         return 1;
-      return number[11:0] >= CFG_KEY_VALID && number[11:0] <= CFG_TREE;
+      return number[11:0] >= CFG_KEY_VALID && number[11:0] <= LOCK_REGISTER;
     endfunction
 
-    // Take one CONFIG into the model; round keys and powers are not kept
-    // here, because the bench only writes the values of keys[]
+    // Take one CONFIG into the model. Round keys and powers go into keys[], so
+    // that a write that is applied changes the expected lines, and one that is
+    // refused leaves them. The lock is set once the LOCK is applied, so every
+    // later CONFIG but ROOT is refused like one to an unknown register.
     function logic [1:0] apply_config(logic [45:0] number, line_t value);
       if (!config_known(number))
         return ST_PROTOCOL;
+      if (locked && number[11:0] != CFG_ROOT)
+        return ST_PROTOCOL;
+      if (number[11:8] == 4'h0) begin
+        keys[number[7:5]].write_round_key(int'(number[4]), int'(number[3:0]), value[127:0]);
+        return ST_OK;
+      end
+      if (number[11:6] == 6'b000100) begin
+        keys[number[5:3]].powers[int'(number[2:0]) + 1] = value[63:0];
+        return ST_OK;
+      end
       case (number[11:0])
+        LOCK_REGISTER:
+          if (value[0])
+            locked = 1;
         CFG_KEY_VALID:
           key_valid = value[7:0];
         CFG_ROOT: begin
