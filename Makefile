@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/common/asap7.mk
 include flow/lane/lane.mk
 -include flow/top/top.mk
+-include flow/top/clock.mk
 include flow/top/cells.mk
 include flow/handoff.mk
 include eco/eco.mk

@@ -1,0 +1,48 @@
+# Top clock arrival, correlation and tree figures
+
+# arrival CSVs, one session for each stage and corner
+# Set TOP_ARRIVAL_DIR on the command line to measure a copy of another build's top instead. The
+# lane's views and TOP_LANE_INSERTION still come from $(LANE), so they must be that build's too.
+TOP_ARRIVAL := $(TOP)/clock
+TOP_ARRIVAL_DIR ?= $(TOP)
+TOP_ARRIVAL_STAGES := 7_cts 8_groute 10_final
+TOP_ARRIVAL_CORNERS := ss ff
+TOP_ARRIVAL_CSVS := $(foreach stage,$(TOP_ARRIVAL_STAGES),$(foreach corner,$(TOP_ARRIVAL_CORNERS),$(TOP_ARRIVAL)/$(stage)_$(corner).csv))
+
+# The estimates are compared with extraction per register. The correlation fails where the 99th
+# percentile of the absolute difference exceeds the bar, in ps, at any corner.
+TOP_ARRIVAL_ESTIMATES := 7_cts 8_groute
+TOP_ARRIVAL_REFERENCE := 10_final
+TOP_ARRIVAL_BAR := 10
+
+# wires of each stage: none before routing, where the session estimates them
+arrival_spef = $(if $(filter 10_final,$(1)),$(TOP_ARRIVAL_DIR)/$(TOP_DESIGN)_$(2).spef,$(if $(filter 8_groute,$(1)),$(TOP_ARRIVAL_DIR)/8_groute_$(2).spef))
+
+TOP_ARRIVAL_COMMON := flow/top/clock_arrival.tcl flow/common/stage.tcl flow/common/corners.tcl $(TOP_SDC) $(TOP_FUNC_SDC) \
+    $(TOP_LANE_BUDGET_SDC)
+
+define arrival_rule
+$(TOP_ARRIVAL)/$(1)_$(2).csv: $(TOP_ARRIVAL_DIR)/$(1).odb $(call arrival_spef,$(1),$(2)) $(TOP_ARRIVAL_COMMON)
+	@mkdir -p $$(@D)
+	$$(call layout_stage,$$(top_late_env) RESULTS=$(TOP_ARRIVAL) CORNER=$(2) CLOCK_STAGE=$(1) CLOCK_DB=$(TOP_ARRIVAL_DIR)/$(1).odb \
+	    CLOCK_SPEF=$(call arrival_spef,$(1),$(2)) CLOCK_CSV=$$@,flow/top/clock_arrival.tcl,$(TOP_ARRIVAL)/logs/$(1)_$(2).log)
+	@grep -E '^clock:' $(TOP_ARRIVAL)/logs/$(1)_$(2).log
+endef
+$(foreach stage,$(TOP_ARRIVAL_STAGES),$(foreach corner,$(TOP_ARRIVAL_CORNERS),$(eval $(call arrival_rule,$(stage),$(corner)))))
+
+TOP_ARRIVAL_PAIRS := $(foreach stage,$(TOP_ARRIVAL_ESTIMATES),$(foreach corner,$(TOP_ARRIVAL_CORNERS), \
+    --pair $(TOP_ARRIVAL)/$(stage)_$(corner).csv $(TOP_ARRIVAL)/$(TOP_ARRIVAL_REFERENCE)_$(corner).csv))
+
+.PHONY: top-clock-arrival top-clock-correlation clock-correlation-test
+
+top-clock-arrival: $(TOP_ARRIVAL_CSVS)
+
+# The table is written before the verdict, so that it stays when the bar is missed.
+top-clock-correlation: $(TOP_ARRIVAL_CSVS) scripts/clock_correlation.py
+	python3 scripts/clock_correlation.py --bar $(TOP_ARRIVAL_BAR) --out $(TOP_ARRIVAL)/correlation.rst $(TOP_ARRIVAL_PAIRS)
+
+# The comparison must fail on an estimate with 2% of its registers 50 ps late, and pass on one
+# within 3 ps of the reference.
+clock-correlation-test: scripts/clock_correlation.py tests/clock_correlation_test.py
+	python3 tests/clock_correlation_test.py --bar $(TOP_ARRIVAL_BAR) \
+	    $(if $(wildcard $(TOP_ARRIVAL)/$(TOP_ARRIVAL_REFERENCE)_ss.csv),--reference $(TOP_ARRIVAL)/$(TOP_ARRIVAL_REFERENCE)_ss.csv)
