@@ -15,6 +15,11 @@ TOP_ARRIVAL_ESTIMATES := 7_cts 8_groute
 TOP_ARRIVAL_REFERENCE := 10_final
 TOP_ARRIVAL_BAR := 10
 
+# figures of the routed top, and the tree's cells on these stages
+TOP_ARRIVAL_FIGURES_CORNER := ss
+TOP_ARRIVAL_CELL_STAGES := 7_cts 10_final
+TOP_ARRIVAL_SIGNOFF := $(BUILD)/signoff/ime/report.json
+
 # wires of each stage: none before routing, where the session estimates them
 arrival_spef = $(if $(filter 10_final,$(1)),$(TOP_ARRIVAL_DIR)/$(TOP_DESIGN)_$(2).spef,$(if $(filter 8_groute,$(1)),$(TOP_ARRIVAL_DIR)/8_groute_$(2).spef))
 
@@ -30,16 +35,30 @@ $(TOP_ARRIVAL)/$(1)_$(2).csv: $(TOP_ARRIVAL_DIR)/$(1).odb $(call arrival_spef,$(
 endef
 $(foreach stage,$(TOP_ARRIVAL_STAGES),$(foreach corner,$(TOP_ARRIVAL_CORNERS),$(eval $(call arrival_rule,$(stage),$(corner)))))
 
+$(TOP_ARRIVAL)/%_cells.csv: $(TOP_ARRIVAL_DIR)/%.odb flow/top/clock_cells.tcl
+	@mkdir -p $(@D)
+	$(call layout_stage,CLOCK_STAGE=$* CLOCK_DB=$< CLOCK_CELLS=$@,flow/top/clock_cells.tcl,$(TOP_ARRIVAL)/logs/$*_cells.log)
+	@grep -E '^clock:' $(TOP_ARRIVAL)/logs/$*_cells.log
+
 TOP_ARRIVAL_PAIRS := $(foreach stage,$(TOP_ARRIVAL_ESTIMATES),$(foreach corner,$(TOP_ARRIVAL_CORNERS), \
     --pair $(TOP_ARRIVAL)/$(stage)_$(corner).csv $(TOP_ARRIVAL)/$(TOP_ARRIVAL_REFERENCE)_$(corner).csv))
+TOP_ARRIVAL_CELLS := $(foreach stage,$(TOP_ARRIVAL_CELL_STAGES),$(TOP_ARRIVAL)/$(stage)_cells.csv)
 
-.PHONY: top-clock-arrival top-clock-correlation clock-correlation-test
+.PHONY: top-clock-arrival top-clock-cells top-clock-correlation top-clock-figures clock-correlation-test
 
 top-clock-arrival: $(TOP_ARRIVAL_CSVS)
+
+top-clock-cells: $(TOP_ARRIVAL_CELLS)
 
 # The table is written before the verdict, so that it stays when the bar is missed.
 top-clock-correlation: $(TOP_ARRIVAL_CSVS) scripts/clock_correlation.py
 	python3 scripts/clock_correlation.py --bar $(TOP_ARRIVAL_BAR) --out $(TOP_ARRIVAL)/correlation.rst $(TOP_ARRIVAL_PAIRS)
+
+# The lane's insertion is read from its slow-corner view report, so the figures are at SS alone.
+top-clock-figures: $(TOP_ARRIVAL)/$(TOP_ARRIVAL_REFERENCE)_$(TOP_ARRIVAL_FIGURES_CORNER).csv $(TOP_ARRIVAL_CELLS) \
+    scripts/clock_figures.py
+	python3 scripts/clock_figures.py --arrival $< --lane-insertion $(TOP_LANE_INSERTION) \
+	    --cells $(TOP_ARRIVAL_CELLS) --signoff $(TOP_ARRIVAL_SIGNOFF) --out $(TOP_ARRIVAL)/figures.rst
 
 # The comparison must fail on an estimate with 2% of its registers 50 ps late, and pass on one
 # within 3 ps of the reference.
