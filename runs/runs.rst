@@ -174,3 +174,9 @@ their sign-off rows ran ``signoff/ime_cfglock.toml``. Run E2 was not laid out, a
 an added register on a late leaf. E5 failed gate simulation and equivalence and was stopped before
 the rule deck, E7 failed only the goal on nets rerouted, and E8 failed only slew and was stopped;
 E9 gave SIGNOFF PASS and is the layout of release 1.4 (``eco_cfglock.rst``).
+
+The clock arrival of release 1.4's top was measured on 27 December at 00:03 UTC, in a checkout of
+commit ``57ded11`` that read release 1.4's build of the top in place (``top_clock_arrival.rst``).
+No layout was made, so it adds no row. The placement estimate after the tree puts the registers'
+clock 10.8 to 13.2 ps late on average and at most 20.3 ps, the global routes 52.9 ps late at FF
+and at most 93.7 ps at SS. Both miss the correlation bar of 10 ps on the 99th percentile.
