@@ -23,6 +23,9 @@ TOP_ARRIVAL_SIGNOFF := $(BUILD)/signoff/ime/report.json
 # wires of each stage: none before routing, where the session estimates them
 arrival_spef = $(if $(filter 10_final,$(1)),$(TOP_ARRIVAL_DIR)/$(TOP_DESIGN)_$(2).spef,$(if $(filter 8_groute,$(1)),$(TOP_ARRIVAL_DIR)/8_groute_$(2).spef))
 
+# The global route stage writes its SPEF files after its database, in the same session.
+$(foreach corner,$(TOP_ARRIVAL_CORNERS),$(TOP)/8_groute_$(corner).spef): $(TOP)/8_groute.odb ;
+
 TOP_ARRIVAL_COMMON := flow/top/clock_arrival.tcl flow/common/stage.tcl flow/common/corners.tcl $(TOP_SDC) $(TOP_FUNC_SDC) \
     $(TOP_LANE_BUDGET_SDC)
 
