@@ -45,7 +45,7 @@ foreach sram $::env(SRAM_MASTERS) {
 foreach cell [get_cells -filter "ref_name == $::env(LANE_MASTER)" *] {
     lappend pins lane [get_pins [get_full_name $cell]/clk]
 }
-foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" -hierarchical *] {
+foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
     lappend pins gate [get_pins [get_full_name $cell]/CLK]
 }
 
