@@ -124,7 +124,6 @@ foreach mode {func shift} {
             set values [lsort -unique [lmap pin $pins {sta::pin_sim_logic_value $pin}]]
             set setup_slack ""
             set hold_slack ""
-            set credited {}
             if {![llength $pins]} {
                 set reason "unconnected inside the lane"
             } elseif {$clock} {
@@ -153,9 +152,37 @@ foreach mode {func shift} {
                 if {[llength $hold_slacks]} {
                     set hold_slack [tcl::mathfunc::min {*}$hold_slacks]
                 }
-                set credited [pin_times $pins $direction $mean $period]
             }
-            lappend found [list $lane $port_name $direction $name $budget $low $pins $reason $setup_slack $hold_slack $credited]
+            lappend found [list $lane $port_name $direction $name $budget $low $reason $setup_slack $hold_slack]
+        }
+    }
+
+    # Link again with the top's port delays counted from the mean as a number, as the hand-off
+    # constraints give them. The mode's own constraints count them from the register that
+    # at_mean_arrival picks, which in a flat session may be a lane register, and its late and
+    # early clock lie about 30 and 18 ps from the top's mean at SS. That offset would be charged to
+    # every scan group, which runs to the west ports, and to no other.
+    set arrival_log $results/arrival_${mode}_$corner.log
+    set file [open $arrival_log w]
+    puts $file [format "arrival: %s %s %s mean clock arrival at the registers %.1f ps" $::env(DESIGN) $corner $mode $mean]
+    close $file
+    set mean_sdc $results/${mode}_${corner}_mean.sdc
+    puts "flat: [exec python3 scripts/handoff_sdc.py $::env([string toupper $mode]_SDC) --arrival $arrival_log --out $mean_sdc]"
+    link_design $::env(DESIGN)
+    read_spef $::env(TOP_[string toupper $corner]_SPEF)
+    foreach lane $lanes {
+        read_spef -path $lane $::env(LANE_[string toupper $corner]_SPEF)
+    }
+    read_sdc $mean_sdc
+    set_propagated_clock [all_clocks]
+
+    # Take each pin's times with the credit first, for the report of what it is worth
+    set sta_crpr_enabled 1
+    set credited [dict create]
+    foreach item $found {
+        lassign $item lane port_name direction name budget low reason
+        if {$reason eq ""} {
+            dict set credited $lane/$port_name [pin_times [inner_pins $lane $port_name $direction] $direction $mean $period]
         }
     }
 
@@ -166,12 +193,12 @@ foreach mode {func shift} {
     set sta_crpr_enabled 0
     set credit [dict create input {0 ""} output {0 ""}]
     foreach item $found {
-        lassign $item lane port_name direction name budget low pins reason setup_slack hold_slack credited
+        lassign $item lane port_name direction name budget low reason setup_slack hold_slack
         set used ""
         set early ""
         set state excused
         if {$reason eq ""} {
-            lassign [pin_times $pins $direction $mean $period] used early
+            lassign [pin_times [inner_pins $lane $port_name $direction] $direction $mean $period] used early
 
             # Name what is missing
             set lacking {}
@@ -191,7 +218,7 @@ foreach mode {func shift} {
             set state [expr {[llength $lacking] ? "missing" : "timed"}]
 
             # Note the largest credit taken away on either side
-            lassign $credited used_credited early_credited
+            lassign [dict get $credited $lane/$port_name] used_credited early_credited
             if {$used ne "" && $used_credited ne ""} {
                 set change [expr {max($used - $used_credited, $early_credited - $early)}]
                 if {$change > [lindex [dict get $credit $direction] 0]} {

@@ -189,7 +189,10 @@ puts $out ""
 puts $out "Both levels are timed flat with their extracted parasitics, each lane instance with the lane's"
 puts $out "own netlist and SPEF, in each mode at the SS and FF corners, one corner a session. Times are in"
 puts $out "ps and count from the mean clock arrival at the top's registers, as the budget files do. The summary below is"
-puts $out "true flat timing, with the reconvergence credit that sign-off takes."
+puts $out "true flat timing, with the reconvergence credit that sign-off takes, and with the top's port delays counted"
+puts $out "from the register that the mode's constraints pick. The group tables count the port delays from the mean"
+puts $out "as a number, as the hand-off constraints do, so the scan groups, which run to the west ports, are not"
+puts $out "charged that register's offset from the mean."
 puts $out ""
 
 set rows {}
