@@ -211,10 +211,14 @@ On the routed top of releases 1.1 and 1.2 the offsets are 22.1 ps late and 22.1 
 
 The flat table below counts the lane pins from the mean arrival at the top's registers, as the
 budget files do, without a reference register and without reconvergence credit between the levels.
-On the layout of release 1.3 it agrees with the budget read-back within 0.3 ps on every budget
-group, at SS and FF. The top's own ports keep the reference register of their constraints, so the
-scan groups, which run to the west edge, are charged that register's offset from the mean, and the
-read-back gives them up to 35.0 ps more margin than the flat table.
+Its group tables give the top's own ports the delays of the hand-off files, with the mean as a
+number, because in a flat session ``at_mean_arrival`` picks a lane register whose clock lies up to
+30 ps from the top's mean. On the patched top of release 1.4 the table agrees with the budget
+read-back within 0.2 ps on every group but the scan groups, and within 0.8 ps on the scan inputs.
+The scan outputs and ``scan_en`` read up to 4.9 ps less setup margin and up to 2.1 ps more hold
+margin than the read-back, because the table measures at the lane's own cells and so counts the
+lane's wire behind the pin to the top (``runs/flat_scan_groups.rst``). Run ``python3
+scripts/flat_readback.py`` after ``make handoff-check`` to print both figures for each group.
 
 ``make top-flat`` times both levels flat, each lane instance with the lane's own netlist and SPEF,
 in both modes at SS and FF. It writes the group summary ``runs/lane_port_slack.rst`` and every pin's
@@ -260,9 +264,9 @@ thinnest sides:
 ================================  ========  ======  ================================  ======
 group                             instance  corner  figure                            margin
 ================================  ========  ======  ================================  ======
-``scan_*`` (input)                u_lane2   SS      608.0 ps used of 660              +52.0
 ``pad_*``, ``part_*``             u_lane3   SS      307.2 ps used of 360              +52.8
-``scan_*`` (output)               u_lane0   FF      early margin, hold budget 20 ps   +13.0
+``scan_*`` (output)               u_lane3   SS      617.7 ps used of 690              +72.3
+``pad_*``, ``part_*``             u_lane3   FF      early margin, hold budget 30 ps   +24.4
 ================================  ========  ======  ================================  ======
 
 Clocking
@@ -459,11 +463,11 @@ SRAM layout                               The platform ships none. The ten SRAM 
                                           empty, and LVS treats the SRAMs as black boxes.
 ``part_valid``                            The top leaves this output of all four lanes open, so   ``runs/top_views_readback.rst``,
                                           it is in no budget group and is not timed.              ``runs/lane_port_slack.csv``
-flat scan groups                          The flat table keeps the top's own west-port            ``runs/port_budgets_hold.rst``
-                                          constraints, which count from a reference register,
-                                          so its scan groups read up to 35.0 ps less margin than
-                                          the budget read-back. The other groups agree within
-                                          0.3 ps.
+flat scan groups                          The scan outputs and ``scan_en`` read up to 4.9 ps      ``runs/flat_scan_groups.rst``
+                                          less setup margin and 2.1 ps more hold margin in the
+                                          flat table than in the budget read-back, because the
+                                          table counts the lane's wire behind each pin to the
+                                          top. The other groups agree within 0.8 ps.
 scan shift check                          Zero-delay, and capture with ``scan_en`` low is not     ``runs/make_signoff.rst``, the
                                           simulated.       checks guide, section Limits
 rule deck                                 It ran on a sample of the die's windows at each level   ``runs/lane_08_pass.rst``,

@@ -93,6 +93,7 @@ ECO E5, sign-off, stopped                      top    sign-off      n/a        n
 ECO E7, sign-off with record                   top    sign-off      +29.3      0         +9.6      0         0      not kept   ``eco_cfglock.rst``
 ECO E8, sign-off, stopped                      top    sign-off      n/a        n/a       n/a       0         n/a    not kept   ``eco_cfglock.rst``
 ECO E9, sign-off with record                   top    sign-off      +20.5      0         +9.8      0         0      n/a        ``eco_cfglock.rst``
+flat table, ports from the mean (1.4 layout)   top    flat timing   +10.4      0         +9.8      n/a       n/a    n/a        ``flat_scan_groups.rst``
 =============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
 
 Lane rows
