@@ -462,7 +462,11 @@ SRAM layout                               The platform ships none. The ten SRAM 
                                           ``ime.gds`` and the key SRAM in each lane's GDS are     the flow guide, section Routing
                                           empty, and LVS treats the SRAMs as black boxes.
 ``part_valid``                            The top leaves this output of all four lanes open, so   ``runs/top_views_readback.rst``,
-                                          it is in no budget group and is not timed.              ``runs/lane_port_slack.csv``
+                                          it is in no budget group and is not timed. The top      ``runs/lane_port_slack.csv``,
+                                          takes each partial at its fixed latency                 ``rtl/top/ime_datapath.sv``
+                                          (specification, section Lane interface) and registers
+                                          ``part_valid`` only for an assertion that every lane
+                                          returns its partial on time, which synthesis drops.
 flat scan groups                          The scan outputs and ``scan_en`` read up to 4.9 ps      ``runs/flat_scan_groups.rst``
                                           less setup margin and 2.1 ps more hold margin in the
                                           flat table than in the budget read-back, because the
