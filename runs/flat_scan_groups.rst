@@ -125,7 +125,10 @@ and 44.8 ps in the read-back, and the slower slew costs that buffer 1.5 ps more:
               31.3   49.5  3329.6 v rebuffer21521/Y (BUFx12f_ASAP7_75t_L)
 
 The other groups agree with the read-back within 0.2 ps on the sides that the table judges, and
-within 0.5 ps on the others.
+within 0.5 ps on the others. ``scripts/flat_readback.py`` judges each row where the table does
+(setup at SS, hold at FF) and, at its default tolerance of 2 ps, fails on 11 of the 88 rows, all of
+them scan outputs or ``scan_en``. With ``--groups ''`` and ``--tolerance 5`` it passes all 88, at
+most 4.9 ps apart.
 
 Checks
 ------
