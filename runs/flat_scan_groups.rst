@@ -126,9 +126,9 @@ and 44.8 ps in the read-back, and the slower slew costs that buffer 1.5 ps more:
 
 The other groups agree with the read-back within 0.2 ps on the sides that the table judges, and
 within 0.5 ps on the others. ``scripts/flat_readback.py`` judges each row where the table does
-(setup at SS, hold at FF) and, at its default tolerance of 2 ps, fails on 11 of the 88 rows, all of
-them scan outputs or ``scan_en``. With ``--groups ''`` and ``--tolerance 5`` it passes all 88, at
-most 4.9 ps apart.
+(setup at SS, hold at FF) and, at its default tolerance of 2 ps, fails on 11 of the 40 scan rows,
+all of them scan outputs or ``scan_en``. With ``--groups ''`` and ``--tolerance 5`` it passes all 88
+rows of every group, at most 4.9 ps apart.
 
 Checks
 ------
