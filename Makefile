@@ -275,7 +275,7 @@ ci-function:
 budgets-check:
 	python3 scripts/port_budgets.py check
 
-ci: budgets-check ci-function eco-bench ci-lane ci-top
+ci: budgets-check ci-function ci-lane ci-top
 -include scripts/checks.mk
 
 # full sign-off of both levels, from the sources
@@ -288,12 +288,10 @@ signoff-lane: lane-views lane-gds
 signoff-top: top-gds
 	signoff run signoff/ime.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ime
 
-# Run every part, so that one miss does not hide the next, and fail at the end. The lane and the
-# released top are signed off, then the top that the configuration-lock ECO patched, which release
-# 1.4 hands off: its flat table, own checks and budget read-back.
+# Run every part, so that one miss does not hide the next, and fail at the end.
 signoff:
 	@failed=0; \
-	for target in signoff-lane signoff-top signoff-eco eco-flat eco-checks handoff handoff-check; do \
+	for target in signoff-lane signoff-top top-flat checks handoff handoff-check; do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) $$target || { failed=1; echo "signoff: make $$target failed"; }; \
 	done; \

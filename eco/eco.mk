@@ -1,43 +1,90 @@
-# Configuration-lock ECO on the routed top of release 1.3
+# Functional ECO on the routed top
+
+# the change request: its name, its patches of rtl/ and tb/, and its goals, given on the command line
+ECO_NAME ?=
+ECO_RTL_PATCH ?=
+ECO_TB_PATCH ?=
+ECO_GOALS ?=
 
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
-ECO_RTL_PATCH := eco/cfglock_rtl.patch
-ECO_TB_PATCH := eco/cfglock_tb.patch
 ECO_DESIGN := $(ECO)/design.json
+ECO_DESIGN_NAME = $(TOP_DESIGN)-$(ECO_NAME)
 
-.PHONY: eco-src eco-bench eco-function
+ECO_TARGETS := eco-src eco-bench eco-function eco-synth eco-patch eco-layout eco-frozen eco-frozen-check eco-views \
+    eco-flat eco-checks eco-check-floorplan eco-config signoff-eco
 
-# patched copies of the frozen sources: the RTL alone for synthesis, the testbench beside it
+# Refuse an ECO target without a patch before make looks at any stamp, because the stamps of an
+# earlier ECO in $(ECO) could otherwise carry a stale copy forward. Every ECO recipe checks again.
+eco_missing = $(if $(strip $(ECO_NAME)),,ECO_NAME) $(if $(strip $(ECO_RTL_PATCH)),,ECO_RTL_PATCH)
+eco_require = $(if $(strip $(eco_missing)),$(error eco: no ECO given; set $(strip $(eco_missing)) on the command line \
+    (flow guide, section Functional ECO on the routed top)))$(foreach patch,$(ECO_RTL_PATCH) $(ECO_TB_PATCH),$(if \
+    $(wildcard $(patch)),,$(error eco: the patch $(patch) does not exist)))
+eco_require_goals = $(eco_require)$(if $(strip $(ECO_GOALS)),,$(error eco: no goals given; set ECO_GOALS from the \
+    change request, for example ECO_GOALS='cells_added=850 cells_removed=381 cells_moved=100 nets_rerouted=2500'))
+
+ifneq ($(filter $(ECO_TARGETS) $(ECO)/%,$(MAKECMDGOALS)),)
+$(eco_require)
+endif
+ifneq ($(filter eco-config signoff-eco,$(MAKECMDGOALS)),)
+$(eco_require_goals)
+endif
+
+.PHONY: $(ECO_TARGETS)
+
+# patched copies of the sources: the RTL alone for synthesis, the testbench beside it
 ECO_RTL_COPY := $(ECO_SRC)/rtl.done
 
 eco-src: $(ECO_DESIGN)
 
-$(ECO_RTL_COPY): $(ECO_RTL_PATCH) $(TOP_RTL)
+$(ECO)/stamps/src.md5: $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(TOP_RTL) $(wildcard tb/*.sv) FORCE
+	$(eco_require)
+	$(call stamp,$(ECO_NAME))
+
+$(ECO_RTL_COPY): $(ECO)/stamps/src.md5
 	@rm -rf $(ECO_SRC)/rtl && mkdir -p $(ECO_SRC)
 	@cp -r rtl $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $(ECO_RTL_PATCH)
 	@touch $@
 
-$(ECO_DESIGN): $(ECO_RTL_COPY) $(ECO_TB_PATCH) $(wildcard tb/*.sv) design.json scripts/eco_design.py
+$(ECO_DESIGN): $(ECO_RTL_COPY) design.json scripts/eco_design.py
 	@rm -rf $(ECO_SRC)/tb
 	@cp -r tb $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $(ECO_TB_PATCH)
+	$(if $(ECO_TB_PATCH),patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $(ECO_TB_PATCH))
 	python3 scripts/eco_design.py design.json $(ECO_SRC) $@
 
-eco-bench: $(ECO_DESIGN)
-	signoff run signoff/ime_cfglock.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ime_cfglock_bench
+# sign-off configuration of the patched top, written from the top's own
+ECO_CONFIG := $(ECO)/signoff/$(TOP_DESIGN)_eco.toml
+ECO_BENCH_CONFIG := $(ECO)/signoff/$(TOP_DESIGN)_eco_bench.toml
+ECO_FROZEN ?= eco/$(ECO_NAME)_frozen.toml
+eco_config = python3 scripts/eco_signoff.py signoff/$(TOP_DESIGN).toml --name $(ECO_DESIGN_NAME) --design $(ECO_DESIGN) \
+    --top $(ECO)
 
-eco-function: $(ECO_DESIGN)
-	signoff run signoff/ime_cfglock.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ime_cfglock_function
+$(ECO_BENCH_CONFIG): $(ECO_DESIGN) signoff/$(TOP_DESIGN).toml scripts/eco_signoff.py FORCE
+	$(eco_require)
+	@mkdir -p $(@D)
+	$(eco_config) --out $@
+	signoff validate $@
+
+eco-config: $(ECO_DESIGN) signoff/$(TOP_DESIGN).toml scripts/eco_signoff.py
+	$(eco_require_goals)
+	@test -f $(ECO_FROZEN) || { echo "eco: $(ECO_FROZEN) does not exist; write it with make eco-frozen"; exit 1; }
+	@mkdir -p $(dir $(ECO_CONFIG))
+	$(eco_config) --frozen $(ECO_FROZEN) $(foreach goal,$(ECO_GOALS),--goal $(goal)) --out $(ECO_CONFIG)
+	signoff validate $(ECO_CONFIG)
+
+eco-bench: $(ECO_BENCH_CONFIG)
+	signoff run $< --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP_DESIGN)_eco_bench
+
+eco-function: $(ECO_BENCH_CONFIG)
+	signoff run $< --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP_DESIGN)_eco_function
 
 # synthesis of the patched top, with the top's own script and settings
 ECO_NETLIST := $(ECO)/synth/$(TOP_DESIGN).v
 ECO_RTL := $(patsubst %,$(ECO_SRC)/%,$(TOP_RTL))
-eco_synth_env = $(top_synth_env) SYNTH_FILE_LIST=$(ECO)/synth/rtl.f SYNTH_NETLIST=$(ECO_NETLIST) \
+eco_synth_env = $(eco_require) $(top_synth_env) SYNTH_FILE_LIST=$(ECO)/synth/rtl.f SYNTH_NETLIST=$(ECO_NETLIST) \
     SYNTH_STAGES=$(ECO)/synth/stages SYNTH_REPORTS=$(ECO)/synth
 
-.PHONY: eco-synth
 eco-synth: $(ECO_NETLIST)
 
 $(ECO_NETLIST): $(ECO)/stamps/synth.md5
@@ -50,14 +97,16 @@ $(ECO)/stamps/synth.md5: $(ECO_RTL_COPY) $(ECO_RTL_PATCH) $(TOP_RTL) $(TOP_SDC) 
 	$(call stamp,$(TOP_LIBS) $(DONT_USE))
 
 # the patch: logic that differs, copied into the routed netlist, as edits of the database
-# The added registers join a clock leaf of their unit, but none of the leaves that set the port
-# register skew or sit under the late trunk (runs/top_port_skew.rst).
-ECO_AVOID_LEAVES := clknet_leaf_4_clk clknet_leaf_11_clk clknet_leaf_9[3-7]_clk clknet_leaf_11[45]_clk \
-    *__12385_ *__12395_
+# The added registers join a clock leaf of their unit but none that ECO_AVOID_LEAVES names (names
+# or patterns of clock nets). List there the leaves that set the port register skew and those under
+# the late trunk of the tree being patched, because an added register on them moves the skew.
+ECO_AVOID_LEAVES ?=
+ECO_PREFIX = eco_$(subst -,_,$(ECO_NAME))
 ECO_EDITS := $(ECO)/patch/edits.tcl
 ECO_PATCH_REPORT := $(ECO)/patch/patch.json
 
 $(ECO_EDITS) $(ECO_PATCH_REPORT) &: $(ECO)/stamps/patch.md5
+	$(eco_require)
 	@mkdir -p $(ECO)/patch $(ECO)/logs
 	@echo "eco: $(ECO_EDITS)"
 	@python3 scripts/eco_patch.py --routed $(TOP)/$(TOP_DESIGN).v --new $(ECO_NETLIST) --top $(TOP_DESIGN) \
@@ -66,13 +115,11 @@ $(ECO_EDITS) $(ECO_PATCH_REPORT) &: $(ECO)/stamps/patch.md5
 	@grep -E '^eco: ([0-9]+|patched|round)' $(ECO)/logs/patch.log
 
 $(ECO)/stamps/patch.md5: $(TOP)/$(TOP_DESIGN).v $(TOP)/10_final.def $(ECO_NETLIST) scripts/eco_patch.py FORCE
-	$(call stamp,$(TOP_VT) $(ECO_AVOID_LEAVES))
+	$(call stamp,$(TOP_VT) $(ECO_PREFIX) $(ECO_AVOID_LEAVES))
 
 # layout stages on the routed top of the release
-ECO_PREFIX := eco_cfglock
-ECO_REGISTERS := u_config.locked$$_SDFFE_PP0P_ u_config.lock_request$$_SDFFE_PP0P_
-eco_env = $(top_late_env) RESULTS=$(ECO) START_DB=$(TOP)/10_final.odb ECO_EDITS=$(ECO_EDITS) ECO_PREFIX=$(ECO_PREFIX) \
-    ECO_REGISTERS='$(ECO_REGISTERS)' 
+eco_env = $(eco_require) $(top_late_env) RESULTS=$(ECO) START_DB=$(TOP)/10_final.odb ECO_EDITS=$(ECO_EDITS) \
+    ECO_PREFIX=$(ECO_PREFIX)
 
 $(ECO)/1_patch.odb: private THREADS = $(TOP_ROUTE_THREADS)
 $(ECO)/1_patch.odb: $(ECO)/stamps/1_patch.md5
@@ -82,7 +129,6 @@ $(ECO)/1_patch.odb: $(ECO)/stamps/1_patch.md5
 $(ECO)/stamps/1_patch.md5: $(TOP)/10_final.odb $(ECO_EDITS) flow/eco/1_patch.tcl flow/top/eco_route.tcl $(TOP_LATE_COMMON) FORCE
 	$(call stamp,$(eco_env) $(TOP_ROUTE_THREADS))
 
-.PHONY: eco-patch eco-layout
 eco-patch: $(ECO)/1_patch.odb
 
 $(ECO)/2_repair.odb: private THREADS = $(TOP_ROUTE_THREADS)
@@ -90,7 +136,7 @@ $(ECO)/2_repair.odb: $(ECO)/stamps/2_repair.md5
 	$(call layout_stage,$(eco_env),flow/eco/2_repair.tcl,$(ECO)/logs/2_repair.log)
 	$(call top_summary,$(ECO)/logs/2_repair.log)
 
-$(ECO)/stamps/2_repair.md5: $(ECO)/1_patch.odb flow/eco/2_repair.tcl flow/top/eco_route.tcl $(TOP_LATE_COMMON) FORCE
+$(ECO)/stamps/2_repair.md5: $(ECO)/1_patch.odb $(ECO_EDITS) flow/eco/2_repair.tcl flow/top/eco_route.tcl $(TOP_LATE_COMMON) FORCE
 	$(call stamp,$(eco_env) $(TOP_ROUTE_THREADS))
 
 ECO_FINAL := $(ECO)/10_final.odb $(ECO)/10_final.def $(ECO)/$(TOP_DESIGN).v \
@@ -106,6 +152,7 @@ $(ECO)/stamps/10_final.md5: $(ECO)/2_repair.odb flow/eco/3_final.tcl $(TOP_LATE_
 ECO_GDS := $(ECO)/$(TOP_DESIGN).gds
 
 $(ECO_GDS): $(ECO)/stamps/gds.md5
+	$(eco_require)
 	@echo "gds: $@"
 	@GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' python3 flow/top/gds.py --def $(ECO)/10_final.def --design $(TOP_DESIGN) \
 	    --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(call cell_lefs,$(TOP_VT)) \
@@ -119,22 +166,22 @@ $(ECO)/stamps/gds.md5: $(ECO)/10_final.def $(TOP_LANE_GDS) flow/top/gds.py FORCE
 
 eco-layout: $(ECO_FINAL) $(ECO_GDS)
 
-# the frozen table of the ECO's sign-off configuration, from the patch and the layouts
-ECO_FROZEN := signoff/ime_cfglock_frozen.toml
-eco_frozen = python3 scripts/eco_frozen.py --start $(TOP)/10_final.def --final $(ECO)/10_final.def --patch $(ECO_PATCH_REPORT) --out $(ECO_FROZEN)
+# the frozen table of the ECO's sign-off, from the patch and the layouts, committed beside the patches
+eco_frozen = python3 scripts/eco_frozen.py --start $(TOP)/10_final.def --final $(ECO)/10_final.def --patch $(ECO_PATCH_REPORT) \
+    --out $(ECO_FROZEN)
 
-.PHONY: eco-frozen eco-frozen-check
 eco-frozen: $(ECO_FINAL)
+	$(eco_require)
 	$(eco_frozen)
 
 eco-frozen-check: $(ECO_FINAL)
+	$(eco_require)
 	$(eco_frozen) --check
 
 # hand-off views of the patched top, each timing view in a session with one corner loaded
 ECO_LIB_VIEWS := $(foreach corner,ss tt ff,$(ECO)/$(TOP_DESIGN)_$(corner).lib)
 ECO_HANDOFF := $(ECO)/$(TOP_DESIGN).lef $(ECO)/$(TOP_DESIGN).sdc
 
-.PHONY: eco-views
 eco-views: $(ECO_LIB_VIEWS) $(ECO_HANDOFF) $(ECO_GDS)
 
 $(ECO_LIB_VIEWS): $(ECO)/$(TOP_DESIGN)_%.lib: $(ECO)/stamps/11_views_%.md5
@@ -152,7 +199,7 @@ $(ECO)/stamps/11_handoff.md5: $(ECO)/10_final.odb flow/top/11_handoff.tcl $(TOP_
 
 # flat timing of the patched top over both levels, and the lane-port slack table of the release
 ECO_FLAT := $(ECO)/flat
-eco_flat_env = $(top_flat_env) RESULTS=$(ECO_FLAT) TOP_NETLIST=$(ECO)/$(TOP_DESIGN).v \
+eco_flat_env = $(eco_require) $(top_flat_env) RESULTS=$(ECO_FLAT) TOP_NETLIST=$(ECO)/$(TOP_DESIGN).v \
     TOP_SS_SPEF=$(ECO)/$(TOP_DESIGN)_ss.spef TOP_FF_SPEF=$(ECO)/$(TOP_DESIGN)_ff.spef
 
 $(ECO_FLAT)/flat_%.tcl: $(ECO_FINAL) $(TOP_LANE_NETLIST) $(LANE)/$(LANE_TOP)_%.spef scripts/flat_timing.tcl scripts/flat_procs.tcl \
@@ -160,7 +207,6 @@ $(ECO_FLAT)/flat_%.tcl: $(ECO_FINAL) $(TOP_LANE_NETLIST) $(LANE)/$(LANE_TOP)_%.s
 	$(call layout_stage,$(eco_flat_env) CORNER=$*,scripts/flat_timing.tcl,$(ECO)/logs/flat_timing_$*.log)
 	@grep -E '^flat: .*WNS' $(ECO)/logs/flat_timing_$*.log
 
-.PHONY: eco-flat eco-checks eco-check-floorplan signoff-eco
 eco-flat: $(ECO_FLAT)/flat_ss.tcl $(ECO_FLAT)/flat_ff.tcl
 	tclsh scripts/lane_port_table.tcl $(TOP_PORT_TABLE) $^
 
@@ -174,8 +220,11 @@ eco-checks: $(ECO_FINAL) $(ECO_RTL_COPY)
 	$(MAKE) --no-print-directory eco-check-floorplan
 
 eco-check-floorplan: $(ECO_FINAL)
-	$(call layout_stage,$(top_env) $(top_check_settings) CHECK_INPUT=$(ECO)/10_final.odb,scripts/check_floorplan.tcl,$(ECO)/logs/check_floorplan.log)
+	$(call layout_stage,$(eco_require) $(top_env) $(top_check_settings) CHECK_INPUT=$(ECO)/10_final.odb,scripts/check_floorplan.tcl,$(ECO)/logs/check_floorplan.log)
 
+# sign-off of the patched top, with its frozen table checked against the layout first
 signoff-eco: $(ECO_FINAL) $(ECO_GDS) $(ECO_DESIGN)
+	$(eco_require_goals)
 	$(eco_frozen) --check
-	signoff run signoff/ime_cfglock.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ime_cfglock
+	$(MAKE) --no-print-directory eco-config
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP_DESIGN)_eco

@@ -8,8 +8,8 @@ HANDOFF_SNAPSHOT := $(HANDOFF_CHECK)/snapshot
 # what is out of date first. Set both to the snapshot folders ($(HANDOFF_SNAPSHOT)/top and
 # $(HANDOFF_SNAPSHOT)/lane) to build the hand-off from a frozen copy, where make has no rule that
 # could start a layout stage.
-# Release 1.4 hands off the top as the configuration-lock ECO patched it.
-HANDOFF_TOP_BUILD := $(BUILD)/eco
+# The top of an ECO is handed off with HANDOFF_TOP_BUILD=$(BUILD)/eco.
+HANDOFF_TOP_BUILD ?= $(TOP)
 HANDOFF_TOP_IN ?= $(HANDOFF_TOP_BUILD)
 HANDOFF_LANE_IN ?= $(LANE)
 

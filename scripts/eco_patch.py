@@ -702,7 +702,7 @@ def main():
     parser.add_argument("--inverter", default="INVx2_ASAP7_75t_R")
     parser.add_argument("--and-gate", dest="and_gate", default="AND2x2_ASAP7_75t_R")
     parser.add_argument("--select-gate", dest="select_gate", default="OAI22x1_ASAP7_75t_R")
-    parser.add_argument("--prefix", default="eco_cfglock")
+    parser.add_argument("--prefix", default="eco")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()

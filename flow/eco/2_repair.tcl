@@ -26,12 +26,17 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Take the names of the added registers from the edits. They keep their RTL names, not the prefix.
+set handle [open $::env(ECO_EDITS)]
+set registers [lmap {line name} [regexp -all -line -inline {^eco_register \{([^\}]+)\}} [read $handle]] {set name}]
+close $handle
+
 # Hold every cell of the released top as it is, so that the repair sizes only the patch's cells and
 # adds buffers. Resizing released cells moved them and rerouted their nets and their neighbours'.
 set held {}
 foreach inst [$block getInsts] {
     if {[string match $::env(ECO_PREFIX)* [$inst getName]] || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    if {[$inst getName] in $::env(ECO_REGISTERS)} continue
+    if {[$inst getName] in $registers} continue
     $inst setDoNotTouch 1
     lappend held $inst
 }

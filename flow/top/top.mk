@@ -456,8 +456,8 @@ top-picture: $(TOP)/6_place.odb
 	@cp $(TOP)/6_place.png $(TOP)/place.png
 	@echo "picture: $(TOP)/place.png"
 
-# The README shows the routed top that the release hands off, the patched one since release 1.4.
-TOP_PICTURE_IN := $(BUILD)/eco
+# The README shows the routed top that the release hands off.
+TOP_PICTURE_IN := $(TOP)
 
 doc/images/top.png: $(TOP_PICTURE_IN)/10_final.def flow/top/picture.tcl
 	@mkdir -p $(@D)
