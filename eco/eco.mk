@@ -146,7 +146,7 @@ $(ECO_FINAL) &: $(ECO)/stamps/10_final.md5
 	$(call layout_stage,$(eco_env),flow/eco/3_final.tcl,$(ECO)/logs/10_final.log)
 	$(call top_summary,$(ECO)/logs/10_final.log)
 
-$(ECO)/stamps/10_final.md5: $(ECO)/2_repair.odb flow/eco/3_final.tcl $(TOP_LATE_COMMON) FORCE
+$(ECO)/stamps/10_final.md5: $(ECO)/2_repair.odb flow/eco/3_final.tcl flow/top/final.tcl $(TOP_LATE_COMMON) FORCE
 	$(call stamp,$(eco_env))
 
 ECO_GDS := $(ECO)/$(TOP_DESIGN).gds
