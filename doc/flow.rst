@@ -600,26 +600,70 @@ setting                 value                    use
 Functional ECO on the routed top
 --------------------------------
 
-Release 1.4 adds the configuration lock (specification, section Configuration lock) as an ECO on
-the routed top of release 1.3. The frozen RTL, testbench and scripts stay as they are, so ``make``
-still rebuilds the release 1.3 database in ``build/top``. The change itself is two patches in
-``eco/``, one against the RTL and one against the testbench, which ``make eco-src`` applies to a
-copy in ``build/eco/src`` together with a design description of the copy. The lane is not
-touched, and its database and views are those of release 1.3.
+An ECO changes the function of a routed top without laying it out again. A patch of the RTL, and
+where the change needs it one of the testbench, is applied to a copy of the sources in
+``build/eco/src``, the copy is synthesised with the top's own script and settings, and the logic
+that differs is copied into the routed database of ``build/top``. Only the new cells are placed,
+only the nets that they touch are routed again, and the repair may size only the new cells. The
+lane is not touched. The flow last ran in release 1.4, for the configuration lock on the routed top
+of release 1.3 (``runs/eco_cfglock.rst``). That lock is now part of the RTL, and no ECO is set up.
+
+Running an ECO
+~~~~~~~~~~~~~~
+
+The change request gives the ECO its name, its patches and its goals, and you pass them to make on
+the command line. Every variable is empty by default, and every ECO target stops with a message
+that names what is missing, before make looks at any stamp.
+
+======================  ===========================================================================
+variable                meaning
+======================  ===========================================================================
+``ECO_NAME``            the change's short name: the patched top is signed off as ``ime-NAME``, and
+                        the cells that the patch adds are named ``eco_NAME_*``
+``ECO_RTL_PATCH``       the patch of ``rtl/``, applied with ``patch -p1`` to the copy
+``ECO_TB_PATCH``        the patch of ``tb/``, where the change needs one
+``ECO_GOALS``           the ECO's own goals, as ``FIGURE=MAX`` for ``cells_added``,
+                        ``cells_removed``, ``cells_moved`` and ``nets_rerouted``
+``ECO_AVOID_LEAVES``    clock nets, by name or pattern, that the added registers must not join
+``ECO_FROZEN``          the frozen table, ``eco/NAME_frozen.toml`` unless set
+======================  ===========================================================================
+
+Take the goals from the change request, before the first patch is written, and keep them for every
+patch that follows. A goal taken from a patch's size bounds little. In release 1.4 the goals came
+from each patch: 850 cells added for a patch of 339 cells, and the patch that finally passed added
+392 (``runs/eco_cfglock.rst``).
+
+Run the steps in this order, with the same variables on every call::
+
+   eco="ECO_NAME=NAME ECO_RTL_PATCH=eco/NAME_rtl.patch ECO_TB_PATCH=eco/NAME_tb.patch"
+   make eco-bench $eco
+   make eco-layout $eco
+   make eco-frozen $eco
+   make eco-views eco-flat eco-checks $eco
+   make signoff-eco $eco ECO_GOALS='cells_added=... cells_removed=... cells_moved=... nets_rerouted=...'
+
+``make eco-frozen`` writes the frozen table beside the patches, and you commit it with them.
+``make signoff`` does not run the ECO. For a release of a patched top, hand off its views with
+``make handoff handoff-check HANDOFF_TOP_BUILD=build/eco``.
 
 ==========================  ========================================================================
 target                      result
 ==========================  ========================================================================
 ``make eco-src``            the patched RTL and testbench, and ``build/eco/design.json``
 ``make eco-bench``          the patched testbench, with the lock and design checks
+``make eco-function``       the patched testbench with coverage and mutants
 ``make eco-synth``          the patched top, synthesised with the top's own script and settings
 ``make eco-layout``         the patch, its routing and repair, fill, final views and GDS
+``make eco-frozen``         the frozen table, which ``make eco-frozen-check`` compares with the layout
 ``make eco-views``          the timing views, LEF and SDC of the patched top
 ``make eco-flat``           flat timing of the patched top and ``runs/lane_port_slack.rst``
 ``make eco-checks``         scan shift, four-state reset, SLVT share and floorplan on the patched top
-``make eco-frozen``         ``signoff/ime_cfglock_frozen.toml``, which ``eco-frozen-check`` compares
-``make signoff-eco``        sign-off of the patched top (``signoff/ime_cfglock.toml``)
+``make eco-config``         the sign-off configuration of the patched top
+``make signoff-eco``        the frozen table checked, then sign-off of the patched top
 ==========================  ========================================================================
+
+Netlist patch
+~~~~~~~~~~~~~
 
 No tool computes a functional patch, so ``scripts/eco_patch.py`` derives it from two netlists:
 the routed top's (``build/top/ime.v``) and the patched top's synthesis. It simulates both from the
@@ -629,35 +673,50 @@ pin or port whose logic differs, or whose new logic reaches an added register, i
 From each changed point it pairs the routed and the new gates backwards while they have the same
 function, and at the first pair that differs it takes one of two edits:
 
-* A wrap, where the new function is the old one cleared, or held, while the lock is set and reset
-  is off. The old driver keeps its logic on a net of its own, and one to three gates drive the
-  routed net. A wrap that the wraps behind it already make good is dropped.
+* A wrap, where the new function is the old one cleared, or held, while a new register is set and
+  reset is off. The old driver keeps its logic on a net of its own, and one to three gates drive
+  the routed net. A wrap that the wraps behind it already make good is dropped.
 * A re-drive, where the routed net gets a copy of the new gate and of whatever its inputs need, down
   to routed nets that carry the same function.
 
 Every reuse of a routed net, every pairing of inputs and every wrap is proved on its cones by a
 solver (Z3), and a fit that only the simulation supports is refused. The gates that then drive
 nothing are swept. The patched netlist is simulated once more against the new one at every point,
-and each changed point is proved. The script writes the edits as a Tcl file, and
-``flow/eco/1_patch.tcl`` applies them to ``build/top/10_final.odb`` with the fill taken out, places
-each new cell at the middle of the cells it connects to, legalises the new cells with every other
-cell locked, and routes the touched nets incrementally.
+and each changed point is proved. The script writes the edits as a Tcl file and a report of the
+changed points, added registers and added and removed cells.
+
+Layout stages
+~~~~~~~~~~~~~
+
+``flow/eco/1_patch.tcl`` applies the edits to ``build/top/10_final.odb`` with the fill taken out,
+places each new cell at the middle of the cells it connects to, legalises the new cells with every
+other cell locked, and routes the touched nets incrementally.
 
 The added registers are scan flops under their RTL names. Each is clocked from the leaf of the
 nearest register of its unit that the new netlist clocks from the same net, and goes into that
-register's scan chain just ahead of it. ``ECO_AVOID_LEAVES`` keeps them off the leaves that set the
-port register skew and off those under the late trunk (``runs/top_port_skew.rst``).
+register's scan chain just ahead of it. List in ``ECO_AVOID_LEAVES`` the leaves that set the port
+register skew and those under the late trunk of the tree being patched, because a register added
+there moves the skew. ``runs/top_port_skew.rst`` gives those leaves for the tree of release 1.3.
 
-``flow/eco/2_repair.tcl`` extracts the routed wires and repairs setup and hold in rounds, with the
-routed top's ECO margins (``TOP_ECO_SETUP_MARGIN`` 10 ps, ``TOP_ECO_HOLD_MARGIN`` 5 ps). A repair
-runs only where its margin is missed, because hold repair also pads endpoints that meet it
-narrowly and the released top already carries that padding. ``flow/eco/3_final.tcl`` fills the
-rows and writes the final database, netlist and extraction as the routed top's final stage does,
-and the stream step merges the GDS.
+``flow/eco/2_repair.tcl`` holds every released cell, extracts the routed wires and repairs setup
+and hold in rounds, with the routed top's ECO margins (``TOP_ECO_SETUP_MARGIN`` 10 ps,
+``TOP_ECO_HOLD_MARGIN`` 5 ps). A repair runs only where its margin is missed, because hold repair
+also pads endpoints that meet it narrowly and the released top already carries that padding.
+``flow/eco/3_final.tcl`` fills the rows and writes the final database, netlist and extraction with
+the steps of the routed top's final stage (``flow/top/final.tcl``), and the stream step merges the
+GDS.
 
-The ECO's sign-off configuration includes the locked top limits and a ``[frozen]`` table that
-starts from the released routed top. It keeps ports, pins, pin order, outline, placement and the
-clock tree. Its exceptions are generated from the patch report and both layouts: the added
-registers (clock tree), the gates that the patch removes and the cells that the repair resizes and
-legalisation moves (placement). Its own goals bound the cells added, removed and moved and the
-nets rerouted, and were set from the patch's size.
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration is not kept in ``signoff/``. ``scripts/eco_signoff.py`` writes it
+into ``build/eco/signoff`` from ``signoff/ime.toml`` each time it is needed, with the same limits,
+modes, macros and power, the design description of the copy, the layouts of ``build/eco``, the
+design name ``ime-NAME``, the frozen table and a goal for each entry of ``ECO_GOALS``. The bench
+runs use a copy without the frozen table and the goals, so that they can run before the layout.
+
+The frozen table starts from the released routed top. It keeps ports, pins, pin order, outline,
+placement and the clock tree. Its exceptions are generated by ``scripts/eco_frozen.py`` from the
+patch report and both layouts: the added registers (clock tree), the gates that the patch removes
+and the cells that the repair resizes and legalisation moves (placement). The generator fails if a
+cell that the patch does not remove is gone.

@@ -100,10 +100,6 @@ reset against traffic                          every transaction is lost without
 Configuration lock
 ~~~~~~~~~~~~~~~~~~
 
-.. note::
-
-   Added in release 1.4 by the configuration-lock ECO.
-
 The register LOCK (0x144) and its outcomes are given in the specification
 (``doc/spec.rst``, section Configuration lock). The lock is set in the cycle
 in which the LOCK's answer is sent, and a CONFIG is decoded only once every

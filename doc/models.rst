@@ -34,8 +34,8 @@ or a free id, a request before the first credit after reset, META_DATA with
 no fetch or another id, a data message too close to the one before it, and
 an opcode of 0, 6 or 7.
 
-Since release 1.4 the engine also holds the configuration lock, and the
-controller sends three kinds of CONFIG. CONFIG stands for every register
+The engine also holds the configuration lock, and the controller sends
+three kinds of CONFIG. CONFIG stands for every register
 that the lock guards (ROUND_KEY, HASH_POWER, KEY_VALID, REGION and TREE) and
 for a LOCK with ``data[0]`` = 0, which the engine handles alike. ROOT is
 never refused, and LOCK is a LOCK with ``data[0]`` = 1. The engine sets the
@@ -142,21 +142,21 @@ Results
 -------
 
 Both models pass. Times are for the verifier alone, four threads. The
-release 1.4 figures come from one ``make model`` with nothing else running,
-and the release 1.3 row of the message model was run again in the same
-way on the same machine just before the change.
+figures with the lock come from one ``make model`` with nothing else
+running, and the row of the message model without the lock was run again
+in the same way on the same machine just before the lock was added.
 
 ================================  ============  ==============  ========  ========================
 model                             states        rules fired     time      result
 ================================  ============  ==============  ========  ========================
-messages, release 1.3             5,523,641     25,615,112      136 s     no error, liveness holds
-messages, release 1.4, with lock  7,032,635     32,938,938      197 s     no error, liveness holds
+messages, without the lock        5,523,641     25,615,112      136 s     no error, liveness holds
+messages, with the lock           7,032,635     32,938,938      197 s     no error, liveness holds
 walker                            17,768        46,790          < 1 s     no error, liveness holds
 ================================  ============  ==============  ========  ========================
 
-The search of the release 1.4 message model took 55 s and the liveness
+The search of the message model with the lock took 55 s and the liveness
 proof the rest. A full ``make model``, generation and compilation
-included, took 146 s before the change and 205 s after it. Release 1.3
+included, took 146 s without the lock and 205 s with it. Release 1.3
 had recorded 108 s and 115 s for the same states.
 
 Two larger versions of the lock were tried first. With ROOT and LOCK sent

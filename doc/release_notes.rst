@@ -1,6 +1,61 @@
 Release notes
 =============
 
+Version 1.5
+-----------
+
+In version 1.5 the configuration lock is part of the RTL and of the testbench. Commit ``4b6a1de``
+applied the two patches of release 1.4 to ``rtl/`` and ``tb/``, so the register LOCK (0x144) is
+synthesised with the rest of the configuration decoder and the plain bench is the lock's bench
+(specification, section Configuration lock). The reason is given in ``runs/rtl_freeze.rst``: the
+netlist patch had to copy the region comparison in front of ``region_loaded``, which cost the
+patched top 39 ps of setup at SS. The top is to be laid out again from the new RTL. Until that
+layout is signed off, the last signed-off figures are those of release 1.4 below.
+
+The function checks of the sign-off command pass on the RTL of this release (``make
+ci-function``):
+
+=============  ===============================================================
+check          result
+=============  ===============================================================
+``lock``       PASS
+``design``     PASS, 14 of 14
+``bench``      PASS, 15 of 15, 12.71 cycles a line, pad latency 30 cycles
+``coverage``   PASS, lines 100% (901 of 901), branches 99.2% (360 of 363)
+``mutants``    PASS, 27 of 30 caught (one set aside), 18 of 20 in control logic
+=============  ===============================================================
+
+Changes since 1.4
+~~~~~~~~~~~~~~~~~
+
+* The lock's RTL and testbench changes are in ``rtl/`` and ``tb/``. The patches
+  ``eco/cfglock_rtl.patch`` and ``eco/cfglock_tb.patch``, the generated frozen table
+  ``signoff/ime_cfglock_frozen.toml``, the sign-off configuration ``signoff/ime_cfglock.toml`` and
+  the clock leaves that the lock's registers had to avoid are removed.
+* ``make signoff`` signs off the lane and the top from ``build/top`` and runs the flat table, the
+  own checks, the hand-off and its read-back on that top. ``make ci`` and ``.ci/run`` no longer run
+  a patched bench, and the README's picture and the hand-off are taken from ``build/top`` again.
+* The functional ECO flow stays for a later change to a routed top, driven by ``ECO_NAME``,
+  ``ECO_RTL_PATCH``, ``ECO_TB_PATCH`` and ``ECO_GOALS``, and its sign-off configuration is written
+  from ``signoff/ime.toml`` when it runs (flow guide, section Functional ECO on the routed top).
+  The final stages of the top and of an ECO share their steps in ``flow/top/final.tcl``.
+
+Rebuilding release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is rebuilt from its own commit, ``b7f0a83``, which still holds the patches and the
+ECO's sign-off configuration. Clone the repository afresh, check out that commit, and put the lock
+folder beside the clone, where the sign-off command's ``lock`` check looks for it. In an empty build
+folder, build the lane's views in a make call of their own first, and then run the sign-off::
+
+   make lane-views lane-gds
+   make signoff
+
+The separate first call is needed because the top's synthesis takes the lane's timing views that
+exist when make starts. In one call from a clean build it would synthesise the top against the
+placed lane's interim view, and the patched top would not be the released one
+(``runs/make_signoff.rst``, section Release 1.4).
+
 Version 1.4
 -----------
 

@@ -226,19 +226,14 @@ domain in registers: lane j uses H^(8-2j) and H^(7-2j).
 Configuration lock
 ~~~~~~~~~~~~~~~~~~
 
-.. note::
-
-   Added in release 1.4 by the configuration-lock ECO. The change is
-   confined to the top's configuration decoder (``ime_config``) and the
-   register number ``CFG_LOCK`` in ``ime_pkg``. The lane's logic is not
-   changed.
-
 Boot firmware loads the round keys, hash powers, key mask, region and tree,
 and then sends a CONFIG to LOCK with ``data[0]`` = 1. From then on only ROOT
 can be written, so the layer that renews page seeds can still load a new
 root for each epoch, but no later software can change keys, region or tree.
 The lock cannot be read back. Only ``rst_n`` clears it, so the firmware must
-load and lock the configuration again after every reset.
+load and lock the configuration again after every reset. The lock is held in
+the top's configuration decoder (``ime_config``), and the lane has no part in
+it.
 
 ==================================  ==========================  ==========================
 CONFIG                              unlocked                    locked
