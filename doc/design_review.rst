@@ -69,20 +69,20 @@ Configuration lock (release 1.4)
 
 The configuration-lock ECO was worked through the same way, on the specification's new section and
 on the RTL patch, before its layout. Cases L1 to L4 are its faults. The bench runs named are those
-of the patched testbench (testbench guide, section Configuration-lock ECO).
+of the testbench (testbench guide, section Configuration lock).
 
 =====  ========  ====================================================  ====================================================  ==========================================
 case   severity  failing case                                          fix                                                   covered by
 =====  ========  ====================================================  ====================================================  ==========================================
-L1     serious   With the lock set when a LOCK is applied, the LOCK's  The lock is set when the LOCK's answer is taken, so   patched bench ``test=config``; message
+L1     serious   With the lock set when a LOCK is applied, the LOCK's  The lock is set when the LOCK's answer is taken, so   bench ``test=config``; message
                  own answer is decoded locked and goes out PROTOCOL.   the LOCK is decoded unlocked from start to answer.    model (lock set at the answer)
-L2     minor     A LOCK with ``data[0]`` = 0, as a known register,     A LOCK invalidates no cache, so that with             patched bench ``test=config`` (a later
+L2     minor     A LOCK with ``data[0]`` = 0, as a known register,     A LOCK invalidates no cache, so that with             bench ``test=config`` (a later
                  invalidates both caches, although it must change      ``data[0]`` = 0 it changes nothing.                   ROUND_KEY and reads after a LOCK of 0)
                  nothing.
-L3     serious   A refused CONFIG that invalidates the caches makes    A refused CONFIG decodes as an unknown register:      patched bench ``test=config`` (second
+L3     serious   A refused CONFIG that invalidates the caches makes    A refused CONFIG decodes as an unknown register:      bench ``test=config`` (second
                  every page walk again, and one that writes a lane     no lane write, no valid flag, no invalidation.        read of a page hits after a refusal)
                  bank changes a key under a locked configuration.
-L4     serious   The unknown-register test of the released bench       The patched bench sends 0x145 for an unknown          patched bench ``test=errors``
+L4     serious   The unknown-register test of the released bench       The patched bench sends 0x145 for an unknown          bench ``test=errors``
                  sends 0x144 with random data, which now may lock      register.
                  the engine and refuse the rest of the run.
 =====  ========  ====================================================  ====================================================  ==========================================

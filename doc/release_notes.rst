@@ -135,7 +135,7 @@ Changes since 1.3
   register is (no effect, PROTOCOL, ``irq_error`` set). ROOT stays writable. Only ``rst_n``
   clears the lock. A LOCK invalidates no cache.
 * The testbench patch adds the lock's tests to the config run, and changes the errors run's unknown
-  register from 0x144 to 0x145 (testbench guide, section Configuration-lock ECO). The message model
+  register from 0x144 to 0x145 (testbench guide, section Configuration lock). The message model
   holds the lock and refused CONFIGs (model guide).
 * The ECO flow: ``scripts/eco_patch.py`` derives the netlist patch from the routed and the
   resynthesised netlists and proves every reuse, wrap and changed point; ``flow/eco/`` applies it to
@@ -171,7 +171,7 @@ Nothing of the sign-off command or of the project's checks is open. These are kn
   the region bounds.
 * Mutant draws of other seeds leave survivors in logic that the ECO does not change, and the draw
   of seed 2 catches 24 of 30 on an earlier patch, under the bar of 26 (testbench guide, section
-  Configuration-lock ECO). The default draw, which sign-off uses, passes both bars.
+  Configuration lock). The default draw, which sign-off uses, passes both bars.
 * The lock cannot be read back, and the ECO's proofs cover the functional mode with ``scan_en`` at
   0; scan paths rest on the scan shift simulation.
 * The scan groups of the flat table read up to 35.0 ps less margin than the budget read-back.

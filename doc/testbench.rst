@@ -96,10 +96,12 @@ plusargs                                              cycles      what it checks
                                                                   the first to the last response over 199, and fails above
                                                                   14. A lane that is never freed again, or MAC blocks of
                                                                   two lines that stop sharing a pass, bring it above 15.
-``+test=latency``                                     1,500       eight reads, each alone with READ_DATA two cycles after      budget
+``+test=latency``                                     4,100       eight reads, each alone with READ_DATA two cycles after      budget
                                                                   READ_ADDR. Prints ``FIGURE pad_latency_cycles``, the worst
                                                                   response cycle less the READ_ADDR cycle less
-                                                                  ``PAD_TO_RESPONSE_CYCLES``, and fails above 30.
+                                                                  ``PAD_TO_RESPONSE_CYCLES``, and fails above 30. Then
+                                                                  bursts against the tag queue (section Configuration
+                                                                  lock).
 ``+test=bypass``                                      2,700       reads and writes before any configuration, a region          R4
                                                                   without a root (INTEGRITY inside, BYPASS outside, both
                                                                   edges of the region), the root loaded, a REGION with
@@ -113,17 +115,18 @@ plusargs                                              cycles      what it checks
                                                                   credits held back. The engine must make exactly four
                                                                   fetches, wait 300 cycles without a fifth, and finish
                                                                   the walk once the credits return.
-``+test=config``                                      1,600       a CONFIG behind three reads that wait for data, one of       R2
+``+test=config``                                      10,100      a CONFIG behind three reads that wait for data, one of       R2, L1 to L3
                                                                   them walking, while the controller holds no credits. The
                                                                   CONFIG must be answered after those reads, and the later
-                                                                  requests must see its new key mask.
+                                                                  requests must see its new key mask. Then the lock's steps
+                                                                  (section Configuration lock).
 ``+test=epoch``                                       2,800       writes in one seed epoch, new seeds, the tree rewritten as   R1
                                                                   BYPASS writes and a new root. The same plaintext gives
                                                                   new ciphertext, and replayed old lines are INTEGRITY.
 ``+test=integrity``                                   5,100       flipped ciphertext and tag bits, a tampered seed line,       S1
                                                                   level-1 and level-2 node, and a node forged from two
                                                                   versions as against a linear tag.
-``+test=errors``                                      4,500       every misuse of the outcome table: no credit, busy ids,      R6, S5
+``+test=errors``                                      4,500       every misuse of the outcome table: no credit, busy ids,      R6, S5, L4
                                                                   READ_DATA on a write, a CONFIG, a read with data and a
                                                                   free id, META_DATA with no fetch, with the wrong id and
                                                                   one cycle after READ_DATA, data messages one cycle apart,
@@ -268,34 +271,30 @@ to:
   low. The specification does not define ``meta_id`` outside a fetch, so the
   bench does not judge it.
 
-Configuration-lock ECO
-----------------------
+Configuration lock
+------------------
 
-The configuration lock (register LOCK, 0x144) is an ECO on release 1.3, whose
-``rtl/`` and ``tb/`` stay frozen. Its RTL change is ``eco/cfglock_rtl.patch``
-and its testbench change ``eco/cfglock_tb.patch``; ``make eco-src`` applies
-both to copies in ``build/eco/src`` and writes ``build/eco/design.json``,
-which ``signoff/ime_cfglock.toml`` reads. The twelve runs of ``design.json``
-stay as they are: the LOCK tests run in ``+test=config`` after its released
-body, which is unchanged.
+The tests of the configuration lock (register LOCK, 0x144; specification,
+section Configuration lock) run in ``+test=config`` after the CONFIG under
+traffic, so the twelve runs of ``design.json`` are the same as before the
+lock. Release 1.4 added them, with the lock, as a patch of the testbench, and
+``tb/`` now holds them.
 
 Reference model. ``apply_config`` knows LOCK (numbered 0x144 in
 ``ime_ref_pkg`` itself, not taken from the design's package). A LOCK with
 ``data[0]`` = 1 sets the lock, one with ``data[0]`` = 0 changes nothing; both
 are OK. While the lock is set every CONFIG but ROOT is answered PROTOCOL and
 changes nothing. Reset clears the lock with the rest of the model. ROUND_KEY
-and HASH_POWER writes now go into the model's keys (a round-0 write also
-derives round key 1, as the lane does), so that a key write that the engine
-takes, or a refused one that it takes by mistake, changes the lines that are
-expected.
+and HASH_POWER writes go into the model's keys (a round-0 write also derives
+round key 1, as the lane does), so that a key write that the engine takes, or
+a refused one that it takes by mistake, changes the lines that are expected.
 
-Changed check. The errors run sent 0x144 as an unknown register and expected
-PROTOCOL. Since the ECO that number is LOCK, answered OK, and a random value
-could lock the engine, so the run now sends 0x145, the first number past the
-registers. The patch says so in a comment.
+Unknown register. The errors run sends 0x145, the first number past the
+registers, as its unknown register. 0x144 is LOCK, answered OK, and a random
+value could lock the engine.
 
-The config run, after its released body (about 10,100 cycles in all, against
-1,600):
+The lock's steps of the config run (about 10,100 cycles in all, against 1,600
+without them):
 
 =======================================  ======================================================================
 step                                     checks
@@ -341,11 +340,11 @@ LOCK and ROUND_KEY two cycles apart      as close as the link allows for two dat
                                          show the old round key still in use.
 =======================================  ======================================================================
 
-So in the ECO's bench a CONFIG refused by the lock is checked not to
-invalidate the caches (``Not covered`` above still holds for a CONFIG to an
-unknown register).
+A CONFIG refused by the lock is therefore checked not to invalidate the
+caches (``Not covered`` above still holds for a CONFIG to an unknown
+register).
 
-The latency run gains a step after its figure (about 4,100 cycles in all,
+The latency run has a step after its figure (about 4,100 cycles in all,
 against 1,500), for a mutant of the pad buffer's tag queue that no run of
 release 1.3 reached (``ime_pad_buffer.sv`` line 276, the write of a tag into an
 entry past the head while the SRAM port is busy): seventeen times, eight reads
@@ -356,39 +355,40 @@ phase. Every read must be OK.
 Figures
 ~~~~~~~
 
-The sign-off of the patched top (run E9 of ``runs/eco_cfglock.rst``, on the final patches) gave:
-bench 15 of 15, coverage lines 100% (901 of 901) and branches 99.2% (360 of 363), mutants 27 of
-30 caught (one set aside) and 18 of 20 in control logic. Its draw puts mutant 10 (line 94, the
-``known`` term) into the ECO's lines, and it is caught.
+The function checks of the sign-off command on the RTL (``make ci-function``)
+gave:
 
-The draw of seed 3 on the final patches (``signoff run signoff/ime_cfglock.toml --only mutants
---seed 3``) passed both bars and caught mutant 96 (``lock_request`` inverted in ``pop &&
-lock_request``, line 261). Two of its survivors lie in ``ime_config`` lines that the ECO did not
-change: the constant 3 of ``tree_span`` (line 256) and the condition of the ``tree_limit`` update
-(line 257), which no run tells apart at the pins. They are open.
+=============  ==============================================================================
+check          result
+=============  ==============================================================================
+bench          15 of 15, cycles per line 12.71, pad latency 30
+coverage       lines 100% (901 of 901), branches 99.2% (360 of 363). The three missed are
+               the tree-level clamp in ``ime_config`` (line 249) and one branch each in
+               ``ime_egress`` (line 64) and ``ime_walker`` (line 240).
+mutants        27 of 30 caught (one set aside), 18 of 20 in control logic. The survivors are
+               the five of the list above. The tag-queue mutant (number 90) is caught by the
+               latency run, and mutant 10, in the ``known`` term of the decode (line 94, which
+               the lock changed), by the reuse run.
+=============  ==============================================================================
 
-The figures below were measured on an earlier RTL patch, in which an applied LOCK still
-invalidated both caches, with ``make eco-bench`` and ``make eco-function``
-(``SIGNOFF_JOBS=4 THREADS=4``). Line numbers after line 114 of that patch lie one lower than in the
-final one.
+``rtl/`` and ``tb/`` equal the patched copies of release 1.4 byte for byte, so
+the following checks of that release still describe these sources. They were
+made on the patched copies and have not been repeated on ``rtl/``. To draw
+mutants again, run ``signoff run signoff/ime.toml --only mutants --seed N``
+with an ``--out`` folder of its own.
 
-- Bench: 15 of 15, every run BENCH PASS, 1.46 s of simulation for the twelve
-  runs together (config 0.20 s, latency 0.08 s); cycles per line 12.71, pad
-  latency 30, as released.
-- Coverage: lines 100 % (901 of 901), branches 99.2 % (360 of 363; the three
-  missed are those of release 1.3: the tree-level clamp in ``ime_config``,
-  line 248 of the patched file, and one branch each in ``ime_egress`` and
-  ``ime_walker``). Every new line is reached.
-- Mutants, default draw: 27 of 30 caught (one set aside), 18 of 20 in control
-  logic. The survivors are the five of the list above (the high-digit power
-  gate without ``cfg_valid``, lane 3's reset register, the hash gate's scan
-  enable, the operand gate in reset, the walker's fetch id register). The tag
-  queue mutant (number 90), which also survives the released bench on
-  release 1.3, is caught by the latency run. One mutant falls in a line that
-  the ECO changed (number 10, line 94, the ``known`` term), caught. None falls
-  in the lock's own logic.
-- Mutants with other draws (``signoff run signoff/ime_cfglock.toml --only
-  mutants --seed N``), to put mutants into the lock's logic. Every one that
+- The draw of seed 3 on the final patches passed both bars and caught mutant
+  96 (``lock_request`` inverted in ``pop && lock_request``, line 261). Two of
+  its survivors lie in ``ime_config`` lines that the lock did not change: the
+  constant 3 of ``tree_span`` (line 256) and the condition of the
+  ``tree_limit`` update (line 257), which no run tells apart at the pins.
+  They are open.
+
+The checks below were made in release 1.4 with an earlier version of the
+patches, in which an applied LOCK still invalidated both caches. Line numbers after line 114 of that patch lie
+one lower than in the final one.
+
+- Mutants with other draws, to put mutants into the lock's logic. Every one that
   falls there is caught: seed 3, number 96 (``lock_request`` inverted in
   ``pop && lock_request``, which then locks at every answer; every run
   fails); seed 4, number 104 (``low_page`` stuck at 0 in ``is_lock``, no
@@ -398,15 +398,15 @@ final one.
   stuck at 1, and ``!locked`` inverted in ``is_key_valid``; every run
   fails). Seed 2 draws none there. The bars: seed 2, 24 of 30 (below the
   bar of 26) and 20 of 20; seed 3, 26 and 17; seed 4, 26 and 15; seed 5, 26
-  and 15; seed 6, 27 and 15. Their survivors all lie in logic that the ECO
+  and 15; seed 6, 27 and 15. Their survivors all lie in logic that the lock
   does not touch (dispatch pairing, the transaction table's release, walker
   and seed-cache details, the hash datapath, the tree limit and the drain
   condition in ``ime_config``) and are left open.
-- Bench with the testbench patch alone, on the released RTL (a copy with its
-  own ``design.json``): the config run fails, first at the LOCK with
+- The lock's tests on the RTL of release 1.3, without the lock (a copy with
+  its own ``design.json``): the config run fails, first at the LOCK with
   ``data[0]`` = 0 (``status PROTOCOL, expected OK``), and stops after 20
   failures. The other eleven runs pass.
-- Hand-made changes of the ECO's RTL, run in the config run: 16 of 18 caught
+- Hand-made changes of the lock's RTL, run in the config run: 16 of 18 caught
   (``data[0]`` ignored or inverted or taken from bit 1, the lock's reset lost,
   the lock never set or set before the answer or at every answer, each
   ``!locked`` term removed, LOCK left out of ``known``, ROOT locked too,
