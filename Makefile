@@ -12,8 +12,6 @@ include flow/top/cells.mk
 include flow/handoff.mk
 include eco/eco.mk
 
-# The top's final stage takes its steps from flow/top/final.tcl, which the ECO's final stage shares.
-$(TOP)/stamps/10_final.md5: flow/top/final.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: all lane-synth lane-floorplan lane-lef lane-views lane-place lane-cts lane-route lane-gds lane-picture ci-lane lane-checks lane-check-floorplan lane-equivalence lane-early clean-lane FORCE

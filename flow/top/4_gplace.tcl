@@ -7,7 +7,7 @@ read_constraints
 read_sdc $::env(LANE_BUDGET_SDC)
 
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow $::env(PLACE_KEEP_RESIZE)
+global_placement -timing_driven {*}$::env(PLACE_OPTIONS) -density $::env(PLACE_DENSITY) -keep_resize_below_overflow $::env(PLACE_KEEP_RESIZE)
 
 # Registers that serve one lane pin alone go to that pin, before the chains are stitched by place.
 if {$::env(PORT_PULL)} {

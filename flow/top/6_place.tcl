@@ -8,7 +8,7 @@ read_sdc $::env(LANE_BUDGET_SDC)
 
 # Place again with the chains in, from where the cells stand.
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
-global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -incremental {*}$::env(PLACE_OPTIONS) -density $::env(PLACE_DENSITY)
 if {$::env(PORT_PULL)} {
     source flow/top/port_pull.tcl
 }

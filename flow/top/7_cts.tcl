@@ -8,169 +8,137 @@ read_constraints
 set ::env(LANE_PORT_HOLD) $::env(CTS_PORT_HOLD)
 read_sdc $::env(LANE_BUDGET_SDC)
 
-# Price clock wires on the layer that carries the trunks; the platform's value is far higher.
-set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+# Estimate from the extraction rules. The platform's wire values put the clock 13 ps late after
+# the tree and 66 ps late on the global routes, against the extracted top.
+set_extraction_rules_file -flow $::env(RCX_RULES)
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# Take the SRAM clock pins off their nets. The tree builder would put the SRAMs on a macro tree of
-# their own, clocked far from the registers, so each joins the register tree once that stands.
-# The lanes stay on the net: each is a sink that the tree reaches early by the insertion delay
-# of its timing view.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set sram_clocks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $::env(SRAM_MASTERS)} continue
-    set pin [$inst findITerm clk]
-    dict set sram_clocks $pin [$pin getNet]
-    $pin disconnect
-}
-puts "cts: [dict size $sram_clocks] SRAM clock pins taken off the clock net"
 
+# Return the centre of an instance in microns.
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# Stand each clock gate at the middle of its registers. Placement leaves a gate beside its enable
+# logic, up to 130 um from the registers, and its subtree then runs back over that distance.
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set inst [$block findInst [get_full_name $gate]]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [centre [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    lassign [centre $inst] old_x old_y
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    puts [format "cts: %s stands at %.1f %.1f among its %d registers, %.1f um from where placement left it" \
+        [get_full_name $gate] $x $y $count [expr {abs($x - $old_x) + abs($y - $old_y)}]]
+}
+detailed_placement
+check_placement -verbose
+
+# Build one tree over every sink: the registers, the clock gates, the SRAM clock pins and the lane
+# clock pins. The session's lane views give the lane's mean insertion as its latest, so the lane's
+# registers meet the top's at the mean.
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-    -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -no_inverters
+    -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -sink_clustering_size $::env(CTS_LEAF_SINKS) \
+    -no_inverters
 
-# Return the net that a clock net descends from through buffers alone.
-proc clock_root {net} {
-    while {[llength [$net getBTerms]] == 0} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            return $net
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return $net
-}
-
-# Collect the leaf nets of the register tree with their drivers.
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set leaf [[$inst findITerm CLK] getNet]
-    if {[dict exists $leaves $leaf]} continue
-    foreach iterm [$leaf getITerms] {
-        if {[$iterm isOutputSignal]} {
-            dict set leaves $leaf [list [$iterm getInst] [clock_root $leaf]]
-        }
-    }
-}
-
-# Hang each SRAM clock pin, through a buffer of its own beside the pin, on the net that feeds the
-# nearest leaf of its own clock. The buffer stands level with the leaf buffers, so the SRAM is
-# clocked with the registers around it. Hung straight on a leaf, an SRAM far from any leaf took
-# the leaf's 80 um wire and its 25 fF pin, 200 ps of slew and 120 ps of delay.
-set clock_buffer [lindex $::env(CTS_BUFFERS) 0]
-set sram_buffers {}
-dict for {pin net} $sram_clocks {
-    set sram [$pin getInst]
-    set box [$pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    dict for {leaf entry} $leaves {
-        lassign $entry driver root
-        if {$root ne $net} continue
-        set driver_box [$driver getBBox]
-        set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $x) + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $leaf $driver]
-        }
-    }
-    if {$best eq ""} {
-        error "cts: no leaf of [$net getName] for [$sram getName]"
-    }
-    lassign $best distance leaf driver
-    set feed [[$driver findITerm A] getNet]
-    $pin connect $feed
-
-    # Stand the buffer outside the halo, on the side of the SRAM that has its pins.
-    set sram_box [$sram getBBox]
-    set side [expr {$x - [$sram_box xMin] < [$sram_box xMax] - $x ? -1 : 1}]
-    set buffer_x [expr {double($x) / $dbu + $side * ($::env(MACRO_HALO) + 1.0)}]
-    set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$sram getName]/clk] \
-        -location [list $buffer_x [expr {double($y) / $dbu}]] -buffer_name clkbuf_sram -net_name clknet_sram]
-    dict set sram_buffers [$sram getName] [get_full_name $buffer]
-    puts [format "cts: %s/clk hung on %s through %s, beside leaf %s %.1f um away" [$sram getName] [$feed getName] \
-        [get_full_name $buffer] [$leaf getName] [expr {double($distance) / $dbu}]]
-}
-
-# Read the constraints as after the tree, so that the port budgets, the lanes' too, count from the
-# mean clock arrival at the registers.
+# Time as after the tree, so that the port budgets, the lanes' too, count from the mean clock
+# arrival at the registers.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set ::env(LANE_PORT_HOLD) $::env(CTS_PORT_HOLD)
 read_sdc $::env(LANE_BUDGET_SDC)
-set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_extraction_rules_file -flow $::env(RCX_RULES)
 estimate_parasitics -placement
 report_clock_tree 7_cts_built
 
-# Return the mean of the early and late arrival of the clock at a pin.
+# Return the mean of the early and late clock arrival at a pin.
 proc pin_arrival {pin corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
     if {![regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "cts: no arrival at [get_full_name $pin]"
+        error "cts: no clock arrival at [get_full_name $pin]"
     }
     return [expr {($early + $late) / 2.0}]
 }
 
-# Feed an SRAM's buffer from higher up the tree while the SRAM is clocked later than the registers'
-# mean. Far from the registers the nearest leaf is reached only over a long wire.
-set mean [mean_clock_arrival clk ss]
-dict for {sram name} $sram_buffers {
-    set pin [get_pins $sram/clk]
-    set input [[$block findInst $name] findITerm A]
-    set arrival [pin_arrival $pin ss]
-    set raised 0
-    while {$arrival > $mean + $::env(CLOCK_TOLERANCE)} {
-        set driver ""
-        foreach iterm [[$input getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-        set feed [[$driver findITerm A] getNet]
-        $input disconnect
-        $input connect $feed
-        estimate_parasitics -placement
-        set arrival [pin_arrival $pin ss]
-        incr raised
+# Return the clock gate above a clock net, or root for the ungated registers.
+proc net_gate {net} {
+    global gate_of
+    if {[info exists gate_of($net)]} {
+        return $gate_of($net)
     }
-    set_dont_touch [get_cells $name]
-    puts [format "clock: %s/clk reached at %.1f ps (ss) from %s, %d levels up, mean %.1f ps" $sram $arrival \
-        [[$input getNet] getName] $raised $mean]
+    set gate root
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gate [$driver getName]
+        } elseif {[string match BUF* $master]} {
+            set gate [net_gate [[$driver findITerm A] getNet]]
+        }
+    }
+    set gate_of($net) $gate
+    return $gate
 }
 
-# Delay each lane clock pin until the lane's registers meet the top's at the mean arrival. The tree
-# builder reaches the pin early by the latest insertion of the lane's timing view, which leaves the
-# lane's registers ahead of the top's by the gap between its latest and its mean insertion. The
-# lane's own report gives the mean (LANE_INSERTION, slow corner).
-set target [expr {[mean_clock_arrival clk ss] - $::env(LANE_INSERTION)}]
-foreach lane [get_cells -filter "ref_name == $::env(LANE_MASTER)" *] {
-    set name [get_full_name $lane]
-    set pin [get_pins $name/clk]
-    set box [[[$block findInst $name] findITerm clk] getBBox]
-    set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin]) / $dbu - $::env(MACRO_HALO) - 1.0}]]
-    set arrival [pin_arrival $pin ss]
-    set added 0
-    while {$target - $arrival > $::env(CLOCK_TOLERANCE) && $added < 8} {
-        set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins [list $pin] -location $location \
-            -buffer_name clkbuf_lane -net_name clknet_lane]
-        set_dont_touch $buffer
-        estimate_parasitics -placement
-        set arrival [pin_arrival $pin ss]
-        incr added
+# Report the registers behind each clock gate against the mean at both corners.
+set sinks [::clock_arrival::sinks clk]
+foreach corner {ss ff} {
+    set mean_arrival($corner) [mean_clock_arrival clk $corner]
+    set arrivals [dict values [dict get $sinks $corner]]
+    set earliest($corner) [tcl::mathfunc::min {*}$arrivals]
+    set latest($corner) [tcl::mathfunc::max {*}$arrivals]
+    puts [format "clock: %d registers from %.1f to %.1f ps (%s), mean %.1f ps" [llength $arrivals] \
+        $earliest($corner) $latest($corner) $corner $mean_arrival($corner)]
+    set groups [dict create]
+    dict for {pin arrival} [dict get $sinks $corner] {
+        dict lappend groups [net_gate [[$block findITerm [get_full_name $pin]] getNet]] [expr {$arrival - $mean_arrival($corner)}]
     }
-    puts [format "clock: %s/clk reached at %.1f ps (ss) through %d added buffers, target %.1f ps" $name $arrival $added $target]
-    puts [format "clock: %s/clk reached at %.1f ps (ff)" $name [pin_arrival $pin ff]]
+    foreach gate [lsort [dict keys $groups]] {
+        set offsets [dict get $groups $gate]
+        puts [format "clock: %s %-45s %5d registers, mean %+5.1f ps, %+5.1f to %+5.1f ps" $corner $gate [llength $offsets] \
+            [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] [tcl::mathfunc::min {*}$offsets] \
+            [tcl::mathfunc::max {*}$offsets]]
+    }
 }
-report_clock_tree 7_cts_lanes
+
+# Report each SRAM clock pin, and each lane's registers at the pin's arrival plus the lane's mean
+# insertion, with the pin's slew.
+foreach sram [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+    set arrival [pin_arrival [get_pins [get_full_name $sram]/clk] ss]
+    puts [format "clock: %s/clk at %.1f ps (ss), %+.1f ps from the mean" [get_full_name $sram] $arrival \
+        [expr {$arrival - $mean_arrival(ss)}]]
+    set earliest(ss) [expr {min($earliest(ss), $arrival)}]
+    set latest(ss) [expr {max($latest(ss), $arrival)}]
+}
+foreach lane [get_cells -filter "ref_name == $::env(LANE_MASTER)" *] {
+    set pin [get_pins [get_full_name $lane]/clk]
+    set arrival [expr {[pin_arrival $pin ss] + $::env(LANE_INSERTION)}]
+    puts [format "clock: %s registers at %.1f ps (ss), %+.1f ps from the mean; pin slew %.1f ps (ss), pin at %.1f ps (ff)" \
+        [get_full_name $lane] $arrival [expr {$arrival - $mean_arrival(ss)}] [get_property $pin slew_max] [pin_arrival $pin ff]]
+    set earliest(ss) [expr {min($earliest(ss), $arrival)}]
+    set latest(ss) [expr {max($latest(ss), $arrival)}]
+}
+
+# Stop where the sinks miss the plan's skew bound at SS.
+set spread [expr {$latest(ss) - $earliest(ss)}]
+puts [format "clock: every sink within %.1f ps (ss), bound %s ps" $spread $::env(CTS_SPREAD_LIMIT)]
+if {$spread > $::env(CTS_SPREAD_LIMIT)} {
+    error "cts: the sinks lie $spread ps apart, over the bound of $::env(CTS_SPREAD_LIMIT) ps"
+}
 report_corners 7_cts_built
 
 if {$::env(SCAN_LEAVES)} {
@@ -178,8 +146,7 @@ if {$::env(SCAN_LEAVES)} {
     estimate_parasitics -placement
 }
 
-# Repair setup at both corners, then legalise the new cells. Hold is left to the ECO on the
-# extracted wires unless CTS_HOLD is set.
+# Repair setup at both corners, and hold where CTS_HOLD asks, then legalise the new cells.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 if {$::env(CTS_HOLD)} {
     repair_hold
@@ -190,6 +157,12 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_tree 7_cts
 report_corners 7_cts
+
+# Report setup at each clock gate's enable, which the move took away from its logic.
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set pin [get_pins [get_full_name $gate]/ENA]
+    puts [format "clock: %s setup slack %.1f ps" [get_full_name $pin] [get_property $pin slack_max]]
+}
 report_design_area
 
 save_stage 7_cts

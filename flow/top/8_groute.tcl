@@ -14,6 +14,7 @@ set_propagated_clock [all_clocks]
 if {$::env(GROUTE_BUDGETS)} {
     read_sdc $::env(LANE_BUDGET_SDC)
 }
+set_extraction_rules_file -flow $::env(RCX_RULES)
 
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTING_ADJUSTMENT)

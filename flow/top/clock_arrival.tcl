@@ -18,15 +18,15 @@ if {$stage eq "7_cts"} {
     read_sdc $::env(LANE_BUDGET_SDC)
 }
 
-# Take the wires from the SPEF where one is given, else from the placement estimate with clock
-# wires priced on the trunk layer, as the tree stage prices them.
+# Take the wires from the SPEF where one is given, else from the placement estimate that the tree
+# stage makes from the extraction rules.
 if {$::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
     puts "clock: $stage $corner wires from $::env(CLOCK_SPEF)"
 } else {
-    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+    set_extraction_rules_file -flow $::env(RCX_RULES)
     estimate_parasitics -placement
-    puts "clock: $stage $corner wires from the placement estimate, clock wires on $::env(CLOCK_WIRE_LAYER)"
+    puts "clock: $stage $corner wires from the placement estimate by the extraction rules"
 }
 
 # Collect the clock pins by kind. Registers are the rising-edge flops, without the macros and the

@@ -76,6 +76,10 @@ TOP_SCAN_MAX_FLOPS := 300
 # (TOP_GROUTE_BUDGETS) and in the ECO on the routed top.
 TOP_LANE_BUDGET_SDC := flow/top/lane_budgets.sdc
 TOP_PLACE_DENSITY := 0.60
+# Options of both global placements. A site of room on each side of every cell keeps pin access
+# open under the lane pins, where detailed routing of the top's first 1.5 layouts stalled at over
+# 1,000 violations with hold cells placed before routing.
+TOP_PLACE_OPTIONS := -pad_left 1 -pad_right 1
 # Highest overflow at which timing-driven global placement keeps the buffers and sizes of its
 # repair passes (1 keeps both passes, 0 leaves the netlist to the repairs after placement)
 TOP_PLACE_KEEP_RESIZE := 1
@@ -95,26 +99,24 @@ TOP_PORT_PULL_OUTPUTS := 1
 TOP_ROUTING_LAYERS := M2-M7
 TOP_CLOCK_LAYERS := M4-M7
 
-# clock tree
-# The tree reaches each lane clock pin early by the insertion delay in the lane's timing view.
-# LVT buffers and clock wires priced on M5 keep the insertion delay short, and the skew bound keeps
-# the port registers near the mean arrival that the budgets count from.
+# clock tree (plan, section Clock)
+# One tree over every sink, of LVT buffers. The builder's skew bound holds its own reserve for
+# legalising and routing, about 25 ps here, so 55 ps builds a tree within the plan's 30 ps, which
+# the stage then checks over the registers, the SRAMs and the lanes' registers. The slew aim at SS
+# leaves the 60 ps bar at TT about 7 ps, since TT slews run at three quarters of SS.
 TOP_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 TOP_CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
-TOP_CTS_MAX_SKEW := 30
+TOP_CTS_MAX_SKEW := 55
 TOP_CTS_MAX_SLEW := 60
+TOP_CTS_LEAF_SINKS := 64
+TOP_CTS_SPREAD_LIMIT := 30
 # Whether the top's scan chains are stitched again once the tree stands, with the flops of each
-# clock leaf in a row (flow/top/scan_leaves.tcl). It took the scan hold cells from 1,067 to about
-# 200, but the layouts built so did not route: the ECO left 429 violations under the lanes, and with
-# hold also repaired after the tree, detailed routing left one (runs/top_added_cells.rst).
-TOP_SCAN_LEAVES := 0
+# clock leaf in a row (flow/top/scan_leaves.tcl). Shift paths between two leaves carry their skew.
+TOP_SCAN_LEAVES := 1
 
-# The lane's mean clock insertion at SS, from the report of its timing view, and how near the
-# lane's registers and the SRAMs must come to the top's mean arrival once the tree stands.
+# The lane's mean clock insertion at SS, from the report of its timing view
 TOP_LANE_INSERTION = $(or $(lastword $(shell sed -n 's/^views: ss mean clock arrival at the registers \([0-9.]*\) ps.*/\1/p' \
     $(LANE)/logs/12_views_ss.log 2>/dev/null)),0)
-TOP_CLOCK_TOLERANCE := 10
-TOP_CLOCK_WIRE_LAYER := M5
 
 # repair after the tree and after global routing, both corners, in ps
 # Sign-off read hold at most 5.8 ps worse than global routing at the endpoints that it left under
@@ -130,11 +132,11 @@ TOP_CTS_PORT_HOLD := 0
 # Whether the hold buffers of the lane-port paths are taken off and made again after the last round
 # on the global routes (flow/top/port_unhold.tcl)
 TOP_PORT_UNHOLD := 1
-# Whether hold is repaired after the tree and on the global routes. On the global routes the mean
-# clock arrival read 55 ps later at FF than once extracted, and some registers 90 ps later, so hold
-# there is repaired against skew that the routed top lacks. The ECO on the extracted wires repairs it.
-TOP_CTS_HOLD := 0
-TOP_GROUTE_HOLD := 0
+# Whether hold is repaired after the tree and on the global routes. With the estimates taken from
+# the extraction rules, the clock arrivals there come within about 10 ps of the routed top's, so
+# hold is repaired on them and the ECO on the extracted wires only finishes it.
+TOP_CTS_HOLD := 1
+TOP_GROUTE_HOLD := 1
 # Delay cell that hold repair adds in place of buffers
 TOP_HOLD_CELLS := HB4xp67_ASAP7_75t_R
 
@@ -195,7 +197,7 @@ top_env = DESIGN=$(TOP_DESIGN) RESULTS=$(TOP) NETLIST=$(TOP_NETLIST) SDC_FILE=$(
     BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_PAD=$(TOP_BUMP_PAD) \
     SCAN_FIRST_PORT=$(TOP_SCAN_FIRST_PORT) SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_MAX_FLOPS=$(TOP_SCAN_MAX_FLOPS) \
     SRAM_MASTERS='$(TOP_SRAMS)' LANE_MASTER=$(LANE_TOP) \
-    LANE_BUDGET_SDC=$(TOP_LANE_BUDGET_SDC) PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_KEEP_RESIZE=$(TOP_PLACE_KEEP_RESIZE) \
+    LANE_BUDGET_SDC=$(TOP_LANE_BUDGET_SDC) PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_OPTIONS='$(TOP_PLACE_OPTIONS)' PLACE_KEEP_RESIZE=$(TOP_PLACE_KEEP_RESIZE) \
     CORE_SIZE='$(TOP_CORE_SIZE)' PORT_PULL=$(TOP_PORT_PULL) PORT_PULL_DEPTH=$(TOP_PORT_PULL_DEPTH) PORT_PULL_ROWS=$(TOP_PORT_PULL_ROWS) \
     PORT_PULL_ALL_INPUTS=$(TOP_PORT_PULL_ALL_INPUTS) PORT_PULL_OUTPUTS=$(TOP_PORT_PULL_OUTPUTS) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) \
     CLOCK_LAYERS=$(TOP_CLOCK_LAYERS)
@@ -207,8 +209,8 @@ TOP_LANE_VIEWS := $(foreach corner,ss tt ff,$(call TOP_LANE_CORNER_LIB,$(corner)
 top_late_env = $(top_env) GROUTE_BUDGETS=$(TOP_GROUTE_BUDGETS) GROUTE_ROUNDS='$(TOP_GROUTE_ROUNDS)' SS_LIB_FILES='$(call top_corner_libs,SS,ss)' TT_LIB_FILES='$(call top_corner_libs,TT,tt)' \
     FF_LIB_FILES='$(call top_corner_libs,FF,ff)' RCX_RULES=$(RCX_RULES) \
     CTS_BUFFERS='$(TOP_CTS_BUFFERS)' CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) \
-    CTS_MAX_SLEW=$(TOP_CTS_MAX_SLEW) SCAN_LEAVES=$(TOP_SCAN_LEAVES) LANE_INSERTION=$(TOP_LANE_INSERTION) \
-    CLOCK_TOLERANCE=$(TOP_CLOCK_TOLERANCE) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
+    CTS_MAX_SLEW=$(TOP_CTS_MAX_SLEW) CTS_LEAF_SINKS=$(TOP_CTS_LEAF_SINKS) CTS_SPREAD_LIMIT=$(TOP_CTS_SPREAD_LIMIT) \
+    SCAN_LEAVES=$(TOP_SCAN_LEAVES) LANE_INSERTION=$(TOP_LANE_INSERTION) \
     SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) OUTPUT_HOLD_EXTRA=$(TOP_OUTPUT_HOLD_EXTRA) CTS_PORT_HOLD=$(TOP_CTS_PORT_HOLD) PORT_UNHOLD=$(TOP_PORT_UNHOLD) \
     CTS_HOLD=$(TOP_CTS_HOLD) GROUTE_HOLD=$(TOP_GROUTE_HOLD) HOLD_CELLS='$(TOP_HOLD_CELLS)' \
     ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
@@ -286,12 +288,21 @@ $(TOP)/6_place.odb: $(TOP)/stamps/6_place.md5
 $(TOP)/stamps/6_place.md5: $(TOP)/5_scan_stitch.odb flow/top/6_place.tcl flow/top/port_pull.tcl flow/top/port_paths.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(top_env))
 
+# The tree is built against copies of the lane's views that give its mean insertion
+# (scripts/tree_view.py); every other stage times with the views themselves.
+TOP_TREE_VIEWS := $(foreach corner,ss ff,$(TOP)/cts/$(LANE_TOP)_$(corner).lib)
+top_tree_env = $(top_late_env) SS_LIB_FILES='$(call corner_libs,SS,$(TOP_VT)) $(TOP_SRAM_LIBS) $(TOP)/cts/$(LANE_TOP)_ss.lib' \
+    FF_LIB_FILES='$(call corner_libs,FF,$(TOP_VT)) $(TOP_SRAM_LIBS) $(TOP)/cts/$(LANE_TOP)_ff.lib'
+
+$(TOP)/cts/$(LANE_TOP)_%.lib: $(call TOP_LANE_CORNER_LIB,%) scripts/tree_view.py
+	python3 scripts/tree_view.py $< $@
+
 $(TOP)/7_cts.odb: $(TOP)/stamps/7_cts.md5
-	$(call layout_stage,$(top_late_env),flow/top/7_cts.tcl,$(TOP)/logs/7_cts.log)
+	$(call layout_stage,$(top_tree_env),flow/top/7_cts.tcl,$(TOP)/logs/7_cts.log)
 	$(call top_summary,$(TOP)/logs/7_cts.log)
 
-$(TOP)/stamps/7_cts.md5: $(TOP)/6_place.odb flow/top/7_cts.tcl flow/top/scan_leaves.tcl $(TOP_LATE_COMMON) FORCE
-	$(call stamp,$(top_late_env))
+$(TOP)/stamps/7_cts.md5: $(TOP)/6_place.odb flow/top/7_cts.tcl flow/top/scan_leaves.tcl $(TOP_TREE_VIEWS) $(TOP_LATE_COMMON) FORCE
+	$(call stamp,$(top_tree_env))
 
 $(TOP)/8_groute.odb: $(TOP)/stamps/8_groute.md5
 	$(call layout_stage,$(top_late_env),flow/top/8_groute.tcl,$(TOP)/logs/8_groute.log)
@@ -349,7 +360,7 @@ $(TOP_FINAL) &: $(TOP)/stamps/10_final.md5
 	$(call layout_stage,$(top_late_env),flow/top/10_final.tcl,$(TOP)/logs/10_final.log)
 	$(call top_summary,$(TOP)/logs/10_final.log)
 
-$(TOP)/stamps/10_final.md5: $(TOP)/9c_ports.odb flow/top/10_final.tcl $(TOP_LATE_COMMON) FORCE
+$(TOP)/stamps/10_final.md5: $(TOP)/9c_ports.odb flow/top/10_final.tcl flow/top/final.tcl $(TOP_LATE_COMMON) FORCE
 	$(call stamp,$(top_late_env))
 
 # The stream takes the cells' layouts and the lane's own GDS for each lane instance. The SRAMs
