@@ -86,3 +86,48 @@ L4     serious   The unknown-register test of the released bench       The patch
                  sends 0x144 with random data, which now may lock      register.
                  the engine and refuse the rest of the run.
 =====  ========  ====================================================  ====================================================  ==========================================
+
+Top clock tree (release 1.5)
+----------------------------
+
+The clock plan of release 1.5 (plan, section Clock) was worked through the same way, on the
+requirements and the plan alone, before it was built. Cases C1 to C11 are its faults. Runs are
+those of ``runs/runs.rst``, Release 1.5, and the stage reports of ``build/top/logs/7_cts.log``.
+
+=====  ========  ====================================================  ====================================================  ==========================================
+case   severity  failing case                                          fix                                                   covered by
+=====  ========  ====================================================  ====================================================  ==========================================
+C1     serious   The builder balances a lane pin by the latest         The tree is built against a copy of the lane's view   ``7_cts`` reports each lane's registers
+                 insertion of its view (147 ps), so the lane's         whose clock tree paths are the midpoint of earliest   against the mean and stops beyond the
+                 registers, at 126.2 ps on average, arrive 20.8 ps     and latest (``scripts/tree_view.py``).                bound; flat table at SS and FF
+                 ahead of the top's and use most of the 30 ps bound.
+C2     serious   A gate with 576 registers over 220 um needs a deep    Every gate is a sink of the one build, and the        ``7_cts`` reports every gate's registers
+                 subtree, and gated registers would lag the ungated    builder balances gated branches against the rest.     against the mean at SS and FF
+                 ones by the gate's delay.                             The stage reports each gate's group.
+C3     serious   A 70 ps slew aim at SS meets the 60 ps bar at TT      The tree aims at 60 ps at SS, the bar itself, so      sign-off ``clock_slew_ps`` at TT; the
+                 only for cell-driven slew; wire slew does not         that it meets the limit at the slow corner.           layout's slew report at SS
+                 shrink at TT.
+C4     major     Nothing checks the skew after the tree, and routing   The routed top's spread and each register's move      ``make top-clock-figures`` and
+                 can move registers by more than the rules'            between the tree's estimate and extraction are        ``top-clock-correlation``; sign-off
+                 estimate error.                                       measured, and sign-off holds the port registers.      ``port_skew`` and ``clock_skew``
+C5     major     A 30 ps window bounds a register's distance from      The plan gives the window as the bound of the build,  sign-off ``port_skew`` (at most 20 ps
+                 the mean to 15 ps only if the mean is centred, and    names the functional port-register skew as its own   aimed, 44.4 ps limit); flat table
+                 the derivation leaves out OCV on unshared clock       target and counts the 5% OCV on the unshared path.
+                 paths.
+C6     major     The mean is defined over the top's registers in the   One definition: the mean of the top's registers at    ``7_cts`` mean against
+                 constraints and over both levels in the skew          each corner (``mean_clock_arrival``), which the       ``mean_clock_arrival``; hand-off
+                 section.                                              lanes meet through C1.                                read-back
+C7     major     The tree is balanced at SS, but wire delay does not   The stage reports the window at FF too, and the flat  ``7_cts`` at FF; flat table hold at FF
+                 scale with the corner, so FF skew can differ.         table judges hold at FF.
+C8     minor     The lane pins see different slews, so their real      The stage reports each pin's slew with the lane's     ``7_cts`` lane lines; flat table rows
+                 insertions differ from the view's.                    arrival; the flat table measures the lanes' own       per lane
+                                                                       registers.
+C9     minor     Restitching in leaf order cannot keep every shift     Shift paths that still cross leaves get hold repair;  scan shift simulation; sign-off hold in
+                 path within one leaf (at least 159 leaves, 36         the chain ends stay port registers under sign-off.    shift; hold census
+                 chains).
+C10    minor     A gate moved to its registers lengthens its enable    The stage reports setup at every gate's enable after  ``7_cts`` enable lines; sign-off setup
+                 wire by up to 130 um.                                 repair.
+C11    minor     The gate table places a bank gate inside the lane     The table gives the middle of the registers, which    plan text
+                 row, and the branch point and the east branch's       legalising moves; the branch table is taken from the
+                 gates disagree with the floorplan.                    built tree.
+=====  ========  ====================================================  ====================================================  ==========================================

@@ -324,39 +324,124 @@ enable, the lanes' included, are timed at the shift clock.
 Clock
 -----
 
-``clk`` enters at the middle of the west pin group. One tree at the top drives the top's registers
-and the four lane clock pins, built from LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``) with a skew
-bound of 30 ps and a slew aim of 60 ps. Clock wires are priced on M5, where the trunks run, and
-routed on M4 to M7.
+``clk`` enters at the middle of the west pin group (0, 71.6 um). One tree drives every sink of the
+top in one build: 9,764 registers, the 26 clock gates, the clock pins of the ten top SRAMs and the
+four lane clock pins. Nothing is added to a clock net once the tree has been balanced on it, and no
+delay buffer stands in front of a lane or SRAM clock pin.
 
-Each lane clock pin is a sink that the tree builder reaches early by the lane's insertion delay,
-which the lane's timing view gives as ``min_clock_tree_path`` and ``max_clock_tree_path``. The
-builder takes the latest of these, so the lane's registers would arrive ahead of the top's by the
-gap between the lane's latest and its mean insertion (about 44 ps at SS). Once the tree stands,
-buffers are added in front of each lane clock pin until the pin is reached at the top's mean
-arrival less the lane's mean insertion, within 10 ps. The lane's mean insertion at SS is read from
-the report of its slow-corner view (``build/lane/logs/12_views_ss.log``). The registers at both
-levels then share one mean arrival, from which every port budget counts. A buffer adds about 28 ps
-at SS and the loop only adds, so a pin can end beyond the target. In the current layout every lane
-pin took one buffer and stands 6 to 18 ps late (target 204.3 ps, ``build/top/logs/7_cts.log``).
-Flat, the mean over both levels is 317.4 ps at SS (``runs/lane_port_slack.rst``).
+Trunk and branches
+~~~~~~~~~~~~~~~~~~
 
-The SRAM clock pins are taken off the net before the tree is built, because the tree builder would
-put them on a macro tree of their own, clocked far from the registers. Once the register tree
-stands, each SRAM gets a buffer of its own beside its clock pin, fed from the net that drives the
-nearest leaf buffer. Where that buffer is still more than 10 ps later than the registers' mean, it
-is fed from one level higher up. The two seed cache SRAMs, whose nearest leaves lie far away, are
-fed from higher levels, and every SRAM is clocked between 33 ps before and 8 ps after the
-registers' mean at SS (326.5 ps when the tree is built, ``build/top/logs/7_cts.log``).
+The trunk runs east from a root buffer at the pin along the row between the short SRAMs and the
+lanes (y = 76 to 78 um), which is free of macros from the west edge to the walker column. It ends
+at a branch point near the middle of the register band (x = 164 um), where it splits into two
+halves of nearly equal load. Each half splits again by region down to leaves of at most 64 sinks.
 
-Then ``::clock_tree_built`` is set and the constraints are read again, so that the port budgets take
-the measured mean arrival. The scan chains stay as they were stitched by location before the tree stood. A step that stitches
-them again in clock-leaf order (``flow/top/scan_leaves.tcl``, ``TOP_SCAN_LEAVES``) removed about 900
-scan hold cells, but no layout built with it routed, so it is off (``runs/top_added_cells.rst``).
-Setup is then repaired with the SS and FF views
-loaded in one session (10 ps margin). Hold is left to the ECO on the extracted wires, because the
-estimates before routing put some registers' clock up to 90 ps later than the routed top has it
-(``runs/top_added_cells.rst``).
+===========  ===========================================================  ========================
+half         sinks                                                        region
+===========  ===========================================================  ========================
+west         about 5,200 registers, 14 gates, 4 SRAMs (both pad pairs     x = 2 to 242 um
+             and both line buffer halves), ``u_lane0`` and ``u_lane1``
+east         about 4,600 registers, 12 gates, 6 SRAMs (message            x = 106 to 377 um
+             authentication, node cache, seed cache), ``u_lane2`` and
+             ``u_lane3``
+===========  ===========================================================  ========================
+
+The builder places every buffer below the branch point from the sinks' places. The halves overlap
+between x = 106 and 242 um, where each sink belongs to the half whose leaf is nearest. The split and
+the counts are those of the built tree; the stage log names the branch buffers.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is a sink of the tree, and the registers behind it form a subtree of their own, which
+the builder balances against the ungated branches. Placement leaves a gate beside its enable logic,
+up to 130 um from its registers, so the subtree would run back over that distance. Before the tree
+is built, each gate is therefore placed at the middle of its registers and legalised. Its enable
+wire grows by the same distance, and the stage reports setup at every enable after repair.
+
+===============================================  =========  =========================================
+gate                                             registers  registers' middle (um), before legalising
+===============================================  =========  =========================================
+``u_config.g_lane[0..3].u_bank_gate``            138 each   under each lane's configuration pins
+``u_config.u_region_gate``                       92         north-east, beside the seed cache
+``u_config.u_root_gate``                         512        x = 150, y = 25
+``u_config.u_tree_gate``                         230        x = 135, y = 19
+``u_datapath.g_hash[0..3].u_block_gate``         128 each   along the band, x = 50 to 220
+``u_dispatch.g_lane[0..3].u_block_gate``         128 each   north-east, x = 300 to 325, y = 113 to 118
+``u_dispatch.u_entry_gate``                      366        x = 333, y = 125
+``u_dispatch.u_partner_gate``                    137        x = 321, y = 116
+``u_egress.u_data_gate``                         512        x = 114, y = 8 (response registers)
+``u_ingress.u_addr_gate``                        46         x = 256, y = 26
+``u_ingress.u_data_gate``                        576        x = 139, y = 6 (request registers)
+``u_ingress.u_queue_gate``                       448        x = 277, y = 69
+``u_pad_buffer.g_pair[0..1].u_first_gate``       128 each   x = 58 and 157, y = 54 to 70
+``u_pad_buffer.g_pair[0..1].u_second_gate``      128 each   x = 58 and 157, y = 56 to 71
+``u_walker.u_staging_gate``                      512        x = 289, y = 18
+===============================================  =========  =========================================
+
+The places move with placement; ``build/top/logs/7_cts.log`` gives each gate's place and, after the
+tree, its registers' arrival against the mean at SS and FF.
+
+SRAMs and lanes
+~~~~~~~~~~~~~~~
+
+The SRAM views give no clock insertion, so each SRAM clock pin is a sink like a register, balanced
+to the registers' mean while the tree is built.
+
+The lanes' views give the insertion from the lane pin to the lane's registers as
+``min_clock_tree_path`` and ``max_clock_tree_path`` (107 to 147 ps at SS, by the pin's slew). The
+builder balances a block's pin by the latest of these, which would put the lane's registers about
+20 ps ahead of the top's, since they arrive on average midway (126.2 ps at SS,
+``build/lane/logs/12_views_ss.log``). The tree is therefore built against a copy of each lane view
+whose two clock tree paths are their midpoint, table by table (``scripts/tree_view.py``); every
+other stage times with the views themselves. The stage reports each lane's registers at the pin's
+arrival plus the mean insertion, with the pin's slew.
+
+Buffers, slew and layers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built from LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``) without inverters, with a
+``BUFx12f`` at the root. Sign-off holds the slew at every register clock pin to 60 ps at TT. The
+tree aims at 60 ps at SS, so that it meets the limit at the slow corner by its own buffers. Clock
+wires route on M4 to M7, with double spacing on the upper levels.
+
+Estimates of the wires before routing are made from the kit's extraction rules, from the tree on,
+not from the platform's per-layer values. On release 1.4's layout the platform's values put the
+registers' clock 13 ps late after the tree and 66 ps late (SS) on the global routes, up to 94 ps for
+single registers (``runs/top_clock_arrival.rst``), while the rules came within 11 ps at the 99th
+percentile at both stages. Hold is then repaired after the tree and on the global routes, and the
+ECO on the extracted wires only finishes it.
+
+Skew target
+~~~~~~~~~~~
+
+Every port budget counts from one mean: the mean clock arrival at the top's registers at the corner
+timed (``mean_clock_arrival``), which the lanes' registers meet through the view copy above.
+Sign-off holds each port register to 5% of the period from that mean (44.4 ps), and the flat
+lane-port table aims at 5 ps in every row, so a port register that lies *d* ps from the mean costs
+its port *d* ps of budget. Between two registers, the hold uncertainty of 8 ps and the 5% derate on
+the clock path that they do not share come on top of their skew.
+
+The target is 30 ps between the latest and the earliest sink at SS, over the top's registers, the
+SRAM clock pins and the lanes' registers (lane pin plus mean insertion). The stage stops when the
+built tree misses it. The window alone does not bound a register's distance from the mean, so the
+functional port-register skew has its own target of 20 ps, which leaves 24 ps of the sign-off limit
+for routing and for a mean that is not centred; sign-off's ``port_skew`` measures it. The builder is
+given 55 ps, because it holds back about 25 ps of its bound for legalising and routing. The window is
+reported at FF too, where wire delay weighs more.
+
+Scan chains
+~~~~~~~~~~~
+
+The scan chains are stitched by location before the tree stands. Once it stands, they are stitched
+again with the flops of each clock leaf in a row (``flow/top/scan_leaves.tcl``), keeping each
+chain's flops, first and last flop. A shift path that stays within one leaf carries no skew; the
+paths between leaves, at least one per leaf, get hold repair like any other.
+
+Then ``::clock_tree_built`` is set and the constraints are read again, so that the port budgets
+take the measured mean arrival. Setup is repaired with the SS and FF views loaded in one session,
+and hold after it.
 
 Routing
 -------
