@@ -119,9 +119,11 @@ TOP_LANE_INSERTION = $(or $(lastword $(shell sed -n 's/^views: ss mean clock arr
     $(LANE)/logs/12_views_ss.log 2>/dev/null)),0)
 
 # repair after the tree and after global routing, both corners, in ps
-# Sign-off read hold at most 5.8 ps worse than global routing at the endpoints that it left under
-# 20 ps of slack (runs/top_hold_margin.rst).
-TOP_SETUP_MARGIN := 10
+# With the estimates taken from the extraction rules, the routed top keeps about the margin that
+# repair aims at, so setup aims at the 40 ps that the top is asked to keep at sign-off. Sign-off
+# read hold at most 5.8 ps worse than global routing at the endpoints that it left under 20 ps of
+# slack (runs/top_hold_margin.rst).
+TOP_SETUP_MARGIN := 40
 TOP_HOLD_MARGIN := 6
 # How much more hold than the budget the lane outputs ask for in the layout, in ps
 # (flow/top/lane_budgets.sdc)
@@ -158,7 +160,7 @@ TOP_ECO_DETOUR := 10.0
 # setup and hold that the ECO's repairs aim to leave for sign-off's own extraction, in ps
 # Sign-off read hold at most 4.7 ps worse than the ECO's extraction at the endpoints that it left
 # under 20 ps of slack (runs/top_hold_margin.rst).
-TOP_ECO_SETUP_MARGIN := 10
+TOP_ECO_SETUP_MARGIN := 40
 TOP_ECO_HOLD_MARGIN := 5
 
 # lane-input sizing on the routed wires
