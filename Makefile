@@ -293,7 +293,7 @@ signoff-top: top-gds
 # Run every part, so that one miss does not hide the next, and fail at the end.
 signoff:
 	@failed=0; \
-	for target in signoff-lane signoff-top top-flat checks handoff handoff-check; do \
+	for target in signoff-lane signoff-top top-flat top-clock-correlation top-clock-figures checks handoff handoff-check; do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) $$target || { failed=1; echo "signoff: make $$target failed"; }; \
 	done; \
