@@ -277,7 +277,7 @@ ci-function:
 budgets-check:
 	python3 scripts/port_budgets.py check
 
-ci: budgets-check ci-function ci-lane ci-top
+ci: budgets-check clock-correlation-test ci-function ci-lane ci-top
 -include scripts/checks.mk
 
 # full sign-off of both levels, from the sources
