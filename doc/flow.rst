@@ -469,7 +469,7 @@ static IR drop (limit 1.0%)          not run             0.44% (3.05 mV)
 
 The worst setup path at SS runs from ``scan_in[7]`` into the first flop of its chain, whose
 window the functional scan budget sets. The data inputs and outputs keep far more, although the
-budgets now give the top 420 ps and 360 ps of them. Hold repair adds one ``HB4xp67`` delay cell where it added chains of
+budgets now give the top 440 ps and 380 ps of them. Hold repair adds one ``HB4xp67`` delay cell where it added chains of
 buffers, so the lane holds 878 hold cells against 1,211 in release 1.2. The whole flow from the
 floorplan to the views takes about 3 minutes. The SRAM's figures rest on its typical view and are
 estimates.
@@ -485,9 +485,10 @@ view                              use at the top
 ================================  ==========================================================
 ``ime_lane.lef``                  floorplan, placement and routing of the four instances
 ``ime_lane_ss.lib``, ``_tt``,     synthesis, and timing from the clock tree on, each corner
-``_ff``                           with its own view
-``logs/12_views_ss.log``          the lane's mean clock insertion at SS, which sets how early
-                                  the top's tree reaches each lane clock pin
+``_ff``                           with its own view; the tree is built against copies whose
+                                  clock tree paths are the midpoint of earliest and latest
+``logs/12_views_ss.log``          the lane's mean clock insertion at SS, against which the
+                                  tree stage checks each lane's registers
 ``ime_lane.v``, ``_ss.spef``,     flat timing over both levels (``make top-flat``)
 ``_ff.spef``
 ``ime_lane.gds``                  the top's stream, one copy in each lane instance
@@ -520,15 +521,17 @@ The registers at the lane pins are placed and repaired for these budgets in four
   them (``TOP_PORT_PULL_ALL_INPUTS`` = 0), since moving them draws the walker's staging logic away
   from the node SRAMs.
 - The repair after the clock tree and the repair rounds on the global routes keep the budgets'
-  setup side (``TOP_GROUTE_BUDGETS``) and repair no hold (``TOP_CTS_HOLD`` and ``TOP_GROUTE_HOLD``
-  are 0). On the global routes the estimate put the mean clock arrival 55 ps later at FF than the
-  extraction does, and some registers at the lane outputs 90 ps later, so hold repaired there padded
-  paths that needed nothing on the routed top (``runs/top_added_cells.rst``).
+  setup side (``TOP_GROUTE_BUDGETS``) and repair setup with a 40 ps aim (``TOP_SETUP_MARGIN``) and
+  hold with a 6 ps margin (``TOP_CTS_HOLD`` and ``TOP_GROUTE_HOLD`` are 1). Their estimates are made
+  from the extraction rules, which put each register's clock within 10 ps of the routed top at the
+  99th percentile (``runs/top_clock_tree_r15.rst``). Until release 1.4 the platform's wire values
+  put the mean 53 ps later at FF on the global routes, and hold was left to the ECO.
 - The ECO on the routed top (``9b_eco``) repairs the whole top on the extracted wires, setup by
-  sizing and buffering with a 10 ps aim (``TOP_ECO_SETUP_MARGIN``), then hold with a 5 ps margin
+  sizing and buffering with a 40 ps aim (``TOP_ECO_SETUP_MARGIN``), then hold with a 5 ps margin
   (``TOP_ECO_HOLD_MARGIN``) and ``HB4xp67`` delay cells alone, and routes the changed nets again.
-  The margin is the most by which sign-off read hold below the ECO's extraction at the endpoints
-  near it on the release 1.2 layout (``runs/top_hold_margin.rst``).
+  Since hold is repaired before routing, it adds about 40 hold cells. The margin is the most by
+  which sign-off read hold below the ECO's extraction at the endpoints near it on the release 1.2
+  layout (``runs/top_hold_margin.rst``).
 - The sizing on the routed top (``9c_ports``) measures each lane input flat and sizes the launch
   cells of those close to their budget, as described below.
 
@@ -699,7 +702,7 @@ register skew and those under the late trunk of the tree being patched, because 
 there moves the skew. ``runs/top_port_skew.rst`` gives those leaves for the tree of release 1.3.
 
 ``flow/eco/2_repair.tcl`` holds every released cell, extracts the routed wires and repairs setup
-and hold in rounds, with the routed top's ECO margins (``TOP_ECO_SETUP_MARGIN`` 10 ps,
+and hold in rounds, with the routed top's ECO margins (``TOP_ECO_SETUP_MARGIN`` 40 ps,
 ``TOP_ECO_HOLD_MARGIN`` 5 ps). A repair runs only where its margin is missed, because hold repair
 also pads endpoints that meet it narrowly and the released top already carries that padding.
 ``flow/eco/3_final.tcl`` fills the rows and writes the final database, netlist and extraction with

@@ -452,16 +452,19 @@ because the band under the lanes needs nearly all of them. After the first globa
 is repaired at SS and FF on the routed wires in rounds, each followed by an incremental route of the
 changed nets. ``repair_design`` is not run there: on these wires it takes
 thousands of nets for long wires and makes the slack far worse (``runs/top_global_route.rst``).
-Detailed routing runs up to 64 iterations on six threads. The kit has no antenna rules and no
+Detailed routing runs up to 64 iterations on six threads. Placement leaves a site free on each side
+of every cell, because with the hold cells placed before routing, pin access under the lanes'
+pins stalled detailed routing at over 1,000 violations without it (``runs/top_clock_tree_r15.rst``). The kit has no antenna rules and no
 diode cell, so the antenna check after global and after detailed routing must find nothing.
 
 The ECO on the routed top (``9b_eco``) extracts the wires, repairs setup by sizing and buffering
-with a 10 ps aim, then hold with a 5 ps margin, and routes the changed nets again. Hold repair adds
-``HB4xp67`` delay cells alone, about 43 ps each at FF, where it added chains of up to eight buffers
-before. The margins come from the table of the layout's timer against sign-off at every endpoint
-(``runs/top_hold_margin.rst``): at the endpoints near the margin, sign-off read hold at most 4.7 ps
-below the ECO's extraction. On the layout of release 1.3 the ECO added 3,559 hold cells and routed
-its changes with no violation. Slew repair follows in rounds.
+with a 40 ps aim, then hold with a 5 ps margin, and routes the changed nets again. Hold repair adds
+``HB4xp67`` delay cells alone, about 43 ps each at FF. Hold has been repaired after the tree and on
+the global routes already, on estimates that follow extraction, so the ECO adds about 40 hold
+cells where it added 3,559 on the layout of release 1.3. The margins come from the table of the
+layout's timer against sign-off at every endpoint (``runs/top_hold_margin.rst``): at the endpoints
+near the margin, sign-off read hold at most 4.7 ps below the ECO's extraction. Slew repair follows
+in rounds.
 
 The rows are then filled with RVT and LVT fillers, and the final DEF, the netlist without taps and
 fillers, and one SPEF for each corner are written. The kit's extraction rules hold one model, so
