@@ -428,8 +428,10 @@ SRAM clock pins and the lanes' registers (lane pin plus mean insertion). The sta
 built tree misses it. The window alone does not bound a register's distance from the mean, so the
 functional port-register skew has its own target of 20 ps, which leaves 24 ps of the sign-off limit
 for routing and for a mean that is not centred; sign-off's ``port_skew`` measures it. The builder is
-given 55 ps, because it holds back about 25 ps of its bound for legalising and routing. The window is
-reported at FF too, where wire delay weighs more.
+given the window itself as its bound, because it accepts any skew of its own tree up to the bound:
+on the release placement a bound of 55 ps let it build a tree of 38.3 ps, which missed the window,
+and a bound of 30 ps gave 20.7 ps for 580 buffers against 452. The window is reported at FF too,
+where wire delay weighs more.
 
 Scan chains
 ~~~~~~~~~~~

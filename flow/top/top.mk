@@ -100,13 +100,13 @@ TOP_ROUTING_LAYERS := M2-M7
 TOP_CLOCK_LAYERS := M4-M7
 
 # clock tree (plan, section Clock)
-# One tree over every sink, of LVT buffers. The builder's skew bound holds its own reserve for
-# legalising and routing, about 25 ps here, so 55 ps builds a tree within the plan's 30 ps, which
-# the stage then checks over the registers, the SRAMs and the lanes' registers. The slew aim at SS
-# leaves the 60 ps bar at TT about 7 ps, since TT slews run at three quarters of SS.
+# One tree over every sink, of LVT buffers. The builder accepts any skew of its own tree up to its
+# bound (38.3 ps passed a bound of 55 ps on the release placement), so the bound is the plan's
+# window, which the stage then checks over the registers, the SRAMs and the lanes' registers. The
+# slew aim at SS is the sign-off bar, so that the tree meets it at the slow corner.
 TOP_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 TOP_CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
-TOP_CTS_MAX_SKEW := 55
+TOP_CTS_MAX_SKEW := 30
 TOP_CTS_MAX_SLEW := 60
 TOP_CTS_LEAF_SINKS := 64
 TOP_CTS_SPREAD_LIMIT := 30
