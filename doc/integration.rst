@@ -284,29 +284,23 @@ The budgets of the engine's own ports count in the same way (the plan, section C
 your tree should reach ``clk`` early by the engine's mean insertion, which the views give from the
 ``clk`` pin as 295.6 ps at SS, 224.4 ps at TT and 185.7 ps at FF (``build/top/logs/11_views_*.log``, release 1.3).
 
-The lane's registers arrive on average 125.7 ps after its ``clk`` pin at SS, measured from the pin
-with no driving cell as the views are written (``build/lane/logs/12_views_ss.log``, 94.0 ps at TT and
-76.6 ps at FF). The tree builder alone would reach each lane clock pin early by the latest insertion
-of the lane's view, about 170 ps at SS, which would put the lane's registers about 44 ps ahead of
-the top's (``runs/top_clock_tree.rst``). Once the tree stands, buffers are therefore added in front
-of each lane clock pin until it is reached at the top's mean less 125.7 ps, so that the registers of
-both levels share one mean arrival.
-
-The SRAM clock pins are taken off the clock net before the tree is built, because the tree builder
-would give them a macro tree of their own. Once the register tree stands, each SRAM gets a buffer
-beside its clock pin, fed from the net that drives the nearest leaf buffer, or from one level
-higher while the SRAM would be clocked more than 10 ps after the registers' mean.
+The lane's registers arrive on average 126.2 ps after its ``clk`` pin at SS, measured from the pin
+with no driving cell as the views are written (``build/lane/logs/12_views_ss.log``). The top's tree
+is built in one pass over every sink: the top's registers, the 26 clock gates, the ten SRAM clock
+pins and the four lane clock pins (the plan, section Clock). The tree builder balances a block's
+pin by the latest insertion of its view, so the top builds its tree against a copy of the lane's
+view whose clock tree paths are the midpoint of the view's earliest and latest, and the lane's
+registers then meet the top's at the mean. The SRAM clock pins are sinks like registers. No buffer
+is added in front of a lane or SRAM clock pin once the tree stands. The tree stage reports every
+sink against the mean and stops when they lie more than 30 ps apart at SS.
 
 ==============================================  ======================================  ===============================
-figure, SS                                      current layout                          source
+figure, SS                                      release 1.5                             source
 ==============================================  ======================================  ===============================
-lane clock pin target                           192.4 ps                                ``build/top/logs/7_cts.log``
-lane clock pins reached                         192.3 to 202.1 ps, one buffer each      ``build/top/logs/7_cts.log``
-SRAM clock pins                                 284.2 to 319.5 ps (registers 309.9 ps)  ``build/top/logs/7_cts.log``
-reference register, late and early of the mean  15.5 ps, 15.3 ps                        ``build/top/logs/7_cts.log``
-mean arrival, routed top                        305.2 ps (TT 230.6 ps, FF 190.1 ps)     ``build/top/logs/10_final.log``
-mean latency, sign-off                          310.1 ps                                ``build/signoff/ime/report.json``
-mean arrival, flat, top's registers             305.2 ps (FF 190.1 ps)                  ``runs/lane_port_slack.rst``
+top registers, after the tree                   321.6 to 338.9 ps, mean 328.5 ps        ``build/top/logs/7_cts.log``
+lanes' registers (pin and 126.2 ps)             +2.3 to +8.8 ps from the mean           ``build/top/logs/7_cts.log``
+SRAM clock pins                                 -3.4 to +4.1 ps from the mean           ``build/top/logs/7_cts.log``
+every sink, after the tree                      within 17.3 ps                          ``build/top/logs/7_cts.log``
 ==============================================  ======================================  ===============================
 
 Every arrival in the table includes the ``BUFx4`` that the constraints put on ``clk``, while the

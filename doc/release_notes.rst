@@ -4,13 +4,13 @@ Release notes
 Version 1.5
 -----------
 
-In version 1.5 the configuration lock is part of the RTL and of the testbench. Commit ``4b6a1de``
-applied the two patches of release 1.4 to ``rtl/`` and ``tb/``, so the register LOCK (0x144) is
-synthesised with the rest of the configuration decoder and the plain bench is the lock's bench
-(specification, section Configuration lock). The reason is given in ``runs/rtl_freeze.rst``: the
-netlist patch had to copy the region comparison in front of ``region_loaded``, which cost the
-patched top 39 ps of setup at SS. The top is to be laid out again from the new RTL. Until that
-layout is signed off, the last signed-off figures are those of release 1.4 below.
+In version 1.5 the configuration lock is part of the RTL and of the testbench, and the top's clock
+tree is built in one pass over every sink. Commit ``4b6a1de`` applied the two patches of release 1.4
+to ``rtl/`` and ``tb/``, so the register LOCK (0x144) is synthesised with the rest of the
+configuration decoder and the plain bench is the lock's bench (specification, section
+Configuration lock). The reason is given in ``runs/rtl_freeze.rst``: the netlist patch had to copy
+the region comparison in front of ``region_loaded``, which cost the patched top 39 ps of setup at
+SS. The top is laid out again from the new RTL, and the lane again from its new port budgets.
 
 The function checks of the sign-off command pass on the RTL of this release (``make
 ci-function``):
@@ -32,13 +32,34 @@ Changes since 1.4
   ``eco/cfglock_rtl.patch`` and ``eco/cfglock_tb.patch``, the generated frozen table
   ``signoff/ime_cfglock_frozen.toml``, the sign-off configuration ``signoff/ime_cfglock.toml`` and
   the clock leaves that the lock's registers had to avoid are removed.
-* ``make signoff`` signs off the lane and the top from ``build/top`` and runs the flat table, the
-  own checks, the hand-off and its read-back on that top. ``make ci`` and ``.ci/run`` no longer run
-  a patched bench, and the README's picture and the hand-off are taken from ``build/top`` again.
+* The top's clock tree (plan, section Clock; ``runs/top_clock_tree_r15.rst``). One build covers the
+  registers, the 26 clock gates, the ten SRAM clock pins and the four lane clock pins; the gates
+  stand at the middle of their registers; the lanes are balanced by a copy of their view whose
+  clock tree paths are the midpoint of earliest and latest (``scripts/tree_view.py``); the builder's
+  skew bound is the plan's 30 ps window, which the stage checks; the slew aim is 60 ps at SS. No
+  SRAM clock pin is hung on the tree afterwards and no buffer is added in front of a lane pin.
+* Estimates from the tree on are made from the kit's extraction rules, which follow the routed top
+  within 10 ps at the 99th percentile (``make top-clock-correlation``, part of ``make signoff``).
+  Hold is repaired after the tree and on the global routes, and the ECO only finishes it.
+* The scan chains are stitched again in clock-leaf order once the tree stands
+  (``TOP_SCAN_LEAVES`` = 1), and placement keeps a site free on each side of every cell, without
+  which detailed routing stalled under the lanes' pins.
+* The setup repairs of the tree stage, the global routes and the ECO aim at 40 ps.
+* The port budgets were derived again from the lane of release 1.4 and the flat table of trial A4
+  (``runs/port_needs.csv``): data inputs 440 ps, pad outputs 380 ps with a hold budget of 40 ps,
+  reset 540 ps, functional scan 630 and 680 ps. The lane's constraints changed with them, so the
+  lane was synthesised and laid out again and its GDS and views differ from release 1.4's.
+* The flat table counts the top's port delays from the top's mean, as the hand-off constraints do
+  (``runs/flat_scan_groups.rst``). The integration notes give the reason why ``part_valid`` stays
+  open at the top, and the README the reason why power counts every SRAM twice.
+* ``make signoff`` signs off the lane and the top from ``build/top``, runs the flat table, the clock
+  correlation and figures, the own checks, the hand-off and its read-back. ``make ci`` and
+  ``.ci/run`` no longer run a patched bench, and run the correlation's own test.
 * The functional ECO flow stays for a later change to a routed top, driven by ``ECO_NAME``,
   ``ECO_RTL_PATCH``, ``ECO_TB_PATCH`` and ``ECO_GOALS``, and its sign-off configuration is written
   from ``signoff/ime.toml`` when it runs (flow guide, section Functional ECO on the routed top).
-  The final stages of the top and of an ECO share their steps in ``flow/top/final.tcl``.
+  It last ran in release 1.4. The final stages of the top and of an ECO share their steps in
+  ``flow/top/final.tcl``.
 
 Rebuilding release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
