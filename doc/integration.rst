@@ -297,10 +297,10 @@ sink against the mean and stops when they lie more than 30 ps apart at SS.
 ==============================================  ======================================  ===============================
 figure, SS                                      release 1.5                             source
 ==============================================  ======================================  ===============================
-top registers, after the tree                   321.6 to 338.9 ps, mean 328.5 ps        ``build/top/logs/7_cts.log``
-lanes' registers (pin and 126.2 ps)             +2.3 to +8.8 ps from the mean           ``build/top/logs/7_cts.log``
-SRAM clock pins                                 -3.4 to +4.1 ps from the mean           ``build/top/logs/7_cts.log``
-every sink, after the tree                      within 17.3 ps                          ``build/top/logs/7_cts.log``
+top registers, after the tree                   297.6 to 320.1 ps, mean 305.7 ps        ``build/top/logs/7_cts.log``
+lanes' registers (pin and 126.2 ps)             +0.5 to +1.6 ps from the mean           ``build/top/logs/7_cts.log``
+SRAM clock pins                                 +3.8 to +13.6 ps from the mean          ``build/top/logs/7_cts.log``
+every sink, after the tree                      within 22.5 ps                          ``build/top/logs/7_cts.log``
 ==============================================  ======================================  ===============================
 
 Every arrival in the table includes the ``BUFx4`` that the constraints put on ``clk``, while the

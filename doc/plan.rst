@@ -333,27 +333,24 @@ Trunk and branches
 ~~~~~~~~~~~~~~~~~~
 
 The trunk runs east from a root buffer at the pin along the row between the short SRAMs and the
-lanes (y = 72 to 81 um), which is free of macros from the west edge to the walker column. It ends
-at a branch point under ``u_lane2`` (x = 210 um), near the middle of the sinks, where it splits into
-four branches.
+lanes (y = 76 to 77 um), which is free of macros from the west edge to the walker column. It ends
+at a branch point above the second line-buffer SRAM (x = 164 um), near the middle of the sinks,
+where it splits into two halves of nearly equal load. Each half splits again by region down to
+leaves of at most 64 sinks.
 
-============  ===========================================================  ========================
-branch        sinks                                                        region
-============  ===========================================================  ========================
-lanes         the four lane clock pins                                     along the lanes' south
-                                                                           edges, x = 2 to 304 um
-west          5,697 registers, 14 gates, 4 SRAMs (both pad pairs and       x = 17 to 258 um,
-              both line buffer halves)                                     y = 2 to 99 um
-east          3,939 registers, 11 gates, 6 SRAMs (message authentication,  x = 113 to 377 um
-              node cache, seed cache)
-one gate      one dispatch gate and its 128 registers                      north-east column
-============  ===========================================================  ========================
+===========  ===========================================================  ========================
+half         sinks                                                        region
+===========  ===========================================================  ========================
+west         5,165 registers, 14 gates, 4 SRAMs (both pad pairs and       x = 2 to 242 um
+             both line buffer halves), ``u_lane0`` and ``u_lane1``
+east         4,599 registers, 12 gates, 6 SRAMs (message                  x = 106 to 377 um
+             authentication, node cache, seed cache), ``u_lane2`` and
+             ``u_lane3``
+===========  ===========================================================  ========================
 
-The lane branch is one buffer from the branch point, since a lane pin is reached early by the
-lane's insertion. The builder places every buffer below the branch point from the sinks' places,
-down to leaves of at most 64 sinks. The west and east branches overlap between x = 113 and 258 um,
-where each sink belongs to the branch whose leaf is nearest. The branches and counts are those of
-release 1.5's tree, read from ``build/top/7_cts.odb``.
+The builder places every buffer below the branch point from the sinks' places. The halves overlap
+between x = 106 and 242 um, where each sink belongs to the half whose leaf is nearest. The halves
+and counts are those of release 1.5's tree, read from ``build/top/7_cts.odb``.
 
 Clock gates
 ~~~~~~~~~~~
@@ -368,21 +365,21 @@ wire grows by the same distance, and the stage reports setup at every enable aft
 gate                                             registers  registers' middle (um), before legalising
 ===============================================  =========  =========================================
 ``u_config.g_lane[0..3].u_bank_gate``            138 each   under each lane's configuration pins,
-                                                            x = 33, 89, 178 and 273, y = 89 to 102
-``u_config.u_region_gate``                       92         x = 350, y = 98 (beside the seed cache)
-``u_config.u_root_gate``                         512        x = 147, y = 25
-``u_config.u_tree_gate``                         230        x = 128, y = 18
-``u_datapath.g_hash[0..3].u_block_gate``         128 each   x = 41, 74, 164 and 220, y = 19 to 47
-``u_dispatch.g_lane[0..3].u_block_gate``         128 each   north-east, x = 311 to 341, y = 118 to 140
-``u_dispatch.u_entry_gate``                      366        x = 346, y = 130
-``u_dispatch.u_partner_gate``                    137        x = 341, y = 128
-``u_egress.u_data_gate``                         512        x = 108, y = 8 (response registers)
-``u_ingress.u_addr_gate``                        46         x = 255, y = 33
-``u_ingress.u_data_gate``                        576        x = 136, y = 5 (request registers)
-``u_ingress.u_queue_gate``                       448        x = 277, y = 75
-``u_pad_buffer.g_pair[0..1].u_first_gate``       128 each   x = 57 and 150, y = 45 and 70
-``u_pad_buffer.g_pair[0..1].u_second_gate``      128 each   x = 57 and 150, y = 48 and 71
-``u_walker.u_staging_gate``                      512        x = 286, y = 19
+                                                            x = 36, 89, 180 and 253, y = 89 to 94
+``u_config.u_region_gate``                       92         x = 340, y = 95 (beside the seed cache)
+``u_config.u_root_gate``                         512        x = 153, y = 25
+``u_config.u_tree_gate``                         230        x = 137, y = 19
+``u_datapath.g_hash[0..3].u_block_gate``         128 each   x = 50, 82, 163 and 220, y = 19 to 47
+``u_dispatch.g_lane[0..3].u_block_gate``         128 each   north-east, x = 302 to 324, y = 113 to 118
+``u_dispatch.u_entry_gate``                      366        x = 333, y = 125
+``u_dispatch.u_partner_gate``                    137        x = 321, y = 116
+``u_egress.u_data_gate``                         512        x = 114, y = 8 (response registers)
+``u_ingress.u_addr_gate``                        46         x = 256, y = 26
+``u_ingress.u_data_gate``                        576        x = 139, y = 6 (request registers)
+``u_ingress.u_queue_gate``                       448        x = 277, y = 69
+``u_pad_buffer.g_pair[0..1].u_first_gate``       128 each   x = 58 and 157, y = 54 and 70
+``u_pad_buffer.g_pair[0..1].u_second_gate``      128 each   x = 58 and 157, y = 56 and 71
+``u_walker.u_staging_gate``                      512        x = 289, y = 18
 ===============================================  =========  =========================================
 
 The places are those of release 1.5 and move with placement; ``build/top/logs/7_cts.log`` gives
@@ -432,11 +429,10 @@ The target is 30 ps between the latest and the earliest sink at SS, over the top
 SRAM clock pins and the lanes' registers (lane pin plus mean insertion). The stage stops when the
 built tree misses it. The window alone does not bound a register's distance from the mean, so the
 functional port-register skew has its own target of 20 ps, which leaves 24 ps of the sign-off limit
-for routing and for a mean that is not centred; sign-off's ``port_skew`` measures it. The builder is
-given the window itself as its bound, because it accepts any skew of its own tree up to the bound:
-on the release placement a bound of 55 ps let it build a tree of 38.3 ps, which missed the window,
-and a bound of 30 ps gave 20.7 ps for 580 buffers against 452. The window is reported at FF too,
-where wire delay weighs more.
+for routing and for a mean that is not centred; sign-off's ``port_skew`` measures it. The builder
+accepts any skew of its own tree up to its bound, so the stage checks the window itself. With a
+bound of 55 ps it built a window of 22.5 ps on the release placement. The window is reported at FF
+too, where wire delay weighs more.
 
 Scan chains
 ~~~~~~~~~~~

@@ -45,10 +45,16 @@ Changes since 1.4
   (``TOP_SCAN_LEAVES`` = 1), and placement keeps a site free on each side of every cell, without
   which detailed routing stalled under the lanes' pins.
 * The setup repairs of the tree stage, the global routes and the ECO aim at 40 ps.
-* The port budgets were derived again from the lane of release 1.4 and the flat table of trial A4
-  (``runs/port_needs.csv``): data inputs 440 ps, pad outputs 380 ps with a hold budget of 40 ps,
-  reset 540 ps, functional scan 630 and 680 ps. The lane's constraints changed with them, so the
-  lane was synthesised and laid out again and its GDS and views differ from release 1.4's.
+* The port budgets were derived again, from the lane of release 1.4 (``make lane-needs``,
+  ``runs/lane_port_needs_r14.csv``) and the flat table of trial A4 (``runs/lane_port_slack_a4.csv``).
+  The rule gives data inputs 440 ps, pad outputs 380 ps with a hold budget of 40 ps, reset 540 ps
+  and functional scan 630 and 680 ps (``runs/port_needs_a4.csv``). Applied, they change the lane's
+  constraints, so the lane was synthesised and laid out again (setup +27.4 ps, hold +5.8 ps,
+  SIGNOFF PASS), and the top synthesised against its new views placed differently. That top did
+  not route: detailed routing left 21 violations after four calls in the channel between the node
+  cache and ``u_lane3``, and its global routes missed setup by 20.8 ps. Release 1.5 therefore keeps
+  release 1.4's budgets (``runs/port_needs.csv``), with which the lane rebuilds byte for byte as
+  released; the re-derived budgets stay open (``runs/top_clock_tree_r15.rst``).
 * The flat table counts the top's port delays from the top's mean, as the hand-off constraints do
   (``runs/flat_scan_groups.rst``). The integration notes give the reason why ``part_valid`` stays
   open at the top, and the README the reason why power counts every SRAM twice.

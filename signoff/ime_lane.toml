@@ -10,32 +10,32 @@ gds = "build/lane/ime_lane.gds"
 # begin of the port budgets, written by scripts/port_budgets.py from runs/port_needs.csv
 [[timing.port]]
 name = ["job_*", "hash_*", "cfg_*"]
-input_ns = [0.0, 0.44]
+input_ns = [0.0, 0.42]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["pad_*", "part_*"]
-output_ns = [-0.04, 0.38]
+output_ns = [-0.03, 0.36]
 load_ff = 5.0
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.0, 0.54]
+input_ns = [0.0, 0.56]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.63]
-output_ns = [0.0, 0.68]
+input_ns = [0.0, 0.66]
+output_ns = [-0.02, 0.69]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 7.01]
-output_ns = [0.0, 7.06]
+input_ns = [0.0, 7.04]
+output_ns = [-0.02, 7.07]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -43,7 +43,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [0.0, 7.34]
+input_ns = [0.0, 7.16]
 driver = "BUFx4_ASAP7_75t_R"
 # end of the port budgets
 

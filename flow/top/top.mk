@@ -101,12 +101,14 @@ TOP_CLOCK_LAYERS := M4-M7
 
 # clock tree (plan, section Clock)
 # One tree over every sink, of LVT buffers. The builder accepts any skew of its own tree up to its
-# bound (38.3 ps passed a bound of 55 ps on the release placement), so the bound is the plan's
-# window, which the stage then checks over the registers, the SRAMs and the lanes' registers. The
-# slew aim at SS is the sign-off bar, so that the tree meets it at the slow corner.
+# bound, so the stage checks the plan's 30 ps window itself. On this placement a bound of 55 ps
+# builds a window of 22.5 ps with 396 buffers; on the placement of the re-derived budgets it let a
+# 36.3 ps tree through, and a bound of 30 ps gave 17.3 ps for 580 buffers, but that layout did not
+# route (runs/top_clock_tree_r15.rst). The slew aim at SS is the sign-off bar, so that the tree
+# meets it at the slow corner.
 TOP_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 TOP_CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
-TOP_CTS_MAX_SKEW := 30
+TOP_CTS_MAX_SKEW := 55
 TOP_CTS_MAX_SLEW := 60
 TOP_CTS_LEAF_SINKS := 64
 TOP_CTS_SPREAD_LIMIT := 30
