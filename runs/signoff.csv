@@ -13,20 +13,6 @@ ime,setup_slack_ns,0.059776
 ime,synth_cells,34800
 ime,timed_endpoints,57490
 ime,wire_length_um,1.11007e+06
-ime-cfglock,bench_cycles_per_line,12.71
-ime-cfglock,bench_pad_latency_cycles,30
-ime-cfglock,cell_area_um2,8181.76
-ime-cfglock,core_area_um2,70384.3
-ime-cfglock,die_area_um2,72832.8
-ime-cfglock,excepted_endpoints,0
-ime-cfglock,exceptions,1
-ime-cfglock,hold_slack_ns,0.00977
-ime-cfglock,period_ns,0.8888
-ime-cfglock,power_mw,100.804
-ime-cfglock,setup_slack_ns,0.020528
-ime-cfglock,synth_cells,34261
-ime-cfglock,timed_endpoints,57500
-ime-cfglock,wire_length_um,1.11407e+06
 ime_lane,bench_cycles_per_line,12.71
 ime_lane,bench_pad_latency_cycles,30
 ime_lane,cell_area_um2,2884.81
