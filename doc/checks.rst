@@ -217,3 +217,18 @@ The simulations are zero-delay, so shift timing and hold on the chains are left 
 checks of sign-off in shift mode. Capture with ``scan_en`` low is not simulated. The reset run on the
 netlists covers the control outputs only. The data outputs may stay unknown after reset, because
 the SRAM models give X after an idle cycle.
+
+Clock arrival against its estimates
+-----------------------------------
+
+The top's hold is repaired after the tree and on the global routes, on estimated wires, so the
+estimates must place each register's clock where the routed top has it. ``make top-clock-arrival``
+times every clock pin of the top (registers, SRAMs, lanes and clock gates) on the tree stage's
+placement estimate, on the global routes and on the routed top's extraction, at SS and FF, one
+corner a session (``flow/top/clock_arrival.tcl``). ``make top-clock-correlation`` compares each
+register's estimate with extraction (``scripts/clock_correlation.py``) and fails where the 99th
+percentile of the absolute difference exceeds 10 ps (``TOP_ARRIVAL_BAR``) at either stage and
+corner. ``make top-clock-figures`` gives the routed top's spread, the tree's cells and the clock
+power beside sign-off's figures. ``make signoff`` runs both. ``make clock-correlation-test``, part
+of CI, shows the comparison pass on an estimate within 3 ps and fail on one with 2% of the
+registers 50 ps late and on one 20 ps late throughout.

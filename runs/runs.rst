@@ -94,6 +94,15 @@ ECO E7, sign-off with record                   top    sign-off      +29.3      0
 ECO E8, sign-off, stopped                      top    sign-off      n/a        n/a       n/a       0         n/a    not kept   ``eco_cfglock.rst``
 ECO E9, sign-off with record                   top    sign-off      +20.5      0         +9.8      0         0      n/a        ``eco_cfglock.rst``
 flat table, ports from the mean (1.4 layout)   top    flat timing   +10.4      0         +9.8      n/a       n/a    n/a        ``flat_scan_groups.rst``
+tree trials on the estimate (release 1.5)      top    ``7_cts``     n/a        n/a       n/a       n/a       n/a    n/a        ``top_clock_tree_r15.rst``
+T0 release 1.4's flow, RTL with the lock       top    ``9_route``   +1.3 (g)   n/a       -81.0     0         1,183  n/a        ``top_clock_tree_r15.rst``
+V1 one-pass tree, hold before routing          top    ``9_route``   +18.8 (g)  n/a       +7.6      0         1,411  n/a        ``top_clock_tree_r15.rst``
+V2 as V1, chains in leaf order                 top    ``9_route``   +2.9 (g)   n/a       +10.3     0         181    n/a        ``top_clock_tree_r15.rst``
+P2 as V2, padding, slew 60, lane view copy     top    sign-off      +23.9      0         +10.5     0         0      n/a        ``top_clock_tree_r15.rst``
+A3 as P2, SRAMs 25 ps early                    top    ``7_cts``     n/a        n/a       n/a       n/a       n/a    n/a        ``top_clock_tree_r15.rst``
+A4 as P2, setup aim 40 ps                      top    ``10_final``  +48.0      0         +10.5     0         0      n/a        ``top_clock_tree_r15.rst``
+R15 re-derived budgets, bound 30 ps            top    ``9_route``   -20.8 (g)  n/a       +6.3      0         21     n/a        ``top_clock_tree_r15.rst``
+R15c as R15, double spacing on the root only   top    ``9_route``   -29.0 (g)  n/a       +6.3      0         n/a    n/a        ``top_clock_tree_r15.rst``
 =============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
 
 Lane rows
@@ -181,3 +190,11 @@ commit ``57ded11`` that read release 1.4's build of the top in place (``top_cloc
 No layout was made, so it adds no row. The placement estimate after the tree puts the registers'
 clock 10.8 to 13.2 ps late on average and at most 20.3 ps, the global routes 52.9 ps late at FF
 and at most 93.7 ps at SS. Both miss the correlation bar of 10 ps on the 99th percentile.
+
+The rows of release 1.5's clock tree ran on 26 and 27 December between 23:50 and 02:45 UTC on the
+RTL with the lock, in scratch clones and worktrees of the working tree, with the settings that
+``top_clock_tree_r15.rst`` gives for each. Timing marked (g) is that of the global routes, where the
+run was stopped or failed in detailed routing, whose count is the DRC column. T0, V1 and V2 were
+stopped, R15 failed its fourth routing call, and A3 stopped at its own skew check. R15 and R15c
+placed the top against the lane built with the re-derived budgets; release 1.5 keeps release 1.4's
+budgets, and its layout is A4's, built again from the release commit (``make_signoff.rst``).

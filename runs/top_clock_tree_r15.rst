@@ -56,6 +56,9 @@ P2     V2 with a site of padding in placement, slew 60, lanes by      sign-off  
        the midpoint view
 A3     P2 with the SRAMs 25 ps early                                  7_cts       window 42.5 ps, the stage stopped
 A4     P2 with setup repaired to a 40 ps aim                          10_final    setup +48.0, used for the budgets
+R15    A4 on the lane of the re-derived budgets, builder bound 55     7_cts       window 36.3 ps, the stage stopped
+R15    as above, builder bound 30                                     9_route     21 violations after four calls
+R15c   as above, double spacing on the root net only                  9_route     see below
 =====  =============================================================  ==========  ==========================================
 
 T0, V1 and V2 did not route. Their violations lay in one place, under the west half of
@@ -82,6 +85,26 @@ tree would clock them early and their inputs, which need about 50 ps of hold, wo
 cells. The builder put the registers near the node cache SRAMs on the SRAMs' leaves, 28 ps before
 the mean, and the window grew to 42.5 ps. The stage stopped on its bound, and the SRAMs stay plain
 sinks.
+
+Budgets derived again
+---------------------
+
+A4's flat table and the lane of release 1.4 (``make lane-needs``) gave new budgets by the rule of
+the flow guide (``runs/port_needs_a4.csv``): data inputs 440 ps, pad outputs 380 ps with 40 ps of
+hold, reset 540 ps, functional scan 630 and 680 ps. They change the lane's constraints, so the lane
+was synthesised and laid out again, and signed off (setup +27.4 ps, hold +5.8 ps). The top
+synthesised against the new lane's views (34,251 cells) placed differently. With the builder's
+bound of 55 ps the tree came out at 36.3 ps, because the builder accepts any skew of its own up to
+its bound, and the stage stopped. With a bound of 30 ps the window was 17.3 ps (580 buffers), but
+the global routes missed setup by 20.8 ps at SS and detailed routing left 21 violations after
+four calls, all in the channel between the node cache and ``u_lane3`` (x = 290 to 310 um, y = 80 to
+100 um). The nets in the last report include the upper levels of the gated subtree of
+``u_dispatch.g_lane[0].u_block_gate``, whose gate stands among its registers in the north-east
+column and whose subtree runs back through the channel with double spacing. R15c took the double
+spacing off every net but the root.
+
+Release 1.5 keeps release 1.4's budgets. With them the lane rebuilds byte for byte as released and
+the top places as in P2 and A4.
 
 P2 and A4
 ---------
