@@ -102,7 +102,7 @@ P2 as V2, padding, slew 60, lane view copy     top    sign-off      +23.9      0
 A3 as P2, SRAMs 25 ps early                    top    ``7_cts``     n/a        n/a       n/a       n/a       n/a    n/a        ``top_clock_tree_r15.rst``
 A4 as P2, setup aim 40 ps                      top    ``10_final``  +48.0      0         +10.5     0         0      n/a        ``top_clock_tree_r15.rst``
 R15 re-derived budgets, bound 30 ps            top    ``9_route``   -20.8 (g)  n/a       +6.3      0         21     n/a        ``top_clock_tree_r15.rst``
-R15c as R15, double spacing on the root only   top    ``9_route``   -29.0 (g)  n/a       +6.3      0         n/a    n/a        ``top_clock_tree_r15.rst``
+R15c as R15, double spacing on the root only   top    ``9_route``   -29.0 (g)  n/a       +6.3      0         1,075  n/a        ``top_clock_tree_r15.rst``
 =============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
 
 Lane rows
@@ -195,6 +195,6 @@ The rows of release 1.5's clock tree ran on 26 and 27 December between 23:50 and
 RTL with the lock, in scratch clones and worktrees of the working tree, with the settings that
 ``top_clock_tree_r15.rst`` gives for each. Timing marked (g) is that of the global routes, where the
 run was stopped or failed in detailed routing, whose count is the DRC column. T0, V1 and V2 were
-stopped, R15 failed its fourth routing call, and A3 stopped at its own skew check. R15 and R15c
+stopped, as was R15c, R15 failed its fourth routing call, and A3 stopped at its own skew check. R15 and R15c
 placed the top against the lane built with the re-derived budgets; release 1.5 keeps release 1.4's
 budgets, and its layout is A4's, built again from the release commit (``make_signoff.rst``).

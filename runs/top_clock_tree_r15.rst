@@ -58,7 +58,7 @@ A3     P2 with the SRAMs 25 ps early                                  7_cts     
 A4     P2 with setup repaired to a 40 ps aim                          10_final    setup +48.0, used for the budgets
 R15    A4 on the lane of the re-derived budgets, builder bound 55     7_cts       window 36.3 ps, the stage stopped
 R15    as above, builder bound 30                                     9_route     21 violations after four calls
-R15c   as above, double spacing on the root net only                  9_route     see below
+R15c   as above, double spacing on the root net only                  9_route     1,075 violations at iteration 10, stopped
 =====  =============================================================  ==========  ==========================================
 
 T0, V1 and V2 did not route. Their violations lay in one place, under the west half of
@@ -101,7 +101,8 @@ four calls, all in the channel between the node cache and ``u_lane3`` (x = 290 t
 100 um). The nets in the last report include the upper levels of the gated subtree of
 ``u_dispatch.g_lane[0].u_block_gate``, whose gate stands among its registers in the north-east
 column and whose subtree runs back through the channel with double spacing. R15c took the double
-spacing off every net but the root.
+spacing off every net but the root; its detailed routing still stood at 1,075 violations after ten
+iterations, where P2's had reached 126, and it was stopped.
 
 Release 1.5 keeps release 1.4's budgets. With them the lane rebuilds byte for byte as released and
 the top places as in P2 and A4.
