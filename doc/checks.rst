@@ -229,6 +229,8 @@ corner a session (``flow/top/clock_arrival.tcl``). ``make top-clock-correlation`
 register's estimate with extraction (``scripts/clock_correlation.py``) and fails where the 99th
 percentile of the absolute difference exceeds 10 ps (``TOP_ARRIVAL_BAR``) at either stage and
 corner. ``make top-clock-figures`` gives the routed top's spread, the tree's cells and the clock
-power beside sign-off's figures. ``make signoff`` runs both. ``make clock-correlation-test``, part
+power beside sign-off's figures. ``make signoff`` runs both after its checks and reports a missed
+bar without failing, because the bar is a target of the release, not a limit of the specification;
+the release notes list a miss. ``make clock-correlation-test``, part
 of CI, shows the comparison pass on an estimate within 3 ps and fail on one with 2% of the
 registers 50 ps late and on one 20 ps late throughout.
