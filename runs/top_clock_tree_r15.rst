@@ -152,11 +152,59 @@ P2, 13,628 in A4); the 40 ps setup aim cost A4 1,349 cells more than P2.
 The picture of A4's routed clock nets shows the trunk along the row under the lanes and the densest
 clock wiring in the north-east column beside the seed cache, where the dispatch registers stand.
 
+Release layout
+--------------
+
+The release commit builds A4's layout again: in a fresh clone, with release 1.4's budgets, the
+lane's ``11_final.def`` came out with release 1.4's MD5 (``bcf32b0b``) and the top's ``6_place``,
+``7_cts``, ``8_groute``, ``9_route`` and ``10_final`` DEF files equal A4's byte for byte. Its
+sign-off, before and after, with the targets of the release:
+
+==============================================  ================  ===============  =============
+figure                                          release 1.3/1.4   release 1.5      target
+==============================================  ================  ===============  =============
+clock skew, top registers, SS                   62.5 ps           37.7 ps          30 ps
+port-register skew, func, SS                    31.5 / 31.4 ps    9.9 ps           20 ps
+clock arrival, tree estimate, p99, SS and FF    18.9 and 15.7 ps  14.4 and 12.0    10 ps
+clock arrival, global routes, p99, SS and FF    92.2 and 78.1 ps  3.6 and 3.6 ps   10 ps
+hold cells, all / after detailed routing        3,611 / 3,559     2,666 / 40       2,000 / 300
+cells added by the top's layout                 19,133            20,458           16,000
+setup WNS, func, SS                             +59.8 / +20.5 ps  +46.7 ps         +40 ps
+hold WNS, func, FF                              +9.8 ps           +10.2 ps         0
+clock tree buffers                              341, and 14 on    396              no more
+                                                SRAM and lane
+                                                pins
+clock power at the workload                     2.97 mW           3.18 mW          no more
+clock slew at register pins, TT                 45.4 ps           46.1 ps          60 ps
+==============================================  ================  ===============  =============
+
+Four targets are met. The misses and their causes:
+
+- Clock skew. The tree leaves the stage at 22.5 ps and routing spreads it to 37.7 ps; its latest
+  registers are the dispatch registers in the north-east column (``u_dispatch.g_lane[3].block``),
+  whose clock wires detour through the channel between the node cache and ``u_lane3``. P2, with
+  the same tree and the 10 ps setup aim, read 32.8 ps, because the 40 ps aim's extra buffers on the
+  global routes crowd that channel further. A bound of 30 ps for the builder gave 17.3 ps at the
+  stage on the other placement, but that layout did not route.
+- The tree stage's estimate. On P2 it was 9.2 and 8.1 ps; on the release layout the same
+  registers move by up to 18.2 ps between the tree and extraction, through the same detours. The
+  global routes see the detours, and hold is repaired there on wires that are within 3.6 ps.
+- Hold cells. 729 stand on the south-edge inputs, whose minimum delay of 0 against the mean meets a
+  capture clock that the 5% derate puts later; 804 on the lane outputs, where the derate on the
+  unshared clock path takes most of the 30 ps hold budget; 879 on the SRAM inputs, which need about
+  50 ps of hold. Leaf order took the scan class from 1,067 to 207. Clocking the SRAMs 25 ps early
+  (A3) dragged their neighbours with them and was stopped.
+- Added cells. 13,628 of them are timing buffers. The 40 ps setup aim cost 1,349 cells over P2's
+  10 ps aim (19,109 added), and the hold cells are 945 fewer than in release 1.4.
+- Tree cells and clock power. The one-pass tree has 396 buffers where release 1.4's had 341 and
+  14 on the SRAM and lane pins, because the SRAM clock pins are now balanced sinks of their own
+  leaves; clock power rose by 0.21 mW.
+
 Not checked
 -----------
 
-- A4 was not signed off; the release run builds the same flow again from a clean checkout with the
-  port budgets that A4's flat table gave (``runs/make_signoff.rst``, Release 1.5).
+- A4 itself was not signed off; the release commit built its layout again, and that was signed off
+  (``runs/make_signoff.rst``, Release 1.5).
 - T0, V1 and V2 were stopped in detailed routing, so their timing after routing is not known.
 - The trials on the estimate ran on one placement; the builder's results moved by up to 15 ps
   between settings that should not matter, so single figures from them are not a trend.
