@@ -111,8 +111,8 @@ C4     major     Nothing checks the skew after the tree, and routing   The route
                  can move registers by more than the rules'            between the tree's estimate and extraction are        ``top-clock-correlation``; sign-off
                  estimate error.                                       measured, and sign-off holds the port registers.      ``port_skew`` and ``clock_skew``
 C5     major     A 30 ps window bounds a register's distance from      The plan gives the window as the bound of the build,  sign-off ``port_skew`` (at most 20 ps
-                 the mean to 15 ps only if the mean is centred, and    names the functional port-register skew as its own   aimed, 44.4 ps limit); flat table
-                 the derivation leaves out OCV on unshared clock       target and counts the 5% OCV on the unshared path.
+                 the mean to 15 ps only if the mean is centred, and    gives the functional port-register skew a target of   aimed, 44.4 ps limit); flat table
+                 the derivation leaves out OCV on unshared clock       its own and counts the 5% OCV on the unshared path.
                  paths.
 C6     major     The mean is defined over the top's registers in the   One definition: the mean of the top's registers at    ``7_cts`` mean against
                  constraints and over both levels in the skew          each corner (``mean_clock_arrival``), which the       ``mean_clock_arrival``; hand-off

@@ -11,21 +11,19 @@ defined in the specification.
 
 Every figure on this page names the record or log that it comes from. The top is laid out again
 from time to time, so after each new layout take slacks, cell counts, clock arrivals and IR drop
-from those records rather than from this page. Release 1.4 hands off the top of release 1.3 as the
-configuration-lock ECO patched it (``runs/eco_cfglock.rst``), with the lane of release 1.3. The
-release 1.3 layouts are those of the flow of commit ``441fe04`` (run F of
-``runs/top_added_cells.rst`` for the top, the lane of ``runs/port_budgets_hold.rst``), and the
-clean-checkout run of ``runs/make_signoff.rst`` rebuilt them and the ECO for release 1.4.
+from those records rather than from this page. Release 1.5 hands off the top laid out again from
+the RTL with the configuration lock, with its clock tree built in one pass (the plan, section
+Clock), and the lane of release 1.4, which the release's clean build made again byte for byte. The
+clean-checkout run of ``runs/make_signoff.rst``, Release 1.5, signed both off.
 
 ================================  ==========================================  ================================
 figure                            value                                       source
 ================================  ==========================================  ================================
-sign-off                          SIGNOFF PASS, lane and patched top          ``runs/make_signoff.rst``
-setup WNS, func, SS               top +20.5 ps, lane +12.1 ps                 ``runs/signoff.csv``
-hold WNS, func, FF                top +9.8 ps, lane +4.4 ps                   the same
-flat timing of both levels        +10.4 ps setup at SS, +9.8 ps hold at FF    ``runs/lane_port_slack.rst``
-standard cells as placed          top 53,962, lane 19,717, whole 132,830      ``runs/eco_cfglock.rst``,
-                                                                              ``runs/top_cells.rst``
+sign-off                          SIGNOFF PASS, lane and top                  ``runs/make_signoff.rst``
+setup WNS, func, SS               top +46.7 ps, lane +12.1 ps                 ``runs/signoff.csv``
+hold WNS, func, FF                top +10.2 ps, lane +4.4 ps                  the same
+flat timing of both levels        +17.7 ps setup at SS, +9.8 ps hold at FF    ``runs/lane_port_slack.rst``
+standard cells as placed          top 54,733, lane 19,717, whole 133,601      sign-off ``placement``
 ================================  ==========================================  ================================
 
 Sign-off times the top through the lane's timing views, so the paths inside the lanes are covered
@@ -92,7 +90,7 @@ constraints of each mode at that corner, and reads each budget file into the rou
 top's parasitics and constraints of the same corner. Each read-back ends with ``readback: PASS`` or
 with one ``readback: FAIL`` line for each miss, and a timing or budget read-back also fails when its
 session holds the sign-off procedures, or when a line of the constraints errors or names nothing.
-All 20 passed on the release 1.3 views, the budget read-backs judged at every corner. A budget
+All 20 passed on the release 1.5 views, the budget read-backs judged at every corner. A budget
 read-back prints the worst setup
 and hold slack of each budget group on each lane, so that you can set them beside the flat table,
 and fails on any lane pin with a negative setup or hold slack, naming the pin and its slack. Expect
@@ -213,7 +211,7 @@ The flat table below counts the lane pins from the mean arrival at the top's reg
 budget files do, without a reference register and without reconvergence credit between the levels.
 Its group tables give the top's own ports the delays of the hand-off files, with the mean as a
 number, because in a flat session ``at_mean_arrival`` picks a lane register whose clock lies up to
-30 ps from the top's mean. On the patched top of release 1.4 the table agrees with the budget
+30 ps from the top's mean. On the patched top of release 1.4 the table agreed with the budget
 read-back within 0.2 ps on every group but the scan groups, and within 0.8 ps on the scan inputs.
 The scan outputs and ``scan_en`` read up to 4.9 ps less setup margin and up to 2.1 ps more hold
 margin than the read-back, because the table measures at the lane's own cells and so counts the
@@ -257,16 +255,17 @@ the group uses, the margin, the hold budget and the early margin, the worst flat
 number of pins timed, the worst pin and whether the row lies within its budget. Used times and
 margins are measured with the reconvergence credit switched off, and the slacks with it.
 
-On the patched top of release 1.4 every one of the 84 rows lies within its budget
+On the top of release 1.5 every one of the 84 rows lies within its budget
 (``runs/lane_port_slack.rst``), and every path through a lane port meets setup and hold flat. The
 thinnest sides:
 
 ================================  ========  ======  ================================  ======
 group                             instance  corner  figure                            margin
 ================================  ========  ======  ================================  ======
-``pad_*``, ``part_*``             u_lane3   SS      307.2 ps used of 360              +52.8
-``scan_*`` (output)               u_lane3   SS      617.7 ps used of 690              +72.3
-``pad_*``, ``part_*``             u_lane3   FF      early margin, hold budget 30 ps   +24.4
+``scan_*`` (output)               u_lane3   SS      648.8 ps used of 690              +41.2
+``scan_*`` (input)                u_lane3   SS      584.7 ps used of 660              +75.3
+``scan_*`` (input)                u_lane0   FF      early margin, hold budget 0 ps    +18.0
+``pad_*``, ``part_*``             u_lane0   FF      early margin, hold budget 30 ps   +23.0
 ================================  ========  ======  ================================  ======
 
 Clocking
@@ -282,7 +281,7 @@ constraints find it with ``at_mean_arrival clk``, which picks the register whose
 nearest the mean over the loaded corners and returns ``-clock clk -reference_pin`` of that register.
 The budgets of the engine's own ports count in the same way (the plan, section Constraints), so
 your tree should reach ``clk`` early by the engine's mean insertion, which the views give from the
-``clk`` pin as 295.6 ps at SS, 224.4 ps at TT and 185.7 ps at FF (``build/top/logs/11_views_*.log``, release 1.3).
+``clk`` pin as 298.9 ps at SS, 223.5 ps at TT and 182.0 ps at FF (``build/top/logs/11_views_*.log``, release 1.5).
 
 The lane's registers arrive on average 126.2 ps after its ``clk`` pin at SS, measured from the pin
 with no driving cell as the views are written (``build/lane/logs/12_views_ss.log``). The top's tree
@@ -301,6 +300,9 @@ top registers, after the tree                   297.6 to 320.1 ps, mean 305.7 ps
 lanes' registers (pin and 126.2 ps)             +0.5 to +1.6 ps from the mean           ``build/top/logs/7_cts.log``
 SRAM clock pins                                 +3.8 to +13.6 ps from the mean          ``build/top/logs/7_cts.log``
 every sink, after the tree                      within 22.5 ps                          ``build/top/logs/7_cts.log``
+mean arrival, routed top                        309.9 ps (TT 230.6 ps, FF 186.9 ps)     ``build/top/logs/10_final.log``
+top registers, routed top                       299.9 to 334.3 ps                       ``make top-clock-figures``
+mean latency, sign-off                          314.5 ps                                ``build/signoff/ime/report.json``
 ==============================================  ======================================  ===============================
 
 Every arrival in the table includes the ``BUFx4`` that the constraints put on ``clk``, while the
@@ -341,27 +343,27 @@ Sign-off gives each instance its Liberty power and then adds ``[power] macro_mw`
 These are the specification's estimates for the SRAMs (2.5 mW for each 256x256 or 256x128, 1.5 mW
 for each 64x256 and 0.8 mW for each 256x34 or 128x64), so every SRAM is counted twice, once by its
 Liberty view and once by its estimate. A hardened block counts with the power of its own run, so the
-top counts each lane at 10.03 mW. In release 1.3 the power is made up as follows, in mW:
+top counts each lane at 10.03 mW. In release 1.5 the power is made up as follows, in mW:
 
 ====================================  ===========================  ============================
 part                                  top (``ime``)                each lane (``ime_lane``)
 ====================================  ===========================  ============================
-standard cells                        12.75                        4.28
+standard cells                        12.98                        4.28
 SRAMs by their Liberty views          32.02 (10 SRAMs)             3.25 (1 SRAM)
 SRAMs by the estimates                15.90                        2.50
 lanes, each at its own run's power    40.13 (4 x 10.03)
-total                                 100.79                       10.03
+total                                 101.03                       10.03
 ====================================  ===========================  ============================
 
 The cells and the SRAMs by Liberty are the sums of ``power/instances.tsv``, and the totals and the
-macro power (88.04 mW at the top, 5.75 mW in the lane) are those of ``report.json``, both in
+macro power (88.05 mW at the top, 5.75 mW in the lane) are those of ``report.json``, both in
 ``build/signoff/ime`` and ``build/signoff/ime_lane`` of the clean-checkout run of
 ``runs/make_signoff.rst``. The macro power is the SRAMs by Liberty, the estimates and, at the top,
 the lanes.
 
 The IR figures above are therefore pessimistic. Taking the estimates as the SRAMs' power, the top's
-drop was computed with 45.0 mW too much (32.0 mW of its own SRAMs and 3.25 mW in each lane), 100.79
-mW against 55.8 mW, and the lane's with 3.25 mW too much, 10.03 mW against 6.78 mW. Taking the
+drop was computed with 45.0 mW too much (32.0 mW of its own SRAMs and 3.25 mW in each lane), 101.03
+mW against 56.0 mW, and the lane's with 3.25 mW too much, 10.03 mW against 6.78 mW. Taking the
 Liberty views instead, the surplus is the estimates, 25.9 mW at the top (15.9 mW and 2.5 mW in each
 lane) and 2.5 mW in the lane.
 

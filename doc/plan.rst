@@ -556,28 +556,25 @@ Results
 -------
 
 These figures come from the top's run in the clean-checkout ``make signoff`` of
-``runs/make_signoff.rst`` for release 1.3, from synthesis with the job pipeline stage, with the
-lane's routed views, the lane-port budgets with their hold side and the ECO
-(``runs/top_added_cells.rst``). Timing is on
-extracted wires with propagated clocks, at the corner named, in the flow's own view, which counts
-the lanes by their views. The SRAMs are timed by their typical views, so every figure that rests on
-them is an estimate.
+``runs/make_signoff.rst`` for release 1.5, from synthesis of the RTL with the configuration lock,
+with the lane's routed views and the lane-port budgets of release 1.4. Timing is on extracted wires
+with propagated clocks, at the corner named, in the flow's own view, which counts the lanes by their
+views. The SRAMs are timed by their typical views, so every figure that rests on them is an
+estimate.
 
 =======================================  ===========================================
 figure                                   value
 =======================================  ===========================================
-synthesized cells                        34,800 standard cells (9,762 registers)
-top cells after routing                  53,933 (12,043 LVT, 17,636 buffers and delay
-                                         cells), and 5,491 taps
+synthesized cells                        34,261 standard cells (9,764 registers)
+top cells after routing                  54,733, and 5,491 taps
 utilisation, flat                        55.3% placed
-scan                                     36 top chains of 271 or 272 flops
-mean clock arrival                       305.2 ps SS, 230.6 ps TT, 190.1 ps FF
-setup WNS                                +48.9 ps SS, +173.1 ps TT, +222.8 ps FF
-hold WNS                                 +28.3 ps SS, +18.1 ps TT, +10.6 ps FF
+scan                                     36 top chains of 271 or 272 flops, stitched
+                                         again in clock-leaf order
+mean clock arrival                       309.9 ps SS, 230.6 ps TT, 186.9 ps FF
+setup WNS                                +48.0 ps SS, +189.0 ps TT, +237.7 ps FF
+hold WNS                                 +28.6 ps SS, +17.7 ps TT, +10.5 ps FF
 global route overflow                    0 (final congestion report)
-detailed route                           0 violations (1,110,066 um and 849,348 vias,
-                                         sign-off's count)
-slew over the limit (300 ps aim, SS)     none, before or after the ECO
+detailed route                           0 violations, sign-off ``routing`` clean
 =======================================  ===========================================
 
 Congestion
@@ -590,7 +587,11 @@ there, so every wire from the walker column westwards crossed ``u_data_low`` on 
 RTL the router stopped there with 77 violations, mostly M6 shorts (``runs/top_route.rst``). With
 the SRAM turned, only the east half's wires cross, and the worst place is the strip of lane-port
 registers under ``u_lane3`` (140% near x 269 um, y 92 um, in the scratch run of
-``runs/top_port_registers.rst``); detailed routing closes with no violation.
+``runs/top_port_registers.rst``); detailed routing closes with no violation. With the hold cells
+placed before routing in release 1.5, pin access under the lanes' pins needs a site of padding on
+each side of every cell, and the last violations to close stand in the channel between the node
+cache and ``u_lane3`` (x = 290 to 310 um, y = 80 to 100 um), which every wire from the north-east
+column to the band passes (``runs/top_clock_tree_r15.rst``).
 
 Flat timing
 ~~~~~~~~~~~
@@ -602,10 +603,10 @@ lane-port table (``runs/lane_port_slack.rst``) and fails if any port group lies 
 =====  ======  ===============  ==============  =====================
 mode   corner  setup WNS (ps)   hold WNS (ps)   mean clock arrival
 =====  ======  ===============  ==============  =====================
-func   SS      +17.7            +26.4           305.2 ps
-func   FF      +237.1           +9.8            190.1 ps
-shift  SS      +2,828.7         +26.4           305.2 ps
-shift  FF      +4,529.3         +9.8            190.1 ps
+func   SS      +17.7            +26.4           309.9 ps
+func   FF      +235.3           +9.8            186.9 ps
+shift  SS      +3,065.8         +26.4           309.9 ps
+shift  FF      +4,609.8         +9.8            186.9 ps
 =====  ======  ===============  ==============  =====================
 
 The worst setup path at SS lies inside the lanes (key SRAM into ``state1``). For each lane port
@@ -616,9 +617,10 @@ and an output the time from the lane's driver to the end of the period.
 Every one of the 84 rows lies within its budget (``runs/lane_port_slack.rst``; per pin in
 ``runs/lane_port_slack.csv``), measured without reconvergence credit between the levels and from
 the mean clock arrival at the top's registers, as the budget files count. The job, hash and
-configuration inputs use at most 319.2 ps of their 420 ps at SS, and the outputs 307.3 ps of their
-360 ps. The thinnest early margin at FF is 13.1 ps, on the scan outputs of ``u_lane0``; the lane
-outputs keep 24.5 ps against their 30 ps hold budget. Every path through these ports meets setup
+configuration inputs use at most 314.3 ps of their 420 ps at SS, and the outputs 229.6 ps of their
+360 ps. The thinnest margin at SS is 41.2 ps, on the scan outputs of ``u_lane3``, and the thinnest
+early margin at FF 18.0 ps, on the scan inputs of ``u_lane0``; the lane outputs keep 23.0 ps against
+their 30 ps hold budget. Every path through these ports meets setup
 and hold flat. ``runs/port_budgets_hold.rst`` gives the budgets' derivation and the read-back.
 
 Sign-off
@@ -629,18 +631,19 @@ The sign-off command passes the routed top (``runs/make_signoff.rst``), with the
 ==================================  =============================================
 figure                              sign-off
 ==================================  =============================================
-setup WNS, func                     +59.8 ps SS
-hold WNS, func                      +9.8 ps FF
-clock skew                          62.5 ps
-port register skew, func            31.5 ps SS (limit 44.4 ps)
-port register skew, shift           40.8 ps SS, every register (limit 500 ps)
-clock slew at registers             45.4 ps at TT (limit 60 ps)
-power (top's workload)              100.8 mW, 88.0 mW of it in macros and lanes
+setup WNS, func                     +46.7 ps SS
+hold WNS, func                      +10.2 ps FF
+clock skew                          37.7 ps
+port register skew, func            9.9 ps SS (limit 44.4 ps)
+port register skew, shift           26.2 ps SS, every register (limit 500 ps)
+clock slew at registers             46.1 ps at TT (limit 60 ps)
+power (top's workload)              101.0 mW, 88.1 mW of it in macros and lanes
 static IR drop, worst rail          1.56% (limit 2.0%)
 ==================================  =============================================
 
 In shift every register is a port register, because ``scan_en`` reaches each scan flop. The
-functional item is set by three scan chain ends on late branches (``runs/top_port_skew.rst``).
+latest registers are the dispatch registers in the north-east column, whose clock wires detour
+through the channel between the node cache and ``u_lane3`` (``runs/top_clock_tree_r15.rst``).
 
 The drop of 1.56% is measured from the bumps to the top's cells and the lane pins, and the lane's
 own run adds 0.44% from its pins to its cells, so each rail stays under the specification's 3%.
@@ -651,7 +654,7 @@ Planned sizes
 -------------
 
 The sizes below are counted on the layouts of the clean-checkout ``make signoff`` of
-``runs/make_signoff.rst`` for release 1.3. A standard cell is every instance except fill, taps,
+``runs/make_signoff.rst`` for release 1.5. A standard cell is every instance except fill, taps,
 SRAMs and lane instances. ``make top-cells`` counts every stage database by kind and writes the
 record "Cells of the top and the lane by kind and stage", which also gives the counts stage by
 stage. Take the figures from there after each new run. The first two attempts at the lane-port
@@ -662,16 +665,16 @@ budgets, register copies and a pipeline stage with regions, were not kept
 level                              synthesized  as placed  added by layout  taps   registers  SRAMs
 =================================  ===========  =========  ===============  =====  =========  =====
 lane (``ime_lane``)                17,016       19,717     2,701 (16%)      962    2,453      1
-top (``ime``)                      34,800       53,933     19,133 (55%)     5,491  9,762      10
-whole design, top and four lanes   102,864      132,801    29,937 (29%)     9,339  19,574     14
+top (``ime``)                      34,261       54,733     20,458 (60%)     5,491  9,764      10
+whole design, top and four lanes   102,325      133,601    31,276 (31%)     9,339  19,576     14
 =================================  ===========  =========  ===============  =====  =========  =====
 
 As placed, the whole design holds about 133,000 standard cells, 13% more than the specification's
 estimate of 118,000. Two thirds of the growth over synthesis is in the top, whose layout adds
-between five and six cells for every ten in its netlist, while the lane's layout adds one in six.
+six cells for every ten in its netlist, while the lane's layout adds one in six.
 
-The top's 9,762 registers of release 1.3 are spread over its units as follows (the configuration
-lock of release 1.4 adds two to ``u_config``). The 573 registers at the top level
+The top's 9,762 registers of release 1.3 are spread over its units as follows; the configuration
+lock adds two to ``u_config``, 9,764 in all. The 573 registers at the top level
 are the job pipeline stage (572) and the register that retimes ``rst_n`` for the units.
 
 ==================  =========  =====

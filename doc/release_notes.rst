@@ -67,6 +67,61 @@ Changes since 1.4
   It last ran in release 1.4. The final stages of the top and of an ECO share their steps in
   ``flow/top/final.tcl``.
 
+Results
+~~~~~~~
+
+One ``make signoff`` in a fresh clone at commit ``dcd33e0`` gave SIGNOFF PASS on the lane (28
+checks) and the top (30), the flat table within budget, and every own check passing, and exited 0.
+``signoff run --release`` then passed on both levels in the same clone (``runs/make_signoff.rst``,
+Release 1.5). Release 1.5 is signed off. The clock correlation, a target of the release, misses
+its bar at the tree stage and is reported by ``make signoff`` without failing it.
+
+==============================================  ================  ===============
+figure, sign-off unless given                   release 1.4       release 1.5
+==============================================  ================  ===============
+setup WNS, func, SS, top                        +20.5 ps          +46.7 ps
+hold WNS, func, FF, top                         +9.8 ps           +10.2 ps
+lane setup and hold                             +12.1, +4.4 ps    +12.1, +4.4 ps
+clock skew, top registers, SS                   62.4 ps           37.7 ps
+port-register skew, func, SS                    31.4 ps           9.9 ps
+clock slew at register pins, TT                 45.4 ps           46.1 ps
+clock power at the workload                     2.97 mW           3.18 mW    
+power at the workload, top                      100.80 mW         101.03 mW
+static IR drop, top                             1.56%             1.56% 
+top hold cells (after detailed routing)         3,611 (3,559)     2,666 (40)
+cells added by the top's layout                 19,133 (+392)     20,458
+standard cells, flat                            132,830           133,601
+==============================================  ================  ===============
+
+The lane's ``11_final.def`` has release 1.4's MD5 (``bcf32b0b``), and its GDS and views are
+built from it unchanged.
+
+Open
+~~~~
+
+Nothing of the sign-off command is open. These targets of the release are missed, each after the
+attempts of ``runs/top_clock_tree_r15.rst``:
+
+* Clock skew at sign-off is 37.7 ps against 30 ps; the best layout, P2, read 32.8 ps but kept only
+  +23.9 ps of setup. Routing spreads the tree's 22.5 ps through the channel between the node cache
+  and ``u_lane3``.
+* The tree stage's clock estimate reads 14.4 ps (SS) and 12.0 ps (FF) at the 99th percentile
+  against 10 ps; the global routes' estimate reads 3.6 ps, within it. ``make signoff`` reports the
+  miss.
+* The top holds 2,666 hold cells against 2,000 (40 added after detailed routing, within 300), and
+  its layout adds 20,458 cells against 16,000.
+* The tree has 396 buffers and uses 3.18 mW of clock power at the workload, against 341 buffers (and
+  14 on the SRAM and lane pins) and 2.97 mW in release 1.3.
+* The port budgets derived again from release 1.5's measured needs (``runs/port_needs_a4.csv``)
+  are not applied: with them the top did not route.
+* Mutant draws of other seeds leave survivors in logic that the tests cover only in part
+  (``tree_span``'s constant and the ``tree_limit`` update condition); the testbench is locked.
+* The functional ECO flow did not run in this release; its proofs cover functional mode only.
+* Power and IR count every SRAM twice, by the sign-off command's rule (README, SRAM power in
+  sign-off). The flat table's scan outputs and ``scan_en`` read up to 4.9 ps apart from the budget
+  read-back, because the flat table charges the lane's wire behind each pin to the top
+  (``runs/flat_scan_groups.rst``). ``part_valid`` stays open at the top (integration notes).
+
 Rebuilding release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,6 +1,62 @@
 Make signoff from a clean checkout
 ==================================
 
+Release 1.5
+-----------
+
+The clone was made fresh from commit ``a0dc55c`` at 02:38 UTC on 27 December 2026, with the lock
+folder beside it and an empty build folder. Its working tree took release 1.4's port budgets and the
+tree bound of 55 ps at once, which commit ``b79d2cb`` then made, and it was brought to each later
+commit by ``git pull``; none of these commits changed an input of a layout stage. In it, ``make
+lane-views lane-gds`` and then ``make top-final`` and ``make top-gds`` ran from 02:38 to 03:26. The
+lane's ``11_final.def`` came out with release 1.4's MD5 (``bcf32b0b``), and the top's stage DEF files
+equal those of trial A4 byte for byte (``runs/top_clock_tree_r15.rst``). The top's sign-off figures
+were recorded into ``runs/signoff.csv`` from that layout (``signoff run signoff/ime.toml --record``,
+and ``--only power --record`` once the lane's own run stood beside it, 101.03 mW), and the lane's
+rows, those of release 1.4, stayed. At commit ``dcd33e0`` ``make signoff SIGNOFF_JOBS=12`` then ran
+from 03:57 to 04:24 (27 minutes), built nothing, and signed off both levels, ran the flat table,
+the own checks and the hand-off, and measured the clock targets::
+
+   SIGNOFF PASS ime_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ime: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   table: every lane port group within its budget
+   scan: PASS ime_lane: every chain gives back its own input
+   scan: PASS ime: every chain gives back its own input
+   reset: PASS ime_lane: every control output known in 40 cycles after reset
+   reset: PASS ime: every control output known in 40 cycles after reset
+   slvt: PASS every level at or under 25% SLVT
+   check: passed                                   (floorplan, lane, 11_final)
+   check: passed                                   (floorplan, top, 10_final)
+   handoff-check: 20 read-backs of build/handoff/top and build/handoff/lane passed
+   correlation: 7_cts ss registers p99 14.4 ps, over the bar of 10 ps
+   correlation: 7_cts ff registers p99 12.0 ps, over the bar of 10 ps
+   correlation: 8_groute ss registers p99 3.6 ps, within the bar of 10 ps
+   correlation: 8_groute ff registers p99 3.6 ps, within the bar of 10 ps
+   signoff: make top-clock-correlation missed its target or failed
+
+``make signoff`` exited 0. The correlation is a target of the release, not a check of the sign-off
+(own checks guide, section Clock arrival against its estimates), and its miss at the tree stage is
+listed in the release notes. Every figure of the top's run lies within ``runs/signoff.csv``
+(setup +46.741 ps, hold +10.216 ps, 101.03 mW, 57,500 timed endpoints), and the generated tables
+``runs/lane_port_slack.rst``, ``.csv`` and ``runs/top_hold_buffers.rst`` are those of this build.
+``signoff/pending`` is empty.
+
+Release runs
+~~~~~~~~~~~~
+
+In the same clone ``signoff run --release`` ran on the lane from 03:58 to 04:11, beside ``make
+signoff``, and on the top from 04:25 to 04:45, each with its own output folder::
+
+   SIGNOFF PASS ime_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ime: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every check of both release runs passed, ``lock`` and ``record`` included, and at the top
+``levels`` and ``goals``. The hand-off of release 1.5 is that of ``make signoff`` above: the top's
+GDS, LEF, timing views, netlist, extraction and constraints with the lane's.
+
+The continuous-integration script ``.ci/run`` passed in a fresh clone of commit ``dcd33e0`` with an
+empty ``HOME`` and a bare environment in 9 minutes 25 seconds (``ci: 5 passed, 0 failed``).
+
 Release 1.4
 -----------
 

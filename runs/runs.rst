@@ -103,6 +103,7 @@ A3 as P2, SRAMs 25 ps early                    top    ``7_cts``     n/a        n
 A4 as P2, setup aim 40 ps                      top    ``10_final``  +48.0      0         +10.5     0         0      n/a        ``top_clock_tree_r15.rst``
 R15 re-derived budgets, bound 30 ps            top    ``9_route``   -20.8 (g)  n/a       +6.3      0         21     n/a        ``top_clock_tree_r15.rst``
 R15c as R15, double spacing on the root only   top    ``9_route``   -29.0 (g)  n/a       +6.3      0         1,075  n/a        ``top_clock_tree_r15.rst``
+release 1.5, ``make signoff`` (A4 again)       top    sign-off      +46.7      0         +10.2     0         0      n/a        ``make_signoff.rst``
 =============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
 
 Lane rows
