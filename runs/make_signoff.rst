@@ -55,7 +55,9 @@ Every check of both release runs passed, ``lock`` and ``record`` included, and a
 GDS, LEF, timing views, netlist, extraction and constraints with the lane's.
 
 The continuous-integration script ``.ci/run`` passed in a fresh clone of commit ``dcd33e0`` with an
-empty ``HOME`` and a bare environment in 9 minutes 25 seconds (``ci: 5 passed, 0 failed``).
+empty ``HOME`` and a bare environment in 9 minutes 25 seconds (``ci: 5 passed, 0 failed``), and
+again in a fresh clone of commit ``a102b5e``, after the records of the release, in 8 minutes 14
+seconds.
 
 Release 1.4
 -----------
