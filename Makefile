@@ -51,7 +51,7 @@ $(LANE)/stamps/synth.md5: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl FORCE
 lane_env = DESIGN=$(LANE_TOP) RESULTS=$(LANE) NETLIST=$(LANE_NETLIST) SDC_FILE=$(LANE_SDC) \
     LIB_FILES='$(LANE_LIBS)' TECH_LEF=$(TECH_LEF) CELL_LEFS='$(call cell_lefs,$(LANE_VT))' \
     MACRO_LEFS=$(SRAM_LEF) PLATFORM_DIR=$(ASAP7) DONT_USE='$(LAYOUT_DONT_USE)' TAP_CELL=TAPCELL_ASAP7_75t_$(call vt_tag,$(firstword $(LANE_VT))) \
-    $(lane_floorplan_settings) $(lane_scan_settings) $(lane_place_settings)
+    $(lane_floorplan_settings) $(lane_scan_settings) $(lane_place_settings) $(lane_spare_settings)
 
 LANE_COMMON := flow/common/stage.tcl $(LANE_SDC)
 
@@ -80,10 +80,17 @@ $(LANE)/4_gplace.odb: $(LANE)/stamps/4_gplace.md5
 $(LANE)/stamps/4_gplace.md5: $(LANE)/3_scan_swap.odb flow/lane/4_gplace.tcl $(LANE_COMMON) FORCE
 	$(call stamp,$(lane_env))
 
+$(LANE)/4b_spares.odb: $(LANE)/stamps/4b_spares.md5
+	$(call layout_stage,$(lane_env),flow/lane/4b_spares.tcl,$(LANE)/logs/4b_spares.log)
+	@grep -E '^spares:' $(LANE)/logs/4b_spares.log
+
+$(LANE)/stamps/4b_spares.md5: $(LANE)/4_gplace.odb flow/lane/4b_spares.tcl flow/common/spares.tcl $(LANE_COMMON) FORCE
+	$(call stamp,$(lane_env))
+
 $(LANE)/5_scan_stitch.odb: $(LANE)/stamps/5_scan_stitch.md5
 	$(call layout_stage,$(lane_env),flow/lane/5_scan_stitch.tcl,$(LANE)/logs/5_scan_stitch.log)
 
-$(LANE)/stamps/5_scan_stitch.md5: $(LANE)/4_gplace.odb flow/lane/5_scan_stitch.tcl flow/common/scan_stitch.tcl $(LANE_COMMON) FORCE
+$(LANE)/stamps/5_scan_stitch.md5: $(LANE)/4b_spares.odb flow/lane/5_scan_stitch.tcl flow/common/scan_stitch.tcl $(LANE_COMMON) FORCE
 	$(call stamp,$(lane_env))
 
 $(LANE)/6_place.odb: $(LANE)/stamps/6_place.md5

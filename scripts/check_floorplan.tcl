@@ -199,6 +199,147 @@ if {[$block getMaxRoutingLayer] > $top_level} {
 }
 puts "check: pins, supply wires and routing up to $::env(CHECK_TOP_LAYER)"
 
+# spare cells
+# Every cluster holds the whole mix (CHECK_SPARE_MIX, label:master:count), the spares stay within
+# their share of the standard cells, every register of the level has a cluster within the worst
+# and the 99th-percentile distance of CHECK_SPARE_DISTANCE (Manhattan, centre to centre), and
+# every spare flop is clocked. A spare whose inputs no longer all lie on its cluster's tie net
+# has been taken by an ECO, and is counted apart.
+set spare_mix [setting CHECK_SPARE_MIX ""]
+if {$spare_mix ne ""} {
+    set wanted {}
+    foreach entry $spare_mix {
+        lassign [split $entry :] label master_name count
+        dict set wanted $label [list $master_name $count]
+    }
+    set members {}
+    set standard 0
+    foreach inst $cells {
+        set master_name [[$inst getMaster] getName]
+        if {[string match TAPCELL* $master_name]} continue
+        incr standard
+        if {[regexp {^spare_([0-9]+)_(.*)$} [$inst getName] -> cluster role]} {
+            dict lappend members $cluster [list $role $inst]
+        }
+    }
+    set spare_total 0
+    set by_type {}
+    set used {}
+    set centres {}
+    dict for {cluster entries} $members {
+        set count_of {}
+        set sum_x 0
+        set sum_y 0
+        set tie_net ""
+        foreach entry $entries {
+            lassign $entry role inst
+            if {$role ne "tie"} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set tie_net [$iterm getNet]
+                }
+            }
+        }
+        foreach entry $entries {
+            lassign $entry role inst
+            incr spare_total
+            set box [$inst getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$role eq "tie"} {
+                dict incr by_type tie
+                continue
+            }
+            set label [regsub {_[0-9]+$} $role ""]
+            if {![dict exists $wanted $label]} {
+                fail "spare [$inst getName] is of no type of the mix"
+                continue
+            }
+            lassign [dict get $wanted $label] master_name count
+            if {[[$inst getMaster] getName] ne $master_name} {
+                fail "spare [$inst getName] is [[$inst getMaster] getName], not $master_name"
+            }
+            dict incr count_of $label
+            dict incr by_type $label
+            set sequential [[$inst getMaster] isSequential]
+            if {$sequential} {
+                set clock [[$inst findITerm CLK] getNet]
+                if {$clock eq "NULL" || [llength [$clock getITerms]] + [llength [$clock getBTerms]] < 2} {
+                    fail "spare flop [$inst getName] is not clocked"
+                }
+            }
+            set free 1
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin [[$iterm getMTerm] getName]
+                if {$sequential && $pin ni {D}} continue
+                if {$tie_net eq "" || [$iterm getNet] ne $tie_net} {
+                    set free 0
+                }
+            }
+            if {!$free} {
+                dict incr used $label
+            }
+        }
+        dict for {label spec} $wanted {
+            lassign $spec master_name count
+            set found [expr {[dict exists $count_of $label] ? [dict get $count_of $label] : 0}]
+            if {$found != $count} {
+                fail "spare cluster $cluster holds $found $label, not $count"
+            }
+        }
+        lappend centres [list [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]]
+    }
+    set clusters [dict size $members]
+    dict for {label count} $by_type {
+        set taken [expr {[dict exists $used $label] ? [dict get $used $label] : 0}]
+        puts [format "check: spare %-6s %4d in %d clusters, %d taken by an ECO" $label $count $clusters $taken]
+    }
+    set spare_share [expr {100.0 * $spare_total / max(1, $standard)}]
+    set share_most [setting CHECK_SPARE_SHARE 2.0]
+    if {$clusters == 0} {
+        fail "no spare cluster"
+    } elseif {$spare_share > $share_most} {
+        fail [format "spares are %.2f%% of %d standard cells, over %s%%" $spare_share $standard $share_most]
+    } else {
+        puts [format "check: %d spares in %d clusters, %.2f%% of %d standard cells" $spare_total $clusters $spare_share $standard]
+    }
+
+    lassign [setting CHECK_SPARE_DISTANCE ""] worst_most p99_most
+    set distances {}
+    foreach inst $cells {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [string match spare_* [$inst getName]] || [string match ICG* [$master getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best ""
+        foreach centre $centres {
+            set d [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+            if {$best eq "" || $d < $best} {
+                set best $d
+            }
+        }
+        if {$best ne ""} {
+            lappend distances [microns $best]
+        }
+    }
+    if {[llength $distances] == 0 || $worst_most eq ""} {
+        fail "no register distances to judge"
+    } else {
+        set distances [lsort -real $distances]
+        set worst [lindex $distances end]
+        set p99 [lindex $distances [expr {int(ceil(0.99 * [llength $distances])) - 1}]]
+        set line [format "%d registers, nearest spare cluster at most %.1f um, %.1f um at the 99th percentile" \
+            [llength $distances] $worst $p99]
+        if {$worst > $worst_most || $p99 > $p99_most} {
+            fail "$line, over $worst_most and $p99_most um"
+        } else {
+            puts "check: $line"
+        }
+    }
+}
+
 # Follow each chain from its scan_in through buffers, inverters and hardened blocks to a scan_out.
 proc next_stops {net} {
     set stops {}

@@ -35,13 +35,24 @@ LANE_ROUTING_LAYERS := M2-M6
 # checks of the placed lane
 lane_check_settings = CHECK_UTILISATION='60 70' CHECK_HALO=$(LANE_MACRO_HALO) CHECK_PIN_SIDES='*:south' \
     CHECK_MACRO_ORIENT=R0 CHECK_CHAINS=$(LANE_SCAN_CHAINS) CHECK_CHAIN_MAX=$(LANE_SCAN_MAX_FLOPS) \
-    CHECK_TOP_LAYER=M6 CHECK_SLVT_MAX=25
+    CHECK_TOP_LAYER=M6 CHECK_SLVT_MAX=25 CHECK_SPARE_MIX='$(SPARE_MIX)' CHECK_SPARE_SHARE=2.0 \
+    CHECK_SPARE_DISTANCE='$(LANE_SPARE_REACH)'
 
 lane_floorplan_settings = CORE_ROWS=$(LANE_CORE_ROWS) CORE_WIDTH=$(LANE_CORE_WIDTH) \
     CORE_UTILISATION=$(LANE_CORE_UTILISATION) CELL_GROWTH=$(LANE_CELL_GROWTH) CORE_MARGIN=$(LANE_CORE_MARGIN) \
     MACRO_HALO=$(LANE_MACRO_HALO) TAP_DISTANCE=$(LANE_TAP_DISTANCE) PIN_PITCH=$(LANE_PIN_PITCH)
 lane_scan_settings = SCAN_CHAINS=$(LANE_SCAN_CHAINS) SCAN_MAX_FLOPS=$(LANE_SCAN_MAX_FLOPS)
 lane_place_settings = PLACE_DENSITY=$(LANE_PLACE_DENSITY) ROUTING_LAYERS=$(LANE_ROUTING_LAYERS)
+
+# spare cells (plan, section Spare cells): lattice pitch and the reach of every register in um, how
+# far a cluster may stand from its lattice point, and the gap between its cells
+LANE_SPARE_DISTANCE := 14.0
+LANE_SPARE_SEARCH := 7.0
+LANE_SPARE_GAP := 0.054
+# reach that the floorplan check holds every register to, worst and 99th percentile, in um
+LANE_SPARE_REACH := 16 14
+lane_spare_settings = SPARE_MIX='$(SPARE_MIX)' SPARE_TIE=$(SPARE_TIE) SPARE_CLOCK=clk \
+    SPARE_DISTANCE=$(LANE_SPARE_DISTANCE) SPARE_SEARCH=$(LANE_SPARE_SEARCH) SPARE_GAP=$(LANE_SPARE_GAP)
 
 # clock tree
 # LVT buffers keep the insertion delay, and with it the derated part of each path, short. Clock

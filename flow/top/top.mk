@@ -97,6 +97,12 @@ TOP_PORT_PULL_ROWS := 16
 TOP_PORT_PULL_ALL_INPUTS := 0
 TOP_PORT_PULL_OUTPUTS := 1
 TOP_ROUTING_LAYERS := M2-M7
+
+# spare cells (plan, section Spare cells), as in the lane
+TOP_SPARE_DISTANCE := 14.0
+TOP_SPARE_SEARCH := 7.0
+TOP_SPARE_GAP := 0.054
+TOP_SPARE_REACH := 16 14
 TOP_CLOCK_LAYERS := M4-M7
 
 # clock tree (plan, section Clock)
@@ -181,7 +187,8 @@ top_check_settings = CHECK_UTILISATION='50 58' CHECK_HALO=$(TOP_MACRO_HALO) \
     CHECK_PIN_SIDES='irq_*:north scan_*:west rst_n:west clk:west *:south' \
     CHECK_MACRO_ORIENT='$(LANE_TOP):R0 fakeram*:R0 fakeram*:MY' \
     CHECK_CHAINS=$(TOP_SCAN_PORTS) CHECK_CHAIN_MAX=$(TOP_SCAN_MAX_FLOPS) \
-    CHECK_TOP_LAYER=M7 CHECK_SUPPLY_TOP_LAYER=M9 CHECK_SLVT_MAX=25
+    CHECK_TOP_LAYER=M7 CHECK_SUPPLY_TOP_LAYER=M9 CHECK_SLVT_MAX=25 CHECK_SPARE_MIX='$(SPARE_MIX)' \
+    CHECK_SPARE_SHARE=2.0 CHECK_SPARE_DISTANCE='$(TOP_SPARE_REACH)'
 
 top_synth_env = SYNTH_TOP=$(TOP_DESIGN) SYNTH_FILE_LIST=$(TOP)/synth/rtl.f SYNTH_SDC=$(TOP_SDC) \
     SYNTH_NETLIST=$(TOP_NETLIST) SYNTH_STAGES=$(TOP)/synth/stages SYNTH_REPORTS=$(TOP)/synth \
@@ -204,7 +211,8 @@ top_env = DESIGN=$(TOP_DESIGN) RESULTS=$(TOP) NETLIST=$(TOP_NETLIST) SDC_FILE=$(
     LANE_BUDGET_SDC=$(TOP_LANE_BUDGET_SDC) PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_OPTIONS='$(TOP_PLACE_OPTIONS)' PLACE_KEEP_RESIZE=$(TOP_PLACE_KEEP_RESIZE) \
     CORE_SIZE='$(TOP_CORE_SIZE)' PORT_PULL=$(TOP_PORT_PULL) PORT_PULL_DEPTH=$(TOP_PORT_PULL_DEPTH) PORT_PULL_ROWS=$(TOP_PORT_PULL_ROWS) \
     PORT_PULL_ALL_INPUTS=$(TOP_PORT_PULL_ALL_INPUTS) PORT_PULL_OUTPUTS=$(TOP_PORT_PULL_OUTPUTS) ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) \
-    CLOCK_LAYERS=$(TOP_CLOCK_LAYERS)
+    CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) SPARE_MIX='$(SPARE_MIX)' SPARE_TIE=$(SPARE_TIE) SPARE_CLOCK=clk \
+    SPARE_DISTANCE=$(TOP_SPARE_DISTANCE) SPARE_SEARCH=$(TOP_SPARE_SEARCH) SPARE_GAP=$(TOP_SPARE_GAP)
 
 # The stages from the clock tree on time the slow and the fast corner in one session, each with
 # the lane's view of that corner.
@@ -279,10 +287,17 @@ $(TOP)/4_gplace.odb: $(TOP)/stamps/4_gplace.md5
 $(TOP)/stamps/4_gplace.md5: $(TOP)/3_scan_swap.odb flow/top/4_gplace.tcl flow/top/port_pull.tcl flow/top/port_paths.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(top_env))
 
+$(TOP)/4b_spares.odb: $(TOP)/stamps/4b_spares.md5
+	$(call layout_stage,$(top_env),flow/top/4b_spares.tcl,$(TOP)/logs/4b_spares.log)
+	@grep -E '^spares:' $(TOP)/logs/4b_spares.log
+
+$(TOP)/stamps/4b_spares.md5: $(TOP)/4_gplace.odb flow/top/4b_spares.tcl flow/common/spares.tcl $(TOP_COMMON) FORCE
+	$(call stamp,$(top_env))
+
 $(TOP)/5_scan_stitch.odb: $(TOP)/stamps/5_scan_stitch.md5
 	$(call layout_stage,$(top_env),flow/top/5_scan_stitch.tcl,$(TOP)/logs/5_scan_stitch.log)
 
-$(TOP)/stamps/5_scan_stitch.md5: $(TOP)/4_gplace.odb flow/top/5_scan_stitch.tcl flow/common/scan_stitch.tcl \
+$(TOP)/stamps/5_scan_stitch.md5: $(TOP)/4b_spares.odb flow/top/5_scan_stitch.tcl flow/common/scan_stitch.tcl \
     $(TOP_COMMON) FORCE
 	$(call stamp,$(top_env))
 

@@ -1,0 +1,298 @@
+# Spare cell clusters
+
+# Each cluster is one row segment of spare gates, a spare scan flop and the tie cell that holds
+# every spare input low. The clusters stand on a diamond lattice whose pitch is the distance bound,
+# and more are added beside any register that the lattice leaves out of reach, until every
+# register of the level has a cluster within SPARE_DISTANCE (Manhattan, centre to centre).
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set distance [expr {round($::env(SPARE_DISTANCE) * $dbu)}]
+set search [expr {round($::env(SPARE_SEARCH) * $dbu)}]
+set gap [expr {round($::env(SPARE_GAP) * $dbu)}]
+
+# Look up the masters of the mix
+set mix {}
+foreach entry $::env(SPARE_MIX) {
+    lassign [split $entry :] label master_name count
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "spares: no master $master_name"
+    }
+    lappend mix $label $master $count
+}
+set tie_master [$db findMaster $::env(SPARE_TIE)]
+set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$tie_master eq "NULL" || $clock_net eq "NULL" || $scan_enable eq "NULL"} {
+    error "spares: tie master, clock net or scan enable net not found"
+}
+
+# Width of a cluster, cells side by side with a gap between them
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set cluster_width [$tie_master getWidth]
+foreach {label master count} $mix {
+    set cluster_width [expr {$cluster_width + $count * ([$master getWidth] + $gap)}]
+}
+
+# Collect the free stretches of every row: fixed cells (taps, macros) and placement blockages
+# are cut out, movable cells are not, since placement moves them round the clusters.
+set obstacles {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+        set box [$inst getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc free_spans {row_box obstacles} {
+    lassign $row_box x0 y0 x1 y1
+    set cuts {}
+    foreach obstacle $obstacles {
+        lassign $obstacle ox0 oy0 ox1 oy1
+        if {$oy1 <= $y0 || $oy0 >= $y1 || $ox1 <= $x0 || $ox0 >= $x1} continue
+        lappend cuts [list $ox0 $ox1]
+    }
+    set spans {}
+    set start $x0
+    foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut cx0 cx1
+        if {$cx0 > $start} {
+            lappend spans [list $start $cx0]
+        }
+        set start [expr {max($start, $cx1)}]
+    }
+    if {$start < $x1} {
+        lappend spans [list $start $x1]
+    }
+    return $spans
+}
+
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend rows [list $row [$box yMin] [$box yMax] [$box xMin] [free_spans $row_box $obstacles]]
+}
+set core [$block getCoreArea]
+
+# Find the nearest free place of a cluster to a point, on the site grid, within the search
+# distance. Returns row, x and y, or nothing.
+proc find_place {x y} {
+    global rows cluster_width search site_width
+    set best ""
+    set best_cost ""
+    foreach entry $rows {
+        lassign $entry row row_y0 row_y1 row_x0 spans
+        set dy [expr {abs(($row_y0 + $row_y1) / 2 - $y)}]
+        if {$dy > $search} continue
+        foreach span $spans {
+            lassign $span s0 s1
+            if {$s1 - $s0 < $cluster_width} continue
+            set want [expr {$x - $cluster_width / 2}]
+            set want [expr {max($s0, min($s1 - $cluster_width, $want))}]
+            set want [expr {$row_x0 + (($want - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
+            if {$want + $cluster_width > $s1} {
+                set want [expr {$want - $site_width}]
+            }
+            if {$want < $s0} continue
+            set cost [expr {abs($want + $cluster_width / 2 - $x) + $dy}]
+            if {$cost > $search} continue
+            if {$best_cost eq "" || $cost < $best_cost} {
+                set best [list $row $want $row_y0]
+                set best_cost $cost
+            }
+        }
+    }
+    return $best
+}
+
+# Take a placed cluster's stretch out of its row, with a gap on each side.
+proc take_place {row x0} {
+    global rows cluster_width site_width
+    set x1 [expr {$x0 + $cluster_width + $site_width}]
+    set x0 [expr {$x0 - $site_width}]
+    set updated {}
+    foreach entry $rows {
+        lassign $entry entry_row row_y0 row_y1 row_x0 spans
+        if {$entry_row eq $row} {
+            set kept {}
+            foreach span $spans {
+                lassign $span s0 s1
+                if {$s1 <= $x0 || $s0 >= $x1} {
+                    lappend kept $span
+                    continue
+                }
+                if {$s0 < $x0} {
+                    lappend kept [list $s0 $x0]
+                }
+                if {$s1 > $x1} {
+                    lappend kept [list $x1 $s1]
+                }
+            }
+            set entry [list $entry_row $row_y0 $row_y1 $row_x0 $kept]
+        }
+        lappend updated $entry
+    }
+    set rows $updated
+}
+
+# Build one cluster: the tie cell first, then the mix in its order, the flop last.
+set clusters {}
+set spare_count 0
+proc build_cluster {row x y} {
+    global block mix tie_master clock_net scan_enable gap clusters spare_count
+    set index [llength $clusters]
+    set orient [$row getOrient]
+    set tie [odb::dbInst_create $block $tie_master "spare_${index}_tie"]
+    set tie_net [odb::dbNet_create $block "spare_${index}_tie"]
+    foreach mterm [$tie_master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+            [$tie findITerm [$mterm getName]] connect $tie_net
+        }
+    }
+    set insts [list $tie]
+    foreach {label master count} $mix {
+        for {set k 0} {$k < $count} {incr k} {
+            set inst [odb::dbInst_create $block $master "spare_${index}_${label}_$k"]
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+                set pin [$mterm getName]
+                if {[$master isSequential] && $pin eq "SE"} {
+                    [$inst findITerm $pin] connect $scan_enable
+                } elseif {[$master isSequential] && $pin eq "SI"} {
+                    # left for the scan stitch
+                } else {
+                    [$inst findITerm $pin] connect $tie_net
+                }
+            }
+            if {[$master isSequential]} {
+                [$inst findITerm CLK] connect $clock_net
+            }
+            lappend insts $inst
+        }
+    }
+
+    # Place the cells side by side, and keep every one but the flop out of the repairs. The flop
+    # stays free, since the tree builder refuses a sink that may not be touched.
+    set at $x
+    foreach inst $insts {
+        $inst setOrient $orient
+        $inst setLocation $at $y
+        $inst setPlacementStatus FIRM
+        if {![[$inst getMaster] isSequential]} {
+            $inst setDoNotTouch 1
+        }
+        set at [expr {$at + [[$inst getMaster] getWidth] + $gap}]
+        incr spare_count
+    }
+    $tie_net setDoNotTouch 1
+    set width [expr {$at - $x}]
+    lappend clusters [list [expr {$x + $width / 2}] [expr {$y + [[$row getSite] getHeight] / 2}]]
+}
+
+# Lattice: rows of points one distance apart, every other row shifted by the distance, points two
+# distances apart in a row. Every point of the plane then lies within the distance of one point.
+set lattice_points 0
+set skipped 0
+set row_index 0
+for {set y [expr {[$core yMin] + $distance / 2}]} {$y < [$core yMax]} {incr y $distance} {
+    set shift [expr {($row_index % 2) * $distance}]
+    for {set x [expr {[$core xMin] + $shift}]} {$x < [$core xMax] + $distance} {incr x [expr {2 * $distance}]} {
+        incr lattice_points
+        set place [find_place $x $y]
+        if {$place eq ""} {
+            incr skipped
+            continue
+        }
+        lassign $place row px py
+        build_cluster $row $px $py
+        take_place $row $px
+    }
+    incr row_index
+}
+puts "spares: [llength $clusters] clusters on $lattice_points lattice points, $skipped in macros or blockages"
+
+# Registers of this level, the spare flops aside
+proc level_registers {} {
+    global block
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential]} continue
+        if {[string match ICG* [$master getName]]} continue
+        set box [$inst getBBox]
+        lappend registers [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $registers
+}
+
+proc nearest_cluster {x y} {
+    global clusters
+    set best ""
+    foreach cluster $clusters {
+        lassign $cluster cx cy
+        set d [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $d < $best} {
+            set best $d
+        }
+    }
+    return $best
+}
+
+# Add a cluster beside each register still out of reach, the worst first.
+set registers [level_registers]
+set added 0
+for {set round 0} {$round < 200} {incr round} {
+    set worst ""
+    set worst_distance 0
+    foreach entry $registers {
+        lassign $entry inst x y
+        set d [nearest_cluster $x $y]
+        if {$d > $worst_distance} {
+            set worst_distance $d
+            set worst $entry
+        }
+    }
+    if {$worst_distance <= $distance} break
+    lassign $worst inst x y
+    set place [find_place $x $y]
+    if {$place eq ""} {
+        error "spares: no free place within [expr {$search / $dbu}] um of [$inst getName]"
+    }
+    lassign $place row px py
+    build_cluster $row $px $py
+    take_place $row $px
+    incr added
+}
+puts "spares: $added clusters added beside registers out of reach"
+
+# Report the counts and the reach
+set standard 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isFiller] && ![string match TAPCELL* [$master getName]]} {
+        incr standard
+    }
+}
+set distances {}
+foreach entry $registers {
+    lassign $entry inst x y
+    lappend distances [expr {double([nearest_cluster $x $y]) / $dbu}]
+}
+set distances [lsort -real $distances]
+set register_count [llength $distances]
+set p99 [lindex $distances [expr {int(ceil(0.99 * $register_count)) - 1}]]
+puts [format "spares: %d clusters, %d cells, %.2f%% of %d standard cells" \
+    [llength $clusters] $spare_count [expr {100.0 * $spare_count / $standard}] $standard]
+foreach {label master count} $mix {
+    puts [format "spares: %-6s %-24s %d" $label [$master getName] [expr {$count * [llength $clusters]}]]
+}
+puts [format "spares: %-6s %-24s %d" tie [$tie_master getName] [llength $clusters]]
+puts [format "spares: %d registers, nearest cluster at most %.1f um, %.1f um at the 99th percentile" \
+    $register_count [lindex $distances end] $p99]
