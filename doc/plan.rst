@@ -321,6 +321,106 @@ in the flow, so it gets a buffer tree from the repair after placement, and the s
 each flop to the next get hold repair. The shift mode leaves it free, so its paths to every scan
 enable, the lanes' included, are timed at the shift clock.
 
+Spare cells
+-----------
+
+From release 1.6 both levels carry spare cells in their base layers, so that a late change of the
+function can be made in metal alone. The spares sit in clusters, and each cluster is one row
+segment of about 5.3 um that holds the functions a change of this design is made of:
+
+=====================  ===============================  =====  ===========================================
+function               cell                             count  use in a change
+=====================  ===============================  =====  ===========================================
+two-input NAND         ``NAND2x1_ASAP7_75t_R``          1      decodes, enables, with an inverter any AND
+two-input NOR          ``NOR2x1_ASAP7_75t_R``           1      decodes of active-low terms, OR with an
+                                                               inverter
+AND-OR-invert          ``AOI21x1_ASAP7_75t_R``          1      set and clear terms of a register's next
+                                                               state, priority between two events
+OR-AND-invert          ``OAI21x1_ASAP7_75t_R``          1      the dual form, qualified clears
+exclusive OR           ``XOR2x1_ASAP7_75t_R``           1      one-bit compares, inverting a path
+inverter               ``INVx2_ASAP7_75t_R``            1      polarity
+buffer                 ``BUFx12f_ASAP7_75t_R``          1      a long wire, the size that the top's slew
+                                                               repair uses on its detours
+scan flop              ``SDFHx1_ASAP7_75t_R``           1      a new state bit, already on a chain
+tie low                ``TIELOx1_ASAP7_75t_R``          1      holds every spare input of the cluster
+=====================  ===============================  =====  ===========================================
+
+Each spare input, and the data input of the spare flop, is tied low by the cluster's tie cell
+through a net of its own (``spare_N_tie``), so a change frees an input by cutting it from that net
+in metal and joining it to a signal. An unused gate with its inputs low draws only leakage. The
+cells are named ``spare_N_LABEL_K`` for cluster ``N`` (``spare_12_nand2_1``, ``spare_12_flop_0``,
+``spare_12_tie``), and the ECO flow and the floorplan check find them by that name.
+
+Reach
+~~~~~
+
+A change runs from the logic it taps out to a cluster and back, so its path gains about twice the
+distance from the logic to the cluster in wire, driven by a spare gate of size one. At SS such a
+gate takes 1.15 ps more for every micron of wire it drives (a ``NAND2x1`` into a ``NAND2x1``: 56.9
+ps with no wire, 81.0 ps with 20 um and 102.8 ps with 40 um, at the estimate's 0.173 fF/um). A
+changed path may spend 40 ps, the margin that the top's repairs leave above sign-off on every path
+(``TOP_SETUP_MARGIN``), which gives 17 um. Every register of each level must therefore have a
+cluster within 16 um, measured as the Manhattan distance between centres, and 99 of 100 within 14
+um, which spends 32 ps and leaves the rest for spare gates that are slower than the cells that
+synthesis would choose.
+
+Placement
+~~~~~~~~~
+
+``flow/common/spares.tcl`` places the clusters after the first global placement, when the
+registers stand near their final places, and before the scan stitch and the clock tree
+(``4b_spares`` at both levels). A register that global placement still leaves over a macro is
+taken at the macro's nearest edge, where legalisation will put it. The candidates are the nearest
+free stretches of a row to the points of a 7 um grid over the core, each within 7 um of its point.
+The stage then takes, again and again, the candidate that brings the most registers within 14 um,
+until every register has a cluster within that distance, and adds a cluster beside any register
+that no candidate reaches. It places 14 um rather than the 16 um of the reach, because placement
+and repair still move the registers after it. The clusters are placed ``FIRM``, so later placement
+moves the logic round them, and every spare but the flop is kept out of the repairs. The spare
+flop stays free, because the tree builder refuses a sink that may not be touched.
+
+=====  ========  ======================  =====================================================
+level  clusters  spares and tie cells    share of the standard cells at the stage
+=====  ========  ======================  =====================================================
+lane   17        153                     0.84% of 18,113
+top    113       1,017                   2.07% of 49,249, which the layout's repairs dilute
+=====  ========  ======================  =====================================================
+
+The specification allows at most 2% of each level's standard cells (fill and taps aside) for
+spares, and the floorplan check holds both levels to it.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The clock pin of every spare flop is on ``clk`` before the tree is built, so each one is a sink of
+the tree like any register, and taking it for a change touches no clock net. Spare flops are
+ungated, which costs their clock pins' power at every edge, and the clock figures give them apart.
+
+Spare flops are stitched into the scan chains by location like every other flop. A flop taken by
+a change is then already on a chain, so the change cuts no scan net and leaves the chain order, and
+with it the scan tests, as they were. In the base each spare flop shifts the tie's zero through
+``D`` in capture and the chain's data in shift, and the scan shift check flushes it with its chain.
+The lane's chains grow from 205 to 206 flops.
+
+Sign-off
+~~~~~~~~
+
+=================  ==================================================================================
+check              how spares are treated
+=================  ==================================================================================
+equivalence        Spare outputs drive nothing, and a spare flop drives only the next ``SI``, which
+                   ``scan_en`` held at 0 leaves unread, so the base is equal to its RTL with the
+                   spares in. An ECO that takes spares is proved against its own patched RTL.
+scan               Spare flops are on the chains and are flushed with them.
+electrical         A tie net carries 15 inputs, about 17 fF with its wire, against the 46 fF that
+                   ``TIELOx1`` may drive at SS.
+power              Tied inputs never switch, so an unused spare draws leakage and a spare flop its
+                   clock pin's internal power.
+floorplan check    Counts spares by type and level, finds any cluster short of its mix, holds the
+                   share to 2% and every register to the reach above, and counts the spares that an
+                   ECO has taken (a spare is taken once an input leaves its tie net).
+=================  ==================================================================================
+
 Clock
 -----
 

@@ -37,7 +37,7 @@ cell_gds = $(foreach vt,$(1),$(ASAP7)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_22
 
 # Spare cells of one cluster, label:master:count (plan, section Spare cells), and the tie cell that
 # holds their inputs
-SPARE_MIX := nand2:NAND2x1_ASAP7_75t_R:2 nor2:NOR2x1_ASAP7_75t_R:1 aoi21:AOI21x1_ASAP7_75t_R:1 \
+SPARE_MIX := nand2:NAND2x1_ASAP7_75t_R:1 nor2:NOR2x1_ASAP7_75t_R:1 aoi21:AOI21x1_ASAP7_75t_R:1 \
     oai21:OAI21x1_ASAP7_75t_R:1 xor2:XOR2x1_ASAP7_75t_R:1 inv:INVx2_ASAP7_75t_R:1 buf:BUFx12f_ASAP7_75t_R:1 \
     flop:SDFHx1_ASAP7_75t_R:1
 SPARE_TIE := TIELOx1_ASAP7_75t_R

@@ -195,28 +195,6 @@ proc build_cluster {row x y} {
     lappend clusters [list [expr {$x + $width / 2}] [expr {$y + [[$row getSite] getHeight] / 2}]]
 }
 
-# Lattice: rows of points one distance apart, every other row shifted by the distance, points two
-# distances apart in a row. Every point of the plane then lies within the distance of one point.
-set lattice_points 0
-set skipped 0
-set row_index 0
-for {set y [expr {[$core yMin] + $distance / 2}]} {$y < [$core yMax]} {incr y $distance} {
-    set shift [expr {($row_index % 2) * $distance}]
-    for {set x [expr {[$core xMin] + $shift}]} {$x < [$core xMax] + $distance} {incr x [expr {2 * $distance}]} {
-        incr lattice_points
-        set place [find_place $x $y]
-        if {$place eq ""} {
-            incr skipped
-            continue
-        }
-        lassign $place row px py
-        build_cluster $row $px $py
-        take_place $row $px
-    }
-    incr row_index
-}
-puts "spares: [llength $clusters] clusters on $lattice_points lattice points, $skipped in macros or blockages"
-
 # Registers of this level, the spare flops aside
 proc level_registers {} {
     global block
@@ -245,22 +223,159 @@ proc nearest_cluster {x y} {
     return $best
 }
 
-# Add a cluster beside each register still out of reach, the worst first.
-set registers [level_registers]
-set added 0
-for {set round 0} {$round < 200} {incr round} {
-    set worst ""
-    set worst_distance 0
-    foreach entry $registers {
-        lassign $entry inst x y
-        set d [nearest_cluster $x $y]
-        if {$d > $worst_distance} {
-            set worst_distance $d
-            set worst $entry
+# Move a point that stands over a macro or a blockage to the nearest edge outside it, where
+# legalisation will put a register that global placement left there.
+set keep_outs {}
+set halo [expr {round($::env(SPARE_SEARCH) * $dbu / 3.5)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc outside_point {x y} {
+    global keep_outs core
+    foreach box $keep_outs {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set best ""
+        foreach {dx dy} [list [expr {$x0 - $x}] 0 [expr {$x1 - $x}] 0 0 [expr {$y0 - $y}] 0 [expr {$y1 - $y}]] {
+            set nx [expr {$x + $dx}]
+            set ny [expr {$y + $dy}]
+            if {$nx < [$core xMin] || $nx > [$core xMax] || $ny < [$core yMin] || $ny > [$core yMax]} continue
+            set d [expr {abs($dx) + abs($dy)}]
+            if {$best eq "" || $d < [lindex $best 0]} {
+                set best [list $d $nx $ny]
+            }
+        }
+        if {$best ne ""} {
+            return [lrange $best 1 2]
         }
     }
-    if {$worst_distance <= $distance} break
-    lassign $worst inst x y
+    return [list $x $y]
+}
+
+set registers {}
+set moved 0
+foreach entry [level_registers] {
+    lassign $entry inst x y
+    lassign [outside_point $x $y] nx ny
+    if {$nx != $x || $ny != $y} {
+        incr moved
+    }
+    lappend registers [list $inst $nx $ny]
+}
+puts "spares: [llength $registers] registers, $moved over macros or blockages taken at the nearest edge outside"
+
+# Bucket the registers still out of reach on a grid of the distance, so that a candidate counts
+# only those in the nine buckets round it.
+proc bucket_of {x y} {
+    global distance
+    return "[expr {$x / $distance}],[expr {$y / $distance}]"
+}
+set open_registers {}
+foreach entry $registers {
+    lassign $entry inst x y
+    dict lappend open_registers [bucket_of $x $y] [list $x $y]
+}
+
+proc reach_count {cx cy} {
+    global open_registers distance
+    set count 0
+    set bx [expr {$cx / $distance}]
+    set by [expr {$cy / $distance}]
+    for {set i -1} {$i <= 1} {incr i} {
+        for {set j -1} {$j <= 1} {incr j} {
+            set key "[expr {$bx + $i}],[expr {$by + $j}]"
+            if {![dict exists $open_registers $key]} continue
+            foreach point [dict get $open_registers $key] {
+                if {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy) <= $distance} {
+                    incr count
+                }
+            }
+        }
+    }
+    return $count
+}
+
+proc close_reach {cx cy} {
+    global open_registers distance
+    set bx [expr {$cx / $distance}]
+    set by [expr {$cy / $distance}]
+    for {set i -1} {$i <= 1} {incr i} {
+        for {set j -1} {$j <= 1} {incr j} {
+            set key "[expr {$bx + $i}],[expr {$by + $j}]"
+            if {![dict exists $open_registers $key]} continue
+            set kept {}
+            foreach point [dict get $open_registers $key] {
+                if {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy) > $distance} {
+                    lappend kept $point
+                }
+            }
+            dict set open_registers $key $kept
+        }
+    }
+}
+
+# Candidates: the nearest free place to each point of a grid of half the distance over the core.
+set step [expr {$distance / 2}]
+set candidates {}
+for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+    for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+        lappend candidates [list $x $y]
+    }
+}
+
+# Choose clusters greedily: each time the candidate that brings the most registers within reach.
+# A candidate's count only falls as clusters are added, so a count taken earlier bounds it, and
+# only the head of the list is counted again.
+set scored {}
+foreach point $candidates {
+    lassign $point x y
+    set place [find_place $x $y]
+    if {$place eq ""} continue
+    lassign $place row px py
+    set cx [expr {$px + $cluster_width / 2}]
+    set cy [expr {$py + [[$row getSite] getHeight] / 2}]
+    set count [reach_count $cx $cy]
+    if {$count > 0} {
+        lappend scored [list $count $x $y]
+    }
+}
+set scored [lsort -integer -decreasing -index 0 $scored]
+while {[llength $scored]} {
+    lassign [lindex $scored 0] bound x y
+    set scored [lrange $scored 1 end]
+    set place [find_place $x $y]
+    if {$place eq ""} continue
+    lassign $place row px py
+    set cx [expr {$px + $cluster_width / 2}]
+    set cy [expr {$py + [[$row getSite] getHeight] / 2}]
+    set count [reach_count $cx $cy]
+    if {$count == 0} continue
+    if {[llength $scored] && $count < [lindex $scored 0 0]} {
+        set at [lsearch -integer -decreasing -index 0 -bisect $scored $count]
+        set scored [linsert $scored [expr {$at + 1}] [list $count $x $y]]
+        continue
+    }
+    build_cluster $row $px $py
+    take_place $row $px
+    close_reach $cx $cy
+}
+set greedy [llength $clusters]
+puts "spares: $greedy clusters chosen from [llength $candidates] candidate points"
+
+# Add a cluster beside any register that no candidate reached.
+set added 0
+foreach entry $registers {
+    lassign $entry inst x y
+    if {[nearest_cluster $x $y] <= $distance} continue
     set place [find_place $x $y]
     if {$place eq ""} {
         error "spares: no free place within [expr {$search / $dbu}] um of [$inst getName]"
