@@ -268,12 +268,26 @@ if {$spare_mix ne ""} {
                     fail "spare flop [$inst getName] is not clocked"
                 }
             }
+            # A spare is taken once an input leaves the tie net, or once a gate's output has a
+            # load, as where a gate with both inputs tied serves as a constant.
             set free 1
             foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal]} {
+                    set loads 0
+                    if {$net ne "NULL"} {
+                        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+                    }
+                    # A free flop's output already drives the scan path.
+                    if {!$sequential && $loads > 0} {
+                        set free 0
+                    }
+                    continue
+                }
                 if {![$iterm isInputSignal]} continue
                 set pin [[$iterm getMTerm] getName]
                 if {$sequential && $pin ni {D}} continue
-                if {$tie_net eq "" || [$iterm getNet] ne $tie_net} {
+                if {$tie_net eq "" || $net ne $tie_net} {
                     set free 0
                 }
             }
@@ -287,6 +301,12 @@ if {$spare_mix ne ""} {
             if {$found != $count} {
                 fail "spare cluster $cluster holds $found $label, not $count"
             }
+        }
+        # The tie cell has no load limit of its own, so its net is held to the inputs of one cluster.
+        if {$tie_net eq "" || $tie_net eq "NULL"} {
+            fail "spare cluster $cluster has no tie net"
+        } elseif {[llength [$tie_net getITerms]] - 1 > [setting CHECK_SPARE_TIE_PINS 15]} {
+            fail "spare cluster $cluster ties [expr {[llength [$tie_net getITerms]] - 1}] inputs, over [setting CHECK_SPARE_TIE_PINS 15]"
         }
         lappend centres [list [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]]
     }

@@ -411,3 +411,10 @@ foreach {label master count} $mix {
 puts [format "spares: %-6s %-24s %d" tie [$tie_master getName] [llength $clusters]]
 puts [format "spares: %d registers, nearest cluster at most %.1f um, %.1f um at the 99th percentile" \
     $register_count [lindex $distances end] $p99]
+
+# Stop where the spares take more than their share already here, because the cells counted at this
+# stage are fewer than those of the routed layout.
+set share [expr {100.0 * $spare_count / $standard}]
+if {$share > $::env(SPARE_SHARE)} {
+    error [format "spares: %.2f%% of the standard cells, over %s%%" $share $::env(SPARE_SHARE)]
+}
