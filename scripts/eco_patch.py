@@ -684,6 +684,44 @@ class Patch:
         return record
 
 
+def signatures(netlist):
+    """A structural signature of every point: its cone's cells and their pins, down to registers,
+    ports and macro pins by name. Two netlists synthesised alike give equal signatures wherever
+    their logic is built alike."""
+    memo = {}
+
+    def signature(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if current in ("<const0>", "<const1>") or driver is None:
+                memo[current] = hash_text("leaf:" + current)
+                stack.pop()
+                continue
+            instance, pin = driver
+            if instance == "<port>" or netlist.kind(instance) != "gate":
+                memo[current] = hash_text(f"cut:{instance}/{pin}")
+                stack.pop()
+                continue
+            cell = netlist.cells[netlist.instances[instance]["master"]]
+            sources = [netlist.instances[instance]["pins"].get(input_pin, "<const0>") for input_pin in cell["inputs"]]
+            waiting = [source for source in sources if source not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            text = netlist.instances[instance]["master"] + "/" + pin + ":" + ",".join(
+                f"{input_pin}={memo[source]}" for input_pin, source in zip(cell["inputs"], sources))
+            memo[current] = hash_text(text)
+            stack.pop()
+        return memo[net]
+
+    return {point: signature(net) for point, net in points(netlist).items()}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--routed", required=True)
@@ -705,6 +743,9 @@ def main():
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--structure", nargs=2, metavar=("BASE", "PATCHED"),
+                        help="the base's and the patched RTL's synthesis alike: every point whose cone they build "
+                             "differently is proved, since random values may miss a wide decode")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.lib)
@@ -741,6 +782,26 @@ def main():
             raise SystemExit(f"eco: point {point} is missing from the routed netlist")
         if net in tainted or new_values.get(net) != routed_values.get(routed_points[point]):
             changed[point] = net
+    print(f"eco: {len(changed)} points changed by value, {len(added)} registers added: {' '.join(added)}")
+
+    # Points that the two syntheses build differently are proved, and each that the proof does not
+    # show equal joins the changed points.
+    if arguments.structure:
+        base_synthesis = Netlist(arguments.structure[0], arguments.top, cells)
+        patched_synthesis = Netlist(arguments.structure[1], arguments.top, cells)
+        base_signatures = signatures(base_synthesis)
+        patched_signatures = signatures(patched_synthesis)
+        suspects = sorted(point for point, value in patched_signatures.items()
+                          if base_signatures.get(point) != value and point in new_points and point in routed_points
+                          and point not in changed and point.split("/")[0] not in added)
+        prover = Prover(routed, new, arguments.proof_seconds)
+        found = []
+        for point in suspects:
+            if not prover.equal(new_points[point], f"|r:{routed_points[point]}|"):
+                changed[point] = new_points[point]
+                found.append(point)
+        print(f"eco: {len(suspects)} points built differently by the two syntheses, {len(found)} of them changed "
+              f"by proof: {' '.join(found)}")
     print(f"eco: {len(changed)} points changed, {len(added)} registers added: {' '.join(added)}")
 
     # Pair the routed and new logic of each changed point from the point back, and re-drive the
