@@ -178,9 +178,51 @@ domain has no valid keys. A read response carries plaintext and a zero tag. A
 write response carries the ciphertext and its tag. A BYPASS response carries
 the data unchanged and a zero tag.
 
+Error interrupt
+~~~~~~~~~~~~~~~
+
 ``irq_error`` is a level. It is set by every INTEGRITY or PROTOCOL response and
-every dropped message, and cleared by reset and by every CONFIG when it is
-applied (a CONFIG answered PROTOCOL sets it again).
+every dropped message, and it is cleared only by reset and by a CONFIG to
+IRQ_CLEAR when that is applied. Every other CONFIG leaves it as it is, and a
+CONFIG answered PROTOCOL sets it. The level must outlast the other CONFIGs
+because the RAS unit reads the engine's error state after the interrupt, and
+the ROOT write that starts each seed epoch would otherwise clear it before the
+handler has seen it.
+
+When an error sets ``irq_error`` in the cycle in which an IRQ_CLEAR is
+applied, the set wins and ``irq_error`` stays 1, so that no error is lost. The
+handler then sees the interrupt again.
+
+Seen at the pins, an error sets the level as follows.
+
+=================================================  ======================================
+event                                              ``irq_error`` is 1 from
+=================================================  ======================================
+message dropped, on the pins in cycle m            cycle m + 3
+INTEGRITY or PROTOCOL response in cycle r          cycle r, with the response
+=================================================  ======================================
+
+An IRQ_CLEAR is applied four cycles before its OK answer leaves. If that
+answer is on ``rsp_valid`` in cycle r, ``irq_error`` is 0 from cycle r - 3
+until the next error sets it. Between the start of a CONFIG and its answer no
+other response leaves, so the only event that can meet the clear is a dropped
+message.
+
+=================================================  ======================================
+dropped message on the pins in cycle m             ``irq_error``
+=================================================  ======================================
+m = r - 7 or earlier                               cleared, 0 from r - 3
+m = r - 6                                          the set wins, 1 in r - 3 and after
+m = r - 5 or later                                 0 from r - 3, and 1 again from m + 3
+=================================================  ======================================
+
+Every INTEGRITY or PROTOCOL response that leaves before the IRQ_CLEAR's
+answer is therefore cleared by it, and every one that leaves after it sets
+``irq_error`` again. With the engine idle and a credit held, an IRQ_CLEAR on
+the pins in cycle t is applied in t + 4, ``irq_error`` falls in t + 5, the
+answer leaves in t + 8 and its credit is returned in t + 9. The interface
+document (``doc/interface.rst``, section Error interrupt clear) gives the
+cases in which an IRQ_CLEAR meets other requests.
 
 Configuration
 -------------
@@ -190,8 +232,8 @@ entry of its id. It holds back every later READ_ADDR, WRITE and CONFIG, and is
 applied once every transaction, walk and lane job that entered the lookup
 before it has ended. It is then answered on its id with status OK and zero
 data, and the next request in the queue is looked up only once that answer
-has been sent. Every CONFIG answered OK but a LOCK invalidates both metadata
-caches.
+has been sent. Every CONFIG answered OK but a LOCK or an IRQ_CLEAR
+invalidates both metadata caches.
 READ_DATA and META_DATA are accepted while a CONFIG waits, so a CONFIG sent
 while reads are outstanding and the controller holds no credits still
 completes.
@@ -214,6 +256,7 @@ REGION              0x142                           base ``data[45:0]``, limit `
 TREE                0x143                           levels L ``data[2:0]`` (0 to 4), and base of level k at
                                                     ``data[64k+109:64k+64]`` for k = 0 to 4
 LOCK                0x144                           ``data[0]``, 1 locks the configuration, 0 has no effect
+IRQ_CLEAR           0x145                           none, the data is ignored and ``irq_error`` cleared
 ==================  ==============================  ====================================================
 
 A ROUND_KEY number with round 11 to 15 is unknown. Round keys are written to
@@ -228,8 +271,9 @@ Configuration lock
 
 Boot firmware loads the round keys, hash powers, key mask, region and tree,
 and then sends a CONFIG to LOCK with ``data[0]`` = 1. From then on only ROOT
-can be written, so the layer that renews page seeds can still load a new
-root for each epoch, but no later software can change keys, region or tree.
+and IRQ_CLEAR are accepted, so the layer that renews page seeds can still
+load a new root for each epoch and the RAS handler can still clear the error
+interrupt, but no later software can change keys, region or tree.
 The lock cannot be read back. Only ``rst_n`` clears it, so the firmware must
 load and lock the configuration again after every reset. The lock is held in
 the top's configuration decoder (``ime_config``), and the lane has no part in
@@ -241,6 +285,7 @@ CONFIG                              unlocked                    locked
 ROUND_KEY, HASH_POWER, KEY_VALID,   written, OK                 refused, PROTOCOL
 REGION, TREE
 ROOT                                written, OK                 written, OK
+IRQ_CLEAR                           ``irq_error`` cleared, OK   ``irq_error`` cleared, OK
 LOCK, ``data[0]`` = 1               engine locked, OK           refused, PROTOCOL
 LOCK, ``data[0]`` = 0               no register changed, OK     refused, PROTOCOL
 unknown register                    PROTOCOL                    PROTOCOL
@@ -248,13 +293,12 @@ unknown register                    PROTOCOL                    PROTOCOL
 
 A refused CONFIG is handled exactly as a CONFIG to an unknown register. It
 waits for earlier transactions to drain and holds back later requests, but
-it writes no lane, clears no valid flag and invalidates no cache. Like every
-CONFIG it clears ``irq_error`` when it is applied, and its PROTOCOL answer
-sets it again.
+it writes no lane, clears no valid flag and invalidates no cache. Its
+PROTOCOL answer sets ``irq_error``.
 
 A LOCK answered OK writes no other register and invalidates no cache,
-whatever the value of ``data[0]``, because no cached value depends on it.
-Like every applied CONFIG it clears ``irq_error``. The lock is set in the cycle in which the engine sends
+whatever the value of ``data[0]``, because no cached value depends on it. It
+leaves ``irq_error`` as it is. The lock is set in the cycle in which the engine sends
 the LOCK's answer. The LOCK itself is therefore decoded unlocked and
 answered OK, and every CONFIG behind it in the lookup queue is decoded
 locked. Because CONFIGs are applied one at a time in queue order, a CONFIG
@@ -346,7 +390,7 @@ child can replace its parent in the node cache.
 Node-cache entry of level k and index n: set ``(n[7:0] ^ (k << 5))``, tag
 {k (33:31), n[38:8] (30:0)}. Seed-cache entry of page p: set ``p[7:0]``, tag
 {00 (33:32), p[39:8] (31:0)}. Valid bits are flip-flops, cleared by reset and
-by every CONFIG answered OK but a LOCK.
+by every CONFIG answered OK but a LOCK or an IRQ_CLEAR.
 
 Reset
 -----
