@@ -111,8 +111,7 @@ case                                           outcome
 =============================================  ===================================================================
 LOCK, then a ROUND_KEY in the next cycle       the ROUND_KEY is a data message one cycle after another and is
                                                dropped, with its credit returned and ``irq_error`` set. The LOCK is
-                                               answered OK. It is applied after the drop, so it clears
-                                               ``irq_error`` again. No round key is written.
+                                               answered OK and leaves ``irq_error`` set. No round key is written.
 LOCK, then a ROUND_KEY two or more cycles      the ROUND_KEY waits behind the LOCK and is refused. It is answered
 later                                          PROTOCOL with ``irq_error`` set, and nothing is written.
 LOCK while reads are outstanding and the       the LOCK waits at the head of the lookup queue, and READ_DATA is
@@ -130,5 +129,68 @@ read, refused CONFIG, read of the same page    answered in that order: the first
                                                nothing, so the second read hits the seeds that the first brought
                                                into the seed cache unless another page has replaced them.
 two LOCKs                                      the first is answered OK and the second is refused with PROTOCOL
-ROOT behind a LOCK                             written and answered OK, and both metadata caches are invalidated
+ROOT behind a LOCK                             written and answered OK, and both metadata caches are invalidated.
+                                               ``irq_error`` is left as it is.
+=============================================  ===================================================================
+
+Error interrupt clear
+~~~~~~~~~~~~~~~~~~~~~
+
+The register IRQ_CLEAR (0x145) and the cycles in which ``irq_error`` is set
+and cleared are given in the specification (``doc/spec.rst``, section Error
+interrupt). An IRQ_CLEAR waits in the lookup queue like every CONFIG, is
+accepted whether or not the engine is locked, and is answered OK with zero
+data. In the table, t is the cycle in which the IRQ_CLEAR is on the pins and r
+the cycle of its OK answer. With the engine idle and a credit held, r = t + 8.
+Every dropped message is one that sets ``irq_error``, such as opcode 0.
+
+=============================================  ===================================================================
+case                                           outcome
+=============================================  ===================================================================
+IRQ_CLEAR alone, engine idle                   applied in t + 4, ``irq_error`` 0 from t + 5, answered OK in t + 8,
+                                               ``req_credit`` pulsed in t + 9. No register is written and no cache
+                                               is invalidated.
+message dropped in the cycle in which the      the set wins. ``irq_error`` is 1 in r - 3 and stays 1, so a level
+IRQ_CLEAR is applied (on the pins in r - 6,    that was 1 before never falls. The IRQ_CLEAR is still answered OK
+t + 2 on an idle engine)                       in r.
+message dropped in the next cycle (r - 5,      ``irq_error`` is 0 in r - 3 only and 1 from r - 2. The IRQ_CLEAR is
+t + 3 on an idle engine)                       answered OK in r.
+data message one cycle after the IRQ_CLEAR     dropped as too close, with ``req_credit`` pulsed and ``irq_error``
+                                               set in t + 4. The IRQ_CLEAR is applied after the drop and clears
+                                               it, so ``irq_error`` is 0 from t + 5 and the answer is OK in t + 8.
+READ_DATA on a free id after the IRQ_CLEAR     the PROTOCOL answer is held until the IRQ_CLEAR has been answered,
+(t + 2)                                        and it sets ``irq_error`` again when it leaves.
+READ_DATA on a free id two cycles before the   answered PROTOCOL first. The IRQ_CLEAR is applied after that answer
+IRQ_CLEAR                                      and clears ``irq_error``.
+refused CONFIG, then an IRQ_CLEAR two or       the CONFIG is answered PROTOCOL, with ``irq_error`` 1 in the same
+more cycles later                              cycle. The IRQ_CLEAR is answered OK six cycles later, and
+                                               ``irq_error`` is 0 from three cycles before that answer.
+IRQ_CLEAR, then a refused CONFIG two or more   the IRQ_CLEAR is answered OK with ``irq_error`` 0 from r - 3. The
+cycles later                                   PROTOCOL answer follows six cycles later and sets ``irq_error``.
+LOCK, then an IRQ_CLEAR in the next cycle      the IRQ_CLEAR is a data message one cycle after another and is
+                                               dropped, with its credit returned and ``irq_error`` set three cycles
+                                               after it. The LOCK is answered OK, the engine locks, and
+                                               ``irq_error`` stays 1 until the next IRQ_CLEAR.
+LOCK and IRQ_CLEAR two or more cycles apart,   the order is free. Both are answered OK in queue order, the engine
+in either order                                locks and ``irq_error`` is cleared. An IRQ_CLEAR behind the LOCK is
+                                               decoded locked and still accepted.
+ROOT and IRQ_CLEAR, in either order            the order is free. Both are answered OK in queue order. The ROOT is
+                                               written, invalidates both metadata caches and leaves ``irq_error``
+                                               as it is. The IRQ_CLEAR clears ``irq_error`` and invalidates nothing.
+IRQ_CLEAR while reads are outstanding and the  the IRQ_CLEAR waits at the head of the lookup queue, and READ_DATA
+controller holds no credits                    is still taken. The reads are answered first, and any INTEGRITY
+                                               answer among them is cleared with the rest. ``irq_error`` falls in
+                                               r - 3, ``req_credit`` is pulsed in r + 1, and the requests queued
+                                               behind the IRQ_CLEAR are then looked up.
+IRQ_CLEAR in the first cycle after reset       the controller holds no credit before the first ``req_credit``
+                                               pulse, which comes ``CREDIT_START_CYCLES`` cycles after ``rst_n``
+                                               rises. The IRQ_CLEAR is dropped as a request without a credit. It
+                                               gets no answer and returns no credit, and ``irq_error`` is 1 from
+                                               t + 3. A message in the last cycle with ``rst_n`` low is ignored and
+                                               sets nothing.
+reset while an IRQ_CLEAR waits                 the IRQ_CLEAR is lost without a response, and reset clears
+                                               ``irq_error`` from the second cycle with ``rst_n`` low. An OK answer
+                                               can still leave in the first cycle after ``rst_n`` is sampled low.
+IRQ_CLEAR with ``req_addr[45:12]`` not zero    a CONFIG to an unknown register. It is answered PROTOCOL and sets
+                                               ``irq_error``, and nothing is cleared.
 =============================================  ===================================================================
