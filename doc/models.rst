@@ -40,9 +40,15 @@ that the lock guards (ROUND_KEY, HASH_POWER, KEY_VALID, REGION and TREE) and
 for a LOCK with ``data[0]`` = 0, which the engine handles alike. ROOT is
 never refused, and LOCK is a LOCK with ``data[0]`` = 1. The engine sets the
 lock in the step that sends the LOCK's answer. Once locked, it answers a
-CONFIG or a LOCK with PROTOCOL and sets ``irq_error`` after clearing it, as
-the RTL does when the CONFIG is applied. Reset clears the lock on both
-sides.
+CONFIG or a LOCK with PROTOCOL and sets ``irq_error``. Reset clears the lock
+on both sides.
+
+The controller sends IRQ_CLEAR as a fourth kind of CONFIG, at any time and on
+any id. The engine never refuses it, and applying it is the only step that
+clears ``irq_error``. Every other CONFIG leaves the level as it is. In the
+RTL a set in the cycle of a clear wins. The model has no cycles, so that case
+is the order in which the error is taken after the IRQ_CLEAR is applied, and
+the search covers both orders.
 
 To keep the run within five minutes, ROOT is sent only behind a LOCK, and
 LOCK only before the reset and before the controller has seen the lock. An
@@ -60,7 +66,7 @@ metadata credits       1
 fetches per walk       0 to 2
 link depth             2 messages each way
 resets                 1
-CONFIG kinds           CONFIG, ROOT (behind a LOCK), LOCK
+CONFIG kinds           CONFIG, ROOT (behind a LOCK), LOCK, IRQ_CLEAR
 locks                  before the reset only
 =====================  ===============================================
 
@@ -74,8 +80,8 @@ stand as assertions:
 * A CONFIG is answered only after every transaction that was open when it
   was sent, and no transaction sent behind a CONFIG is answered before it.
 * A CONFIG or LOCK is answered PROTOCOL if the controller has received an
-  OK answer to a LOCK since the last reset, and OK otherwise. ROOT is
-  always answered OK.
+  OK answer to a LOCK since the last reset, and OK otherwise. ROOT and
+  IRQ_CLEAR are always answered OK.
 
 The invariants are that the request credits are conserved (credits held,
 pulses in flight, credited messages in flight, queue entries and credits
@@ -84,18 +90,22 @@ matches the controller's, that the engine never holds an id that the
 controller takes as free, that held read data is what the controller sent,
 that one fetch at most is outstanding, that the engine is locked exactly
 when the controller has received an OK answer to a LOCK or one is on the
-link, and that ``irq_error`` is set whenever the newest response on the
-link is INTEGRITY or PROTOCOL. The engine asserts that its
+link, that ``irq_error`` is set whenever the newest response on the
+link is INTEGRITY or PROTOCOL, and that it is set whenever an INTEGRITY or
+PROTOCOL response is on the link with no IRQ_CLEAR answer behind it. The
+last one fails as soon as any other CONFIG clears the level, so an error
+that the handler has not yet read is never lost. The engine asserts that its
 queue never overflows and that no stale or bogus META_DATA is taken as the
 line of a fetch. The liveness property is that from every state, every id
 can become free with both links empty. Because one reset is allowed, every
-state after it is checked without reset as a way out. Five cover
+state after it is checked without reset as a way out. Seven cover
 properties show that the hard cases are reached: a CONFIG that waits for a
 read while the controller holds no credit (R2 of the review), stale
 META_DATA after reset, a credit returned for a busy-id misuse, a CONFIG
 answered PROTOCOL while the OK answer of the LOCK ahead of it is still on
-the link, and ROOT answered OK while the engine is locked. A cover that is
-never hit fails the run.
+the link, an IRQ_CLEAR answered behind an error response on the link, and
+ROOT and IRQ_CLEAR each answered OK while the engine is locked. A cover that
+is never hit fails the run.
 
 Walker model
 ------------
@@ -144,20 +154,26 @@ Results
 Both models pass. Times are for the verifier alone, four threads. The
 figures with the lock come from one ``make model`` with nothing else
 running, and the row of the message model without the lock was run again
-in the same way on the same machine just before the lock was added.
+in the same way on the same machine just before the lock was added. The row
+with IRQ_CLEAR comes from one ``make model`` on a machine that other work
+kept busy (a load average of 19 on 15 cores when it ended).
 
 ================================  ============  ==============  ========  ========================
 model                             states        rules fired     time      result
 ================================  ============  ==============  ========  ========================
 messages, without the lock        5,523,641     25,615,112      136 s     no error, liveness holds
 messages, with the lock           7,032,635     32,938,938      197 s     no error, liveness holds
+messages, with IRQ_CLEAR          7,422,379     34,596,724      206 s     no error, liveness holds
 walker                            17,768        46,790          < 1 s     no error, liveness holds
 ================================  ============  ==============  ========  ========================
 
 The search of the message model with the lock took 55 s and the liveness
 proof the rest. A full ``make model``, generation and compilation
 included, took 146 s without the lock and 205 s with it. Release 1.3
-had recorded 108 s and 115 s for the same states.
+had recorded 108 s and 115 s for the same states. With IRQ_CLEAR the search
+took about 60 s and the whole ``make model`` 214 s. IRQ_CLEAR is sent
+without any restriction and adds 5.5% to the states, so no cut was needed
+to stay within five minutes.
 
 Two larger versions of the lock were tried first. With ROOT and LOCK sent
 at any time, the search passed 12.2 million states and the run was stopped
@@ -289,10 +305,17 @@ reset leaves the lock set                   messages    engine locked without an
 refused CONFIG leaves ``irq_error`` clear   messages    ``irq_error`` after an error response       50,590
 lock ignored by the engine                  messages    CONFIG behind a LOCK not refused            285,048
 ROOT refused once locked                    messages    CONFIG not answered OK                      285,344
+every applied CONFIG clears ``irq_error``   messages    ``irq_error`` holds until an IRQ_CLEAR is   9,685
+(release 1.5)                                           answered
 node valid set when the line arrives        walker      node valid only after verification          227
 CONFIG does not flush the read stage        walker      answer with a seed of an older config       2,140
 fetch needs a free line buffer              walker      deadlock (R3)                               223
 ==========================================  ==========  ==========================================  =========
+
+The copy that clears ``irq_error`` on every applied CONFIG, as release 1.5
+did, failed within the first second: a READ_DATA on a free id is answered
+PROTOCOL, and a CONFIG to a guarded register is then applied while that
+answer is still on the link.
 
 What the models leave out
 -------------------------
@@ -302,7 +325,10 @@ spacing of data messages, which it replaces by a flag on a copied message,
 and the start time of credits, which it replaces by the rule that both
 resets have cleared and the links are empty. It has no lane jobs, pads or
 statuses other than OK, INTEGRITY and PROTOCOL (BYPASS behaves as OK), and
-it checks ``irq_error`` only after an INTEGRITY or PROTOCOL response.
+it checks ``irq_error`` only after an INTEGRITY or PROTOCOL response. A
+dropped message sets the level in the model too, but no property checks that
+it is kept until an IRQ_CLEAR, and the set that wins over a clear in the
+same cycle is left to the testbench.
 Register numbers and values are not modelled, so a CONFIG to an unknown
 register, which is refused whether or not the engine is locked, is not
 sent, and the effect of a CONFIG on the caches is left to the walker

@@ -16,7 +16,7 @@ type
   Slot: 0..REQ_CREDITS-1;
   -- CONFIG stands for a register that the lock guards, LOCK for a LOCK
   -- with data[0] = 1. A LOCK with data[0] = 0 behaves as CONFIG.
-  Kind: enum {FREE, READ, WRITE, CONFIG, ROOT, LOCK, PROTO};
+  Kind: enum {FREE, READ, WRITE, CONFIG, ROOT, LOCK, IRQ_CLEAR, PROTO};
   Status: enum {OK, INTEGRITY, PROTOCOL};
   Phase: enum {IN_RESET, CLEARING, WAITING, RUNNING};
 
@@ -203,7 +203,12 @@ end;
 
 function IsConfig(kind: Kind): boolean;
 begin
-  return kind = CONFIG | kind = ROOT | kind = LOCK;
+  return kind = CONFIG | kind = ROOT | kind = LOCK | kind = IRQ_CLEAR;
+end;
+
+function NeverRefused(kind: Kind): boolean;
+begin
+  return kind = ROOT | kind = IRQ_CLEAR;
 end;
 
 function IsRequest(kind: Kind): boolean;
@@ -223,6 +228,26 @@ begin
     end;
   end;
   return false;
+end;
+
+-- An INTEGRITY or PROTOCOL response on the up link with no IRQ_CLEAR
+-- answer behind it
+function ErrorUncleared(): boolean;
+var uncleared: boolean;
+begin
+  uncleared := false;
+  for k: 0..DEPTH-1 do
+    if k < up.count then
+      if up.message[k].op = U_RESPONSE then
+        if up.message[k].status = INTEGRITY | up.message[k].status = PROTOCOL then
+          uncleared := true;
+        elsif ctl.kind[up.message[k].id] = IRQ_CLEAR then
+          uncleared := false;
+        end;
+      end;
+    end;
+  end;
+  return uncleared;
 end;
 
 -- The newest response on the up link, or OK if there is none
@@ -704,9 +729,13 @@ var
   refused: boolean;
 begin
   c := engine.queue[0];
-  refused := engine.locked & engine.kind[c] != ROOT;
+  refused := engine.locked & !NeverRefused(engine.kind[c]);
   PopQueue();
-  engine.irq := false;
+
+  -- Only IRQ_CLEAR clears the error level
+  if engine.kind[c] = IRQ_CLEAR then
+    engine.irq := false;
+  end;
   SendUp(U_RESPONSE);
   up.message[up.count-1].id := c;
   up.message[up.count-1].data := 0;
@@ -788,7 +817,7 @@ begin
       end;
     end;
     if IsConfig(ctl.kind[m.id]) then
-      if ctl.locked & ctl.kind[m.id] != ROOT then
+      if ctl.locked & !NeverRefused(ctl.kind[m.id]) then
         assert m.status = PROTOCOL "CONFIG behind a LOCK not refused";
       else
         assert m.status = OK "CONFIG not answered OK";
@@ -832,6 +861,9 @@ invariant "one fetch outstanding"
 invariant "irq_error follows an error response"
   (NewestStatus() = INTEGRITY | NewestStatus() = PROTOCOL) -> engine.irq;
 
+invariant "irq_error holds until an IRQ_CLEAR is answered"
+  ErrorUncleared() -> engine.irq;
+
 invariant "engine locked once a LOCK is answered"
   engine.locked = (ctl.locked | LockAnsweredUp());
 
@@ -855,6 +887,15 @@ cover "CONFIG refused while the LOCK's answer is on the link"
   up.count = DEPTH & up.message[0].op = U_RESPONSE & up.message[0].status = OK &
   ctl.kind[up.message[0].id] = LOCK & up.message[1].op = U_RESPONSE &
   up.message[1].status = PROTOCOL & ctl.kind[up.message[1].id] = CONFIG;
+
+cover "IRQ_CLEAR answered behind an error response"
+  up.count = DEPTH & up.message[0].op = U_RESPONSE &
+  up.message[0].status != OK & up.message[1].op = U_RESPONSE &
+  ctl.kind[up.message[1].id] = IRQ_CLEAR;
+
+cover "IRQ_CLEAR answered OK while locked"
+  ctl.locked & up.count > 0 & up.message[0].op = U_RESPONSE &
+  up.message[0].status = OK & ctl.kind[up.message[0].id] = IRQ_CLEAR;
 
 cover "ROOT answered OK while locked"
   ctl.locked & up.count > 0 & up.message[0].op = U_RESPONSE &
