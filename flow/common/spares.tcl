@@ -324,7 +324,7 @@ proc close_reach {cx cy} {
 }
 
 # Candidates: the nearest free place to each point of a grid of half the distance over the core.
-set step [expr {$distance / 2}]
+set step [expr {$distance / $::env(SPARE_GRID_DIVISOR)}]
 set candidates {}
 for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
     for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {

@@ -52,7 +52,7 @@ LANE_SPARE_GAP := 0.054
 # reach that the floorplan check holds every register to, worst and 99th percentile, in um
 LANE_SPARE_REACH := 17 14
 lane_spare_settings = SPARE_MIX='$(SPARE_MIX)' SPARE_TIE=$(SPARE_TIE) SPARE_CLOCK=clk \
-    SPARE_SHARE=2.0 SPARE_DISTANCE=$(LANE_SPARE_DISTANCE) SPARE_SEARCH=$(LANE_SPARE_SEARCH) SPARE_GAP=$(LANE_SPARE_GAP)
+    SPARE_SHARE=2.0 SPARE_GRID_DIVISOR=4 SPARE_DISTANCE=$(LANE_SPARE_DISTANCE) SPARE_SEARCH=$(LANE_SPARE_SEARCH) SPARE_GAP=$(LANE_SPARE_GAP)
 
 # clock tree
 # LVT buffers keep the insertion delay, and with it the derated part of each path, short. Clock
