@@ -17,7 +17,27 @@ set_thread_count [setting SYNTH_THREADS 4]
 foreach lib [setting SYNTH_LIBS] {
     read_liberty $lib
 }
-set_dont_use [setting SYNTH_DONT_USE]
+# Bar every cell that SYNTH_ONLY leaves out, where it is given, so that a netlist is built from a
+# chosen set of cells alone (the spare cells of a metal-only change).
+set barred [setting SYNTH_DONT_USE]
+set only [setting SYNTH_ONLY]
+if {$only ne ""} {
+    foreach cell [get_lib_cells *] {
+        set name [get_property $cell name]
+        set kept 0
+        foreach pattern $only {
+            if {[string match $pattern $name]} {
+                set kept 1
+                break
+            }
+        }
+        if {!$kept} {
+            lappend barred $name
+        }
+    }
+    puts "synth: only [llength $only] cell patterns allowed, [llength $barred] cells barred"
+}
+set_dont_use $barred
 
 # sources
 set list [open [setting SYNTH_FILE_LIST]]
