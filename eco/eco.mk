@@ -1,10 +1,13 @@
 # Functional ECO on the routed top
 
-# the change request: its name, its patches of rtl/ and tb/, and its goals, given on the command line
-ECO_NAME ?=
-ECO_RTL_PATCH ?=
-ECO_TB_PATCH ?=
-ECO_GOALS ?=
+# the change request: its name, its patches of rtl/ and tb/, and its goals. Release 1.6 carries the
+# error-interrupt clear, made in metal alone on the spare cells of the routed top (ECO_METAL = 1);
+# another change is given on the command line.
+ECO_NAME ?= irqclear
+ECO_RTL_PATCH ?= eco/irqclear_rtl.patch
+ECO_TB_PATCH ?= eco/irqclear_tb.patch
+ECO_GOALS ?= cells_added=0 cells_removed=0 cells_moved=0 cells_resized=0 nets_rerouted=300
+ECO_METAL ?= 1
 
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
@@ -12,7 +15,7 @@ ECO_DESIGN := $(ECO)/design.json
 ECO_DESIGN_NAME = $(TOP_DESIGN)-$(ECO_NAME)
 
 ECO_TARGETS := eco-src eco-bench eco-function eco-synth eco-patch eco-layout eco-frozen eco-frozen-check eco-views \
-    eco-flat eco-checks eco-check-floorplan eco-config signoff-eco
+    eco-flat eco-checks eco-check-floorplan eco-config eco-config-check signoff-eco
 
 # Refuse an ECO target without a patch before make looks at any stamp, because the stamps of an
 # earlier ECO in $(ECO) could otherwise carry a stale copy forward. Every ECO recipe checks again.
@@ -54,7 +57,9 @@ $(ECO_DESIGN): $(ECO_RTL_COPY) design.json scripts/eco_design.py
 	python3 scripts/eco_design.py design.json $(ECO_SRC) $@
 
 # sign-off configuration of the patched top, written from the top's own
-ECO_CONFIG := $(ECO)/signoff/$(TOP_DESIGN)_eco.toml
+# A metal-only change keeps its configuration in signoff/, written from the top's by the same script,
+# with a frozen table of its own (eco/NAME_frozen.toml) that keeps the base layers.
+ECO_CONFIG := $(if $(ECO_METAL),signoff/$(TOP_DESIGN)_$(ECO_NAME).toml,$(ECO)/signoff/$(TOP_DESIGN)_eco.toml)
 ECO_BENCH_CONFIG := $(ECO)/signoff/$(TOP_DESIGN)_eco_bench.toml
 ECO_FROZEN ?= eco/$(ECO_NAME)_frozen.toml
 eco_config = python3 scripts/eco_signoff.py signoff/$(TOP_DESIGN).toml --name $(ECO_DESIGN_NAME) --design $(ECO_DESIGN) \
@@ -66,12 +71,20 @@ $(ECO_BENCH_CONFIG): $(ECO_DESIGN) signoff/$(TOP_DESIGN).toml scripts/eco_signof
 	$(eco_config) --out $@
 	signoff validate $@
 
-eco-config: $(ECO_DESIGN) signoff/$(TOP_DESIGN).toml scripts/eco_signoff.py
+eco-config: signoff/$(TOP_DESIGN).toml scripts/eco_signoff.py
 	$(eco_require_goals)
 	@test -f $(ECO_FROZEN) || { echo "eco: $(ECO_FROZEN) does not exist; write it with make eco-frozen"; exit 1; }
 	@mkdir -p $(dir $(ECO_CONFIG))
 	$(eco_config) --frozen $(ECO_FROZEN) $(foreach goal,$(ECO_GOALS),--goal $(goal)) --out $(ECO_CONFIG)
 	signoff validate $(ECO_CONFIG)
+
+# The committed configuration of a metal-only change must be the one that the script writes now.
+eco-config-check: signoff/$(TOP_DESIGN).toml scripts/eco_signoff.py
+	$(eco_require_goals)
+	@mkdir -p $(ECO)/signoff
+	@$(eco_config) --frozen $(ECO_FROZEN) $(foreach goal,$(ECO_GOALS),--goal $(goal)) --out $(ECO)/signoff/check.toml > /dev/null
+	@cmp -s $(ECO)/signoff/check.toml $(ECO_CONFIG) || { echo "eco: $(ECO_CONFIG) is not what make eco-config writes"; exit 1; }
+	@echo "eco: $(ECO_CONFIG) is as written"
 
 eco-bench: $(ECO_BENCH_CONFIG)
 	signoff run $< --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP_DESIGN)_eco_bench
@@ -85,7 +98,23 @@ ECO_RTL := $(patsubst %,$(ECO_SRC)/%,$(TOP_RTL))
 eco_synth_env = $(eco_require) $(top_synth_env) SYNTH_FILE_LIST=$(ECO)/synth/rtl.f SYNTH_NETLIST=$(ECO_NETLIST) \
     SYNTH_STAGES=$(ECO)/synth/stages SYNTH_REPORTS=$(ECO)/synth
 
-eco-synth: $(ECO_NETLIST)
+eco-synth: $(ECO_NETLIST) $(if $(ECO_METAL),$(ECO_SPARE_NETLIST))
+
+# For a change in metal alone the patched RTL is synthesised once more from the spares' functions
+# alone (and the registers, clock gates, ties and macros), and the patch copies its gates.
+ECO_SPARE_NETLIST := $(ECO)/synth_spares/$(TOP_DESIGN).v
+ECO_SPARE_ONLY = $(foreach entry,$(filter-out flop:%,$(SPARE_MIX)),$(word 2,$(subst :, ,$(entry)))) \
+    DFFHQN*_ASAP7_75t_R ICG* TIE*_ASAP7_75t_R $(TOP_SRAMS) $(LANE_TOP)
+eco_spare_synth_env = $(eco_synth_env) SYNTH_NETLIST=$(ECO_SPARE_NETLIST) SYNTH_STAGES= \
+    SYNTH_REPORTS=$(ECO)/synth_spares SYNTH_ONLY='$(ECO_SPARE_ONLY)'
+
+$(ECO_SPARE_NETLIST): $(ECO)/stamps/synth_spares.md5 $(ECO_NETLIST)
+	@mkdir -p $(@D)
+	$(call synthesize,$(eco_spare_synth_env),$(ECO)/synth_spares/synth.log)
+	$(call refuse_unmatched,$(ECO)/synth_spares/synth.log)
+
+$(ECO)/stamps/synth_spares.md5: $(ECO_RTL_COPY) $(ECO_RTL_PATCH) $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_LANE_LIB) FORCE
+	$(call stamp,$(TOP_LIBS) $(DONT_USE) $(ECO_SPARE_ONLY))
 
 $(ECO_NETLIST): $(ECO)/stamps/synth.md5
 	@mkdir -p $(@D)
@@ -109,13 +138,35 @@ $(ECO_EDITS) $(ECO_PATCH_REPORT) &: $(ECO)/stamps/patch.md5
 	$(eco_require)
 	@mkdir -p $(ECO)/patch $(ECO)/logs
 	@echo "eco: $(ECO_EDITS)"
-	@python3 scripts/eco_patch.py --routed $(TOP)/$(TOP_DESIGN).v --new $(ECO_NETLIST) --top $(TOP_DESIGN) \
-	    --lib $(call ss_libs,$(TOP_VT)) --def-file $(TOP)/10_final.def --tcl $(ECO_EDITS) \
-	    --report $(ECO_PATCH_REPORT) --prefix $(ECO_PREFIX) --avoid-leaves $(ECO_AVOID_LEAVES) > $(ECO)/logs/patch.log 2>&1 || { tail -20 $(ECO)/logs/patch.log; exit 1; }
+	@python3 scripts/eco_patch.py --routed $(TOP)/$(TOP_DESIGN).v --new $(ECO_PATCH_SOURCE) --top $(TOP_DESIGN) \
+	    --structure $(TOP_NETLIST) $(ECO_NETLIST) --lib $(call ss_libs,$(TOP_VT)) --def-file $(TOP)/10_final.def \
+	    --tcl $(ECO_EDITS) --report $(ECO_PATCH_REPORT) --prefix $(ECO_PREFIX) $(ECO_PATCH_CELLS) \
+	    --avoid-leaves $(ECO_AVOID_LEAVES) > $(ECO)/logs/patch.log 2>&1 || { tail -20 $(ECO)/logs/patch.log; exit 1; }
 	@grep -E '^eco: ([0-9]+|patched|round)' $(ECO)/logs/patch.log
 
-$(ECO)/stamps/patch.md5: $(TOP)/$(TOP_DESIGN).v $(TOP)/10_final.def $(ECO_NETLIST) scripts/eco_patch.py FORCE
-	$(call stamp,$(TOP_VT) $(ECO_PREFIX) $(ECO_AVOID_LEAVES))
+$(ECO)/stamps/patch.md5: $(TOP)/$(TOP_DESIGN).v $(TOP)/10_final.def $(ECO_NETLIST) $(ECO_PATCH_SOURCE) $(TOP_NETLIST) \
+    scripts/eco_patch.py FORCE
+	$(call stamp,$(TOP_VT) $(ECO_PREFIX) $(ECO_AVOID_LEAVES) $(ECO_PATCH_CELLS))
+
+ECO_PATCH_SOURCE = $(if $(ECO_METAL),$(ECO_SPARE_NETLIST),$(ECO_NETLIST))
+
+# In metal alone, the patch's cells are mapped onto the functions of the spares and each gate takes
+# the nearest free spare of the routed top. The patch generator's own gates are then the spares'.
+ECO_PATCH_CELLS = $(if $(ECO_METAL),--buffer $(call spare_master,buf) --inverter $(call spare_master,inv) \
+    --nor-gate $(call spare_master,nor2))
+spare_master = $(word 2,$(subst :, ,$(filter $(1):%,$(SPARE_MIX))))
+ECO_SPARE_EDITS := $(ECO)/patch/spares.tcl
+ECO_SPARE_REPORT := $(ECO)/patch/spares.json
+
+$(ECO_SPARE_EDITS) $(ECO_SPARE_REPORT) &: $(ECO)/stamps/spares.md5
+	$(eco_require)
+	@python3 scripts/eco_spares.py --edits $(ECO_EDITS) --def-file $(TOP)/10_final.def --lib $(call ss_libs,$(TOP_VT)) \
+	    --mix $(SPARE_MIX) --prefix $(ECO_PREFIX) --tcl $(ECO_SPARE_EDITS) --report $(ECO_SPARE_REPORT) \
+	    > $(ECO)/logs/spares.log 2>&1 || { tail -20 $(ECO)/logs/spares.log; exit 1; }
+	@grep -E '^spares: ([0-9]+|free|wrote)' $(ECO)/logs/spares.log
+
+$(ECO)/stamps/spares.md5: $(ECO_EDITS) $(TOP)/10_final.def scripts/eco_spares.py FORCE
+	$(call stamp,$(TOP_VT) $(SPARE_MIX) $(ECO_PREFIX))
 
 # layout stages on the routed top of the release
 eco_env = $(eco_require) $(top_late_env) RESULTS=$(ECO) START_DB=$(TOP)/10_final.odb ECO_EDITS=$(ECO_EDITS) \
@@ -129,7 +180,18 @@ $(ECO)/1_patch.odb: $(ECO)/stamps/1_patch.md5
 $(ECO)/stamps/1_patch.md5: $(TOP)/10_final.odb $(ECO_EDITS) flow/eco/1_patch.tcl flow/top/eco_route.tcl $(TOP_LATE_COMMON) FORCE
 	$(call stamp,$(eco_env) $(TOP_ROUTE_THREADS))
 
-eco-patch: $(ECO)/1_patch.odb
+eco-patch: $(if $(ECO_METAL),$(ECO)/1_metal.odb,$(ECO)/1_patch.odb)
+
+# the metal-only change: spares joined, the touched nets routed again, nothing placed
+eco_metal_env = $(eco_env) ECO_EDITS=$(ECO_SPARE_EDITS)
+
+$(ECO)/1_metal.odb: private THREADS = $(TOP_ROUTE_THREADS)
+$(ECO)/1_metal.odb: $(ECO)/stamps/1_metal.md5
+	$(call layout_stage,$(eco_metal_env),flow/eco/1_metal.tcl,$(ECO)/logs/1_metal.log)
+	$(call top_summary,$(ECO)/logs/1_metal.log)
+
+$(ECO)/stamps/1_metal.md5: $(TOP)/10_final.odb $(ECO_SPARE_EDITS) flow/eco/1_metal.tcl flow/top/eco_route.tcl $(TOP_LATE_COMMON) FORCE
+	$(call stamp,$(eco_metal_env) $(TOP_ROUTE_THREADS))
 
 $(ECO)/2_repair.odb: private THREADS = $(TOP_ROUTE_THREADS)
 $(ECO)/2_repair.odb: $(ECO)/stamps/2_repair.md5
@@ -142,12 +204,14 @@ $(ECO)/stamps/2_repair.md5: $(ECO)/1_patch.odb $(ECO_EDITS) flow/eco/2_repair.tc
 ECO_FINAL := $(ECO)/10_final.odb $(ECO)/10_final.def $(ECO)/$(TOP_DESIGN).v \
     $(foreach corner,ss tt ff,$(ECO)/$(TOP_DESIGN)_$(corner).spef)
 
+ECO_LAST := $(if $(ECO_METAL),1_metal,2_repair)
+
 $(ECO_FINAL) &: $(ECO)/stamps/10_final.md5
-	$(call layout_stage,$(eco_env),flow/eco/3_final.tcl,$(ECO)/logs/10_final.log)
+	$(call layout_stage,$(eco_env) ECO_LAST=$(ECO_LAST),flow/eco/3_final.tcl,$(ECO)/logs/10_final.log)
 	$(call top_summary,$(ECO)/logs/10_final.log)
 
-$(ECO)/stamps/10_final.md5: $(ECO)/2_repair.odb flow/eco/3_final.tcl flow/top/final.tcl $(TOP_LATE_COMMON) FORCE
-	$(call stamp,$(eco_env))
+$(ECO)/stamps/10_final.md5: $(ECO)/$(ECO_LAST).odb flow/eco/3_final.tcl flow/top/final.tcl $(TOP_LATE_COMMON) FORCE
+	$(call stamp,$(eco_env) ECO_LAST=$(ECO_LAST))
 
 ECO_GDS := $(ECO)/$(TOP_DESIGN).gds
 
@@ -225,6 +289,10 @@ eco-check-floorplan: $(ECO_FINAL)
 # sign-off of the patched top, with its frozen table checked against the layout first
 signoff-eco: $(ECO_FINAL) $(ECO_GDS) $(ECO_DESIGN)
 	$(eco_require_goals)
+ifeq ($(ECO_METAL),)
 	$(eco_frozen) --check
 	$(MAKE) --no-print-directory eco-config
+else
+	$(MAKE) --no-print-directory eco-config-check
+endif
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP_DESIGN)_eco
