@@ -13,6 +13,9 @@ ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_DESIGN := $(ECO)/design.json
 ECO_DESIGN_NAME = $(TOP_DESIGN)-$(ECO_NAME)
+ECO_NETLIST := $(ECO)/synth/$(TOP_DESIGN).v
+ECO_SPARE_NETLIST := $(ECO)/synth_spares/$(TOP_DESIGN).v
+ECO_PATCH_SOURCE := $(if $(ECO_METAL),$(ECO_SPARE_NETLIST),$(ECO_NETLIST))
 
 ECO_TARGETS := eco-src eco-bench eco-function eco-synth eco-patch eco-layout eco-frozen eco-frozen-check eco-views \
     eco-flat eco-checks eco-check-floorplan eco-config eco-config-check signoff-eco
@@ -93,7 +96,6 @@ eco-function: $(ECO_BENCH_CONFIG)
 	signoff run $< --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP_DESIGN)_eco_function
 
 # synthesis of the patched top, with the top's own script and settings
-ECO_NETLIST := $(ECO)/synth/$(TOP_DESIGN).v
 ECO_RTL := $(patsubst %,$(ECO_SRC)/%,$(TOP_RTL))
 eco_synth_env = $(eco_require) $(top_synth_env) SYNTH_FILE_LIST=$(ECO)/synth/rtl.f SYNTH_NETLIST=$(ECO_NETLIST) \
     SYNTH_STAGES=$(ECO)/synth/stages SYNTH_REPORTS=$(ECO)/synth
@@ -102,7 +104,6 @@ eco-synth: $(ECO_NETLIST) $(if $(ECO_METAL),$(ECO_SPARE_NETLIST))
 
 # For a change in metal alone the patched RTL is synthesised once more from the spares' functions
 # alone (and the registers, clock gates, ties and macros), and the patch copies its gates.
-ECO_SPARE_NETLIST := $(ECO)/synth_spares/$(TOP_DESIGN).v
 ECO_SPARE_ONLY = $(foreach entry,$(filter-out flop:%,$(SPARE_MIX)),$(word 2,$(subst :, ,$(entry)))) \
     DFFHQN*_ASAP7_75t_R ICG* TIE*_ASAP7_75t_R $(TOP_SRAMS) $(LANE_TOP)
 eco_spare_synth_env = $(eco_synth_env) SYNTH_NETLIST=$(ECO_SPARE_NETLIST) SYNTH_STAGES= \
@@ -147,8 +148,6 @@ $(ECO_EDITS) $(ECO_PATCH_REPORT) &: $(ECO)/stamps/patch.md5
 $(ECO)/stamps/patch.md5: $(TOP)/$(TOP_DESIGN).v $(TOP)/10_final.def $(ECO_NETLIST) $(ECO_PATCH_SOURCE) $(TOP_NETLIST) \
     scripts/eco_patch.py FORCE
 	$(call stamp,$(TOP_VT) $(ECO_PREFIX) $(ECO_AVOID_LEAVES) $(ECO_PATCH_CELLS))
-
-ECO_PATCH_SOURCE = $(if $(ECO_METAL),$(ECO_SPARE_NETLIST),$(ECO_NETLIST))
 
 # In metal alone, the patch's cells are mapped onto the functions of the spares and each gate takes
 # the nearest free spare of the routed top. The patch generator's own gates are then the spares'.

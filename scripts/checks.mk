@@ -6,11 +6,11 @@ CHECKS := $(BUILD)/checks
 # A check reads the final netlist where the level has been routed and the placed one before that,
 # and the layout of the latest stage. Set these on the command line to check another copy.
 CHECK_LANE_NETLIST ?= $(firstword $(wildcard $(LANE)/$(LANE_TOP).v) $(LANE)/7_dplace.v)
-CHECK_TOP_NETLIST ?= $(firstword $(wildcard $(TOP)/$(TOP_DESIGN).v) $(TOP)/6_place.v)
+CHECK_TOP_NETLIST ?= $(firstword $(wildcard $(TOP)/$(TOP_DESIGN).v) $(TOP)/6b_spares.v)
 CHECK_LANE_LAYOUT ?= $(firstword $(wildcard $(addprefix $(LANE)/,11_final.def 10_route.def 9_groute.def 8_cts.def)) \
     $(LANE)/7_dplace.def)
 CHECK_TOP_LAYOUT ?= $(firstword $(wildcard $(addprefix $(TOP)/,10_final.def 9_route.def 8_groute.def 7_cts.def)) \
-    $(TOP)/6_place.def)
+    $(TOP)/6b_spares.def)
 CHECK_LANE_RTL ?= $(LANE_RTL)
 CHECK_TOP_RTL ?= $(TOP_RTL)
 

@@ -195,6 +195,11 @@ proc build_cluster {row x y} {
     lappend clusters [list [expr {$x + $width / 2}] [expr {$y + [[$row getSite] getHeight] / 2}]]
 }
 
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Registers of this level, the spare flops aside
 proc level_registers {} {
     global block
@@ -386,6 +391,42 @@ foreach entry $registers {
     incr added
 }
 puts "spares: $added clusters added beside registers out of reach"
+
+# Once the chains stand, put each spare flop into the chain of the nearest chained flop, just ahead
+# of it, so that every spare flop shifts with a chain.
+if {[info exists ::env(SPARE_SPLICE)] && $::env(SPARE_SPLICE)} {
+    set chained {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+        set si [$inst findITerm SI]
+        if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
+        lassign [centre_of $inst] x y
+        lappend chained [list $inst $x $y]
+    }
+    set spliced 0
+    foreach inst [$block getInsts] {
+        if {![string match spare_*_flop_* [$inst getName]]} continue
+        lassign [centre_of $inst] x y
+        set best ""
+        set best_distance ""
+        foreach entry $chained {
+            lassign $entry other ox oy
+            set d [expr {abs($ox - $x) + abs($oy - $y)}]
+            if {$best_distance eq "" || $d < $best_distance} {
+                set best $other
+                set best_distance $d
+            }
+        }
+        set chain [[$best findITerm SI] getNet]
+        set output [odb::dbNet_create $block "[$inst getName]_scan"]
+        [$inst findITerm SI] connect $chain
+        [$inst findITerm QN] connect $output
+        [$best findITerm SI] disconnect
+        [$best findITerm SI] connect $output
+        incr spliced
+    }
+    puts "spares: $spliced spare flops put into the chains ahead of their nearest chained flop"
+}
 
 # Report the counts and the reach
 set standard 0

@@ -46,11 +46,11 @@ lane_place_settings = PLACE_DENSITY=$(LANE_PLACE_DENSITY) ROUTING_LAYERS=$(LANE_
 
 # spare cells (plan, section Spare cells): lattice pitch and the reach of every register in um, how
 # far a cluster may stand from its lattice point, and the gap between its cells
-LANE_SPARE_DISTANCE := 14.0
+LANE_SPARE_DISTANCE := 15.0
 LANE_SPARE_SEARCH := 7.0
 LANE_SPARE_GAP := 0.054
 # reach that the floorplan check holds every register to, worst and 99th percentile, in um
-LANE_SPARE_REACH := 17 14
+LANE_SPARE_REACH := 17 15
 lane_spare_settings = SPARE_MIX='$(SPARE_MIX)' SPARE_TIE=$(SPARE_TIE) SPARE_CLOCK=clk \
     SPARE_SHARE=2.0 SPARE_GRID_DIVISOR=4 SPARE_DISTANCE=$(LANE_SPARE_DISTANCE) SPARE_SEARCH=$(LANE_SPARE_SEARCH) SPARE_GAP=$(LANE_SPARE_GAP)
 

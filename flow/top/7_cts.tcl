@@ -3,7 +3,7 @@
 source flow/common/stage.tcl
 source flow/common/corners.tcl
 read_corner_libraries {ss ff}
-read_db $results/6_place.odb
+read_db $results/6b_spares.odb
 read_constraints
 set ::env(LANE_PORT_HOLD) $::env(CTS_PORT_HOLD)
 read_sdc $::env(LANE_BUDGET_SDC)

@@ -104,10 +104,10 @@ TOP_PORT_PULL_OUTPUTS := 1
 TOP_ROUTING_LAYERS := M2-M7
 
 # spare cells (plan, section Spare cells), as in the lane
-TOP_SPARE_DISTANCE := 14.0
+TOP_SPARE_DISTANCE := 15.0
 TOP_SPARE_SEARCH := 7.0
 TOP_SPARE_GAP := 0.054
-TOP_SPARE_REACH := 17 14
+TOP_SPARE_REACH := 17 15
 TOP_CLOCK_LAYERS := M4-M7
 
 # clock tree (plan, section Clock)
@@ -292,17 +292,10 @@ $(TOP)/4_gplace.odb: $(TOP)/stamps/4_gplace.md5
 $(TOP)/stamps/4_gplace.md5: $(TOP)/3_scan_swap.odb flow/top/4_gplace.tcl flow/top/port_pull.tcl flow/top/port_paths.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(top_env))
 
-$(TOP)/4b_spares.odb: $(TOP)/stamps/4b_spares.md5
-	$(call layout_stage,$(top_env),flow/top/4b_spares.tcl,$(TOP)/logs/4b_spares.log)
-	@grep -E '^spares:' $(TOP)/logs/4b_spares.log
-
-$(TOP)/stamps/4b_spares.md5: $(TOP)/4_gplace.odb flow/top/4b_spares.tcl flow/common/spares.tcl $(TOP_COMMON) FORCE
-	$(call stamp,$(top_env))
-
 $(TOP)/5_scan_stitch.odb: $(TOP)/stamps/5_scan_stitch.md5
 	$(call layout_stage,$(top_env),flow/top/5_scan_stitch.tcl,$(TOP)/logs/5_scan_stitch.log)
 
-$(TOP)/stamps/5_scan_stitch.md5: $(TOP)/4b_spares.odb flow/top/5_scan_stitch.tcl flow/common/scan_stitch.tcl \
+$(TOP)/stamps/5_scan_stitch.md5: $(TOP)/4_gplace.odb flow/top/5_scan_stitch.tcl flow/common/scan_stitch.tcl \
     $(TOP_COMMON) FORCE
 	$(call stamp,$(top_env))
 
@@ -311,6 +304,13 @@ $(TOP)/6_place.odb: $(TOP)/stamps/6_place.md5
 
 $(TOP)/stamps/6_place.md5: $(TOP)/5_scan_stitch.odb flow/top/6_place.tcl flow/top/port_pull.tcl flow/top/port_paths.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(top_env))
+
+$(TOP)/6b_spares.odb: $(TOP)/stamps/6b_spares.md5
+	$(call layout_stage,$(top_env) SPARE_SPLICE=1,flow/top/6b_spares.tcl,$(TOP)/logs/6b_spares.log)
+	@grep -E '^spares:' $(TOP)/logs/6b_spares.log
+
+$(TOP)/stamps/6b_spares.md5: $(TOP)/6_place.odb flow/top/6b_spares.tcl flow/common/spares.tcl $(TOP_COMMON) FORCE
+	$(call stamp,$(top_env) SPARE_SPLICE=1)
 
 # The tree is built against copies of the lane's views that give its mean insertion
 # (scripts/tree_view.py); every other stage times with the views themselves.
@@ -325,7 +325,7 @@ $(TOP)/7_cts.odb: $(TOP)/stamps/7_cts.md5
 	$(call layout_stage,$(top_tree_env),flow/top/7_cts.tcl,$(TOP)/logs/7_cts.log)
 	$(call top_summary,$(TOP)/logs/7_cts.log)
 
-$(TOP)/stamps/7_cts.md5: $(TOP)/6_place.odb flow/top/7_cts.tcl flow/top/scan_leaves.tcl $(TOP_TREE_VIEWS) $(TOP_LATE_COMMON) FORCE
+$(TOP)/stamps/7_cts.md5: $(TOP)/6b_spares.odb flow/top/7_cts.tcl flow/top/scan_leaves.tcl $(TOP_TREE_VIEWS) $(TOP_LATE_COMMON) FORCE
 	$(call stamp,$(top_tree_env))
 
 $(TOP)/8_groute.odb: $(TOP)/stamps/8_groute.md5
@@ -404,7 +404,7 @@ $(TOP)/stamps/gds.md5: $(TOP)/10_final.def $(TOP_LANE_GDS) flow/top/gds.py FORCE
 	$(call stamp,$(TOP_VT) $(TOP_GDS_EMPTY) $(TOP_SRAMS))
 
 top-floorplan: $(TOP)/2_pdn.odb
-top-place: $(TOP)/6_place.odb
+top-place: $(TOP)/6b_spares.odb
 top-cts: $(TOP)/7_cts.odb
 top-route: $(TOP)/9_route.odb
 top-eco: $(TOP)/9b_eco.odb
@@ -450,7 +450,7 @@ top-flat-groute: $(TOP_GROUTE_FLAT)/flat_ss.tcl $(TOP_GROUTE_FLAT)/flat_ff.tcl
 # checks of the top for CI: synthesis, the flow through the scan stitch after global placement,
 # the flow checks in both modes, the floorplan and scan check and sign-off's early run
 
-TOP_CI_STAGE := 6_place
+TOP_CI_STAGE := 6b_spares
 
 top-checks: $(TOP)/$(TOP_CI_STAGE).odb
 	$(call layout_stage,$(top_env) STAGE=$(TOP_CI_STAGE),flow/common/ci_checks.tcl,$(TOP)/logs/ci_checks_func.log)
