@@ -226,6 +226,7 @@ $(LANE)/needs/lane_port_needs.csv: $(LANE_NEEDS)
 
 $(LANE)/needs/%.csv: $(LANE)/11_final.odb $(LANE)/$(LANE_TOP)_ss.spef $(LANE)/$(LANE_TOP)_ff.spef scripts/port_needs.tcl \
     constraints/$(LANE_TOP)_func.sdc constraints/$(LANE_TOP)_shift.sdc
+	@mkdir -p $(@D)
 	$(call layout_stage,$(lane_late_env) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	    LANE_DB=$(LANE)/11_final.odb LANE_SPEF=$(LANE)/$(LANE_TOP)_$(word 2,$(subst _, ,$*)).spef \
 	    MODE_SDC=constraints/$(LANE_TOP)_$(word 1,$(subst _, ,$*)).sdc NEEDS_OUT=$@,scripts/port_needs.tcl,$(LANE)/logs/needs_$*.log)

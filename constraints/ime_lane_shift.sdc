@@ -28,24 +28,24 @@ set outside [at_mean_arrival clk]
 # begin of the port budgets, written by scripts/port_budgets.py from runs/port_needs.csv
 
 # pad jobs, hash blocks and configuration from the top's lane-port registers
-set_input_delay {*}$outside -max 420 [get_ports {job_* hash_* cfg_*}]
+set_input_delay {*}$outside -max 450 [get_ports {job_* hash_* cfg_*}]
 set_input_delay {*}$outside -min 0 [get_ports {job_* hash_* cfg_*}]
 
 # pads and partial hashes to the top's lane-port registers
-set_output_delay {*}$outside -max 360 [get_ports {pad_* part_*}]
-set_output_delay {*}$outside -min -30 [get_ports {pad_* part_*}]
+set_output_delay {*}$outside -max 400 [get_ports {pad_* part_*}]
+set_output_delay {*}$outside -min 0 [get_ports {pad_* part_*}]
 
 # reset from the top's single reset register
-set_input_delay {*}$outside -max 560 [get_ports {rst_n}]
+set_input_delay {*}$outside -max 520 [get_ports {rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n}]
 
 # scan ports straight from and to the top's west edge
-set_input_delay {*}$outside -max 7040 [get_ports {scan_in*}]
+set_input_delay {*}$outside -max 7020 [get_ports {scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
-set_output_delay {*}$outside -max 7070 [get_ports {scan_out*}]
-set_output_delay {*}$outside -min -20 [get_ports {scan_out*}]
+set_output_delay {*}$outside -max 7050 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
 
 # scan enable, spread over the top from its west pin
-set_input_delay {*}$outside -max 7160 [get_ports {scan_en}]
+set_input_delay {*}$outside -max 6950 [get_ports {scan_en}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en}]
 # end of the port budgets

@@ -10,32 +10,32 @@ gds = "build/lane/ime_lane.gds"
 # begin of the port budgets, written by scripts/port_budgets.py from runs/port_needs.csv
 [[timing.port]]
 name = ["job_*", "hash_*", "cfg_*"]
-input_ns = [0.0, 0.42]
+input_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["pad_*", "part_*"]
-output_ns = [-0.03, 0.36]
+output_ns = [0.0, 0.4]
 load_ff = 5.0
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.0, 0.56]
+input_ns = [0.0, 0.52]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.66]
-output_ns = [-0.02, 0.69]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.68]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 7.04]
-output_ns = [-0.02, 7.07]
+input_ns = [0.0, 7.02]
+output_ns = [0.0, 7.05]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -43,7 +43,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [0.0, 7.16]
+input_ns = [0.0, 6.95]
 driver = "BUFx4_ASAP7_75t_R"
 # end of the port budgets
 

@@ -54,9 +54,9 @@ set lane_hold_uncertainty 8
 # output unchanged until the hold budget after the mean.
 # begin of the port budgets, written by scripts/port_budgets.py from runs/port_needs.csv
 set lane_budgets {
-    {{u_lane*/job_* u_lane*/hash_* u_lane*/cfg_*} input 420 0}
-    {{u_lane*/rst_n} input 560 0}
-    {{u_lane*/pad_* u_lane*/part_*} output 360 30}
+    {{u_lane*/job_* u_lane*/hash_* u_lane*/cfg_*} input 450 0}
+    {{u_lane*/rst_n} input 520 0}
+    {{u_lane*/pad_* u_lane*/part_*} output 400 0}
 }
 # end of the port budgets
 
