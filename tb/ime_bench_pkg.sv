@@ -1097,6 +1097,21 @@ package ime_bench_pkg;
       end
       settle("bypass before configuration");
 
+      // Every id with a read and then a write before any configuration
+      order = next_order;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < IDS; i++)
+        read_line(rng.below(8), 46'(rng.next()), id);
+      wait_quiet();
+      /*verilator unroll_disable*/
+      for (int i = 0; i < IDS; i++)
+        write_line(rng.below(8), 46'(rng.next()), rng.next_line(), id);
+      wait_quiet();
+      /*verilator unroll_disable*/
+      for (longint o = order; o < order + 2 * IDS; o++)
+        expect_status(o, ST_BYPASS, "every id before configuration");
+      settle("every id before configuration");
+
       // Region loaded without a root
       build_tree(1, 16, 0, 64'h1);
       load_domain(0);
@@ -1119,6 +1134,21 @@ package ime_bench_pkg;
         expect_status(order, (i == 0 || i == 3) ? ST_BYPASS : ST_INTEGRITY, "no root");
       end
       settle("no root");
+
+      // Every id with a read and a write inside the region without a root
+      order = next_order;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < IDS; i++)
+        read_line(1, line_addr(rng.below(16), rng.below(64)), id);
+      wait_quiet();
+      /*verilator unroll_disable*/
+      for (int i = 0; i < IDS; i++)
+        write_line(1, fresh_line(0, 16), rng.next_line(), id);
+      wait_quiet();
+      /*verilator unroll_disable*/
+      for (longint o = order; o < order + 2 * IDS; o++)
+        expect_status(o, ST_INTEGRITY, "every id without a root");
+      settle("every id without a root");
 
       // Root loaded
       set_root(model.tree.root);
@@ -1204,7 +1234,7 @@ package ime_bench_pkg;
         int levels;
         int pages;
         levels = levels_list[i];
-        pages  = levels == 0 ? 40 : (levels == 4 ? 16 : (levels == 2 ? 264 : 64));
+        pages  = levels == 0 ? 40 : (levels == 4 ? 16 : 264);
         build_tree(levels, pages, i, 64'h1);
         set_key_valid(8'b0000_0011);
         set_tree();
@@ -1253,6 +1283,29 @@ package ime_bench_pkg;
           expect_status(order, ST_INTEGRITY, "page outside the tree");
           expect_status(order + 1, ST_INTEGRITY, "page outside the tree");
         end
+
+        // Last line under the root and the first line past it
+        if (levels <= 1) begin
+          int last;
+          last = 4 * 8 ** (levels + 1) - 1;
+          mark = fetch_log.size();
+          order = next_order;
+          read_line(1, line_addr(last, 63), id);
+          wait_quiet();
+          lines = {};
+          add_path(lines, last, levels);
+          expect_fetches(mark, lines, $sformatf("last page under the root, %0d levels", levels));
+          expect_status(order, ST_OK, "last page under the root");
+          mark = fetch_log.size();
+          order = next_order;
+          read_line(1, line_addr(last + 1, 0), id);
+          write_line(1, line_addr(last + 1, 1), rng.next_line(), id);
+          wait_quiet();
+          lines = {};
+          expect_fetches(mark, lines, $sformatf("first page past the root, %0d levels", levels));
+          expect_status(order, ST_INTEGRITY, "first page past the root");
+          expect_status(order + 1, ST_INTEGRITY, "first page past the root");
+        end
         settle($sformatf("walks, %0d levels", levels));
 
         // A five-fetch walk with the metadata credits held back
@@ -1264,6 +1317,7 @@ package ime_bench_pkg;
           int shuffled [64];
           int cold_lines;
           int conflicts [$];
+          int steps [$];
           invalidate();
           settle("invalidate");
           /*verilator unroll_disable*/
@@ -1295,6 +1349,21 @@ package ime_bench_pkg;
               if (fetch_log[a] === fetch_log[b])
                 fail($sformatf("64 cold pages: %h fetched twice", fetch_log[a]));
           settle("64 cold pages");
+
+          // Tree lines whose indices differ from cached ones in one bit of the set
+          steps = '{64, 128, 256};
+          /*verilator unroll_disable*/
+          foreach (steps[i]) begin
+            mark = fetch_log.size();
+            order = next_order;
+            read_line(1, line_addr(steps[i], 11), id);
+            wait_quiet();
+            lines = {};
+            add_path(lines, steps[i], steps[i] < 256 ? 1 : 2);
+            expect_fetches(mark, lines, $sformatf("page %0d beside cached tree lines", steps[i]));
+            expect_status(order, ST_OK, "page beside cached tree lines");
+          end
+          settle("tree lines one set bit apart");
 
           // Pages in one seed-cache set, and seed lines in the node-cache sets of nodes
           conflicts = '{0, 128, 4, 256, 8, 1, 257, 1, 129, 5, 258, 0};
@@ -2043,6 +2112,27 @@ package ime_bench_pkg;
       offsets = '{0};
       play(script, offsets);
       settle("READ_DATA on a free id");
+
+      // READ_DATA on every free id in turn, at the full rate
+      clear_irq("READ_DATA on every free id");
+      script = {};
+      offsets = {};
+      /*verilator unroll_disable*/
+      for (int i = 0; i < IDS; i++) begin
+        get_id(id);
+        m = make_message(OP_READ_DATA, id, 0, 46'h0, rng.next_line());
+        m.kind = SEND_FREE_READ_DATA;
+        m.use_data = 1;
+        script.push_back(m);
+        offsets.push_back(2 * i);
+      end
+      order = script[0].order;
+      play(script, offsets);
+      wait_quiet();
+      /*verilator unroll_disable*/
+      for (longint o = order; o < order + IDS; o++)
+        expect_status(o, ST_PROTOCOL, "READ_DATA on every free id");
+      settle("READ_DATA on every free id");
 
       // META_DATA with no fetch
       clear_irq("META_DATA with no fetch");
