@@ -100,6 +100,9 @@ package ime_bench_pkg;
     bit             stale_fetch_valid;
     int             stale_fetch_id;
     logic [45:0]    fetch_log [$];
+    int             fetch_id_log [$];
+    logic [45:0]    region_origin;
+    logic [45:0]    tree_origin;
     bit             meta_wrong_id;
     int             dram_min;
     int             dram_max;
@@ -441,6 +444,7 @@ package ime_bench_pkg;
       fetch_outstanding = 1;
       fetch_id = int'(vif.meta_id);
       fetch_log.push_back(vif.meta_addr);
+      fetch_id_log.push_back(int'(vif.meta_id));
       entry.id   = int'(vif.meta_id);
       entry.addr = vif.meta_addr;
       entry.kind = SEND_NORMAL;
@@ -758,11 +762,11 @@ package ime_bench_pkg;
     // Configuration
 
     function logic [45:0] tree_base_of(int origin, int level);
-      return TREE_ORIGIN + 46'(origin) * 46'h40_0000 + 46'(level) * 46'h1_0000;
+      return tree_origin + 46'(origin) * 46'h40_0000 + 46'(level) * 46'h1_0000;
     endfunction
 
     function logic [45:0] line_addr(int page, int line);
-      return REGION_BASE + 46'(page) * 46'd64 + 46'(line);
+      return region_origin + 46'(page) * 46'd64 + 46'(line);
     endfunction
 
     task build_tree(int levels, int pages, int origin, logic [63:0] epoch);
@@ -878,7 +882,7 @@ package ime_bench_pkg;
       set_key_valid(domains);
       set_tree();
       set_root(model.tree.root);
-      set_region(REGION_BASE, line_addr(pages, 0));
+      set_region(region_origin, line_addr(pages, 0));
       settle("configuration");
     endtask
 
@@ -943,6 +947,14 @@ package ime_bench_pkg;
       foreach (lines[i])
         if (fetch_log[mark + i] !== lines[i])
           fail($sformatf("%s: fetch %0d of %h, expected %h", step, i, fetch_log[mark + i], lines[i]));
+    endfunction
+
+    // Every fetch since 'mark' must carry the id of the transaction that walks
+    function void expect_fetch_ids(int mark, int id, string step);
+      /*verilator unroll_disable*/
+      for (int i = mark; i < fetch_id_log.size(); i++)
+        if (fetch_id_log[i] != id)
+          fail($sformatf("%s: fetch of %h with meta_id %0d, expected %0d", step, fetch_log[i], fetch_id_log[i], id));
     endfunction
 
     function void add_path(ref logic [45:0] lines [$], input int page, int from_level);
@@ -1250,6 +1262,7 @@ package ime_bench_pkg;
         lines = {};
         add_path(lines, 1, levels);
         expect_fetches(mark, lines, $sformatf("cold walk, %0d levels", levels));
+        expect_fetch_ids(mark, id, "cold walk");
         expect_status(order, ST_OK, "cold walk");
 
         // Other pages of the seed line hit
@@ -1295,6 +1308,7 @@ package ime_bench_pkg;
           lines = {};
           add_path(lines, last, levels);
           expect_fetches(mark, lines, $sformatf("last page under the root, %0d levels", levels));
+          expect_fetch_ids(mark, id, "last page under the root");
           expect_status(order, ST_OK, "last page under the root");
           mark = fetch_log.size();
           order = next_order;
@@ -1318,6 +1332,7 @@ package ime_bench_pkg;
           int cold_lines;
           int conflicts [$];
           int steps [$];
+          int from_levels [$];
           invalidate();
           settle("invalidate");
           /*verilator unroll_disable*/
@@ -1350,8 +1365,14 @@ package ime_bench_pkg;
                 fail($sformatf("64 cold pages: %h fetched twice", fetch_log[a]));
           settle("64 cold pages");
 
-          // Tree lines whose indices differ from cached ones in one bit of the set
-          steps = '{64, 128, 256};
+          // Seed line 0 cached first, then tree lines whose node-cache sets
+          // differ from its set in one bit. Page 256 then takes the seed-cache
+          // entries of pages 0 to 3, so page 1 must walk from seed line 0 as
+          // cached, with no fetch.
+          invalidate();
+          settle("invalidate before the set bits");
+          steps = '{0, 4, 8, 16, 32, 64, 128, 256};
+          from_levels = '{2, 0, 0, 0, 1, 1, 1, 2};
           /*verilator unroll_disable*/
           foreach (steps[i]) begin
             mark = fetch_log.size();
@@ -1359,10 +1380,18 @@ package ime_bench_pkg;
             read_line(1, line_addr(steps[i], 11), id);
             wait_quiet();
             lines = {};
-            add_path(lines, steps[i], steps[i] < 256 ? 1 : 2);
-            expect_fetches(mark, lines, $sformatf("page %0d beside cached tree lines", steps[i]));
-            expect_status(order, ST_OK, "page beside cached tree lines");
+            add_path(lines, steps[i], from_levels[i]);
+            expect_fetches(mark, lines, $sformatf("page %0d, set bit %0d", steps[i], i));
+            expect_fetch_ids(mark, id, "tree lines one set bit apart");
+            expect_status(order, ST_OK, "tree lines one set bit apart");
           end
+          mark = fetch_log.size();
+          order = next_order;
+          read_line(1, line_addr(1, 12), id);
+          wait_quiet();
+          lines = {};
+          expect_fetches(mark, lines, "seed line 0 from the node cache");
+          expect_status(order, ST_OK, "seed line 0 from the node cache");
           settle("tree lines one set bit apart");
 
           // Pages in one seed-cache set, and seed lines in the node-cache sets of nodes
@@ -2297,6 +2326,11 @@ package ime_bench_pkg;
 
       loaded = 8'b1110_1011;
 
+      // Region and tree at the top of the address space, so that the high
+      // address bits of every block and fetch are ones
+      region_origin = 46'h3fff_ffff_8000;
+      tree_origin = 46'h3fff_fff0_0000;
+
       // Every domain but 2 and 4, the hash powers written interleaved
       // The round keys go after the powers, so that the last write on every
       // lane's configuration port is a key-SRAM write. It must not be repeated
@@ -2310,7 +2344,7 @@ package ime_bench_pkg;
       set_key_valid(loaded);
       set_tree();
       set_root(model.tree.root);
-      set_region(REGION_BASE, line_addr(32, 0));
+      set_region(region_origin, line_addr(32, 0));
       settle("configuration");
       /*verilator unroll_disable*/
       for (int d = 0; d < 8; d++)
@@ -2374,6 +2408,21 @@ package ime_bench_pkg;
           fail($sformatf("id %0d reused %0d cycles after its response", reused, started[reuse_order] - done[order]));
       end
       settle("early failure");
+
+      // Every id reused in the cycle after its response, with no other response between
+      /*verilator unroll_disable*/
+      for (int i = 0; i < IDS; i++) begin
+        order = next_order;
+        read_line(1, own_line(1, 0, 8), reused);
+        reuse_order = next_order;
+        push_request(make_message(OP_READ_ADDR, reused, 1, own_line(1, 0, 8), '0));
+        wait_quiet();
+        expect_status(order, ST_OK, "read before the reuse");
+        expect_status(reuse_order, ST_OK, "every id reused");
+        if (!(started.exists(reuse_order) && done.exists(order) && started[reuse_order] == done[order] + 1))
+          fail($sformatf("id %0d not reused in the cycle after its response", reused));
+      end
+      settle("every id reused");
     endtask
 
     // One read transfer, with reset asserted 'offset' cycles after READ_ADDR
@@ -2578,6 +2627,8 @@ package ime_bench_pkg;
       link_hold = 1;
       meta_credit_held = 0;
       next_order = 0;
+      region_origin = REGION_BASE;
+      tree_origin = TREE_ORIGIN;
       reset_seen = 0;
       rise_seen = 0;
       in_reset = 0;
