@@ -979,7 +979,7 @@ package ime_bench_pkg;
       dram_min = 24;
       dram_max = 48;
       lines = 200;
-      domains = '{1, 2};
+      domains = '{0, 1, 2};
       first_order = next_order;
       random_traffic(lines, 0, 64, domains);
       wait_quiet();
