@@ -91,7 +91,7 @@ finding of the design review (``doc/design_review.rst``) that the run covers.
 ====================================================  ==========  ===========================================================  ==========
 plusargs                                              cycles      what it checks                                               case
 ====================================================  ==========  ===========================================================  ==========
-``+test=workload``                                    4,800       200 reads and writes in domains 1 and 2 over 64 cached       R10
+``+test=workload``                                    4,800       200 reads and writes in domains 0, 1 and 2 over 64 cached    R10
                                                                   pages. Prints ``FIGURE cycles_per_line``, the cycles from
                                                                   the first to the last response over 199, and fails above
                                                                   14. A lane that is never freed again, or MAC blocks of
@@ -102,20 +102,29 @@ plusargs                                              cycles      what it checks
                                                                   ``PAD_TO_RESPONSE_CYCLES``, and fails above 30. Then
                                                                   bursts against the tag queue (section Configuration
                                                                   lock).
-``+test=bypass``                                      2,700       reads and writes before any configuration, a region          R4
+``+test=bypass``                                      5,200       reads and writes before any configuration, a region          R4
                                                                   without a root (INTEGRITY inside, BYPASS outside, both
                                                                   edges of the region), the root loaded, a REGION with
-                                                                  limit not above base.
-``+test=walk``                                        6,700       cold walks at 0, 1, 2 and 4 levels with the exact fetch      R3
-                                                                  order, seed-line hits, two walks under one level-1 node,
-                                                                  pages past the root's children, 64 ids on 64 cold pages
-                                                                  after an invalidation (each tree line fetched once), and
-                                                                  pages and tree lines that share cache sets. On the
-                                                                  4-level tree a cold walk of five fetches runs with the
-                                                                  credits held back. The engine must make exactly four
-                                                                  fetches, wait 300 cycles without a fifth, and finish
-                                                                  the walk once the credits return.
-``+test=config``                                      10,100      a CONFIG behind three reads that wait for data, one of       R2, L1 to L3
+                                                                  limit not above base. Every id carries a BYPASS read
+                                                                  and write before the configuration and an INTEGRITY
+                                                                  read and write without the root.
+``+test=walk``                                        8,500       cold walks at 0, 1, 2 and 4 levels with the exact fetch      R3
+                                                                  order and ``meta_id``, seed-line hits, two walks under
+                                                                  one level-1 node, pages past the root's children, the
+                                                                  last line under the root and the first line past it
+                                                                  (0 and 1 levels, the 1-level tree on 264 pages), 64 ids
+                                                                  on 64 cold pages after an invalidation (each tree line
+                                                                  fetched once), and pages and tree lines that share
+                                                                  cache sets. After a second invalidation seed line 0 is
+                                                                  cached first, then the pages whose tree lines lie one
+                                                                  node-cache set bit away from it (pages 4 to 256, exact
+                                                                  fetches), and page 1 must then find seed line 0 in the
+                                                                  node cache with no fetch. On the 4-level tree a cold
+                                                                  walk of five fetches runs with the credits held back.
+                                                                  The engine must make exactly four fetches, wait 300
+                                                                  cycles without a fifth, and finish the walk once the
+                                                                  credits return.
+``+test=config``                                      9,400       a CONFIG behind three reads that wait for data, one of       R2, L1 to L3
                                                                   them walking, while the controller holds no credits. The
                                                                   CONFIG must be answered after those reads, and the later
                                                                   requests must see its new key mask. Then the lock's steps
@@ -126,15 +135,18 @@ plusargs                                              cycles      what it checks
 ``+test=integrity``                                   5,100       flipped ciphertext and tag bits, a tampered seed line,       S1
                                                                   level-1 and level-2 node, and a node forged from two
                                                                   versions as against a linear tag.
-``+test=errors``                                      4,500       every misuse of the outcome table: no credit, busy ids,      R6, S5, L4
+``+test=errors``                                      5,100       every misuse of the outcome table: no credit, busy ids,      R6, S5, L4
                                                                   READ_DATA on a write, a CONFIG, a read with data and a
-                                                                  free id, META_DATA with no fetch, with the wrong id and
+                                                                  free id (then on every free id at the full rate),
+                                                                  META_DATA with no fetch, with the wrong id and
                                                                   one cycle after READ_DATA, data messages one cycle apart,
                                                                   unknown registers. Opcodes 0, 6 and 7 are sent one at a
                                                                   time with ``irq_error`` clear, and each must set it
                                                                   within 12 cycles. Opcode 0 on the id of a waiting read
                                                                   must leave that read to finish OK.
-``+test=domains``                                     3,900       keys in domains 0, 1, 3, 5, 6 and 7. The hash powers are     R11
+``+test=domains``                                     3,900       keys in domains 0, 1, 3, 5, 6 and 7, with the region and     R11
+                                                                  the tree at the top of the address space (every address
+                                                                  bit from 15 to 45 set). The hash powers are
                                                                   written first, in the order H^5, H^2, H^7, H^4, H^1, H^6,
                                                                   H^3, H^8, each power for all six domains in turn, with a
                                                                   BYPASS read or write after every power. A power written
@@ -145,17 +157,19 @@ plusargs                                              cycles      what it checks
                                                                   keys. Then traffic in all eight domains (2 and 4 without
                                                                   keys) around a walk, and domain 0 unloaded and loaded
                                                                   again.
-``+test=reuse``                                       1,100       reads in a domain without keys answered INTEGRITY only       S2
+``+test=reuse``                                       7,000       reads in a domain without keys answered INTEGRITY only       S2
                                                                   after their READ_DATA, each id reused in the cycle after
-                                                                  its response.
-``+test=reset +seed=1``                               11,800      minimum reset from the power-up state, reset in              R5, S4
+                                                                  its response. Then every id in turn is reused in the
+                                                                  cycle after its own response, with no other response
+                                                                  between.
+``+test=reset +seed=1``                               11,900      minimum reset from the power-up state, reset in              R5, S4
                                                                   mid-traffic with a fetch outstanding, a READ_ADDR in the
                                                                   first cycle after reset, stale META_DATA, traffic after
                                                                   reset, resets 6, 15 and 24 cycles into a burst of twelve
                                                                   writes that keeps every lane busy (each followed by
                                                                   protected traffic), and resets at eight cycles of one
                                                                   transfer.
-``+test=reset +seed=2 +verilator+rand+reset+2``       11,800      the same from a random start state                           R7
+``+test=reset +seed=2 +verilator+rand+reset+2``       11,900      the same from a random start state                           R7
 ====================================================  ==========  ===========================================================  ==========
 
 The bench reads ``+period_ns`` for its clock (0.8888 ns when absent) and
