@@ -285,6 +285,9 @@ to:
   low. The specification does not define ``meta_id`` outside a fetch, so the
   bench does not judge it.
 
+The survivors of draws other than CI's, and what answers each, are listed in
+section Mutants of other draws.
+
 Configuration lock
 ------------------
 
@@ -375,7 +378,7 @@ gave:
 =============  ==============================================================================
 check          result
 =============  ==============================================================================
-bench          15 of 15, cycles per line 12.71, pad latency 30
+bench          15 of 15, cycles per line 12.74, pad latency 30
 coverage       lines 100% (901 of 901), branches 99.2% (360 of 363). The three missed are
                the tree-level clamp in ``ime_config`` (line 249) and one branch each in
                ``ime_egress`` (line 64) and ``ime_walker`` (line 240).
@@ -395,8 +398,9 @@ with an ``--out`` folder of its own.
   96 (``lock_request`` inverted in ``pop && lock_request``, line 261). Two of
   its survivors lie in ``ime_config`` lines that the lock did not change: the
   constant 3 of ``tree_span`` (line 256) and the condition of the
-  ``tree_limit`` update (line 257), which no run tells apart at the pins.
-  They are open.
+  ``tree_limit`` update (line 257), which no run of release 1.5 told apart
+  at the pins. Release 1.6 catches the first in the walk run, and the second
+  stays open (section Mutants of other draws).
 
 The checks below were made in release 1.4 with an earlier version of the
 patches, in which an applied LOCK still invalidated both caches. Line numbers after line 114 of that patch lie
@@ -429,3 +433,162 @@ one lower than in the final one.
   reads it), and ``pop`` replaced with the response being offered (while a
   CONFIG is answered the datapath is paused, so no completion can hold the
   answer back).
+
+Mutants of other draws
+----------------------
+
+The sign-off command draws its mutants from the text of each expression, so
+the draw of CI stays the same until the RTL changes. Release 1.6 drew five more
+on the RTL of release 1.5, with ``--seed`` 2 to 6, and answered every survivor
+with a sharper run or a proof that it cannot change an output. To repeat a
+draw, run::
+
+    signoff run signoff/ime.toml --only mutants --seed N -j 4 --out build/signoff/mut_sN
+
+Seeds 2 to 5 were first drawn on the bench of release 1.5 and seed 6 on the
+bench of commit ``4c77a03``, which already held the first new steps. Each
+seed was then drawn again on the final bench, and the last column gives that
+verdict. The place is the file and line that ``mutants.csv`` names, and the
+letters in the test column point to the reasons listed below the table.
+
+=====  ======  ==========================  ==============================================  ======================================================  ===========
+seed   number  place                       change                                          test or proof                                           after
+=====  ======  ==========================  ==============================================  ======================================================  ===========
+2      3       ``ime_lane_hash.sv:71``     bit 34 of a reduction step inverted             proof A                                                 survives
+                                           (``u_lane2``)
+2      4       ``ime_transactions.sv:73``  status of id 34 written OK in every cycle       bypass: every id with BYPASS and INTEGRITY answers      caught
+2      6       ``ime_walker.sv:129``       bit 36 of the walker's seed line stuck at 0     reason B                                                survives
+2      10      ``ime_seed_cache.sv:75``    bit 0 of the registered read set stuck at 1     reason C                                                survives
+2      13      ``ime_config.sv:229``       bit 6 of ``tree_limit`` stuck at 1              walk: first line past the root, 0 and 1 levels          caught
+2      28      ``ime_transactions.sv:84``  ``padm`` of one id deaf to its release          reason D                                                survives
+3      8       ``ime_walker.sv:123``       bit 4 of the node-cache set stuck at 1          walk: tree lines one set bit from seed line 0           caught
+3      12      ``ime_clock_gate.sv:13``    gate of lane 3's configuration bank open        reason E                                                survives
+3      13      ``ime_config.sv:256``       ``3 * tree_levels`` read as ``2 *``             walk: last line under the root, 1-level tree            caught
+3      28      ``ime_dispatch.sv:225``     counter pair 0 sent on a seed miss              reason F                                                survives
+3      90      ``ime_config.sv:257``       ``tree_limit`` loaded in every cycle but the    reason G                                                survives
+                                           one of a REGION or TREE
+3      103     ``ime_transactions.sv:88``  domain of id 32 kept on READ_DATA on a free id  reason H                                                survives
+3      104     ``ime_lane_hash.sv:130``    step count of ``u_lane2``'s hash not reset      reason I (proof not reached)                            survives
+4      0       ``ime_walker.sv:199``       walker index reloaded in every state            reason J                                                survives
+4      1       ``ime_dispatch.sv:241``     partner's domain read from an empty source      workload in domains 0, 1 and 2                          caught
+                                           when the lane's hold is chosen
+4      14      ``ime_sram_256x256.sv:11``  address bit 2 of the node-cache data stuck at   walk: seed line 0 found again in the node cache         caught
+                                           1
+4      17      ``ime_clock_gate.sv:13``    ``u_lane2``'s hash digit gate open outside      proof A                                                 survives
+                                           reset and shut in it
+4      94      ``ime_dispatch.sv:239``     partner MAC sent as slot B on a seed miss       reason F                                                survives
+4      103     ``ime_lane_hash.sv:86``     a power register of ``u_lane0`` loaded without  reason K                                                survives
+                                           ``cfg_valid`` instead of with it
+4      105     ``ime_ingress.sv:153``      messages not masked by the registered reset     reason L                                                survives
+4      108     ``ime_dispatch.sv:239``     ``!partner_new`` inverted for slot B            reason F                                                survives
+4      109     ``ime_config.sv:68``        ``dispatch_idle`` left out of the drain         reason M                                                survives
+5      2       ``ime_lane_hash.sv:61``     a multiplier term of ``u_lane0`` inverted       proof A                                                 survives
+5      15      ``ime_pad_buffer.sv:271``   a tag pushed into a full queue while one is     reason N                                                survives
+                                           written is lost
+5      22      ``ime.sv:593``              bit 54 of lane 1's job block (address bit 38)   domains: region and tree at the top of the address      caught
+                                           stuck at 0                                      space
+5      23      ``ime_sram_256x34.sv:11``   bit 30 of a seed-cache tag (page bit 38) stuck  reason B                                                survives
+                                           at 0
+5      93      ``ime_dispatch.sv:239``     ``partner_new`` stuck at 0 for slot B           reason F                                                survives
+5      97      ``ime_walker.sv:149``       walker id never loaded                          walk: ``meta_id`` of single walks                       caught
+5      98      ``ime_dispatch.sv:124``     one source never taken as the first MAC         reason O                                                survives
+5      100     ``ime_dispatch.sv:239``     slot B flag of a MAC pass stuck at 0 in one     reason O                                                survives
+                                           lane's logic
+5      102     ``ime_dispatch.sv:219``     ``lane_start[3]`` inverted in the partner       reason O                                                survives
+                                           gate's enable
+5      109     ``ime_transactions.sv:84``  busy of one id cleared while its release id     reuse: every id reused in the cycle after its response  caught
+                                           is held
+6      14      ``ime_pad_buffer.sv:191``   metadata pad from lane 1 not loaded             reason P                                                survives
+6      15      ``ime_region.sv:32``        bit 16 of the lookup's seed line stuck at 0     reason B                                                survives
+6      32      ``ime_dispatch.sv:239``     slot B sent for a MAC pass whose partner        reason F                                                survives
+                                           missed
+6      90      ``ime_dispatch.sv:330``     lane freed one cycle late                       reason O                                                survives
+6      104     ``ime_dispatch.sv:197``     ``partner_new`` stuck at 0                      reason F                                                survives
+6      108     ``ime_dispatch.sv:220``     ``go_meta`` lost for one lane                   reason P                                                survives
+6      109     ``ime_dispatch.sv:153``     counter pair 1 always placed first              reason O                                                survives
+=====  ======  ==========================  ==============================================  ======================================================  ===========
+
+The draws before and after, caught of 30 over all modules and of 20 in
+control logic (the bars are 26 and 14):
+
+=====  ===============  ===============
+seed   first draw       final bench
+=====  ===============  ===============
+2      24, 20           26, 20
+3      26, 17           28, 17
+4      26, 15           28, 15
+5      26, 14           27, 16
+6      27, 16           27, 16    
+=====  ===============  ===============
+
+Proof A was made with the equivalence checker (``tools/README.rst``) on the
+lane's hash unit alone. Each of the three mutants was written by hand into a
+copy of ``ime_lane_hash.sv`` (for number 3 the constant x^34 added to every
+reduced value, for number 2 of seed 5 the constant x^44 added to every
+product, for number 17 of seed 4 the digit gate opened by ``rst_n`` rather
+than by its inverse), synthesized, and compared with the RTL of the unit in
+mode reset, registers free, from a reset of two cycles. Both sides were
+wrapped so that ``part_hash`` is compared only in the cycles in which
+``part_valid`` is high. The checker answered EQUIVALENT for all three, and its
+Lean checker accepted each certificate. Without the wrapper the first of
+them is not equivalent, because the partial register also loads while
+``rst_n`` is low. The wrapper is sound for the design because the top
+registers ``part_hash`` into ``partial`` and uses that sum only in the
+datapath's hash stage, which its own assertion ties to ``part_valid``
+(``ime_datapath.sv``). A constant added to the reduced value or to the
+product enters the accumulator in step 0 and the partial in step 1, so it
+is added twice and cancels.
+
+The reasons for the others:
+
+- B. A walk starts only for a page under the root, whose seed line index is
+  below 2^15, so seed-line bits 15 to 37 and page bits above 17 are zero in
+  every walk and every seed-cache fill.
+- C. A verified seed line writes its four page records into four aligned
+  sets of the seed cache, and every invalidation clears them all, so sets 2k
+  and 2k+1 are always valid together.
+- D. A transaction's MAC pad is written before its response, and its id is
+  released one cycle after the response, so no MAC pad meets the release of
+  its own id. The open of the next transaction on that id clears ``padm``.
+- E. The lane samples its configuration bank only with ``cfg_valid``, which is
+  high in the cycle after the bank is written. The extra loads come later, and
+  the bank is written again before the next ``cfg_valid``.
+- F. A pass sent for the line under lookup before its seeds hit leaves a pad
+  for that id with the wrong seeds. The walk that follows ends before the pads
+  of the retried lookup return, and those pads overwrite it before the
+  response. Only the use of a lane on a miss changes, and the specification
+  bounds throughput and pad latency with metadata cached alone.
+- G. ``tree_limit`` then follows the region base and tree span of the last
+  CONFIG within two cycles. No lookup runs while a CONFIG is applied, and
+  the region is unloaded from reset until a REGION is written.
+- H. The domain of an entry answered PROTOCOL is never read, because only a
+  line with status OK is hashed.
+- I. The hash unit's step count matters only while the unit is busy, and every
+  hash block sets it to 0 with ``busy``. The checker did not finish the proof
+  of this mutant within its budget of 1,200 s, so it stands as a survivor.
+- J. The index then follows ``level_index`` one cycle late. It differs only
+  in the cycle after a change of level, in which the node cache is not read.
+- K. The register then loads in the cycles after the write, while the bank
+  still holds the same kind, domain and value, instead of in the write's own
+  cycle. No hash block reaches the lane before the CONFIG's answer.
+- L. Every register behind the ingress decode has the same synchronous reset,
+  so a message in a reset cycle reaches none of them.
+- M. A lane job belongs to a transaction that has been looked up and stays
+  busy until its response, which waits for the job's pad, so ``looked_any``
+  already holds the CONFIG back while the dispatcher is busy.
+- N. No run fills the tag queue. A probe in a copy of the RTL saw at most two
+  tags queued in every run, also with 16 reads and their READ_DATA started
+  from 10 to 200 cycles later, because a completion issues only with both
+  queues empty.
+- O. The change moves only which lane or cycle a pass takes. A copy of the RTL
+  with the lane freed one cycle late gave 13.37 cycles a line and with pair 1
+  always first 12.72, both within the bound of 14.
+- P. In every run the engine asked for a metadata MAC only with all four lanes
+  free (probe in a copy of the RTL), so that job always takes lane 0.
+
+Reasons B to E, G, H and J to M argue that the change cannot reach an
+output. They are not proofs, because a proof would need the whole top, on which
+the sign-off's own prover gives up after a minute, so these mutants stay
+survivors. Reasons F and O accept a change of timing that the specification
+does not bound, and N and P name states that no run reaches. They stay open
+as well.
