@@ -592,3 +592,129 @@ the sign-off's own prover gives up after a minute, so these mutants stay
 survivors. Reasons F and O accept a change of timing that the specification
 does not bound, and N and P name states that no run reaches. They stay open
 as well.
+
+IRQ_CLEAR tests
+---------------
+
+The error interrupt clear of release 1.6 (register IRQ_CLEAR, 0x145;
+specification, section Error interrupt; interface document, section Error
+interrupt clear) is made as an ECO, so its tests are a patch of the
+testbench, ``eco/irqclear_tb.patch``, beside the RTL patch
+``eco/irqclear_rtl.patch``. ``tb/`` stays the bench of the base RTL. To run
+the patched bench on the patched RTL, run::
+
+    make eco-bench ECO_NAME=irqclear ECO_RTL_PATCH=eco/irqclear_rtl.patch ECO_TB_PATCH=eco/irqclear_tb.patch
+
+which applies both patches to copies in ``build/eco/src``. The twelve runs of
+``design.json`` stay as they are, and the new steps run in ``+test=config``
+after the lock's (18,900 cycles in all, against 9,400).
+
+The patch changes the model and the checks as follows:
+
+- ``apply_config`` knows IRQ_CLEAR, numbered in ``ime_ref_pkg`` from the
+  specification. It is answered OK whether the engine is locked or not and
+  changes no register of the model.
+- ``irq_error`` is expected to clear only at the OK answer of an IRQ_CLEAR,
+  and only if no message was dropped on the pins in the six cycles before
+  that answer or later. A later drop sets it again, and one in the cycle of
+  the clear wins. Every other CONFIG leaves the expectation as it is.
+- The bench logs ``irq_error`` and ``req_credit`` in every cycle, so that the
+  steps below check them cycle by cycle. t is the cycle in which the
+  IRQ_CLEAR is on the pins and r the cycle of its answer.
+- A message sent while ``rst_n`` is low can be marked as one that the engine
+  must ignore.
+- ``clear_irq`` sends an IRQ_CLEAR, which leaves the caches warm, where it
+  used to rewrite KEY_VALID.
+- Three checks of the base bench follow the new rule. The ROUND_KEY after the
+  LOCK number on a high page must leave ``irq_error`` set, where it had to
+  clear it. A ROOT while locked must leave ``irq_error`` as it was, where it
+  had to clear it, and every other refusal round ends with an IRQ_CLEAR. The
+  errors run takes 0x146 as its first unknown register and adds IRQ_CLEAR on
+  a high page, which is unknown.
+
+==================================  ===========================================================================
+step                                checks
+==================================  ===========================================================================
+error kept                          after a reset and a full configuration, opcode 0 sets ``irq_error``.
+                                    ROUND_KEY, HASH_POWER, KEY_VALID, REGION, TREE, ROOT and LOCK with
+                                    ``data[0]`` = 0 and = 1 (last) are answered OK one at a time, with
+                                    ``irq_error`` set at each answer and when the link is quiet. Reads then
+                                    match the model.
+IRQ_CLEAR while locked              alone on an idle engine: answered OK in t + 8, ``irq_error`` unchanged
+                                    to r - 4 and 0 from r - 3, ``req_credit`` in r + 1. A KEY_VALID after it
+                                    is refused, and a second IRQ_CLEAR clears that error.
+dropped message                     opcode 0 in t + 1, t + 2 and t + 3 with ``irq_error`` set before, in
+                                    t + 2 and t + 3 with it clear, and a WRITE in t + 1, dropped as too
+                                    close. From t to r + 6 the level must be set from three cycles after the
+                                    drop and clear from r - 3, and a set in r - 3 wins. The answer must come
+                                    in t + 8.
+refused CONFIG                      a refused KEY_VALID and an IRQ_CLEAR two cycles apart, in both orders:
+                                    answers six cycles apart, the PROTOCOL answer with ``irq_error`` set,
+                                    ``irq_error`` 0 from r - 3 up to the PROTOCOL answer, and reads of
+                                    cached pages with no fetch.
+ROOT                                a ROOT and an IRQ_CLEAR two cycles apart, in both orders: both OK in
+                                    queue order, a ROOT answered first with ``irq_error`` still set,
+                                    ``irq_error`` 0 after both, and the next read of a cached page walks
+                                    from the top, because the ROOT invalidated both caches.
+caches warm                         16 cached pages, an IRQ_CLEAR alone, then a read on every page: OK with
+                                    no fetch.
+reads outstanding, no credits       an IRQ_CLEAR behind three reads that wait for data (one with a flipped
+                                    tag, answered INTEGRITY, and one walking) and ten later requests, until
+                                    the controller holds no credits. The reads are answered first, the
+                                    IRQ_CLEAR OK with ``irq_error`` 1 in r - 4 and 0 in r - 3 and r,
+                                    ``req_credit`` in r + 1, and the later requests after r.
+reset while an IRQ_CLEAR waits      behind two reads that wait for data. The reset loses it without an
+                                    answer, and ``irq_error`` is low from the second cycle of the reset.
+LOCK                                each on an unlocked engine after a reset: a LOCK and an IRQ_CLEAR one
+                                    cycle later (the IRQ_CLEAR dropped as too close, ``irq_error`` set to
+                                    four cycles after the LOCK's answer), two cycles later, and the IRQ_CLEAR
+                                    first. Both are answered OK in queue order and clear ``irq_error``, and
+                                    in every case the engine is locked (KEY_VALID refused, cached pages hit).
+reset                               opcode 0 in the last cycle with ``rst_n`` low and an IRQ_CLEAR in the
+                                    first cycle after it: ``irq_error`` 0 in t + 2 and 1 in t + 3, since the
+                                    IRQ_CLEAR is dropped without a credit, with no answer and no extra
+                                    credit.
+==================================  ===========================================================================
+
+Results
+~~~~~~~
+
+On the patched RTL, ``make eco-bench`` gave bench 15 of 15 (every run
+passing), 12.74 cycles a line and a pad latency of 30. ``make eco-function``
+with both patches gave bench 15 of 15, lines 100% (901 of 901), branches
+99.2% (360 of 363, the three of the base, the clamp now at line 251 of
+``ime_config``), and mutants 27 of 30 caught (one set aside) and 19 of 20 in
+control logic (one set aside). Its draw puts one mutant into the new decode,
+``number == CFG_IRQ_CLEAR`` inverted (number 106), and the runs catch it. The
+survivors are four of the five of the base, in ``ime_lane_hash``,
+``ime_lane`` and ``ime_walker`` (section Faults that the pins cannot show).
+
+The patched bench was run once on the base RTL, through the same target with
+an empty RTL patch under ``/tmp`` and a build folder of its own. The design
+check passes and the bench fails, 9 of 15 items, with six runs failing. The
+first failure of each:
+
+.. code-block:: text
+
+    fail run/test=bypass: BENCH FAIL cycle 3911: root: irq_error 0, expected 1
+    fail run/test=walk: BENCH FAIL cycle 901: tree of 1 levels: irq_error 0, expected 1
+    fail run/test=config: BENCH FAIL cycle 1609: id 48 addr 000000000145: status PROTOCOL, expected OK
+    fail run/test=integrity: BENCH FAIL cycle 2686: seed line tampered: irq_error 0, expected 1
+    fail run/test=errors: BENCH FAIL cycle 496: configuration: irq_error 0, expected 1
+    fail run/test=domains: BENCH FAIL cycle 3607: domain 0 unloaded: irq_error 0, expected 1
+
+The workload, latency, epoch, reuse and both reset runs pass there, since
+none of them makes an error and then a CONFIG before the link is quiet. The
+config run stops after 20 failures, before the steps above. In a copy with
+that limit raised, it gave 106 failures, among them:
+
+.. code-block:: text
+
+    BENCH FAIL cycle 10609: ROUND_KEY: irq_error cleared by its answer
+    BENCH FAIL cycle 11172: IRQ_CLEAR while locked: status PROTOCOL, expected OK
+    BENCH FAIL cycle 11172: IRQ_CLEAR while locked: irq_error 1 in t + 8, expected 0
+    BENCH FAIL cycle 13256: IRQ_CLEAR with the caches warm: status PROTOCOL, expected OK
+    BENCH FAIL cycle 13951: IRQ_CLEAR under traffic: irq_error 1 0 1 in r - 4, r - 3 and r, expected 1 0 0
+
+Every step fails there but the two reset steps, which pass on both RTLs
+because their IRQ_CLEAR is dropped or lost before it is decoded.
