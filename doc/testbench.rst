@@ -650,8 +650,8 @@ dropped message                     opcode 0 in t + 1, t + 2 and t + 3 with ``ir
                                     in t + 8.
 refused CONFIG                      a refused KEY_VALID and an IRQ_CLEAR two cycles apart, in both orders:
                                     answers six cycles apart, the PROTOCOL answer with ``irq_error`` set,
-                                    ``irq_error`` 0 from r - 3 up to the PROTOCOL answer, and reads of
-                                    cached pages with no fetch.
+                                    ``irq_error`` 0 from r - 3 (up to the PROTOCOL answer where that comes
+                                    second), and reads of cached pages with no fetch.
 ROOT                                a ROOT and an IRQ_CLEAR two cycles apart, in both orders: both OK in
                                     queue order, a ROOT answered first with ``irq_error`` still set,
                                     ``irq_error`` 0 after both, and the next read of a cached page walks
@@ -665,11 +665,12 @@ reads outstanding, no credits       an IRQ_CLEAR behind three reads that wait fo
                                     ``req_credit`` in r + 1, and the later requests after r.
 reset while an IRQ_CLEAR waits      behind two reads that wait for data. The reset loses it without an
                                     answer, and ``irq_error`` is low from the second cycle of the reset.
-LOCK                                each on an unlocked engine after a reset: a LOCK and an IRQ_CLEAR one
-                                    cycle later (the IRQ_CLEAR dropped as too close, ``irq_error`` set to
-                                    four cycles after the LOCK's answer), two cycles later, and the IRQ_CLEAR
-                                    first. Both are answered OK in queue order and clear ``irq_error``, and
-                                    in every case the engine is locked (KEY_VALID refused, cached pages hit).
+LOCK                                each on an unlocked engine after a reset: an IRQ_CLEAR one cycle after a
+                                    LOCK is dropped as too close, and ``irq_error`` stays set from the LOCK
+                                    to four cycles after its answer. Two cycles after the LOCK, or two
+                                    before it, both are answered OK in queue order and ``irq_error`` is
+                                    cleared. In every case the engine is locked (KEY_VALID refused, cached
+                                    pages hit).
 reset                               opcode 0 in the last cycle with ``rst_n`` low and an IRQ_CLEAR in the
                                     first cycle after it: ``irq_error`` 0 in t + 2 and 1 in t + 3, since the
                                     IRQ_CLEAR is dropped without a credit, with no answer and no extra
