@@ -91,7 +91,7 @@ finding of the design review (``doc/design_review.rst``) that the run covers.
 ====================================================  ==========  ===========================================================  ==========
 plusargs                                              cycles      what it checks                                               case
 ====================================================  ==========  ===========================================================  ==========
-``+test=workload``                                    4,800       200 reads and writes in domains 1 and 2 over 64 cached       R10
+``+test=workload``                                    4,800       200 reads and writes in domains 0, 1 and 2 over 64 cached    R10
                                                                   pages. Prints ``FIGURE cycles_per_line``, the cycles from
                                                                   the first to the last response over 199, and fails above
                                                                   14. A lane that is never freed again, or MAC blocks of
@@ -102,20 +102,29 @@ plusargs                                              cycles      what it checks
                                                                   ``PAD_TO_RESPONSE_CYCLES``, and fails above 30. Then
                                                                   bursts against the tag queue (section Configuration
                                                                   lock).
-``+test=bypass``                                      2,700       reads and writes before any configuration, a region          R4
+``+test=bypass``                                      5,200       reads and writes before any configuration, a region          R4
                                                                   without a root (INTEGRITY inside, BYPASS outside, both
                                                                   edges of the region), the root loaded, a REGION with
-                                                                  limit not above base.
-``+test=walk``                                        6,700       cold walks at 0, 1, 2 and 4 levels with the exact fetch      R3
-                                                                  order, seed-line hits, two walks under one level-1 node,
-                                                                  pages past the root's children, 64 ids on 64 cold pages
-                                                                  after an invalidation (each tree line fetched once), and
-                                                                  pages and tree lines that share cache sets. On the
-                                                                  4-level tree a cold walk of five fetches runs with the
-                                                                  credits held back. The engine must make exactly four
-                                                                  fetches, wait 300 cycles without a fifth, and finish
-                                                                  the walk once the credits return.
-``+test=config``                                      10,100      a CONFIG behind three reads that wait for data, one of       R2, L1 to L3
+                                                                  limit not above base. Every id carries a BYPASS read
+                                                                  and write before the configuration and an INTEGRITY
+                                                                  read and write without the root.
+``+test=walk``                                        8,500       cold walks at 0, 1, 2 and 4 levels with the exact fetch      R3
+                                                                  order and ``meta_id``, seed-line hits, two walks under
+                                                                  one level-1 node, pages past the root's children, the
+                                                                  last line under the root and the first line past it
+                                                                  (0 and 1 levels, the 1-level tree on 264 pages), 64 ids
+                                                                  on 64 cold pages after an invalidation (each tree line
+                                                                  fetched once), and pages and tree lines that share
+                                                                  cache sets. After a second invalidation seed line 0 is
+                                                                  cached first, then the pages whose tree lines lie one
+                                                                  node-cache set bit away from it (pages 4 to 256, exact
+                                                                  fetches), and page 1 must then find seed line 0 in the
+                                                                  node cache with no fetch. On the 4-level tree a cold
+                                                                  walk of five fetches runs with the credits held back.
+                                                                  The engine must make exactly four fetches, wait 300
+                                                                  cycles without a fifth, and finish the walk once the
+                                                                  credits return.
+``+test=config``                                      9,400       a CONFIG behind three reads that wait for data, one of       R2, L1 to L3
                                                                   them walking, while the controller holds no credits. The
                                                                   CONFIG must be answered after those reads, and the later
                                                                   requests must see its new key mask. Then the lock's steps
@@ -126,15 +135,18 @@ plusargs                                              cycles      what it checks
 ``+test=integrity``                                   5,100       flipped ciphertext and tag bits, a tampered seed line,       S1
                                                                   level-1 and level-2 node, and a node forged from two
                                                                   versions as against a linear tag.
-``+test=errors``                                      4,500       every misuse of the outcome table: no credit, busy ids,      R6, S5, L4
+``+test=errors``                                      5,100       every misuse of the outcome table: no credit, busy ids,      R6, S5, L4
                                                                   READ_DATA on a write, a CONFIG, a read with data and a
-                                                                  free id, META_DATA with no fetch, with the wrong id and
+                                                                  free id (then on every free id at the full rate),
+                                                                  META_DATA with no fetch, with the wrong id and
                                                                   one cycle after READ_DATA, data messages one cycle apart,
                                                                   unknown registers. Opcodes 0, 6 and 7 are sent one at a
                                                                   time with ``irq_error`` clear, and each must set it
                                                                   within 12 cycles. Opcode 0 on the id of a waiting read
                                                                   must leave that read to finish OK.
-``+test=domains``                                     3,900       keys in domains 0, 1, 3, 5, 6 and 7. The hash powers are     R11
+``+test=domains``                                     3,900       keys in domains 0, 1, 3, 5, 6 and 7, with the region and     R11
+                                                                  the tree at the top of the address space (every address
+                                                                  bit from 15 to 45 set). The hash powers are
                                                                   written first, in the order H^5, H^2, H^7, H^4, H^1, H^6,
                                                                   H^3, H^8, each power for all six domains in turn, with a
                                                                   BYPASS read or write after every power. A power written
@@ -145,17 +157,19 @@ plusargs                                              cycles      what it checks
                                                                   keys. Then traffic in all eight domains (2 and 4 without
                                                                   keys) around a walk, and domain 0 unloaded and loaded
                                                                   again.
-``+test=reuse``                                       1,100       reads in a domain without keys answered INTEGRITY only       S2
+``+test=reuse``                                       7,000       reads in a domain without keys answered INTEGRITY only       S2
                                                                   after their READ_DATA, each id reused in the cycle after
-                                                                  its response.
-``+test=reset +seed=1``                               11,800      minimum reset from the power-up state, reset in              R5, S4
+                                                                  its response. Then every id in turn is reused in the
+                                                                  cycle after its own response, with no other response
+                                                                  between.
+``+test=reset +seed=1``                               11,900      minimum reset from the power-up state, reset in              R5, S4
                                                                   mid-traffic with a fetch outstanding, a READ_ADDR in the
                                                                   first cycle after reset, stale META_DATA, traffic after
                                                                   reset, resets 6, 15 and 24 cycles into a burst of twelve
                                                                   writes that keeps every lane busy (each followed by
                                                                   protected traffic), and resets at eight cycles of one
                                                                   transfer.
-``+test=reset +seed=2 +verilator+rand+reset+2``       11,800      the same from a random start state                           R7
+``+test=reset +seed=2 +verilator+rand+reset+2``       11,900      the same from a random start state                           R7
 ====================================================  ==========  ===========================================================  ==========
 
 The bench reads ``+period_ns`` for its clock (0.8888 ns when absent) and
@@ -271,6 +285,9 @@ to:
   low. The specification does not define ``meta_id`` outside a fetch, so the
   bench does not judge it.
 
+The survivors of draws other than CI's, and what answers each, are listed in
+section Mutants of other draws.
+
 Configuration lock
 ------------------
 
@@ -361,7 +378,7 @@ gave:
 =============  ==============================================================================
 check          result
 =============  ==============================================================================
-bench          15 of 15, cycles per line 12.71, pad latency 30
+bench          15 of 15, cycles per line 12.74, pad latency 30
 coverage       lines 100% (901 of 901), branches 99.2% (360 of 363). The three missed are
                the tree-level clamp in ``ime_config`` (line 249) and one branch each in
                ``ime_egress`` (line 64) and ``ime_walker`` (line 240).
@@ -381,8 +398,9 @@ with an ``--out`` folder of its own.
   96 (``lock_request`` inverted in ``pop && lock_request``, line 261). Two of
   its survivors lie in ``ime_config`` lines that the lock did not change: the
   constant 3 of ``tree_span`` (line 256) and the condition of the
-  ``tree_limit`` update (line 257), which no run tells apart at the pins.
-  They are open.
+  ``tree_limit`` update (line 257), which no run of release 1.5 told apart
+  at the pins. Release 1.6 catches the first in the walk run, and the second
+  stays open (section Mutants of other draws).
 
 The checks below were made in release 1.4 with an earlier version of the
 patches, in which an applied LOCK still invalidated both caches. Line numbers after line 114 of that patch lie
@@ -415,3 +433,289 @@ one lower than in the final one.
   reads it), and ``pop`` replaced with the response being offered (while a
   CONFIG is answered the datapath is paused, so no completion can hold the
   answer back).
+
+Mutants of other draws
+----------------------
+
+The sign-off command draws its mutants from the text of each expression, so
+the draw of CI stays the same until the RTL changes. Release 1.6 drew five more
+on the RTL of release 1.5, with ``--seed`` 2 to 6, and answered every survivor
+with a sharper run or a proof that it cannot change an output. To repeat a
+draw, run::
+
+    signoff run signoff/ime.toml --only mutants --seed N -j 4 --out build/signoff/mut_sN
+
+Seeds 2 to 5 were first drawn on the bench of release 1.5 and seed 6 on the
+bench of commit ``4c77a03``, which already held the first new steps. Each
+seed was then drawn again on the final bench, and the last column gives that
+verdict. The place is the file and line that ``mutants.csv`` names, and the
+letters in the test column point to the reasons listed below the table.
+
+=====  ======  ==========================  ==============================================  ======================================================  ===========
+seed   number  place                       change                                          test or proof                                           after
+=====  ======  ==========================  ==============================================  ======================================================  ===========
+2      3       ``ime_lane_hash.sv:71``     bit 34 of a reduction step inverted             proof A                                                 survives
+                                           (``u_lane2``)
+2      4       ``ime_transactions.sv:73``  status of id 34 written OK in every cycle       bypass: every id with BYPASS and INTEGRITY answers      caught
+2      6       ``ime_walker.sv:129``       bit 36 of the walker's seed line stuck at 0     reason B                                                survives
+2      10      ``ime_seed_cache.sv:75``    bit 0 of the registered read set stuck at 1     reason C                                                survives
+2      13      ``ime_config.sv:229``       bit 6 of ``tree_limit`` stuck at 1              walk: first line past the root, 0 and 1 levels          caught
+2      28      ``ime_transactions.sv:84``  ``padm`` of one id deaf to its release          reason D                                                survives
+3      8       ``ime_walker.sv:123``       bit 4 of the node-cache set stuck at 1          walk: tree lines one set bit from seed line 0           caught
+3      12      ``ime_clock_gate.sv:13``    gate of lane 3's configuration bank open        reason E                                                survives
+3      13      ``ime_config.sv:256``       ``3 * tree_levels`` read as ``2 *``             walk: last line under the root, 1-level tree            caught
+3      28      ``ime_dispatch.sv:225``     counter pair 0 sent on a seed miss              reason F                                                survives
+3      90      ``ime_config.sv:257``       ``tree_limit`` loaded in every cycle but the    reason G                                                survives
+                                           one of a REGION or TREE
+3      103     ``ime_transactions.sv:88``  domain of id 32 kept on READ_DATA on a free id  reason H                                                survives
+3      104     ``ime_lane_hash.sv:130``    step count of ``u_lane2``'s hash not reset      reason I (proof not reached)                            survives
+4      0       ``ime_walker.sv:199``       walker index reloaded in every state            reason J                                                survives
+4      1       ``ime_dispatch.sv:241``     partner's domain read from an empty source      workload in domains 0, 1 and 2                          caught
+                                           when the lane's hold is chosen
+4      14      ``ime_sram_256x256.sv:11``  address bit 2 of the node-cache data stuck at   walk: seed line 0 found again in the node cache         caught
+                                           1
+4      17      ``ime_clock_gate.sv:13``    ``u_lane2``'s hash digit gate open outside      proof A                                                 survives
+                                           reset and shut in it
+4      94      ``ime_dispatch.sv:239``     partner MAC sent as slot B on a seed miss       reason F                                                survives
+4      103     ``ime_lane_hash.sv:86``     a power register of ``u_lane0`` loaded without  reason K                                                survives
+                                           ``cfg_valid`` instead of with it
+4      105     ``ime_ingress.sv:153``      messages not masked by the registered reset     reason L                                                survives
+4      108     ``ime_dispatch.sv:239``     ``!partner_new`` inverted for slot B            reason F                                                survives
+4      109     ``ime_config.sv:68``        ``dispatch_idle`` left out of the drain         reason M                                                survives
+5      2       ``ime_lane_hash.sv:61``     a multiplier term of ``u_lane0`` inverted       proof A                                                 survives
+5      15      ``ime_pad_buffer.sv:271``   a tag pushed into a full queue while one is     reason N                                                survives
+                                           written is lost
+5      22      ``ime.sv:593``              bit 54 of lane 1's job block (address bit 38)   domains: region and tree at the top of the address      caught
+                                           stuck at 0                                      space
+5      23      ``ime_sram_256x34.sv:11``   bit 30 of a seed-cache tag (page bit 38) stuck  reason B                                                survives
+                                           at 0
+5      93      ``ime_dispatch.sv:239``     ``partner_new`` stuck at 0 for slot B           reason F                                                survives
+5      97      ``ime_walker.sv:149``       walker id never loaded                          walk: ``meta_id`` of single walks                       caught
+5      98      ``ime_dispatch.sv:124``     one source never taken as the first MAC         reason O                                                survives
+5      100     ``ime_dispatch.sv:239``     slot B flag of a MAC pass stuck at 0 in one     reason O                                                survives
+                                           lane's logic
+5      102     ``ime_dispatch.sv:219``     ``lane_start[3]`` inverted in the partner       reason O                                                survives
+                                           gate's enable
+5      109     ``ime_transactions.sv:84``  busy of one id cleared while its release id     reuse: every id reused in the cycle after its response  caught
+                                           is held
+6      14      ``ime_pad_buffer.sv:191``   metadata pad from lane 1 not loaded             reason P                                                survives
+6      15      ``ime_region.sv:32``        bit 16 of the lookup's seed line stuck at 0     reason B                                                survives
+6      32      ``ime_dispatch.sv:239``     slot B sent for a MAC pass whose partner        reason F                                                survives
+                                           missed
+6      90      ``ime_dispatch.sv:330``     lane freed one cycle late                       reason O                                                survives
+6      104     ``ime_dispatch.sv:197``     ``partner_new`` stuck at 0                      reason F                                                survives
+6      108     ``ime_dispatch.sv:220``     ``go_meta`` lost for one lane                   reason P                                                survives
+6      109     ``ime_dispatch.sv:153``     counter pair 1 always placed first              reason O                                                survives
+=====  ======  ==========================  ==============================================  ======================================================  ===========
+
+The draws before and after, caught of 30 over all modules and of 20 in
+control logic (the bars are 26 and 14):
+
+=====  ===============  ===============
+seed   first draw       final bench
+=====  ===============  ===============
+2      24, 20           26, 20
+3      26, 17           28, 17
+4      26, 15           28, 15
+5      26, 14           27, 16
+6      27, 16           27, 16    
+=====  ===============  ===============
+
+Proof A was made with the equivalence checker (``tools/README.rst``) on the
+lane's hash unit alone. Each of the three mutants was written by hand into a
+copy of ``ime_lane_hash.sv`` (for number 3 the constant x^34 added to every
+reduced value, for number 2 of seed 5 the constant x^44 added to every
+product, for number 17 of seed 4 the digit gate opened by ``rst_n`` rather
+than by its inverse), synthesized, and compared with the RTL of the unit in
+mode reset, registers free, from a reset of two cycles. Both sides were
+wrapped so that ``part_hash`` is compared only in the cycles in which
+``part_valid`` is high. The checker answered EQUIVALENT for all three, and its
+Lean checker accepted each certificate. Without the wrapper the first of
+them is not equivalent, because the partial register also loads while
+``rst_n`` is low. The wrapper is sound for the design because the top
+registers ``part_hash`` into ``partial`` and uses that sum only in the
+datapath's hash stage, which its own assertion ties to ``part_valid``
+(``ime_datapath.sv``). A constant added to the reduced value or to the
+product enters the accumulator in step 0 and the partial in step 1, so it
+is added twice and cancels.
+
+The reasons for the others:
+
+- B. A walk starts only for a page under the root, whose seed line index is
+  below 2^15, so seed-line bits 15 to 37 and page bits above 17 are zero in
+  every walk and every seed-cache fill.
+- C. A verified seed line writes its four page records into four aligned
+  sets of the seed cache, and every invalidation clears them all, so sets 2k
+  and 2k+1 are always valid together.
+- D. A transaction's MAC pad is written before its response, and its id is
+  released one cycle after the response, so no MAC pad meets the release of
+  its own id. The open of the next transaction on that id clears ``padm``.
+- E. The lane samples its configuration bank only with ``cfg_valid``, which is
+  high in the cycle after the bank is written. The extra loads come later, and
+  the bank is written again before the next ``cfg_valid``.
+- F. A pass sent for the line under lookup before its seeds hit leaves a pad
+  for that id with the wrong seeds. The walk that follows ends before the pads
+  of the retried lookup return, and those pads overwrite it before the
+  response. Only the use of a lane on a miss changes, and the specification
+  bounds throughput and pad latency with metadata cached alone.
+- G. ``tree_limit`` then follows the region base and tree span of the last
+  CONFIG within two cycles. No lookup runs while a CONFIG is applied, and
+  the region is unloaded from reset until a REGION is written.
+- H. The domain of an entry answered PROTOCOL is never read, because only a
+  line with status OK is hashed.
+- I. The hash unit's step count matters only while the unit is busy, and every
+  hash block sets it to 0 with ``busy``. The checker did not finish the proof
+  of this mutant within its budget of 1,200 s, so it stands as a survivor.
+- J. The index then follows ``level_index`` one cycle late. It differs only
+  in the cycle after a change of level, in which the node cache is not read.
+- K. The register then loads in the cycles after the write, while the bank
+  still holds the same kind, domain and value, instead of in the write's own
+  cycle. No hash block reaches the lane before the CONFIG's answer.
+- L. Every register behind the ingress decode has the same synchronous reset,
+  so a message in a reset cycle reaches none of them.
+- M. A lane job belongs to a transaction that has been looked up and stays
+  busy until its response, which waits for the job's pad, so ``looked_any``
+  already holds the CONFIG back while the dispatcher is busy.
+- N. No run fills the tag queue. A probe in a copy of the RTL saw at most two
+  tags queued in every run, also with 16 reads and their READ_DATA started
+  from 10 to 200 cycles later, because a completion issues only with both
+  queues empty.
+- O. The change moves only which lane or cycle a pass takes. A copy of the RTL
+  with the lane freed one cycle late gave 13.37 cycles a line and with pair 1
+  always first 12.72, both within the bound of 14.
+- P. In every run the engine asked for a metadata MAC only with all four lanes
+  free (probe in a copy of the RTL), so that job always takes lane 0.
+
+Reasons B to E, G, H and J to M argue that the change cannot reach an
+output. They are not proofs, because a proof would need the whole top, on which
+the sign-off's own prover gives up after a minute, so these mutants stay
+survivors. Reasons F and O accept a change of timing that the specification
+does not bound, and N and P name states that no run reaches. They stay open
+as well.
+
+IRQ_CLEAR tests
+---------------
+
+The error interrupt clear of release 1.6 (register IRQ_CLEAR, 0x145;
+specification, section Error interrupt; interface document, section Error
+interrupt clear) is made as an ECO, so its tests are a patch of the
+testbench, ``eco/irqclear_tb.patch``, beside the RTL patch
+``eco/irqclear_rtl.patch``. ``tb/`` stays the bench of the base RTL. To run
+the patched bench on the patched RTL, run::
+
+    make eco-bench ECO_NAME=irqclear ECO_RTL_PATCH=eco/irqclear_rtl.patch ECO_TB_PATCH=eco/irqclear_tb.patch
+
+which applies both patches to copies in ``build/eco/src``. The twelve runs of
+``design.json`` stay as they are, and the new steps run in ``+test=config``
+after the lock's (18,900 cycles in all, against 9,400).
+
+The patch changes the model and the checks as follows:
+
+- ``apply_config`` knows IRQ_CLEAR, numbered in ``ime_ref_pkg`` from the
+  specification. It is answered OK whether the engine is locked or not and
+  changes no register of the model.
+- ``irq_error`` is expected to clear only at the OK answer of an IRQ_CLEAR,
+  and only if no message was dropped on the pins in the six cycles before
+  that answer or later. A later drop sets it again, and one in the cycle of
+  the clear wins. Every other CONFIG leaves the expectation as it is.
+- The bench logs ``irq_error`` and ``req_credit`` in every cycle, so that the
+  steps below check them cycle by cycle. t is the cycle in which the
+  IRQ_CLEAR is on the pins and r the cycle of its answer.
+- A message sent while ``rst_n`` is low can be marked as one that the engine
+  must ignore.
+- ``clear_irq`` sends an IRQ_CLEAR, which leaves the caches warm, where it
+  used to rewrite KEY_VALID.
+- Three checks of the base bench follow the new rule. The ROUND_KEY after the
+  LOCK number on a high page must leave ``irq_error`` set, where it had to
+  clear it. A ROOT while locked must leave ``irq_error`` as it was, where it
+  had to clear it, and every other refusal round ends with an IRQ_CLEAR. The
+  errors run takes 0x146 as its first unknown register and adds IRQ_CLEAR on
+  a high page, which is unknown.
+
+==================================  ===========================================================================
+step                                checks
+==================================  ===========================================================================
+error kept                          after a reset and a full configuration, opcode 0 sets ``irq_error``.
+                                    ROUND_KEY, HASH_POWER, KEY_VALID, REGION, TREE, ROOT and LOCK with
+                                    ``data[0]`` = 0 and = 1 (last) are answered OK one at a time, with
+                                    ``irq_error`` set at each answer and when the link is quiet. Reads then
+                                    match the model.
+IRQ_CLEAR while locked              alone on an idle engine: answered OK in t + 8, ``irq_error`` unchanged
+                                    to r - 4 and 0 from r - 3, ``req_credit`` in r + 1. A KEY_VALID after it
+                                    is refused, and a second IRQ_CLEAR clears that error.
+dropped message                     opcode 0 in t + 1, t + 2 and t + 3 with ``irq_error`` set before, in
+                                    t + 2 and t + 3 with it clear, and a WRITE in t + 1, dropped as too
+                                    close. From t to r + 6 the level must be set from three cycles after the
+                                    drop and clear from r - 3, and a set in r - 3 wins. The answer must come
+                                    in t + 8.
+refused CONFIG                      a refused KEY_VALID and an IRQ_CLEAR two cycles apart, in both orders:
+                                    answers six cycles apart, the PROTOCOL answer with ``irq_error`` set,
+                                    ``irq_error`` 0 from r - 3 (up to the PROTOCOL answer where that comes
+                                    second), and reads of cached pages with no fetch.
+ROOT                                a ROOT and an IRQ_CLEAR two cycles apart, in both orders: both OK in
+                                    queue order, a ROOT answered first with ``irq_error`` still set,
+                                    ``irq_error`` 0 after both, and the next read of a cached page walks
+                                    from the top, because the ROOT invalidated both caches.
+caches warm                         16 cached pages, an IRQ_CLEAR alone, then a read on every page: OK with
+                                    no fetch.
+reads outstanding, no credits       an IRQ_CLEAR behind three reads that wait for data (one with a flipped
+                                    tag, answered INTEGRITY, and one walking) and ten later requests, until
+                                    the controller holds no credits. The reads are answered first, the
+                                    IRQ_CLEAR OK with ``irq_error`` 1 in r - 4 and 0 in r - 3 and r,
+                                    ``req_credit`` in r + 1, and the later requests after r.
+reset while an IRQ_CLEAR waits      behind two reads that wait for data. The reset loses it without an
+                                    answer, and ``irq_error`` is low from the second cycle of the reset.
+LOCK                                each on an unlocked engine after a reset: an IRQ_CLEAR one cycle after a
+                                    LOCK is dropped as too close, and ``irq_error`` stays set from the LOCK
+                                    to four cycles after its answer. Two cycles after the LOCK, or two
+                                    before it, both are answered OK in queue order and ``irq_error`` is
+                                    cleared. In every case the engine is locked (KEY_VALID refused, cached
+                                    pages hit).
+reset                               opcode 0 in the last cycle with ``rst_n`` low and an IRQ_CLEAR in the
+                                    first cycle after it: ``irq_error`` 0 in t + 2 and 1 in t + 3, since the
+                                    IRQ_CLEAR is dropped without a credit, with no answer and no extra
+                                    credit.
+==================================  ===========================================================================
+
+Results
+~~~~~~~
+
+On the patched RTL, ``make eco-bench`` gave bench 15 of 15 (every run
+passing), 12.74 cycles a line and a pad latency of 30. ``make eco-function``
+with both patches gave bench 15 of 15, lines 100% (901 of 901), branches
+99.2% (360 of 363, the three of the base, the clamp now at line 251 of
+``ime_config``), and mutants 27 of 30 caught (one set aside) and 19 of 20 in
+control logic (one set aside). Its draw puts one mutant into the new decode,
+``number == CFG_IRQ_CLEAR`` inverted (number 106), and the runs catch it. The
+survivors are four of the five of the base, in ``ime_lane_hash``,
+``ime_lane`` and ``ime_walker`` (section Faults that the pins cannot show).
+
+The patched bench was run once on the base RTL, through the same target with
+an empty RTL patch under ``/tmp`` and a build folder of its own. The design
+check passes and the bench fails, 9 of 15 items, with six runs failing. The
+first failure of each:
+
+.. code-block:: text
+
+    fail run/test=bypass: BENCH FAIL cycle 3911: root: irq_error 0, expected 1
+    fail run/test=walk: BENCH FAIL cycle 901: tree of 1 levels: irq_error 0, expected 1
+    fail run/test=config: BENCH FAIL cycle 1609: id 48 addr 000000000145: status PROTOCOL, expected OK
+    fail run/test=integrity: BENCH FAIL cycle 2686: seed line tampered: irq_error 0, expected 1
+    fail run/test=errors: BENCH FAIL cycle 496: configuration: irq_error 0, expected 1
+    fail run/test=domains: BENCH FAIL cycle 3607: domain 0 unloaded: irq_error 0, expected 1
+
+The workload, latency, epoch, reuse and both reset runs pass there, since
+none of them makes an error and then a CONFIG before the link is quiet. The
+config run stops after 20 failures, before the steps above. In a copy with
+that limit raised, it gave 106 failures, among them:
+
+.. code-block:: text
+
+    BENCH FAIL cycle 10609: ROUND_KEY: irq_error cleared by its answer
+    BENCH FAIL cycle 11172: IRQ_CLEAR while locked: status PROTOCOL, expected OK
+    BENCH FAIL cycle 11172: IRQ_CLEAR while locked: irq_error 1 in t + 8, expected 0
+    BENCH FAIL cycle 13256: IRQ_CLEAR with the caches warm: status PROTOCOL, expected OK
+    BENCH FAIL cycle 13951: IRQ_CLEAR under traffic: irq_error 1 0 1 in r - 4, r - 3 and r, expected 1 0 0
+
+Every step fails there but the two reset steps, which pass on both RTLs
+because their IRQ_CLEAR is dropped or lost before it is decoded.

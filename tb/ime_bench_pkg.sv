@@ -100,6 +100,9 @@ package ime_bench_pkg;
     bit             stale_fetch_valid;
     int             stale_fetch_id;
     logic [45:0]    fetch_log [$];
+    int             fetch_id_log [$];
+    logic [45:0]    region_origin;
+    logic [45:0]    tree_origin;
     bit             meta_wrong_id;
     int             dram_min;
     int             dram_max;
@@ -441,6 +444,7 @@ package ime_bench_pkg;
       fetch_outstanding = 1;
       fetch_id = int'(vif.meta_id);
       fetch_log.push_back(vif.meta_addr);
+      fetch_id_log.push_back(int'(vif.meta_id));
       entry.id   = int'(vif.meta_id);
       entry.addr = vif.meta_addr;
       entry.kind = SEND_NORMAL;
@@ -758,11 +762,11 @@ package ime_bench_pkg;
     // Configuration
 
     function logic [45:0] tree_base_of(int origin, int level);
-      return TREE_ORIGIN + 46'(origin) * 46'h40_0000 + 46'(level) * 46'h1_0000;
+      return tree_origin + 46'(origin) * 46'h40_0000 + 46'(level) * 46'h1_0000;
     endfunction
 
     function logic [45:0] line_addr(int page, int line);
-      return REGION_BASE + 46'(page) * 46'd64 + 46'(line);
+      return region_origin + 46'(page) * 46'd64 + 46'(line);
     endfunction
 
     task build_tree(int levels, int pages, int origin, logic [63:0] epoch);
@@ -878,7 +882,7 @@ package ime_bench_pkg;
       set_key_valid(domains);
       set_tree();
       set_root(model.tree.root);
-      set_region(REGION_BASE, line_addr(pages, 0));
+      set_region(region_origin, line_addr(pages, 0));
       settle("configuration");
     endtask
 
@@ -945,6 +949,14 @@ package ime_bench_pkg;
           fail($sformatf("%s: fetch %0d of %h, expected %h", step, i, fetch_log[mark + i], lines[i]));
     endfunction
 
+    // Every fetch since 'mark' must carry the id of the transaction that walks
+    function void expect_fetch_ids(int mark, int id, string step);
+      /*verilator unroll_disable*/
+      for (int i = mark; i < fetch_id_log.size(); i++)
+        if (fetch_id_log[i] != id)
+          fail($sformatf("%s: fetch of %h with meta_id %0d, expected %0d", step, fetch_log[i], fetch_id_log[i], id));
+    endfunction
+
     function void add_path(ref logic [45:0] lines [$], input int page, int from_level);
       for (int k = from_level; k >= 0; k--)
         lines.push_back(model.tree.node_addr(k, model.tree.path_index(page, k)));
@@ -967,7 +979,7 @@ package ime_bench_pkg;
       dram_min = 24;
       dram_max = 48;
       lines = 200;
-      domains = '{1, 2};
+      domains = '{0, 1, 2};
       first_order = next_order;
       random_traffic(lines, 0, 64, domains);
       wait_quiet();
@@ -1097,6 +1109,21 @@ package ime_bench_pkg;
       end
       settle("bypass before configuration");
 
+      // Every id with a read and then a write before any configuration
+      order = next_order;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < IDS; i++)
+        read_line(rng.below(8), 46'(rng.next()), id);
+      wait_quiet();
+      /*verilator unroll_disable*/
+      for (int i = 0; i < IDS; i++)
+        write_line(rng.below(8), 46'(rng.next()), rng.next_line(), id);
+      wait_quiet();
+      /*verilator unroll_disable*/
+      for (longint o = order; o < order + 2 * IDS; o++)
+        expect_status(o, ST_BYPASS, "every id before configuration");
+      settle("every id before configuration");
+
       // Region loaded without a root
       build_tree(1, 16, 0, 64'h1);
       load_domain(0);
@@ -1119,6 +1146,21 @@ package ime_bench_pkg;
         expect_status(order, (i == 0 || i == 3) ? ST_BYPASS : ST_INTEGRITY, "no root");
       end
       settle("no root");
+
+      // Every id with a read and a write inside the region without a root
+      order = next_order;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < IDS; i++)
+        read_line(1, line_addr(rng.below(16), rng.below(64)), id);
+      wait_quiet();
+      /*verilator unroll_disable*/
+      for (int i = 0; i < IDS; i++)
+        write_line(1, fresh_line(0, 16), rng.next_line(), id);
+      wait_quiet();
+      /*verilator unroll_disable*/
+      for (longint o = order; o < order + 2 * IDS; o++)
+        expect_status(o, ST_INTEGRITY, "every id without a root");
+      settle("every id without a root");
 
       // Root loaded
       set_root(model.tree.root);
@@ -1204,7 +1246,7 @@ package ime_bench_pkg;
         int levels;
         int pages;
         levels = levels_list[i];
-        pages  = levels == 0 ? 40 : (levels == 4 ? 16 : (levels == 2 ? 264 : 64));
+        pages  = levels == 0 ? 40 : (levels == 4 ? 16 : 264);
         build_tree(levels, pages, i, 64'h1);
         set_key_valid(8'b0000_0011);
         set_tree();
@@ -1220,6 +1262,7 @@ package ime_bench_pkg;
         lines = {};
         add_path(lines, 1, levels);
         expect_fetches(mark, lines, $sformatf("cold walk, %0d levels", levels));
+        expect_fetch_ids(mark, id, "cold walk");
         expect_status(order, ST_OK, "cold walk");
 
         // Other pages of the seed line hit
@@ -1253,6 +1296,30 @@ package ime_bench_pkg;
           expect_status(order, ST_INTEGRITY, "page outside the tree");
           expect_status(order + 1, ST_INTEGRITY, "page outside the tree");
         end
+
+        // Last line under the root and the first line past it
+        if (levels <= 1) begin
+          int last;
+          last = 4 * 8 ** (levels + 1) - 1;
+          mark = fetch_log.size();
+          order = next_order;
+          read_line(1, line_addr(last, 63), id);
+          wait_quiet();
+          lines = {};
+          add_path(lines, last, levels);
+          expect_fetches(mark, lines, $sformatf("last page under the root, %0d levels", levels));
+          expect_fetch_ids(mark, id, "last page under the root");
+          expect_status(order, ST_OK, "last page under the root");
+          mark = fetch_log.size();
+          order = next_order;
+          read_line(1, line_addr(last + 1, 0), id);
+          write_line(1, line_addr(last + 1, 1), rng.next_line(), id);
+          wait_quiet();
+          lines = {};
+          expect_fetches(mark, lines, $sformatf("first page past the root, %0d levels", levels));
+          expect_status(order, ST_INTEGRITY, "first page past the root");
+          expect_status(order + 1, ST_INTEGRITY, "first page past the root");
+        end
         settle($sformatf("walks, %0d levels", levels));
 
         // A five-fetch walk with the metadata credits held back
@@ -1264,6 +1331,8 @@ package ime_bench_pkg;
           int shuffled [64];
           int cold_lines;
           int conflicts [$];
+          int steps [$];
+          int from_levels [$];
           invalidate();
           settle("invalidate");
           /*verilator unroll_disable*/
@@ -1295,6 +1364,35 @@ package ime_bench_pkg;
               if (fetch_log[a] === fetch_log[b])
                 fail($sformatf("64 cold pages: %h fetched twice", fetch_log[a]));
           settle("64 cold pages");
+
+          // Seed line 0 cached first, then tree lines whose node-cache sets
+          // differ from its set in one bit. Page 256 then takes the seed-cache
+          // entries of pages 0 to 3, so page 1 must walk from seed line 0 as
+          // cached, with no fetch.
+          invalidate();
+          settle("invalidate before the set bits");
+          steps = '{0, 4, 8, 16, 32, 64, 128, 256};
+          from_levels = '{2, 0, 0, 0, 1, 1, 1, 2};
+          /*verilator unroll_disable*/
+          foreach (steps[i]) begin
+            mark = fetch_log.size();
+            order = next_order;
+            read_line(1, line_addr(steps[i], 11), id);
+            wait_quiet();
+            lines = {};
+            add_path(lines, steps[i], from_levels[i]);
+            expect_fetches(mark, lines, $sformatf("page %0d, set bit %0d", steps[i], i));
+            expect_fetch_ids(mark, id, "tree lines one set bit apart");
+            expect_status(order, ST_OK, "tree lines one set bit apart");
+          end
+          mark = fetch_log.size();
+          order = next_order;
+          read_line(1, line_addr(1, 12), id);
+          wait_quiet();
+          lines = {};
+          expect_fetches(mark, lines, "seed line 0 from the node cache");
+          expect_status(order, ST_OK, "seed line 0 from the node cache");
+          settle("tree lines one set bit apart");
 
           // Pages in one seed-cache set, and seed lines in the node-cache sets of nodes
           conflicts = '{0, 128, 4, 256, 8, 1, 257, 1, 129, 5, 258, 0};
@@ -2044,6 +2142,27 @@ package ime_bench_pkg;
       play(script, offsets);
       settle("READ_DATA on a free id");
 
+      // READ_DATA on every free id in turn, at the full rate
+      clear_irq("READ_DATA on every free id");
+      script = {};
+      offsets = {};
+      /*verilator unroll_disable*/
+      for (int i = 0; i < IDS; i++) begin
+        get_id(id);
+        m = make_message(OP_READ_DATA, id, 0, 46'h0, rng.next_line());
+        m.kind = SEND_FREE_READ_DATA;
+        m.use_data = 1;
+        script.push_back(m);
+        offsets.push_back(2 * i);
+      end
+      order = script[0].order;
+      play(script, offsets);
+      wait_quiet();
+      /*verilator unroll_disable*/
+      for (longint o = order; o < order + IDS; o++)
+        expect_status(o, ST_PROTOCOL, "READ_DATA on every free id");
+      settle("READ_DATA on every free id");
+
       // META_DATA with no fetch
       clear_irq("META_DATA with no fetch");
       m = make_message(OP_META_DATA, rng.below(64), 0, 46'h0, rng.next_line());
@@ -2207,6 +2326,11 @@ package ime_bench_pkg;
 
       loaded = 8'b1110_1011;
 
+      // Region and tree at the top of the address space, so that the high
+      // address bits of every block and fetch are ones
+      region_origin = 46'h3fff_ffff_8000;
+      tree_origin = 46'h3fff_fff0_0000;
+
       // Every domain but 2 and 4, the hash powers written interleaved
       // The round keys go after the powers, so that the last write on every
       // lane's configuration port is a key-SRAM write. It must not be repeated
@@ -2220,7 +2344,7 @@ package ime_bench_pkg;
       set_key_valid(loaded);
       set_tree();
       set_root(model.tree.root);
-      set_region(REGION_BASE, line_addr(32, 0));
+      set_region(region_origin, line_addr(32, 0));
       settle("configuration");
       /*verilator unroll_disable*/
       for (int d = 0; d < 8; d++)
@@ -2284,6 +2408,21 @@ package ime_bench_pkg;
           fail($sformatf("id %0d reused %0d cycles after its response", reused, started[reuse_order] - done[order]));
       end
       settle("early failure");
+
+      // Every id reused in the cycle after its response, with no other response between
+      /*verilator unroll_disable*/
+      for (int i = 0; i < IDS; i++) begin
+        order = next_order;
+        read_line(1, own_line(1, 0, 8), reused);
+        reuse_order = next_order;
+        push_request(make_message(OP_READ_ADDR, reused, 1, own_line(1, 0, 8), '0));
+        wait_quiet();
+        expect_status(order, ST_OK, "read before the reuse");
+        expect_status(reuse_order, ST_OK, "every id reused");
+        if (!(started.exists(reuse_order) && done.exists(order) && started[reuse_order] == done[order] + 1))
+          fail($sformatf("id %0d not reused in the cycle after its response", reused));
+      end
+      settle("every id reused");
     endtask
 
     // One read transfer, with reset asserted 'offset' cycles after READ_ADDR
@@ -2488,6 +2627,8 @@ package ime_bench_pkg;
       link_hold = 1;
       meta_credit_held = 0;
       next_order = 0;
+      region_origin = REGION_BASE;
+      tree_origin = TREE_ORIGIN;
       reset_seen = 0;
       rise_seen = 0;
       in_reset = 0;
