@@ -1105,7 +1105,14 @@ def build_edits(arguments, routed, new, routed_values, new_values, tainted, loca
         record["neighbour"] = min(choices, key=lambda name: distance(locations.get(name), centre))
         record["near"] = locations.get(record["neighbour"])
 
-    # Apply the edits to the routed netlist, and sweep the gates that drive nothing
+    # Apply the edits to the routed netlist, and sweep the gates that drive nothing. Gates that
+    # drove nothing before, such as spare cells, stay.
+    def drives_nothing(name):
+        cell = routed.cells[routed.instances[name]["master"]]
+        outputs = [routed.instances[name]["pins"].get(pin) for pin in cell["outputs"]]
+        return all(net is None or (not routed.loads.get(net) and routed.ports.get(net) != "output") for net in outputs)
+
+    idle = {name for name in routed.instances if routed.kind(name) == "gate" and drives_nothing(name)}
     for routed_net, (instance, pin) in redrives:
         del routed.instances[instance]["pins"][pin]
     for (instance, pin), old_net in splits:
@@ -1117,14 +1124,8 @@ def build_edits(arguments, routed, new, routed_values, new_values, tainted, loca
     rebuild(routed)
     removed = []
     while True:
-        dead = []
-        for name, instance in routed.instances.items():
-            if routed.kind(name) != "gate":
-                continue
-            cell = routed.cells[instance["master"]]
-            outputs = [instance["pins"].get(pin) for pin in cell["outputs"]]
-            if all(net is None or (not routed.loads.get(net) and routed.ports.get(net) != "output") for net in outputs):
-                dead.append(name)
+        dead = [name for name in routed.instances
+                if name not in idle and routed.kind(name) == "gate" and drives_nothing(name)]
         if not dead:
             break
         for name in dead:

@@ -67,17 +67,28 @@ proc eco_spare {name pins} {
     if {![string match spare_* $name]} {
         error "eco: $name is no spare cell"
     }
+    # A spare and its tie net are kept from the repairs, which also bars edits: lift that first,
+    # and keep the tie net held again afterwards.
+    $inst setDoNotTouch 0
     foreach {pin net} $pins {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} {
             error "eco: $name has no pin $pin"
         }
-        touch [$iterm getNet]
+        set old [$iterm getNet]
+        set held 0
+        if {$old ne "NULL"} {
+            set held [$old isDoNotTouch]
+            $old setDoNotTouch 0
+        }
+        touch $old
         $iterm disconnect
+        if {$held} {
+            $old setDoNotTouch 1
+        }
         $iterm connect [db_net $net]
         touch [db_net $net]
     }
-    $inst setDoNotTouch 0
     lappend taken $inst
 }
 
