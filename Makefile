@@ -298,14 +298,23 @@ signoff-lane: lane-views lane-gds
 signoff-top: top-gds
 	signoff run signoff/ime.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ime
 
-# Run every part, so that one miss does not hide the next, and fail at the end. The clock
-# correlation and figures measure targets of the release, not limits of the specification: a
-# missed target is reported and listed in the release notes, and does not fail the sign-off.
+# Run every part, so that one miss does not hide the next, and fail at the end. The base of both
+# levels is signed off first, then the ECO made in metal on the routed top, whose top is the one that
+# the flat table, the own checks and the hand-off take. The clock correlation and figures measure
+# targets of the release, not limits of the specification: a missed target is reported and listed
+# in the release notes, and does not fail the sign-off.
+SIGNOFF_TARGETS := signoff-lane signoff-top signoff-eco eco-flat eco-checks
+SIGNOFF_HANDOFF := HANDOFF_TOP_BUILD=$(BUILD)/eco
+
 signoff:
 	@failed=0; \
-	for target in signoff-lane signoff-top top-flat checks handoff handoff-check; do \
+	for target in $(SIGNOFF_TARGETS); do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) $$target || { failed=1; echo "signoff: make $$target failed"; }; \
+	done; \
+	for target in handoff handoff-check; do \
+	  echo "signoff: make $$target $(SIGNOFF_HANDOFF)"; \
+	  $(MAKE) $$target $(SIGNOFF_HANDOFF) || { failed=1; echo "signoff: make $$target failed"; }; \
 	done; \
 	for target in top-clock-correlation top-clock-figures; do \
 	  echo "signoff: make $$target (target)"; \
