@@ -210,6 +210,32 @@ and printed::
 With the lane's LVT cells renamed, the lane failed at 5,559 SLVT cells of 19,389, while the flat
 count stayed under the limit at 15.64%.
 
+Spare cells
+-----------
+
+The floorplan check (``scripts/check_floorplan.tcl``) also judges the spare clusters of a level
+(plan, section Spare cells). It finds every cell named ``spare_N_*`` and fails the level when a
+cluster is short of a type of the mix or holds a cell of the wrong master, when a tie net carries
+more than the 15 inputs of its cluster, when a spare flop's clock pin is on no net, when the spares
+are more than 2% of the standard cells (fill and taps aside), or when a register of the level has
+no cluster within the reach (17 um worst, 14 um at the 99th percentile, Manhattan distance between
+centres). It prints the count of each type and how many an ECO has taken: a gate is taken once an
+input leaves its tie net or its output has a load, and a flop once its ``D`` leaves the tie net.
+
+The check was seen to fail on two copies of the lane's ``11_final.def`` of release 1.6 with one fault
+each::
+
+   cluster 7 removed      FAIL 2453 registers, nearest spare cluster at most 20.3 um, 17.0 um at the
+                          99th percentile, over 17 and 14 um
+                          (and the chain that ran through the removed flop breaks)
+   spare_3_nand2_0 gone   FAIL spare cluster 3 holds 0 nand2, not 1
+
+The mapping of an ECO onto spares (``scripts/eco_spares.py``) checks its own result: the gates made
+for each cell of the patch are simulated for every input combination against the cell's Liberty
+function, and the script stops at the first row that differs. With NAND2 and NOR2 swapped in a copy
+of its tree builder, it stopped at ``the gates for eco_irqclear_0 differ from its cell at input
+111111``.
+
 Limits
 ------
 

@@ -606,17 +606,25 @@ Functional ECO on the routed top
 An ECO changes the function of a routed top without laying it out again. A patch of the RTL, and
 where the change needs it one of the testbench, is applied to a copy of the sources in
 ``build/eco/src``, the copy is synthesised with the top's own script and settings, and the logic
-that differs is copied into the routed database of ``build/top``. Only the new cells are placed,
-only the nets that they touch are routed again, and the repair may size only the new cells. The
-lane is not touched. The flow last ran in release 1.4, for the configuration lock on the routed top
-of release 1.3 (``runs/eco_cfglock.rst``). That lock is now part of the RTL, and no ECO is set up.
+that differs is found and proved against the routed netlist of ``build/top``. The lane is not
+touched.
+
+From release 1.6 an ECO is made in metal alone (``ECO_METAL = 1``). The patched RTL is synthesised
+a second time from the functions of the spare cells alone (``SYNTH_ONLY``, plan, section Spare
+cells), so that every gate of the patch is a spare's. Each gate takes the nearest free spare of its
+type, the spare's inputs leave their tie net for the patch's nets, the old drivers leave the nets
+that they no longer drive, and only the touched nets are routed again. No cell is added, removed,
+moved or resized, and the fill stays. Setup on the changed paths then rests on the choice of spares
+alone. Release 1.6 carries the error-interrupt clear (IRQ_CLEAR) this way, and it is the default of
+every ECO variable. With ``ECO_METAL`` empty the flow of release 1.4 runs instead: the patch adds
+cells of any kind, places them and repairs them.
 
 Running an ECO
 ~~~~~~~~~~~~~~
 
-The change request gives the ECO its name, its patches and its goals, and you pass them to make on
-the command line. Every variable is empty by default, and every ECO target stops with a message
-that names what is missing, before make looks at any stamp.
+The change request gives the ECO its name, its patches and its goals. The defaults are those of
+the error-interrupt clear, and another change is passed on the command line. Every ECO target stops
+with a message that names a missing patch before make looks at any stamp.
 
 ======================  ===========================================================================
 variable                meaning
@@ -626,7 +634,9 @@ variable                meaning
 ``ECO_RTL_PATCH``       the patch of ``rtl/``, applied with ``patch -p1`` to the copy
 ``ECO_TB_PATCH``        the patch of ``tb/``, where the change needs one
 ``ECO_GOALS``           the ECO's own goals, as ``FIGURE=MAX`` for ``cells_added``,
-                        ``cells_removed``, ``cells_moved`` and ``nets_rerouted``
+                        ``cells_removed``, ``cells_moved``, ``cells_resized`` and
+                        ``nets_rerouted``
+``ECO_METAL``           1 for a change in metal alone on the spares, empty for one that adds cells
 ``ECO_AVOID_LEAVES``    clock nets, by name or pattern, that the added registers must not join
 ``ECO_FROZEN``          the frozen table, ``eco/NAME_frozen.toml`` unless set
 ======================  ===========================================================================
@@ -636,18 +646,20 @@ patch that follows. A goal taken from a patch's size bounds little. In release 1
 from each patch: 850 cells added for a patch of 339 cells, and the patch that finally passed added
 392 (``runs/eco_cfglock.rst``).
 
-Run the steps in this order, with the same variables on every call::
+Run the steps in this order, with the same variables on every call (none for the error-interrupt
+clear)::
 
-   eco="ECO_NAME=NAME ECO_RTL_PATCH=eco/NAME_rtl.patch ECO_TB_PATCH=eco/NAME_tb.patch"
-   make eco-bench $eco
-   make eco-layout $eco
-   make eco-frozen $eco
-   make eco-views eco-flat eco-checks $eco
-   make signoff-eco $eco ECO_GOALS='cells_added=... cells_removed=... cells_moved=... nets_rerouted=...'
+   make eco-bench
+   make eco-layout
+   make eco-views eco-flat eco-checks
+   make signoff-eco
 
-``make eco-frozen`` writes the frozen table beside the patches, and you commit it with them.
-``make signoff`` does not run the ECO. For a release of a patched top, hand off its views with
-``make handoff handoff-check HANDOFF_TOP_BUILD=build/eco``.
+``make signoff`` runs them after the base, and hands off the patched top (``build/eco``). For a
+change that adds cells, ``make eco-frozen`` writes the frozen table from the patch and both layouts
+before ``make signoff-eco``, and you commit it with the patches. A metal-only change has a fixed
+frozen table instead (``eco/NAME_frozen.toml``: base layers, pins, pin order, outline and clock tree
+kept), and its configuration ``signoff/ime_NAME.toml`` is committed, written by ``make eco-config``
+and compared with what the script writes at every ``make signoff-eco``.
 
 ==========================  ========================================================================
 target                      result
@@ -655,13 +667,16 @@ target                      result
 ``make eco-src``            the patched RTL and testbench, and ``build/eco/design.json``
 ``make eco-bench``          the patched testbench, with the lock and design checks
 ``make eco-function``       the patched testbench with coverage and mutants
-``make eco-synth``          the patched top, synthesised with the top's own script and settings
-``make eco-layout``         the patch, its routing and repair, fill, final views and GDS
+``make eco-synth``          the patched top, synthesised with the top's own script and settings,
+                            and from the spares' functions alone for a metal-only change
+``make eco-layout``         the patch, mapped onto spares in metal alone, its routing (and, for a
+                            change that adds cells, its repair), fill, final views and GDS
 ``make eco-frozen``         the frozen table, which ``make eco-frozen-check`` compares with the layout
 ``make eco-views``          the timing views, LEF and SDC of the patched top
 ``make eco-flat``           flat timing of the patched top and ``runs/lane_port_slack.rst``
 ``make eco-checks``         scan shift, four-state reset, SLVT share and floorplan on the patched top
 ``make eco-config``         the sign-off configuration of the patched top
+``make eco-config-check``   the committed configuration of a metal-only change, against the script
 ``make signoff-eco``        the frozen table checked, then sign-off of the patched top
 ==========================  ========================================================================
 

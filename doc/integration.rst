@@ -165,22 +165,23 @@ the mean clock arrival at the registers, and one set holds in all four placement
 has a hold budget: the top keeps a lane input unchanged until that long after the mean, and the lane
 keeps its outputs unchanged until that long after the mean. The derivation is in the flow guide,
 section Port budgets. In short, each group's spare time, the period less what the top and the lane
-were measured to need in release 1.2, is split evenly, and a hold budget goes only to a group whose
-capturing registers need the value held past the mean. In ps:
+were measured to need on the first base of release 1.6 (both levels with their spare cells), is
+split evenly, and a hold budget goes only to a group whose capturing registers need the value held
+past the mean. None does on that base. In ps:
 
 ======================================  =========  ==========  ==========  ===========
 ports                                   direction  func        shift       hold budget
 ======================================  =========  ==========  ==========  ===========
-``job_*``, ``hash_*``, ``cfg_*``        in         420         420         0
-``pad_*``, ``part_*``                   out        360         360         30
-``rst_n``                               in         560         560         0
-``scan_in*``                            in         660         7,040       0
-``scan_en``                             in         660         7,160       0
-``scan_out*``                           out        690         7,070       20
+``job_*``, ``hash_*``, ``cfg_*``        in         450         450         0
+``pad_*``, ``part_*``                   out        400         400         0
+``rst_n``                               in         520         520         0
+``scan_in*``                            in         650         7,020       0
+``scan_en``                             in         650         6,950       0
+``scan_out*``                           out        680         7,050       0
 ======================================  =========  ==========  ==========  ===========
 
 ``scan_en`` is timed in shift alone. It spreads from one west pin over the whole top before it
-reaches a lane, and the top side was measured to use 5,472 ps of the shift period in release 1.2.
+reaches a lane, and the top side was measured to use 5,041 ps of the shift period.
 
 The lane is timed with a ``BUFx4`` driving each input and 5 fF on each output, so put a repeater or
 the top's register within 20 um of every lane output pin. The budgets are kept in
@@ -403,6 +404,18 @@ the 10 ns period with every flop starting unknown. Each ``scan_out`` must give b
 flops (the checks guide, section Scan shift). It passed on both levels, all 84 chains, in the
 clean-checkout ``make signoff`` of ``runs/make_signoff.rst``.
 
+Spare cells
+-----------
+
+From release 1.6 both levels carry clusters of spare cells for changes made in metal alone (plan,
+section Spare cells). Each cluster holds a NAND2, a NOR2, an AOI21, an OAI21, an XOR2, an inverter,
+a ``BUFx12f`` and a scan flop, all RVT, with their inputs held low by the cluster's ``TIELOx1``.
+They are named ``spare_N_*`` in the netlists and the DEF, every register has a cluster within 17
+um, and the spare flops are sinks of the clock tree and stand on the scan chains. Keep them and
+their tie nets as they are when you flatten or re-time the views, because a later change rewires
+them. The hand-off top of release 1.6 is the one with the error-interrupt clear made on its spares
+(``ime-irqclear``), so some of the top's spares already serve the function there.
+
 Use restrictions
 ----------------
 
@@ -430,8 +443,12 @@ The software that configures the engine and renews page seeds must keep to these
 
 * Load the round keys, hash powers, key mask, region and tree, then lock them with a CONFIG to
   LOCK (0x144) with ``data[0]`` = 1, after every reset (release 1.4). The lock cannot be read back,
-  and only ``rst_n`` clears it. A locked engine answers every CONFIG but ROOT with PROTOCOL and sets
-  ``irq_error``.
+  and only ``rst_n`` clears it. A locked engine answers every CONFIG but ROOT and IRQ_CLEAR with
+  PROTOCOL and sets ``irq_error``.
+* Clear ``irq_error`` with a CONFIG to IRQ_CLEAR (0x145, release 1.6) once the error state has been
+  read. No other CONFIG clears it, the ROOT that starts an epoch included, and an error that is
+  raised in the cycle in which the clear is applied keeps it set. IRQ_CLEAR writes nothing,
+  invalidates nothing and is accepted while the configuration is locked.
 
 * Write round keys as the FIPS-197 expansion of the key, because a lane derives round key 1 from
   round key 0 itself.
