@@ -346,45 +346,56 @@ tie low                ``TIELOx1_ASAP7_75t_R``          1      holds every spare
 =====================  ===============================  =====  ===========================================
 
 Each spare input, and the data input of the spare flop, is tied low by the cluster's tie cell
-through a net of its own (``spare_N_tie``), so a change frees an input by cutting it from that net
+through a net of its own (``spare_N_low``), so a change frees an input by cutting it from that net
 in metal and joining it to a signal. An unused gate with its inputs low draws only leakage. The
-cells are named ``spare_N_LABEL_K`` for cluster ``N`` (``spare_12_nand2_1``, ``spare_12_flop_0``,
+cells are named ``spare_N_LABEL_K`` for cluster ``N`` (``spare_12_nand2_0``, ``spare_12_flop_0``,
 ``spare_12_tie``), and the ECO flow and the floorplan check find them by that name.
 
 Reach
 ~~~~~
 
 A change runs from the logic it taps out to a cluster and back, so its path gains about twice the
-distance from the logic to the cluster in wire, driven by a spare gate of size one. At SS such a
-gate takes 1.15 ps more for every micron of wire it drives (a ``NAND2x1`` into a ``NAND2x1``: 56.9
-ps with no wire, 81.0 ps with 20 um and 102.8 ps with 40 um, at the estimate's 0.173 fF/um). A
-changed path may spend 40 ps, the margin that the top's repairs leave above sign-off on every path
-(``TOP_SETUP_MARGIN``), which gives 17 um. Every register of each level must therefore have a
-cluster within 16 um, measured as the Manhattan distance between centres, and 99 of 100 within 14
-um, which spends 32 ps and leaves the rest for spare gates that are slower than the cells that
-synthesis would choose.
+distance from the logic to the cluster in wire, driven by a spare gate of size one. At SS the timer
+gives 1.15 ps more for every micron of wire such a gate drives, counted through the driving gate
+and the gate it drives, whose input edge the wire slows (a ``NAND2x1`` into a ``NAND2x1``: 56.9 ps
+with no wire, 81.0 ps with 20 um and 102.8 ps with 40 um, at the estimate's 0.173 fF/um, without
+the wire's resistance). A changed path may spend 40 ps, the margin that the top's repairs leave
+above sign-off on every path (``TOP_SETUP_MARGIN``), which gives 17 um. Every register of each level
+must therefore have a cluster within 17 um, measured as the Manhattan distance between centres, and
+99 of 100 within 15 um, which spends 35 ps and leaves the rest for spare gates that are slower than
+the cells that synthesis would choose. A change that spans several clusters spends more, so the
+reach is an aim of the placement, and each change is timed by sign-off on its own routed database.
 
 Placement
 ~~~~~~~~~
 
-``flow/common/spares.tcl`` places the clusters after the first global placement, when the
-registers stand near their final places, and before the scan stitch and the clock tree
-(``4b_spares`` at both levels). A register that global placement still leaves over a macro is
+``flow/common/spares.tcl`` places the clusters before the clock tree. In the lane it runs after
+the first global placement and before the scan stitch (``4b_spares``). In the top it runs after the
+last global placement (``6b_spares``), because that placement pulls the port registers into rows
+under the lanes: placed earlier, the clusters left registers up to 33.7 um from the nearest one on
+the routed top (``runs/spare_cells.rst``). The top then legalises its logic round the clusters and
+puts each spare flop into the chain of its nearest chained flop, just ahead of it. A register that global placement still leaves over a macro is
 taken at the macro's nearest edge, where legalisation will put it. The candidates are the nearest
-free stretches of a row to the points of a 7 um grid over the core, each within 7 um of its point.
-The stage then takes, again and again, the candidate that brings the most registers within 14 um,
-until every register has a cluster within that distance, and adds a cluster beside any register
-that no candidate reaches. It places 14 um rather than the 16 um of the reach, because placement
-and repair still move the registers after it. The clusters are placed ``FIRM``, so later placement
-moves the logic round them, and every spare but the flop is kept out of the repairs. The spare
-flop stays free, because the tree builder refuses a sink that may not be touched.
+free stretches of a row to the points of a 3.75 um grid over the core, each within 7 um of its
+point. The stage then takes, again and again, the candidate that brings the most registers within
+15 um, until every register has a cluster within that distance, and adds a cluster beside any
+register that no candidate reaches. It stops when the spares are more than 2% of the cells at that
+stage, which are fewer than those of the routed layout. The clusters are placed ``FIRM``, so later
+placement moves the logic round them, and every spare but the flop is kept out of the repairs. The
+spare flop stays free, because the tree builder refuses a sink that may not be touched.
 
-=====  ========  ======================  =====================================================
+=====  ========  ======================  ======================================================
 level  clusters  spares and tie cells    share of the standard cells at the stage
-=====  ========  ======================  =====================================================
-lane   17        153                     0.84% of 18,113
-top    113       1,017                   2.07% of 49,249, which the layout's repairs dilute
-=====  ========  ======================  =====================================================
+=====  ========  ======================  ======================================================
+lane   18        162                     0.91% of 17,823
+top    105       945                     1.71% of 55,371
+=====  ========  ======================  ======================================================
+
+The counts are those of the stage in the build of ``runs/spare_cells.rst``, where every register
+of either level had a cluster within 15.0 um.
+
+A cluster has no tie-high cell. Where a change needs a logic one, a spare NAND2 with both inputs
+left on the tie net gives it, and the floorplan check then counts that NAND2 as taken.
 
 The specification allows at most 2% of each level's standard cells (fill and taps aside) for
 spares, and the floorplan check holds both levels to it.
@@ -396,11 +407,12 @@ The clock pin of every spare flop is on ``clk`` before the tree is built, so eac
 the tree like any register, and taking it for a change touches no clock net. Spare flops are
 ungated, which costs their clock pins' power at every edge, and the clock figures give them apart.
 
-Spare flops are stitched into the scan chains by location like every other flop. A flop taken by
+Spare flops are on the scan chains like every other flop: the lane stitches them by location,
+and the top splices each one in ahead of its nearest chained flop. A flop taken by
 a change is then already on a chain, so the change cuts no scan net and leaves the chain order, and
 with it the scan tests, as they were. In the base each spare flop shifts the tie's zero through
 ``D`` in capture and the chain's data in shift, and the scan shift check flushes it with its chain.
-The lane's chains grow from 205 to 206 flops.
+The lane's chains grow from 205 to 206 or 207 flops and the top's by about three flops each.
 
 Sign-off
 ~~~~~~~~

@@ -368,7 +368,7 @@ def main():
         match = re.match(r"spare_([0-9]+)_([a-z0-9]+)_[0-9]+$", name)
         if not match:
             continue
-        tie = f"spare_{match.group(1)}_tie"
+        tie = f"spare_{match.group(1)}_low"
         label = match.group(2)
         inputs = cells[master]["inputs"] if master in cells else []
         pins = pins_of.get(name, {})

@@ -149,7 +149,7 @@ proc build_cluster {row x y} {
     set index [llength $clusters]
     set orient [$row getOrient]
     set tie [odb::dbInst_create $block $tie_master "spare_${index}_tie"]
-    set tie_net [odb::dbNet_create $block "spare_${index}_tie"]
+    set tie_net [odb::dbNet_create $block "spare_${index}_low"]
     foreach mterm [$tie_master getMTerms] {
         if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
             [$tie findITerm [$mterm getName]] connect $tie_net
