@@ -84,6 +84,7 @@ set core_area [expr {$flat_area / $::env(CORE_UTILISATION)}]
 lassign [size_of ime_lane] lane_width lane_height
 lassign [size_of fakeram_256x128] seed_data_width seed_data_height
 lassign [size_of fakeram7_256x34] tags_width tags_height
+lassign [size_of fakeram7_256x256] node_width node_height
 set channel [expr {[snap_up [expr {$lane_width + $::env(CHANNEL_LEAST)}] $grid_x] - $lane_width}]
 if {$channel > 12.0} {
     error "floorplan: a channel of [format %.3f $channel] um is over 12 um"
@@ -145,8 +146,9 @@ foreach box $lane_boxes {
 }
 
 # Seed cache
-# Data and tags face each other across a column of lookup logic in the north-east corner, beside
-# lane3 and above the node cache. The column takes whatever width the lane row leaves.
+# Data and tags face each other across a column of lookup logic beside lane3. The tag SRAM stands
+# just above the node cache (SEED_TAGS_ALIGN node), level with the data SRAM (data) or at the top
+# edge (top). The lower it stands, the shorter the path from its hit into the band.
 set seed_data [instances_of fakeram_256x128]
 set seed_tags [instances_of fakeram7_256x34 $::env(SEED_TAGS)]
 set node_tags [instances_of fakeram7_256x34 $::env(NODE_TAGS)]
@@ -164,14 +166,19 @@ set seed_data_x [snap_up [expr {$lane_row_end + $channel}] $grid_x]
 set seed_data_y [snap_down [expr {$core_ury - $seed_data_height}] $grid_y]
 place_block $seed_data $seed_data_x $seed_data_y MY
 create_blockage -region [list $lane_row_end $seed_data_y $seed_data_x $core_ury]
-set seed_tags_x [snap_down [expr {$core_urx - $tags_width}] $grid_x]
-set seed_tags_y [snap_down [expr {$core_ury - $tags_height}] $grid_y]
-place_block $seed_tags $seed_tags_x $seed_tags_y R0
-set seed_column [expr {$seed_tags_x - $seed_data_x - $seed_data_width}]
-if {$seed_column < $::env(SEED_COLUMN)} {
-    error "floorplan: the seed column is [format %.3f $seed_column] um, under $::env(SEED_COLUMN) um"
+set seed_tags_x [snap_up [expr {$seed_data_x + $seed_data_width + $::env(SEED_COLUMN)}] $grid_x]
+if {$::env(SEED_TAGS_ALIGN) eq "data"} {
+    set seed_tags_y $seed_data_y
+} elseif {$::env(SEED_TAGS_ALIGN) eq "node"} {
+    set seed_tags_y [snap_up [expr {$core_lly + $node_height + 2 * $::env(MACRO_HALO)}] $grid_y]
+} else {
+    set seed_tags_y [snap_down [expr {$core_ury - $tags_height}] $grid_y]
 }
-puts [format "floorplan: seed column %.3f um wide" $seed_column]
+if {$seed_tags_x + $tags_width > $core_urx} {
+    error "floorplan: the seed tags SRAM does not fit east of a [format %.3f $::env(SEED_COLUMN)] um column"
+}
+place_block $seed_tags $seed_tags_x $seed_tags_y R0
+puts [format "floorplan: seed column %.3f um wide" [expr {$seed_tags_x - $seed_data_x - $seed_data_width}]]
 
 # Node cache
 # The two data SRAMs stand in the south-east corner with a column of walker logic between them.
@@ -179,13 +186,40 @@ puts [format "floorplan: seed column %.3f um wide" $seed_column]
 # walker's staging registers that read it, so that only the east half's wires cross the column's
 # mouth and the cut west of the node cache; with MY it faces the column too. The tag SRAM stands
 # west of them, NODE_TAGS_GAP away, and faces west, towards the rest of the walker.
-lassign [size_of fakeram7_256x256] node_width node_height
 set node_east_x [snap_down [expr {$core_urx - $node_width}] $grid_x]
 set node_west_x [snap_down [expr {$node_east_x - $::env(NODE_COLUMN) - $node_width}] $grid_x]
 place_block [lindex $node_data 0] $node_west_x $core_lly $::env(NODE_WEST_ORIENT)
 place_block [lindex $node_data 1] $node_east_x $core_lly R0
 if {$core_lly + $node_height + $::env(MACRO_HALO) > $lane_y} {
     error "floorplan: the node cache reaches into the lane row"
+}
+
+# North-east corner
+# East of the seed column and above the node cache, the band is reached only through the gap
+# between the node cache and lane3. Logic of the band that the placer parks there, the dispatch
+# above all, sends its buses through that gap, so the area is blocked. Its rows are cut before
+# the taps go in, because a row that only reaches into a blockage keeps its taps under it.
+if {$::env(SEED_EAST_BLOCKED)} {
+    set east_x [expr {$seed_tags_x - $::env(MACRO_HALO)}]
+    set east_y [expr {$core_lly + $node_height}]
+    create_blockage -region [list $east_x $east_y $core_urx $core_ury]
+    set east_x [expr {round($east_x * $dbu)}]
+    set east_y [expr {round($east_y * $dbu)}]
+    set trimmed 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $east_y || [$box xMax] <= $east_x} continue
+        lassign [$row getOrigin] origin_x origin_y
+        set sites [expr {($east_x - $origin_x) / [$row getSpacing]}]
+        if {$sites > 0} {
+            odb::dbRow_create $block [$row getName]_west [$row getSite] $origin_x $origin_y \
+                [$row getOrient] [$row getDirection] $sites [$row getSpacing]
+        }
+        odb::dbRow_destroy $row
+        incr trimmed
+    }
+    puts [format "floorplan: rows east of x %.3f and above y %.3f um blocked, %d rows cut" \
+        [microns $east_x] [microns $east_y] $trimmed]
 }
 
 # Short SRAMs under the lanes
