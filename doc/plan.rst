@@ -5,19 +5,22 @@ The engine is laid out as one block of about 379 x 192 um. The four lanes stand 
 north edge, each with all its signal pins on its south edge. Below them a band of top logic runs
 the whole width, with the short SRAMs in a row across its middle. The three 84 um SRAMs stand at
 the east end: the seed cache beside ``u_lane3`` in the lane row and the node cache in the
-south-east corner with the walker. Every wide interface leaves through the south edge, in the
-memory controller's pin order. This page tells you how each size was found, why the blocks stand
-where they do, and how power and clock reach them. The flow that builds the layout is in
-``flow/top``, with its settings in ``flow/top/top.mk``.
+south-east corner with the walker. East of the seed cache's lookup column, above the node cache,
+no cells are placed. Every wide interface leaves through the south edge, in the memory
+controller's pin order. This page tells you how each size was found, why the blocks stand where
+they do, and how power and clock reach them. The flow that builds the layout is in ``flow/top``,
+with its settings in ``flow/top/top.mk``.
 
 .. code-block:: text
 
    +-----------------------------------------------------------------------------+
-   | u_lane0     | u_lane1     | u_lane2     | u_lane3     | seed | lookup | seed |
-   |             |             |             |             | data | column | tags |
-   |             |             |             |             | (MY) |        +------+
-   +-------------+-------------+-------------+-------------+------+               |
-   | lane-port registers, dispatch, hash assembly, configuration                 |
+   | u_lane0     | u_lane1     | u_lane2     | u_lane3     | seed |  |            |
+   |             |             |             |             | data |  |  blocked   |
+   |             |             |             |             | (MY) |  +----+       |
+   |             |             |             |             |      |  |seed|       |
+   +-------------+-------------+-------------+-------------+------+  |tags|       |
+   | lane-port registers, dispatch, hash assembly,          lookup   |(R0)|       |
+   | configuration                                          column   +----+       |
    |  [pad 0][held low] [pad 1][held high] [MAC]  [tags]  +------+ walker +-----+|
    |   (MY)    (R0)      (MY)     (R0)      (R0)   (R0)   | node | column | node||
    | ingress and egress registers behind the pins  walker | low  |        | high||
@@ -139,6 +142,8 @@ The channels carry wires only. Rows are cut 2 um around every block, which remov
 channels entirely. A placement blockage also covers each channel, the thin strip above the lanes and
 the channel between ``u_lane3`` and the seed data SRAM. Any row piece that is left inside a
 blockage is removed with its taps, because a fixed tap under a blockage fails the placement check.
+The north-east area east of the seed column is blocked too, and its rows are cut before the taps go
+in, since rows that run on into it from the band would keep taps under the blockage.
 
 The lane's port budgets (``doc/flow.rst``, Port budgets) assume a top register within 50 um below
 the lane edge. The band between the short SRAMs and the lane row is 26.6 um deep, so every
@@ -157,7 +162,7 @@ and the 2.16 um grid in y, which puts each pin on an M4 track.
 instance                                      kit cell            x (um)     y (um)    turn
 ============================================  ==================  =========  ========  ======
 ``u_seed_cache.u_seeds.u_macro``              fakeram_256x128     306.288    105.840   MY
-``u_seed_cache.u_tags.u_macro``               fakeram7_256x34     367.632    146.880   R0
+``u_seed_cache.u_tags.u_macro``               fakeram7_256x34     333.072    90.720    R0
 ``u_node_cache.u_data_low.u_macro``           fakeram7_256x256    295.920    2.160     R0
 ``u_node_cache.u_data_high.u_macro``          fakeram7_256x256    343.440    2.160     R0
 ``u_node_cache.u_tags.u_macro``               fakeram7_256x34     266.976    28.080    R0
@@ -205,8 +210,11 @@ Placement of each group
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 - The seed data SRAM stands one channel east of ``u_lane3``, top-aligned, and faces east. The seed
-  tag SRAM stands at the north-east corner and faces west. The lookup logic lies in the column
-  between them, which takes the width that the lane row leaves (44.6 um).
+  tag SRAM faces it across a 10 um column of lookup logic (``TOP_SEED_COLUMN``), two halos above
+  the node cache (``TOP_SEED_TAGS_ALIGN`` = node), so that the hit leaves the column right at the
+  gap to the band. The area east of the column and above the node cache holds no cells
+  (``TOP_SEED_EAST_BLOCKED``): open, it drew the dispatch out of the band, and every job bus then
+  crossed the gap between the node cache and ``u_lane3`` (Congestion, below).
 - The node data SRAMs stand in the south-east corner on the core's south edge, with a 14 um column
   of walker logic between them. Both face west: the east one into the column, the west one
   towards the walker's staging registers, which read both halves of a node line. While both faced
@@ -589,9 +597,36 @@ the SRAM turned, only the east half's wires cross, and the worst place is the st
 registers under ``u_lane3`` (140% near x 269 um, y 92 um, in the scratch run of
 ``runs/top_port_registers.rst``); detailed routing closes with no violation. With the hold cells
 placed before routing in release 1.5, pin access under the lanes' pins needs a site of padding on
-each side of every cell, and the last violations to close stand in the channel between the node
-cache and ``u_lane3`` (x = 290 to 310 um, y = 80 to 100 um), which every wire from the north-east
-column to the band passes (``runs/top_clock_tree_r15.rst``).
+each side of every cell (``runs/top_clock_tree_r15.rst``).
+
+Everything that stands north of the node cache reaches the band through one gap, between the node
+cache's top (y = 86.2 um) and the foot of ``u_lane3`` (y = 101.5 um), on M2, M4 and M6, or over the
+west node data SRAM on M6 alone. In release 1.5 the area east of the seed data SRAM was open, and
+the placer filled it with logic of the band: 1,308 um2 of cells, among them 396 of the dispatch's
+512 block registers, whose loads are the job pipeline registers under the four lanes. The job
+buses crossed the gap, so release 1.5 closed its last violations there and the re-derived port
+budgets' placement did not route. The nets across the
+cut x = 300 um and their global routes, against the tracks of the cut (``runs/top_corner.tcl``):
+
+==================================  ===========  ======================  =========  ======================
+cut x = 300 um                      release 1.5  release 1.5, lane of    this plan  this plan, lane of
+                                                 the re-derived budgets             the re-derived budgets
+==================================  ===========  ======================  =========  ======================
+cells north of the node cache       1,308 um2    1,377 um2               391 um2    349 um2
+signal nets across, from there      920          1,098                   407        475
+routes in the gap, M2 (356 tracks)  343          390                     121        156
+routes in the gap, M4 (320 tracks)  314          343                     166        186
+routes in the gap, M6 (209 tracks)  215          226                     101        121
+routes over the SRAM, M6 (1,152)    980          1,076                   747        652
+==================================  ===========  ======================  =========  ======================
+
+The track counts are those of the cut less the supply straps. The area east of the seed column is
+now blocked and the seed tag SRAM stands at the gap (Placement of each group), so the column holds
+the lookup logic alone and the dispatch is placed in the band under ``u_lane3``. The gap then
+carries the seed and lookup nets on at most 58% of its tracks on any layer, and the top routes in
+the router's first call on both placements (``runs/top_corner_r16.rst``). The most crowded places
+are now under the lanes' pins, most of all those of ``u_lane2`` (x = 185 to 200 um, y = 92 to
+100 um).
 
 Flat timing
 ~~~~~~~~~~~

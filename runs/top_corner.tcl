@@ -1,8 +1,5 @@
 # Corner of the top, counted
 
-# Run with the environment of a top stage and CORNER_DB (a placed or globally routed .odb),
-# CORNER_CUT (x of the cut in um, 300 by default) and CORNER_OUT (a folder for the report of
-# crowded places and the shapes that runs/top_corner_picture.py draws).
 source flow/common/stage.tcl
 read_libraries
 read_db $::env(CORNER_DB)
