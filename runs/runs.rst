@@ -114,7 +114,7 @@ F4 corner blocked, column 12 um                top    ``8_groute``  +25.7      0
 F4 as above, new lane                          top    ``8_groute``  +41.5      0         +11.1     0         n/a    55.3%      ``top_corner_r16.rst``
 F5 corner blocked, tags above the node cache   top    ``10_final``  +53.8      0         +11.7     0         0      55.3%      ``top_corner_r16.rst``
 F5 as above, new lane                          top    ``10_final``  +51.7      0         +10.1     0         0      55.2%      ``top_corner_r16.rst``
-F5 sign-off, slack and clocks                  top    sign-off      +59.3      0         +11.4     n/a       n/a    n/a        ``top_corner_r16.rst``
+F5 sign-off, slack, clocks, layout             top    sign-off      +59.3      0         +11.4     n/a       n/a    n/a        ``top_corner_r16.rst``
 F5 as above, new lane                          top    sign-off      +57.0      0         +10.0     n/a       n/a    n/a        ``top_corner_r16.rst``
 =============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
 
@@ -212,11 +212,12 @@ stopped, as was R15c, R15 failed its fourth routing call, and A3 stopped at its 
 placed the top against the lane built with the re-derived budgets; release 1.5 keeps release 1.4's
 budgets, and its layout is A4's, built again from the release commit (``make_signoff.rst``).
 
-The rows of the north-east corner ran on 27 December between 06:45 and 08:05 UTC on the RTL of
+The rows of the north-east corner ran on 27 December between 06:45 and 08:30 UTC on the RTL of
 release 1.5, each in a top folder of its own, on release 1.5's lane or on the new lane, which was
 built from the budgets of ``runs/port_needs_a4.csv`` in a copy of the tree. Their timing is the
 flow's, setup at SS and hold at FF, on the global routes or at ``10_final``, and their area is that
 of placement. F0 on the new lane ran with the tree stage's window bound raised to 40 ps for this
 row alone, and F1 on the new lane stopped at that check (33.7 ps). F5 is the floorplan kept, and
-both of its layouts routed in the router's first call. Its sign-off rows ran the slack and clock
-groups alone, which gave a clock skew of 27.7 and 28.2 ps (``top_corner_r16.rst``).
+both of its layouts routed in the router's first call. Its sign-off rows ran the slack, clock and
+layout groups without power, IR, DRC and LVS, and gave a clock skew of 27.7 and 28.2 ps
+(``top_corner_r16.rst``).

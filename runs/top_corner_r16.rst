@@ -7,7 +7,7 @@ on the lane of the re-derived port budgets the same flow did not route there (R1
 ``top_clock_tree_r15.rst``). This record finds the cause in the floorplan, gives the change, and
 shows the top routed clean on both placements with the same settings.
 
-Every run below was made on 27 December 2026 between 06:45 and 08:05 UTC, on the RTL of release
+Every run below was made on 27 December 2026 between 06:45 and 08:30 UTC, on the RTL of release
 1.5, each in a top folder of its own (``make TOP=build/top_<run> ...``) with four threads, and six
 for detailed routing. Release 1.5's lane is the one in ``build/lane``. The new lane, that of the
 re-derived budgets, was built in a copy of the tree in which ``runs/port_needs_a4.csv`` had been
@@ -195,8 +195,13 @@ with ``build/top_f5`` in place of ``build/top`` and ``top_corner_after.png`` for
 Not checked
 -----------
 
-- Sign-off ran only its slack and clock groups on the layouts of F5, not the whole check, and no
-  GDS was streamed.
+- Sign-off ran its slack and clock groups and its placement, macro, grid, routing and electrical
+  checks on both layouts of F5, which all passed. The function, power, IR, DRC and LVS checks were
+  not run, and no GDS was streamed.
+- Sign-off measures the core by its rows, and the blocked area has none, so its core area reads
+  63,747.7 um2 against the 70,384.3 um2 of ``runs/signoff.csv`` (the die is unchanged), and the
+  wire length 1,146,057 um against 1,203,880 um. Both move by more than the 2% that the record
+  check allows, so the next full sign-off must be run with ``--record``.
 - The crowding has moved under the pins of ``u_lane2`` (x = 185 to 200 um, y = 92 to 100 um),
   where T0, V1 and V2 stalled before padding. It holds the new lane's worst clock estimates, and
   it is where the next growth of the band will fail.
