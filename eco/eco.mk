@@ -16,6 +16,8 @@ ECO_DESIGN_NAME = $(TOP_DESIGN)-$(ECO_NAME)
 ECO_NETLIST := $(ECO)/synth/$(TOP_DESIGN).v
 ECO_SPARE_NETLIST := $(ECO)/synth_spares/$(TOP_DESIGN).v
 ECO_PATCH_SOURCE := $(if $(ECO_METAL),$(ECO_SPARE_NETLIST),$(ECO_NETLIST))
+# vectors that the solver chooses so that the changed logic differs in simulation
+ECO_GUIDED := 96
 
 ECO_TARGETS := eco-src eco-bench eco-function eco-synth eco-patch eco-layout eco-frozen eco-frozen-check eco-views \
     eco-flat eco-checks eco-check-floorplan eco-config eco-config-check signoff-eco
@@ -140,14 +142,15 @@ $(ECO_EDITS) $(ECO_PATCH_REPORT) &: $(ECO)/stamps/patch.md5
 	@mkdir -p $(ECO)/patch $(ECO)/logs
 	@echo "eco: $(ECO_EDITS)"
 	@python3 scripts/eco_patch.py --routed $(TOP)/$(TOP_DESIGN).v --new $(ECO_PATCH_SOURCE) --top $(TOP_DESIGN) \
-	    --structure $(TOP_NETLIST) $(ECO_NETLIST) --lib $(call ss_libs,$(TOP_VT)) --def-file $(TOP)/10_final.def \
+	    --structure $(TOP_NETLIST) $(ECO_NETLIST) --guided $(ECO_GUIDED) --lib $(call ss_libs,$(TOP_VT)) \
+	    --def-file $(TOP)/10_final.def \
 	    --tcl $(ECO_EDITS) --report $(ECO_PATCH_REPORT) --prefix $(ECO_PREFIX) $(ECO_PATCH_CELLS) \
 	    --avoid-leaves $(ECO_AVOID_LEAVES) > $(ECO)/logs/patch.log 2>&1 || { tail -20 $(ECO)/logs/patch.log; exit 1; }
 	@grep -E '^eco: ([0-9]+|patched|round)' $(ECO)/logs/patch.log
 
 $(ECO)/stamps/patch.md5: $(TOP)/$(TOP_DESIGN).v $(TOP)/10_final.def $(ECO_NETLIST) $(ECO_PATCH_SOURCE) $(TOP_NETLIST) \
     scripts/eco_patch.py FORCE
-	$(call stamp,$(TOP_VT) $(ECO_PREFIX) $(ECO_AVOID_LEAVES) $(ECO_PATCH_CELLS))
+	$(call stamp,$(TOP_VT) $(ECO_PREFIX) $(ECO_AVOID_LEAVES) $(ECO_PATCH_CELLS) $(ECO_GUIDED))
 
 # In metal alone, the patch's cells are mapped onto the functions of the spares and each gate takes
 # the nearest free spare of the routed top. The patch generator's own gates are then the spares'.

@@ -222,7 +222,15 @@ def cut_value(name):
         shares[group * size:(group + 1) * size] = BIASES[hash_text(f"{word}#{group}") % len(BIASES)]
     generator = numpy.random.default_rng(hash_text(name))
     bits = generator.random(VECTORS) < shares
+    # The last vectors take the values that the solver found to tell a changed point's old and new
+    # logic apart, where they name this cut point.
+    for index, assignment in enumerate(GUIDED):
+        if name in assignment:
+            bits[VECTORS - len(GUIDED) + index] = assignment[name]
     return int.from_bytes(numpy.packbits(bits).tobytes(), "big")
+
+
+GUIDED = []
 
 
 MASK = (1 << VECTORS) - 1
@@ -535,6 +543,45 @@ class Prover:
             self.known[key] = self.equal(new_net, f"|r:{routed_net}|")
         return self.known[key]
 
+    def differences(self, new_net, routed_net, count, seed):
+        """Values of the cut points under which the new net and the routed net differ: up to count
+        assignments, each found with a random half of the cut points asked to take random values,
+        and with fewer of them where that leaves no difference."""
+        import random
+        import subprocess
+        lines = []
+        cuts = set()
+        seen = set()
+        self.cone("n", new_net, lines, cuts, seen)
+        self.cone("r", routed_net, lines, cuts, seen)
+        declared = sorted({f"{side}:{net}" for side, net in seen} | cuts)
+        base = "".join(f"(declare-const |{name}| Bool)\n" for name in declared)
+        base += "\n".join(lines)
+        base += f"\n(assert (not (= |n:{new_net}| |r:{routed_net}|)))\n"
+        names = sorted(cuts)
+        chooser = random.Random(seed)
+        found = []
+        share = 0.5
+        attempts = 0
+        while len(found) < count and attempts < 4 * count:
+            attempts += 1
+            wishes = [name for name in names if chooser.random() < share]
+            assumptions = " ".join(f"|{name}|" if chooser.random() < 0.5 else f"(not |{name}|)" for name in wishes)
+            text = base + f"(check-sat-assuming ({assumptions}))\n" if wishes else base + "(check-sat)\n"
+            text += "(get-value (" + " ".join(f"|{name}|" for name in names) + "))\n"
+            result = subprocess.run(["z3", f"-T:{self.seconds}", "-in"], input=text, capture_output=True, text=True)
+            lines_out = result.stdout.strip().splitlines()
+            if not lines_out or lines_out[0] != "sat":
+                share /= 2
+                if share < 0.01:
+                    break
+                continue
+            values = {}
+            for name, value in re.findall(r"\(\|([^|]+)\| (true|false)\)", result.stdout):
+                values[name] = value == "true"
+            found.append(values)
+        return found
+
     def equal(self, new_net, formula):
         """Whether the new net equals a formula over routed nets and cut points: formula is an
         SMT term in which |r:NET| names a routed net and |reg:NAME| a register's state."""
@@ -611,6 +658,7 @@ class Patch:
         self.memo = {}
         self.excluded = set()
         self.index = defaultdict(list)
+        self.inverter = None
         for net, value in routed_values.items():
             ones = bin(value).count("1")
             driver = routed.driver.get(net)
@@ -652,6 +700,19 @@ class Patch:
                     if self.prover.same(candidate, new_net):
                         self.memo[new_net] = candidate
                         return candidate
+                # A routed net that carries the complement serves through one inverter, which
+                # matters where the new netlist is built from inverting gates alone.
+                if self.inverter:
+                    value = self.new_values.get(new_net)
+                    inverse = [net for net in self.index.get(~value & MASK, []) if net not in self.excluded] \
+                        if value is not None else []
+                    for candidate in sorted(inverse, key=lambda net: distance(self.location(net), near))[:3]:
+                        if self.prover.equal(new_net, f"(not |r:{candidate}|)"):
+                            net = self.net_name()
+                            self.cells.append({"name": f"{self.prefix}_{len(self.cells)}", "master": self.inverter,
+                                               "pins": {"A": candidate, "Y": net}, "near": near})
+                            self.memo[new_net] = net
+                            return net
         if instance == "<port>":
             return new_net
         if self.new.kind(instance) != "gate":
@@ -743,6 +804,9 @@ def main():
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--guided", type=int, default=0,
+                        help="vectors, out of the simulated ones, that the solver chooses to tell each changed point's "
+                             "old and new logic apart")
     parser.add_argument("--structure", nargs=2, metavar=("BASE", "PATCHED"),
                         help="the base's and the patched RTL's synthesis alike: every point whose cone they build "
                              "differently is proved, since random values may miss a wide decode")
@@ -803,6 +867,26 @@ def main():
         print(f"eco: {len(suspects)} points built differently by the two syntheses, {len(found)} of them changed "
               f"by proof: {' '.join(found)}")
     print(f"eco: {len(changed)} points changed, {len(added)} registers added: {' '.join(added)}")
+
+    # A change that lives in a wide decode leaves its nets at zero in every random vector, so none
+    # of them can be told apart or paired. Simulate again with vectors in which the solver makes
+    # each changed point's old and new logic differ.
+    if arguments.guided and changed:
+        prover = Prover(routed, new, arguments.proof_seconds)
+        share = max(1, arguments.guided // len(changed))
+        for number, point in enumerate(sorted(changed)):
+            if point.split("/")[0] in added:
+                continue
+            GUIDED.extend(prover.differences(changed[point], routed_points[point], share, number))
+        routed_values = simulate(routed, held, compiled)
+        new_values = simulate(new, held, compiled)
+        for point, net in sorted(new_points.items()):
+            instance = point.split("/")[0]
+            if instance not in added and point not in changed and point in routed_points \
+                    and new_values.get(net) != routed_values.get(routed_points[point]):
+                changed[point] = net
+        print(f"eco: simulated again with {len(GUIDED)} vectors that tell the changed logic apart, "
+              f"{len(changed)} points changed")
 
     # Pair the routed and new logic of each changed point from the point back, and re-drive the
     # deepest routed nets that only changed points read
@@ -927,6 +1011,7 @@ def main():
             prover.equal(existing[0], f"|n:{value[0]}|")
 
     patch = Patch(routed, new, routed_values, new_values, tainted, locations, arguments.prefix, prover)
+    patch.inverter = arguments.inverter
     direct = set()
     reasons = defaultdict(int)
     for point, new_net in sorted(changed.items()):
@@ -994,6 +1079,7 @@ def main():
 def build_edits(arguments, routed, new, routed_values, new_values, tainted, locations, changed, assigned, direct,
                 added, routed_points, new_points, held, compiled, prover):
     patch = Patch(routed, new, routed_values, new_values, tainted, locations, arguments.prefix, prover)
+    patch.inverter = arguments.inverter
     reconnects = [(point, changed[point]) for point in sorted(direct)]
 
     # No reuse of nets whose function the edits change
