@@ -346,6 +346,8 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--mix", nargs="+", required=True, help="spare types, label:master:count")
     parser.add_argument("--prefix", required=True)
+    parser.add_argument("--buffer-beyond", dest="buffer_beyond", type=float, default=40.0,
+                        help="span of a net, in um round its pins, beyond which a spare buffer drives it")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -449,13 +451,89 @@ def main():
         gate["spare"] = best
         gate["distance_um"] = distance(locations[best], gate["at"]) / 1000.0
         assignment.append(gate)
+    # Move gates between free spares of their type while that shortens the wires they drive and
+    # read, each net taken as the box round its pins: the nearest spare to the middle of a gate's
+    # cells spreads a chain of gates along its path, where one tight group drives one long wire.
+    cut_pins = {(edit[1], edit[2]) for edit in other if edit[0] in ("eco_disconnect", "eco_reconnect")}
+
+    def fixed_spots(net):
+        spots = [locations[instance] for instance, pin in nets.get(net, [])
+                 if instance in locations and (instance, pin) not in cut_pins]
+        return spots if len(spots) <= 40 else []
+
+    gates_on = defaultdict(list)
+    for gate in assignment:
+        for net in gate["pins"].values():
+            gates_on[net].append(gate)
+    fixed = {net: fixed_spots(net) for net in gates_on}
+
+    def net_length(net, moved=None, spot=None):
+        points = list(fixed[net])
+        for other in gates_on[net]:
+            points.append(spot if other is moved else locations[other["spare"]])
+        xs = [x for x, y in points]
+        ys = [y for x, y in points]
+        return (max(xs) - min(xs)) + (max(ys) - min(ys))
+
+    # Wire added to a routed net loads paths of the base that met timing without it, so it counts
+    # three times.
+    def gate_length(gate, spot=None):
+        return sum(net_length(net, gate, spot or locations[gate["spare"]]) * (3 if fixed[net] else 1)
+                   for net in set(gate["pins"].values()))
+
+    before = sum(net_length(net) for net in gates_on)
+    for sweep in range(6):
+        moved_any = False
+        for gate in assignment:
+            current = gate_length(gate)
+            best, best_length = None, current
+            for name in free[gate["label"]]:
+                length = gate_length(gate, locations[name])
+                if length < best_length:
+                    best, best_length = name, length
+            if best is not None:
+                free[gate["label"]].remove(best)
+                free[gate["label"]].append(gate["spare"])
+                gate["spare"] = best
+                moved_any = True
+        if not moved_any:
+            break
+    after = sum(net_length(net) for net in gates_on)
+
+    # A long net that a spare gate drives gets the spare buffer nearest that gate, since a gate of
+    # size one loses about 1.15 ps for every micron it drives.
+    buffered = 0
+    if "buf" in library:
+        for gate in list(assignment):
+            spec = library[gate["label"]]
+            net = gate["pins"][spec["output"]]
+            if net_length(net) <= arguments.buffer_beyond * 1000 or not free["buf"]:
+                continue
+            spot = locations[gate["spare"]]
+            spare = min(free["buf"], key=lambda name: distance(locations[name], spot))
+            free["buf"].remove(spare)
+            near = f"{net}_near"
+            gate["pins"][spec["output"]] = near
+            buffer = {"label": "buf", "master": library["buf"]["master"], "source": gate["source"],
+                      "pins": {library["buf"]["inputs"][0]: near, library["buf"]["output"]: net},
+                      "spare": spare, "at": spot}
+            assignment.append(buffer)
+            gates_on[net] = [buffer if other is gate else other for other in gates_on[net]]
+            gates_on[near] = [gate, buffer]
+            fixed[near] = []
+            buffered += 1
+    print(f"spares: {buffered} nets longer than {arguments.buffer_beyond:g} um driven through a spare buffer")
+    for gate in assignment:
+        gate["distance_um"] = distance(locations[gate["spare"]], gate["at"]) / 1000.0
+    print(f"spares: the patch's nets span {before / 1000.0:.0f} um round their pins with the nearest spares, "
+          f"{after / 1000.0:.0f} um after {sweep + 1} sweeps")
     assignment.sort(key=lambda gate: gate["spare"])
 
     # Edit script: new nets, cuts and joins
     new_nets = {edit[1] for edit in other if edit[0] == "eco_net"}
     for gate in assignment:
         for net in gate["pins"].values():
-            if re.match(re.escape(gate["source"]) + r"_m[0-9]+$", net):
+            if re.match(re.escape(gate["source"]) + r"_m[0-9]+$", net) or net.endswith("_near"):
                 new_nets.add(net)
     left_in_place = [edit[1] for edit in other if edit[0] == "eco_remove"]
     with open(arguments.tcl, "w") as handle:
