@@ -80,17 +80,10 @@ $(LANE)/4_gplace.odb: $(LANE)/stamps/4_gplace.md5
 $(LANE)/stamps/4_gplace.md5: $(LANE)/3_scan_swap.odb flow/lane/4_gplace.tcl $(LANE_COMMON) FORCE
 	$(call stamp,$(lane_env))
 
-$(LANE)/4b_spares.odb: $(LANE)/stamps/4b_spares.md5
-	$(call layout_stage,$(lane_env),flow/lane/4b_spares.tcl,$(LANE)/logs/4b_spares.log)
-	@grep -E '^spares:' $(LANE)/logs/4b_spares.log
-
-$(LANE)/stamps/4b_spares.md5: $(LANE)/4_gplace.odb flow/lane/4b_spares.tcl flow/common/spares.tcl $(LANE_COMMON) FORCE
-	$(call stamp,$(lane_env))
-
 $(LANE)/5_scan_stitch.odb: $(LANE)/stamps/5_scan_stitch.md5
 	$(call layout_stage,$(lane_env),flow/lane/5_scan_stitch.tcl,$(LANE)/logs/5_scan_stitch.log)
 
-$(LANE)/stamps/5_scan_stitch.md5: $(LANE)/4b_spares.odb flow/lane/5_scan_stitch.tcl flow/common/scan_stitch.tcl $(LANE_COMMON) FORCE
+$(LANE)/stamps/5_scan_stitch.md5: $(LANE)/4_gplace.odb flow/lane/5_scan_stitch.tcl flow/common/scan_stitch.tcl $(LANE_COMMON) FORCE
 	$(call stamp,$(lane_env))
 
 $(LANE)/6_place.odb: $(LANE)/stamps/6_place.md5
@@ -99,10 +92,19 @@ $(LANE)/6_place.odb: $(LANE)/stamps/6_place.md5
 $(LANE)/stamps/6_place.md5: $(LANE)/5_scan_stitch.odb flow/lane/6_place.tcl $(LANE_COMMON) FORCE
 	$(call stamp,$(lane_env))
 
+# The spare clusters go in once the last global placement has moved the registers, and each spare
+# flop joins the chain of its nearest chained flop (plan, section Spare cells).
+$(LANE)/6b_spares.odb: $(LANE)/stamps/6b_spares.md5
+	$(call layout_stage,$(lane_env) SPARE_SPLICE=1,flow/lane/6b_spares.tcl,$(LANE)/logs/6b_spares.log)
+	@grep -E '^spares:' $(LANE)/logs/6b_spares.log
+
+$(LANE)/stamps/6b_spares.md5: $(LANE)/6_place.odb flow/lane/6b_spares.tcl flow/common/spares.tcl $(LANE_COMMON) FORCE
+	$(call stamp,$(lane_env) SPARE_SPLICE=1)
+
 $(LANE)/7_dplace.odb: $(LANE)/stamps/7_dplace.md5
 	$(call layout_stage,$(lane_env),flow/lane/7_dplace.tcl,$(LANE)/logs/7_dplace.log)
 
-$(LANE)/stamps/7_dplace.md5: $(LANE)/6_place.odb flow/lane/7_dplace.tcl $(LANE_COMMON) FORCE
+$(LANE)/stamps/7_dplace.md5: $(LANE)/6b_spares.odb flow/lane/7_dplace.tcl $(LANE_COMMON) FORCE
 	$(call stamp,$(lane_env))
 
 # The stages after placement time the slow and the fast corner in one session.

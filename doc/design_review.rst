@@ -131,3 +131,56 @@ C11    minor     The gate table places a bank gate inside the lane     The table
                  row, and the branch point and the east branch's       legalising moves; the branch table is taken from the
                  gates disagree with the floorplan.                    built tree.
 =====  ========  ====================================================  ====================================================  ==========================================
+
+Spare cells and the error-interrupt clear (release 1.6)
+-------------------------------------------------------
+
+The plan's section Spare cells was reviewed with the requirements and the change request for
+IRQ_CLEAR alone. The cases worked through were the change's own gates mapped onto a cluster, a new
+state bit where the nearest spare flop is taken, a spare on the ``irq_error`` path, the share, the
+tie nets, equivalence, scan and power. The review wrote the change at gate level as 19 to 21 cells
+(a 13-input decode of 0x145 and the clear with set winning). Everything else it checked was found
+sound: the counts, the cluster width, the tie load of 16.4 fF of pins, the clock and scan plan, the
+base's equivalence with ``scan_en`` held at 0, and the spares' power (about 5 uW of leakage, at most
+0.2 mW at the spare flops' clock pins).
+
+======  ========  ====================================================  ====================================================  ==========================================
+case    severity  failing case                                          fix                                                   covered by
+======  ========  ====================================================  ====================================================  ==========================================
+S16-1   serious   The decode of 0x145 needs six NOR-type gates and the  None to the mix of this base, whose functions the    ECO record, spares taken by type
+                  change 19 to 21 cells, but a cluster offers two       plan fixes. The change takes as many clusters as it  (``runs/eco_irqclear.rst``)
+                  NOR-type gates among five usable cells, so the        needs, the nearest free spare of each type, and the
+                  change spans four or five clusters.                   patch is synthesised from the spares' functions so
+                                                                        that it maps one gate to one spare.
+S16-2   serious   The reach counts one round trip to the nearest        The reach is a placement aim. Every change is timed   sign-off of ``ime-irqclear`` (setup at
+                  cluster, while a change that spans clusters 28 um     by sign-off on its own routed and extracted           SS); the changed paths' slack before and
+                  apart spends about 64 ps for each.                    database, and the record gives the changed paths'     after in the ECO record
+                                                                        slack before and after.
+S16-3   major     The 1.15 ps/um slope holds for the driving gate       The slope was measured with the timer through the     plan, section Spare cells; ECO sign-off
+                  alone, while the slower edge also slows the           driving gate and its load gate, so the receiver's
+                  receiving gate.                                       slower input is in it; wire resistance is not. The
+                                                                        plan says so, and the ECO's own timing decides.
+S16-4   major     A new state bit beside a register whose nearest       None in this base. The mapping refuses an added       open; no change of release 1.6 needs a
+                  spare flop is taken needs one 28 um away, and no      register, so a change that needs one stops with a     flop
+                  rule bounds the second flop.                          message. Taking a spare flop is untried.
+S16-5   major     A spare on the ``irq_error`` clear path adds a gate   ``irq_error`` keeps its own register; the change      ECO sign-off setup at
+                  and its detour to a path that already carries the     rewires only its ``D`` side, so the output path to    ``u_egress.irq_error``; ECO record
+                  new decode.                                           the north pin is unchanged.
+S16-6   major     A spare flop has no reset pin and only ``QN``, so a   A state bit taken from a spare flop needs its reset   open with S16-4
+                  new state bit without a reset term stays unknown      term from spare gates; the plan says so. No change
+                  after reset.                                          of this release takes a flop.
+S16-7   major     The top's clusters were 2.07% of its cells at the     The stage stops above 2% of its own cells, and its    ``6b_spares`` log; floorplan check on the
+                  stage, over the 2% of the specification.              candidates stand on a 3.5 um grid, which took the     routed top
+                                                                        top from 111 to 109 clusters (1.98%).
+S16-8   minor     ``TIELOx1`` has no load limit in the kit's Liberty,   The floorplan check holds each tie net to the 15      floorplan check, both levels
+                  so nothing checks the tie nets.                       inputs of its cluster.
+S16-9   minor     The reach is measured to a cluster's centre, while    Accepted: a cluster spans 5.3 um, so a cell stands    none
+                  its cells spread over 5.3 um.                         at most 2.7 um past the centre, inside the 17 um
+                                                                        that the 40 ps allow.
+S16-10  minor     A cluster has no logic one, and a gate whose output   A gate counts as taken once its output has a load,    floorplan check on the ECO's layout
+                  serves while its inputs stay tied is not counted as   and a NAND2 with both inputs tied gives a one.
+                  taken.
+S16-11  minor     A taken spare flop needs a name and polarity          Open with S16-4. The scan claim is held to the shift  open
+                  mapping for the equivalence proof, and the scan       test.
+                  tests stay as they were only for shift.
+======  ========  ====================================================  ====================================================  ==========================================

@@ -377,12 +377,13 @@ reach is an aim of the placement, and each change is timed by sign-off on its ow
 Placement
 ~~~~~~~~~
 
-``flow/common/spares.tcl`` places the clusters before the clock tree. In the lane it runs after
-the first global placement and before the scan stitch (``4b_spares``). In the top it runs after the
-last global placement (``6b_spares``), because that placement pulls the port registers into rows
-under the lanes: placed earlier, the clusters left registers up to 33.7 um from the nearest one on
-the routed top (``runs/spare_cells.rst``). The top then legalises its logic round the clusters and
-puts each spare flop into the chain of its nearest chained flop, just ahead of it. A register that global placement still leaves over a macro is
+``flow/common/spares.tcl`` places the clusters before the clock tree, after each level's last
+global placement (``6b_spares``), because that placement still moves the registers: in the top it
+pulls the port registers into rows under the lanes. Placed after the first global placement, the
+clusters left top registers up to 33.7 um and lane registers up to 19.0 um from the nearest one on
+the routed layouts (``runs/spare_cells.rst``). Detailed placement then legalises the logic round
+the clusters, and each spare flop goes into the chain of its nearest chained flop, just ahead of
+it. A register that global placement still leaves over a macro is
 taken at the macro's nearest edge, where legalisation will put it. The candidates are the nearest
 free stretches of a row to the points of a 3.75 um grid over the core, each within 7 um of its
 point. The stage then takes, again and again, the candidate that brings the most registers within
@@ -395,7 +396,7 @@ spare flop stays free, because the tree builder refuses a sink that may not be t
 =====  ========  ======================  ======================================================
 level  clusters  spares and tie cells    share of the standard cells at the stage
 =====  ========  ======================  ======================================================
-lane   18        162                     0.91% of 17,823
+lane   17        153                     0.82% of 18,707
 top    105       945                     1.71% of 55,371
 =====  ========  ======================  ======================================================
 
@@ -415,8 +416,8 @@ The clock pin of every spare flop is on ``clk`` before the tree is built, so eac
 the tree like any register, and taking it for a change touches no clock net. Spare flops are
 ungated, which costs their clock pins' power at every edge, and the clock figures give them apart.
 
-Spare flops are on the scan chains like every other flop: the lane stitches them by location,
-and the top splices each one in ahead of its nearest chained flop. A flop taken by
+Spare flops are on the scan chains like every other flop: each level splices each one in ahead
+of its nearest chained flop. A flop taken by
 a change is then already on a chain, so the change cuts no scan net and leaves the chain order, and
 with it the scan tests, as they were. In the base each spare flop shifts the tie's zero through
 ``D`` in capture and the chain's data in shift, and the scan shift check flushes it with its chain.

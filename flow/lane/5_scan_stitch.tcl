@@ -2,7 +2,7 @@
 
 source flow/common/stage.tcl
 read_libraries
-read_db $results/4b_spares.odb
+read_db $results/4_gplace.odb
 
 source flow/common/scan_stitch.tcl
 

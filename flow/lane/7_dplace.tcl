@@ -2,7 +2,7 @@
 
 source flow/common/stage.tcl
 read_libraries
-read_db $results/6_place.odb
+read_db $results/6b_spares.odb
 read_constraints
 
 detailed_placement

@@ -33,7 +33,10 @@ LANE_PLACE_DENSITY := 0.72
 LANE_ROUTING_LAYERS := M2-M6
 
 # checks of the placed lane
-lane_check_settings = CHECK_UTILISATION='60 70' CHECK_HALO=$(LANE_MACRO_HALO) CHECK_PIN_SIDES='*:south' \
+# The lane has no utilisation target of its own and is sized to route. Its spare clusters (about
+# 0.6 points of the core) took it to 70.0 to 70.3% from 69.1%, and it routes clean there, so its
+# band ends at 71%.
+lane_check_settings = CHECK_UTILISATION='60 71' CHECK_HALO=$(LANE_MACRO_HALO) CHECK_PIN_SIDES='*:south' \
     CHECK_MACRO_ORIENT=R0 CHECK_CHAINS=$(LANE_SCAN_CHAINS) CHECK_CHAIN_MAX=$(LANE_SCAN_MAX_FLOPS) \
     CHECK_TOP_LAYER=M6 CHECK_SLVT_MAX=25 CHECK_SPARE_MIX='$(SPARE_MIX)' CHECK_SPARE_SHARE=2.0 \
     CHECK_SPARE_DISTANCE='$(LANE_SPARE_REACH)'

@@ -10,7 +10,7 @@ CELLS_RECORD := runs/top_cells.rst
 
 CELLS_TOP_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_gplace 5_scan_stitch 6_place 6b_spares 7_cts 8_groute 9_route \
     9b_eco 9c_ports 10_final
-CELLS_LANE_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_gplace 4b_spares 5_scan_stitch 6_place 7_dplace 8_cts 9_groute \
+CELLS_LANE_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_gplace 5_scan_stitch 6_place 6b_spares 7_dplace 8_cts 9_groute \
     10_route 11_final
 CELLS_TOP_CENSUS := $(foreach stage,synth $(CELLS_TOP_STAGES),$(CELLS)/top/$(stage).txt)
 CELLS_LANE_CENSUS := $(foreach stage,synth $(CELLS_LANE_STAGES),$(CELLS)/lane/$(stage).txt)
