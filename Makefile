@@ -294,11 +294,14 @@ ci: budgets-check clock-correlation-test ci-function ci-lane ci-top
 
 .PHONY: signoff signoff-lane signoff-top
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs of a release's layouts.
+SIGNOFF_FLAGS ?=
+
 signoff-lane: lane-views lane-gds
-	signoff run signoff/ime_lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ime_lane
+	signoff run signoff/ime_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ime_lane
 
 signoff-top: top-gds
-	signoff run signoff/ime.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ime
+	signoff run signoff/ime.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ime
 
 # Run every part, so that one miss does not hide the next, and fail at the end. The base of both
 # levels is signed off first, then the ECO made in metal on the routed top, whose top is the one that

@@ -297,4 +297,4 @@ ifeq ($(ECO_METAL),)
 else
 	$(MAKE) --no-print-directory eco-config-check
 endif
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP_DESIGN)_eco
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP_DESIGN)_eco
