@@ -157,18 +157,22 @@ $(ECO)/stamps/patch.md5: $(TOP)/$(TOP_DESIGN).v $(TOP)/10_final.def $(ECO_NETLIS
 ECO_PATCH_CELLS = $(if $(ECO_METAL),--buffer $(call spare_master,buf) --inverter $(call spare_master,inv) \
     --nor-gate $(call spare_master,nor2))
 spare_master = $(word 2,$(subst :, ,$(filter $(1):%,$(SPARE_MIX))))
+# The spares of a change are chosen to keep its own nets short, and a routed net that a spare reads
+# more than 10 um from its own pins is read through a spare buffer beside them, so that the base's
+# paths on it keep their load. A spare gate drives a net of over 40 um through a spare buffer.
+ECO_SPARE_WIRES := --routed-weight 1 --tap-beyond 10 --buffer-beyond 40
 ECO_SPARE_EDITS := $(ECO)/patch/spares.tcl
 ECO_SPARE_REPORT := $(ECO)/patch/spares.json
 
 $(ECO_SPARE_EDITS) $(ECO_SPARE_REPORT) &: $(ECO)/stamps/spares.md5
 	$(eco_require)
 	@python3 scripts/eco_spares.py --edits $(ECO_EDITS) --def-file $(TOP)/10_final.def --lib $(call ss_libs,$(TOP_VT)) \
-	    --mix $(SPARE_MIX) --prefix $(ECO_PREFIX) --tcl $(ECO_SPARE_EDITS) --report $(ECO_SPARE_REPORT) \
+	    --mix $(SPARE_MIX) --prefix $(ECO_PREFIX) $(ECO_SPARE_WIRES) --tcl $(ECO_SPARE_EDITS) --report $(ECO_SPARE_REPORT) \
 	    > $(ECO)/logs/spares.log 2>&1 || { tail -20 $(ECO)/logs/spares.log; exit 1; }
 	@grep -E '^spares: ([0-9]+|free|wrote)' $(ECO)/logs/spares.log
 
 $(ECO)/stamps/spares.md5: $(ECO_EDITS) $(TOP)/10_final.def scripts/eco_spares.py FORCE
-	$(call stamp,$(TOP_VT) $(SPARE_MIX) $(ECO_PREFIX))
+	$(call stamp,$(TOP_VT) $(SPARE_MIX) $(ECO_PREFIX) $(ECO_SPARE_WIRES))
 
 # layout stages on the routed top of the release
 eco_env = $(eco_require) $(top_late_env) RESULTS=$(ECO) START_DB=$(TOP)/10_final.odb ECO_EDITS=$(ECO_EDITS) \

@@ -346,6 +346,10 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--mix", nargs="+", required=True, help="spare types, label:master:count")
     parser.add_argument("--prefix", required=True)
+    parser.add_argument("--routed-weight", dest="routed_weight", type=float, default=3.0,
+                        help="weight of wire added to a routed net against wire of the patch's own nets")
+    parser.add_argument("--tap-beyond", dest="tap_beyond", type=float, default=0.0,
+                        help="distance, in um from a routed net's pins, beyond which a spare reads it through a buffer")
     parser.add_argument("--buffer-beyond", dest="buffer_beyond", type=float, default=40.0,
                         help="span of a net, in um round its pins, beyond which a spare buffer drives it")
     parser.add_argument("--tcl", required=True)
@@ -476,9 +480,9 @@ def main():
         return (max(xs) - min(xs)) + (max(ys) - min(ys))
 
     # Wire added to a routed net loads paths of the base that met timing without it, so it counts
-    # three times.
+    # ROUTED_WEIGHT times, unless taps are buffered below.
     def gate_length(gate, spot=None):
-        return sum(net_length(net, gate, spot or locations[gate["spare"]]) * (3 if fixed[net] else 1)
+        return sum(net_length(net, gate, spot or locations[gate["spare"]]) * (arguments.routed_weight if fixed[net] else 1)
                    for net in set(gate["pins"].values()))
 
     before = sum(net_length(net) for net in gates_on)
@@ -523,6 +527,35 @@ def main():
             fixed[near] = []
             buffered += 1
     print(f"spares: {buffered} nets longer than {arguments.buffer_beyond:g} um driven through a spare buffer")
+
+    # A routed net that a spare reads far from the net's own pins gets a spare buffer beside those
+    # pins, so that the base's paths on it see one input and a short wire.
+    tapped = 0
+    if "buf" in library and arguments.tap_beyond > 0:
+        for net in list(gates_on):
+            if not fixed[net] or not free["buf"]:
+                continue
+            xs = [x for x, y in fixed[net]]
+            ys = [y for x, y in fixed[net]]
+            readers = [gate for gate in gates_on[net] if gate["pins"].get(library[gate["label"]]["output"]) != net]
+            far = [gate for gate in readers
+                   if max(min(xs) - locations[gate["spare"]][0], locations[gate["spare"]][0] - max(xs), 0)
+                   + max(min(ys) - locations[gate["spare"]][1], locations[gate["spare"]][1] - max(ys), 0)
+                   > arguments.tap_beyond * 1000]
+            if not far:
+                continue
+            centre = (sum(xs) // len(xs), sum(ys) // len(ys))
+            spare = min(free["buf"], key=lambda name: distance(locations[name], centre))
+            free["buf"].remove(spare)
+            tap = f"{net}_tap"
+            buffer = {"label": "buf", "master": library["buf"]["master"], "source": far[0]["source"],
+                      "pins": {library["buf"]["inputs"][0]: net, library["buf"]["output"]: tap},
+                      "spare": spare, "at": centre}
+            for gate in far:
+                gate["pins"] = {pin: (tap if value == net else value) for pin, value in gate["pins"].items()}
+            assignment.append(buffer)
+            tapped += 1
+    print(f"spares: {tapped} routed nets read through a spare buffer beside their own pins")
     for gate in assignment:
         gate["distance_um"] = distance(locations[gate["spare"]], gate["at"]) / 1000.0
     print(f"spares: the patch's nets span {before / 1000.0:.0f} um round their pins with the nearest spares, "
@@ -533,7 +566,7 @@ def main():
     new_nets = {edit[1] for edit in other if edit[0] == "eco_net"}
     for gate in assignment:
         for net in gate["pins"].values():
-            if re.match(re.escape(gate["source"]) + r"_m[0-9]+$", net) or net.endswith("_near"):
+            if re.match(re.escape(gate["source"]) + r"_m[0-9]+$", net) or net.endswith(("_near", "_tap")):
                 new_nets.add(net)
     left_in_place = [edit[1] for edit in other if edit[0] == "eco_remove"]
     with open(arguments.tcl, "w") as handle:
