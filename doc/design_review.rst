@@ -147,8 +147,8 @@ base's equivalence with ``scan_en`` held at 0, and the spares' power (about 5 uW
 ======  ========  ====================================================  ====================================================  ==========================================
 case    severity  failing case                                          fix                                                   covered by
 ======  ========  ====================================================  ====================================================  ==========================================
-S16-1   serious   The decode of 0x145 needs six NOR-type gates and the  None to the mix of this base, whose functions the    ECO record, spares taken by type
-                  change 19 to 21 cells, but a cluster offers two       plan fixes. The change takes as many clusters as it  (``runs/eco_irqclear.rst``)
+S16-1   serious   The decode of 0x145 needs six NOR-type gates and the  None to the mix of this base, whose functions the     ECO record, spares taken by type
+                  change 19 to 21 cells, but a cluster offers two       plan fixes. The change takes as many clusters as it   (``runs/eco_irqclear.rst``)
                   NOR-type gates among five usable cells, so the        needs, the nearest free spare of each type, and the
                   change spans four or five clusters.                   patch is synthesised from the spares' functions so
                                                                         that it maps one gate to one spare.
@@ -180,7 +180,7 @@ S16-9   minor     The reach is measured to a cluster's centre, while    Accepted
 S16-10  minor     A cluster has no logic one, and a gate whose output   A gate counts as taken once its output has a load,    floorplan check on the ECO's layout
                   serves while its inputs stay tied is not counted as   and a NAND2 with both inputs tied gives a one.
                   taken.
-S16-11  minor     A taken spare flop needs a name and polarity          Open with S16-4. The scan claim is held to the shift  open
-                  mapping for the equivalence proof, and the scan       test.
-                  tests stay as they were only for shift.
+S16-11  minor     A taken spare flop needs a name and polarity mapping  Open with S16-4. The scan claim is held to the shift  open
+                  for the equivalence proof, and the scan tests stay    test.
+                  as they were only for shift.
 ======  ========  ====================================================  ====================================================  ==========================================
