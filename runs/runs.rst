@@ -116,6 +116,16 @@ F5 corner blocked, tags above the node cache   top    ``10_final``  +53.8      0
 F5 as above, new lane                          top    ``10_final``  +51.7      0         +10.1     0         0      55.2%      ``top_corner_r16.rst``
 F5 sign-off, slack, clocks, layout             top    sign-off      +59.3      0         +11.4     n/a       n/a    n/a        ``top_corner_r16.rst``
 F5 as above, new lane                          top    sign-off      +57.0      0         +10.0     n/a       n/a    n/a        ``top_corner_r16.rst``
+L16a lane, spares after the first placement    lane   sign-off      -          -         -6.8      0         0      n/a        ``spare_cells.rst``
+T16a spares, release 1.5's floorplan           top    ``8_groute``  n/a        n/a       n/a       142%      n/a    n/a        ``spare_cells.rst``
+T16a' as T16a, corner fixed                    top    ``10_final``  +57.5      0         +10.4     0         0      55.5%      ``spare_cells.rst``
+T16b spares after the last placement           top    ``10_final``  +69.2      0         +10.5     0         0      n/a        ``spare_cells.rst``
+R16a budgets derived again                     top    ``10_final``  +52.0      0         +10.4     0         0      n/a        ``spare_cells.rst``
+R16b tie nets renamed, sign-off                top    sign-off      +57.0      0         +10.4     0         0      n/a        ``spare_cells.rst``
+E16 seven ECO trials on R16a and R16b          top    ``1_metal``   -1,781.3   n/a       +10.4     0         0      n/a        ``eco_irqclear.rst``
+E16 best of the seven (routed wire x3)         top    ``1_metal``   +52.0      n/a       +10.4     0         0      n/a        ``eco_irqclear.rst``
+E16 trials A to H on the release base          top    ``1_metal``   -87.1      n/a       +10.1     0         0      n/a        ``eco_irqclear.rst``
+E16 best of A to H (tap buffers at 10 um)      top    ``1_metal``   +41.5      n/a       +10.1     0         0      n/a        ``eco_irqclear.rst``
 =============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
 
 Lane rows
@@ -221,3 +231,11 @@ row alone, and F1 on the new lane stopped at that check (33.7 ps). F5 is the flo
 both of its layouts routed in the router's first call. Its sign-off rows ran the slack, clock and
 layout groups without power, IR, DRC and LVS, and gave a clock skew of 27.7 and 28.2 ps
 (``top_corner_r16.rst``).
+
+The rows of release 1.6 ran on 27 December 2026 between 06:45 and 09:20 UTC. The corner's rows F0
+to F5 ran in a worktree of their own against release 1.5's lane and the lane of its re-derived
+budgets (``top_corner_r16.rst``). The spare rows ran in the working build of the main checkout on
+the commits of the spare stage, and the ECO rows on the routed bases R16a and R16b and on the
+release base of the fresh clone (``spare_cells.rst``, ``eco_irqclear.rst``). Timing of the E16
+rows is the flow's own on the metal stage's extraction, each row the worst of its trials or the
+best, as named; the release's figures are those of ``make_signoff.rst``.

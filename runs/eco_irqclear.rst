@@ -1,0 +1,115 @@
+Error-interrupt clear in metal alone
+====================================
+
+Release 1.6 makes the IRQ_CLEAR change (``eco/irqclear_rtl.patch``) on the spare cells of the
+routed top base, in metal alone. Every run below was made on 27 December 2026. The trials ran in
+the working build on the routed bases T16b, R16a and R16b (``spare_cells.rst``); the release ran
+in the fresh clone of ``runs/make_signoff.rst`` on the base that it built.
+
+The change in the netlist
+-------------------------
+
+The patched RTL changes the next state of three registers: ``u_egress.irq_error`` (cleared by an
+applied IRQ_CLEAR alone) and the two bits of ``u_egress.rsp_status`` (an IRQ_CLEAR is answered OK).
+Random vectors found only the first: the second and third need the 12-bit register number at 0x145
+with the 34 high address bits zero, which no vector gave. The netlist patch therefore proves every
+point that the base's and the patched RTL's syntheses build differently (6,608 on the release base),
+which added both status bits, and simulates again with 33 vectors in which the solver makes each
+changed point's old and new logic differ. The patch is copied from a synthesis of the patched RTL
+that uses the spares' functions alone, so each of its gates maps onto one spare.
+
+=================================================  ==========  ============  ===============================
+patch generator and spare assignment               patch       spare gates   setup at SS, flow (base)
+=================================================  ==========  ============  ===============================
+release 1.5's synthesis, any cells (release 1.5)   52 cells    189 mapped    not laid out
+spare functions, random vectors (R16a)             113 gates   113           -1,781.3 ps (+52.0)
+spare functions, guided vectors (R16b)             101 gates   not laid out
+as above, complements through an inverter (R16b)   25 gates    25, nearest   -587.7 ps (+52.0)
+as above, spares moved to shorten wires (R16b)     25 gates    27            +37.6 ps (+52.0)
+as above, routed wire weighted three times (R16b)  25 gates    29            +52.0 ps (+52.0)
+as above, on the release base                      33 gates    40            -88.5 ps (+60.2)
+taps beside their nets, equal weights (release)    33 gates    48            +41.5 ps (+60.2)
+=================================================  ==========  ============  ===============================
+
+On the nearest free spares the change's decode ran as a chain of up to 15 gates of size one, each
+in another cluster, from ``u_datapath.computed`` or ``u_ingress.entry`` to ``irq_error``, with 20
+to 48 fF on each stage. Moving the gates between free spares of their type to shorten the boxes
+round their nets, and driving a net of over 40 um from a spare buffer, took the chain to +37.6 ps,
+and counting wire on routed nets three times to +52.0 ps on R16b. On the release base the same
+settings left the chain spread again (-88.5 ps, ``irq_error`` at 1,199.7 ps). With equal weights the
+change's own paths met, but its taps loaded the base's paths that read the same register outputs:
+``u_ingress.entry[3]``'s output went from 1.4 fF and two loads to 10.0 fF and five, and the path from
+it into the seed SRAM's address from +96.4 to +38.1 ps. A routed net that a spare reads more than
+10 um from its own pins is therefore read through a spare buffer beside those pins. Of the tap
+bounds tried (5, 10 and 20 um, trials A to H), 10 um gave the best setup, +41.5 ps, which is 18.7 ps
+below the base's in the flow and misses the 5 ps of the change request. Its worst path is a base
+path (``u_ingress.entry[35]`` into a lane bank clock gate of ``u_config``): the decode net
+``_39901_`` on it went from three loads and 4.2 fF to four and 12.9 fF, which cost 25 ps at that
+stage and 32 ps on the path. Judging a tap by its distance to the nearest pin of the routed net,
+rather than to the box round its pins, gave +40.8, +41.4 and +25.0 ps with bounds of 10, 5 and 20
+um (trials I to K), and weighting routed wire twice -41.6 ps (L), so the release keeps the box. The
+patch taps the routed decode itself, and a patch that taps nets of more slack, or reads its taps
+through a buffer of a smaller input than ``BUFx12f``, is the next attempt.
+
+Gates and spares
+----------------
+
+The release's patch has 33 gates and takes 48 spares: 15 buffers (tap and long-wire buffers), 9
+NAND2, 8 inverters, 7 NOR2, 5 AOI21 and 4 OAI21. Nine cells of the base drive nothing after the
+change and stay in place, as they must in a change of metal alone (``_54593_`` to ``_54599_``,
+``_60929_``, ``_54496_``, ``rebuffer18284`` and ``rebuffer46701``). The XOR2 and flop spares are not
+used. The table gives each gate of the patch and the spares it took, a tap or long-wire buffer
+first where it has one.
+
+===============  ========  =========================================================================================
+patch cell       function  spares taken (x, y in um)
+===============  ========  =========================================================================================
+eco_irqclear_0   OAI21x1   ``spare_27_buf_0`` (87, 86), ``spare_46_oai21_0`` (175, 79)
+eco_irqclear_1   OAI21x1   ``spare_19_oai21_0`` (160, 79)
+eco_irqclear_2   NOR2x1    ``spare_79_buf_0`` (91, 79), ``spare_79_nor2_0`` (88, 79)
+eco_irqclear_3   NOR2x1    ``spare_61_buf_0`` (218, 64), ``spare_61_nor2_0`` (216, 64)
+eco_irqclear_4   AOI21x1   ``spare_61_aoi21_0`` (216, 64)
+eco_irqclear_5   AOI21x1   ``spare_39_aoi21_0`` (224, 79)
+eco_irqclear_6   NOR2x1    ``spare_100_nor2_0`` (233, 73)
+eco_irqclear_7   INVx2     ``spare_45_inv_0`` (240, 64), ``spare_6_buf_0`` (256, 56)
+eco_irqclear_8   NAND2x1   ``spare_100_nand2_0`` (232, 73)
+eco_irqclear_9   NOR2x1    ``spare_39_nor2_0`` (223, 79)
+eco_irqclear_10  INVx2     ``spare_39_inv_0`` (225, 79), ``spare_45_buf_0`` (241, 64)
+eco_irqclear_11  OAI21x1   ``spare_102_buf_0`` (227, 52), ``spare_4_oai21_0`` (228, 64)
+eco_irqclear_12  NAND2x1   ``spare_4_nand2_0`` (227, 64)
+eco_irqclear_13  INVx2     ``spare_100_inv_0`` (235, 73)
+eco_irqclear_14  NAND2x1   ``spare_45_nand2_0`` (238, 64)
+eco_irqclear_15  INVx2     ``spare_4_inv_0`` (229, 64)
+eco_irqclear_16  NAND2x1   ``spare_72_nand2_0`` (253, 79)
+eco_irqclear_17  INVx2     ``spare_30_buf_0`` (262, 71), ``spare_30_inv_0`` (262, 71)
+eco_irqclear_18  NAND2x1   ``spare_30_nand2_0`` (260, 71)
+eco_irqclear_19  NOR2x1    ``spare_72_buf_0`` (256, 79), ``spare_72_nor2_0`` (253, 79), ``spare_81_buf_0`` (259, 41)
+eco_irqclear_20  INVx2     ``spare_16_buf_0`` (252, 90), ``spare_72_inv_0`` (255, 79)
+eco_irqclear_21  NOR2x1    ``spare_6_nor2_0`` (253, 56)
+eco_irqclear_22  NAND2x1   ``spare_100_buf_0`` (235, 73), ``spare_4_buf_0`` (229, 64), ``spare_6_nand2_0`` (253, 56)
+eco_irqclear_23  INVx2     ``spare_49_buf_0`` (286, 64), ``spare_61_inv_0`` (218, 64)
+eco_irqclear_24  AOI21x1   ``spare_76_aoi21_0`` (194, 79)
+eco_irqclear_25  NAND2x1   ``spare_46_buf_0`` (177, 79), ``spare_76_nand2_0`` (193, 79)
+eco_irqclear_26  OAI21x1   ``spare_76_oai21_0`` (194, 79)
+eco_irqclear_27  INVx2     ``spare_76_inv_0`` (195, 79)
+eco_irqclear_28  AOI21x1   ``spare_46_aoi21_0`` (175, 79)
+eco_irqclear_29  AOI21x1   ``spare_19_aoi21_0`` (160, 79)
+eco_irqclear_30  NAND2x1   ``spare_19_nand2_0`` (159, 79)
+eco_irqclear_31  NOR2x1    ``spare_19_nor2_0`` (160, 79)
+eco_irqclear_32  NAND2x1   ``spare_39_buf_0`` (226, 79), ``spare_39_nand2_0`` (223, 79)
+===============  ========  =========================================================================================
+
+Changed paths
+-------------
+
+The slack at the three changed registers, as the flow extracts the routed base and the patched top
+(setup at SS, hold at FF):
+
+=======================================  ===============  ===============  ============  ============
+endpoint                                 setup, base      setup, patched   hold, base    hold, patched
+=======================================  ===============  ===============  ============  ============
+``u_egress.irq_error`` D                 +162.7 ps        +57.6 ps         +47.3 ps      +87.2 ps
+``u_egress.rsp_status[0]`` D             +155.7 ps        +86.7 ps         +68.5 ps      +50.5 ps
+``u_egress.rsp_status[1]`` D             +169.9 ps        +61.1 ps         +79.8 ps      +95.9 ps
+=======================================  ===============  ===============  ============  ============
+
