@@ -35,7 +35,8 @@ proc is_repeater {cell} {
 }
 
 # Return the cells that launch a lane input, from the pin back to its register: the repeaters
-# passed and the register, or an empty list where a gate or a port lies between.
+# passed and the register, the repeaters alone where a top port drives them, or an empty list
+# where a gate lies between.
 proc launch_cells {lane port} {
     set drivers [outer_pins $lane $port input]
     if {[llength $drivers] != 1} {
@@ -62,6 +63,11 @@ proc launch_cells {lane port} {
             if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "output"} {
                 set driver $pin
             }
+        }
+        # A chain of repeaters from a top input port (the scan inputs that run through to a lane)
+        # is sized as it stands.
+        if {$driver eq "" && [llength [get_ports -quiet -of_objects $net]]} {
+            return $cells
         }
         if {$driver eq ""} {
             return {}
@@ -149,7 +155,7 @@ if {$corner eq "ss"} {
         lassign [measure $lane $port input] before
         set cells [launch_cells $lane $port]
         if {![llength $cells]} {
-            puts "sizing: $lane/$port skipped, no register and repeaters alone drive it"
+            puts "sizing: $lane/$port skipped, neither a register nor a port drives its repeaters"
             continue
         }
         puts [format "sizing: %s/%s uses %.1f ps of %.0f, launched by %s" $lane $port $before $budget \
