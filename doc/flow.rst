@@ -52,6 +52,7 @@ synthesis          ``tools/synth.tcl``              netlist at the SS corner
 ``4_gplace``       ``flow/lane/4_gplace.tcl``       timing-driven global placement
 ``5_scan_stitch``  ``flow/lane/5_scan_stitch.tcl``  12 chains stitched by location
 ``6_place``        ``flow/lane/6_place.tcl``        placement again, port buffers, repair at SS
+``6b_spares``      ``flow/lane/6b_spares.tcl``      spare clusters, spare flops into the chains
 ``7_dplace``       ``flow/lane/7_dplace.tcl``       detailed placement and the timing report
 ``8_cts``          ``flow/lane/8_cts.tcl``          clock tree, SRAM clock, repair at SS and FF
 ``9_groute``       ``flow/lane/9_groute.tcl``       global route, repair at SS and FF

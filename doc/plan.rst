@@ -393,15 +393,16 @@ stage, which are fewer than those of the routed layout. The clusters are placed 
 placement moves the logic round them, and every spare but the flop is kept out of the repairs. The
 spare flop stays free, because the tree builder refuses a sink that may not be touched.
 
-=====  ========  ======================  ======================================================
-level  clusters  spares and tie cells    share of the standard cells at the stage
-=====  ========  ======================  ======================================================
-lane   17        153                     0.82% of 18,707
-top    105       945                     1.71% of 55,371
-=====  ========  ======================  ======================================================
+=====  ========  =====  ========================  =============================================
+level  clusters  cells  share at the stage        reach on the routed layout, worst and p99
+=====  ========  =====  ========================  =============================================
+lane   17        153    0.82% of 18,707 cells     15.6 um and 14.1 um (2,453 registers)
+top    104       936    1.71% of 54,695 cells     15.7 um and 14.3 um (9,764 registers)
+=====  ========  =====  ========================  =============================================
 
-The counts are those of the stage in the build of ``runs/spare_cells.rst``, where every register
-of either level had a cluster within 15.0 um.
+The counts are those of the release build of ``runs/make_signoff.rst``, and the reach that of the
+floorplan check on its routed layouts. On the routed layouts the spares are 0.77% and 1.59% of the
+levels' standard cells.
 
 A cluster has no tie-high cell. Where a change needs a logic one, a spare NAND2 with both inputs
 left on the tie net gives it, and the floorplan check then counts that NAND2 as taken.
@@ -676,26 +677,28 @@ each (``runs/top_scan_chains.rst``).
 Results
 -------
 
-These figures come from the top's run in the clean-checkout ``make signoff`` of
-``runs/make_signoff.rst`` for release 1.5, from synthesis of the RTL with the configuration lock,
-with the lane's routed views and the lane-port budgets of release 1.4. Timing is on extracted wires
-with propagated clocks, at the corner named, in the flow's own view, which counts the lanes by their
-views. The SRAMs are timed by their typical views, so every figure that rests on them is an
-estimate.
+These figures come from the top base of release 1.6 as the clean-checkout build of
+``runs/make_signoff.rst`` laid it out: synthesis of the RTL with its spare clusters, the lane's
+routed views and the port budgets derived again. Timing is on extracted wires with propagated
+clocks, at the corner named, in the flow's own view, which counts the lanes by their views. The
+SRAMs are timed by their typical views, so every figure that rests on them is an estimate.
 
 =======================================  ===========================================
 figure                                   value
 =======================================  ===========================================
-synthesized cells                        34,261 standard cells (9,764 registers)
-top cells after routing                  54,733, and 5,491 taps
-utilisation, flat                        55.3% placed
-scan                                     36 top chains of 271 or 272 flops, stitched
-                                         again in clock-leaf order
-mean clock arrival                       309.9 ps SS, 230.6 ps TT, 186.9 ps FF
-setup WNS                                +48.0 ps SS, +189.0 ps TT, +237.7 ps FF
-hold WNS                                 +28.6 ps SS, +17.7 ps TT, +10.5 ps FF
+synthesized cells                        34,312 standard cells (9,764 registers)
+utilisation, flat                        55.6% placed
+spare cells                              104 clusters of nine cells
+scan                                     36 top chains of 272 to 275 flops, the
+                                         spare flops spliced in, stitched again in
+                                         clock-leaf order
+tree window at its stage                 31.2 ps at SS (bound 32 ps, target 30 ps)
+mean clock arrival                       290.7 ps SS, 218.3 ps TT, 178.6 ps FF
+setup WNS                                +60.2 ps SS, +182.9 ps TT, +250.9 ps FF
+hold WNS                                 +29.4 ps SS, +18.0 ps TT, +10.1 ps FF
 global route overflow                    0 (final congestion report)
-detailed route                           0 violations, sign-off ``routing`` clean
+detailed route                           0 violations in the first call, sign-off
+                                         ``routing`` clean
 =======================================  ===========================================
 
 Congestion
