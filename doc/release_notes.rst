@@ -1,6 +1,156 @@
 Release notes
 =============
 
+Version 1.6
+-----------
+
+Version 1.6 gives both levels spare cells in their base layers, fixes the top's routing corner at
+its cause in the floorplan, applies port budgets derived again on that base, and makes the
+error-interrupt clear (register IRQ_CLEAR, 0x145) as a change in metal alone on the routed top.
+The top that is handed off is the patched one, ``ime-irqclear``. The base's RTL and testbench stay
+as they are, so that make rebuilds the base, and the change is the pair of patches
+``eco/irqclear_rtl.patch`` and ``eco/irqclear_tb.patch`` (specification, section Error interrupt).
+
+Changes since 1.5
+~~~~~~~~~~~~~~~~~
+
+* Spare cells (plan, section Spare cells; ``runs/spare_cells.rst``). Each level carries clusters of
+  a NAND2, a NOR2, an AOI21, an OAI21, an XOR2, an inverter, a ``BUFx12f`` and a scan flop, their
+  inputs tied low by a ``TIELOx1`` of their own, placed after each level's last global placement so
+  that every register has a cluster within 17 um (15 um at the 99th percentile). Spare flops are
+  sinks of the clock tree and stand on the scan chains. The floorplan check counts them by type,
+  holds them to 2% of the level's cells and measures every register's reach.
+* The top's corner (``runs/top_corner_r16.rst``). The seed tag SRAM stands just above the node
+  cache, across a 10 um column from the seed data SRAM, and the area east of that column is
+  blocked, so the dispatch is placed in the band and not behind the 15.4 um gap between the node
+  cache and ``u_lane3``. With no setting changed, the top routed clean in the router's first call
+  on two placements, against release 1.5's lane and against the lane of release 1.5's re-derived
+  budgets.
+* Port budgets derived again with ``scripts/port_budgets.py`` on the first base with spares (the
+  lane's own needs and the routed trial top's flat table): data inputs 450 ps, pad outputs 400 ps,
+  reset 520 ps, functional scan 650 and 680 ps, and no hold budget, since no capturing register
+  needs a value held past the mean (``doc/port_budgets.rst``, integration notes).
+* The metal-only ECO flow (flow guide, section Functional ECO on the routed top). The patched RTL
+  is synthesised a second time from the spares' functions alone; the netlist patch proves every
+  point that the base's and the patched RTL's syntheses build differently, simulates again with
+  vectors that the solver chooses so that the changed logic differs, and serves a new net through
+  an inverter where a routed net carries its complement; ``scripts/eco_spares.py`` maps each gate
+  of the patch onto a spare, moves the gates between free spares to shorten their wires and drives
+  a net over 40 um through a spare buffer; ``flow/eco/1_metal.tcl`` only cuts and joins wires and
+  routes the touched nets again. Its sign-off configuration is ``signoff/ime_irqclear.toml``.
+* The IRQ_CLEAR change: specification (section Error interrupt), interface (the cases where an
+  IRQ_CLEAR meets other requests), integration notes, and the message model with an invariant that
+  an error is never cleared by another CONFIG (7,422,379 states in 206 s; a copy that clears on
+  every CONFIG fails it at 9,685 states).
+* The design review of the spare plan against the change (``doc/design_review.rst``, cases S16-1
+  to S16-11).
+* ``make signoff`` signs off the lane, the top base and the patched top, runs the flat table and the
+  own checks on the patched top, and hands off the patched top.
+
+Changes to the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench is not locked for this release, and every change adds a test or sharpens a check
+(testbench guide, section Mutant survivors of other draws):
+
+1. Bypass run: every id gets a BYPASS read and write before any configuration, and an INTEGRITY read
+   and write without a root (seed 2, mutant 4).
+2. Errors run: READ_DATA on every free id at the full rate, the per-id PROTOCOL path.
+3. Walk run: the one-level tree spans 264 pages, and the last line under the root and the first
+   past it are checked at 0 and 1 levels (seed 2, mutant 13; seed 3, mutant 13).
+4. Walk run: seed line 0 is cached, then pages whose tree lines lie one node-cache set bit away, each
+   with exact fetches, after which page 1 finds seed line 0 without a fetch (seed 3, mutant 8; seed
+   4, mutant 14).
+5. ``meta_id`` is checked on single walks (seed 5, mutant 97).
+6. Domains run: region and tree at the top of the address space (seed 5, mutant 22).
+7. Reuse run: every id is reused in the cycle after its own response (seed 5, mutant 109).
+8. Workload run: traffic in domains 0, 1 and 2 (seed 4, mutant 1), which moves the workload's
+   figure from 12.71 to 12.74 cycles a line.
+
+Three more survivors (seed 2, mutant 3; seed 4, mutant 17; seed 5, mutant 2) were proved unable to
+change an output by the equivalence checker on the hash unit, where ``part_hash`` is read only while
+``part_valid`` is high. The other 32 survivors of the five draws stay listed with their reasons, and
+seed 3, mutant 104's proof ended without an answer. The IRQ_CLEAR tests are the testbench patch
+``eco/irqclear_tb.patch``: on the patched RTL the bench passes 15 of 15, and on the base RTL six of
+its twelve runs fail, first in the bypass, walk, config, integrity, errors and domains runs.
+
+Results
+~~~~~~~
+
+One ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone at commit ``ea31ac5``, after the
+layouts had been built there, gave SIGNOFF PASS on the lane (27 checks) and on the top base (29),
+and SIGNOFF FAIL on the patched top ``ime-irqclear`` on its goal of nets rerouted alone (416
+against at most 300). Its other 29 checks passed, ``frozen`` among them: no cell added, removed,
+moved or resized, and base layers, pins, pin order, outline and clock tree unchanged. The flat
+table of the patched top has every lane port group within its budget, with at least 17.3 ps at SS
+and 11.1 ps early at FF, and no credit across the levels. The scan shift, four-state reset, SLVT
+and floorplan checks passed on the patched top, its hand-off was built and read back, and the clock
+correlation met its bar at both stages. ``signoff run --release`` passed on the lane
+(``runs/make_signoff.rst``, release 1.6). Release 1.6 is not signed off, because the ECO's sign-off
+fails one goal of the change request.
+
+==============================================  ================  ================  ================
+figure, sign-off unless given                   release 1.5       1.6 base          1.6 patched top
+==============================================  ================  ================  ================
+setup WNS, func, SS, top                        +46.7 ps          +50.8 ps          +47.4 ps
+hold WNS, func, FF, top                         +10.2 ps          +10.1 ps          +10.1 ps
+lane setup and hold                             +12.1, +4.4 ps    +12.8, +0.4 ps    (the lane)
+clock skew, top registers, SS                   37.7 ps           37.8 ps           37.7 ps
+port-register skew, func, SS                    9.9 ps            20.3 ps           20.3 ps
+clock slew at register pins, TT                 46.1 ps           47.2 ps           47.2 ps
+clock estimate, p99, tree stage SS / FF         14.4 / 12.0 ps    9.4 / 8.0 ps
+clock estimate, p99, global routes SS / FF      3.6 / 3.6 ps      5.0 / 4.8 ps
+clock power at the workload                     3.18 mW           3.20 mW           3.20 mW
+power at the workload, top                      101.03 mW         102.11 mW         102.12 mW
+static IR drop, top                             1.56%             1.22%             1.22%
+clock tree buffers                              396               375               375
+top hold cells                                  2,666             3,427
+cells added by the top's layout, spares aside   20,458            23,705
+standard cells, flat                            133,601           138,073
+==============================================  ================  ================  ================
+
+The spare flops draw 0.10 mW of the clock power at their own clock pins (0.14 mW for every spare
+of the top), so the clock power without them is 3.10 mW.
+
+Open
+~~~~
+
+* The ECO reroutes 416 nets against the goal of 300. It touches 89 nets (45 new, 17 tie nets and
+  27 routed nets that it taps or re-drives), and the router rips up about 330 neighbours around
+  them. Routing the changed nets alone with every other net held as fixed special wiring is the
+  next attempt (``runs/eco_irqclear.rst``).
+* The flow's own setup on the patched top reads 18.7 ps below the base's (+41.5 against +60.2 ps),
+  because the patch's taps load a base decode path; sign-off reads 3.4 ps below it (+47.4 against
+  +50.8 ps), within the 5 ps of the change request.
+* Clock skew at sign-off is 37.8 ps against 30 ps, and the functional port-register skew 20.3 ps
+  against 20 ps. The tree of this base stood at 31.2 ps at its stage, against 23.3 and 23.4 ps on
+  the trials, with the builder's bound at 30, 40 and 55 ps alike, and its stage now stops beyond
+  32 ps (``runs/spare_cells.rst``). The corner's own layouts read 27.7 and 28.2 ps of clock skew
+  (``runs/top_corner_r16.rst``).
+* The top holds 3,427 hold cells against 2,666, and its layout adds 23,705 cells (spares aside)
+  against 20,458. Most of the growth is timing buffers (15,793 against 11,300), which the budgets
+  of this release and the spare clusters in the band brought.
+* The lane's hold at sign-off is +0.4 ps (+4.4 ps in release 1.5).
+* Taking a spare flop is untried, and the mapping refuses an added register (design review, S16-4,
+  S16-6 and S16-11).
+* Of the mutant survivors of seeds 2 to 6, 32 stay listed with their reasons (testbench guide).
+* Power and IR count every SRAM twice, by the sign-off command's rule (README, SRAM power in
+  sign-off). ``part_valid`` stays open at the top (integration notes).
+
+Rebuilding release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is rebuilt from its own commit, ``dcd33e0``. Clone the repository afresh, check out
+that commit, put the lock folder beside the clone, and in an empty build folder run::
+
+   make lane-views lane-gds
+   make top-final top-gds
+   make signoff
+
+The first call builds the lane's views before the top is synthesised against them
+(``runs/make_signoff.rst``, section Release 1.5).
+
+
 Version 1.5
 -----------
 

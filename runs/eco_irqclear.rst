@@ -113,3 +113,43 @@ endpoint                                 setup, base      setup, patched   hold,
 ``u_egress.rsp_status[1]`` D             +169.9 ps        +61.1 ps         +79.8 ps      +95.9 ps
 =======================================  ===============  ===============  ============  ============
 
+The change adds 1,398 um of wire (sign-off's wire length, 1,151,512 um against the base's
+1,150,114 um).
+
+Sign-off
+--------
+
+``signoff/ime_irqclear.toml`` ran in the release's ``make signoff`` (``runs/make_signoff.rst``,
+release 1.6) and failed on one goal::
+
+   PASS  frozen       5 of 5 items passed
+   FAIL  goals        7 of 8 items passed
+           fail nets_rerouted: 416 (at most 300)
+   SIGNOFF FAIL ime-irqclear (not signed off): 29 passed; failed: goals
+
+===========================  ============  ==========================  ===================
+figure                       goal          patched top                 base
+===========================  ============  ==========================  ===================
+cells added, removed         0, 0          0, 0
+cells moved, resized         0, 0          0, 0
+nets rerouted                at most 300   416                         
+setup WNS, func, SS          base -5 ps    +47.4 ps                    +50.8 ps
+hold WNS, func, FF                         +10.1 ps                    +10.1 ps
+clock skew, port skew, SS                  37.7 ps, 20.3 ps            37.8 ps, 20.3 ps
+power at the workload                      102.12 mW                   102.11 mW
+===========================  ============  ==========================  ===================
+
+Of the 416 nets, 45 are new (the patch's own and those of its tap and long-wire buffers), 17 are
+the tie nets of the clusters whose spares were taken, about 27 are routed nets that the patch taps
+or re-drives, and the other 330 or so are neighbours that the router ripped up and routed again to
+clear its own violations around the new wires (counted by comparing the nets' wiring in the two
+DEF files of the first release run). The goal is missed. Each of the 89 touched nets is routed
+again with every other net free to move, and the router's ECO mode does not keep the others where
+they were. Holding every untouched net as fixed special wiring in a scratch session and splicing
+the routed changed nets back is the next attempt.
+
+Equivalence with the patched RTL, the patched bench on the RTL and on both netlists from three
+random starts and all ones, the flat table (every lane port group within its budget), the scan
+shift through every chain, the four-state reset, the SLVT share and the floorplan check with its
+spares (48 taken, every register of the top within 15.7 um of a cluster) all passed on the patched
+top. The lane is not touched by the change.

@@ -1,6 +1,59 @@
 Make signoff from a clean checkout
 ==================================
 
+Release 1.6
+-----------
+
+The clone was made fresh from commit ``766f9c2`` at 08:43 UTC on 27 December 2026, with the lock
+folder beside it and an empty build folder, and brought to later commits by ``git pull``. In it,
+``make lane-views lane-gds`` built the lane with its spares, and ``make top-final top-gds
+eco-layout`` the top base and the patched top. The first call of the top stopped at its own tree
+check (31.2 ps against a bound of 30 ps), and commit ``ba74100`` set the stage's bound to 32 ps;
+commit ``44231eb`` then set the spare assignment with which the patched top was made again. ``make signoff SIGNOFF_FLAGS=--record`` then ran from 09:23 to 10:00 at commit
+``44231eb``::
+
+   SIGNOFF PASS ime_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS ime: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL ime-irqclear (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, faults, record
+           fail nets_rerouted: 416 (at most 300)
+   table: FAIL func ss u_lane3 scan_* (input): margin -1.7 ps (scan_in[9])
+   readback: FAIL u_lane3/scan_in[9] setup slack -1.6 ps at ss in func
+
+The lane-input sizing had skipped ``scan_in[9]`` of ``u_lane3``, which repeaters from the west scan
+pin drive with no register behind them. Commit ``ea31ac5`` sizes such a chain too (two of its six
+buffers, 674.0 to 630.2 ps on the sizing's own extraction), ``make top-final top-gds eco-layout``
+rebuilt the top from its sizing stage and the patched top from its patch, and ``make signoff
+SIGNOFF_FLAGS=--record`` ran again from 10:16 to 10:54 (37 minutes) at commit ``ea31ac5``::
+
+   SIGNOFF PASS ime_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS ime: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL ime-irqclear (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, faults, record
+           fail nets_rerouted: 416 (at most 300)
+   table: every lane port group within its budget
+   scan: PASS ime_lane: every chain gives back its own input
+   scan: PASS ime: every chain gives back its own input
+   reset: PASS ime_lane: every control output known in 40 cycles after reset
+   reset: PASS ime: every control output known in 40 cycles after reset
+   slvt: PASS every level at or under 25% SLVT
+   check: passed                                   (floorplan and spares, lane, 11_final)
+   check: passed                                   (floorplan and spares, patched top, 10_final)
+   handoff-check: 20 read-backs of build/handoff/top and build/handoff/lane passed
+   correlation: 7_cts ss registers p99 9.4 ps, within the bar of 10 ps
+   correlation: 7_cts ff registers p99 8.0 ps, within the bar of 10 ps
+   correlation: 8_groute ss registers p99 5.0 ps, within the bar of 10 ps
+   correlation: 8_groute ff registers p99 4.8 ps, within the bar of 10 ps
+
+``make signoff`` exited 2, on the ECO's goal alone. The patched top's ``frozen`` table passed (no
+cell added, removed, moved or resized; base layers, pins, pin order, outline and clock tree
+unchanged), as did its equivalence with the patched RTL, the patched bench on its RTL and
+netlists, slack, DRC and LVS. The runs wrote their figures into ``runs/signoff.csv``, and
+``signoff run signoff/ime_lane.toml --release`` then passed in the same clone::
+
+   SIGNOFF PASS ime_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The release run of the patched top was not made, since its goal fails. Release 1.6 is not signed
+off. The hand-off of ``make signoff`` is that of the patched top, with the lane's views.
+
 Release 1.5
 -----------
 
