@@ -96,7 +96,7 @@ setup WNS, func, SS, top                        +46.7 ps          +50.8 ps      
 hold WNS, func, FF, top                         +10.2 ps          +10.1 ps          +10.1 ps
 lane setup and hold                             +12.1, +4.4 ps    +12.8, +0.4 ps    (the lane)
 clock skew, top registers, SS                   37.7 ps           37.8 ps           37.7 ps
-port-register skew, func, SS                    9.9 ps            20.3 ps           20.3 ps
+port-register skew, func, SS                    9.9 ps            12.3 ps           12.3 ps
 clock slew at register pins, TT                 46.1 ps           47.2 ps           47.2 ps
 clock estimate, p99, tree stage SS / FF         14.4 / 12.0 ps    9.4 / 8.0 ps
 clock estimate, p99, global routes SS / FF      3.6 / 3.6 ps      5.0 / 4.8 ps
@@ -122,8 +122,8 @@ Open
 * The flow's own setup on the patched top reads 18.7 ps below the base's (+41.5 against +60.2 ps),
   because the patch's taps load a base decode path; sign-off reads 3.4 ps below it (+47.4 against
   +50.8 ps), within the 5 ps of the change request.
-* Clock skew at sign-off is 37.8 ps against 30 ps, and the functional port-register skew 20.3 ps
-  against 20 ps. The tree of this base stood at 31.2 ps at its stage, against 23.3 and 23.4 ps on
+* Clock skew at sign-off is 37.8 ps against 30 ps (the functional port-register skew, 12.3 ps, meets
+  its 20 ps). The tree of this base stood at 31.2 ps at its stage, against 23.3 and 23.4 ps on
   the trials, with the builder's bound at 30, 40 and 55 ps alike, and its stage now stops beyond
   32 ps (``runs/spare_cells.rst``). The corner's own layouts read 27.7 and 28.2 ps of clock skew
   (``runs/top_corner_r16.rst``).
