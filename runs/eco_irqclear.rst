@@ -135,7 +135,7 @@ cells moved, resized         0, 0          0, 0
 nets rerouted                at most 300   416                         
 setup WNS, func, SS          base -5 ps    +47.4 ps                    +50.8 ps
 hold WNS, func, FF                         +10.1 ps                    +10.1 ps
-clock skew, port skew, SS                  37.7 ps, 20.3 ps            37.8 ps, 20.3 ps
+clock skew, port skew, SS                  37.7 ps, 12.3 ps            37.8 ps, 12.3 ps
 power at the workload                      102.12 mW                   102.11 mW
 ===========================  ============  ==========================  ===================
 
