@@ -143,7 +143,10 @@ Of the 416 nets, 45 are new (the patch's own and those of its tap and long-wire 
 the tie nets of the clusters whose spares were taken, about 27 are routed nets that the patch taps
 or re-drives, and the other 330 or so are neighbours that the router ripped up and routed again to
 clear its own violations around the new wires (counted by comparing the nets' wiring in the two
-DEF files of the first release run). The goal is missed. Each of the 89 touched nets is routed
+DEF files of the first release run). The trials A to L of the spare assignment, counted the same way against the final base (which
+holds about 35 more changed nets from its later lane-input sizing), rerouted between 383 and 810
+nets, the fewest with taps judged by their nearest pin at 20 um (K, whose setup was +25.0 ps), so
+no choice of spares alone brings the change under 300. The goal is missed. Each of the 89 touched nets is routed
 again with every other net free to move, and the router's ECO mode does not keep the others where
 they were. Holding every untouched net as fixed special wiring in a scratch session and splicing
 the routed changed nets back is the next attempt.
