@@ -85,8 +85,9 @@ moved or resized, and base layers, pins, pin order, outline and clock tree uncha
 table of the patched top has every lane port group within its budget, with at least 17.3 ps at SS
 and 11.1 ps early at FF, and no credit across the levels. The scan shift, four-state reset, SLVT
 and floorplan checks passed on the patched top, its hand-off was built and read back, and the clock
-correlation met its bar at both stages. ``signoff run --release`` passed on the lane
-(``runs/make_signoff.rst``, release 1.6). Release 1.6 is not signed off, because the ECO's sign-off
+correlation met its bar at both stages. ``signoff run --release`` passed on the lane and failed on
+the patched top on the same goal alone (``runs/make_signoff.rst``, release 1.6). ``.ci/run`` passed
+in a fresh clone with an empty ``HOME`` in 7 minutes. Release 1.6 is not signed off, because the ECO's sign-off
 fails one goal of the change request.
 
 ==============================================  ================  ================  ================

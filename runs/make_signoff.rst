@@ -51,8 +51,19 @@ netlists, slack, DRC and LVS. The runs wrote their figures into ``runs/signoff.c
 
    SIGNOFF PASS ime_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-The release run of the patched top was not made, since its goal fails. Release 1.6 is not signed
-off. The hand-off of ``make signoff`` is that of the patched top, with the lane's views.
+``signoff run signoff/ime_irqclear.toml --release`` then failed on the same goal alone, its
+``record`` passing::
+
+   FAIL  goals        7 of 8 items passed
+           fail nets_rerouted: 416 (at most 300)
+   SIGNOFF FAIL ime-irqclear (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+
+Release 1.6 is not signed off. The hand-off of ``make signoff`` is that of the patched
+top, with the lane's views.
+
+The continuous-integration script ``.ci/run`` passed in a fresh clone of commit ``a2f59d0`` with an
+empty ``HOME`` in 7 minutes 2 seconds (``ci: 5 passed, 0 failed``); the commits after it change
+documents and records only.
 
 Release 1.5
 -----------
