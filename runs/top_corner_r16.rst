@@ -183,14 +183,10 @@ Pictures
 ``doc/images/top_corner_after.png`` is F5's on release 1.5's lane, from x = 180 um to the east edge.
 Lanes are light grey, SRAMs dark grey, blocked area pink, the dispatch's cells red, the seed
 cache's blue, other cells grey; the violet squares are the gcells of ``check_routability``'s
-report, the darker the more violations, and the dotted line is the cut. Each was drawn by::
-
-   eval env $(cat build/top/stamps/8_groute.md5.settings) THREADS=4 RESULTS=build/top \
-       CORNER_DB=build/top/8_groute.odb CORNER_OUT=build/top/corner \
-       laypnr -threads 4 -no_splash -exit runs/top_corner.tcl
-   python3 runs/top_corner_picture.py build/top/corner/shapes.txt doc/images/top_corner_before.png
-
-with ``build/top_f5`` in place of ``build/top`` and ``top_corner_after.png`` for the second.
+report, the darker the more violations, and the dotted line is the cut. Each was drawn by the
+layout tool running ``runs/top_corner.tcl`` on the stage's database with the stage's own settings,
+and ``runs/top_corner_picture.py`` drawing the shapes it wrote, as ``make top-corner`` now does
+(``build/top/corner/corner.png``), with ``build/top_f5`` in place of ``build/top`` for the second.
 
 Not checked
 -----------

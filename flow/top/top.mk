@@ -494,6 +494,15 @@ top-picture: $(TOP)/6_place.odb
 	@cp $(TOP)/6_place.png $(TOP)/place.png
 	@echo "picture: $(TOP)/place.png"
 
+# The nets and routes across the north-east corner of a stage, counted, and its picture
+# (runs/top_corner_r16.rst). The stage must have been built.
+TOP_CORNER_STAGE ?= 8_groute
+
+.PHONY: top-corner
+top-corner:
+	$(call layout_stage,$(top_late_env) CORNER_DB=$(TOP)/$(TOP_CORNER_STAGE).odb CORNER_OUT=$(TOP)/corner,runs/top_corner.tcl,$(TOP)/logs/corner.log)
+	python3 runs/top_corner_picture.py $(TOP)/corner/shapes.txt $(TOP)/corner/corner.png
+
 # The README shows the routed top that the release hands off.
 TOP_PICTURE_IN := $(TOP)
 
