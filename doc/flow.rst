@@ -614,11 +614,50 @@ From release 1.6 an ECO is made in metal alone (``ECO_METAL = 1``). The patched 
 a second time from the functions of the spare cells alone (``SYNTH_ONLY``, plan, section Spare
 cells), so that every gate of the patch is a spare's. Each gate takes the nearest free spare of its
 type, the spare's inputs leave their tie net for the patch's nets, the old drivers leave the nets
-that they no longer drive, and only the touched nets are routed again. No cell is added, removed,
+that they no longer drive, and only the touched nets, and the fewest of their neighbours, are routed
+again (below). No cell is added, removed,
 moved or resized, and the fill stays. Setup on the changed paths then rests on the choice of spares
 alone. Release 1.6 carries the error-interrupt clear (IRQ_CLEAR) this way, and it is the default of
 every ECO variable. With ``ECO_METAL`` empty the flow of release 1.4 runs instead: the patch adds
 cells of any kind, places them and repairs them.
+
+Routing a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's ECO mode rips up and routes again every neighbour that stands in the way of a new wire,
+and neither a fixed wire type nor ``dont_touch`` keeps it off them: routed from the base's database
+with every net free, the release 1.6 change moved about 330 untouched nets. A special net it leaves
+alone. The metal-only layout therefore runs in five steps, each a stage of its own
+(``make eco-layout``):
+
+==================  ===============================================================================
+stage               what it does
+==================  ===============================================================================
+``1_edit``          the spare mapping's edits on the routed base; the wires come off each touched net
+                    that lost a pin, and a net that only gained pins keeps its wire. It writes the
+                    list of touched nets and the base's setup WNS at SS as the flow extracts it.
+``1_trial_route``   a scratch session from the edited DEF: every untouched net becomes special, its
+                    wire copied shape by shape into special wiring, and the touched nets are routed
+                    round them, with the constraints loaded so that global routing weighs the
+                    critical nets. Where violations are left, the held signal nets with a shape
+                    within 0.25 um of one (on its layer or the next) are freed and routed again, and
+                    each further call reaches twice as far. Clock nets and supplies are never freed.
+``1_trial``         the routed wires are written into the edited database step by step, as the
+                    router encoded them, so that no other net changes; the top is extracted and
+                    timed, and the touched nets on paths below the base's setup WNS are listed as
+                    critical
+``1_metal_route``   the scratch session again: first the critical nets are routed with every
+                    neighbour free but the clock nets, as in a full ECO, and each neighbour that
+                    moves is kept with its new wire; then everything routed so far is held, and the
+                    other touched nets are routed as in the trial
+``1_metal``         the splice of this route, extracted and timed; ``3_final`` goes on from it
+==================  ===============================================================================
+
+The trial shows what holding every net costs: the change's wires climb over the held M2 and M3
+wiring to M5 and M6, and on the release base setup at SS read +3.0 ps in the flow after the trial
+against +41.0 ps after the second route (base +60.2 ps), which moved 97 neighbours of the 25
+critical nets (``runs/eco_irqclear.rst``). The number of nets whose wiring changes is what
+sign-off's ``nets_rerouted`` goal counts.
 
 Running an ECO
 ~~~~~~~~~~~~~~

@@ -188,15 +188,42 @@ $(ECO)/stamps/1_patch.md5: $(TOP)/10_final.odb $(ECO_EDITS) flow/eco/1_patch.tcl
 
 eco-patch: $(if $(ECO_METAL),$(ECO)/1_metal.odb,$(ECO)/1_patch.odb)
 
-# the metal-only change: spares joined, the touched nets routed again, nothing placed
+# the metal-only change: spares joined, the touched nets routed again, nothing placed. The edits
+# (1_edit), a trial route of the touched nets with every other net held (1_trial), then the route that
+# frees the neighbours of the nets that the trial left below the base's slack (1_metal); each route is
+# spliced into the edited database and timed on its extracted wires.
 eco_metal_env = $(eco_env) ECO_EDITS=$(ECO_SPARE_EDITS)
+ECO_ROUTE_COMMON := flow/eco/1_route.tcl flow/eco/1_metal.tcl flow/top/eco_route.tcl $(TOP_LATE_COMMON)
+
+$(ECO)/1_edit.odb: private THREADS = $(TOP_ROUTE_THREADS)
+$(ECO)/1_edit.odb: $(ECO)/stamps/1_edit.md5
+	$(call layout_stage,$(eco_metal_env),flow/eco/1_edit.tcl,$(ECO)/logs/1_edit.log)
+	$(call top_summary,$(ECO)/logs/1_edit.log)
+
+$(ECO)/stamps/1_edit.md5: $(TOP)/10_final.odb $(foreach corner,ss ff,$(TOP)/$(TOP_DESIGN)_$(corner).spef) $(ECO_SPARE_EDITS) \
+    flow/eco/1_edit.tcl flow/top/eco_route.tcl $(TOP_LATE_COMMON) FORCE
+	$(call stamp,$(eco_metal_env) $(TOP_ROUTE_THREADS))
+
+# $(call eco_route,STEM,CRITICAL LIST): route and splice under one stem
+define eco_route
+	$(call layout_stage,$(eco_metal_env) ROUTE_STEM=$(1) ROUTE_CRITICAL=$(2),flow/eco/1_route.tcl,$(ECO)/logs/$(1)_route.log)
+	$(call top_summary,$(ECO)/logs/$(1)_route.log)
+	$(call layout_stage,$(eco_metal_env) ROUTE_STEM=$(1),flow/eco/1_metal.tcl,$(ECO)/logs/$(1).log)
+	$(call top_summary,$(ECO)/logs/$(1).log)
+endef
+
+$(ECO)/1_trial.odb: private THREADS = $(TOP_ROUTE_THREADS)
+$(ECO)/1_trial.odb: $(ECO)/stamps/1_trial.md5
+	$(call eco_route,1_trial,)
+
+$(ECO)/stamps/1_trial.md5: $(ECO)/1_edit.odb $(ECO_ROUTE_COMMON) FORCE
+	$(call stamp,$(eco_metal_env) $(TOP_ROUTE_THREADS))
 
 $(ECO)/1_metal.odb: private THREADS = $(TOP_ROUTE_THREADS)
 $(ECO)/1_metal.odb: $(ECO)/stamps/1_metal.md5
-	$(call layout_stage,$(eco_metal_env),flow/eco/1_metal.tcl,$(ECO)/logs/1_metal.log)
-	$(call top_summary,$(ECO)/logs/1_metal.log)
+	$(call eco_route,1_metal,$(ECO)/1_trial_critical.txt)
 
-$(ECO)/stamps/1_metal.md5: $(TOP)/10_final.odb $(ECO_SPARE_EDITS) flow/eco/1_metal.tcl flow/top/eco_route.tcl $(TOP_LATE_COMMON) FORCE
+$(ECO)/stamps/1_metal.md5: $(ECO)/1_trial.odb $(ECO_ROUTE_COMMON) FORCE
 	$(call stamp,$(eco_metal_env) $(TOP_ROUTE_THREADS))
 
 $(ECO)/2_repair.odb: private THREADS = $(TOP_ROUTE_THREADS)

@@ -1,149 +1,165 @@
-# Metal-only ECO on the routed top
+# Metal-only ECO on the routed top: the routed wires spliced into the edited database
+#
+# 1_edit.tcl made the edits; 1_route.tcl routed the touched nets (ROUTE_STEM 1_trial: all of them with
+# every other net held; 1_metal: the critical ones first with their neighbours free). Here their wires,
+# and those of the neighbours that the router moved, are written into the edited database step by step
+# as the router encoded them, so that no other net's wiring changes. The stage is saved under its stem.
 
 source flow/common/stage.tcl
 source flow/common/corners.tcl
 source flow/top/eco_route.tcl
 read_corner_libraries {ss ff}
-read_db $::env(START_DB)
+read_db $results/1_edit.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# Keep every route while the wiring changes. Cells and fill stay where they are.
-global_route -start_incremental
-
-set touched {}
-proc touch {net} {
-    global touched
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $touched} {
-        lappend touched $net
+set tech [[ord::get_db] getTech]
+set list [open $results/1_edit_nets.txt]
+set touched [split [string trim [read $list]] "\n"]
+close $list
+# The untouched nets whose wires the routing stage changed lose their wires too.
+set stem $::env(ROUTE_STEM)
+set list [open $results/${stem}_moved.txt]
+set released [split [string trim [read $list]] "\n"]
+close $list
+foreach name $released {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $name in $touched} {
+        error "eco: moved net $name is not an untouched net of the edited database"
     }
+    odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [llength $released] untouched nets were routed again"
+
+proc tech_layer {name} {
+    set layer [$::tech findLayer $name]
+    if {$layer eq "NULL"} {
+        error "eco: no layer $name"
+    }
+    return $layer
 }
 
-proc db_net {name} {
-    set net [db_object findNet $name]
+set spliced {}
+set encoder [odb::new_dbWireEncoder]
+proc eco_wire {name steps} {
+    global block tech encoder spliced touched released
+    set net [$block findNet $name]
     if {$net eq "NULL"} {
-        error "eco: net $name is not in the database"
+        error "eco: routed net $name is not in the edited database"
     }
-    return $net
-}
-
-proc db_cell {name} {
-    set inst [db_inst $name]
-    if {$inst eq "NULL"} {
-        error "eco: instance $name is not in the database"
+    if {$name ni $touched && $name ni $released} {
+        error "eco: routed net $name is neither touched nor freed"
     }
-    return $inst
-}
-
-# The edits, as the spare mapping wrote them
-proc eco_net {name} {
-    odb::dbNet_create [ord::get_db_block] $name
-}
-
-proc eco_disconnect {name pin} {
-    set iterm [[db_cell $name] findITerm $pin]
-    touch [$iterm getNet]
-    $iterm disconnect
-}
-
-proc eco_reconnect {name pin net} {
-    set iterm [[db_cell $name] findITerm $pin]
-    touch [$iterm getNet]
-    $iterm disconnect
-    $iterm connect [db_net $net]
-    touch [db_net $net]
-}
-
-# Free each pin of a spare from its tie net and join it to the patch's net.
-set taken {}
-proc eco_spare {name pins} {
-    global taken
-    set inst [db_cell $name]
-    if {![string match spare_* $name]} {
-        error "eco: $name is no spare cell"
+    # A net that only gained pins kept its wire through the edits; the router's wire replaces it.
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
-    # A spare and its tie net are kept from the repairs, which also bars edits: lift that first,
-    # and keep the tie net held again afterwards.
-    $inst setDoNotTouch 0
-    foreach {pin net} $pins {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL"} {
-            error "eco: $name has no pin $pin"
+    $encoder begin [odb::dbWire_create $net]
+    foreach step $steps {
+        set args [lrange $step 1 end]
+        switch -- [lindex $step 0] {
+            path {
+                lassign $args layer type rule
+                if {$rule eq ""} {
+                    $encoder newPath [tech_layer $layer] $type
+                } else {
+                    set ndr [$block findNonDefaultRule $rule]
+                    if {$ndr eq "NULL"} {
+                        error "eco: no non-default rule $rule"
+                    }
+                    $encoder newPath [tech_layer $layer] $type [$ndr getLayerRule [tech_layer $layer]]
+                }
+            }
+            point {
+                if {[llength $args] != 2} {
+                    error "eco: net $name has a point with an extension, which the splice does not carry"
+                }
+                $encoder addPoint {*}$args
+            }
+            techvia {
+                set via [$tech findVia [lindex $args 0]]
+                if {$via eq "NULL"} {
+                    error "eco: no technology via [lindex $args 0]"
+                }
+                $encoder addTechVia $via
+            }
+            via {
+                set via [$block findVia [lindex $args 0]]
+                if {$via eq "NULL"} {
+                    error "eco: no block via [lindex $args 0]"
+                }
+                $encoder addVia $via
+            }
+            rect {
+                $encoder addRect {*}$args
+            }
+            iterm {
+                lassign $args inst pin
+                set iterm [[$block findInst $inst] findITerm $pin]
+                if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+                    error "eco: pin $inst/$pin of net $name is not on it"
+                }
+                $encoder addITerm $iterm
+            }
+            bterm {
+                $encoder addBTerm [$block findBTerm [lindex $args 0]]
+            }
+            default {
+                error "eco: unknown wire step $step"
+            }
         }
-        set old [$iterm getNet]
-        set held 0
-        if {$old ne "NULL"} {
-            set held [$old isDoNotTouch]
-            $old setDoNotTouch 0
-        }
-        touch $old
-        $iterm disconnect
-        if {$held} {
-            $old setDoNotTouch 1
-        }
-        $iterm connect [db_net $net]
-        touch [db_net $net]
     }
-    lappend taken $inst
+    $encoder end
+    lappend spliced $name
 }
+source $results/${stem}_routes.tcl
 
-set cells_before [llength [$block getInsts]]
-source $::env(ECO_EDITS)
-if {[llength [$block getInsts]] != $cells_before} {
-    error "eco: the edits changed the number of cells"
-}
-puts "eco: [llength $taken] spares taken, [llength $touched] nets touched"
-
-# Drop the nets that the edits left without pins.
-set dropped 0
-set kept {}
-foreach net $touched {
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-        incr dropped
-    } else {
-        lappend kept $net
+# Every touched net with two pins or more has its wire now, and only those.
+set missing 0
+foreach name [concat $touched $released] {
+    set net [$block findNet $name]
+    if {$name ni $spliced && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        puts "eco: touched net $name has no wire"
+        incr missing
     }
 }
-set touched $kept
-puts "eco: $dropped nets dropped"
-
-# Route every touched net again, the rest kept, and no cell moved.
-foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
+if {$missing > 0} {
+    error "eco: $missing touched nets were not routed"
 }
-foreach inst $taken {
-    lassign [centre [$inst getBBox]] x y
-    puts [format "eco: %s (%s) at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-global_route -end_incremental -congestion_report_file $results/reports/1_metal_congestion.rpt
-lassign [split $::env(ROUTING_LAYERS) -] bottom top
-for {set call 1} {$call <= 3} {incr call} {
-    detailed_route -output_drc $results/reports/1_metal_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
-        -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
-    set report [open $results/reports/1_metal_drc.rpt]
-    set count [regexp -all {violation type} [read $report]]
-    close $report
-    puts "eco: detailed route call $call leaves $count violations"
-    if {$count == 0} break
-}
-if {$count > 0} {
-    error "eco: $count violations left after detailed routing"
-}
+puts "eco: [llength $spliced] routed nets spliced into the edited database"
 
 # Extract the routed wires and time both corners.
-extract_wires 1_metal
-report_corners 1_metal
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/1_metal_electrical.txt
-set antennas [check_antennas -report_file $results/reports/1_metal_antenna.rpt]
+extract_wires $stem
+report_corners $stem
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/${stem}_electrical.txt
+set antennas [check_antennas -report_file $results/reports/${stem}_antenna.rpt]
 puts "route: $antennas antenna violations"
-save_stage 1_metal
+
+# The touched nets on paths below the base's worst setup slack at SS: after the trial route, these
+# are routed again with their neighbours free.
+set file [open $results/1_edit_base_wns.txt]
+set base_wns [string trim [read $file]]
+close $file
+set critical {}
+foreach name $touched {
+    set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$net eq ""} {
+        error "eco: timing has no net $name"
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} continue
+    set slack [get_property $driver slack_max]
+    if {$slack ne "INF" && $slack < $base_wns} {
+        lappend critical $name
+    }
+}
+set file [open $results/${stem}_critical.txt w]
+foreach name $critical {
+    puts $file $name
+}
+close $file
+puts [format "eco: %d touched nets on paths below the base's %.1f ps, listed in %s" [llength $critical] $base_wns \
+    $results/${stem}_critical.txt]
+save_stage $stem
