@@ -601,6 +601,37 @@ setting                 value                    use
 ``TOP_ECO_ROUNDS``      4                        the most rounds
 ======================  =======================  ==================================================
 
+Clock skew trim on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances the top's clock to its own estimate and does not tighten it when its
+bound is lowered: on the release 1.6 base the tree stage stood at 31.2 ps with the bound at 30, 40
+and 55 ps alike, and the routed top's clock pins spread over 35.2 ps at SS, 37.8 ps at sign-off,
+against the target of 30 ps. A stage of its own, ``9d_skew`` (``make top-skew``), trims the spread
+on the routed database after the lane-input sizing. It measures every register's, SRAM's and
+lane's clock pin at SS on the extracted wires (a lane pin with the lane's mean register insertion
+added, the midpoint of early and late arrival, as the clock figures take it), and while the spread
+is over the aim it takes the leaf buffer of the earliest or the latest pin and tries each other
+size and threshold voltage of the tree's buffer (``BUFx4`` to ``BUFx16f``, LVT and RVT). A change
+is kept where it narrows the spread, or moves its leaf in from an end that another leaf shares
+without widening it, and where it leaves setup at SS within ``TOP_SKEW_SETUP_LOSS`` of where it
+stood and hold at FF at ``TOP_SKEW_HOLD_FLOOR`` or over. A leaf that changes threshold voltage
+alone keeps its footprint and wires; a resized leaf is legalised and its nets are routed again, as
+in the slew repair. The new wires move the arrivals once more, so the trim runs in rounds, each on
+the extraction of the round before. No cell is added or removed.
+
+========================  =====================  ===========================================================
+setting                   value                  use
+========================  =====================  ===========================================================
+``TOP_SKEW_AIM``          24 ps                  the spread aimed at on the flow's extraction, 6 ps under the
+                                                 target, since sign-off read 2.7 ps more on the release base
+``TOP_SKEW_ROUNDS``       3                      the most rounds
+``TOP_SKEW_STEPS``        40                     the most changes in a round
+``TOP_SKEW_SETUP_LOSS``   5 ps                   setup at SS that the trim may spend
+``TOP_SKEW_HOLD_FLOOR``   6 ps                   hold at FF that the trim keeps
+``TOP_SKEW_MASTERS``      12 buffers             the cells that a leaf may take
+========================  =====================  ===========================================================
+
 Functional ECO on the routed top
 --------------------------------
 

@@ -47,6 +47,7 @@ target                       result
 ``make top-route``           global and detailed routing, ``9_route.odb``
 ``make top-eco``             repairs on the routed wires, ``9b_eco.odb``
 ``make top-ports``           lane-input sizing on the routed top, ``9c_ports.odb``
+``make top-skew``            clock skew trim on the routed top, ``9d_skew.odb``
 ``make top-final``           fill, ``10_final.odb`` and ``.def``, netlist ``ime.v``, SPEF of
                              each corner (``ime_ss.spef``, ``ime_tt.spef``, ``ime_ff.spef``)
 ``make top-gds``             ``build/top/ime.gds``, with the lane's GDS in each lane instance
@@ -77,6 +78,8 @@ stage              script                           work
                                                     repair on the extracted wires
 ``9c_ports``       ``flow/top/port_sizing.tcl``,    lane inputs' launch cells sized, measured flat,
                    ``flow/top/9c_ports.tcl``        and their nets routed again
+``9d_skew``        ``flow/top/9d_skew.tcl``         leaf buffers of the earliest and latest clock
+                                                    pins resized or swapped in threshold voltage
 ``10_final``       ``flow/top/10_final.tcl``        fill, netlist, extraction, SPEF per corner
 stream             ``flow/top/gds.py``              GDS from the DEF and the cells' and lane's GDS
 =================  ===============================  ================================================

@@ -4,5 +4,5 @@ source flow/common/stage.tcl
 source flow/common/corners.tcl
 source flow/top/final.tcl
 read_corner_libraries {ss tt ff}
-read_db $results/9c_ports.odb
+read_db $results/9d_skew.odb
 finish_top

@@ -9,7 +9,7 @@ CELLS_LANE_DIR ?= $(LANE)
 CELLS_RECORD := runs/top_cells.rst
 
 CELLS_TOP_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_gplace 5_scan_stitch 6_place 6b_spares 7_cts 8_groute 9_route \
-    9b_eco 9c_ports 10_final
+    9b_eco 9c_ports 9d_skew 10_final
 CELLS_LANE_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_gplace 5_scan_stitch 6_place 6b_spares 7_dplace 8_cts 9_groute \
     10_route 11_final
 CELLS_TOP_CENSUS := $(foreach stage,synth $(CELLS_TOP_STAGES),$(CELLS)/top/$(stage).txt)

@@ -222,6 +222,19 @@ top_env = DESIGN=$(TOP_DESIGN) RESULTS=$(TOP) NETLIST=$(TOP_NETLIST) SDC_FILE=$(
     CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) SPARE_MIX='$(SPARE_MIX)' SPARE_TIE=$(SPARE_TIE) SPARE_CLOCK=clk \
     SPARE_SHARE=2.0 SPARE_GRID_DIVISOR=4 SPARE_DISTANCE=$(TOP_SPARE_DISTANCE) SPARE_SEARCH=$(TOP_SPARE_SEARCH) SPARE_GAP=$(TOP_SPARE_GAP)
 
+# clock skew trim on the routed wires (9d_skew)
+# The leaf buffers that drive the earliest and latest clock pins take another size or threshold
+# voltage while the spread at SS is over the aim, in rounds, each routed again and extracted;
+# sign-off read the spread 2.7 ps wider than the flow's extraction on the release base (37.8
+# against 35.2 ps), so the aim lies 6 ps under the target of 30 ps. Setup at SS may lose at most
+# TOP_SKEW_SETUP_LOSS, and hold at FF stays at or over TOP_SKEW_HOLD_FLOOR (or where it stood, if
+# lower), both in ps.
+TOP_SKEW_AIM := 24
+TOP_SKEW_ROUNDS := 3
+TOP_SKEW_STEPS := 40
+TOP_SKEW_SETUP_LOSS := 5
+TOP_SKEW_HOLD_FLOOR := 6
+TOP_SKEW_MASTERS := $(foreach size,4 6f 8 10 12f 16f,$(foreach vt,L R,BUFx$(size)_ASAP7_75t_$(vt)))
 # The stages from the clock tree on time the slow and the fast corner in one session, each with
 # the lane's view of that corner.
 top_corner_libs = $(call corner_libs,$(1),$(TOP_VT)) $(TOP_SRAM_LIBS) $(call TOP_LANE_CORNER_LIB,$(2))
@@ -236,6 +249,8 @@ top_late_env = $(top_env) GROUTE_BUDGETS=$(TOP_GROUTE_BUDGETS) GROUTE_ROUNDS='$(
     ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
     ECO_MAX_SLEW=$(TOP_ECO_MAX_SLEW) ECO_BUFFER=$(TOP_ECO_BUFFER) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
     ECO_DETOUR=$(TOP_ECO_DETOUR) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+    SKEW_AIM=$(TOP_SKEW_AIM) SKEW_ROUNDS=$(TOP_SKEW_ROUNDS) SKEW_STEPS=$(TOP_SKEW_STEPS) \
+    SKEW_SETUP_LOSS=$(TOP_SKEW_SETUP_LOSS) SKEW_HOLD_FLOOR=$(TOP_SKEW_HOLD_FLOOR) SKEW_MASTERS='$(TOP_SKEW_MASTERS)' \
     FILL_CELLS='$(TOP_FILL_CELLS)'
 
 TOP_COMMON := flow/common/stage.tcl $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_LANE_BUDGET_SDC) $(TOP_LANE_LIB)
@@ -243,7 +258,7 @@ TOP_LATE_COMMON := flow/common/stage.tcl flow/common/corners.tcl $(TOP_SDC) $(TO
     $(TOP_LANE_VIEWS)
 top_summary = @grep -E '^(cts|clock|timing|route|eco|final|gds|flat):' $(1) || true
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-ports top-final top-gds top-flat top-flat-groute \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-ports top-skew top-final top-gds top-flat top-flat-groute \
     top-picture top-checks top-check-floorplan top-early top-physical top-power-sources clean-top
 
 # top synthesis
@@ -387,7 +402,16 @@ $(TOP_FINAL) &: $(TOP)/stamps/10_final.md5
 	$(call layout_stage,$(top_late_env),flow/top/10_final.tcl,$(TOP)/logs/10_final.log)
 	$(call top_summary,$(TOP)/logs/10_final.log)
 
-$(TOP)/stamps/10_final.md5: $(TOP)/9c_ports.odb flow/top/10_final.tcl flow/top/final.tcl $(TOP_LATE_COMMON) FORCE
+$(TOP)/9d_skew.odb: private THREADS = $(TOP_ROUTE_THREADS)
+$(TOP)/9d_skew.odb: $(TOP)/stamps/9d_skew.md5
+	$(call layout_stage,$(top_late_env),flow/top/9d_skew.tcl,$(TOP)/logs/9d_skew.log)
+	$(call top_summary,$(TOP)/logs/9d_skew.log)
+	@grep -E '^skew: (round [0-9]+,|[0-9]+ leaf)' $(TOP)/logs/9d_skew.log || true
+
+$(TOP)/stamps/9d_skew.md5: $(TOP)/9c_ports.odb flow/top/9d_skew.tcl flow/top/eco_route.tcl $(TOP_LATE_COMMON) FORCE
+	$(call stamp,$(top_late_env) $(TOP_ROUTE_THREADS))
+
+$(TOP)/stamps/10_final.md5: $(TOP)/9d_skew.odb flow/top/10_final.tcl flow/top/final.tcl $(TOP_LATE_COMMON) FORCE
 	$(call stamp,$(top_late_env))
 
 # The stream takes the cells' layouts and the lane's own GDS for each lane instance. The SRAMs
@@ -412,6 +436,8 @@ top-cts: $(TOP)/7_cts.odb
 top-route: $(TOP)/9_route.odb
 top-eco: $(TOP)/9b_eco.odb
 top-ports: $(TOP)/9c_ports.odb
+
+top-skew: $(TOP)/9d_skew.odb
 top-final: $(TOP_FINAL)
 top-gds: $(TOP_GDS)
 
