@@ -99,9 +99,21 @@ proc group_of {name} {
 
 # a leaf's own extreme on one side, as a figure that falls as the leaf moves inwards: a change
 # must move it in where it leaves the spread as it is, since another leaf may stand at the same end
+proc mean_of {pins} {
+    set values [lmap pin $pins {dict get $::arrival $pin}]
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 proc edge {pins side} {
     set values [lmap pin $pins {dict get $::arrival $pin}]
     return [expr {$side eq "late" ? [tcl::mathfunc::max {*}$values] : -[tcl::mathfunc::min {*}$values]}]
+}
+
+# The constraints count the ports' delays from the registers' mean clock arrival, which the trim
+# moves: read them again before every judgement of setup and hold.
+proc retime {} {
+    read_constraints
+    set_propagated_clock [all_clocks]
 }
 
 proc footprint {master} {
@@ -139,25 +151,44 @@ for {set round 1} {$round <= $::env(SKEW_ROUNDS)} {incr round} {
             set current [get_property $inst ref_name]
             set pins [dict get $groups $cell]
             set edge_before [edge $pins $side]
-            # Rank the other cells by the spread that each gives, on the clock arrival of every pin (a
-            # leaf's input loads its parent, and so its siblings), then by the group's own extreme, and keep the first that narrows the one or moves the other in by 0.1 ps
-            # with the spread kept, within the floors.
+            set mean_before [mean_of $pins]
+            # Time every pin with each other cell on the leaf (a leaf's input loads its parent, and so
+            # its siblings). A cell is acceptable that narrows the spread by 0.1 ps, or keeps it and
+            # moves the leaf's own extreme in by 0.1 ps. Of those within 0.2 ps of the narrowest
+            # spread, the one that moves the leaf least goes first, so that the paths through it
+            # change least; the first that keeps the floors is kept.
             set trials {}
             foreach master $masters {
                 if {$master eq $current} continue
                 replace_cell $inst $master
                 measure_all
                 lassign [extremes] trial_low - trial_high -
-                lappend trials [list [format %.2f [expr {$trial_high - $trial_low}]] [edge $pins $side] $master]
+                set trial_spread [expr {$trial_high - $trial_low}]
+                set trial_edge [edge $pins $side]
+                if {$trial_spread < $spread - 0.1 || ($trial_spread <= $spread + 0.01 && $trial_edge < $edge_before - 0.1)} {
+                    lappend trials [list $trial_spread [expr {abs([mean_of $pins] - $mean_before)}] $master]
+                }
+            }
+            set ranked {}
+            if {[llength $trials]} {
+                set least [lindex [lsort -real -index 0 $trials] 0 0]
+                set near {}
+                set far {}
+                foreach trial $trials {
+                    if {[lindex $trial 0] <= $least + 0.2} {
+                        lappend near $trial
+                    } else {
+                        lappend far $trial
+                    }
+                }
+                set ranked [concat [lsort -real -index 1 $near] [lsort -real -index 0 $far]]
             }
             set best $current
             set best_spread $spread
-            foreach trial [lsort -real -index 0 [lsort -real -index 1 $trials]] {
-                lassign $trial trial_spread trial_edge master
-                if {!($trial_spread < $spread - 0.1 || ($trial_spread <= $spread + 0.01 && $trial_edge < $edge_before - 0.1))} {
-                    continue
-                }
+            foreach trial $ranked {
+                lassign $trial trial_spread shift master
                 replace_cell $inst $master
+                retime
                 set setup [worst_slack -max -corner ss]
                 set hold [worst_slack -min -corner ff]
                 if {$setup >= $setup_floor && $hold >= $hold_floor} {
@@ -165,10 +196,11 @@ for {set round 1} {$round <= $::env(SKEW_ROUNDS)} {incr round} {
                     set best_spread $trial_spread
                     break
                 }
-                puts [format "skew: step %d, %s as %s would give %.1f ps but setup %.1f, hold %.1f ps" $step $cell $master \
-                    $trial_spread $setup $hold]
+                puts [format "skew: step %d, %s as %s would give %.1f ps but setup %.1f, hold %.1f ps" $step $cell \
+                    $master $trial_spread $setup $hold]
             }
             replace_cell $inst $best
+            retime
             measure_all
             if {$best eq $current} {
                 lappend frozen $cell
@@ -213,6 +245,7 @@ for {set round 1} {$round <= $::env(SKEW_ROUNDS)} {incr round} {
     if {$high - $low <= $aim} break
 }
 
+retime
 set antennas [check_antennas -report_file $results/reports/9d_skew_antenna.rpt]
 puts "route: $antennas antenna violations after the trim"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/9d_skew_electrical.txt

@@ -233,7 +233,7 @@ TOP_SKEW_AIM := 24
 TOP_SKEW_ROUNDS := 3
 TOP_SKEW_STEPS := 40
 TOP_SKEW_SETUP_LOSS := 5
-TOP_SKEW_HOLD_FLOOR := 6
+TOP_SKEW_HOLD_FLOOR := 9
 TOP_SKEW_MASTERS := $(foreach size,4 6f 8 10 12f 16f,$(foreach vt,L R,BUFx$(size)_ASAP7_75t_$(vt)))
 # The stages from the clock tree on time the slow and the fast corner in one session, each with
 # the lane's view of that corner.
@@ -249,9 +249,10 @@ top_late_env = $(top_env) GROUTE_BUDGETS=$(TOP_GROUTE_BUDGETS) GROUTE_ROUNDS='$(
     ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
     ECO_MAX_SLEW=$(TOP_ECO_MAX_SLEW) ECO_BUFFER=$(TOP_ECO_BUFFER) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
     ECO_DETOUR=$(TOP_ECO_DETOUR) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-    SKEW_AIM=$(TOP_SKEW_AIM) SKEW_ROUNDS=$(TOP_SKEW_ROUNDS) SKEW_STEPS=$(TOP_SKEW_STEPS) \
-    SKEW_SETUP_LOSS=$(TOP_SKEW_SETUP_LOSS) SKEW_HOLD_FLOOR=$(TOP_SKEW_HOLD_FLOOR) SKEW_MASTERS='$(TOP_SKEW_MASTERS)' \
     FILL_CELLS='$(TOP_FILL_CELLS)'
+# The trim's settings reach its own stage alone, so that a change of them redoes no stage before it.
+top_skew_env = $(top_late_env) SKEW_AIM=$(TOP_SKEW_AIM) SKEW_ROUNDS=$(TOP_SKEW_ROUNDS) SKEW_STEPS=$(TOP_SKEW_STEPS) \
+    SKEW_SETUP_LOSS=$(TOP_SKEW_SETUP_LOSS) SKEW_HOLD_FLOOR=$(TOP_SKEW_HOLD_FLOOR) SKEW_MASTERS='$(TOP_SKEW_MASTERS)'
 
 TOP_COMMON := flow/common/stage.tcl $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_LANE_BUDGET_SDC) $(TOP_LANE_LIB)
 TOP_LATE_COMMON := flow/common/stage.tcl flow/common/corners.tcl $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_LANE_BUDGET_SDC) \
@@ -404,12 +405,12 @@ $(TOP_FINAL) &: $(TOP)/stamps/10_final.md5
 
 $(TOP)/9d_skew.odb: private THREADS = $(TOP_ROUTE_THREADS)
 $(TOP)/9d_skew.odb: $(TOP)/stamps/9d_skew.md5
-	$(call layout_stage,$(top_late_env),flow/top/9d_skew.tcl,$(TOP)/logs/9d_skew.log)
+	$(call layout_stage,$(top_skew_env),flow/top/9d_skew.tcl,$(TOP)/logs/9d_skew.log)
 	$(call top_summary,$(TOP)/logs/9d_skew.log)
 	@grep -E '^skew: (round [0-9]+,|[0-9]+ leaf)' $(TOP)/logs/9d_skew.log || true
 
 $(TOP)/stamps/9d_skew.md5: $(TOP)/9c_ports.odb flow/top/9d_skew.tcl flow/top/eco_route.tcl $(TOP_LATE_COMMON) FORCE
-	$(call stamp,$(top_late_env) $(TOP_ROUTE_THREADS))
+	$(call stamp,$(top_skew_env) $(TOP_ROUTE_THREADS))
 
 $(TOP)/stamps/10_final.md5: $(TOP)/9d_skew.odb flow/top/10_final.tcl flow/top/final.tcl $(TOP_LATE_COMMON) FORCE
 	$(call stamp,$(top_late_env))
