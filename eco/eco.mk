@@ -19,7 +19,7 @@ ECO_PATCH_SOURCE := $(if $(ECO_METAL),$(ECO_SPARE_NETLIST),$(ECO_NETLIST))
 # vectors that the solver chooses so that the changed logic differs in simulation
 ECO_GUIDED := 96
 
-ECO_TARGETS := eco-src eco-bench eco-function eco-synth eco-patch eco-layout eco-frozen eco-frozen-check eco-views \
+ECO_TARGETS := eco-src eco-bench eco-function eco-synth eco-patch eco-layout eco-paths eco-frozen eco-frozen-check eco-views \
     eco-flat eco-checks eco-check-floorplan eco-config eco-config-check signoff-eco
 
 # Refuse an ECO target without a patch before make looks at any stamp, because the stamps of an
@@ -262,6 +262,21 @@ $(ECO)/stamps/gds.md5: $(ECO)/10_final.def $(TOP_LANE_GDS) flow/top/gds.py FORCE
 	$(call stamp,$(TOP_VT) $(TOP_GDS_EMPTY) $(TOP_SRAMS))
 
 eco-layout: $(ECO_FINAL) $(ECO_GDS)
+
+# slack at the changed registers, on the base and on the patched top, each on its own extraction
+# (setup at SS and hold at FF, as runs/eco_irqclear.rst gives them)
+ECO_PATHS_REGISTERS ?= u_egress.irq_error$$_SDFFE_PP0P_ u_egress.rsp_status[0]$$_SDFFE_PP0P_ \
+    u_egress.rsp_status[1]$$_SDFFE_PP0P_
+eco_paths = $(call layout_stage,$(top_late_env) RESULTS=$(ECO) PATHS_DB=$(1)/10_final.odb PATHS_OUT=$(2) \
+    PATHS_REGISTERS='$(ECO_PATHS_REGISTERS)',scripts/eco_paths.tcl,$(ECO)/logs/paths_$(notdir $(1)).log)
+
+.PHONY: eco-paths
+eco-paths: $(ECO_FINAL) $(TOP_FINAL) scripts/eco_paths.tcl
+	$(eco_require)
+	$(call eco_paths,$(TOP),$(ECO)/reports/paths_base.txt)
+	$(call eco_paths,$(ECO),$(ECO)/reports/paths_eco.txt)
+	@paste -d' ' $(ECO)/reports/paths_base.txt $(ECO)/reports/paths_eco.txt | \
+	    awk '{printf "paths: %s setup %s to %s ps, hold %s to %s ps\n", $$1, $$2, $$5, $$3, $$6}'
 
 # the frozen table of the ECO's sign-off, from the patch and the layouts, committed beside the patches
 eco_frozen = python3 scripts/eco_frozen.py --start $(TOP)/10_final.def --final $(ECO)/10_final.def --patch $(ECO_PATCH_REPORT) \
