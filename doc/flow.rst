@@ -612,10 +612,15 @@ on the routed database after the lane-input sizing. It measures every register's
 lane's clock pin at SS on the extracted wires (a lane pin with the lane's mean register insertion
 added, the midpoint of early and late arrival, as the clock figures take it), and while the spread
 is over the aim it takes the leaf buffer of the earliest or the latest pin and tries each other
-size and threshold voltage of the tree's buffer (``BUFx4`` to ``BUFx16f``, LVT and RVT). A change
-is kept where it narrows the spread, or moves its leaf in from an end that another leaf shares
-without widening it, and where it leaves setup at SS within ``TOP_SKEW_SETUP_LOSS`` of where it
-stood and hold at FF at ``TOP_SKEW_HOLD_FLOOR`` or over. A leaf that changes threshold voltage
+size and threshold voltage of the tree's buffer (``BUFx4`` to ``BUFx16f``, LVT and RVT), timing
+every pin after each trial, since a leaf's input loads its parent and so moves its siblings. A cell
+is acceptable where it narrows the spread, or moves its leaf in from an end that another leaf
+shares without widening it. Of the acceptable cells within 0.2 ps of the narrowest spread, the one
+that moves the leaf least is tried first, so that the paths through the leaf change least, and it
+is kept where setup at SS stays within ``TOP_SKEW_SETUP_LOSS`` of where it stood and hold at FF at
+``TOP_SKEW_HOLD_FLOOR`` or over. The constraints are read again before each such judgement, because
+the ports' delays count from the registers' mean clock arrival, which the trim moves. A leaf that
+changes threshold voltage
 alone keeps its footprint and wires; a resized leaf is legalised and its nets are routed again, as
 in the slew repair. The new wires move the arrivals once more, so the trim runs in rounds, each on
 the extraction of the round before. No cell is added or removed.
@@ -628,7 +633,7 @@ setting                   value                  use
 ``TOP_SKEW_ROUNDS``       3                      the most rounds
 ``TOP_SKEW_STEPS``        40                     the most changes in a round
 ``TOP_SKEW_SETUP_LOSS``   5 ps                   setup at SS that the trim may spend
-``TOP_SKEW_HOLD_FLOOR``   6 ps                   hold at FF that the trim keeps
+``TOP_SKEW_HOLD_FLOOR``   9 ps                   hold at FF that the trim keeps (or where it stood, if lower)
 ``TOP_SKEW_MASTERS``      12 buffers             the cells that a leaf may take
 ========================  =====================  ===========================================================
 

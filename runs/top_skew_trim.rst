@@ -1,0 +1,73 @@
+Clock skew trim of the routed top
+=================================
+
+Release 1.6's base signed off with a clock skew of 37.8 ps against the target of 30 ps
+(``make_signoff.rst``, first release run). Its tree stage stood at 31.2 ps whether the tree
+builder's bound was 30, 40 or 55 ps, and the corner's fix, which moved the latest registers'
+logic out of the north-east corner, had been the attempt before (``top_corner_r16.rst``). The
+stage ``9d_skew`` (``flow/top/9d_skew.tcl``, flow guide, section Clock skew trim on the routed
+top) therefore trims the spread on the routed database instead. Every run below was made on 27
+December 2026 between 12:20 and 14:10 UTC on the routed top of the first release run (its
+``9c_ports.odb`` and extraction, in the release clone's build), with the script as it stood at
+each step; spreads are the flow's, at SS on the stage's own extraction, over the 9,868 registers,
+the 10 SRAM clock pins and the 4 lane clock pins with the lane's mean insertion added.
+
+Where the spread came from
+--------------------------
+
+On the routed base the clock pins spread from 273.2 ps (``u_pad_buffer.return_data[164]``) to
+308.5 ps (``u_node_cache.u_data_high``'s SRAM). The ends were a few leaves: at the early end
+``clknet_leaf_74_clk`` (64 registers of the pad buffer, 273.2 to 276.8 ps on a ``BUFx12f``), then
+leaves at 278.5 to 281 ps; at the late end the leaves of three SRAMs (``BUFx8``, one pin each,
+306.7 and 308.5 ps) and the gated leaves of ``u_dispatch`` and ``u_config`` (``BUFx4`` and
+``BUFx8``, up to 306.7 ps). The median pin stood at 291.1 ps, and 98% of the pins lay within
+279.3 to 304.2 ps. Trying each of the tree's buffer cells on one leaf at a time, on the base's own
+wires, moved a 64-register leaf by +7.7 ps (``BUFx10``) to +28.8 ps (``BUFx8`` RVT), and an SRAM's
+leaf by -13.0 ps (``BUFx12f``) to +13.9 ps.
+
+Runs
+----
+
+=====  ======================================================  ========  =======  ========  =========
+run    trim                                                    changes   spread   setup SS  hold FF
+=====  ======================================================  ========  =======  ========  =========
+base   none (``9c_ports``)                                     0         35.2     +60.2     +10.1
+K1     aim 26 ps, the leaf's own pins timed, one end at a      4         28.2     n/a       n/a
+       time, stops where either end cannot narrow
+K2     aim 25 ps, a leaf may move in from a shared end         17        31.3     n/a       n/a
+K3     as K2, every pin timed after each trial                 17        26.0     +60.2     +9.7
+K4     as K3, aim 22 ps                                        52        25.4     +60.2     +7.3
+K5     as K3, a second round on the new extraction             19        25.0     +60.2     +9.7
+K6     aim 24 ps, up to three rounds                           29        23.8     +60.2     +10.0
+K7     as K6, the least move first, constraints read again,    24        23.8     +60.6     +10.1
+       hold floor 9 ps (the release's)
+=====  ======================================================  ========  =======  ========  =========
+
+Changes count the leaf buffers changed over all rounds, setup and hold are the flow's own after
+the stage (worst slack at SS and at FF); those of K1 and K2 were not kept.
+
+K1 stopped after four changes, because the latest SRAM and a gated leaf of ``u_dispatch`` stood
+at the same 306.7 ps, so that moving either alone did not narrow the spread. K2 let a leaf move in
+from an end that another leaf shares. Its trials timed only the changed leaf's own pins, and read
+23.3 ps, but a leaf that takes a larger buffer loads its parent net, which delays the leaf's
+siblings: after the route and the extraction the spread was 31.3 ps, set by a ``u_config`` leaf
+that none of the changes touched. K3 times every pin after each trial (about a second a trial)
+and met its aim on the trials; the resized leaves' own new wires left 26.0 ps. K4 showed that a
+lower aim buys little for many more changes and costs hold. K5 and K6 trim again on the
+extraction of the round before; in K6 the first round's new wires left 28.3 ps, and the second
+round's three changes took the spread to 23.8 ps. No cell was added or removed, setup at SS
+stayed where it stood, hold at FF moved by 0.1 to 0.4 ps (2.8 ps in K4), and K6 took 4 minutes
+18 seconds on six threads.
+
+K6 was the first committed trim, and the second release clone was built with it. Read with the
+constraints of the final stage, which count the ports' delays from the registers' mean clock
+arrival after the trim, its hold at FF was +7.9 ps rather than the stage's +10.0 ps
+(``req_opcode[2]`` into ``u_ingress.opcode[2]``), since the stage had judged every trial with the
+constraints read before the trim. It had also taken the seed SRAM's leaf to ``BUFx12f``, 13 ps
+earlier, where 1.5 ps would have served, and the patched top built on it lost that much on the
+base path from ``u_ingress.entry[2]`` into the seed SRAM's address that the patch taps: +31.2 ps in
+the flow against the base's +63.2 ps. K7 reads the constraints again before each judgement of
+setup and hold, keeps hold at FF at 9 ps, and of the cells within 0.2 ps of the narrowest spread
+tries first the one that moves the leaf least. Its final stage read setup +59.1 ps and hold
++10.1 ps at FF, and the patched top on it +40.7 ps in the flow (226 nets rerouted), against
++41.0 ps on the untrimmed base. The release is built with K7 (``make_signoff.rst``).
