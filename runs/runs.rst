@@ -126,6 +126,18 @@ E16 seven ECO trials on R16a and R16b          top    ``1_metal``   -1,781.3   n
 E16 best of the seven (routed wire x3)         top    ``1_metal``   +52.0      n/a       +10.4     0         0      n/a        ``eco_irqclear.rst``
 E16 trials A to H on the release base          top    ``1_metal``   -87.1      n/a       +10.1     0         0      n/a        ``eco_irqclear.rst``
 E16 best of A to H (tap buffers at 10 um)      top    ``1_metal``   +41.5      n/a       +10.1     0         0      n/a        ``eco_irqclear.rst``
+release 1.6, first run (``ea31ac5``)           both   sign-off      +47.4      0         +10.1     0         0      n/a        ``make_signoff.rst``
+E16m ECO, every untouched net held             top    ``1_metal``   -28.4      n/a       +10.1     0         0      n/a        ``eco_irqclear.rst``
+E16n as E16m, critical nets routed first       top    ``1_metal``   +13.1      n/a       +10.1     0         0      n/a        ``eco_irqclear.rst``
+E16o as E16n, timed global route               top    ``1_metal``   +33.4      n/a       +10.1     0         0      n/a        ``eco_irqclear.rst``
+E16p as E16o, tapped nets keep wires           top    ``1_metal``   +42.1      n/a       +10.1     0         0      n/a        ``eco_irqclear.rst``
+E16q trial and final route, sign-off           top    sign-off      +47.3      0         +10.1     0         0      n/a        ``eco_irqclear.rst``
+release 1.6, second run (``64bff28``)          both   sign-off      +47.3      0         +10.1     0         0      n/a        ``make_signoff.rst``
+K1 to K5 skew trim trials                      top    ``9d_skew``   +60.2      n/a       +7.3      0         0      n/a        ``top_skew_trim.rst``
+K6 skew trim, three rounds, 23.8 ps            top    ``10_final``  +63.2      n/a       +7.9      0         0      n/a        ``top_skew_trim.rst``
+K6 release clone, sign-off of the base         top    sign-off      +50.1      0         +9.1      0         0      n/a        ``top_skew_trim.rst``
+K7 least move first, 23.8 ps                   top    ``10_final``  +59.1      n/a       +10.1     0         0      n/a        ``top_skew_trim.rst``
+K7 patched top on it                           top    ``10_final``  +40.7      n/a       +10.1     0         0      n/a        ``eco_irqclear.rst``
 =============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
 
 Lane rows

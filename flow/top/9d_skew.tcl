@@ -5,8 +5,9 @@
 # pins take another size or threshold voltage, one leaf at a time, while the spread of the registers',
 # SRAMs' and lanes' clock arrival (a lane's pin with the lane's mean register insertion added) is over
 # the aim. Each change is timed on the stage's own extracted wires before it is kept, and kept only
-# where it narrows the spread (or moves its leaf in from an end that another leaf shares) and leaves
-# setup at SS and hold at FF within their floors. A change of threshold voltage alone keeps the
+# where it narrows the spread (or moves its leaf in from an end that another leaf shares), keeps the
+# leaf's clock transition at TT within the aim and leaves setup at SS and hold at FF within their
+# floors. A change of threshold voltage alone keeps the
 # cell's footprint and pins, so its wires stay; a change of size is legalised and its nets routed
 # again, as in the slew repair. The changed leaves' new wires move their arrival too, so the trim
 # runs in rounds, each on the extraction of the round before.
@@ -14,17 +15,18 @@
 source flow/common/stage.tcl
 source flow/common/corners.tcl
 source flow/top/eco_route.tcl
-read_corner_libraries {ss ff}
+read_corner_libraries {ss tt ff}
 read_db $results/9c_ports.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
     read_spef -corner $corner $results/9c_ports.spef
 }
 
 set aim $::env(SKEW_AIM)
+set max_slew $::env(SKEW_MAX_SLEW)
 set masters $::env(SKEW_MASTERS)
 set lane_insertion $::env(LANE_INSERTION)
 
@@ -116,6 +118,19 @@ proc retime {} {
     set_propagated_clock [all_clocks]
 }
 
+# the worst rising clock transition at TT over a leaf's pins, where sign-off judges the clock slew
+proc slew_tt {pins} {
+    set worst 0
+    foreach name $pins {
+        with_output_to_variable text [list report_slews -scenes tt [get_pins $name]]
+        if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> - late]} {
+            error "skew: no rising slew at TT at $name"
+        }
+        set worst [expr {max($worst, $late)}]
+    }
+    return $worst
+}
+
 proc footprint {master} {
     return [regsub {_ASAP7_75t_[A-Z]+$} $master ""]
 }
@@ -131,6 +146,7 @@ puts [format "skew: floors setup %.1f ps at SS, hold %.1f ps at FF" $setup_floor
 
 # Trim, route the changed leaves again and extract, and trim once more on the new wires, since the
 # changed leaves' own wires move their arrival too.
+set all_changed {}
 for {set round 1} {$round <= $::env(SKEW_ROUNDS)} {incr round} {
     global_route -start_incremental
     set frozen {}
@@ -165,7 +181,8 @@ for {set round 1} {$round <= $::env(SKEW_ROUNDS)} {incr round} {
                 lassign [extremes] trial_low - trial_high -
                 set trial_spread [expr {$trial_high - $trial_low}]
                 set trial_edge [edge $pins $side]
-                if {$trial_spread < $spread - 0.1 || ($trial_spread <= $spread + 0.01 && $trial_edge < $edge_before - 0.1)} {
+                if {($trial_spread < $spread - 0.1 || ($trial_spread <= $spread + 0.01 && $trial_edge < $edge_before - 0.1))
+                    && [slew_tt $pins] <= $max_slew} {
                     lappend trials [list $trial_spread [expr {abs([mean_of $pins] - $mean_before)}] $master]
                 }
             }
@@ -209,6 +226,7 @@ for {set round 1} {$round <= $::env(SKEW_ROUNDS)} {incr round} {
             if {![dict exists $changes $cell]} {
                 dict set changes $cell $current
             }
+            lappend all_changed $cell
             puts [format "skew: round %d step %d, %s (%d pins) %s to %s, spread %.1f to %.1f ps" $round $step $cell \
                 [llength $pins] $current $best $spread $best_spread]
             set moved 1
@@ -238,11 +256,31 @@ for {set round 1} {$round <= $::env(SKEW_ROUNDS)} {incr round} {
         global_route -end_incremental
     }
     extract_wires 9d_skew
+    read_spef -corner tt $results/9d_skew.spef
     measure_all
     lassign [extremes] low earliest high latest
     puts [format "skew: round %d, spread %.1f ps on the stage's extraction (%s at %.1f to %s at %.1f), %.1f before" \
         $round [expr {$high - $low}] $earliest $low $latest $high $start_spread]
     if {$high - $low <= $aim} break
+}
+
+# The changed leaves' clock transition at TT on the last extraction: the trials keep it within the
+# aim on the wires before each round's route, and the stage fails where the new wires take it over
+# the bound.
+set worst 0
+set changed_leaves [lsort -unique $all_changed]
+set worst_leaf ""
+foreach cell $changed_leaves {
+    set leaf_slew [slew_tt [dict get $groups $cell]]
+    if {$leaf_slew >= $worst} {
+        set worst $leaf_slew
+        set worst_leaf $cell
+    }
+}
+puts [format "skew: %d leaves changed in all, worst clock transition at TT at their pins %.1f ps (%s), aim %.1f ps" \
+    [llength $changed_leaves] $worst $worst_leaf $max_slew]
+if {$worst > $::env(SKEW_SLEW_BOUND)} {
+    error "skew: a changed leaf's clock transition at TT is over $::env(SKEW_SLEW_BOUND) ps"
 }
 
 retime

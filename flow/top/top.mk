@@ -234,6 +234,11 @@ TOP_SKEW_ROUNDS := 3
 TOP_SKEW_STEPS := 40
 TOP_SKEW_SETUP_LOSS := 5
 TOP_SKEW_HOLD_FLOOR := 9
+# the most clock transition at TT at a changed leaf's pins, in ps, aimed at in the trials and
+# bounding the stage's result on its last extraction; sign-off allows 60 ps and read 47.2 ps on the
+# untrimmed base
+TOP_SKEW_MAX_SLEW := 52
+TOP_SKEW_SLEW_BOUND := 56
 TOP_SKEW_MASTERS := $(foreach size,4 6f 8 10 12f 16f,$(foreach vt,L R,BUFx$(size)_ASAP7_75t_$(vt)))
 # The stages from the clock tree on time the slow and the fast corner in one session, each with
 # the lane's view of that corner.
@@ -252,7 +257,8 @@ top_late_env = $(top_env) GROUTE_BUDGETS=$(TOP_GROUTE_BUDGETS) GROUTE_ROUNDS='$(
     FILL_CELLS='$(TOP_FILL_CELLS)'
 # The trim's settings reach its own stage alone, so that a change of them redoes no stage before it.
 top_skew_env = $(top_late_env) SKEW_AIM=$(TOP_SKEW_AIM) SKEW_ROUNDS=$(TOP_SKEW_ROUNDS) SKEW_STEPS=$(TOP_SKEW_STEPS) \
-    SKEW_SETUP_LOSS=$(TOP_SKEW_SETUP_LOSS) SKEW_HOLD_FLOOR=$(TOP_SKEW_HOLD_FLOOR) SKEW_MASTERS='$(TOP_SKEW_MASTERS)'
+    SKEW_SETUP_LOSS=$(TOP_SKEW_SETUP_LOSS) SKEW_HOLD_FLOOR=$(TOP_SKEW_HOLD_FLOOR) SKEW_MAX_SLEW=$(TOP_SKEW_MAX_SLEW) \
+    SKEW_SLEW_BOUND=$(TOP_SKEW_SLEW_BOUND) SKEW_MASTERS='$(TOP_SKEW_MASTERS)'
 
 TOP_COMMON := flow/common/stage.tcl $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_LANE_BUDGET_SDC) $(TOP_LANE_LIB)
 TOP_LATE_COMMON := flow/common/stage.tcl flow/common/corners.tcl $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_LANE_BUDGET_SDC) \
