@@ -617,8 +617,8 @@ every pin after each trial, since a leaf's input loads its parent and so moves i
 is acceptable where it narrows the spread, or moves its leaf in from an end that another leaf
 shares without widening it. Of the acceptable cells within 0.2 ps of the narrowest spread, the one
 that moves the leaf least is tried first, so that the paths through the leaf change least, and it
-is kept where setup at SS stays within ``TOP_SKEW_SETUP_LOSS`` of where it stood and hold at FF at
-``TOP_SKEW_HOLD_FLOOR`` or over. The constraints are read again before each such judgement, because
+is kept where it keeps the leaf's clock transition at TT within ``TOP_SKEW_MAX_SLEW``, setup at SS
+within ``TOP_SKEW_SETUP_LOSS`` of where it stood and hold at FF at ``TOP_SKEW_HOLD_FLOOR`` or over. The constraints are read again before each such judgement, because
 the ports' delays count from the registers' mean clock arrival, which the trim moves. A leaf that
 changes threshold voltage
 alone keeps its footprint and wires; a resized leaf is legalised and its nets are routed again, as
@@ -634,6 +634,10 @@ setting                   value                  use
 ``TOP_SKEW_STEPS``        40                     the most changes in a round
 ``TOP_SKEW_SETUP_LOSS``   5 ps                   setup at SS that the trim may spend
 ``TOP_SKEW_HOLD_FLOOR``   9 ps                   hold at FF that the trim keeps (or where it stood, if lower)
+``TOP_SKEW_MAX_SLEW``     52 ps                  the most clock transition at TT at a changed leaf's pins in a
+                                                 trial; sign-off allows 60 ps
+``TOP_SKEW_SLEW_BOUND``   56 ps                  the stage fails where its last extraction takes a changed
+                                                 leaf's transition over this
 ``TOP_SKEW_MASTERS``      12 buffers             the cells that a leaf may take
 ========================  =====================  ===========================================================
 

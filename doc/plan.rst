@@ -452,7 +452,8 @@ Clock
 ``clk`` enters at the middle of the west pin group (0, 71.6 um). One tree drives every sink of the
 top in one build: 9,764 registers, the 26 clock gates, the clock pins of the ten top SRAMs and the
 four lane clock pins. Nothing is added to a clock net once the tree has been balanced on it, and no
-delay buffer stands in front of a lane or SRAM clock pin.
+delay buffer stands in front of a lane or SRAM clock pin; after routing, the skew trim only resizes
+leaf buffers or swaps their threshold voltage (Skew target, below).
 
 Trunk and branches
 ~~~~~~~~~~~~~~~~~~
@@ -551,9 +552,13 @@ its port *d* ps of budget. Between two registers, the hold uncertainty of 8 ps a
 the clock path that they do not share come on top of their skew.
 
 The target is 30 ps between the latest and the earliest sink at SS, over the top's registers, the
-SRAM clock pins and the lanes' registers (lane pin plus mean insertion). The stage stops a tree
+SRAM clock pins and the lanes' registers (lane pin plus mean insertion). The tree stage stops a tree
 beyond 32 ps, since release 1.6's base tree stood at 31.2 ps with every bound of the builder tried,
-and the release reports the 30 ps as a missed target. The window alone does not bound a register's distance from the mean, so the
+and routing widened it to 35.2 ps (37.8 ps at sign-off). The target is met after routing instead:
+the stage ``9d_skew`` gives the leaf buffers of the earliest and latest pins another size or
+threshold voltage until the spread on the extracted wires is within 24 ps, within floors on setup,
+hold and the clock transition (flow guide, section Clock skew trim on the routed top;
+``runs/top_skew_trim.rst``). The window alone does not bound a register's distance from the mean, so the
 functional port-register skew has its own target of 20 ps, which leaves 24 ps of the sign-off limit
 for routing and for a mean that is not centred; sign-off's ``port_skew`` measures it. The builder
 accepts any skew of its own tree up to its bound, so the stage checks the window itself. With a

@@ -70,4 +70,24 @@ the flow against the base's +63.2 ps. K7 reads the constraints again before each
 setup and hold, keeps hold at FF at 9 ps, and of the cells within 0.2 ps of the narrowest spread
 tries first the one that moves the leaf least. Its final stage read setup +59.1 ps and hold
 +10.1 ps at FF, and the patched top on it +40.7 ps in the flow (226 nets rerouted), against
-+41.0 ps on the untrimmed base. The release is built with K7 (``make_signoff.rst``).
++41.0 ps on the untrimmed base.
+
+The second release clone's sign-off of the base built with K6 failed on the clock slew alone:
+66.4 ps at TT against the limit of 60 ps at ``u_pad_buffer.return_data[168]``, whose leaf K6 had
+taken down to ``BUFx6f`` RVT, with 163 of 9,868 pins over (28 checks passed; setup +50.1 ps, hold
++9.1 ps). The trim's trials had not looked at the transition. Each trial now keeps the changed
+leaf's worst rising transition at TT within 52 ps (``TOP_SKEW_MAX_SLEW``), and the stage fails
+where the last extraction takes a changed leaf over 56 ps (``TOP_SKEW_SLEW_BOUND``). On this base
+that changed none of K7's choices: the worst changed leaf read 53.2 ps on the last extraction
+(``clkbuf_leaf_100_clk``). Sign-off's clock group alone (``signoff run --only clocks``) on the top
+that K7 left gave:
+
+================================  ==============  ==============
+figure, sign-off                  untrimmed base  K7
+================================  ==============  ==============
+clock skew, SS                    37.8 ps         24.7 ps
+clock slew at register pins, TT   47.2 ps         54.2 ps
+port-register skew, func, SS      12.3 ps         12.0 ps
+================================  ==============  ==============
+
+The release is built with K7 and these bounds (``make_signoff.rst``).
