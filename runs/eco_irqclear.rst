@@ -116,40 +116,75 @@ endpoint                                 setup, base      setup, patched   hold,
 The change adds 1,398 um of wire (sign-off's wire length, 1,151,512 um against the base's
 1,150,114 um).
 
+Routing the change
+------------------
+
+The first release run routed the 89 touched nets in the router's ECO mode with every other net
+free, and the router ripped up and routed again about 330 of their neighbours to clear its own
+violations: 416 nets rerouted against the goal of 300 (sign-off of commit ``ea31ac5``). Neither a
+fixed wire type nor ``dont_touch`` keeps the router off a net; a special net it leaves alone. The
+metal stage was therefore split into the edits, a scratch session from the edited DEF in which
+every other net is special, its wire copied shape by shape into special wiring, and a splice of the
+routed wires back into the edited database, step by step as the router encoded them (flow guide,
+section Routing a metal-only change). The trials ran on the routed base of the first release run
+(its ``10_final.odb``, in the release clone's build) between 11:55 and 12:30 UTC on 27 December
+2026; setup is the flow's own at SS on the extraction of the spliced top (base +60.2 ps), and the
+nets are those whose wiring changed against the base.
+
+=====  ==========================================================  ==========  ===========  =========
+run    routing                                                     nets        setup SS     sign-off
+=====  ==========================================================  ==========  ===========  =========
+E16m   every untouched net held, global routing without timing     106         -28.4 ps
+E16n   as E16m, then the 27 nets under the base's slack routed     176         +13.1 ps
+       first with every neighbour free
+E16o   as E16n, global routing with the constraints loaded, clock  153         +33.4 ps
+       nets held in the first pass
+E16p   as E16o, nets that only gain pins keep their wires          211         +42.1 ps
+E16q   the committed flow: trial (all held) and final route        106, 211    +3.0, +41.0  PASS
+=====  ==========================================================  ==========  ===========  =========
+
+Holding every net cost setup: the change's wires climbed over the held M2 and M3 wiring to M5 and
+M6 (42 um of M2 and 38 um of M3 against 278 and 187 um when routed free, for about the same length
+of 1,954 um), and their capacitance rose by 59 fF in all (396.7 to 456.1 fF), up to 5.4 fF on one
+tap net. Where a pin could not be reached clean among the held wires (two NOR2 and NAND2 spares of
+``spare_19`` side by side), the 17 held signal nets within 0.25 um of the four violations were freed
+and routed again. Routing the 25 to 27 nets of the paths below the base's slack first, with their
+neighbours free, gave the setup back for 48 to 97 moved neighbours; global routing weighed them
+only once the constraints were loaded (+13.1 to +33.4 ps), and a net that only gains a pin now keeps
+its wire, which the router extends to the new pin (+42.1 ps). The committed flow takes the critical
+nets from a trial route of its own, timed on the trial's extraction: on this base the trial read
++3.0 ps with 106 nets changed and listed 25 critical nets, and the final route moved 97 neighbours
+in its first pass and freed 25 held nets in its second, 211 nets in all (89 touched and 122
+untouched), at +41.0 ps against the earlier flow's +41.5 ps.
+
 Sign-off
 --------
 
-``signoff/ime_irqclear.toml`` ran in the release's ``make signoff`` (``runs/make_signoff.rst``,
-release 1.6) and failed on one goal::
+E16q signed off in the working build (``signoff/ime_irqclear.toml``: 31 checks passed, frozen 5 of
+5, goals 8 of 8 with ``nets_rerouted`` 211, setup at SS +47.3 ps against the base's +50.8 ps). The
+release run of commit ``64bff28`` in a fresh clone (``make_signoff.rst``) gave the same figures::
 
    PASS  frozen       5 of 5 items passed
-   FAIL  goals        7 of 8 items passed
-           fail nets_rerouted: 416 (at most 300)
-   SIGNOFF FAIL ime-irqclear (not signed off): 29 passed; failed: goals
+   PASS  goals        8 of 8 items passed
+   SIGNOFF PASS ime-irqclear: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 ===========================  ============  ==========================  ===================
 figure                       goal          patched top                 base
 ===========================  ============  ==========================  ===================
 cells added, removed         0, 0          0, 0
 cells moved, resized         0, 0          0, 0
-nets rerouted                at most 300   416                         
-setup WNS, func, SS          base -5 ps    +47.4 ps                    +50.8 ps
+nets rerouted                at most 300   211 (89 touched)
+setup WNS, func, SS          base -5 ps    +47.3 ps                    +50.8 ps
 hold WNS, func, FF                         +10.1 ps                    +10.1 ps
-clock skew, port skew, SS                  37.7 ps, 12.3 ps            37.8 ps, 12.3 ps
-power at the workload                      102.12 mW                   102.11 mW
+clock skew, port skew, SS                  38.0 ps, 13.8 ps            37.8 ps, 12.3 ps
+power at the workload                      102.14 mW                   102.11 mW
+wire length                                1,151,577 um                1,150,114 um
 ===========================  ============  ==========================  ===================
 
-Of the 416 nets, 45 are new (the patch's own and those of its tap and long-wire buffers), 17 are
-the tie nets of the clusters whose spares were taken, about 27 are routed nets that the patch taps
-or re-drives, and the other 330 or so are neighbours that the router ripped up and routed again to
-clear its own violations around the new wires (counted by comparing the nets' wiring in the two
-DEF files of the first release run). The trials A to L of the spare assignment, counted the same way against the final base (which
-holds about 35 more changed nets from its later lane-input sizing), rerouted between 383 and 810
-nets, the fewest with taps judged by their nearest pin at 20 um (K, whose setup was +25.0 ps), so
-no choice of spares alone brings the change under 300. The goal is missed. Each of the 89 touched nets is routed
-again with every other net free to move, and the router's ECO mode does not keep the others where
-they were. Holding every untouched net as fixed special wiring in a scratch session and splicing
-the routed changed nets back is the next attempt.
+The change adds 1,463 um of wire. Of its 211 rerouted nets, 45 are new (the patch's own and those of
+its tap and long-wire buffers), 17 are the tie nets of the clusters whose spares were taken, 27 are
+routed nets that the patch taps or re-drives, 97 are neighbours that the first pass of the final
+route moved round the critical nets, and 25 are held nets freed next to violations of the second.
 
 Equivalence with the patched RTL, the patched bench on the RTL and on both netlists from three
 random starts and all ones, the flat table (every lane port group within its budget), the scan
