@@ -250,11 +250,13 @@ Clock arrival against its estimates
 The top's hold is repaired after the tree and on the global routes, on estimated wires, so the
 estimates must place each register's clock where the routed top has it. ``make top-clock-arrival``
 times every clock pin of the top (registers, SRAMs, lanes and clock gates) on the tree stage's
-placement estimate, on the global routes and on the routed top's extraction, at SS and FF, one
-corner a session (``flow/top/clock_arrival.tcl``). ``make top-clock-correlation`` compares each
-register's estimate with extraction (``scripts/clock_correlation.py``) and fails where the 99th
+placement estimate, on the global routes, on the routed top's extraction before the skew trim
+(``9c_ports``) and on the final top's, at SS and FF, one corner a session
+(``flow/top/clock_arrival.tcl``). ``make top-clock-correlation`` compares each register's estimate
+with the routed top before the trim (``scripts/clock_correlation.py``), the tree that the estimates
+were made of, since the trim then moves some leaves on purpose, and fails where the 99th
 percentile of the absolute difference exceeds 10 ps (``TOP_ARRIVAL_BAR``) at either stage and
-corner. ``make top-clock-figures`` gives the routed top's spread, the tree's cells and the clock
+corner. ``make top-clock-figures`` gives the final top's spread, the tree's cells and the clock
 power beside sign-off's figures. ``make signoff`` runs both after its checks and reports a missed
 bar without failing, because the bar is a target of the release, not a limit of the specification;
 the release notes list a miss. ``make clock-correlation-test``, part

@@ -90,4 +90,11 @@ clock slew at register pins, TT   47.2 ps         54.2 ps
 port-register skew, func, SS      12.3 ps         12.0 ps
 ================================  ==============  ==============
 
+The trim moves some registers' clock on purpose, by up to 13 ps, so the clock correlation, which
+measures how well the tree stage's and the global routes' estimates place each register's clock,
+now compares them with the routed top before the trim (``9c_ports``), the tree that they were
+made of. On K7's base the p99 differences were 9.4 and 8.0 ps at the tree stage (SS, FF) and 5.0
+and 4.8 ps on the global routes against ``9c_ports``, and 12.5, 8.3, 9.1 and 5.3 ps against the
+trimmed final top (``make top-clock-correlation`` with each reference).
+
 The release is built with K7 and these bounds (``make_signoff.rst``).
