@@ -251,3 +251,11 @@ the commits of the spare stage, and the ECO rows on the routed bases R16a and R1
 release base of the fresh clone (``spare_cells.rst``, ``eco_irqclear.rst``). Timing of the E16
 rows is the flow's own on the metal stage's extraction, each row the worst of its trials or the
 best, as named; the release's figures are those of ``make_signoff.rst``.
+
+The rows of the ECO's routing and of the skew trim ran on 27 December 2026 between 11:55 and 14:10
+UTC on the routed base of the first release run, in the release clone's build, with the scripts
+as each row names them (``eco_irqclear.rst``, ``top_skew_trim.rst``). Their timing is the flow's own
+on the stage's extraction, setup at SS and hold at FF; the K1 to K5 row gives the best setup and
+the worst hold of the five. The release runs are those of ``make_signoff.rst``: the second ran the
+committed ECO routing on the untrimmed base, and the K6 clone stopped after its top's sign-off
+failed on the clock slew.
