@@ -292,7 +292,12 @@ pin by the latest insertion of its view, so the top builds its tree against a co
 view whose clock tree paths are the midpoint of the view's earliest and latest, and the lane's
 registers then meet the top's at the mean. The SRAM clock pins are sinks like registers. No buffer
 is added in front of a lane or SRAM clock pin once the tree stands. The tree stage reports every
-sink against the mean and stops when they lie more than 30 ps apart at SS.
+sink against the mean and stops when they lie more than 32 ps apart at SS. After routing, the skew
+trim gives the leaf buffers of the earliest and latest sinks another size or threshold voltage
+until the sinks lie within 24 ps on the extracted wires; in release 1.6 it changed 23 leaves, and
+sign-off reads a clock skew of 24.7 ps on the base and 27.6 ps on the patched top that is handed
+off, whose mean clock arrival at SS is 303.8 ps (flow guide, section Clock skew trim on the routed
+top).
 
 ==============================================  ======================================  ===============================
 figure, SS                                      release 1.5                             source

@@ -792,12 +792,13 @@ patched top keeps the same tree. Its figures:
 ==================================  =============================================
 figure                              sign-off, top base (patched top)
 ==================================  =============================================
-setup WNS, func                     +50.8 ps SS (+47.4 ps)
+setup WNS, func                     +50.9 ps SS (+47.2 ps)
 hold WNS, func                      +10.1 ps FF (+10.1 ps)
-clock skew                          37.8 ps (37.7 ps)
-port register skew, func            12.3 ps SS (limit 44.4 ps)
-port register skew, shift           20.3 ps SS, every register (limit 500 ps)
-clock slew at registers             47.2 ps at TT (limit 60 ps), at a spare flop
+clock skew                          24.7 ps (27.6 ps), after the trim; 37.8 ps
+                                    before it
+port register skew, func            12.1 ps SS (limit 44.4 ps)
+port register skew, shift           14.1 ps SS, every register (limit 500 ps)
+clock slew at registers             54.2 ps at TT (limit 60 ps), at a spare flop
 power (top's workload)              102.1 mW, 89.0 mW of it in macros and lanes
 static IR drop, worst rail          1.22% (limit 2.0%)
 ==================================  =============================================

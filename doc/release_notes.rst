@@ -36,8 +36,18 @@ Changes since 1.5
   vectors that the solver chooses so that the changed logic differs, and serves a new net through
   an inverter where a routed net carries its complement; ``scripts/eco_spares.py`` maps each gate
   of the patch onto a spare, moves the gates between free spares to shorten their wires and drives
-  a net over 40 um through a spare buffer; ``flow/eco/1_metal.tcl`` only cuts and joins wires and
-  routes the touched nets again. Its sign-off configuration is ``signoff/ime_irqclear.toml``.
+  a net over 40 um through a spare buffer. The layout only cuts and joins wires
+  (``flow/eco/1_edit.tcl``) and routes the touched nets in a scratch session from the edited DEF in
+  which every other net is held as special wiring (``flow/eco/1_route.tcl``): first a trial with
+  every net held, then a route that frees the neighbours of the nets that the trial leaves below
+  the base's setup slack, each spliced into the edited database step by step
+  (``flow/eco/1_metal.tcl``; flow guide, section Routing a metal-only change). Its sign-off
+  configuration is ``signoff/ime_irqclear.toml``.
+* The clock skew trim on the routed top (``9d_skew``, flow guide, section Clock skew trim on the
+  routed top; ``runs/top_skew_trim.rst``): the leaf buffers of the earliest and latest clock pins
+  take another size or threshold voltage until the spread at SS is within 24 ps on the extracted
+  wires, each change kept only within floors on setup, hold and the clock transition. The clock
+  correlation now compares the estimates with the routed top before the trim.
 * The IRQ_CLEAR change: specification (section Error interrupt), interface (the cases where an
   IRQ_CLEAR meets other requests), integration notes, and the message model with an invariant that
   an error is never cleared by another CONFIG (7,422,379 states in 206 s; a copy that clears on
@@ -77,66 +87,64 @@ its twelve runs fail, first in the bypass, walk, config, integrity, errors and d
 Results
 ~~~~~~~
 
-One ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone at commit ``ea31ac5``, after the
-layouts had been built there, gave SIGNOFF PASS on the lane (27 checks) and on the top base (29),
-and SIGNOFF FAIL on the patched top ``ime-irqclear`` on its goal of nets rerouted alone (416
-against at most 300). Its other 29 checks passed, ``frozen`` among them: no cell added, removed,
-moved or resized, and base layers, pins, pin order, outline and clock tree unchanged. The flat
-table of the patched top has every lane port group within its budget, with at least 17.3 ps at SS
-and 11.1 ps early at FF, and no credit across the levels. The scan shift, four-state reset, SLVT
-and floorplan checks passed on the patched top, its hand-off was built and read back, and the clock
-correlation met its bar at both stages. ``signoff run --release`` passed on the lane and failed on
-the patched top on the same goal alone (``runs/make_signoff.rst``, release 1.6). ``.ci/run`` passed
-in a fresh clone with an empty ``HOME`` in 7 minutes. Release 1.6 is not signed off, because the ECO's sign-off
-fails one goal of the change request.
+One ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone at commit ``d727775``, after the
+layouts had been built there at ``383b252``, gave SIGNOFF PASS on the lane (27 checks), on the top
+base (29) and on the patched top ``ime-irqclear`` (30), and exited 0. The patched top's ``frozen``
+table passed (no cell added, removed, moved or resized, and base layers, pins, pin order, outline
+and clock tree unchanged), and its goals passed with 226 nets rerouted against at most 300. The
+flat table of the patched top has every lane port group within its budget, with at least 17.3 ps
+at SS and 11.1 ps early at FF, and no credit across the levels. The scan shift, four-state reset,
+SLVT and floorplan checks passed on the patched top, its hand-off was built and read back, and the
+clock correlation met its bar at both stages. ``signoff run --release`` then passed on the lane
+(28 checks) and on the patched top (31) (``runs/make_signoff.rst``, release 1.6). ``.ci/run``
+passed in a fresh clone with an empty ``HOME`` (see below). Release 1.6 is signed off.
 
 ==============================================  ================  ================  ================
 figure, sign-off unless given                   release 1.5       1.6 base          1.6 patched top
 ==============================================  ================  ================  ================
-setup WNS, func, SS, top                        +46.7 ps          +50.8 ps          +47.4 ps
+setup WNS, func, SS, top                        +46.7 ps          +50.9 ps          +47.2 ps
 hold WNS, func, FF, top                         +10.2 ps          +10.1 ps          +10.1 ps
 lane setup and hold                             +12.1, +4.4 ps    +12.8, +0.4 ps    (the lane)
-clock skew, top registers, SS                   37.7 ps           37.8 ps           37.7 ps
-port-register skew, func, SS                    9.9 ps            12.3 ps           12.3 ps
-clock slew at register pins, TT                 46.1 ps           47.2 ps           47.2 ps
+clock skew, top registers, SS                   37.7 ps           24.7 ps           27.6 ps
+port-register skew, func, SS                    9.9 ps            12.1 ps           13.6 ps
+clock slew at register pins, TT                 46.1 ps           54.2 ps           54.2 ps
 clock estimate, p99, tree stage SS / FF         14.4 / 12.0 ps    9.4 / 8.0 ps
 clock estimate, p99, global routes SS / FF      3.6 / 3.6 ps      5.0 / 4.8 ps
-clock power at the workload                     3.18 mW           3.20 mW           3.20 mW
-power at the workload, top                      101.03 mW         102.11 mW         102.12 mW
+clock power at the workload                     3.18 mW           3.20 mW           3.22 mW
+power at the workload, top                      101.03 mW         102.12 mW         102.14 mW
 static IR drop, top                             1.56%             1.22%             1.22%
 clock tree buffers                              396               375               375
 top hold cells                                  2,666             3,427
 cells added by the top's layout, spares aside   20,458            23,705
 standard cells, flat                            133,601           138,073
+ECO nets rerouted (at most 300)                                                     226
 ==============================================  ================  ================  ================
 
-The spare flops draw 0.10 mW of the clock power at their own clock pins (0.14 mW for every spare
-of the top), so the clock power without them is 3.10 mW.
+The clock estimates are compared with the routed top before the skew trim. The spare flops draw
+0.10 mW of the clock power at their own clock pins (0.14 mW for every spare of the top), so the
+clock power without them is 3.10 mW.
 
 Open
 ~~~~
 
-* The ECO reroutes 416 nets against the goal of 300. It touches 89 nets (45 new, 17 tie nets and
-  27 routed nets that it taps or re-drives), and the router rips up about 330 neighbours around
-  them. Routing the changed nets alone with every other net held as fixed special wiring is the
-  next attempt (``runs/eco_irqclear.rst``).
-* The flow's own setup on the patched top reads 18.7 ps below the base's (+41.5 against +60.2 ps),
-  because the patch's taps load a base decode path; sign-off reads 3.4 ps below it (+47.4 against
-  +50.8 ps), within the 5 ps of the change request.
-* Clock skew at sign-off is 37.8 ps against 30 ps (the functional port-register skew, 12.3 ps, meets
-  its 20 ps). The tree of this base stood at 31.2 ps at its stage, against 23.3 and 23.4 ps on
-  the trials, with the builder's bound at 30, 40 and 55 ps alike, and its stage now stops beyond
-  32 ps (``runs/spare_cells.rst``). The corner's own layouts read 27.7 and 28.2 ps of clock skew
-  (``runs/top_corner_r16.rst``).
 * The top holds 3,427 hold cells against 2,666, and its layout adds 23,705 cells (spares aside)
   against 20,458. Most of the growth is timing buffers (15,793 against 11,300), which the budgets
-  of this release and the spare clusters in the band brought.
+  of this release and the spare clusters in the band brought. The budgets no longer ask the lanes
+  to hold their pad and scan outputs past the mean (30 and 20 ps in release 1.5), so the top now
+  delays the paths from the lane outputs (1,454 hold cells in that class against 804), while each
+  lane holds 806 hold cells against 878. No attempt of this release aimed at these two counts.
+* The patched top's clock arrives 8.9 ps later on average than the base's at SS, through coupling
+  of the change's new wires onto the clock trunks, which are held as special wiring without their
+  double spacing while the change is routed (``runs/eco_irqclear.rst``); its clock skew is 27.6 ps.
 * The lane's hold at sign-off is +0.4 ps (+4.4 ps in release 1.5).
 * Taking a spare flop is untried, and the mapping refuses an added register (design review, S16-4,
   S16-6 and S16-11).
 * Of the mutant survivors of seeds 2 to 6, 32 stay listed with their reasons (testbench guide).
 * Power and IR count every SRAM twice, by the sign-off command's rule (README, SRAM power in
   sign-off). ``part_valid`` stays open at the top (integration notes).
+* The tree builder's window varies from run to run on near-identical placements (23.3 to 31.2 ps
+  at the tree stage); the trim after routing takes the routed spread from 35.2 to 23.8 ps in the
+  flow.
 
 Rebuilding release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -150,7 +158,6 @@ that commit, put the lock folder beside the clone, and in an empty build folder 
 
 The first call builds the lane's views before the top is synthesised against them
 (``runs/make_signoff.rst``, section Release 1.5).
-
 
 Version 1.5
 -----------

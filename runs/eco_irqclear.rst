@@ -103,18 +103,19 @@ Changed paths
 -------------
 
 The slack at the three changed registers, as the flow extracts the routed base and the patched top
-(setup at SS, hold at FF):
+of the release run (setup at SS, hold at FF; ``make eco-paths``):
 
 =======================================  ===============  ===============  ============  ============
 endpoint                                 setup, base      setup, patched   hold, base    hold, patched
 =======================================  ===============  ===============  ============  ============
-``u_egress.irq_error`` D                 +162.7 ps        +57.6 ps         +47.3 ps      +87.2 ps
-``u_egress.rsp_status[0]`` D             +155.7 ps        +86.7 ps         +68.5 ps      +50.5 ps
-``u_egress.rsp_status[1]`` D             +169.9 ps        +61.1 ps         +79.8 ps      +95.9 ps
+``u_egress.irq_error`` D                 +173.8 ps        +50.1 ps         +47.9 ps      +90.3 ps
+``u_egress.rsp_status[0]`` D             +148.7 ps        +71.0 ps         +69.5 ps      +50.7 ps
+``u_egress.rsp_status[1]`` D             +162.9 ps        +41.6 ps         +79.8 ps      +94.8 ps
 =======================================  ===============  ===============  ============  ============
 
-The change adds 1,398 um of wire (sign-off's wire length, 1,151,512 um against the base's
-1,150,114 um).
+The change adds 1,370 um of wire (sign-off's wire length, 1,151,698 um against the base's
+1,150,327 um). On the first release base, routed in the router's ECO mode, the same registers read
++57.6, +86.7 and +61.1 ps of setup.
 
 Routing the change
 ------------------
@@ -160,31 +161,47 @@ untouched), at +41.0 ps against the earlier flow's +41.5 ps.
 Sign-off
 --------
 
-E16q signed off in the working build (``signoff/ime_irqclear.toml``: 31 checks passed, frozen 5 of
-5, goals 8 of 8 with ``nets_rerouted`` 211, setup at SS +47.3 ps against the base's +50.8 ps). The
-release run of commit ``64bff28`` in a fresh clone (``make_signoff.rst``) gave the same figures::
+E16q signed off in the working build (31 checks passed, ``nets_rerouted`` 211, setup at SS
++47.3 ps against the base's +50.8 ps), and so did the second release run of commit ``64bff28``
+with the same figures. The release's base carries the clock skew trim (``runs/top_skew_trim.rst``),
+and the change was made again on it in the release run of ``make_signoff.rst``: its trial read
++11.6 ps with 106 nets changed and listed 24 critical nets, and the final route moved 103
+neighbours in its first pass and freed 34 held nets in its second, 226 nets in all, at +40.7 ps in
+the flow against the base's +59.1 ps. Sign-off of ``signoff/ime_irqclear.toml`` in that run::
 
    PASS  frozen       5 of 5 items passed
    PASS  goals        8 of 8 items passed
    SIGNOFF PASS ime-irqclear: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+and ``signoff run --release`` passed with its record (31 checks).
 
 ===========================  ============  ==========================  ===================
 figure                       goal          patched top                 base
 ===========================  ============  ==========================  ===================
 cells added, removed         0, 0          0, 0
 cells moved, resized         0, 0          0, 0
-nets rerouted                at most 300   211 (89 touched)
-setup WNS, func, SS          base -5 ps    +47.3 ps                    +50.8 ps
+nets rerouted                at most 300   226 (89 touched)
+setup WNS, func, SS          base -5 ps    +47.2 ps                    +50.9 ps
 hold WNS, func, FF                         +10.1 ps                    +10.1 ps
-clock skew, port skew, SS                  38.0 ps, 13.8 ps            37.8 ps, 12.3 ps
-power at the workload                      102.14 mW                   102.11 mW
-wire length                                1,151,577 um                1,150,114 um
+clock skew, port skew, SS                  27.6 ps, 13.6 ps            24.7 ps, 12.1 ps
+power at the workload                      102.14 mW                   102.12 mW
+wire length                                1,151,698 um                1,150,327 um
 ===========================  ============  ==========================  ===================
 
-The change adds 1,463 um of wire. Of its 211 rerouted nets, 45 are new (the patch's own and those of
-its tap and long-wire buffers), 17 are the tie nets of the clusters whose spares were taken, 27 are
-routed nets that the patch taps or re-drives, 97 are neighbours that the first pass of the final
-route moved round the critical nets, and 25 are held nets freed next to violations of the second.
+The change adds 1,370 um of wire. Of its 226 rerouted nets, 45 are new (the patch's own and those
+of its tap and long-wire buffers), 17 are the tie nets of the clusters whose spares were taken, 27
+are routed nets that the patch taps or re-drives, 103 are neighbours that the first pass of the
+final route moved round the critical nets, and 34 are held nets freed next to violations of the
+second.
+
+The patched top's clock arrives later than the base's, by 8.9 ps on average at SS (303.8 against
+294.9 ps at sign-off; 300.6 against 291.5 ps in the flow), although no clock cell or clock wire
+changes. The change's new wires run beside the clock trunks on M5 to M7, and the trunk nets gain
+coupling: ``clkbuf_2_0__f_clk``'s load goes from 52.2 to 57.3 fF at SS and ``clkbuf_leaf_8_clk``'s
+from 27.8 to 31.6 fF. The clock nets are routed with double spacing, and held as special wiring
+they most likely keep only the layers' own spacing from the new wires; this was reasoned from the
+loads and not measured wire by wire. The second release run showed the same, 6.5 ps. Setup, hold and the clock skew meet their targets with it; holding the clock nets' wires
+with their rule's spacing (a blockage around them, for example) is the next attempt.
 
 Equivalence with the patched RTL, the patched bench on the RTL and on both netlists from three
 random starts and all ones, the flat table (every lane port group within its budget), the scan

@@ -4,6 +4,76 @@ Make signoff from a clean checkout
 Release 1.6
 -----------
 
+The release run
+~~~~~~~~~~~~~~~
+
+The clone was made fresh from commit ``383b252`` at 14:02 UTC on 27 December 2026, with the lock
+folder beside it and an empty build folder. In it, ``make lane-views lane-gds`` built the lane with
+its spares (39 s), and ``make top-final top-gds eco-layout`` the top base, with its skew trim, and
+the patched top (19 minutes). The clone was then brought to commit ``d727775`` by ``git pull``,
+whose commits change the clock correlation's reference and documents, and no input of a layout
+stage, so ``make signoff SIGNOFF_FLAGS=--record`` built nothing. It ran from 14:21 to 14:57 (35
+minutes)::
+
+   SIGNOFF PASS ime_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS ime: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS ime-irqclear: 30 passed; not applicable: antenna, rebuilt, faults, record
+   table: every lane port group within its budget
+   scan: PASS ime_lane: every chain gives back its own input
+   scan: PASS ime: every chain gives back its own input
+   reset: PASS ime_lane: every control output known in 40 cycles after reset
+   reset: PASS ime: every control output known in 40 cycles after reset
+   slvt: PASS every level at or under 25% SLVT
+   check: passed                                   (floorplan and spares, lane, 11_final)
+   check: passed                                   (floorplan and spares, patched top, 10_final)
+   handoff-check: 20 read-backs of build/handoff/top and build/handoff/lane passed
+   correlation: 7_cts ss registers p99 9.4 ps, within the bar of 10 ps
+   correlation: 7_cts ff registers p99 8.0 ps, within the bar of 10 ps
+   correlation: 8_groute ss registers p99 5.0 ps, within the bar of 10 ps
+   correlation: 8_groute ff registers p99 4.8 ps, within the bar of 10 ps
+
+``make signoff`` exited 0, with no target missed. The runs wrote their figures into
+``runs/signoff.csv``: top base setup +50.859 ps and hold +10.058 ps, clock skew 24.7 ps,
+102.12 mW; patched top setup +47.228 ps and hold +10.061 ps, 226 nets rerouted, 102.14 mW; lane
+setup +12.753 ps and hold +0.427 ps. The patched top's ``frozen`` table passed (no cell added,
+removed, moved or resized; base layers, pins, pin order, outline and clock tree unchanged), as did
+its equivalence with the patched RTL, the patched bench on its RTL and netlists, slack, DRC and
+LVS. The generated tables ``runs/lane_port_slack.rst`` and ``.csv``, ``runs/top_cells.rst`` and
+``runs/top_hold_buffers.rst`` and the README's picture come from this build (``make top-cells
+top-hold-census eco-paths`` and ``make doc/images/top.png TOP_PICTURE_IN=build/eco`` after the
+release runs).
+
+In the same clone, ``signoff run signoff/ime_lane.toml --release`` and ``signoff run
+signoff/ime_irqclear.toml --release`` then ran side by side from 14:57 to 15:31, each with its
+own output folder::
+
+   SIGNOFF PASS ime_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ime-irqclear: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.6 is signed off: every level gave SIGNOFF PASS, every own check passed, and both release
+runs passed with their records. The hand-off of ``make signoff`` is that of the patched top, with
+the lane's views.
+
+Earlier runs of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Second run. A clone made fresh from commit ``64bff28`` at 11:57 UTC, which routes the ECO's
+touched nets with every other net held (``runs/eco_irqclear.rst``) on the base of the first run,
+ran ``make lane-views lane-gds`` and ``make top-final top-gds eco-layout`` (23 minutes) and then
+``make signoff SIGNOFF_FLAGS=--record`` from 12:21 to 13:07 (46 minutes, beside trial runs):
+SIGNOFF PASS on ``ime_lane`` (27 checks), ``ime`` (29) and ``ime-irqclear`` (30; nets rerouted
+211, setup +47.3 ps against +50.8 ps), every own check passed and the correlation met its bar. Its
+base kept a clock skew of 37.8 ps against the target of 30 ps, and the release went on to the skew
+trim.
+
+Clone of the first trim. A clone made fresh from commit ``9b0fcec`` at 13:00 UTC, with the first
+committed trim (run K6 of ``runs/top_skew_trim.rst``), failed its top base's sign-off on the clock
+slew alone (66.4 ps at TT against 60 ps, 28 checks passed), and was stopped before the patched
+top's sign-off; commit ``383b252`` bounds the trim's clock transition.
+
+First run
+~~~~~~~~~
+
 The clone was made fresh from commit ``766f9c2`` at 08:43 UTC on 27 December 2026, with the lock
 folder beside it and an empty build folder, and brought to later commits by ``git pull``. In it,
 ``make lane-views lane-gds`` built the lane with its spares, and ``make top-final top-gds
@@ -58,7 +128,7 @@ netlists, slack, DRC and LVS. The runs wrote their figures into ``runs/signoff.c
            fail nets_rerouted: 416 (at most 300)
    SIGNOFF FAIL ime-irqclear (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
 
-Release 1.6 is not signed off. The hand-off of ``make signoff`` is that of the patched
+That run did not sign release 1.6 off. The hand-off of ``make signoff`` is that of the patched
 top, with the lane's views.
 
 The continuous-integration script ``.ci/run`` passed in a fresh clone of commit ``a2f59d0`` with an
