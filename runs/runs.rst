@@ -138,6 +138,7 @@ K6 skew trim, three rounds, 23.8 ps            top    ``10_final``  +63.2      n
 K6 release clone, sign-off of the base         top    sign-off      +50.1      0         +9.1      0         0      n/a        ``top_skew_trim.rst``
 K7 least move first, 23.8 ps                   top    ``10_final``  +59.1      n/a       +10.1     0         0      n/a        ``top_skew_trim.rst``
 K7 patched top on it                           top    ``10_final``  +40.7      n/a       +10.1     0         0      n/a        ``eco_irqclear.rst``
+release 1.6, release run (``d727775``)         both   sign-off      +47.2      0         +10.1     0         0      n/a        ``make_signoff.rst``
 =============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
 
 Lane rows
@@ -257,5 +258,6 @@ UTC on the routed base of the first release run, in the release clone's build, w
 as each row names them (``eco_irqclear.rst``, ``top_skew_trim.rst``). Their timing is the flow's own
 on the stage's extraction, setup at SS and hold at FF; the K1 to K5 row gives the best setup and
 the worst hold of the five. The release runs are those of ``make_signoff.rst``: the second ran the
-committed ECO routing on the untrimmed base, and the K6 clone stopped after its top's sign-off
-failed on the clock slew.
+committed ECO routing on the untrimmed base, the K6 clone stopped after its top's sign-off
+failed on the clock slew, and the release run built K7 and signed off every level; its row gives
+the patched top's setup and hold.
