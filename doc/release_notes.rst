@@ -97,7 +97,7 @@ at SS and 11.1 ps early at FF, and no credit across the levels. The scan shift, 
 SLVT and floorplan checks passed on the patched top, its hand-off was built and read back, and the
 clock correlation met its bar at both stages. ``signoff run --release`` then passed on the lane
 (28 checks) and on the patched top (31) (``runs/make_signoff.rst``, release 1.6). ``.ci/run``
-passed in a fresh clone with an empty ``HOME`` (see below). Release 1.6 is signed off.
+passed in a fresh clone with an empty ``HOME`` in 10 minutes. Release 1.6 is signed off.
 
 ==============================================  ================  ================  ================
 figure, sign-off unless given                   release 1.5       1.6 base          1.6 patched top

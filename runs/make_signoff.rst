@@ -54,6 +54,10 @@ Release 1.6 is signed off: every level gave SIGNOFF PASS, every own check passed
 runs passed with their records. The hand-off of ``make signoff`` is that of the patched top, with
 the lane's views.
 
+The continuous-integration script ``.ci/run`` passed in a fresh clone of commit ``af46b79`` with an
+empty ``HOME`` in 9 minutes 54 seconds (``ci: 5 passed, 0 failed``); the commits after it change
+documents and records only.
+
 Earlier runs of release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
