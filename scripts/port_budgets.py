@@ -104,14 +104,18 @@ def derive():
         if spare < 2 * HOLD_AIM:
             sys.exit(f"port_budgets: {row['group']} ({row['direction']}) has {spare:.1f} ps to spare")
         setup = math.floor((top_need + spare / 2) / 10) * 10
-        # A hold budget serves only the capturing side and is taken from the launching side, so a
-        # group whose capturing registers need nothing held past the mean gets none. Else it leaves
-        # the launching side its hold uncertainty and the aim. No register of either level is
-        # clocked more than 30 ps after the mean, so beyond 40 ps it only takes room.
+        # A hold budget serves only the capturing side and is taken from the launching side, where
+        # it leaves the launching side its hold uncertainty and the aim. No register of either level
+        # is clocked more than 30 ps after the mean, so beyond 40 ps it only takes room.
+        # An input's launching side is the top, which pays for each ps with hold cells, so an input
+        # group gets a hold budget only where the lane's registers need the value held past the
+        # mean. An output's capturing side is the top, whose need on a layout is measured after the
+        # hold repair that this budget steered, so that it follows the budget: with none, the top
+        # delayed the paths from the lane outputs until its registers needed nothing past the mean.
+        # An output group therefore takes the hold that its lane keeps without a cell.
         early = float(row["launch_early_ps"])
-        hold = 0
-        if float(row["capture_hold_ps"]) > 0:
-            hold = min(HOLD_MOST, max(0, math.floor((early - HOLD_UNCERTAINTY - HOLD_AIM) / 5) * 5))
+        held = min(HOLD_MOST, max(0, math.floor((early - HOLD_UNCERTAINTY - HOLD_AIM) / 5) * 5))
+        hold = held if row["direction"] == "output" or float(row["capture_hold_ps"]) > 0 else 0
         budgets.append(dict(row, period=period, spare=spare, setup=setup, hold=hold,
                             top_margin=setup - top_need, lane_margin=period - setup - lane_need))
     return budgets
