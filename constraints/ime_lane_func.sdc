@@ -43,5 +43,5 @@ set_input_delay {*}$outside -min 0 [get_ports {rst_n}]
 set_input_delay {*}$outside -max 650 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 680 [get_ports {scan_out*}]
-set_output_delay {*}$outside -min -20 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
 # end of the port budgets

@@ -43,7 +43,7 @@ set_input_delay {*}$outside -min 0 [get_ports {rst_n}]
 set_input_delay {*}$outside -max 7020 [get_ports {scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
 set_output_delay {*}$outside -max 7050 [get_ports {scan_out*}]
-set_output_delay {*}$outside -min -20 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
 
 # scan enable, spread over the top from its west pin
 set_input_delay {*}$outside -max 6950 [get_ports {scan_en}]

@@ -27,7 +27,7 @@ driver = "BUFx4_ASAP7_75t_R"
 name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.65]
-output_ns = [-0.02, 0.68]
+output_ns = [0.0, 0.68]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -35,7 +35,7 @@ load_ff = 5.0
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 7.02]
-output_ns = [-0.02, 7.05]
+output_ns = [0.0, 7.05]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
