@@ -107,18 +107,11 @@ proc count_violations {report} {
 }
 
 # Hold a net: its wire becomes special wiring of the same shapes, rectangles and vias alike, and its
-# own wire goes. Special wiring keeps no non-default rule, so a clock net with one (the tree's double
-# spacing) also gets a routing obstruction round each of its rectangles on the clock layers, wider
-# than the rectangle by the rule's spacing less the layer's own: no new wire then comes nearer to
-# the clock wire than the rule lets it.
+# own wire goes.
 set item [odb::new_dbWireShapeItr]
 set shape [odb::new_dbShape]
-lassign [lmap name [split $::env(CLOCK_LAYERS) -] {[$tech findLayer $name] getRoutingLevel}] clock_bottom clock_top
-set clock_keepouts 0
 proc hold_net {net} {
-    global item shape shapes block clock_bottom clock_top clock_keepouts
-    set rule [$net getNonDefaultRule]
-    set keep [expr {[$net getSigType] eq "CLOCK" && $rule ne "NULL"}]
+    global item shape shapes
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         set swire [odb::dbSWire_create $net ROUTED]
@@ -136,20 +129,7 @@ proc hold_net {net} {
                 odb::dbSBox_create $swire $via $x $y NONE
             } else {
                 set box [$shape getBox]
-                set layer [$shape getTechLayer]
-                odb::dbSBox_create $swire $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-                set level [$layer getRoutingLevel]
-                if {$keep && $level >= $clock_bottom && $level <= $clock_top} {
-                    set layer_rule [$rule getLayerRule $layer]
-                    if {$layer_rule ne "NULL"} {
-                        set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
-                        if {$extra > 0} {
-                            odb::dbObstruction_create $block $layer [expr {[$box xMin] - $extra}] [expr {[$box yMin] - $extra}] \
-                                [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}]
-                            incr clock_keepouts
-                        }
-                    }
-                }
+                odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
             }
             incr shapes
         }
@@ -190,7 +170,7 @@ if {[llength $critical] > 0} {
             incr clocks
         }
     }
-    puts "eco: pass 1 holds $clocks clock nets, with $clock_keepouts obstructions for their spacing rule"
+    puts "eco: pass 1 holds $clocks clock nets"
     global_route -congestion_report_file $results/reports/${stem}_route_congestion_1.rpt
     for {set call 1} {$call <= 3} {incr call} {
         detailed_route -output_drc $results/reports/${stem}_route_drc_1.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
@@ -239,7 +219,7 @@ foreach net [$block getNets] {
     hold_net $net
     incr held
 }
-puts "eco: pass 2 holds $held nets as special wiring ($shapes shapes) and routes [dict size $waiting] nets; $clock_keepouts obstructions keep the clock nets' spacing rule"
+puts "eco: pass 2 holds $held nets as special wiring ($shapes shapes) and routes [dict size $waiting] nets"
 
 # Where the waiting nets cannot be routed clean, the held signal nets with a shape within $reach um
 # of a violation that is left, on its layer or the next one up or down, are freed and routed again
