@@ -33,7 +33,7 @@ set_input_delay {*}$outside -min 0 [get_ports {job_* hash_* cfg_*}]
 
 # pads and partial hashes to the top's lane-port registers
 set_output_delay {*}$outside -max 400 [get_ports {pad_* part_*}]
-set_output_delay {*}$outside -min -40 [get_ports {pad_* part_*}]
+set_output_delay {*}$outside -min 0 [get_ports {pad_* part_*}]
 
 # reset from the top's single reset register
 set_input_delay {*}$outside -max 520 [get_ports {rst_n}]

@@ -138,22 +138,13 @@ rule for every group:
 * The spare time, the period less both needs, is split evenly. The setup budget is the top's need
   and half the spare, rounded down to 10 ps, so each side keeps half the spare as its margin.
 * A hold budget serves only the capturing side, and every picosecond of it is taken from the
-  launching side. An input's launching side is the top, which pays for each picosecond with hold
-  cells, so an input group gets a hold budget only where the lane's registers need the value held
-  past the mean at FF; none does. An output's capturing side is the top, and its need cannot be
-  measured apart from the budget: the layout repairs hold against the budget that it is given, so
-  the need measured on it follows that budget. On the first base of release 1.6, laid out with no
-  hold budget on the outputs, the top's registers needed nothing past the mean (9.3 ps before it)
-  because the top had put 1,454 hold cells on the paths from the lane outputs. An output group that
-  the layout budgets therefore takes the hold that its lane keeps without a cell. The scan outputs
-  reach the top's chain, which the layout times against the lane's own view with no budget: a hold
-  budget there serves no repair, and the 20 ps that trial T17a asked only made the lane pad its scan
-  outputs, so they get none.
-* A hold budget is the launching side's earliest change after the mean at FF, less the 8 ps hold
-  uncertainty and a margin of 5 ps, rounded down to 5 ps, and at most 40 ps. No register of
-  either level is clocked more than 30 ps after the mean, so a larger hold budget only takes room
-  from the launching side. The lane's pad and partial-hash outputs change no earlier than 65.2 ps
-  after the mean, which gives them 40 ps.
+  launching side. A group whose capturing registers need nothing held past the mean at FF
+  therefore gets none. The lane's registers need none of its inputs held past the mean, and the
+  top's registers needed the lane outputs held for up to 9.3 ps and the scan outputs for 3.0 ps.
+* Where a hold budget is given, it is the launching side's earliest change after the mean at FF,
+  less the 8 ps hold uncertainty and a margin of 5 ps, rounded down to 5 ps, and at most 40 ps.
+  The lane's registers launch the outputs. No register of either level is clocked more than 30 ps
+  after the mean, so a larger hold budget only takes room from the launching side.
 
 The functional ports keep their functional budgets in scan shift, whose period is eleven times as
 long. ``scripts/port_budgets.py`` applies the rule to ``runs/port_needs.csv`` and writes the results

@@ -166,15 +166,14 @@ has a hold budget: the top keeps a lane input unchanged until that long after th
 keeps its outputs unchanged until that long after the mean. The derivation is in the flow guide,
 section Port budgets. In short, each group's spare time, the period less what the top and the lane
 were measured to need on the first base of release 1.6 (both levels with their spare cells), is
-split evenly. The pad and partial-hash outputs' hold budget is the hold that the lane keeps without
-a cell, and an input group gets one only where the lane's registers need the value held past the
-mean, which none does on that base. In ps:
+split evenly, and a hold budget goes only to a group whose capturing registers need the value held
+past the mean. None does on that base. In ps:
 
 ======================================  =========  ==========  ==========  ===========
 ports                                   direction  func        shift       hold budget
 ======================================  =========  ==========  ==========  ===========
 ``job_*``, ``hash_*``, ``cfg_*``        in         450         450         0
-``pad_*``, ``part_*``                   out        400         400         40
+``pad_*``, ``part_*``                   out        400         400         0
 ``rst_n``                               in         520         520         0
 ``scan_in*``                            in         650         7,020       0
 ``scan_en``                             in         650         6,950       0

@@ -27,11 +27,6 @@ HOLD_UNCERTAINTY = 8.0
 HOLD_AIM = 5.0
 HOLD_MOST = 40
 
-# The groups that the top's layout budgets (flow/top/lane_budgets.sdc), with the lane pins they name
-LAYOUT_GROUPS = {("data", "input"): "u_lane*/job_* u_lane*/hash_* u_lane*/cfg_*",
-                 ("reset", "input"): "u_lane*/rst_n",
-                 ("pad", "output"): "u_lane*/pad_* u_lane*/part_*"}
-
 TOML = Path("signoff/ime_lane.toml")
 LANE_SDC = {"func": Path("constraints/ime_lane_func.sdc"), "shift": Path("constraints/ime_lane_shift.sdc")}
 LAYOUT_SDC = Path("flow/top/lane_budgets.sdc")
@@ -109,23 +104,14 @@ def derive():
         if spare < 2 * HOLD_AIM:
             sys.exit(f"port_budgets: {row['group']} ({row['direction']}) has {spare:.1f} ps to spare")
         setup = math.floor((top_need + spare / 2) / 10) * 10
-        # A hold budget serves only the capturing side and is taken from the launching side, where
-        # it leaves the launching side its hold uncertainty and the aim. No register of either level
-        # is clocked more than 30 ps after the mean, so beyond 40 ps it only takes room.
-        # An input's launching side is the top, which pays for each ps with hold cells, so an input
-        # group gets a hold budget only where the lane's registers need the value held past the
-        # mean. An output's capturing side is the top, whose need on a layout is measured after the
-        # hold repair that this budget steered, so that it follows the budget: with none, the top
-        # delayed the paths from the lane outputs until its registers needed nothing past the mean.
-        # An output group that the top's layout budgets therefore takes the hold that its lane keeps
-        # without a cell. The scan outputs reach the top's chain, which the layout times against the
-        # lane's own view with no budget, so a hold budget there serves no repair and only makes the
-        # lane pad its scan outputs (-1.2 ps at FF on the lane's global routes of trial T17a, with
-        # 20 ps asked).
+        # A hold budget serves only the capturing side and is taken from the launching side, so a
+        # group whose capturing registers need nothing held past the mean gets none. Else it leaves
+        # the launching side its hold uncertainty and the aim. No register of either level is
+        # clocked more than 30 ps after the mean, so beyond 40 ps it only takes room.
         early = float(row["launch_early_ps"])
-        held = min(HOLD_MOST, max(0, math.floor((early - HOLD_UNCERTAINTY - HOLD_AIM) / 5) * 5))
-        laid_out = (row["group"], row["direction"]) in LAYOUT_GROUPS
-        hold = held if (row["direction"] == "output" and laid_out) or float(row["capture_hold_ps"]) > 0 else 0
+        hold = 0
+        if float(row["capture_hold_ps"]) > 0:
+            hold = min(HOLD_MOST, max(0, math.floor((early - HOLD_UNCERTAINTY - HOLD_AIM) / 5) * 5))
         budgets.append(dict(row, period=period, spare=spare, setup=setup, hold=hold,
                             top_margin=setup - top_need, lane_margin=period - setup - lane_need))
     return budgets
@@ -217,7 +203,9 @@ def sdc_block(budgets, mode):
 
 def layout_block(budgets):
     lines = ["set lane_budgets {"]
-    for (group, direction), ports in LAYOUT_GROUPS.items():
+    for group, direction, ports in (("data", "input", "u_lane*/job_* u_lane*/hash_* u_lane*/cfg_*"),
+                                    ("reset", "input", "u_lane*/rst_n"),
+                                    ("pad", "output", "u_lane*/pad_* u_lane*/part_*")):
         entry = budget(budgets, group, direction)
         lines.append(f"    {{{{{ports}}} {direction} {entry['setup']} {entry['hold']}}}")
     lines.append("}")

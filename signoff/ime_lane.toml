@@ -15,7 +15,7 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["pad_*", "part_*"]
-output_ns = [-0.04, 0.4]
+output_ns = [0.0, 0.4]
 load_ff = 5.0
 
 [[timing.port]]

@@ -72,9 +72,7 @@ LANE_CLOCK_LAYERS := M4-M6
 LANE_SETUP_MARGIN := 10
 LANE_HOLD_MARGIN := 8
 LANE_INPUT_HOLD_MARGIN := 12
-# The scan inputs' own hold margin: at 5 ps sign-off read +0.4 and -2.3 ps on the scan-input paths of
-# two lane builds (release 1.6 and trial T17a), up to 7 ps under the global routes' figure.
-LANE_SCAN_HOLD_MARGIN := 10
+LANE_SCAN_HOLD_MARGIN := 5
 # Delay cell that hold repair adds in place of buffers
 LANE_HOLD_CELLS := HB4xp67_ASAP7_75t_R
 

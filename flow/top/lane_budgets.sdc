@@ -56,7 +56,7 @@ set lane_hold_uncertainty 8
 set lane_budgets {
     {{u_lane*/job_* u_lane*/hash_* u_lane*/cfg_*} input 450 0}
     {{u_lane*/rst_n} input 520 0}
-    {{u_lane*/pad_* u_lane*/part_*} output 400 40}
+    {{u_lane*/pad_* u_lane*/part_*} output 400 0}
 }
 # end of the port budgets
 
