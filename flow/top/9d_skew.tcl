@@ -8,9 +8,9 @@
 # where it narrows the spread (or moves its leaf in from an end that another leaf shares), keeps the
 # leaf's clock transition at TT within the aim and leaves setup at SS and hold at FF within their
 # floors. A change of threshold voltage alone keeps the
-# cell's footprint and pins, so its wires stay; a change of size is legalised and its nets routed
-# again, as in the slew repair. The changed leaves' new wires move their arrival too, so the trim
-# runs in rounds, each on the extraction of the round before.
+# cell's footprint and place; a change of size is legalised. The nets of every changed leaf are
+# routed again, as in the slew repair. The changed leaves' new wires move their arrival too, so the
+# trim runs in rounds, each on the extraction of the round before.
 
 source flow/common/stage.tcl
 source flow/common/corners.tcl
@@ -238,8 +238,9 @@ for {set round 1} {$round <= $::env(SKEW_ROUNDS)} {incr round} {
         }
     }
 
-    # A leaf that only changed its threshold voltage keeps its wires; any other is legalised and its
-    # nets are routed again.
+    # A leaf that changed its size is legalised. Every changed leaf's nets are routed again: the
+    # incremental global route drops the wires of a net whose pins change master, a threshold swap
+    # too (a round of swaps alone left 12 clock nets open in trial T17j).
     set resized {}
     dict for {cell before} $changes {
         set after [get_property [get_cells $cell] ref_name]
@@ -250,7 +251,7 @@ for {set round 1} {$round <= $::env(SKEW_ROUNDS)} {incr round} {
         puts "skew: $cell $before to $after"
     }
     puts "skew: [dict size $changes] leaf buffers changed, [llength $resized] of them in size"
-    if {[llength $resized]} {
+    if {[dict size $changes]} {
         reroute $resized 9d_skew
     } else {
         global_route -end_incremental
