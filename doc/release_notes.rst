@@ -128,14 +128,24 @@ Open
 ~~~~
 
 * The top holds 3,427 hold cells against 2,666, and its layout adds 23,705 cells (spares aside)
-  against 20,458. Most of the growth is timing buffers (15,793 against 11,300), which the budgets
-  of this release and the spare clusters in the band brought. The budgets no longer ask the lanes
-  to hold their pad and scan outputs past the mean (30 and 20 ps in release 1.5), so the top now
-  delays the paths from the lane outputs (1,454 hold cells in that class against 804), while each
-  lane holds 806 hold cells against 878. No attempt of this release aimed at these two counts.
+  against 20,458. The budgets ask the lanes to hold their pad outputs for no time past the mean,
+  so the top delays the paths from the lane outputs (1,454 hold cells in that class against 804
+  in release 1.5), and most of the rest is timing buffers (15,793 against 11,300), of which the
+  first setup round on the global routes adds 5,237. Seven trials after the release run
+  (``runs/top_hold_cells_r16.rst``) gave the pad outputs the 40 ps that the lane holds without a
+  cell, which brought the hold cells to 2,526, 2,554 and 2,907 on three new draws, but those bases
+  signed off or trimmed to 26.6, 32.5 and 32.4 ps of clock skew, the lane of the first failed
+  hold, and the metal-only ECO on the second missed setup by 369 ps. Three attempts on the setup
+  repair itself moved the cells by 1% at most or lost the setup target. The release stays on its
+  base, which meets the setup, skew and clock estimate targets, and both counts stay open.
 * The patched top's clock arrives 8.9 ps later on average than the base's at SS, through coupling
   of the change's new wires onto the clock trunks, which are held as special wiring without their
   double spacing while the change is routed (``runs/eco_irqclear.rst``); its clock skew is 27.6 ps.
+  Routing obstructions at the rule's spacing round the held clock wires left 12,627 violations
+  against the base's own wires, and were taken back.
+* The metal-only ECO is signed off on this base alone. On another base (trial T17e) the same flow
+  missed setup by 369 ps on the change's path and rerouted 303 nets, so a new base needs its own
+  ECO trials.
 * The lane's hold at sign-off is +0.4 ps (+4.4 ps in release 1.5).
 * Taking a spare flop is untried, and the mapping refuses an added register (design review, S16-4,
   S16-6 and S16-11).

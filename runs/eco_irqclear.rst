@@ -200,8 +200,22 @@ changes. The change's new wires run beside the clock trunks on M5 to M7, and the
 coupling: ``clkbuf_2_0__f_clk``'s load goes from 52.2 to 57.3 fF at SS and ``clkbuf_leaf_8_clk``'s
 from 27.8 to 31.6 fF. The clock nets are routed with double spacing, and held as special wiring
 they most likely keep only the layers' own spacing from the new wires; this was reasoned from the
-loads and not measured wire by wire. The second release run showed the same, 6.5 ps. Setup, hold and the clock skew meet their targets with it; holding the clock nets' wires
-with their rule's spacing (a blockage around them, for example) is the next attempt.
+loads and not measured wire by wire. The second release run showed the same, 6.5 ps. Setup, hold and the clock skew meet their targets with it.
+
+Holding the clock nets with their rule's spacing was tried on the base of trial T17a
+(``top_hold_cells_r16.rst``): each held clock net with the tree's rule got a routing obstruction
+round every rectangle on M4 to M7, wider than the rectangle by the rule's spacing less the layer's
+(2,931 obstructions). The trial route then left 12,627 violations (5,906 metal spacing, 3,629
+end-of-line keep-out, 116 corner spacing, 2,956 shorts), each between an obstruction and a held
+wire of the base: the base's own wires stand nearer the clock wires than the rule in many places,
+as sign-off's routing check notes (nets with a non-default rule are held to the LEF's spacing, not
+to that rule's). The change was taken back (commit ``b2525a1``), and the coupling stays open.
+
+The same flow on another base, trial T17e's (``top_hold_cells_r16.rst``), did not close: sign-off
+of its patched top read -369.3 ps of setup at SS on the path from ``u_ingress.entry[6]`` to
+``u_egress.irq_error`` and 303 nets rerouted against at most 300, with its other checks passing
+(28). The spares that the mapping takes and the routes that the change finds follow the base, so
+the ECO is signed off on the release run's base alone, and a new base needs its own ECO trials.
 
 Equivalence with the patched RTL, the patched bench on the RTL and on both netlists from three
 random starts and all ones, the flat table (every lane port group within its budget), the scan

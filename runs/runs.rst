@@ -139,6 +139,19 @@ K6 release clone, sign-off of the base         top    sign-off      +50.1      0
 K7 least move first, 23.8 ps                   top    ``10_final``  +59.1      n/a       +10.1     0         0      n/a        ``top_skew_trim.rst``
 K7 patched top on it                           top    ``10_final``  +40.7      n/a       +10.1     0         0      n/a        ``eco_irqclear.rst``
 release 1.6, release run (``d727775``)         both   sign-off      +47.2      0         +10.1     0         0      n/a        ``make_signoff.rst``
+T17a output hold budgets, sign-off             top    sign-off      +41.5      0         +6.9      0         0      n/a        ``top_hold_cells_r16.rst``
+T17a lane under those budgets                  lane   sign-off      +19.9      0         -2.2      0         0      n/a        ``top_hold_cells_r16.rst``
+T17a ECO, clock spacing obstructions (h)       top    ``1_trial``   n/a        n/a       n/a       0         n/a    n/a        ``eco_irqclear.rst``
+T17b no buffering, first groute round          top    ``8_groute``  -15.3      n/a       +9.2      0         n/a    n/a        ``top_hold_cells_r16.rst``
+T17c ends within reach after the tree          top    ``8_groute``  +42.6      n/a       +10.2     0         n/a    n/a        ``top_hold_cells_r16.rst``
+T17d skew trim, five rounds                    top    ``10_final``  +47.0      n/a       +9.3      0         0      n/a        ``top_skew_trim.rst``
+T17e scan outputs unbudgeted, sign-off         both   sign-off      +61.6      0         +9.4      0         0      n/a        ``top_hold_cells_r16.rst``
+T17e patched top, sign-off                     top    sign-off      -369.3     n/a       +7.6      0         0      n/a        ``eco_irqclear.rst``
+T17f area priced at 0.6                        top    ``8_groute``  +41.9      n/a       +11.9     0         n/a    n/a        ``top_hold_cells_r16.rst``
+T17g slack given for area                      top    ``8_groute``  +40.1      n/a       +11.1     0         n/a    n/a        ``top_hold_cells_r16.rst``
+T17h as T17e, scan inputs at 5 ps              top    ``10_final``  +59.6      n/a       +3.4      0         0      n/a        ``top_hold_cells_r16.rst``
+T17i threshold swaps alone, T17h base          top    ``10_final``  +61.8      n/a       +10.8     0         0      n/a        ``top_skew_trim.rst``
+T17j threshold swaps alone, T17e base          top    ``10_final``  +58.0      n/a       +13.1     0         0      n/a        ``top_skew_trim.rst``
 =============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
 
 Lane rows
@@ -165,6 +178,8 @@ the standard cells alone, without taps, fill and SRAM.
 (r) the router's own count after detailed routing. The KLayout deck ran only in sign-off.
 
 (g) at ``8_groute``, where the run stopped before its routing was judged.
+
+(h) the trial route left 12,627 violations, between the obstructions and the held wires of the base.
 
 Top rows
 --------
@@ -261,3 +276,10 @@ the worst hold of the five. The release runs are those of ``make_signoff.rst``: 
 committed ECO routing on the untrimmed base, the K6 clone stopped after its top's sign-off
 failed on the clock slew, and the release run built K7 and signed off every level; its row gives
 the patched top's setup and hold.
+
+The T17 rows ran on 27 December 2026 between 16:00 and 17:40 UTC, each in a clone of its own of the
+commit that its record names, with the change of its row in the working tree
+(``top_hold_cells_r16.rst``). T17b and T17c started from the release run's databases, T17f, T17g
+and T17j from T17e's, T17d from T17a's and T17i from T17h's; T17a, T17e and T17h built the lane and
+the top from synthesis. Stage rows give the flow's setup at SS and hold at FF on that stage's
+wires; sign-off rows give sign-off's. None of them changed the release (``make_signoff.rst``).

@@ -98,3 +98,30 @@ and 4.8 ps on the global routes against ``9c_ports``, and 12.5, 8.3, 9.1 and 5.3
 trimmed final top (``make top-clock-correlation`` with each reference).
 
 The release is built with K7 and these bounds (``make_signoff.rst``).
+
+Five rounds on a base of other budgets (T17d)
+---------------------------------------------
+
+The base of trial T17a (``top_hold_cells_r16.rst``, laid out with output hold budgets) came to 38.1 ps on the routed wires before the
+trim, and the three rounds of the flow took it to 28.9, 31.2 and 28.6 ps: the second round's three
+changes widened it on the new extraction, and the third ended at its 40 steps, with the spread
+narrowing by 0.1 ps a step. A copy of that base trimmed with ``TOP_SKEW_ROUNDS`` of 5 and nothing
+else changed reached 27.7 ps in the fourth round and changed nothing in the fifth, and its worst
+changed leaf read 55.5 ps at TT, against the bound of 56 ps. Two more rounds bought 0.9 ps and
+took the clock transition to the bound, so the flow keeps three rounds.
+
+Threshold swaps alone (T17i, T17j)
+----------------------------------
+
+On the bases of T17e and T17h the trim's first round foresaw 25.1 and 24.0 ps and read 29.2 and
+32.4 ps on the new extraction: the leaves that changed size were legalised and routed again, and
+their new wires moved the arrivals more than the trials had counted. On T17h's base that round also
+left hold at FF at 3.4 ps, under the floor of 9 ps, which then barred every later change. A copy of
+the stage that offered each leaf only the other threshold voltage of its own size (the cell keeps
+its footprint and place) first stopped at its extraction with 12 clock nets open: the incremental
+global route drops the wires of a net whose pins change master, a swap too, and only a round with
+a size change routed them again. With the nets of every changed leaf routed again (commit
+``d55d088``), swaps alone took T17e's base from 28.5 to 25.8 ps and T17h's from 32.7 to 30.4 ps,
+each as foreseen, against 27.3 and 32.4 ps with sizes. Sign-off was not run on either. The flow
+keeps sizes and swaps together, as in the release run, whose two rounds both changed sizes and
+route as before.
