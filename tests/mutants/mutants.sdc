@@ -1,0 +1,3 @@
+# Clock of the units under proof
+create_clock -name clk -period 888.8 [get_ports clk]
+set_case_analysis 0 [get_ports scan_en]
