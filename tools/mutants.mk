@@ -1,0 +1,71 @@
+# Proofs of mutant survivors
+
+MUTANTS := $(BUILD)/mutants
+MUTANT_LIBS := $(call ss_libs,$(LANE_VT))
+MUTANT_BUDGET ?= 1800
+
+# units: wrapper, sources and reset ticks
+hash_top := mutant_hash_part
+hash_sources := rtl/ime_pkg.sv rtl/lib/ime_clock_gate.sv rtl/lane/ime_lane_hash.sv tests/mutants/hash_part.sv
+hash_reset := 2
+
+# NAME:UNIT. A proof passes on exit 0 alone, and a control only when the mutant is found to differ.
+MUTANT_PROOFS := hash_reduce_bit34:hash hash_product_bit44:hash hash_digit_gate:hash
+MUTANT_CONTROLS := hash_part_bit34:hash
+
+# The digit gate's proof took 1,546 s of 1,800 on two threads.
+hash_digit_gate_budget := 3600
+
+.PHONY: mutant-proofs mutant-proof
+
+# Run every job, so that one miss does not hide the next, and fail at the end.
+mutant-proofs:
+	@rm -f $(MUTANTS)/verdicts.txt
+	@failed=0; \
+	for job in $(MUTANT_PROOFS:%=%:proof) $(MUTANT_CONTROLS:%=%:control); do \
+	  $(MAKE) --no-print-directory mutant-proof MUTANT_JOB=$$job || failed=1; \
+	done; \
+	echo "mutants: verdicts"; cat $(MUTANTS)/verdicts.txt; \
+	if [ $$failed -ne 0 ]; then echo "FAIL: mutant proofs"; else echo "mutants: every proof and control passed"; fi; \
+	exit $$failed
+
+mutant_name = $(word 1,$(subst :, ,$(MUTANT_JOB)))
+mutant_unit = $(word 2,$(subst :, ,$(MUTANT_JOB)))
+mutant_kind = $(word 3,$(subst :, ,$(MUTANT_JOB)))
+mutant_folder = $(MUTANTS)/$(mutant_name)
+mutant_top = $($(mutant_unit)_top)
+mutant_reset = $(or $($(mutant_name)_reset),$($(mutant_unit)_reset))
+mutant_budget = $(or $($(mutant_name)_budget),$(MUTANT_BUDGET))
+mutant_expected = $(if $(filter control,$(mutant_kind)),1,0)
+
+mutant_synth_env = SYNTH_TOP=$(mutant_top) SYNTH_FILE_LIST=$(mutant_folder)/rtl.f SYNTH_SDC=tests/mutants/mutants.sdc \
+    SYNTH_NETLIST=$(mutant_folder)/synth/net.v SYNTH_STAGES=$(mutant_folder)/synth/stages \
+    SYNTH_REPORTS=$(mutant_folder)/synth SYNTH_LIBS='$(MUTANT_LIBS)' SYNTH_DONT_USE='$(DONT_USE)' SYNTH_BLACKBOXES=
+
+# A job compares the unit's wrapper as written with the same wrapper synthesized from a copy of
+# the RTL with tests/mutants/NAME.patch in it. The mutant's netlist is first proved equal to its own
+# RTL, so that the comparison with the reference speaks of the mutant and not of synthesis. The
+# checker refuses paths through a link, so the job runs in the real folder. An answer of 2 (none
+# within the budget) or a time-out fails.
+mutant-proof:
+	@test -n "$(mutant_kind)" || { echo "FAIL: MUTANT_JOB=NAME:UNIT:proof|control"; exit 1; }
+	@echo "mutants: $(mutant_name) ($(mutant_kind), unit $(mutant_unit), reset $(mutant_reset), budget $(mutant_budget) s)"
+	@rm -rf $(mutant_folder) && mkdir -p $(mutant_folder)/in $(mutant_folder)/synth
+	@bash scripts/mutant_sources.sh tests/mutants/$(mutant_name).patch $(mutant_folder) $($(mutant_unit)_sources)
+	$(call synthesize,$(mutant_synth_env),$(mutant_folder)/synth/synth.log)
+	$(call equivalence,$(mutant_top),$(MUTANT_LIBS),$$(cat $(mutant_folder)/rtl.f),$(mutant_folder)/synth/net.v,$(mutant_folder)/synth/stages,$(mutant_folder)/synthesis,,{scan_en: 0})
+	@$(GATESYN) ref --top $(mutant_top) $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) --threads $(THREADS) \
+	    -o $(mutant_folder)/in/ref.v $($(mutant_unit)_sources) > $(mutant_folder)/ref.log 2>&1 || { tail -20 $(mutant_folder)/ref.log; exit 1; }
+	@cp $(mutant_folder)/synth/net.v $(mutant_folder)/in/net.v
+	@cp -r $(mutant_folder)/synth/stages $(mutant_folder)/in/stages
+	@sed -e 's|@TOP@|$(mutant_top)|g' -e 's|@LIBS@|$(foreach lib,$(MUTANT_LIBS),"$(lib)",)|' -e 's|,\]|]|' \
+	    -e 's|@RESET@|$(mutant_reset)|' -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(mutant_budget)|' \
+	    tools/eqcheck/mutant.yaml > $(mutant_folder)/job.yaml
+	@cd $$(realpath $(mutant_folder)) && start=$$(date +%s); \
+	    timeout $$(($(mutant_budget) + 600)) $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	    seconds=$$(($$(date +%s) - start)); \
+	    verdict=$$(grep -o 'Verdict: [A-Z-]*' eqcheck.log | tail -1 | sed 's/Verdict: //'); \
+	    line="$(mutant_name) $(mutant_kind) exit $$status $${verdict:-none} $$seconds s"; \
+	    echo "mutants: $$line"; echo "$$line" >> ../verdicts.txt; \
+	    test $$status -eq $(mutant_expected) || { grep -v 'search is at work' eqcheck.log | tail -5; \
+	        echo "FAIL: $(mutant_name) answered exit $$status, expected $(mutant_expected)"; exit 1; }
