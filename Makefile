@@ -11,6 +11,7 @@ include flow/lane/lane.mk
 include flow/top/cells.mk
 include flow/handoff.mk
 include eco/eco.mk
+include tools/mutants.mk
 
 
 .DELETE_ON_ERROR:
