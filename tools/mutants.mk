@@ -9,25 +9,47 @@ hash_top := mutant_hash_part
 hash_sources := rtl/ime_pkg.sv rtl/lib/ime_clock_gate.sv rtl/lane/ime_lane_hash.sv tests/mutants/hash_part.sv
 hash_reset := 2
 
-# NAME:UNIT. A proof passes on exit 0 alone, and a control only when the mutant is found to differ.
-MUTANT_PROOFS := hash_reduce_bit34:hash hash_product_bit44:hash hash_digit_gate:hash
-MUTANT_CONTROLS := hash_part_bit34:hash
+walker_top := mutant_walker_node
+walker_sources := rtl/ime_pkg.sv rtl/lib/ime_clock_gate.sv rtl/top/ime_walker.sv tests/mutants/walker_node.sv
+walker_reset := 2
 
-# The digit gate's proof took 1,546 s of 1,800 on two threads.
+ingress_top := mutant_ingress_queue
+ingress_sources := rtl/ime_pkg.sv rtl/lib/ime_clock_gate.sv rtl/top/ime_ingress.sv tests/mutants/ingress_queue.sv
+ingress_reset := 2
+
+config_top := mutant_config_lane_view
+config_sources := rtl/ime_pkg.sv rtl/lib/ime_clock_gate.sv rtl/top/ime_config.sv tests/mutants/config_lane_view.sv
+config_reset := 2
+
+# NAME:UNIT, the longest first. A proof passes on exit 0 alone, and a control only when the mutant
+# is found to differ.
+MUTANT_PROOFS := hash_step_reset:hash hash_digit_gate:hash hash_reduce_bit34:hash hash_product_bit44:hash \
+    walker_index_every_state:walker ingress_message_in_reset:ingress config_bank3_gate_open:config
+MUTANT_CONTROLS := hash_part_bit34:hash walker_index_child_kept:walker ingress_arrival_id_bit0:ingress \
+    config_bank3_data_bit0:config
+
+# The digit gate's proof took 1,546 s of 1,800 on two threads, and the step count's was still open
+# after 1,200 s in an earlier trial.
 hash_digit_gate_budget := 3600
+hash_step_reset_budget := 3600
 
 .PHONY: mutant-proofs mutant-proof
 
-# Run every job, so that one miss does not hide the next, and fail at the end.
+MUTANT_JOBS := $(MUTANT_PROOFS:%=%:proof) $(MUTANT_CONTROLS:%=%:control)
+mutant_job_targets := $(foreach job,$(MUTANT_JOBS),mutant-job-$(word 1,$(subst :, ,$(job))))
+
+# Run every job, so that one miss does not hide the next, and fail at the end. With make -j N the
+# jobs run N at a time, each on THREADS threads.
 mutant-proofs:
 	@rm -f $(MUTANTS)/verdicts.txt
-	@failed=0; \
-	for job in $(MUTANT_PROOFS:%=%:proof) $(MUTANT_CONTROLS:%=%:control); do \
-	  $(MAKE) --no-print-directory mutant-proof MUTANT_JOB=$$job || failed=1; \
-	done; \
+	@$(MAKE) --no-print-directory -k $(mutant_job_targets); status=$$?; \
 	echo "mutants: verdicts"; cat $(MUTANTS)/verdicts.txt; \
-	if [ $$failed -ne 0 ]; then echo "FAIL: mutant proofs"; else echo "mutants: every proof and control passed"; fi; \
-	exit $$failed
+	if [ $$status -ne 0 ]; then echo "FAIL: mutant proofs"; else echo "mutants: every proof and control passed"; fi; \
+	exit $$status
+
+.PHONY: $(mutant_job_targets)
+$(mutant_job_targets): mutant-job-%:
+	@$(MAKE) --no-print-directory mutant-proof MUTANT_JOB=$(filter $*:%,$(MUTANT_JOBS))
 
 mutant_name = $(word 1,$(subst :, ,$(MUTANT_JOB)))
 mutant_unit = $(word 2,$(subst :, ,$(MUTANT_JOB)))
