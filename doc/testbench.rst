@@ -448,13 +448,16 @@ draw, run::
 Seeds 2 to 5 were first drawn on the bench of release 1.5 and seed 6 on the
 bench of commit ``4c77a03``, which already held the first new steps. Each
 seed was then drawn again on the final bench, and the last column gives that
-verdict. The place is the file and line that ``mutants.csv`` names, and the
-letters in the test column point to the reasons listed below the table.
+verdict, or "proved" for a survivor whose proof ``make mutant-proofs`` passes
+(section Proofs on one unit below). The place is the file and line that
+``mutants.csv`` names, and the letters in the test column point to the
+proofs and reasons below the table. Draws of seeds 3 and 4 on the RTL of
+this release left the same survivors as the table.
 
 =====  ======  ==========================  ==============================================  ======================================================  ===========
 seed   number  place                       change                                          test or proof                                           after
 =====  ======  ==========================  ==============================================  ======================================================  ===========
-2      3       ``ime_lane_hash.sv:71``     bit 34 of a reduction step inverted             proof A                                                 survives
+2      3       ``ime_lane_hash.sv:71``     bit 34 of a reduction step inverted             proof A                                                 proved
                                            (``u_lane2``)
 2      4       ``ime_transactions.sv:73``  status of id 34 written OK in every cycle       bypass: every id with BYPASS and INTEGRITY answers      caught
 2      6       ``ime_walker.sv:129``       bit 36 of the walker's seed line stuck at 0     reason B                                                survives
@@ -462,27 +465,27 @@ seed   number  place                       change                               
 2      13      ``ime_config.sv:229``       bit 6 of ``tree_limit`` stuck at 1              walk: first line past the root, 0 and 1 levels          caught
 2      28      ``ime_transactions.sv:84``  ``padm`` of one id deaf to its release          reason D                                                survives
 3      8       ``ime_walker.sv:123``       bit 4 of the node-cache set stuck at 1          walk: tree lines one set bit from seed line 0           caught
-3      12      ``ime_clock_gate.sv:13``    gate of lane 3's configuration bank open        reason E                                                survives
+3      12      ``ime_clock_gate.sv:13``    gate of lane 3's configuration bank open        proof E                                                 proved
 3      13      ``ime_config.sv:256``       ``3 * tree_levels`` read as ``2 *``             walk: last line under the root, 1-level tree            caught
 3      28      ``ime_dispatch.sv:225``     counter pair 0 sent on a seed miss              reason F                                                survives
 3      90      ``ime_config.sv:257``       ``tree_limit`` loaded in every cycle but the    reason G                                                survives
                                            one of a REGION or TREE
 3      103     ``ime_transactions.sv:88``  domain of id 32 kept on READ_DATA on a free id  reason H                                                survives
-3      104     ``ime_lane_hash.sv:130``    step count of ``u_lane2``'s hash not reset      reason I (proof not reached)                            survives
-4      0       ``ime_walker.sv:199``       walker index reloaded in every state            reason J                                                survives
+3      104     ``ime_lane_hash.sv:130``    step count of ``u_lane2``'s hash not reset      reason I (no answer within 3,600 s)                     survives
+4      0       ``ime_walker.sv:199``       walker index reloaded in every state            proof J                                                 proved
 4      1       ``ime_dispatch.sv:241``     partner's domain read from an empty source      workload in domains 0, 1 and 2                          caught
                                            when the lane's hold is chosen
 4      14      ``ime_sram_256x256.sv:11``  address bit 2 of the node-cache data stuck at   walk: seed line 0 found again in the node cache         caught
                                            1
-4      17      ``ime_clock_gate.sv:13``    ``u_lane2``'s hash digit gate open outside      proof A                                                 survives
+4      17      ``ime_clock_gate.sv:13``    ``u_lane2``'s hash digit gate open outside      proof A                                                 proved
                                            reset and shut in it
 4      94      ``ime_dispatch.sv:239``     partner MAC sent as slot B on a seed miss       reason F                                                survives
 4      103     ``ime_lane_hash.sv:86``     a power register of ``u_lane0`` loaded without  reason K                                                survives
                                            ``cfg_valid`` instead of with it
-4      105     ``ime_ingress.sv:153``      messages not masked by the registered reset     reason L                                                survives
+4      105     ``ime_ingress.sv:153``      messages not masked by the registered reset     proof L                                                 proved
 4      108     ``ime_dispatch.sv:239``     ``!partner_new`` inverted for slot B            reason F                                                survives
 4      109     ``ime_config.sv:68``        ``dispatch_idle`` left out of the drain         reason M                                                survives
-5      2       ``ime_lane_hash.sv:61``     a multiplier term of ``u_lane0`` inverted       proof A                                                 survives
+5      2       ``ime_lane_hash.sv:61``     a multiplier term of ``u_lane0`` inverted       proof A                                                 proved
 5      15      ``ime_pad_buffer.sv:271``   a tag pushed into a full queue while one is     reason N                                                survives
                                            written is lost
 5      22      ``ime.sv:593``              bit 54 of lane 1's job block (address bit 38)   domains: region and tree at the top of the address      caught
@@ -521,25 +524,146 @@ seed   first draw       final bench
 6      27, 16           27, 16    
 =====  ===============  ===============
 
-Proof A was made with the equivalence checker (``tools/README.rst``) on the
-lane's hash unit alone. Each of the three mutants was written by hand into a
-copy of ``ime_lane_hash.sv`` (for number 3 the constant x^34 added to every
-reduced value, for number 2 of seed 5 the constant x^44 added to every
-product, for number 17 of seed 4 the digit gate opened by ``rst_n`` rather
-than by its inverse), synthesized, and compared with the RTL of the unit in
-mode reset, registers free, from a reset of two cycles. Both sides were
-wrapped so that ``part_hash`` is compared only in the cycles in which
-``part_valid`` is high. The checker answered EQUIVALENT for all three, and its
-Lean checker accepted each certificate. Without the wrapper the first of
-them is not equivalent, because the partial register also loads while
-``rst_n`` is low. The wrapper is sound for the design because the top
-registers ``part_hash`` into ``partial`` and uses that sum only in the
-datapath's hash stage, which its own assertion ties to ``part_valid``
-(``ime_datapath.sv``). A constant added to the reduced value or to the
-product enters the accumulator in step 0 and the partial in step 1, so it
-is added twice and cancels.
+Proofs on one unit
+~~~~~~~~~~~~~~~~~~
 
-The reasons for the others:
+A survivor whose change stays inside one unit can be proved harmless by the
+equivalence checker on that unit alone. To run every such proof, run::
+
+    make -j 2 mutant-proofs THREADS=2
+
+Each job copies the RTL file that the mutant changes into
+``build/mutants/NAME``, applies ``tests/mutants/NAME.patch`` to the copy, and
+synthesizes the unit inside its wrapper from it. The netlist is first proved
+equal to the mutant's own RTL, so that what follows speaks of the mutant and
+not of synthesis. It is then compared with the same wrapper built from the
+unchanged RTL. The comparison starts from any state, holds ``rst_n`` low for
+two cycles and ``scan_en`` at 0, and leaves every register free, so the two
+sides may keep their state in different registers as long as the outputs
+agree. After those two cycles ``rst_n`` is an input like any other, so the
+proof also covers every later reset, of any length unless the wrapper holds
+it longer. A proof passes only when the checker answers equivalent (exit 0).
+A difference, no answer within the budget (exit 2) or a time-out fails it. The target runs every job before it
+fails, and writes the verdicts and times to ``build/mutants/verdicts.txt``.
+The tools' own guide (Tools, section Steps) names the tools and their
+settings.
+
+The units are far smaller than the top, on which the sign-off's own prover
+gives up. The price is that the unit's inputs are free, while the top drives
+them in only some ways, and that the unit's outputs are read at the top only
+in some cycles. A wrapper (``tests/mutants/*.sv``) therefore shows an output
+only in the cycles in which its consumer at the top uses it, and may hold back
+an input in cycles in which the top never drives it. Everything else passes
+through unchanged. A proof holds for the design only as far as its wrapper's
+rules hold at the top, and the paragraphs below give the reason for each rule.
+
+Every wrapper has a negative control, a mutant that changes an output that
+the wrapper shows. The same job must report it NOT equivalent (exit 1), and
+``make mutant-proofs`` fails if a control comes back equivalent.
+
+The last run of ``make -j 2 mutant-proofs THREADS=2`` gave the verdicts
+below, on two threads a job while a layout ran on the same machine. The
+lines of the step count and the digit gate come from the run before, which
+still held the step count and so failed. Every other job of that run
+answered as in the last one.
+
+============================  ===============  =======  =======================  =====================  =======
+job                           mutant           unit     wrapper                  verdict                time
+============================  ===============  =======  =======================  =====================  =======
+``hash_reduce_bit34``         seed 2, no. 3    hash     ``hash_part.sv``         equivalent             139 s
+``hash_product_bit44``        seed 5, no. 2    hash     ``hash_part.sv``         equivalent             147 s
+``hash_digit_gate``           seed 4, no. 17   hash     ``hash_part.sv``         equivalent             2,982 s
+``hash_step_reset``           seed 3, no. 104  hash     ``hash_part.sv``         no answer (exit 2)     2,983 s
+``walker_index_every_state``  seed 4, no. 0    walker   ``walker_node.sv``       equivalent             36 s
+``ingress_message_in_reset``  seed 4, no. 105  ingress  ``ingress_queue.sv``     equivalent             221 s
+``config_bank3_gate_open``    seed 3, no. 12   config   ``config_lane_view.sv``  equivalent             75 s
+``hash_part_bit34``           control          hash     ``hash_part.sv``         differs                14 s
+``walker_index_child_kept``   control          walker   ``walker_node.sv``       differs                99 s
+``ingress_arrival_id_bit0``   control          ingress  ``ingress_queue.sv``     differs                3 s
+``config_bank3_data_bit0``    control          config   ``config_lane_view.sv``  differs                5 s
+============================  ===============  =======  =======================  =====================  =======
+
+The digit gate's job has a budget of 5,400 s, the step count's 3,600 s and
+the others 1,800 s. The digit gate took 1,546 s in the first run of its job,
+on a machine with less load. Mutants 17 and 104 lie in one instance (``u_lane2``), so
+their patches change that gate or register alone.
+
+Proof A. ``hash_part.sv`` shows ``part_hash`` only in the cycles in which
+``part_valid`` is high. The top registers ``part_hash`` into ``partial`` in
+every cycle and uses the sum only in the datapath's hash stage, which its own
+assertion ties to ``partial_valid``, the registered ``part_valid``
+(``ime_datapath.sv``). The patches write number 3 as bit 34 of the reduced
+value inverted and number 2 as bit 44 of the product inverted, which is what
+the inverted bit of one step does, because no later step of the reduction
+reads bit 34 and the product's steps only add to bit 44. Seeds 2 and 5 were
+not drawn again, so these two patches follow the table's description. Such
+a constant enters the accumulator in step 0 and the partial in step 1, so it
+is added twice and cancels. The wrapper is needed because the partial
+register also loads while ``rst_n`` is low, when the constant does not
+cancel. Number 17 is written as the gate's ``rst_n`` pin taking the inverse,
+which makes the gate's ``~rst_n`` term ``rst_n``. Its control adds x^34 to
+the partial alone.
+
+Proof J. ``walker_node.sv`` shows ``node_set`` only in a cycle with a tag
+read, data read, write or mark of the node cache, ``node_write_tag`` only
+with a write and ``mac_block`` only while ``mac_request`` is high. The node
+cache uses the set only with those four strobes, since its SRAMs are enabled
+only by a read or a write and its valid bits change only with a write or a
+mark (``ime_node_cache.sv``). The dispatcher loads ``meta_block`` into a
+lane's block only when it grants the walker's request, which needs
+``meta_request`` (``ime_dispatch.sv``). ``meta_addr``, a pin, is compared in
+every cycle. Its control leaves the index as it was in ``CHILD_INDEX``, and
+the checker finds ``meta_addr`` differing.
+
+Proof L. ``ingress_queue.sv`` has four rules. The strobes that the decode
+drives (``open_valid``, ``open_read``, ``protocol_valid``, ``data_valid``,
+``tag_valid``, ``lookup_issue`` and ``line_write_next``) are shown only while
+``rst_n`` is high. ``head_id``, ``head_domain``, ``head_addr`` and
+``lookup_id`` are shown only while the queue holds an entry, which the
+wrapper counts from the ports (entries opened less entries popped since
+reset). ``walk_done`` is taken only while a walk runs, from ``walk_start`` to
+its end, and ``config_pop`` only while ``config_head`` is high. At the top
+these hold because:
+
+- the consumers of the strobes share ``reset_n`` with the ingress. The
+  transaction table's reset takes priority over every input, and the pad
+  buffer's tag count, the datapath's completion stages and the lookup's
+  pending flag are reset in the same cycle, so a tag queue entry or region
+  result written in reset is written again before it is read.
+- the walker takes ``head_id`` when a walk starts, the dispatcher takes the
+  head with ``new_candidate``, the configuration unit with ``config_head``
+  and the transaction table ``lookup_id`` with ``lookup_valid``. Each needs a
+  lookup pending, a walk running or a CONFIG at the head, and so an entry.
+- the walker ends a walk only after ``walk_start``, and the configuration unit
+  answers only the CONFIG that ``config_head`` showed it, which stays at the
+  head until that answer.
+
+The mutant lets a message in a reset cycle spend a credit and write a queue
+entry, which then lies past the count. The first two versions of the wrapper
+failed: without the strobes masked in reset the checker found ``open_read``
+differing in a reset cycle, and without the two input rules it popped the
+empty queue and showed a stale entry at the head. Its control inverts bit 0
+of an arriving id.
+
+Proof E. ``config_lane_view.sv`` passes each bank through a copy of the lane's
+port registers (``ime_lane.sv``) and shows it only in the cycles in which the
+lane keeps what it loads: with the registered ``cfg_valid``, or in the last
+cycle of the lane's reset. The key unit writes its SRAM, and reads
+``cfg_addr``, only with ``cfg_valid`` and kind 0 (``ime_lane_keys.sv``). The
+hash unit loads its powers with ``cfg_valid`` or in any reset cycle, because
+its gates are open then, and keeps the value of the last one. Its other
+registers are loaded again by the next hash block before they are read, and
+``part_hash`` is read only as proof A says. The wrapper also holds every
+reset low for at least four cycles, as ``RESET_MIN_CYCLES`` requires at the
+pins, so that the last reset cycle sees a bank written in reset on both
+sides. A wrapper that showed the bank in every reset cycle
+failed, at the first reset cycle, where the lane reads a bank written before
+the reset. Its control inverts bit 0 of lane 3's bank data.
+
+Reasons
+~~~~~~~
+
+The reasons for the survivors that no proof covers:
 
 - B. A walk starts only for a page under the root, whose seed line index is
   below 2^15, so seed-line bits 15 to 37 and page bits above 17 are zero in
@@ -550,9 +674,6 @@ The reasons for the others:
 - D. A transaction's MAC pad is written before its response, and its id is
   released one cycle after the response, so no MAC pad meets the release of
   its own id. The open of the next transaction on that id clears ``padm``.
-- E. The lane samples its configuration bank only with ``cfg_valid``, which is
-  high in the cycle after the bank is written. The extra loads come later, and
-  the bank is written again before the next ``cfg_valid``.
 - F. A pass sent for the line under lookup before its seeds hit leaves a pad
   for that id with the wrong seeds. The walk that follows ends before the pads
   of the retried lookup return, and those pads overwrite it before the
@@ -563,16 +684,27 @@ The reasons for the others:
   the region is unloaded from reset until a REGION is written.
 - H. The domain of an entry answered PROTOCOL is never read, because only a
   line with status OK is hashed.
-- I. The hash unit's step count matters only while the unit is busy, and every
-  hash block sets it to 0 with ``busy``. The checker did not finish the proof
-  of this mutant within its budget of 1,200 s, so it stands as a survivor.
-- J. The index then follows ``level_index`` one cycle late. It differs only
-  in the cycle after a change of level, in which the node cache is not read.
+- I. The hash unit's step count matters only while the unit is busy, and
+  every hash block sets it to 0 with ``busy``. The job ``hash_step_reset``
+  tries the proof with proof A's wrapper. With a budget of 3,600 s the
+  checker's search for a relation between the registers of the two sides
+  ended without one at 2,983 s (exit 2), where an earlier trial had stopped at
+  1,200 s. The checker offered to take a register that no reset sets as
+  chosen after the reset, which would let the count start where the
+  unchanged one does and so assume the mutant away, and that was not used.
+  The job is left out of ``make mutant-proofs``; to run it alone, run
+  ``make mutant-proof MUTANT_JOB=hash_step_reset:hash:proof``.
 - K. The register then loads in the cycles after the write, while the bank
   still holds the same kind, domain and value, instead of in the write's own
-  cycle. No hash block reaches the lane before the CONFIG's answer.
-- L. Every register behind the ingress decode has the same synchronous reset,
-  so a message in a reset cycle reaches none of them.
+  cycle. No hash block reaches the lane before the CONFIG's answer. This
+  leaves out reset. In every cycle of the lane's reset the powers load the
+  bank, and they keep its value of the last one. After the reset the
+  mutant's register goes on loading the bank while it holds kind 1 and domain
+  1, and that bank was loaded one cycle later in the top's reset. The two
+  values can differ for a power that is read before it is written after a
+  reset, which only the boot order rules out (specification, section
+  Configuration lock). That order is the firmware's, not the top's, so no
+  wrapper can take it as a rule, and no proof was made.
 - M. A lane job belongs to a transaction that has been looked up and stays
   busy until its response, which waits for the job's pad, so ``looked_any``
   already holds the CONFIG back while the dispatcher is busy.
@@ -586,12 +718,13 @@ The reasons for the others:
 - P. In every run the engine asked for a metadata MAC only with all four lanes
   free (probe in a copy of the RTL), so that job always takes lane 0.
 
-Reasons B to E, G, H and J to M argue that the change cannot reach an
-output. They are not proofs, because a proof would need the whole top, on which
-the sign-off's own prover gives up after a minute, so these mutants stay
-survivors. Reasons F and O accept a change of timing that the specification
-does not bound, and N and P name states that no run reaches. They stay open
-as well.
+Of the 30 survivors in the table, ``make mutant-proofs`` proves six (proof A
+for three, and proofs E, J and L), and 24 stay survivors. Reasons B to D, G,
+H, I, K and M argue that the change cannot reach an output. They are not
+proofs: I gave no answer, K rests on the firmware's boot order, and the
+others were not tried on their units. Reasons F and O accept a change of
+timing that the specification does not bound, and N and P name states that
+no run reaches. They stay open as well.
 
 IRQ_CLEAR tests
 ---------------
