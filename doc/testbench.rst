@@ -688,11 +688,11 @@ The reasons for the survivors that no proof covers:
   every hash block sets it to 0 with ``busy``. The job ``hash_step_reset``
   tries the proof with proof A's wrapper. With a budget of 3,600 s the
   checker's search for a relation between the registers of the two sides
-  ended without one at 2,983 s (exit 2), where an earlier trial had stopped at
-  1,200 s. The checker offered to take a register that no reset sets as
-  chosen after the reset, which would let the count start where the
+  ended without one at 2,983 s (exit 2). An earlier trial had stopped at its
+  budget of 1,200 s. The checker offered to take a register that no reset
+  sets as chosen after the reset, which would let the count start where the
   unchanged one does and so assume the mutant away, and that was not used.
-  The job is left out of ``make mutant-proofs``; to run it alone, run
+  The job is left out of ``make mutant-proofs``. To run it alone, run
   ``make mutant-proof MUTANT_JOB=hash_step_reset:hash:proof``.
 - K. The register then loads in the cycles after the write, while the bank
   still holds the same kind, domain and value, instead of in the write's own
