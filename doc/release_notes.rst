@@ -47,7 +47,11 @@ Changes since 1.5
   routed top; ``runs/top_skew_trim.rst``): the leaf buffers of the earliest and latest clock pins
   take another size or threshold voltage until the spread at SS is within 24 ps on the extracted
   wires, each change kept only within floors on setup, hold and the clock transition. The clock
-  correlation now compares the estimates with the routed top before the trim.
+  correlation now compares the estimates with the routed top before the trim. After the first
+  release run, the trim routes the nets of every leaf that a round changes, also in a round of
+  threshold swaps alone, since the incremental global route dropped the wires of a swapped cell's
+  nets and left 12 clock nets open in a trial (``runs/top_skew_trim.rst``, T17i and T17j). Both
+  rounds of the release changed a size, so they route the same nets as before.
 * The IRQ_CLEAR change: specification (section Error interrupt), interface (the cases where an
   IRQ_CLEAR meets other requests), integration notes, and the message model with an invariant that
   an error is never cleared by another CONFIG (7,422,379 states in 206 s; a copy that clears on
@@ -77,19 +81,24 @@ The testbench is not locked for this release, and every change adds a test or sh
 8. Workload run: traffic in domains 0, 1 and 2 (seed 4, mutant 1), which moves the workload's
    figure from 12.71 to 12.74 cycles a line.
 
-Three more survivors (seed 2, mutant 3; seed 4, mutant 17; seed 5, mutant 2) were proved unable to
-change an output by the equivalence checker on the hash unit, where ``part_hash`` is read only while
-``part_valid`` is high. The other 32 survivors of the five draws stay listed with their reasons, and
-seed 3, mutant 104's proof ended without an answer. The IRQ_CLEAR tests are the testbench patch
+The five draws leave 30 survivors. ``make mutant-proofs`` proves six of them unable to change an
+output of their unit, each with the equivalence checker on the unit inside a wrapper that shows an
+output only where the top reads it, and each with a negative control that the same job finds
+different: three in the hash unit (seed 2, mutant 3; seed 4, mutant 17; seed 5, mutant 2), the
+walker's index (seed 4, mutant 0), the ingress reset mask (seed 4, mutant 105) and lane 3's
+configuration bank gate (seed 3, mutant 12). The proofs add no test to ``tb/``. The other 24 stay
+listed with their reasons, and the proof of seed 3, mutant 104 ended without an answer. The IRQ_CLEAR tests are the testbench patch
 ``eco/irqclear_tb.patch``: on the patched RTL the bench passes 15 of 15, and on the base RTL six of
 its twelve runs fail, first in the bypass, walk, config, integrity, errors and domains runs.
 
 Results
 ~~~~~~~
 
-One ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone at commit ``d727775``, after the
-layouts had been built there at ``383b252``, gave SIGNOFF PASS on the lane (27 checks), on the top
-base (29) and on the patched top ``ime-irqclear`` (30), and exited 0. The patched top's ``frozen``
+One ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone at commit ``f24c195``, which built the
+lane, the top base and the patched top from the sources in 118 minutes, gave SIGNOFF PASS on the
+lane (27 checks), on the top base (29) and on the patched top ``ime-irqclear`` (30), and exited 0.
+Its figures and generated tables are byte for byte those of the first release run, at commit
+``d727775`` after the layouts were built at ``383b252``. The patched top's ``frozen``
 table passed (no cell added, removed, moved or resized, and base layers, pins, pin order, outline
 and clock tree unchanged), and its goals passed with 226 nets rerouted against at most 300. The
 flat table of the patched top has every lane port group within its budget, with at least 17.3 ps
@@ -97,7 +106,7 @@ at SS and 11.1 ps early at FF, and no credit across the levels. The scan shift, 
 SLVT and floorplan checks passed on the patched top, its hand-off was built and read back, and the
 clock correlation met its bar at both stages. ``signoff run --release`` then passed on the lane
 (28 checks) and on the patched top (31) (``runs/make_signoff.rst``, release 1.6). ``.ci/run``
-passed in a fresh clone with an empty ``HOME`` in 10 minutes. Release 1.6 is signed off.
+passed in a fresh clone with an empty ``HOME`` in 11 minutes. Release 1.6 is signed off.
 
 ==============================================  ================  ================  ================
 figure, sign-off unless given                   release 1.5       1.6 base          1.6 patched top
@@ -149,7 +158,9 @@ Open
 * The lane's hold at sign-off is +0.4 ps (+4.4 ps in release 1.5).
 * Taking a spare flop is untried, and the mapping refuses an added register (design review, S16-4,
   S16-6 and S16-11).
-* Of the mutant survivors of seeds 2 to 6, 32 stay listed with their reasons (testbench guide).
+* Of the 30 mutant survivors of seeds 2 to 6, 24 stay listed with their reasons (testbench guide).
+  The six proofs hold for the design as far as their wrappers' rules hold at the top, which the
+  guide argues and no check of the top proves.
 * Power and IR count every SRAM twice, by the sign-off command's rule (README, SRAM power in
   sign-off). ``part_valid`` stays open at the top (integration notes).
 * The tree builder's window varies from run to run on near-identical placements (23.3 to 31.2 ps

@@ -7,6 +7,63 @@ Release 1.6
 The release run
 ~~~~~~~~~~~~~~~
 
+The build machine was replaced after the first release run, and no build folder was left, so the
+whole release was built again. A clone was made fresh from commit ``f24c195`` at 17:51 UTC on 27
+December 2026, with the lock folder beside it and an empty build folder. In it, one ``make signoff
+SIGNOFF_FLAGS=--record`` built the lane with its spares, the top base with its skew trim and the
+patched top from the sources, and signed them off. It ran from 17:51 to 19:49 (118 minutes, beside
+the mutant proofs on two threads a job)::
+
+   SIGNOFF PASS ime_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS ime: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS ime-irqclear: 30 passed; not applicable: antenna, rebuilt, faults, record
+   table: every lane port group within its budget
+   scan: PASS ime_lane: every chain gives back its own input
+   scan: PASS ime: every chain gives back its own input
+   reset: PASS ime_lane: every control output known in 40 cycles after reset
+   reset: PASS ime: every control output known in 40 cycles after reset
+   slvt: PASS every level at or under 25% SLVT
+   check: passed                                   (floorplan and spares, lane, 11_final)
+   check: passed                                   (floorplan and spares, patched top, 10_final)
+   handoff-check: 20 read-backs of build/handoff/top and build/handoff/lane passed
+   correlation: 7_cts ss registers p99 9.4 ps, within the bar of 10 ps
+   correlation: 7_cts ff registers p99 8.0 ps, within the bar of 10 ps
+   correlation: 8_groute ss registers p99 5.0 ps, within the bar of 10 ps
+   correlation: 8_groute ff registers p99 4.8 ps, within the bar of 10 ps
+
+``make signoff`` exited 0. The run rewrote ``runs/signoff.csv``, ``runs/lane_port_slack.rst`` and
+``runs/lane_port_slack.csv`` with the committed content byte for byte, so every figure of the first
+release run came out again: top base setup +50.859 ps and hold +10.058 ps, patched top setup
++47.228 ps and hold +10.061 ps with 226 nets rerouted, lane setup +12.753 ps and hold +0.427 ps.
+The skew trim took the same two rounds (35.2, 30.1 and 23.8 ps on the stage's extraction), and the
+clock figures of ``make top-clock-figures`` are those of the README (375 tree buffers, 23.8 ps of
+spread at the registers on the extracted wires). Commit ``d55d088`` changed the trim's script
+after the first release run, and both rounds changed a size, so the trim routes the same nets as
+before.
+
+In the same clone, ``signoff run signoff/ime_lane.toml --release`` and ``signoff run
+signoff/ime_irqclear.toml --release`` then ran side by side, each on six jobs with its own output
+folder, from 19:54 to 20:09 and 20:44::
+
+   SIGNOFF PASS ime_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ime-irqclear: 31 passed; not applicable: antenna, rebuilt, faults
+
+After them, ``make top-cells top-hold-census eco-paths`` and ``make doc/images/top.png
+TOP_PICTURE_IN=build/eco`` gave the committed picture byte for byte, the slack of the change's
+three registers as ``runs/eco_irqclear.rst`` gives it, and ``runs/top_cells.rst`` and
+``runs/top_hold_buffers.rst`` with the same counts and this build's dates, which are committed.
+
+Release 1.6 is signed off at commit ``f24c195``: every level gave SIGNOFF PASS, every own check
+passed, and both release runs passed. The hand-off of ``make signoff`` is that of the patched top,
+with the lane's views.
+
+The continuous-integration script ``.ci/run`` passed in a fresh clone of commit ``47bceb7``, which
+adds the mutant proofs to ``f24c195``, with an empty ``HOME`` from 20:54 to 21:05 (11 minutes,
+``ci: 5 passed, 0 failed``), beside the mutant proofs.
+
+First release run
+~~~~~~~~~~~~~~~~~
+
 The clone was made fresh from commit ``383b252`` at 14:02 UTC on 27 December 2026, with the lock
 folder beside it and an empty build folder. In it, ``make lane-views lane-gds`` built the lane with
 its spares (39 s), and ``make top-final top-gds eco-layout`` the top base, with its skew trim, and
@@ -50,13 +107,9 @@ own output folder::
    SIGNOFF PASS ime_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS ime-irqclear: 31 passed; not applicable: antenna, rebuilt, faults
 
-Release 1.6 is signed off: every level gave SIGNOFF PASS, every own check passed, and both release
-runs passed with their records. The hand-off of ``make signoff`` is that of the patched top, with
-the lane's views.
-
-The continuous-integration script ``.ci/run`` passed in a fresh clone of commit ``af46b79`` with an
-empty ``HOME`` in 9 minutes 54 seconds (``ci: 5 passed, 0 failed``); the commits after it change
-documents and records only.
+That run signed release 1.6 off first: every level gave SIGNOFF PASS, every own check passed, and
+both release runs passed. ``.ci/run`` passed then in a fresh clone of commit ``af46b79`` with an
+empty ``HOME`` in 9 minutes 54 seconds (``ci: 5 passed, 0 failed``).
 
 Earlier runs of release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

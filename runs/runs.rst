@@ -152,6 +152,7 @@ T17g slack given for area                      top    ``8_groute``  +40.1      n
 T17h as T17e, scan inputs at 5 ps              top    ``10_final``  +59.6      n/a       +3.4      0         0      n/a        ``top_hold_cells_r16.rst``
 T17i threshold swaps alone, T17h base          top    ``10_final``  +61.8      n/a       +10.8     0         0      n/a        ``top_skew_trim.rst``
 T17j threshold swaps alone, T17e base          top    ``10_final``  +58.0      n/a       +13.1     0         0      n/a        ``top_skew_trim.rst``
+release 1.6, from the sources (``f24c195``)    both   sign-off      +47.2      0         +10.1     0         0      n/a        ``make_signoff.rst``
 =============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
 
 Lane rows
