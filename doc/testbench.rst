@@ -460,17 +460,17 @@ seed   number  place                       change                               
 2      3       ``ime_lane_hash.sv:71``     bit 34 of a reduction step inverted             proof A                                                 proved
                                            (``u_lane2``)
 2      4       ``ime_transactions.sv:73``  status of id 34 written OK in every cycle       bypass: every id with BYPASS and INTEGRITY answers      caught
-2      6       ``ime_walker.sv:129``       bit 36 of the walker's seed line stuck at 0     reason B                                                survives
-2      10      ``ime_seed_cache.sv:75``    bit 0 of the registered read set stuck at 1     reason C                                                survives
+2      6       ``ime_walker.sv:129``       bit 36 of the walker's seed line stuck at 0     proof B                                                 proved
+2      10      ``ime_seed_cache.sv:75``    bit 0 of the registered read set stuck at 1     reason C (no answer)                                    survives
 2      13      ``ime_config.sv:229``       bit 6 of ``tree_limit`` stuck at 1              walk: first line past the root, 0 and 1 levels          caught
-2      28      ``ime_transactions.sv:84``  ``padm`` of one id deaf to its release          reason D                                                survives
+2      28      ``ime_transactions.sv:84``  ``padm`` of one id deaf to its release          proof D                                                 proved
 3      8       ``ime_walker.sv:123``       bit 4 of the node-cache set stuck at 1          walk: tree lines one set bit from seed line 0           caught
 3      12      ``ime_clock_gate.sv:13``    gate of lane 3's configuration bank open        proof E                                                 proved
 3      13      ``ime_config.sv:256``       ``3 * tree_levels`` read as ``2 *``             walk: last line under the root, 1-level tree            caught
 3      28      ``ime_dispatch.sv:225``     counter pair 0 sent on a seed miss              reason F                                                survives
-3      90      ``ime_config.sv:257``       ``tree_limit`` loaded in every cycle but the    reason G                                                survives
+3      90      ``ime_config.sv:257``       ``tree_limit`` loaded in every cycle but the    reason G (no answer)                                    survives
                                            one of a REGION or TREE
-3      103     ``ime_transactions.sv:88``  domain of id 32 kept on READ_DATA on a free id  reason H                                                survives
+3      103     ``ime_transactions.sv:88``  domain of id 32 kept on READ_DATA on a free id  proof H                                                 proved
 3      104     ``ime_lane_hash.sv:130``    step count of ``u_lane2``'s hash not reset      reason I (no answer within 3,600 s)                     survives
 4      0       ``ime_walker.sv:199``       walker index reloaded in every state            proof J                                                 proved
 4      1       ``ime_dispatch.sv:241``     partner's domain read from an empty source      workload in domains 0, 1 and 2                          caught
@@ -502,7 +502,7 @@ seed   number  place                       change                               
 5      109     ``ime_transactions.sv:84``  busy of one id cleared while its release id     reuse: every id reused in the cycle after its response  caught
                                            is held
 6      14      ``ime_pad_buffer.sv:191``   metadata pad from lane 1 not loaded             reason P                                                survives
-6      15      ``ime_region.sv:32``        bit 16 of the lookup's seed line stuck at 0     reason B                                                survives
+6      15      ``ime_region.sv:32``        bit 16 of the lookup's seed line stuck at 0     reason B (no answer)                                    survives
 6      32      ``ime_dispatch.sv:239``     slot B sent for a MAC pass whose partner        reason F                                                survives
                                            missed
 6      90      ``ime_dispatch.sv:330``     lane freed one cycle late                       reason O                                                survives
@@ -561,27 +561,40 @@ Every wrapper has a negative control, a mutant that changes an output that
 the wrapper shows. The same job must report it NOT equivalent (exit 1), and
 ``make mutant-proofs`` fails if a control comes back equivalent.
 
-The last run of ``make -j 2 mutant-proofs THREADS=2`` gave the verdicts
-below, on two threads a job while a layout ran on the same machine. The
-lines of the step count and the digit gate come from the run before, which
-still held the step count and so failed. Every other job of that run
-answered as in the last one.
+The last run of ``make -j 3 mutant-proofs THREADS=2`` gave the first fifteen
+verdicts below but the digit gate's, on two threads a job while other work
+ran on the same machine. The lines of the digit gate and the step count come
+from earlier runs. The other open jobs
+and their controls come from single runs of ``make mutant-proof`` on two
+threads. The make of ``config_tree_limit_every_cycle`` was stopped while its
+checker went on, so its verdict and time are read from the checker's log.
 
-============================  ===============  =======  =======================  =====================  =======
-job                           mutant           unit     wrapper                  verdict                time
-============================  ===============  =======  =======================  =====================  =======
-``hash_reduce_bit34``         seed 2, no. 3    hash     ``hash_part.sv``         equivalent             139 s
-``hash_product_bit44``        seed 5, no. 2    hash     ``hash_part.sv``         equivalent             147 s
-``hash_digit_gate``           seed 4, no. 17   hash     ``hash_part.sv``         equivalent             2,982 s
-``hash_step_reset``           seed 3, no. 104  hash     ``hash_part.sv``         no answer (exit 2)     2,983 s
-``walker_index_every_state``  seed 4, no. 0    walker   ``walker_node.sv``       equivalent             36 s
-``ingress_message_in_reset``  seed 4, no. 105  ingress  ``ingress_queue.sv``     equivalent             221 s
-``config_bank3_gate_open``    seed 3, no. 12   config   ``config_lane_view.sv``  equivalent             75 s
-``hash_part_bit34``           control          hash     ``hash_part.sv``         differs                14 s
-``walker_index_child_kept``   control          walker   ``walker_node.sv``       differs                99 s
-``ingress_arrival_id_bit0``   control          ingress  ``ingress_queue.sv``     differs                3 s
-``config_bank3_data_bit0``    control          config   ``config_lane_view.sv``  differs                5 s
-============================  ===============  =======  =======================  =====================  =======
+=================================  ===============  ============  =========================  ==================  ==========
+job                                mutant           unit          wrapper                    verdict             time
+=================================  ===============  ============  =========================  ==================  ==========
+``hash_reduce_bit34``              seed 2, no. 3    hash          ``hash_part.sv``           equivalent          130 s
+``hash_product_bit44``             seed 5, no. 2    hash          ``hash_part.sv``           equivalent          133 s
+``hash_digit_gate``                seed 4, no. 17   hash          ``hash_part.sv``           equivalent          2,982 s
+``walker_index_every_state``       seed 4, no. 0    walker        ``walker_node.sv``         equivalent          34 s
+``ingress_message_in_reset``       seed 4, no. 105  ingress       ``ingress_queue.sv``       equivalent          201 s
+``config_bank3_gate_open``         seed 3, no. 12   config        ``config_lane_view.sv``    equivalent          69 s
+``transactions_padm_release``      seed 2, no. 28   transactions  ``transactions_entry.sv``  equivalent          20 s
+``transactions_domain_kept``       seed 3, no. 103  transactions  ``transactions_entry.sv``  equivalent          12 s
+``walker_seed_line_bit36``         seed 2, no. 6    walkline      ``walker_line.sv``         equivalent          3 s
+``hash_part_bit34``                control          hash          ``hash_part.sv``           differs             12 s
+``walker_index_child_kept``        control          walker        ``walker_node.sv``         differs             81 s
+``ingress_arrival_id_bit0``        control          ingress       ``ingress_queue.sv``       differs             3 s
+``config_bank3_data_bit0``         control          config        ``config_lane_view.sv``    differs             4 s
+``transactions_open_domain_bit0``  control          transactions  ``transactions_entry.sv``  differs             6 s
+``walker_seed_line_bit15``         control          walkline      ``walker_line.sv``         differs             14 s
+``hash_step_reset``                seed 3, no. 104  hash          ``hash_part.sv``           no answer (exit 2)  2,983 s
+``seed_read_set_bit0``             seed 2, no. 10   seed          ``seed_fill.sv``           no answer (exit 2)  712 s
+``config_tree_limit_every_cycle``  seed 3, no. 90   limit         ``config_tree_limit.sv``   no answer (exit 2)  1,624 s
+``region_seed_line_bit16``         seed 6, no. 15   line          ``region_line.sv``         no answer (exit 2)  133 s
+``seed_read_set_bit2``             control          seed          ``seed_fill.sv``           differs             33 s
+``config_tree_span_levels``        control          limit         ``config_tree_limit.sv``   differs             15 s
+``region_seed_line_bit0``          control          line          ``region_line.sv``         differs             97 s
+=================================  ===============  ============  =========================  ==================  ==========
 
 The digit gate's job has a budget of 5,400 s, the step count's 3,600 s and
 the others 1,800 s. The digit gate took 1,546 s in the first run of its job,
@@ -660,6 +673,58 @@ sides. A wrapper that showed the bank in every reset cycle
 failed, at the first reset cycle, where the lane reads a bank written before
 the reset. Its control inverts bit 0 of lane 3's bank data.
 
+Proofs D and H. ``transactions_entry.sv`` has two rules. A lookup outcome is
+given only for an id that was opened after the last reset and after its last
+READ_DATA on a free id. The wrapper tracks this from the ports in the order of
+the table itself, where a release wins over an open and an open over a
+READ_DATA on a free id. ``info_domain`` is shown only while ``info_status`` is
+OK. At the top these hold because:
+
+- the ingress gives ``lookup_valid`` only for the head of its lookup queue,
+  and an entry is written only with ``open_valid`` on the same id
+  (``ime_ingress.sv``). ``open_valid`` and ``protocol_valid`` both need the id
+  free, and the table frees it only with the release of its response, which
+  comes after the lookup. No READ_DATA on a free id can therefore fall
+  between an open and its lookup.
+- the datapath registers ``info_domain`` in every cycle but passes it to the
+  lanes only with ``hash_load`` for a completion, which needs the registered
+  ``info_status`` to be OK (``protect`` in ``ime_datapath.sv``).
+
+The mutant of D changes ``padm`` only in a release cycle, after which the
+entry is free and ``ready`` stays low. The next open clears ``padm`` on both
+sides, and a READ_DATA on a free id leaves status PROTOCOL, for which
+``ready`` does not read ``padm``. Seed 2 was not drawn again and the table
+does not name the id, so the patch takes the release out of the ``padm``
+logic of every id (an open in the release cycle clears ``padm`` and a MAC pad
+sets it). Because ``padm[i]`` reaches only ``ready[i]``, this covers each id
+on its own. Number 103 is written as the READ_DATA branch leaving the domain
+of id 32 as it was. The mutant of the draw inverts the open condition in the
+enable of that branch, so it differs from the patch only where an open and a
+READ_DATA on a free id come for id 32 in one cycle. The ingress decodes one
+message a cycle, so the two never meet at the top. Without the lookup rule
+both proofs fail (``ready`` differs for D and ``info_domain`` for H), and
+without the mask on the domain H fails. The control inverts bit 0 of the
+domain that id 32 takes at its open.
+
+Proof B (walker). ``walker_line.sv`` holds back ``start`` unless bits 37 to
+16 of ``start_line`` are 0, and shows every output of the walker. At the top
+the walker starts only with ``walk_start``, for a lookup that the region check
+found in the region and under the tree (``ime_ingress.sv``). The region check
+registers ``seed_line`` as ``(addr - region_base) >> 8`` beside
+``addr >= region_base`` and ``addr < tree_limit`` (``ime_region.sv``). Every
+lookup into a loaded region sees ``tree_limit`` equal to ``region_base`` plus
+``tree_span``, a 24-bit register (``ime_config.sv``). The REGION that loads
+the region sets ``tree_limit`` to that sum. ``region_base`` changes only with
+a REGION and ``tree_levels`` only with a TREE, each of which loads
+``tree_limit`` again two cycles after its write, and every other CONFIG
+computes ``tree_span`` again from the same ``tree_levels``. No lookup issues
+while a CONFIG runs, because the CONFIG stays at the head of the queue until
+its answer. The offset of a walked line is therefore below 2^24, and its
+seed line below 2^16. This bound is argued here and not checked by the tool,
+since the job that tries it on the region check gave no answer (reason B).
+The patch clears bit 36 where ``seed_line`` loads ``start_line``. The control
+clears bit 15 instead, and ``fill_tag`` differs.
+
 Reasons
 ~~~~~~~
 
@@ -667,13 +732,32 @@ The reasons for the survivors that no proof covers:
 
 - B. A walk starts only for a page under the root, whose seed line index is
   below 2^15, so seed-line bits 15 to 37 and page bits above 17 are zero in
-  every walk and every seed-cache fill.
+  every walk and every seed-cache fill. Proof B covers the walker's bit. The
+  job ``region_seed_line_bit16`` tries the region check's bit with the
+  configuration unit in front of it (``region_line.sv``), because the bound
+  comes from ``tree_limit``. It holds the head address while a CONFIG runs,
+  issues lookups only while the configuration unit is not busy, and shows
+  ``seed_line`` only in the cycle after an issue with ``in_region`` and
+  ``tree_ok`` high. The checker found no relation between the registers
+  within 133 s (exit 2), while its control (bit 0 of the seed line cleared)
+  differs in 97 s. A first version that showed the seed line in every cycle
+  of the two flags gave no answer at 33 s, the checker reporting that the
+  sides differ unless the region's registers, which no reset sets, are
+  chosen after the reset. A version with the walker behind the region check
+  gave no answer at 387 s. The seed-cache tag bit was not tried.
 - C. A verified seed line writes its four page records into four aligned
   sets of the seed cache, and every invalidation clears them all, so sets 2k
-  and 2k+1 are always valid together.
-- D. A transaction's MAC pad is written before its response, and its id is
-  released one cycle after the response, so no MAC pad meets the release of
-  its own id. The open of the next transaction on that id clears ``padm``.
+  and 2k+1 are always valid together. The job ``seed_read_set_bit0`` tries
+  the proof with the walker itself filling the cache (``seed_fill.sv``). The
+  wrapper reads and invalidates only while the walker is idle, because a
+  lookup needs ``walk_active`` low and an invalidation comes only from the
+  APPLY of a CONFIG that started with ``walker_idle`` (``ime_ingress.sv``,
+  ``ime_config.sv``). It shows ``hit`` only in the cycle after a read, the
+  only cycle in which the ingress and the dispatcher take it. The checker
+  found no relation between the registers within 712 s (exit 2). The
+  control sets bit 2 of the read set, which reads another group of four,
+  and differs in 33 s. Bit 1 cannot serve as the control, because sets 4k to
+  4k+3 are filled together as well.
 - F. A pass sent for the line under lookup before its seeds hit leaves a pad
   for that id with the wrong seeds. The walk that follows ends before the pads
   of the retried lookup return, and those pads overwrite it before the
@@ -681,9 +765,17 @@ The reasons for the survivors that no proof covers:
   bounds throughput and pad latency with metadata cached alone.
 - G. ``tree_limit`` then follows the region base and tree span of the last
   CONFIG within two cycles. No lookup runs while a CONFIG is applied, and
-  the region is unloaded from reset until a REGION is written.
-- H. The domain of an entry answered PROTOCOL is never read, because only a
-  line with status OK is hashed.
+  the region is unloaded from reset until a REGION is written. The job
+  ``config_tree_limit_every_cycle`` tries the proof with
+  ``config_tree_limit.sv``. The wrapper holds the head address from the
+  start of a CONFIG to its pop, as the lookup queue does, and shows
+  ``tree_limit`` only while the configuration unit is not busy and the
+  region is loaded, the only cycles in which a lookup can issue into the
+  region. The checker's search for a relation used up its share of the
+  budget of 1,800 s at 1,624 s (exit 2). A first version, which let the head
+  address change while a CONFIG ran, differed at ``tree_limit`` in 11 s. The
+  control reads ``3 * tree_levels`` as ``2 *`` (seed 3 number 13, which the
+  bench catches) and differs in 15 s.
 - I. The hash unit's step count matters only while the unit is busy, and
   every hash block sets it to 0 with ``busy``. The job ``hash_step_reset``
   tries the proof with proof A's wrapper. With a budget of 3,600 s the
@@ -707,7 +799,12 @@ The reasons for the survivors that no proof covers:
   wrapper can take it as a rule, and no proof was made.
 - M. A lane job belongs to a transaction that has been looked up and stays
   busy until its response, which waits for the job's pad, so ``looked_any``
-  already holds the CONFIG back while the dispatcher is busy.
+  already holds the CONFIG back while the dispatcher is busy. No proof was
+  tried. On the configuration unit alone the mutant is harmless only if
+  ``dispatch_idle`` is high whenever the other three terms of ``drained``
+  are, and a wrapper that held the input to that would assume the whole
+  reason. That rule rests on the dispatcher, the transaction table, the
+  walker and the ingress together, which no unit proof covers.
 - N. No run fills the tag queue. A probe in a copy of the RTL saw at most two
   tags queued in every run, also with 16 reads and their READ_DATA started
   from 10 to 200 cycles later, because a completion issues only with both
@@ -718,11 +815,12 @@ The reasons for the survivors that no proof covers:
 - P. In every run the engine asked for a metadata MAC only with all four lanes
   free (probe in a copy of the RTL), so that job always takes lane 0.
 
-Of the 30 survivors in the table, ``make mutant-proofs`` proves six (proof A
-for three, and proofs E, J and L), and 24 stay survivors. Reasons B to D, G,
-H, I, K and M argue that the change cannot reach an output. They are not
-proofs: I gave no answer, K rests on the firmware's boot order, and the
-others were not tried on their units. Reasons F and O accept a change of
+Of the 30 survivors in the table, ``make mutant-proofs`` proves nine (proof A
+for three, and proofs B, D, E, H, J and L), and 21 stay survivors. Reasons B,
+C, G, I, K and M argue that the change cannot reach an output. They are not
+proofs: the jobs for B (the region check), C, G and I gave no answer, K rests
+on the firmware's boot order, M would need its whole reason as a rule, and
+the seed-cache tag of B was not tried. Reasons F and O accept a change of
 timing that the specification does not bound, and N and P name states that
 no run reaches. They stay open as well.
 
