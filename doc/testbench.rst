@@ -772,7 +772,9 @@ The reasons for the survivors that no proof covers:
   ``tree_limit`` only while the configuration unit is not busy and the
   region is loaded, the only cycles in which a lookup can issue into the
   region. The checker's search for a relation used up its share of the
-  budget of 1,800 s at 1,624 s (exit 2). A first version, which let the head
+  budget of 1,800 s at 1,624 s (exit 2). With the other outputs of the unit
+  left open, so that only the cone of ``tree_limit`` is compared, the search
+  ended without a relation at 123 s. A first version, which let the head
   address change while a CONFIG ran, differed at ``tree_limit`` in 11 s. The
   control reads ``3 * tree_levels`` as ``2 *`` (seed 3 number 13, which the
   bench catches) and differs in 15 s.
@@ -799,12 +801,15 @@ The reasons for the survivors that no proof covers:
   wrapper can take it as a rule, and no proof was made.
 - M. A lane job belongs to a transaction that has been looked up and stays
   busy until its response, which waits for the job's pad, so ``looked_any``
-  already holds the CONFIG back while the dispatcher is busy. No proof was
-  tried. On the configuration unit alone the mutant is harmless only if
-  ``dispatch_idle`` is high whenever the other three terms of ``drained``
-  are, and a wrapper that held the input to that would assume the whole
-  reason. That rule rests on the dispatcher, the transaction table, the
-  walker and the ingress together, which no unit proof covers.
+  already holds the CONFIG back while the dispatcher is busy. On the
+  configuration unit alone, under the wrapper of the job for G and with no
+  rule on ``dispatch_idle``, the mutant differs at ``busy`` in 5 s
+  (``make mutant-proof MUTANT_JOB=config_drain_dispatch_idle:limit:proof``).
+  It is harmless only if ``dispatch_idle`` is high whenever the other three
+  terms of ``drained`` are. A wrapper that held the input to that would
+  assume the whole reason, so no proof was made. The rule rests on the
+  dispatcher, the transaction table, the walker and the ingress together,
+  which no unit proof covers.
 - N. No run fills the tag queue. A probe in a copy of the RTL saw at most two
   tags queued in every run, also with 16 reads and their READ_DATA started
   from 10 to 200 cycles later, because a completion issues only with both
