@@ -81,13 +81,15 @@ The testbench is not locked for this release, and every change adds a test or sh
 8. Workload run: traffic in domains 0, 1 and 2 (seed 4, mutant 1), which moves the workload's
    figure from 12.71 to 12.74 cycles a line.
 
-The five draws leave 30 survivors. ``make mutant-proofs`` proves six of them unable to change an
+The five draws leave 30 survivors. ``make mutant-proofs`` proves nine of them unable to change an
 output of their unit, each with the equivalence checker on the unit inside a wrapper that shows an
 output only where the top reads it, and each with a negative control that the same job finds
 different: three in the hash unit (seed 2, mutant 3; seed 4, mutant 17; seed 5, mutant 2), the
-walker's index (seed 4, mutant 0), the ingress reset mask (seed 4, mutant 105) and lane 3's
-configuration bank gate (seed 3, mutant 12). The proofs add no test to ``tb/``. The other 24 stay
-listed with their reasons, and the proof of seed 3, mutant 104 ended without an answer. The IRQ_CLEAR tests are the testbench patch
+walker's index (seed 4, mutant 0) and seed-line bit 36 (seed 2, mutant 6), the ingress reset mask
+(seed 4, mutant 105), lane 3's configuration bank gate (seed 3, mutant 12), and two in the
+transaction table (seed 2, mutant 28; seed 3, mutant 103). The proofs add no test to ``tb/``. The
+other 21 stay listed with their reasons, and the proofs tried for four of them (seed 2, mutant 10;
+seed 3, mutants 90 and 104; seed 6, mutant 15) ended without an answer. The IRQ_CLEAR tests are the testbench patch
 ``eco/irqclear_tb.patch``: on the patched RTL the bench passes 15 of 15, and on the base RTL six of
 its twelve runs fail, first in the bypass, walk, config, integrity, errors and domains runs.
 
@@ -158,8 +160,8 @@ Open
 * The lane's hold at sign-off is +0.4 ps (+4.4 ps in release 1.5).
 * Taking a spare flop is untried, and the mapping refuses an added register (design review, S16-4,
   S16-6 and S16-11).
-* Of the 30 mutant survivors of seeds 2 to 6, 24 stay listed with their reasons (testbench guide).
-  The six proofs hold for the design as far as their wrappers' rules hold at the top, which the
+* Of the 30 mutant survivors of seeds 2 to 6, 21 stay listed with their reasons (testbench guide).
+  The nine proofs hold for the design as far as their wrappers' rules hold at the top, which the
   guide argues and no check of the top proves.
 * Power and IR count every SRAM twice, by the sign-off command's rule (README, SRAM power in
   sign-off). ``part_valid`` stays open at the top (integration notes).
