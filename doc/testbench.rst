@@ -754,7 +754,9 @@ The reasons for the survivors that no proof covers:
   APPLY of a CONFIG that started with ``walker_idle`` (``ime_ingress.sv``,
   ``ime_config.sv``). It shows ``hit`` only in the cycle after a read, the
   only cycle in which the ingress and the dispatcher take it. The checker
-  found no relation between the registers within 712 s (exit 2). The
+  found no relation between the registers within 712 s (exit 2). With the
+  walker's own outputs left open, its search used up its share of the budget
+  at 1,391 s (exit 2). The
   control sets bit 2 of the read set, which reads another group of four,
   and differs in 33 s. Bit 1 cannot serve as the control, because sets 4k to
   4k+3 are filled together as well.
