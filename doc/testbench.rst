@@ -563,8 +563,9 @@ the wrapper shows. The same job must report it NOT equivalent (exit 1), and
 
 The last run of ``make -j 3 mutant-proofs THREADS=2`` gave the first fifteen
 verdicts below but the digit gate's, on two threads a job while other work
-ran on the same machine. The lines of the digit gate and the step count come
-from earlier runs. The other open jobs
+ran on the same machine. That run was stopped while the digit gate's job had
+no answer after 3,480 s of its 5,400, so its line, like the step count's,
+comes from an earlier run. The other open jobs
 and their controls come from single runs of ``make mutant-proof`` on two
 threads. The make of ``config_tree_limit_every_cycle`` was stopped while its
 checker went on, so its verdict and time are read from the checker's log.
