@@ -59,7 +59,9 @@ with the lane's views.
 
 The continuous-integration script ``.ci/run`` passed in a fresh clone of commit ``47bceb7``, which
 adds the mutant proofs to ``f24c195``, with an empty ``HOME`` from 20:54 to 21:05 (11 minutes,
-``ci: 5 passed, 0 failed``), beside the mutant proofs.
+``ci: 5 passed, 0 failed``), beside the mutant proofs, and again in a fresh clone of commit
+``7b5d73d``, which adds the last three proofs, from 22:31 to 22:44 (13 minutes, ``ci: 5 passed, 0
+failed``). The commits after it change documents only.
 
 First release run
 ~~~~~~~~~~~~~~~~~
