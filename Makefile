@@ -288,7 +288,38 @@ ci-function:
 budgets-check:
 	python3 scripts/port_budgets.py check
 
-ci: budgets-check clock-correlation-test ci-function ci-lane ci-top
+# The bench on a top built with another hash digit: a copy of the package with HASH_DIGIT_BITS =
+# BENCH_DIGIT in the build folder, every other source as delivered, and each run of the sign-off
+# bench (design.json) in the simulator, BENCH_DIGIT_JOBS at a time. Each run must end in BENCH PASS.
+BENCH_DIGIT ?= 32
+BENCH_DIGIT_JOBS ?= 6
+BENCH_DIGIT_DIR := $(BUILD)/bench_digit$(BENCH_DIGIT)
+bench_field = $(shell python3 -c 'import json; v = json.load(open("design.json"))["bench"]["$(1)"]; print(v if isinstance(v, str) else " ".join(v))')
+bench_plusargs = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["plusargs"][$(1)])')
+BENCH_DIGIT_RUNS := $(shell python3 -c 'import json; print(*range(len(json.load(open("design.json"))["bench"]["plusargs"])))')
+bench_digit_targets := $(BENCH_DIGIT_RUNS:%=bench-digit-run-%)
+.PHONY: bench-digit bench-digit-sources $(bench_digit_targets)
+
+bench-digit:
+	@$(MAKE) --no-print-directory bench-digit-sources
+	@$(MAKE) --no-print-directory -k -j $(BENCH_DIGIT_JOBS) $(bench_digit_targets) THREADS=1; status=$$?; \
+	grep -H -E '^BENCH (PASS|FAIL [0-9]+ failures)' $(BENCH_DIGIT_DIR)/run*.log; \
+	if [ $$status -ne 0 ]; then echo "FAIL: bench at HASH_DIGIT_BITS = $(BENCH_DIGIT)"; else echo "bench: every run passed at HASH_DIGIT_BITS = $(BENCH_DIGIT)"; fi; \
+	exit $$status
+
+bench-digit-sources:
+	@rm -rf $(BENCH_DIGIT_DIR) && mkdir -p $(BENCH_DIGIT_DIR)
+	@sed -E 's/^(  localparam int HASH_DIGIT_BITS +=) [0-9]+;/\1 $(BENCH_DIGIT);/' rtl/ime_pkg.sv > $(BENCH_DIGIT_DIR)/ime_pkg.sv
+	@grep -q -E '^  localparam int HASH_DIGIT_BITS += $(BENCH_DIGIT);' $(BENCH_DIGIT_DIR)/ime_pkg.sv || \
+	    { echo "FAIL: no HASH_DIGIT_BITS line in rtl/ime_pkg.sv"; exit 1; }
+	@printf '%s\n' $(abspath $(BENCH_DIGIT_DIR)/ime_pkg.sv $(filter-out rtl/ime_pkg.sv,$(TOP_RTL)) $(RTL_MODELS) \
+	    $(call bench_field,files)) > $(BENCH_DIGIT_DIR)/files.f
+
+$(bench_digit_targets): bench-digit-run-%:
+	$(call simulate,$(call bench_field,top),$(BENCH_DIGIT_DIR)/files.f,$(BENCH_DIGIT_DIR)/run$*.log,$(call bench_plusargs,$*))
+	@grep -q '^BENCH PASS' $(BENCH_DIGIT_DIR)/run$*.log || { echo "FAIL: run $* did not end in BENCH PASS"; exit 1; }
+
+ci: budgets-check clock-correlation-test ci-function bench-digit ci-lane ci-top
 -include scripts/checks.mk
 
 # full sign-off of both levels, from the sources

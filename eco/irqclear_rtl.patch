@@ -6,8 +6,8 @@
    localparam logic [11:0] CFG_LOCK       = 12'h144;
 +  localparam logic [11:0] CFG_IRQ_CLEAR  = 12'h145;
  
-   // read timing seen at the pins, metadata cached and lanes free
-   localparam int PAD_TO_RESPONSE_CYCLES = 10;
+   // tree
+   localparam int TREE_MAX_LEVELS = 4;
 --- a/rtl/top/ime.sv
 +++ b/rtl/top/ime.sv
 @@ -237,7 +237,7 @@

@@ -29,9 +29,6 @@ package ime_pkg;
   localparam logic [11:0] CFG_TREE       = 12'h143;
   localparam logic [11:0] CFG_LOCK       = 12'h144;
 
-  // read timing seen at the pins, metadata cached and lanes free
-  localparam int PAD_TO_RESPONSE_CYCLES = 10;
-
   // tree
   localparam int TREE_MAX_LEVELS = 4;
 
@@ -52,5 +49,9 @@ package ime_pkg;
   localparam int JOB_TAG_BITS      = 9;
   localparam int LANE_HASH_INTERVAL = 2 * 64 / HASH_DIGIT_BITS;
   localparam int LANE_HASH_LATENCY  = 2 + LANE_HASH_INTERVAL;
+
+  // read timing seen at the pins, metadata cached and lanes free: last pad
+  // pair written to the response, 11 at 64-bit digits
+  localparam int PAD_TO_RESPONSE_CYCLES = 7 + LANE_HASH_LATENCY;
 
 endpackage

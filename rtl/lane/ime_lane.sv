@@ -1,7 +1,5 @@
 // Encryption lane
-module ime_lane #(
-  parameter int HASH_DIGIT_BITS = ime_pkg::HASH_DIGIT_BITS
-) (
+module ime_lane (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
@@ -117,9 +115,7 @@ module ime_lane #(
   );
 
   // Partial hash
-  ime_lane_hash #(
-    .HASH_DIGIT_BITS(HASH_DIGIT_BITS)
-  ) u_hash (
+  ime_lane_hash u_hash (
     .clk(clk),
     .rst_n(lane_rst_n),
     .scan_en(scan_en),

@@ -1,7 +1,5 @@
 // GF(2^64) partial hash
-module ime_lane_hash #(
-  parameter int HASH_DIGIT_BITS = ime_pkg::HASH_DIGIT_BITS
-) (
+module ime_lane_hash (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
@@ -16,6 +14,8 @@ module ime_lane_hash #(
   output logic [63:0] part_hash
 );
 
+  // The package's digit, by which the top spaces and times the hash blocks
+  localparam int HASH_DIGIT_BITS = ime_pkg::HASH_DIGIT_BITS;
   localparam int DIGITS = 64 / HASH_DIGIT_BITS;
   localparam int STEPS = 2 * DIGITS;
   // Digits of 32 or 64 bits, so two or four steps

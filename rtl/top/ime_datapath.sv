@@ -71,13 +71,14 @@ module ime_datapath
 
   // Pick the lowest ready id. A completion loads the response data register
   // at the end of its third cycle and needs it until its response is on the
-  // pins, so completions start eight cycles apart. Any hash starts two cycles
-  // after the last one.
+  // pins, so completions start STAGES - 1 cycles apart. Any hash starts
+  // LANE_HASH_INTERVAL cycles after the last one, since its block enters the
+  // lanes two cycles after it starts, whatever its kind.
   logic       hash_free;
   logic       data_free;
   logic [5:0] lowest;
 
-  assign hash_free = !completion[1] && !walk[1];
+  assign hash_free = !(|completion[LANE_HASH_INTERVAL-1:1]) && !(|walk[LANE_HASH_INTERVAL-1:1]);
   assign data_free = !(|completion[STAGES-2:1]);
 
   always_comb begin
