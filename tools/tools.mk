@@ -31,6 +31,18 @@ define layout_stage
 	@grep -E '^(floorplan|pdn|scan|place|stage|check):|^(worst slack|tns) ' $(3) || true
 endef
 
+# $(call layout_stage_fails,ENVIRONMENT,SCRIPT,LOG,PATTERN): a check run on a bad input, which
+# passes only where the script exits 1 and its log holds a line that matches PATTERN
+define layout_stage_fails
+	@mkdir -p $(dir $(3))
+	@echo "layout: $(2), on a bad input"
+	@env $(1) THREADS=$(THREADS) $(LAYPNR) -threads $(THREADS) -no_splash -exit $(2) > $(3) 2>&1; status=$$?; \
+	    grep -E '^check: FAIL' $(3) || true; \
+	    test $$status -eq 1 || { tail -20 $(3); echo "FAIL: $(2) exit $$status on a bad input, not 1"; exit 1; }; \
+	    grep -q -E '$(4)' $(3) || { echo "FAIL: $(3) holds no line that matches $(4)"; exit 1; }; \
+	    echo "check: $(2) failed on the bad input, as it should"
+endef
+
 # $(call refuse_unmatched,LOG): fails where the constraints named something that is not there
 define refuse_unmatched
 	@if grep -E '$(SDC_UNMATCHED)' $(1); then echo "FAIL: $(1) names objects that do not exist"; exit 1; fi
