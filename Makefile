@@ -15,7 +15,7 @@ include tools/mutants.mk
 
 
 .DELETE_ON_ERROR:
-.PHONY: all lane-synth lane-floorplan lane-lef lane-views lane-place lane-cts lane-route lane-gds lane-picture ci-lane lane-checks lane-check-floorplan lane-equivalence lane-early clean-lane FORCE
+.PHONY: all lane-synth lane-floorplan lane-lef lane-views lane-place lane-cts lane-route lane-gds lane-picture ci-lane lane-checks lane-checks-probe lane-check-floorplan lane-equivalence lane-early clean-lane FORCE
 
 all: lane-place
 
@@ -252,6 +252,14 @@ lane-checks: $(LANE)/$(LANE_CI_STAGE).odb
 	$(call refuse_unmatched,$(LANE)/logs/ci_checks_shift.log)
 	$(MAKE) --no-print-directory lane-check-floorplan LANE_CHECK_INPUT=$(LANE)/$(LANE_CI_STAGE).odb
 
+# The flow checks on a bad input: the CI stage with the supply pins of one cell left open, where
+# they must find those two pins and no other.
+lane-checks-probe: $(LANE)/$(LANE_CI_STAGE).odb
+	$(call layout_stage,$(lane_env) RESULTS=$(LANE)/probe PROBE_INPUT=$(LANE)/$(LANE_CI_STAGE).odb PROBE_STAGE=open_supply,\
+	    flow/common/open_supply_probe.tcl,$(LANE)/logs/probe_open_supply.log)
+	$(call layout_stage_fails,$(lane_env) RESULTS=$(LANE)/probe STAGE=open_supply,flow/common/ci_checks.tcl,\
+	    $(LANE)/logs/ci_checks_probe.log,^check: FAIL 2 supply pins are not connected$$)
+
 # Check any lane layout, a .def or .odb, against the floorplan and scan targets.
 LANE_CHECK_INPUT := $(LANE)/7_dplace.odb
 
@@ -264,7 +272,7 @@ lane-equivalence: $(LANE)/$(LANE_CI_STAGE).odb
 lane-early: $(LANE)/$(LANE_CI_STAGE).odb
 	signoff run signoff/ime_lane.toml --early $(LANE)/$(LANE_CI_STAGE).def
 
-ci-lane: lane-checks lane-equivalence lane-early
+ci-lane: lane-checks lane-checks-probe lane-equivalence lane-early
 
 clean-lane:
 	rm -rf $(LANE)

@@ -71,8 +71,7 @@ if {[catch {check_placement -verbose} message]} {
     puts "check: placement is legal"
 }
 
-# Connect the supplies again, then look for a supply pin left open and a broken grid.
-global_connect
+# Look for a supply pin that the stage left open, on the database as saved, and a broken grid.
 set open 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {

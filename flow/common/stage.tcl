@@ -25,15 +25,20 @@ proc read_constraints {} {
     # Free scan_en, so that the shift paths get hold repair and scan_en gets its buffer tree.
     unset_case_analysis [get_ports scan_en]
 
-    # Leave out the setup of scan_en. Sign-off holds it by case analysis in both modes, so it is
-    # switched only with the clock stopped.
+    # Leave out the setup of scan_en. The layout times only the functional clock, and sign-off's
+    # shift mode times the setup of scan_en at the shift clock.
     set_false_path -setup -from [get_ports scan_en]
 
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# Connect the supply pins of every cell that the stage added, by the rules that the power grid
+# stage stored, before the stage is saved. Stages before those rules have none to apply.
 proc save_stage {name} {
     global results
+    if {[llength [[ord::get_db_block] getGlobalConnects]] > 0} {
+        global_connect
+    }
     write_db $results/$name.odb
     write_def $results/$name.def
     puts "stage: wrote $results/$name.odb and .def"
