@@ -455,8 +455,11 @@ The software that configures the engine and renews page seeds must keep to these
   raised in the cycle in which the clear is applied keeps it set. IRQ_CLEAR writes nothing,
   invalidates nothing and is accepted while the configuration is locked.
 
-* Write round keys as the FIPS-197 expansion of the key, because a lane derives round key 1 from
-  round key 0 itself.
+* Write every round-key word, round 1 included, as the FIPS-197 expansion of the key: slot A
+  derives round key 1 from round key 0 itself, and slot B of a pass of two keys reads the stored
+  words from round 1 up.
+* After reset load the TREE before the ROOT. Reset sets the tree levels to 0 and keeps the level
+  bases, so a walk without a TREE fetches from undefined addresses and ends INTEGRITY.
 * Write each line only once in a seed epoch. The engine does not detect a second write.
 * To renew seeds, rewrite the seed line and the tree path and then load the new root with a CONFIG,
   which invalidates both metadata caches. Every region transaction must have ended before the first

@@ -120,10 +120,9 @@ controller holds no credits                    still taken. The reads are answer
 LOCK in the first cycle after reset            the controller holds no credit before the first ``req_credit``
                                                pulse, so the LOCK is dropped as a request without a credit and sets
                                                ``irq_error``. The engine stays unlocked.
-reset while a LOCK waits                       the LOCK is lost without a response, and reset clears the lock. An
-                                               OK answer can still leave in the first cycle after ``rst_n`` is
-                                               sampled low, but the engine is unlocked after the reset in every
-                                               case.
+reset while a LOCK waits, ``rst_n`` low on     the LOCK is lost without a response, and reset clears the lock. An
+the pins from cycle c                          OK answer can still leave in c + 1, but the engine is unlocked after
+                                               the reset in every case.
 read, refused CONFIG, read of the same page    answered in that order: the first read, the CONFIG with PROTOCOL and
                                                ``irq_error`` set, then the second read. The CONFIG invalidates
                                                nothing, so the second read hits the seeds that the first brought
@@ -155,18 +154,19 @@ IRQ_CLEAR is applied (on the pins in r - 6,    that was 1 before never falls. Th
 t + 2 on an idle engine)                       in r.
 message dropped in the next cycle (r - 5,      ``irq_error`` is 0 in r - 3 only and 1 from r - 2. The IRQ_CLEAR is
 t + 3 on an idle engine)                       answered OK in r.
-data message one cycle after the IRQ_CLEAR     dropped as too close, with ``req_credit`` pulsed and ``irq_error``
-                                               set in t + 4. The IRQ_CLEAR is applied after the drop and clears
+data message one cycle after the IRQ_CLEAR     dropped as too close. ``req_credit`` is pulsed and ``irq_error`` set,
+                                               both in t + 4. The IRQ_CLEAR is applied after the drop and clears
                                                it, so ``irq_error`` is 0 from t + 5 and the answer is OK in t + 8.
 READ_DATA on a free id after the IRQ_CLEAR     the PROTOCOL answer is held until the IRQ_CLEAR has been answered,
 (t + 2)                                        and it sets ``irq_error`` again when it leaves.
 READ_DATA on a free id two cycles before the   answered PROTOCOL first. The IRQ_CLEAR is applied after that answer
 IRQ_CLEAR                                      and clears ``irq_error``.
 refused CONFIG, then an IRQ_CLEAR two or       the CONFIG is answered PROTOCOL, with ``irq_error`` 1 in the same
-more cycles later                              cycle. The IRQ_CLEAR is answered OK six cycles later, and
-                                               ``irq_error`` is 0 from three cycles before that answer.
+more cycles later                              cycle. The IRQ_CLEAR is answered OK six cycles later at the earliest,
+                                               and ``irq_error`` is 0 from three cycles before that answer.
 IRQ_CLEAR, then a refused CONFIG two or more   the IRQ_CLEAR is answered OK with ``irq_error`` 0 from r - 3. The
-cycles later                                   PROTOCOL answer follows six cycles later and sets ``irq_error``.
+cycles later                                   PROTOCOL answer follows six cycles later at the earliest and sets
+                                               ``irq_error``.
 LOCK, then an IRQ_CLEAR in the next cycle      the IRQ_CLEAR is a data message one cycle after another and is
                                                dropped, with its credit returned and ``irq_error`` set three cycles
                                                after it. The LOCK is answered OK, the engine locks, and
@@ -188,9 +188,8 @@ IRQ_CLEAR in the first cycle after reset       the controller holds no credit be
                                                gets no answer and returns no credit, and ``irq_error`` is 1 from
                                                t + 3. A message in the last cycle with ``rst_n`` low is ignored and
                                                sets nothing.
-reset while an IRQ_CLEAR waits                 the IRQ_CLEAR is lost without a response, and reset clears
-                                               ``irq_error`` from the second cycle with ``rst_n`` low. An OK answer
-                                               can still leave in the first cycle after ``rst_n`` is sampled low.
+reset while an IRQ_CLEAR waits, ``rst_n``      the IRQ_CLEAR is lost without a response, and ``irq_error`` is 0
+low on the pins from cycle c                   from c + 2. An OK answer can still leave in c + 1.
 IRQ_CLEAR with ``req_addr[45:12]`` not zero    a CONFIG to an unknown register. It is answered PROTOCOL and sets
                                                ``irq_error``, and nothing is cleared.
 =============================================  ===================================================================

@@ -25,22 +25,25 @@ Constants
 
 Every constant below also stands in the package ``ime_pkg``.
 
-================================  =======  ==========================================
-name                              value    meaning
-================================  =======  ==========================================
-``IDS``                           64       transaction ids
-``REQ_CREDITS``                   8        request credits, entries of the lookup queue
-``CREDIT_START_CYCLES``           16       first credit pulse after ``rst_n`` rises
-``RESET_MIN_CYCLES``              4        shortest ``rst_n`` low time
-``TREE_MAX_LEVELS``               4        node levels between seed lines and root
-``HASH_DIGIT_BITS``               64       digit of the lane's hash multiplier
-``LANE_PASS_SHARED``              20       cycles a lane is held by a pass of one key
-``LANE_PASS_SPLIT``               22       cycles a lane is held by any other pass
-``LANE_PAD_LATENCY``              22       job at the lane's pins to pad at its pins
-``LANE_HASH_INTERVAL``            2        cycles between hash blocks into one lane
-``LANE_HASH_LATENCY``             4        hash block in to partial hash out
-``PAD_TO_RESPONSE_CYCLES``        10       last pad written to ``rsp_valid``, data held
-================================  =======  ==========================================
+================================  ===============================  ==========================================
+name                              value                            meaning
+================================  ===============================  ==========================================
+``IDS``                           64                               transaction ids
+``REQ_CREDITS``                   8                                request credits, entries of the lookup queue
+``CREDIT_START_CYCLES``           16                               first credit pulse after ``rst_n`` rises
+``RESET_MIN_CYCLES``              4                                shortest ``rst_n`` low time
+``TREE_MAX_LEVELS``               4                                node levels between seed lines and root
+``HASH_DIGIT_BITS``               64 (32 also builds)              digit of the lane's hash multiplier
+``LANE_PASS_SHARED``              20                               cycles a lane is held by a pass of one key
+``LANE_PASS_SPLIT``               22                               cycles a lane is held by any other pass
+``LANE_PAD_LATENCY``              22                               job at the lane's pins to pad at its pins
+``LANE_HASH_INTERVAL``            2 * 64 / ``HASH_DIGIT_BITS``,    cycles between hash blocks into one lane
+                                  2 at 64
+``LANE_HASH_LATENCY``             2 + ``LANE_HASH_INTERVAL``,      hash block in to partial hash out
+                                  4 at 64
+``PAD_TO_RESPONSE_CYCLES``        7 + ``LANE_HASH_LATENCY``,       last pad written to ``rsp_valid``, data held
+                                  11 at 64
+================================  ===============================  ==========================================
 
 Normal operation
 ----------------
@@ -101,13 +104,15 @@ a data message too close to the previous one).
 The engine may issue a metadata fetch (``meta_valid``) only while it holds a
 metadata credit. The controller returns one with a one-cycle pulse of
 ``meta_credit`` whenever its metadata queue frees an entry. The engine counts at
-most 15 metadata credits.
+most 15 metadata credits. A fetch is outstanding from the cycle in which it is
+on ``meta_valid``: its META_DATA is accepted in that cycle already.
 
 After ``rst_n`` rises, both sides hold zero credits. Each side sends its first
 credit pulse ``CREDIT_START_CYCLES`` cycles after the rising edge or later, and
 its reset must have cleared by then. The engine's reset clears within two
 cycles, so a credit sent at the start time is never lost. The engine then
-pulses ``req_credit`` once in each of ``REQ_CREDITS`` cycles.
+pulses ``req_credit`` once in each of ``REQ_CREDITS`` cycles running, the first
+exactly ``CREDIT_START_CYCLES`` cycles after ``rst_n`` rises.
 
 A fetch that is outstanding at reset is still answered by DRAM. The
 controller may pass its META_DATA on only until it sends its first
@@ -141,20 +146,22 @@ case                                        outcome                             
 ==========================================  ===========================================  ==============
 READ_ADDR, WRITE or CONFIG on a free id,    accepted, id busy                            unchanged
 with a credit held
-READ_ADDR, WRITE or CONFIG without a        dropped                                      set
-credit held
-READ_ADDR, WRITE or CONFIG on a busy id     dropped, credit returned, busy id unchanged  set
+READ_ADDR, WRITE or CONFIG without a        dropped, no credit returned, whatever the    set
+credit held, on a free or a busy id         id
+READ_ADDR, WRITE or CONFIG on a busy id,    dropped, credit returned, busy id unchanged  set
+with a credit held
 READ_DATA on an id busy with a read         held until the response                      unchanged
 that has no data yet
 READ_DATA on an id busy with a write, a     dropped, busy id unchanged                   set
-CONFIG, or a read that has its data
+CONFIG, a read that has its data, or a
+READ_DATA on a free id
 READ_DATA on a free id                      answered PROTOCOL on that id, data zero      set
 META_DATA whose id is the outstanding       accepted                                     unchanged
 fetch's
 META_DATA with no fetch outstanding, or     dropped                                      set
 with another id
 data message one cycle after another        dropped, credit returned if it carried one   set
-data message
+data message, accepted or dropped
 opcode 0, 6 or 7                            dropped                                      set
 any message while ``rst_n`` is low          dropped                                      cleared by reset
 ==========================================  ===========================================  ==============
@@ -172,9 +179,9 @@ PROTOCOL   3      READ_DATA on a free id, or CONFIG to an unknown register or
                   refused by the lock
 =========  =====  ==============================================================
 
-Inside a loaded region a line is answered INTEGRITY, with data and tag zero,
-when no root is loaded, when domain 0 has no valid keys, or when its own
-domain has no valid keys. A read response carries plaintext and a zero tag. A
+Inside a loaded region a line is answered INTEGRITY, with data and tag zero
+and without a walk, when no root is loaded, when domain 0 has no valid keys,
+or when its own domain has no valid keys. A read response carries plaintext and a zero tag. A
 write response carries the ciphertext and its tag. A BYPASS response carries
 the data unchanged and a zero tag.
 
@@ -204,9 +211,13 @@ INTEGRITY or PROTOCOL response in cycle r          cycle r, with the response
 
 An IRQ_CLEAR is applied four cycles before its OK answer leaves. If that
 answer is on ``rsp_valid`` in cycle r, ``irq_error`` is 0 from cycle r - 3
-until the next error sets it. Between the start of a CONFIG and its answer no
-other response leaves, so the only event that can meet the clear is a dropped
-message.
+until the next error sets it. A CONFIG starts in the first cycle in which it
+is at the head of the lookup queue, every transaction, walk and lane job that
+entered the lookup before it has ended and no completion is under way.
+Between the start of a CONFIG and its answer no other response leaves, so the
+only event that can meet the clear is a dropped message. The order of a
+PROTOCOL answer to a READ_DATA on a free id and a CONFIG that has not started
+is free.
 
 =================================================  ======================================
 dropped message on the pins in cycle m             ``irq_error``
@@ -260,11 +271,23 @@ IRQ_CLEAR           0x145                           none, the data is ignored an
 ==================  ==============================  ====================================================
 
 A ROUND_KEY number with round 11 to 15 is unknown. Round keys are written to
-the key SRAM of all four lanes. They must be the FIPS-197 expansion of the
-key, because a lane derives round key 1 from round key 0 itself, so that a
-pass of two keys fits the key SRAM's single port. The round-1 word is stored
-but never read. Each lane keeps two hash-key powers of each
+the key SRAM of all four lanes. Every word, round 1 included, must be the
+FIPS-197 expansion of the key: slot A derives round key 1 from round key 0
+itself, so that a pass of two keys fits the key SRAM's single port, and slot B
+of a pass of two different keys (another domain or key type) reads the stored
+words from round 1 up. Each lane keeps two hash-key powers of each
 domain in registers: lane j uses H^(8-2j) and H^(7-2j).
+
+A REGION holds the lines from base up to, but not including, limit
+(base <= addr < limit). A REGION with limit not above base unloads the
+region, and every line is then BYPASS. Every bit of a value that the table
+does not name is ignored: REGION bits 63:46 and 127:110, TREE bits 63:3 and
+the bits of each level's word above its base, KEY_VALID bits 63:8, LOCK bits
+63:1, and the rest of the line for ROUND_KEY, HASH_POWER and IRQ_CLEAR.
+
+Reset leaves no tree loaded but keeps the level bases, so after reset the TREE
+must be loaded before the ROOT: a walk without it fetches from undefined
+addresses and ends INTEGRITY.
 
 Configuration lock
 ~~~~~~~~~~~~~~~~~~
@@ -361,7 +384,7 @@ A node of level k (1 to L) with index n holds the tags of its children, level
 k-1 nodes 8n to 8n+7, child 8n+i at bits 64i+63:64i. The root register holds
 the tags of the level-L nodes 0 to 7. The node of level k and index n lies at
 line address ``TREE base[k] + n``, outside the region. A protected line whose
-level-L index is 8 or more is answered INTEGRITY.
+level-L index is 8 or more is answered INTEGRITY without a walk.
 
 The walker handles one walk at a time and has one fetch outstanding at most.
 On a seed miss it looks up the node cache from level 0 upwards and stops at
@@ -399,8 +422,11 @@ Reset
 once more inside each lane, so the reset tree is two cycles deep. It must be
 held low for at least ``RESET_MIN_CYCLES`` cycles. Reset clears every valid
 bit, the transaction table, the lookup queue, the credit counters, the walker,
-the configuration valid flags (keys, root, region, tree), the configuration
-lock and ``irq_error``.
+the key valid bits, the root and region loaded flags, the configuration lock
+and ``irq_error``, and sets the tree levels to 0. It leaves the tree's level
+bases as they were. With ``rst_n`` low on the pins from cycle c, a response, a
+``req_credit`` pulse or a fetch can still leave in c + 1, and from c + 2
+``rsp_valid``, ``req_credit``, ``meta_valid`` and ``irq_error`` are low.
 Key and cache contents stay in the SRAMs but cannot be reached until written
 again. Clock gates are held open while reset is asserted, so every gated
 register is cleared. No response is sent for a transaction that was under way
@@ -413,10 +439,11 @@ Pipeline and budgets
 Pad latency is counted from the cycle in which READ_ADDR is on the pins to the
 cycle in which the last of the five pads is written into the pad buffer, with
 metadata cached and a free lane. The bound is 30 cycles. Seen at the pins,
-a read whose READ_DATA arrives two cycles after its READ_ADDR, with no other
-traffic, is answered exactly ``PAD_TO_RESPONSE_CYCLES`` cycles after its last
-pad is written, so the pad latency is the response cycle less the READ_ADDR
-cycle less that constant.
+a read whose READ_DATA arrives 1 to 27 cycles after its READ_ADDR, with no
+other traffic, is answered exactly ``PAD_TO_RESPONSE_CYCLES`` cycles after its
+last pad is written, so the pad latency is the response cycle less the
+READ_ADDR cycle less that constant: with READ_ADDR in cycle t, the last pad is
+written in t + 29 and, at 64-bit digits, the response leaves in t + 40.
 
 ==========================================  ======
 step                                        cycles

@@ -198,24 +198,14 @@ Readings of the specification
 Where the specification leaves a choice, the bench takes the following
 reading:
 
-- A region holds the lines from base up to, but not including, limit. A
-  REGION write with limit not above base unloads the region.
 - Cycles are counted at the edges that sample the pins. The first credit of
   either side may be sampled ``CREDIT_START_CYCLES`` edges after the first edge
   that samples ``rst_n`` high, and not earlier.
-- A response sampled in the first two edges after ``rst_n`` is sampled low is
-  checked as usual. After that every transaction is lost.
 - A message in the first cycle after reset may be dropped either as a message
   in reset or as one without a credit, so ``irq_error`` is not judged until
   the next CONFIG.
-- Bits of a register value outside the fields that the register defines are
-  ignored, and the bench fills them with random values.
 - ``irq_error`` may rise before the INTEGRITY or PROTOCOL response that causes
   it.
-- The engine fetches nothing for a page past the root's eight children.
-- The bench never sends a data message within one cycle of a dropped one, so
-  it does not depend on whether a dropped message starts a new spacing
-  interval.
 
 Not covered
 -----------
