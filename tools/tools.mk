@@ -48,12 +48,13 @@ define refuse_unmatched
 	@if grep -E '$(SDC_UNMATCHED)' $(1); then echo "FAIL: $(1) names objects that do not exist"; exit 1; fi
 endef
 
-# $(call equivalence,TOP,LIBS,RTL,NETLIST,STAGES,FOLDER,REMOVED PORTS,CONSTANTS)
+# $(call equivalence,TOP,LIBS,RTL,NETLIST,STAGES,FOLDER,REMOVED PORTS,CONSTANTS[,BLACK BOXES])
 # eqcheck refuses paths through a link and inputs in its own folder, so the job runs in the real
-# folder with its inputs one level below.
+# folder with its inputs one level below. Black boxes are compared at their pins.
 define equivalence
 	@rm -rf $(6) && mkdir -p $(6)/in
 	$(GATESYN) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) $(foreach port,$(7),--remove-port $(port)) \
+	    $(foreach box,$(9),--blackbox $(box)) \
 	    --threads $(THREADS) -o $(6)/in/ref.v $(3) > $(6)/ref.log 2>&1 || { tail -20 $(6)/ref.log; exit 1; }
 	cp $(4) $(6)/in/net.v
 	cp -r $(5) $(6)/in/stages
