@@ -327,6 +327,25 @@ $(bench_digit_targets): bench-digit-run-%:
 	$(call simulate,$(call bench_field,top),$(BENCH_DIGIT_DIR)/files.f,$(BENCH_DIGIT_DIR)/run$*.log,$(call bench_plusargs,$*))
 	@grep -q '^BENCH PASS' $(BENCH_DIGIT_DIR)/run$*.log || { echo "FAIL: run $* did not end in BENCH PASS"; exit 1; }
 
+# Both levels' synthesized netlists proved against the RTL of another commit (EQUIVALENCE_REF),
+# exported into the build folder, to show that a change of the RTL leaves the logic as it was. The
+# top keeps the lane a black box, as in its synthesis. EQUIVALENCE_REF_PATCH, if set, patches the
+# exported RTL, for a reference that must be found to differ.
+EQUIVALENCE_REF ?= HEAD
+EQUIVALENCE_REF_PATCH ?=
+REF_EQUIVALENCE := $(BUILD)/ref_equivalence
+.PHONY: ref-equivalence
+
+ref-equivalence: $(LANE_NETLIST) $(TOP_NETLIST)
+	@rm -rf $(REF_EQUIVALENCE) && mkdir -p $(REF_EQUIVALENCE)/src
+	git archive $(EQUIVALENCE_REF) rtl | tar -x -C $(REF_EQUIVALENCE)/src
+	$(if $(EQUIVALENCE_REF_PATCH),patch -d $(REF_EQUIVALENCE)/src -p1 --no-backup-if-mismatch < $(EQUIVALENCE_REF_PATCH))
+	$(call equivalence,$(LANE_TOP),$(LANE_LIBS),$(addprefix $(REF_EQUIVALENCE)/src/,$(LANE_RTL)),$(LANE_NETLIST),\
+	    $(LANE)/synth/stages,$(REF_EQUIVALENCE)/lane,,{scan_en: 0})
+	$(call equivalence,$(TOP_DESIGN),$(filter-out $(TOP_LANE_LIB),$(TOP_LIBS)),$(addprefix $(REF_EQUIVALENCE)/src/,$(TOP_RTL)),$(TOP_NETLIST),\
+	    $(TOP)/synth/stages,$(REF_EQUIVALENCE)/top,,{scan_en: 0},$(LANE_TOP))
+	@echo "equivalence: both netlists equal the RTL of $(EQUIVALENCE_REF)"
+
 ci: budgets-check clock-correlation-test ci-function bench-digit ci-lane ci-top
 -include scripts/checks.mk
 
