@@ -78,7 +78,9 @@ has a scan twin.
 
 ``HASH_DIGIT_BITS`` sets the digit of the hash multiplier. Only the values that divide 64 within
 its range build a correct multiplier, so two values were synthesized with RVT and LVT, the second
-from a copy of the package in the build folder.
+from a copy of the package in the build folder. The lane takes the package's digit, and the top
+spaces its hash blocks by ``LANE_HASH_INTERVAL`` and times the partials by ``LANE_HASH_LATENCY``,
+both derived from it, so a top built at 32 passes the bench too (``make bench-digit``).
 
 ==================  =======  =========  ==============
 HASH_DIGIT_BITS     cells    registers  area um2
@@ -110,7 +112,9 @@ output load                 5 fF                         5 fF
 ==========================  ===========================  ===========================
 
 The SRAM has a typical view only, so it takes the 10% derate. The layout flow reads the func file
-and then frees ``scan_en`` with a false path on its setup. That lets the shift paths from each flop
+and then frees ``scan_en`` with a false path on its setup, since the layout times only the
+functional clock and sign-off's shift mode times the setup of ``scan_en`` at the shift clock. That
+lets the shift paths from each flop
 to the next one's scan input get hold repair and gives ``scan_en`` its buffer tree, whose hold is
 repaired as well. In shift ``scan_en`` is free, so its paths to every ``SE`` pin and clock-gate test
 enable are timed at 10,000 ps, setup and hold, at every corner. In the functional mode it stays at
@@ -345,8 +349,10 @@ failure stops it.
 #. ``flow/common/ci_checks.tcl`` runs once for each mode. ``check_setup`` must find no
    unconstrained endpoint, missing port delay, loop or clock gap. Every macro must be fixed, inside
    the core, on the manufacturing grid and clear of other macros, and ``check_placement`` must pass.
-   After ``global_connect`` no supply pin may be open, and ``check_power_grid`` must pass for VDD
-   and VSS. A constraint that names an object that does not exist fails the run too.
+   No supply pin may be open in the database as the stage saved it, and ``check_power_grid`` must
+   pass for VDD and VSS. Every stage connects the supply pins of the cells that it added before it
+   saves (``save_stage``, once the power grid stage has stored its connection rules). A constraint
+   that names an object that does not exist fails the run too.
 #. ``scripts/check_floorplan.tcl`` holds the layout to the floorplan and scan targets (utilisation
    60 to 70%, no cell in the SRAM's 2 um keep-out, every signal pin on the south edge, the SRAM
    unturned, pins, supply wires and routing at M6 or below, SLVT at most 25% of cells, 12 chains
@@ -355,7 +361,9 @@ failure stops it.
    ``scan_en`` held at 0 and the scan outputs taken off both.
 #. ``signoff run signoff/ime_lane.toml --early build/lane/7_dplace.def``.
 
-Each check was seen to fail on a bad input.
+Each check was seen to fail on a bad input. ``make lane-checks-probe``, in CI, repeats the supply
+check's: it opens the supply pins of one placed cell of ``7_dplace`` and requires the flow checks
+to fail on exactly those two pins.
 
 =================================================  ============================================
 bad input                                          what failed
@@ -364,6 +372,7 @@ func SDC without the output delays of ``part_*``   ``check_setup`` finds gaps
 func SDC that also names ports ``config_*``        the run, on the unmatched port
 SRAM moved 5.5 um east, across the core edge       macro outside the core, ``check_placement``
 DEF with ``job_valid`` moved to the north edge     floorplan check, pin on the wrong edge
+``7_dplace`` with one cell's supply pins opened    supply check, 2 supply pins not connected
 =================================================  ============================================
 
 The floorplan check on the DEF with the moved pin printed::

@@ -190,7 +190,10 @@ plusargs::
 The design files are those listed under ``files`` in ``design.json``. All
 twelve runs take about two seconds together after a build of about 20 seconds.
 The four-state simulator runs the same sources and plusargs, and its runs
-start from unknown state.
+start from unknown state. ``make bench-digit`` (in CI) runs all twelve in it on
+a top built from a copy of the package with ``HASH_DIGIT_BITS`` = 32
+(``BENCH_DIGIT``), where every lane takes a hash block only every four cycles
+and gives its partial six cycles after it.
 
 Readings of the specification
 -----------------------------
