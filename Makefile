@@ -362,13 +362,11 @@ signoff-lane: lane-views lane-gds
 signoff-top: top-gds
 	signoff run signoff/ime.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ime
 
-# Run every part, so that one miss does not hide the next, and fail at the end. The base of both
-# levels is signed off first, then the ECO made in metal on the routed top, whose top is the one that
-# the flat table, the own checks and the hand-off take. The clock correlation and figures measure
-# targets of the release, not limits of the specification: a missed target is reported and listed
-# in the release notes, and does not fail the sign-off.
-SIGNOFF_TARGETS := signoff-lane signoff-top signoff-eco eco-flat eco-checks
-SIGNOFF_HANDOFF := HANDOFF_TOP_BUILD=$(BUILD)/eco
+# Run every part, so that one miss does not hide the next, and fail at the end. The clock
+# correlation and figures measure targets of the release, not limits of the specification: a
+# missed target is reported and listed in the release notes, and does not fail the sign-off.
+SIGNOFF_TARGETS := signoff-lane signoff-top top-flat checks
+SIGNOFF_HANDOFF :=
 
 signoff:
 	@failed=0; \

@@ -1,13 +1,12 @@
 # Functional ECO on the routed top
 
-# the change request: its name, its patches of rtl/ and tb/, and its goals. Release 1.6 carries the
-# error-interrupt clear, made in metal alone on the spare cells of the routed top (ECO_METAL = 1);
-# another change is given on the command line.
-ECO_NAME ?= irqclear
-ECO_RTL_PATCH ?= eco/irqclear_rtl.patch
-ECO_TB_PATCH ?= eco/irqclear_tb.patch
-ECO_GOALS ?= cells_added=0 cells_removed=0 cells_moved=0 cells_resized=0 nets_rerouted=300
-ECO_METAL ?= 1
+# the change request: its name, its patches of rtl/ and tb/, its goals and ECO_METAL = 1 for a change
+# made in metal alone on the spare cells, all given on the command line
+ECO_NAME ?=
+ECO_RTL_PATCH ?=
+ECO_TB_PATCH ?=
+ECO_GOALS ?=
+ECO_METAL ?=
 
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src

@@ -28,6 +28,7 @@ package ime_pkg;
   localparam logic [11:0] CFG_REGION     = 12'h142;
   localparam logic [11:0] CFG_TREE       = 12'h143;
   localparam logic [11:0] CFG_LOCK       = 12'h144;
+  localparam logic [11:0] CFG_IRQ_CLEAR  = 12'h145;
 
   // tree
   localparam int TREE_MAX_LEVELS = 4;

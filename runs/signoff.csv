@@ -13,20 +13,6 @@ ime,setup_slack_ns,0.050859
 ime,synth_cells,34312
 ime,timed_endpoints,57812
 ime,wire_length_um,1.15033e+06
-ime-irqclear,bench_cycles_per_line,12.74
-ime-irqclear,bench_pad_latency_cycles,30
-ime-irqclear,cell_area_um2,8366.76
-ime-irqclear,core_area_um2,63747.7
-ime-irqclear,die_area_um2,72832.8
-ime-irqclear,excepted_endpoints,0
-ime-irqclear,exceptions,1
-ime-irqclear,hold_slack_ns,0.010061
-ime-irqclear,period_ns,0.8888
-ime-irqclear,power_mw,102.14
-ime-irqclear,setup_slack_ns,0.047228
-ime-irqclear,synth_cells,34195
-ime-irqclear,timed_endpoints,57812
-ime-irqclear,wire_length_um,1.1517e+06
 ime_lane,bench_cycles_per_line,12.74
 ime_lane,bench_pad_latency_cycles,30
 ime_lane,cell_area_um2,2944.3

@@ -17,6 +17,10 @@ package ime_ref_pkg;
   // from the specification rather than taken from the design's package
   localparam logic [11:0] LOCK_REGISTER = 12'h144;
 
+  // Error interrupt clear (ECO of release 1.6), numbered from the
+  // specification as the lock is
+  localparam logic [11:0] IRQ_CLEAR_REGISTER = 12'h145;
+
   // FIPS-197 appendix C.1
   localparam block_t FIPS_KEY    = 128'h000102030405060708090a0b0c0d0e0f;
   localparam block_t FIPS_PLAIN  = 128'h00112233445566778899aabbccddeeff;
@@ -448,17 +452,22 @@ package ime_ref_pkg;
         return number[3:0] <= 4'd10;
       if (number[11:6] == 6'b000100)
         return 1;
-      return number[11:0] >= CFG_KEY_VALID && number[11:0] <= LOCK_REGISTER;
+      return number[11:0] >= CFG_KEY_VALID && number[11:0] <= IRQ_CLEAR_REGISTER;
+    endfunction
+
+    function bit clears_irq(logic [45:0] number);
+      return number == 46'(IRQ_CLEAR_REGISTER);
     endfunction
 
     // Take one CONFIG into the model. Round keys and powers go into keys[], so
     // that a write that is applied changes the expected lines, and one that is
     // refused leaves them. The lock is set once the LOCK is applied, so every
-    // later CONFIG but ROOT is refused like one to an unknown register.
+    // later CONFIG but ROOT and IRQ_CLEAR is refused like one to an unknown
+    // register. IRQ_CLEAR changes no register of the model.
     function logic [1:0] apply_config(logic [45:0] number, line_t value);
       if (!config_known(number))
         return ST_PROTOCOL;
-      if (locked && number[11:0] != CFG_ROOT)
+      if (locked && number[11:0] != CFG_ROOT && number[11:0] != IRQ_CLEAR_REGISTER)
         return ST_PROTOCOL;
       if (number[11:8] == 4'h0) begin
         keys[number[7:5]].write_round_key(int'(number[4]), int'(number[3:0]), value[127:0]);

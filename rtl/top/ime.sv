@@ -237,7 +237,7 @@ module ime
   logic [2:0]       tree_levels;
   logic [4:0][45:0] tree_base;
   logic             invalidate;
-  logic             config_applied;
+  logic             irq_clear;
   logic             config_busy;
   logic             config_line_read;
   logic [5:0]       config_line_id;
@@ -280,7 +280,7 @@ module ime
     .tree_levels(tree_levels),
     .tree_base(tree_base),
     .invalidate(invalidate),
-    .applied(config_applied),
+    .irq_clear(irq_clear),
     .busy(config_busy),
     .response_valid(config_valid),
     .response_id(config_id),
@@ -562,7 +562,7 @@ module ime
     .config_status(config_status),
     .config_accept(config_accept),
     .drop(drop),
-    .config_applied(config_applied),
+    .irq_clear(irq_clear),
     .rsp_valid(rsp_valid),
     .rsp_id(rsp_id),
     .rsp_status(rsp_status),

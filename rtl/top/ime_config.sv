@@ -42,7 +42,7 @@ module ime_config
   output logic [4:0][45:0]  tree_base,
 
   output logic              invalidate,
-  output logic              applied,
+  output logic              irq_clear,
   output logic              busy,
 
   // answer
@@ -77,11 +77,12 @@ module ime_config
   logic        is_region;
   logic        is_tree;
   logic        is_lock;
+  logic        is_irq_clear;
   logic        known;
   logic        locked;
   logic        lock_request;
 
-  // Once locked, every register but ROOT decodes as unknown
+  // Once locked, every register but ROOT and IRQ_CLEAR decodes as unknown
   assign number = head_addr[11:0];
   assign low_page = head_addr[45:12] == '0;
   assign is_round_key = !locked && low_page && number[11:8] == 4'd0 && number[3:0] <= 4'd10;
@@ -91,7 +92,8 @@ module ime_config
   assign is_region = !locked && low_page && number == CFG_REGION;
   assign is_tree = !locked && low_page && number == CFG_TREE;
   assign is_lock = !locked && low_page && number == CFG_LOCK;
-  assign known = is_round_key || is_hash_power || is_key_valid || is_root || is_region || is_tree || is_lock;
+  assign is_irq_clear = low_page && number == CFG_IRQ_CLEAR;
+  assign known = is_round_key || is_hash_power || is_key_valid || is_root || is_region || is_tree || is_lock || is_irq_clear;
 
   // Sequence
   always_ff @(posedge clk) begin
@@ -127,12 +129,12 @@ module ime_config
   assign line_read = state == READ && !line_write;
   assign line_read_id = head_id;
 
-  assign applied = state == APPLY;
+  assign irq_clear = state == APPLY && is_irq_clear;
   // Hold completions back from the cycle the CONFIG starts, so that its
   // held-line read never meets theirs
   assign busy = state != IDLE || (head_valid && drained);
-  // A LOCK holds no value that the caches depend on, so it invalidates nothing
-  assign invalidate = state == APPLY && known && !is_lock;
+  // LOCK and IRQ_CLEAR hold no value that the caches depend on, so they invalidate nothing
+  assign invalidate = state == APPLY && known && !is_lock && !is_irq_clear;
 
   assign response_valid = state == RESPOND;
   assign response_id = head_id;

@@ -24,7 +24,7 @@ module ime_egress
 
   // error events
   input  logic         drop,
-  input  logic         config_applied,
+  input  logic         irq_clear,
 
   // response link
   output logic         rsp_valid,
@@ -88,7 +88,7 @@ module ime_egress
     end
   end
 
-  // Error level
+  // Error level, set ahead of a clear in the same cycle so that no error is lost
   logic error_set;
 
   assign error_set = drop || (sent && (sent_status == ST_INTEGRITY || sent_status == ST_PROTOCOL));
@@ -98,7 +98,7 @@ module ime_egress
       irq_error <= 1'b0;
     else if (error_set)
       irq_error <= 1'b1;
-    else if (config_applied)
+    else if (irq_clear)
       irq_error <= 1'b0;
   end
 
