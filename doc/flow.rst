@@ -666,9 +666,13 @@ type, the spare's inputs leave their tie net for the patch's nets, the old drive
 that they no longer drive, and only the touched nets, and the fewest of their neighbours, are routed
 again (below). No cell is added, removed,
 moved or resized, and the fill stays. Setup on the changed paths then rests on the choice of spares
-alone. Release 1.6 carries the error-interrupt clear (IRQ_CLEAR) this way, and it is the default of
-every ECO variable. With ``ECO_METAL`` empty the flow of release 1.4 runs instead: the patch adds
-cells of any kind, places them and repairs them.
+alone. Release 1.6 carried the error-interrupt clear (IRQ_CLEAR) this way. From release 1.7 that
+change is part of the RTL, and its patches, frozen table and configuration
+(``eco/irqclear_*``, ``signoff/ime_irqclear.toml``) run at commit ``f24c195``, whose ``make
+signoff`` builds and signs off the patched top of release 1.6. On the base of release 1.7 the same
+change missed setup by 379 ps, so a new base needs ECO trials of its own. With ``ECO_METAL`` empty
+the flow of release 1.4 runs instead: the patch adds cells of any kind, places them and repairs
+them.
 
 Routing a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -711,9 +715,9 @@ sign-off's ``nets_rerouted`` goal counts.
 Running an ECO
 ~~~~~~~~~~~~~~
 
-The change request gives the ECO its name, its patches and its goals. The defaults are those of
-the error-interrupt clear, and another change is passed on the command line. Every ECO target stops
-with a message that names a missing patch before make looks at any stamp.
+The change request gives the ECO its name, its patches and its goals, which you pass on the command
+line. Every ECO target stops with a message that names a missing patch before make looks at any
+stamp.
 
 ======================  ===========================================================================
 variable                meaning
@@ -735,15 +739,14 @@ patch that follows. A goal taken from a patch's size bounds little. In release 1
 from each patch: 850 cells added for a patch of 339 cells, and the patch that finally passed added
 392 (``runs/eco_cfglock.rst``).
 
-Run the steps in this order, with the same variables on every call (none for the error-interrupt
-clear)::
+Run the steps in this order, with the same variables on every call::
 
    make eco-bench
    make eco-layout
    make eco-views eco-flat eco-checks
    make signoff-eco
 
-``make signoff`` runs them after the base, and hands off the patched top (``build/eco``). For a
+Hand the patched top off with ``make handoff HANDOFF_TOP_BUILD=build/eco``. For a
 change that adds cells, ``make eco-frozen`` writes the frozen table from the patch and both layouts
 before ``make signoff-eco``, and you commit it with the patches. A metal-only change has a fixed
 frozen table instead (``eco/NAME_frozen.toml``: base layers, pins, pin order, outline and clock tree

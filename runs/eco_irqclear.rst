@@ -222,3 +222,22 @@ random starts and all ones, the flat table (every lane port group within its bud
 shift through every chain, the four-state reset, the SLVT share and the floorplan check with its
 spares (48 taken, every register of the top within 15.7 um of a cluster) all passed on the patched
 top. The lane is not touched by the change.
+
+Release 1.7
+-----------
+
+Release 1.7 connects the supply pins of every added cell at each stage, so the spares draw from the
+rails from ``6b_spares`` on. In a fresh clone of commit ``cab8391`` on 28 December 2026 the top's
+components were byte for byte those of a rebuild with the earlier stage script through
+``6b_spares``. At ``7_cts`` the repair moved 28 cells off the sagging rails where it had moved 27,
+and the base then went its own way: 58,032 cells at ``9d_skew`` against 64,151, and +9.4 ps of
+setup at SS at sign-off (SIGNOFF PASS, 29 checks). The same metal-only flow on that base took 60
+spares and touched 114 nets, routed 213 nets clean, and missed setup on the change's path::
+
+   Startpoint: u_ingress.entry[6]$_DFFE_PP_
+   Endpoint: u_egress.irq_error$_SDFFE_PP0P_
+                               -379.3   slack (VIOLATED)
+
+as trial T17e had (-369.3 ps on the same path). The run was stopped before the patched top's
+sign-off. Release 1.7 therefore carries the change in the RTL (commit ``c07f579``), and this flow
+with its patches runs at commit ``f24c195``.
