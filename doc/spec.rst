@@ -263,12 +263,20 @@ HASH_POWER          0x100 + 8*domain + (m-1)        ``data[63:0]`` = H^m of the 
 KEY_VALID           0x140                           ``data[7:0]``, one valid bit for each domain
 ROOT                0x141                           ``data[511:0]``, eight 64-bit tags; marks the root loaded
 REGION              0x142                           base ``data[45:0]``, limit ``data[109:64]``, line
-                                                    addresses with bits 5:0 zero; loaded when limit > base
+                                                    addresses with bits 5:0 zero; loaded when limit > base,
+                                                    and then a line is inside when base <= addr < limit;
+                                                    with limit not above base the region is unloaded and
+                                                    every line is BYPASS
 TREE                0x143                           levels L ``data[2:0]`` (0 to 4), and base of level k at
                                                     ``data[64k+109:64k+64]`` for k = 0 to 4
 LOCK                0x144                           ``data[0]``, 1 locks the configuration, 0 has no effect
 IRQ_CLEAR           0x145                           none, the data is ignored and ``irq_error`` cleared
 ==================  ==============================  ====================================================
+
+Every bit of a value that the table does not name is ignored: REGION bits
+63:46 and 127:110, TREE bits 63:3 and the bits of each level's word above its
+base, KEY_VALID bits 63:8, LOCK bits 63:1, and the rest of the line for
+ROUND_KEY, HASH_POWER and IRQ_CLEAR.
 
 A ROUND_KEY number with round 11 to 15 is unknown. Round keys are written to
 the key SRAM of all four lanes. Every word, round 1 included, must be the
@@ -278,15 +286,8 @@ of a pass of two different keys (another domain or key type) reads the stored
 words from round 1 up. Each lane keeps two hash-key powers of each
 domain in registers: lane j uses H^(8-2j) and H^(7-2j).
 
-A REGION holds the lines from base up to, but not including, limit
-(base <= addr < limit). A REGION with limit not above base unloads the
-region, and every line is then BYPASS. Every bit of a value that the table
-does not name is ignored: REGION bits 63:46 and 127:110, TREE bits 63:3 and
-the bits of each level's word above its base, KEY_VALID bits 63:8, LOCK bits
-63:1, and the rest of the line for ROUND_KEY, HASH_POWER and IRQ_CLEAR.
-
-Reset leaves no tree loaded but keeps the level bases, so after reset the TREE
-must be loaded before the ROOT: a walk without it fetches from undefined
+Reset sets the tree levels to 0 and keeps the level bases, so after reset the
+TREE must be loaded before the ROOT: a walk without it fetches from undefined
 addresses and ends INTEGRITY.
 
 Configuration lock
