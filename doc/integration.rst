@@ -11,19 +11,19 @@ defined in the specification.
 
 Every figure on this page names the record or log that it comes from. The top is laid out again
 from time to time, so after each new layout take slacks, cell counts, clock arrivals and IR drop
-from those records rather than from this page. Release 1.5 hands off the top laid out again from
-the RTL with the configuration lock, with its clock tree built in one pass (the plan, section
-Clock), and the lane of release 1.4, which the release's clean build made again byte for byte. The
-clean-checkout run of ``runs/make_signoff.rst``, Release 1.5, signed both off.
+from those records rather than from this page. Release 1.7 hands off the top laid out again from
+the RTL with the error-interrupt clear, and the lane of release 1.6, which the release's clean build
+made again with the same figures. The clean-checkout run of ``runs/make_signoff.rst``, Release 1.7,
+signed both off.
 
 ================================  ==========================================  ================================
 figure                            value                                       source
 ================================  ==========================================  ================================
 sign-off                          SIGNOFF PASS, lane and top                  ``runs/make_signoff.rst``
-setup WNS, func, SS               top +46.7 ps, lane +12.1 ps                 ``runs/signoff.csv``
-hold WNS, func, FF                top +10.2 ps, lane +4.4 ps                  the same
-flat timing of both levels        +17.7 ps setup at SS, +9.8 ps hold at FF    ``runs/lane_port_slack.rst``
-standard cells as placed          top 54,733, lane 19,717, whole 133,601      sign-off ``placement``
+setup WNS, func, SS               top +51.6 ps, lane +12.8 ps                 ``runs/signoff.csv``
+hold WNS, func, FF                top +6.3 ps, lane +0.4 ps                   the same
+flat timing of both levels        +18.6 ps setup at SS, +7.5 ps hold at FF    ``runs/lane_port_slack.rst``
+standard cells as placed          top 54,466, lane 19,780, whole 133,586      ``runs/top_cells.rst``
 ================================  ==========================================  ================================
 
 Sign-off times the top through the lane's timing views, so the paths inside the lanes are covered
@@ -294,10 +294,9 @@ registers then meet the top's at the mean. The SRAM clock pins are sinks like re
 is added in front of a lane or SRAM clock pin once the tree stands. The tree stage reports every
 sink against the mean and stops when they lie more than 32 ps apart at SS. After routing, the skew
 trim gives the leaf buffers of the earliest and latest sinks another size or threshold voltage
-until the sinks lie within 24 ps on the extracted wires; in release 1.6 it changed 23 leaves, and
-sign-off reads a clock skew of 24.7 ps on the base and 27.6 ps on the patched top that is handed
-off, whose mean clock arrival at SS is 303.8 ps (flow guide, section Clock skew trim on the routed
-top).
+until the sinks lie within 24 ps on the extracted wires; in release 1.7 it changed 11 leaves and
+took the spread from 26.9 to 24.8 ps, and sign-off reads a clock skew of 26.0 ps and a mean clock
+arrival at SS of 297.3 ps (flow guide, section Clock skew trim on the routed top).
 
 ==============================================  ======================================  ===============================
 figure, SS                                      release 1.5                             source
@@ -418,8 +417,8 @@ a ``BUFx12f`` and a scan flop, all RVT, with their inputs held low by the cluste
 They are named ``spare_N_*`` in the netlists and the DEF, every register has a cluster within 17
 um, and the spare flops are sinks of the clock tree and stand on the scan chains. Keep them and
 their tie nets as they are when you flatten or re-time the views, because a later change rewires
-them. The hand-off top of release 1.6 is the one with the error-interrupt clear made on its spares
-(``ime-irqclear``), so some of the top's spares already serve the function there.
+them. In release 1.7 the error-interrupt clear is part of the RTL, so every spare of the hand-off
+top is free.
 
 Use restrictions
 ----------------

@@ -686,25 +686,26 @@ each (``runs/top_scan_chains.rst``).
 Results
 -------
 
-These figures come from the top base of release 1.6 as the clean-checkout build of
-``runs/make_signoff.rst`` laid it out: synthesis of the RTL with its spare clusters, the lane's
-routed views and the port budgets derived again. Timing is on extracted wires with propagated
-clocks, at the corner named, in the flow's own view, which counts the lanes by their views. The
-SRAMs are timed by their typical views, so every figure that rests on them is an estimate.
+These figures come from the top of release 1.7 as the clean-checkout build of
+``runs/make_signoff.rst`` laid it out: synthesis of the RTL with the error-interrupt clear and its
+spare clusters, the lane's routed views and the port budgets of release 1.6. Timing is on extracted
+wires with propagated clocks, at the corner named, in the flow's own view, which counts the lanes by
+their views. The SRAMs are timed by their typical views, so every figure that rests on them is an
+estimate.
 
 =======================================  ===========================================
 figure                                   value
 =======================================  ===========================================
-synthesized cells                        34,312 standard cells (9,764 registers)
-utilisation, flat                        55.6% placed
-spare cells                              104 clusters of nine cells
-scan                                     36 top chains of 272 to 275 flops, the
+synthesized cells                        34,195 standard cells (9,764 registers)
+utilisation of the top's core            56.0% placed (floorplan check)
+spare cells                              103 clusters of nine cells
+scan                                     36 top chains of 272 to 281 flops, the
                                          spare flops spliced in, stitched again in
                                          clock-leaf order
-tree window at its stage                 31.2 ps at SS (bound 32 ps, target 30 ps)
-mean clock arrival                       290.7 ps SS, 218.3 ps TT, 178.6 ps FF
-setup WNS                                +60.2 ps SS, +182.9 ps TT, +250.9 ps FF
-hold WNS                                 +29.4 ps SS, +18.0 ps TT, +10.1 ps FF
+tree window at its stage                 25.1 ps at SS (bound 32 ps, target 30 ps)
+mean clock arrival                       292.9 ps SS, 220.1 ps TT, 180.1 ps FF
+setup WNS                                +57.7 ps SS, +185.8 ps TT, +248.9 ps FF
+hold WNS                                 +28.0 ps SS, +16.7 ps TT, +7.5 ps FF
 global route overflow                    0 (final congestion report)
 detailed route                           0 violations in the first call, sign-off
                                          ``routing`` clean
@@ -763,10 +764,10 @@ lane-port table (``runs/lane_port_slack.rst``) and fails if any port group lies 
 =====  ======  ===============  ==============  =====================
 mode   corner  setup WNS (ps)   hold WNS (ps)   mean clock arrival
 =====  ======  ===============  ==============  =====================
-func   SS      +17.7            +26.4           309.9 ps
-func   FF      +235.3           +9.8            186.9 ps
-shift  SS      +3,065.8         +26.4           309.9 ps
-shift  FF      +4,609.8         +9.8            186.9 ps
+func   SS      +18.6            +28.0           292.9 ps
+func   FF      +242.3           +7.5            180.1 ps
+shift  SS      +3,260.6         +28.0           292.9 ps
+shift  FF      +4,675.1         +7.5            180.1 ps
 =====  ======  ===============  ==============  =====================
 
 The worst setup path at SS lies inside the lanes (key SRAM into ``state1``). For each lane port
@@ -774,41 +775,38 @@ group of each instance, the table gives the budget, what the top side uses of it
 slack. An input uses the time from the mean clock arrival until it reaches the lane's first cell,
 and an output the time from the lane's driver to the end of the period.
 
-Every one of the 84 rows lies within its budget (``runs/lane_port_slack.rst``; per pin in
-``runs/lane_port_slack.csv``), measured without reconvergence credit between the levels and from
-the mean clock arrival at the top's registers, as the budget files count. The job, hash and
-configuration inputs use at most 314.3 ps of their 420 ps at SS, and the outputs 229.6 ps of their
-360 ps. The thinnest margin at SS is 41.2 ps, on the scan outputs of ``u_lane3``, and the thinnest
-early margin at FF 18.0 ps, on the scan inputs of ``u_lane0``; the lane outputs keep 23.0 ps against
-their 30 ps hold budget. Every path through these ports meets setup
-and hold flat. ``runs/port_budgets_hold.rst`` gives the budgets' derivation and the read-back.
+Every one of the rows lies within its budget (``runs/lane_port_slack.rst``; per pin in
+``runs/lane_port_slack.csv``, release 1.7), measured without reconvergence credit between the
+levels and from the mean clock arrival at the top's registers, as the budget files count. The job,
+hash and configuration inputs use at most 344.6 ps of their 450 ps at SS, and the outputs 360.2 ps
+of their 400 ps. The thinnest margin at SS is 39.5 ps, on the scan inputs of ``u_lane3``, and the
+thinnest early margin at FF 12.1 ps, on the pad and partial-hash outputs of ``u_lane3``. Every path
+through these ports meets setup and hold flat. ``runs/port_budgets_hold.rst`` gives the budgets' derivation and the read-back.
 
 Sign-off
 ~~~~~~~~
 
-The sign-off command passes the top base of release 1.6 (``runs/make_signoff.rst``), and the
-patched top keeps the same tree. Its figures:
+The sign-off command passes the top of release 1.7 (``runs/make_signoff.rst``). Its figures:
 
 ==================================  =============================================
-figure                              sign-off, top base (patched top)
+figure                              sign-off, top
 ==================================  =============================================
-setup WNS, func                     +50.9 ps SS (+47.2 ps)
-hold WNS, func                      +10.1 ps FF (+10.1 ps)
-clock skew                          24.7 ps (27.6 ps), after the trim; 37.8 ps
-                                    before it
-port register skew, func            12.1 ps SS (limit 44.4 ps)
-port register skew, shift           14.1 ps SS, every register (limit 500 ps)
-clock slew at registers             54.2 ps at TT (limit 60 ps), at a spare flop
-power (top's workload)              102.1 mW, 89.0 mW of it in macros and lanes
-static IR drop, worst rail          1.22% (limit 2.0%)
+setup WNS, func                     +51.6 ps SS
+hold WNS, func                      +6.3 ps FF
+clock skew                          26.0 ps, after the trim
+port register skew, func            12.6 ps SS (limit 44.4 ps)
+port register skew, shift           13.4 ps SS, every register (limit 500 ps)
+clock slew at registers             54.6 ps at TT (limit 60 ps)
+power (top's workload)              102.0 mW, 89.0 mW of it in macros and lanes
+static IR drop, worst rail          1.24% (limit 2.0%)
 ==================================  =============================================
 
 In shift every register is a port register, because ``scan_en`` reaches each scan flop. With the
-north-east corner blocked, the dispatch stands in the band, and the latest sink is the clock pin of
-the east node data SRAM (+17.7 ps from the mean at the tree stage); the earliest registers are
-return-data registers of the pad buffer (``make top-clock-figures``).
+north-east corner blocked, the dispatch stands in the band. After the trim the latest register is
+``u_config.g_lane[2].data[3]`` and the earliest ``u_transactions.pad0[6]``, 24.8 ps apart on the
+flow's extraction (``make top-clock-figures``).
 
-The drop of 1.22% is measured from the bumps to the top's cells and the lane pins, and the lane's
+The drop of 1.24% is measured from the bumps to the top's cells and the lane pins, and the lane's
 own run adds 0.45% from its pins to its cells, so each rail stays under the specification's 3%.
 The SRAMs count with the specification's estimates (``[power] macro_mw``), and each lane with the
 power of its own run.

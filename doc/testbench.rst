@@ -365,26 +365,25 @@ phase. Every read must be OK.
 Figures
 ~~~~~~~
 
-The function checks of the sign-off command on the RTL (``make ci-function``)
-gave:
+The function checks of the sign-off command on the RTL of release 1.7 (``make
+ci-function``, and the same checks in the release run of ``runs/make_signoff.rst``) gave:
 
 =============  ==============================================================================
 check          result
 =============  ==============================================================================
-bench          15 of 15, cycles per line 12.74, pad latency 30
+bench          15 of 15, cycles per line 12.74, pad latency 29
 coverage       lines 100% (901 of 901), branches 99.2% (360 of 363). The three missed are
-               the tree-level clamp in ``ime_config`` (line 249) and one branch each in
+               the tree-level clamp in ``ime_config`` (line 251) and one branch each in
                ``ime_egress`` (line 64) and ``ime_walker`` (line 240).
 mutants        27 of 30 caught (one set aside), 18 of 20 in control logic. The survivors are
                the five of the list above. The tag-queue mutant (number 90) is caught by the
-               latency run, and mutant 10, in the ``known`` term of the decode (line 94, which
-               the lock changed), by the reuse run.
+               latency run, and mutant 10, in the ``known`` term of the decode (line 96), by the
+               epoch run.
 =============  ==============================================================================
 
-``rtl/`` and ``tb/`` equal the patched copies of release 1.4 byte for byte, so
-the following checks of that release still describe these sources. They were
-made on the patched copies and have not been repeated on ``rtl/``. To draw
-mutants again, run ``signoff run signoff/ime.toml --only mutants --seed N``
+The following checks were made on the patched copies of release 1.4, which
+release 1.5 folded into ``rtl/`` and ``tb/``, and have not been repeated on the
+later RTL. To draw mutants again, run ``signoff run signoff/ime.toml --only mutants --seed N``
 with an ``--out`` folder of its own.
 
 - The draw of seed 3 on the final patches passed both bars and caught mutant
@@ -445,7 +444,10 @@ verdict, or "proved" for a survivor whose proof ``make mutant-proofs`` passes
 (section Proofs on one unit below). The place is the file and line that
 ``mutants.csv`` names, and the letters in the test column point to the
 proofs and reasons below the table. Draws of seeds 3 and 4 on the RTL of
-this release left the same survivors as the table.
+release 1.6 left the same survivors as the table. The draws were not made
+again on the RTL of release 1.7, whose hash-interval mend and IRQ_CLEAR
+change lines of ``ime_datapath``, ``ime_lane_hash``, ``ime_config`` and
+``ime_egress``.
 
 =====  ======  ==========================  ==============================================  ======================================================  ===========
 seed   number  place                       change                                          test or proof                                           after
@@ -832,20 +834,15 @@ no run reaches. They stay open as well.
 IRQ_CLEAR tests
 ---------------
 
-The error interrupt clear of release 1.6 (register IRQ_CLEAR, 0x145;
-specification, section Error interrupt; interface document, section Error
-interrupt clear) is made as an ECO, so its tests are a patch of the
-testbench, ``eco/irqclear_tb.patch``, beside the RTL patch
-``eco/irqclear_rtl.patch``. ``tb/`` stays the bench of the base RTL. To run
-the patched bench on the patched RTL, run::
-
-    make eco-bench ECO_NAME=irqclear ECO_RTL_PATCH=eco/irqclear_rtl.patch ECO_TB_PATCH=eco/irqclear_tb.patch
-
-which applies both patches to copies in ``build/eco/src``. The twelve runs of
+The error interrupt clear (register IRQ_CLEAR, 0x145; specification, section
+Error interrupt; interface document, section Error interrupt clear) was made
+as an ECO in release 1.6, with its tests as a patch of the testbench
+(``eco/irqclear_tb.patch``). From release 1.7 the change is part of the RTL
+and its tests are part of ``tb/``, both patches applied. The twelve runs of
 ``design.json`` stay as they are, and the new steps run in ``+test=config``
 after the lock's (18,900 cycles in all, against 9,400).
 
-The patch changes the model and the checks as follows:
+The tests change the model and the checks as follows:
 
 - ``apply_config`` knows IRQ_CLEAR, numbered in ``ime_ref_pkg`` from the
   specification. It is answered OK whether the engine is locked or not and
@@ -916,8 +913,9 @@ reset                               opcode 0 in the last cycle with ``rst_n`` lo
 Results
 ~~~~~~~
 
-On the patched RTL, ``make eco-bench`` gave bench 15 of 15 (every run
-passing), 12.74 cycles a line and a pad latency of 30. ``make eco-function``
+In release 1.6, on the patched RTL, ``make eco-bench`` gave bench 15 of 15
+(every run passing), 12.74 cycles a line and a pad latency of 30 (29 by the
+corrected ``PAD_TO_RESPONSE_CYCLES`` of release 1.7). ``make eco-function``
 with both patches gave bench 15 of 15, lines 100% (901 of 901), branches
 99.2% (360 of 363, the three of the base, the clamp now at line 251 of
 ``ime_config``), and mutants 27 of 30 caught (one set aside) and 19 of 20 in
@@ -926,8 +924,9 @@ control logic (one set aside). Its draw puts one mutant into the new decode,
 survivors are four of the five of the base, in ``ime_lane_hash``,
 ``ime_lane`` and ``ime_walker`` (section Faults that the pins cannot show).
 
-The patched bench was run once on the base RTL, through the same target with
-an empty RTL patch under ``/tmp`` and a build folder of its own. The design
+The patched bench was run once on the RTL without the change, through the
+same target with an empty RTL patch under ``/tmp`` and a build folder of its
+own. The design
 check passes and the bench fails, 9 of 15 items, with six runs failing. The
 first failure of each:
 
