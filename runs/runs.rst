@@ -152,6 +152,9 @@ T17g slack given for area                      top    ``8_groute``  +40.1      n
 T17h as T17e, scan inputs at 5 ps              top    ``10_final``  +59.6      n/a       +3.4      0         0      n/a        ``top_hold_cells_r16.rst``
 T17i threshold swaps alone, T17h base          top    ``10_final``  +61.8      n/a       +10.8     0         0      n/a        ``top_skew_trim.rst``
 T17j threshold swaps alone, T17e base          top    ``10_final``  +58.0      n/a       +13.1     0         0      n/a        ``top_skew_trim.rst``
+R17a ``make signoff`` at ``cab8391``          both   sign-off      +9.4       0         +10.0     0         0      7,660.9    ``make_signoff.rst``
+R17a IRQ_CLEAR in metal on that base          top    ``1_metal``   -379.3     n/a       +10.1     0         0      n/a        ``eco_irqclear.rst``
+R17b ``make signoff`` at ``c07f579``          both   sign-off      +51.6      0         +6.3      0         0      8,027.4    ``make_signoff.rst``
 release 1.6, from the sources (``f24c195``)    both   sign-off      +47.2      0         +10.1     0         0      n/a        ``make_signoff.rst``
 =============================================  =====  ============  =========  ========  ========  ========  =====  =========  =============================
 
@@ -284,3 +287,10 @@ commit that its record names, with the change of its row in the working tree
 and T17j from T17e's, T17d from T17a's and T17i from T17h's; T17a, T17e and T17h built the lane and
 the top from synthesis. Stage rows give the flow's setup at SS and hold at FF on that stage's
 wires; sign-off rows give sign-off's. None of them changed the release (``make_signoff.rst``).
+
+The R17 rows ran on 28 December 2026 between 05:14 and 07:06 UTC, each in a fresh clone of the
+commit named with an empty build folder. R17a connected every stage's supplies with the RTL of
+release 1.6 and its metal-only IRQ_CLEAR change, and was stopped after that change's routing
+stage; R17b is the release run of 1.7, with the change in the RTL. Sign-off rows give sign-off's
+setup at SS, hold at FF and the top's cell area in um2; the metal row gives the flow's own on its
+extraction.

@@ -1,20 +1,20 @@
 name,figure,value
 ime,bench_cycles_per_line,12.74
-ime,bench_pad_latency_cycles,30
-ime,cell_area_um2,8366.76
+ime,bench_pad_latency_cycles,29
+ime,cell_area_um2,8027.38
 ime,core_area_um2,63747.7
 ime,die_area_um2,72832.8
 ime,excepted_endpoints,0
 ime,exceptions,1
-ime,hold_slack_ns,0.010058
+ime,hold_slack_ns,0.006334
 ime,period_ns,0.8888
-ime,power_mw,102.118
-ime,setup_slack_ns,0.050859
-ime,synth_cells,34312
-ime,timed_endpoints,57812
-ime,wire_length_um,1.15033e+06
+ime,power_mw,101.962
+ime,setup_slack_ns,0.051598
+ime,synth_cells,34195
+ime,timed_endpoints,57809
+ime,wire_length_um,1.16597e+06
 ime_lane,bench_cycles_per_line,12.74
-ime_lane,bench_pad_latency_cycles,30
+ime_lane,bench_pad_latency_cycles,29
 ime_lane,cell_area_um2,2944.3
 ime_lane,core_area_um2,4632.94
 ime_lane,die_area_um2,6511.72
