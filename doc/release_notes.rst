@@ -1,6 +1,142 @@
 Release notes
 =============
 
+Version 1.7
+-----------
+
+Version 1.7 mends the spacing of hash blocks at the top, corrects the CI supply check and the flow
+stages that it should have caught, gives the false path on ``scan_en`` its true reason, and corrects
+the specification and the interface document. The top is laid out again, since connecting the
+spares' supplies changes its layout from the clock tree on, and on that base the metal-only
+IRQ_CLEAR change of release 1.6 missed setup, so the change is now part of the RTL and of the
+testbench. The handed-off top is ``ime``.
+
+Changes since 1.6
+~~~~~~~~~~~~~~~~~
+
+* Hash blocks into a lane are at least ``LANE_HASH_INTERVAL`` cycles apart at every digit
+  (specification, section Lane interface). ``hash_free`` looked back one stage, so with 32-bit
+  digits a walk's block could follow a completion's by two cycles, the lane restarted its four-step
+  multiply and the completion's partials never came: a top built so failed 10 of the bench's 12
+  runs (the partial assertion fired, and good lines were answered INTEGRITY). It now looks back
+  ``LANE_HASH_INTERVAL - 1`` stages of both completions and walks, which at 64 bits is the same
+  logic, and the lane and its hash unit take the digit from the package instead of a parameter
+  that could differ from it.
+* ``PAD_TO_RESPONSE_CYCLES`` is ``7 + LANE_HASH_LATENCY``, 11 at 64 bits: with READ_ADDR in cycle
+  t the last pad is written in t + 29 and the response leaves in t + 40. The constant was 10, so the
+  pad latency read 30; it reads 29.
+* The CI flow checks count open supply pins on the database as the stage saved it. They ran
+  ``global_connect`` first, which connected every standard-cell supply pin by the stored rules, so
+  they could not find one. Corrected, they found 306 open supply pins at the lane's ``7_dplace``
+  and 1,944 at the top's ``6b_spares``, those of the spare clusters and their tie cells, and every
+  stage now connects the supplies of the cells that it adds before it saves.
+* The false path on the setup of ``scan_en`` in the layout gives its true reason: the layout times
+  only the functional clock, and sign-off's shift mode times that setup at the shift clock.
+* The error-interrupt clear is part of the RTL and the testbench, its two patches applied. The
+  metal-only flow, its patches, frozen table and configuration stay in the tree, outside the build
+  and CI, and run at commit ``f24c195`` (``runs/eco_irqclear.rst``, section Release 1.7; flow
+  guide, section Functional ECO on the routed top). ``make signoff`` signs off the lane and the
+  top, and hands off the top.
+* Specification, interface and integration notes: the constants table gives the lane's hash
+  interval, its latency and ``PAD_TO_RESPONSE_CYCLES`` as their formulas; slot B of a pass of two
+  keys reads the stored round-1 word, so every round-key word must be the expansion; the two
+  IRQ_CLEAR rows that follow a refused CONFIG say "six cycles later at the earliest"; reset names
+  what it clears and when the outputs fall, and the TREE must be loaded before the ROOT. They now
+  state the region's bounds, that a REGION with limit not above base unloads it, that unnamed bits
+  are ignored, that the eight credits come in cycles running, which outcome row wins for a request
+  without a credit on a busy id, the drops of a second READ_DATA and of a third data message in a
+  row, from when a fetch is outstanding, the INTEGRITY answers given without a walk, when a CONFIG
+  starts and that a PROTOCOL answer and a CONFIG not yet started come in either order. The
+  testbench guide's readings that the specification now settles are taken out.
+
+Changes to the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench is not locked for this release, and every change adds a test or sharpens a check:
+
+1. The IRQ_CLEAR tests of release 1.6 (``eco/irqclear_tb.patch``) are part of ``tb/``: the model
+   knows IRQ_CLEAR, ``irq_error`` is expected to clear only at an IRQ_CLEAR's answer, and
+   ``+test=config`` runs the clear's steps cycle by cycle (testbench guide, section IRQ_CLEAR
+   tests).
+2. ``make bench-digit``, in CI, runs every run of the bench in the four-state simulator on a top
+   built from a copy of the package with ``HASH_DIGIT_BITS`` = 32. Before the mend 10 of the 12
+   runs failed (all but errors and reuse); after it all 12 pass, 12.77 cycles a line and a pad
+   latency of 29.
+3. ``make lane-checks-probe``, in CI, opens the supply pins of one placed cell of the lane's CI
+   stage and requires the flow checks to fail on exactly those two pins. On the stage as the flow
+   saved it before the mend it read 308.
+4. ``make ref-equivalence`` proves both synthesized netlists against the RTL of another commit, the
+   top with the lane a black box, and a patched reference (``tests/equivalence``) is found to
+   differ.
+
+Results
+~~~~~~~
+
+Before the fold, the synthesized netlists of both levels were byte for byte those of commit
+``e225ad6``, and ``make ref-equivalence EQUIVALENCE_REF=e225ad6`` proved both equal to that RTL (19
+s on four threads); a reference whose ``hash_free`` looks back three stages failed (exit 2 after 9
+minutes, the differing points diagnosed at ``u_datapath.walk[1]``). After the fold both netlists
+were proved equal to the RTL of ``e225ad6`` with its IRQ_CLEAR patch applied (28 s). One ``make
+signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit ``c07f579`` built the lane and the top
+from the sources in 41 minutes and exited 0: SIGNOFF PASS on the lane (27 checks) and on the top
+(29), every lane port group within its budget, and the scan shift, four-state reset, SLVT,
+floorplan and spare checks and the hand-off read-back passed. ``signoff run --release`` then passed
+on the lane (28 checks) and on the top (30) (``runs/make_signoff.rst``, release 1.7).
+``.ci/run`` passed in a fresh clone of commit ``a721aad`` with an empty ``HOME`` in 8 minutes (``ci: 6
+passed, 0 failed``). Release 1.7 is signed off.
+
+==============================================  ================  ================  ================
+figure, sign-off unless given                   1.6 base          1.6 patched top   1.7
+==============================================  ================  ================  ================
+setup WNS, func, SS, top                        +50.9 ps          +47.2 ps          +51.6 ps
+hold WNS, func, FF, top                         +10.1 ps          +10.1 ps          +6.3 ps
+lane setup and hold                             +12.8, +0.4 ps    (the lane)        +12.8, +0.4 ps
+clock skew, top registers, SS                   24.7 ps           27.6 ps           26.0 ps
+port-register skew, func, SS                    12.1 ps           13.6 ps           12.6 ps
+clock slew at register pins, TT                 54.2 ps           54.2 ps           54.6 ps
+clock estimate, p99, tree stage SS / FF         9.4 / 8.0 ps                        13.5 / 9.2 ps
+clock estimate, p99, global routes SS / FF      5.0 / 4.8 ps                        8.4 / 5.1 ps
+clock power at the workload                     3.20 mW           3.22 mW           3.17 mW
+power at the workload, top                      102.12 mW         102.14 mW         101.96 mW
+static IR drop, top                             1.22%             1.22%             1.24%
+clock tree buffers                              375               375               352
+top hold cells                                  3,427                               3,065
+cells added by the top's layout, spares aside   23,705                              19,344
+standard cells, flat                            138,073                             133,586
+pad latency, bench                              30                30                29
+==============================================  ================  ================  ================
+
+The pad latency of 1.6 is read with ``PAD_TO_RESPONSE_CYCLES`` = 10; with the corrected constant
+the same responses give 29.
+
+Open
+~~~~
+
+* The top holds 3,065 hold cells against the aim of 2,666. The base of 1.6 held 3,427, and the
+  trials of 1.6 (``runs/top_hold_cells_r16.rst``) that came nearer lost the setup or skew targets.
+* The clock estimate at the tree stage misses its aim at SS: 13.5 ps at the 99th percentile
+  against 10 ps, with the estimate 5.1 ps early on average (9.2 ps at FF, and 8.4 and 5.1 ps on
+  the global routes). The registers furthest off are return-data registers of the pad buffer, 18.1
+  ps early.
+* The lane's hold at sign-off is +0.4 ps, and the top's +6.3 ps at FF (+10.1 ps in 1.6).
+* Taking a spare flop is untried, and the mapping refuses an added register (design review, S16-4,
+  S16-6 and S16-11). A metal-only change on this base has no trial, and the last one on it missed
+  setup by 379 ps.
+* Of the 30 mutant survivors of seeds 2 to 6, drawn on release 1.6's RTL, 21 stay listed with their
+  reasons (testbench guide). The nine proofs hold for the design as far as their wrappers' rules
+  hold at the top, which the guide argues and no check of the top proves; the draws were not made
+  again on this RTL.
+* Power and IR count every SRAM twice, by the sign-off command's rule (README, SRAM power in
+  sign-off). ``part_valid`` stays open at the top (integration notes).
+
+Rebuilding release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6, with its error-interrupt clear made in metal on the spares, is rebuilt from its own
+commit, ``f24c195``. Clone the repository afresh, check out that commit, put the lock folder beside
+the clone, and in an empty build folder run ``make signoff``, which builds the base, the metal-only
+change and its sign-off (``runs/make_signoff.rst``, section Release 1.6).
+
 Version 1.6
 -----------
 

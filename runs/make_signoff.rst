@@ -1,6 +1,94 @@
 Make signoff from a clean checkout
 ==================================
 
+Release 1.7
+-----------
+
+Checks of the changes
+~~~~~~~~~~~~~~~~~~~~~
+
+On 28 December 2026, in the working build. The bench on a top built with 32-bit hash digits
+(``make bench-digit``) was run on an export of commit ``e225ad6`` with the new target, and on the
+mended sources::
+
+   e225ad6: 10 of 12 runs BENCH FAIL (errors and reuse pass); first fault in the workload run:
+     ime_datapath.sv:219: [ProcAssertFail] concurrent assertion failed
+     BENCH FAIL cycle 1898: id 41 addr 000000400b3e: status INTEGRITY, expected OK
+   7fbf1bd: bench: every run passed at HASH_DIGIT_BITS = 32 (12.77 cycles a line, pad latency 29)
+   7fbf1bd: bench: every run passed at HASH_DIGIT_BITS = 64 (12.74 cycles a line, pad latency 29)
+
+The corrected supply check on the stages as the earlier stage script saved them, and then with
+every stage connecting its supplies (``make lane-checks lane-checks-probe top-checks``)::
+
+   lane 7_dplace: check: FAIL 306 supply pins are not connected      (spare_0_tie/VDD first)
+   top 6b_spares: check: FAIL 1944 supply pins are not connected
+   lane-checks-probe on the unmended stage: check: FAIL 308 supply pins are not connected
+   after the mend: check: every supply pin is connected, check: passed (lane and top, both modes)
+   lane-checks-probe: check: FAIL 2 supply pins are not connected, failed on the bad input, as it should
+
+The synthesized netlists of both levels from the mended RTL (commit ``cab8391``) were byte for byte
+those of ``e225ad6`` (``ime_lane.v`` md5 006882aa, ``ime.v`` 3da6a5b3), and ``make ref-equivalence
+EQUIVALENCE_REF=e225ad6`` gave EQUIVALENT on both (19 s). The control with
+``EQUIVALENCE_REF_PATCH=tests/equivalence/hash_free_three_back.patch`` failed, exit 2 after 9
+minutes, its diagnosis naming ``u_datapath.walk[1]``. After the fold (commit ``c07f579``), ``make
+ref-equivalence EQUIVALENCE_REF=e225ad6`` with that commit's ``eco/irqclear_rtl.patch`` gave
+EQUIVALENT on both (28 s).
+
+A first release run, at commit ``cab8391`` before the fold, signed off the lane (27 checks) and the
+top base (29, setup +9.4 ps at SS), but the metal-only IRQ_CLEAR change on that base missed setup
+by 379.3 ps after its routing stage, and the run was stopped before the patched top's sign-off
+(``eco_irqclear.rst``, section Release 1.7).
+
+The release run
+~~~~~~~~~~~~~~~
+
+A clone was made fresh from commit ``c07f579`` at 06:10 UTC on 28 December 2026, with the lock
+folder beside it and an empty build folder. In it, one ``make signoff SIGNOFF_FLAGS=--record``
+built the lane and the top from the sources, and signed them off. It ran from 06:10 to 06:51 (41
+minutes)::
+
+   SIGNOFF PASS ime_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS ime: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   table: every lane port group within its budget
+   scan: PASS ime_lane: every chain gives back its own input
+   scan: PASS ime: every chain gives back its own input
+   reset: PASS ime_lane: every control output known in 40 cycles after reset
+   reset: PASS ime: every control output known in 40 cycles after reset
+   slvt: PASS every level at or under 25% SLVT
+   check: passed                                   (floorplan and spares, lane, 11_final)
+   check: passed                                   (floorplan and spares, top, 10_final)
+   handoff-check: 20 read-backs of build/handoff/top and build/handoff/lane passed
+   correlation: 7_cts ss registers p99 13.5 ps, over the bar of 10 ps
+   correlation: 7_cts ff registers p99 9.2 ps, within the bar of 10 ps
+   correlation: 8_groute ss registers p99 8.4 ps, within the bar of 10 ps
+   correlation: 8_groute ff registers p99 5.1 ps, within the bar of 10 ps
+
+``make signoff`` exited 0; the clock correlation is a target of the release and does not fail it.
+The run rewrote ``runs/signoff.csv``, ``runs/lane_port_slack.rst`` and ``runs/lane_port_slack.csv``:
+top setup +51.598 ps and hold +6.334 ps, lane setup +12.753 ps and hold +0.427 ps as in release
+1.6, pad latency 29. The skew trim took the spread from 26.9 to 24.8 ps on the stage's extraction
+in its first round, changing 11 leaves, and the clock figures of ``make top-clock-figures`` give 352
+tree buffers and 3.17 mW of clock power.
+
+In the same clone, ``signoff run signoff/ime_lane.toml --release`` and ``signoff run
+signoff/ime.toml --release`` then ran side by side, each on six jobs with its own output folder,
+from 06:55 to 07:06 and 07:30::
+
+   SIGNOFF PASS ime_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ime: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Beside them, ``make top-cells top-hold-census`` and ``make doc/images/top.png`` wrote
+``runs/top_cells.rst``, ``runs/top_hold_buffers.rst`` and the picture, which are committed.
+
+Release 1.7 is signed off at commit ``c07f579``: both levels gave SIGNOFF PASS, every own check
+passed, and both release runs passed. The hand-off of ``make signoff`` is that of the top, with the
+lane's views.
+
+The continuous-integration script ``.ci/run`` passed in a fresh clone of commit ``a721aad``, which
+adds records and documents to ``c07f579``, with an empty ``HOME`` from 07:32 to 07:40 (8 minutes,
+``ci: 6 passed, 0 failed``), beside the mutant proofs. The flow checks passed at both CI stages,
+and the probe failed on its two open supply pins, as it should.
+
 Release 1.6
 -----------
 
