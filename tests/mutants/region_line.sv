@@ -84,7 +84,7 @@ module mutant_region_line
     .tree_levels(tree_levels),
     .tree_base(tree_base),
     .invalidate(),
-    .applied(),
+    .irq_clear(),
     .busy(busy),
     .response_valid(),
     .response_id(),
