@@ -669,8 +669,9 @@ moved or resized, and the fill stays. Setup on the changed paths then rests on t
 alone. Release 1.6 carried the error-interrupt clear (IRQ_CLEAR) this way. From release 1.7 that
 change is part of the RTL, and its patches, frozen table and configuration
 (``eco/irqclear_*``, ``signoff/ime_irqclear.toml``) run at commit ``f24c195``, whose ``make
-signoff`` builds and signs off the patched top of release 1.6. On the base of release 1.7 the same
-change missed setup by 379 ps, so a new base needs ECO trials of its own. With ``ECO_METAL`` empty
+signoff`` builds and signs off the patched top of release 1.6. The spares and routes that such a
+change takes follow the base, so a change made on one base must be tried again on another
+(``runs/eco_irqclear.rst``). With ``ECO_METAL`` empty
 the flow of release 1.4 runs instead: the patch adds cells of any kind, places them and repairs
 them.
 
