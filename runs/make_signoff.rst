@@ -17,6 +17,11 @@ mended sources::
    7fbf1bd: bench: every run passed at HASH_DIGIT_BITS = 32 (12.77 cycles a line, pad latency 29)
    7fbf1bd: bench: every run passed at HASH_DIGIT_BITS = 64 (12.74 cycles a line, pad latency 29)
 
+A scratch copy of the latency run, not committed, sent each READ_DATA 1 to 30 cycles after its
+READ_ADDR on the mended RTL at 64 bits: the response left 40 cycles after the READ_ADDR for 1 to
+27 cycles, and 41, 42 and 43 cycles after it for 28, 29 and 30, as the specification's Pipeline and
+budgets section now gives.
+
 The corrected supply check on the stages as the earlier stage script saved them, and then with
 every stage connecting its supplies (``make lane-checks lane-checks-probe top-checks``)::
 
