@@ -68,6 +68,10 @@ The testbench is not locked for this release, and every change adds a test or sh
 4. ``make ref-equivalence`` proves both synthesized netlists against the RTL of another commit, the
    top with the lane a black box, and a patched reference (``tests/equivalence``) is found to
    differ.
+5. The configuration unit's mutant wrappers name its port ``irq_clear``, which took the place of
+   ``applied``. ``make mutant-proofs`` passed every proof and control on the RTL of this release,
+   in a fresh clone of commit ``4a019e7`` in 73 minutes on two threads a job (testbench guide,
+   section Proofs on one unit).
 
 Results
 ~~~~~~~

@@ -556,36 +556,33 @@ Every wrapper has a negative control, a mutant that changes an output that
 the wrapper shows. The same job must report it NOT equivalent (exit 1), and
 ``make mutant-proofs`` fails if a control comes back equivalent.
 
-A run of ``make -j 3 mutant-proofs THREADS=2`` in a fresh clone of commit
-``47bceb7``, which held the first six proofs and four controls, passed every
-job in 74 minutes, on two threads a job while other work ran on the same
-machine. The jobs that commit ``7b5d73d`` adds (proofs D, H and B in the
-walker, with their controls) then passed in a fresh clone of that commit, run
-as their own targets with ``make -j 3 THREADS=2``. The verdicts and times of
-the proved jobs and their controls below come from those two runs. The jobs
-that gave no answer, and their controls, come from earlier runs on two
-threads. The make of ``config_tree_limit_every_cycle``
-was stopped while its checker went on, so its verdict and time are read from
-the checker's log.
+The proofs were made on the RTL of release 1.6 and run again on that of release 1.7. A run of
+``make -j 3 mutant-proofs THREADS=2`` in a fresh clone of commit ``4a019e7``, on two threads a
+job, passed every job in 73 minutes, and the verdicts and times of the proved jobs and their
+controls below come from it. The configuration unit's wrappers name its port ``irq_clear``, which
+took the place of ``applied`` when the IRQ_CLEAR change entered the RTL. The jobs that gave no
+answer, and their controls, come from earlier runs on two threads, on the RTL of release 1.6. The
+make of ``config_tree_limit_every_cycle`` was stopped while its checker went on, so its verdict
+and time are read from the checker's log.
 
 =================================  ===============  ============  =========================  ==================  ==========
 job                                mutant           unit          wrapper                    verdict             time
 =================================  ===============  ============  =========================  ==================  ==========
-``hash_reduce_bit34``              seed 2, no. 3    hash          ``hash_part.sv``           equivalent          90 s
-``hash_product_bit44``             seed 5, no. 2    hash          ``hash_part.sv``           equivalent          164 s
-``hash_digit_gate``                seed 4, no. 17   hash          ``hash_part.sv``           equivalent          4,450 s
-``walker_index_every_state``       seed 4, no. 0    walker        ``walker_node.sv``         equivalent          55 s
-``ingress_message_in_reset``       seed 4, no. 105  ingress       ``ingress_queue.sv``       equivalent          233 s
-``config_bank3_gate_open``         seed 3, no. 12   config        ``config_lane_view.sv``    equivalent          86 s
-``transactions_padm_release``      seed 2, no. 28   transactions  ``transactions_entry.sv``  equivalent          29 s
-``transactions_domain_kept``       seed 3, no. 103  transactions  ``transactions_entry.sv``  equivalent          16 s
-``walker_seed_line_bit36``         seed 2, no. 6    walkline      ``walker_line.sv``         equivalent          4 s
-``hash_part_bit34``                control          hash          ``hash_part.sv``           differs             14 s
-``walker_index_child_kept``        control          walker        ``walker_node.sv``         differs             99 s
-``ingress_arrival_id_bit0``        control          ingress       ``ingress_queue.sv``       differs             4 s
-``config_bank3_data_bit0``         control          config        ``config_lane_view.sv``    differs             5 s
-``transactions_open_domain_bit0``  control          transactions  ``transactions_entry.sv``  differs             11 s
-``walker_seed_line_bit15``         control          walkline      ``walker_line.sv``         differs             22 s
+``hash_reduce_bit34``              seed 2, no. 3    hash          ``hash_part.sv``           equivalent          98 s
+``hash_product_bit44``             seed 5, no. 2    hash          ``hash_part.sv``           equivalent          104 s
+``hash_digit_gate``                seed 4, no. 17   hash          ``hash_part.sv``           equivalent          4,386 s
+``walker_index_every_state``       seed 4, no. 0    walker        ``walker_node.sv``         equivalent          21 s
+``ingress_message_in_reset``       seed 4, no. 105  ingress       ``ingress_queue.sv``       equivalent          193 s
+``config_bank3_gate_open``         seed 3, no. 12   config        ``config_lane_view.sv``    equivalent          61 s
+``transactions_padm_release``      seed 2, no. 28   transactions  ``transactions_entry.sv``  equivalent          13 s
+``transactions_domain_kept``       seed 3, no. 103  transactions  ``transactions_entry.sv``  equivalent          7 s
+``walker_seed_line_bit36``         seed 2, no. 6    walkline      ``walker_line.sv``         equivalent          2 s
+``hash_part_bit34``                control          hash          ``hash_part.sv``           differs             10 s
+``walker_index_child_kept``        control          walker        ``walker_node.sv``         differs             75 s
+``ingress_arrival_id_bit0``        control          ingress       ``ingress_queue.sv``       differs             2 s
+``config_bank3_data_bit0``         control          config        ``config_lane_view.sv``    differs             3 s
+``transactions_open_domain_bit0``  control          transactions  ``transactions_entry.sv``  differs             4 s
+``walker_seed_line_bit15``         control          walkline      ``walker_line.sv``         differs             10 s
 ``hash_step_reset``                seed 3, no. 104  hash          ``hash_part.sv``           no answer (exit 2)  2,983 s
 ``seed_read_set_bit0``             seed 2, no. 10   seed          ``seed_fill.sv``           no answer (exit 2)  712 s
 ``config_tree_limit_every_cycle``  seed 3, no. 90   limit         ``config_tree_limit.sv``   no answer (exit 2)  1,624 s
@@ -597,8 +594,9 @@ job                                mutant           unit          wrapper       
 
 The digit gate's job has a budget of 5,400 s, the step count's 3,600 s and
 the others 1,800 s. The digit gate's time follows the machine's load: it took
-1,546 s, 2,982 s and 4,450 s in three runs that answered, and a fourth was
-stopped unanswered at 3,480 s. Mutants 17 and 104 lie in one instance (``u_lane2``), so
+1,546 s, 2,982 s and 4,450 s in three runs on the RTL of release 1.6 that
+answered, a fourth was stopped unanswered at 3,480 s, and on the RTL of
+release 1.7 it took 4,385 s and 4,386 s. Mutants 17 and 104 lie in one instance (``u_lane2``), so
 their patches change that gate or register alone.
 
 Proof A. ``hash_part.sv`` shows ``part_hash`` only in the cycles in which
