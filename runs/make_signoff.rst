@@ -92,7 +92,8 @@ lane's views.
 The continuous-integration script ``.ci/run`` passed in a fresh clone of commit ``a721aad``, which
 adds records and documents to ``c07f579``, with an empty ``HOME`` from 07:32 to 07:40 (8 minutes,
 ``ci: 6 passed, 0 failed``), beside the mutant proofs. The flow checks passed at both CI stages,
-and the probe failed on its two open supply pins, as it should.
+and the probe failed on its two open supply pins, as it should. It passed again in a fresh clone of commit
+``582e187``, the last before this record, from 10:18 to 10:27 (``ci: 6 passed, 0 failed``).
 
 Release 1.6
 -----------
